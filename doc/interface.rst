@@ -1,0 +1,204 @@
+Rajshahi-IM2C interface
+=======================
+
+The block is seen at its ports and through its registers. This document gives what a user or a testbench observes there,
+cycle by cycle where it matters. All counts of cycles are ``clk_core`` cycles unless stated otherwise.
+
+Ports
+-----
+
+===================================  ======  ==========  =========================================================
+port                                 dir     clock       function
+===================================  ======  ==========  =========================================================
+``clk_core``                         in      --          core clock, 1.0 GHz
+``rx_fclk``                          in      --          forwarded receive clock, 245.76 MHz, both edges used
+``hclk``                             in      --          AHB clock, 250 MHz
+``rst_core_n``                       in      async       core reset, active low, asserted asynchronously
+``rx_rst_n``                         in      async       receive reset, active low, asserted asynchronously
+``hresetn``                          in      ``hclk``    AHB reset, active low, released on ``hclk`` by the fabric
+``rx_data[15:0]``                    in      ``rx_fclk`` I on the rising edge, Q on the falling edge
+``rx_frame``                         in      ``rx_fclk`` frame marker, sampled on both edges
+``tx0_i[15:0]``, ``tx0_q[15:0]``     in      core        carrier 1 transmit reference
+``tx0_valid``                        in      core        carrier 1 sample valid
+``tx1_i[15:0]``, ``tx1_q[15:0]``     in      core        carrier 2 transmit reference
+``tx1_valid``                        in      core        carrier 2 sample valid
+``ul_i[15:0]``, ``ul_q[15:0]``       out     core        cancelled uplink sample
+``ul_valid``                         out     core        one-cycle pulse for each uplink sample
+``ul_frame``                         out     core        frame marker of the receive word, with ``ul_valid``
+AHB-Lite slave signals               in/out  ``hclk``    ``hsel`` to ``hresp``, 12-bit address, 32-bit data
+``scan_en``, ``scan_mode``           in      --          0 in functional mode, 1 in scan shift
+``scan_in[9:0]``, ``scan_out[9:0]``  in/out  --          ten scan chains (8 in ``clk_core``, 1 in ``hclk``, 1 in ``rx_fclk``)
+===================================  ======  ==========  =========================================================
+
+Receive port
+------------
+
+Each sample occupies one period of ``rx_fclk``. The value on ``rx_data`` at the rising edge is I, and the value at the
+following falling edge is Q, both 16-bit two's complement. ``rx_frame`` marks the first sample of a radio frame and must be
+high at both edges of that sample; a word is flagged only when both samples of ``rx_frame`` are high. Data is
+center-aligned: it is valid from 200 ps before to 200 ps after each edge at the pins.
+
+Transmit reference
+------------------
+
+The transmit front end presents one sample of each carrier on ``clk_core``. A sample is offered in any cycle in which
+``tx0_valid`` or ``tx1_valid`` is high; a carrier whose valid is low contributes zero to that sample. Offered samples
+normally arrive 4 or 5 cycles apart, 3125/768 cycles on average, because the sample rate is 245.76 MHz.
+
+An offered sample is accepted unless it arrives fewer than 4 cycles after the last accepted sample, or fewer than 3
+cycles after a substitute strobe (below). A refused sample is dropped whole, ``STATUS.drop_seen`` is set and the drop
+count in ``TX_EVENTS`` increments.
+
+Every accepted sample is a sample strobe. When no sample is accepted for 5 cycles, the block makes substitute strobes by
+itself at the average rate of 3125/768 cycles, counted from the last accepted sample, until the next one is accepted. A
+substitute strobe carries zero for both carriers. The NCO and the regressor delay line advance on every strobe, so after
+four strobes with no transmit the estimate is exactly zero and the output equals the receive input.
+
+Strobes run from the release of the core reset on, whether or not the uplink stream runs.
+
+Uplink output
+-------------
+
+Each strobe of the running stream reads one receive word and produces one output word, so in steady state ``ul_valid``
+pulses once per receive sample period, with no backpressure. ``ul_i`` and ``ul_q`` hold
+``e = sat16(y - d)``, where ``y`` is the receive word and ``d`` the estimate of the strobe that read it
+(see the specification for the arithmetic). ``ul_frame`` carries the frame flag of ``y``. Between pulses the output
+values hold their last value.
+
+Pairing and latencies
+---------------------
+
+The receive words pass an asynchronous FIFO of 8 words. A word becomes visible to the core side when its write pointer
+has passed the two-stage synchronizer. The core side pairs words with strobes by count:
+
+* The read instant of a strobe is ``rx_align`` cycles after the strobe.
+* While the stream is stopped, the first read instant at which at least ``start_fill`` words are visible starts the
+  stream and reads one word. From then on every strobe reads exactly one word at its read instant.
+* The stream stops and waits for the start fill again after a FIFO underflow (no word visible at a read instant), a FIFO
+  overflow (a ninth word written), a write of ``ALIGN``, a core reset or a receive reset. Underflow and overflow are
+  counted in ``FIFO_EVENTS`` and flagged in ``STATUS``.
+* At the read instant of the first accepted sample after one or more substitute strobes, the fill is checked against
+  ``start_fill``. One word too many: the read instant takes the older word, which leaves uncancelled (``d = 0``), and
+  a second read one cycle later takes the paired word, whose output follows one cycle after the first. One word too few:
+  that strobe reads nothing and produces no output. Either case is counted in ``TX_EVENTS``. This keeps the pairing equal to that of a stream started with transmit running.
+
+The block reports where in the sample period words become visible, as the number of cycles from the last strobe to the
+cycle in which the word becomes visible (``VISIBLE``, least and most since the last clear). Calibration chooses
+``rx_align`` so that the read instant is at least one reported cycle clear of every visibility offset, choosing the
+value whose smaller clearance is largest, and within the pairing window below.
+
+Latencies, defined from port events:
+
+* ``rx_latency_cycles``: from the read instant (strobe cycle plus ``rx_align``) to the cycle in which the output word is
+  on the ``ul_*`` ports with ``ul_valid`` high: 5 cycles, constant.
+* ``tx_latency_cycles``: from the cycle in which the transmit sample is at the ``tx*`` ports to the cycle in which the
+  subtractor takes the receive word paired with it, which is the cycle of its ``ul_valid`` pulse minus 2. It equals
+  ``rx_align + 6``. The estimate of a strobe reaches the subtractor 20 cycles after its sample is at the port, so
+  ``rx_align`` must be at least 14 for a word to meet its own strobe's estimate, and at most 16 so that a strobe that
+  follows 3 cycles later has not yet replaced it. With ``rx_align = 13`` every word meets the previous strobe's
+  estimate. The legal pairing window is therefore 14 to 16, giving a TX latency of 20 to 22 cycles.
+
+Both figures are fixed by the pipeline and do not depend on the FIFO fill, the phase of ``rx_fclk`` or the history of
+resets.
+
+Snapshots and tap updates
+-------------------------
+
+Snapshot boundaries fall every 1,024 strobes from the start of the stream (the strobe of the first read is strobe 0).
+An update is started by ``CMD.update_start``, or after each completed update when ``CTRL.auto_update`` is set. Capture
+begins at the next boundary and stores 1,024 consecutive pairs of transmit base words and receive words (a strobe that
+read nothing stores ``y = 0``). The solver then computes new taps in the background and writes them into the shadow
+bank. The banks swap at the next boundary after the shadow bank is complete: outputs of strobes from that boundary on
+use the new taps. ``UPDATES`` counts completed and aborted updates.
+
+An update aborts, keeping the active taps, when a Cholesky pivot is at or below ``SOLVE.pivot_min``, on
+``CMD.update_abort``, when the stream restarts during capture, and on a core reset.
+
+Resets
+------
+
+========================  ===================================================================================
+reset asserted alone      effect
+========================  ===================================================================================
+``rst_core_n``            All core state clears: registers take their reset values, taps go to zero (the output
+                          equals the input), the solver stops, the FIFO is flushed on both sides, transmit valids
+                          are ignored. A transfer pending in the bridge ends with ERROR, and new transfers get ERROR
+                          until the bridge sees the core out of reset.
+``rx_rst_n``              Capture and the FIFO clear on both sides. The output stream pauses and restarts at the start
+                          fill with the same latencies and pairing. A capture in progress is aborted and counted.
+                          Registers and taps are kept.
+``hresetn``               Only the bridge clears. The core keeps its configuration and taps.
+========================  ===================================================================================
+
+No port accepts a transfer while the logic behind it is in reset: ``ul_valid`` stays low, transmit samples are ignored
+and AHB transfers get ERROR (core reset) or are not seen (``hresetn`` low, ``hreadyout`` high).
+
+AHB-Lite slave
+--------------
+
+Only 32-bit transfers to word-aligned addresses are served. A transfer is taken when ``hsel``, ``hready`` and
+``htrans[1]`` are high. The bridge passes each transfer to the core register file by a handshake and holds ``hreadyout``
+low until the core has answered, so every transfer has wait states. ``hburst``, ``hprot`` and ``hmastlock`` are
+accepted and ignored. The response is ERROR (two cycles, ``hresp`` high with ``hreadyout`` low and then high) for a
+transfer of another size, an unaligned address, an unmapped address, a write to a shadow tap while an update is busy or a
+swap is pending, and any transfer while the core is in reset. A write to a read-only register has no effect and
+answers OKAY.
+
+A write in the first ``hclk`` cycle after ``hresetn`` rises is taken.
+
+Registers
+---------
+
+==========  ==================  ======  ==============  =====================================================
+offset      name                access  reset           fields
+==========  ==================  ======  ==============  =====================================================
+0x000       ``ID``              R       0x494D3243      block identifier
+0x004       ``CTRL``            RW      0x00000001      [0] cancel_en, [1] auto_update
+0x008       ``CMD``             W       --              [0] update_start, [1] update_abort, [2] clear_stats,
+                                                        [3] swap_taps; reads 0
+0x00C       ``STATUS``          R/W1C   0               [0] running, [1] update_busy, [2] swap_pending (read only);
+                                                        [8] overflow_seen, [9] underflow_seen, [10] drop_seen,
+                                                        [11] abort_seen, [12] align_fix_seen (write 1 to clear)
+0x010       ``NCO_FREQ``        RW      0               32-bit phase step per strobe
+0x014       ``ALIGN``           RW      0x0000040F      [4:0] rx_align, [10:8] start_fill
+0x018       ``SOLVE``           RW      0x0000010C      [4:0] load_shift, [31:8] pivot_min
+0x01C       ``VISIBLE``         R       0x0000000F      [3:0] least, [11:8] most visibility offset since clear
+0x020       ``FILL``            R       0x00000F00      [3:0] now, [11:8] least, [19:16] most fill since clear
+0x024       ``FIFO_EVENTS``     R       0               [15:0] overflows, [31:16] underflows
+0x028       ``TX_EVENTS``       R       0               [15:0] dropped samples, [31:16] alignment fixes
+0x02C       ``UPDATES``         R       0               [15:0] completed updates, [31:16] aborted updates
+0x100+8i    ``TAP_RE[i]``       R       0               active tap i, real part, 24-bit sign-extended (i = 0..11)
+0x104+8i    ``TAP_IM[i]``       R       0               active tap i, imaginary part
+0x200+8i    ``SHADOW_RE[i]``    RW      0               shadow tap i, real part (bits above 23 ignored on write)
+0x204+8i    ``SHADOW_IM[i]``    RW      0               shadow tap i, imaginary part
+==========  ==================  ======  ==============  =====================================================
+
+Counters saturate at all ones. ``CMD.clear_stats`` clears the counters, the least and most figures of ``VISIBLE`` and
+``FILL``, and nothing else. Tap index i is 3k for ``a`` at delay k, 3k+1 for ``b`` and 3k+2 for the cross product, k = 0..3.
+Taps have 16 fractional bits.
+
+Requests that meet
+------------------
+
+==============================================  ===========================================================================
+case                                            outcome
+==============================================  ===========================================================================
+``NCO_FREQ`` written while the stream runs      The new step is used from the next strobe's phase advance on. The phase is
+                                                not reset.
+``ALIGN`` written while the stream runs         The FIFO is flushed, the stream stops and restarts at the start fill with
+                                                the new values. A capture in progress is aborted and counted.
+``CMD.update_start`` during an update           Ignored. The running update continues.
+``CMD.update_abort`` while idle                 No effect.
+``CMD.swap_taps``                               The shadow bank, as software wrote it, becomes active at the next boundary.
+                                                Ignored while an update is busy.
+``CMD.update_start`` with ``swap_taps`` set     The swap is taken first, and the update starts its capture at the boundary
+in one write                                    after the swap.
+Shadow tap write during an update or a          ERROR response, nothing is written.
+pending swap
+Solver's shadow write and a software read of    The read returns the value held when the core takes the request. Each 32-bit
+a tap                                           word is read atomically; the two halves of a tap can come from either side
+                                                of a swap.
+Any transfer while ``rst_core_n`` is low, or    ERROR response.
+pending when it falls
+``CTRL.auto_update`` cleared during an update   The running update completes. No further one starts.
+==============================================  ===========================================================================
