@@ -47,7 +47,9 @@ normally arrive 4 or 5 cycles apart, 3125/768 cycles on average, because the sam
 
 An offered sample is accepted unless it arrives fewer than 4 cycles after the last accepted sample, or fewer than 3
 cycles after a substitute strobe (below). A refused sample is dropped whole, ``STATUS.drop_seen`` is set and the drop
-count in ``TX_EVENTS`` increments.
+count in ``TX_EVENTS`` increments. A sample refused only for following a substitute strobe still restarts the
+substitute timing, as an accepted sample does. Substitute strobes that began out of phase with the transmit grid (after
+a reset with transmit idle) therefore fall into phase at the next sample.
 
 Every accepted sample is a sample strobe. When no sample is accepted for 5 cycles, the block makes substitute strobes by
 itself at the average rate of 3125/768 cycles, counted from the last accepted sample, until the next one is accepted. A
@@ -160,7 +162,7 @@ offset      name                access  reset           fields
                                                         [8] overflow_seen, [9] underflow_seen, [10] drop_seen,
                                                         [11] abort_seen, [12] align_fix_seen (write 1 to clear)
 0x010       ``NCO_FREQ``        RW      0               32-bit phase step per strobe
-0x014       ``ALIGN``           RW      0x0000040F      [4:0] rx_align, [10:8] start_fill
+0x014       ``ALIGN``           RW      0x0000040F      [4:0] rx_align, [10:8] start_fill (1 to 5; 0 acts as 1)
 0x018       ``SOLVE``           RW      0x0000010C      [4:0] load_shift, [31:8] pivot_min
 0x01C       ``VISIBLE``         R       0x0000000F      [3:0] least, [11:8] most visibility offset since clear
 0x020       ``FILL``            R       0x00000F00      [3:0] now, [11:8] least, [19:16] most fill since clear

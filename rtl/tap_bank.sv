@@ -1,0 +1,73 @@
+// Active and shadow taps of the streaming estimate.
+// The solver and software write the shadow bank. A swap pulse in the boundary strobe's cycle S
+// copies the shadow bank into the active bank at the end of S+7, just before the array first
+// reads the taps of that strobe, so strobes from the boundary on use the new taps.
+module tap_bank
+  import im2c_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst,
+
+  input  logic                                sol_tap_we,
+  input  logic [TAP_INDEX_WIDTH-1:0]          sol_tap_idx,
+  input  logic [TAP_WIDTH-1:0]                sol_tap_re,
+  input  logic [TAP_WIDTH-1:0]                sol_tap_im,
+
+  input  logic                                sw_tap_we,
+  input  logic [TAP_INDEX_WIDTH-1:0]          sw_tap_idx,
+  input  logic [TAP_WIDTH-1:0]                sw_tap_re,
+  input  logic [TAP_WIDTH-1:0]                sw_tap_im,
+
+  input  logic                                swap_at_strobe,
+  output logic                                swap_busy,
+
+  output logic [NUM_TAPS-1:0][TAP_WIDTH-1:0]  active_re,
+  output logic [NUM_TAPS-1:0][TAP_WIDTH-1:0]  active_im,
+  output logic [NUM_TAPS-1:0][TAP_WIDTH-1:0]  shadow_re,
+  output logic [NUM_TAPS-1:0][TAP_WIDTH-1:0]  shadow_im
+);
+
+  // swap alignment
+  logic [SWAP_DELAY:1] swap_stage;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      swap_stage <= '0;
+    end else begin
+      swap_stage <= {swap_stage[SWAP_DELAY-1:1], swap_at_strobe};
+    end
+  end
+
+  // A shadow write while a swap is on its way would reach the active bank as well.
+  assign swap_busy = |swap_stage;
+
+  // shadow bank, the solver before software
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      shadow_re <= '0;
+      shadow_im <= '0;
+    end else if (sol_tap_we) begin
+      if (sol_tap_idx < TAP_INDEX_WIDTH'(NUM_TAPS)) begin
+        shadow_re[sol_tap_idx] <= sol_tap_re;
+        shadow_im[sol_tap_idx] <= sol_tap_im;
+      end
+    end else if (sw_tap_we) begin
+      if (sw_tap_idx < TAP_INDEX_WIDTH'(NUM_TAPS)) begin
+        shadow_re[sw_tap_idx] <= sw_tap_re;
+        shadow_im[sw_tap_idx] <= sw_tap_im;
+      end
+    end
+  end
+
+  // active bank
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active_re <= '0;
+      active_im <= '0;
+    end else if (swap_stage[SWAP_DELAY]) begin
+      active_re <= shadow_re;
+      active_im <= shadow_im;
+    end
+  end
+
+endmodule
