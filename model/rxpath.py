@@ -1,0 +1,169 @@
+"""Cycle model of the receive read control and the output stage, in clk_core cycles."""
+
+from collections import deque
+
+LATENCY = 5
+SATURATION = 1 << 15
+
+
+def sat16(value):
+    return max(-SATURATION, min(SATURATION - 1, value))
+
+
+def signed16(value):
+    value &= 0xFFFF
+    return value - 0x10000 if value & 0x8000 else value
+
+
+def pack_word(i, q, frame):
+    return ((i & 0xFFFF) << 17) | ((q & 0xFFFF) << 1) | (frame & 1)
+
+
+def unpack_word(word):
+    return signed16(word >> 17), signed16(word >> 1), word & 1
+
+
+def _cycles(intervals):
+    cycles = set()
+    for first, last in intervals:
+        cycles.update(range(first, last + 1))
+    return cycles
+
+
+def simulate(strobes, visible, estimates=(), rx_align=15, start_fill=4,
+             cancel_en=1, align_writes=(), overflows=(), holds=(),
+             core_resets=(), end=None):
+    """Run the read control over integer cycle lists.
+
+    strobes: (cycle, tag, first_after_sub)
+    visible: (cycle, word) in the order the words become visible
+    estimates: (cycle, d_i, d_q), the est_valid cycles
+    align_writes: (cycle, rx_align, start_fill)
+    overflows: cycles in which the read side sees an overflow
+    holds, core_resets: (first, last) cycle intervals
+
+    Returns a dict of event lists, each entry starting with its cycle.
+    """
+    strobe_at = {cycle: (tag, first) for cycle, tag, first in strobes}
+    visible_at = {}
+    for cycle, word in visible:
+        visible_at.setdefault(cycle, []).append(word)
+    estimate_at = {cycle: (d_i, d_q) for cycle, d_i, d_q in estimates}
+    align_at = {cycle: (align, fill) for cycle, align, fill in align_writes}
+    overflow_at = set(overflows)
+    hold_cycles = _cycles(holds)
+    reset_cycles = _cycles(core_resets)
+
+    every = [c for c, _, _ in strobes] + [c for c, _ in visible]
+    every += [c for c, _, _ in estimates] + list(align_at) + list(overflow_at)
+    every += list(hold_cycles) + list(reset_cycles)
+    if not every:
+        return {}
+    first_cycle = min(every)
+    last_cycle = end if end is not None else max(every) + 40
+
+    events = {name: [] for name in (
+        "reads", "outputs", "snaps", "starts", "underflows", "overflows",
+        "align_fixes", "visibility", "fills")}
+
+    queue = deque()
+    running = False
+    extra_pending = False
+    pending = {}
+    last_strobe = None
+    estimate = (0, 0)
+    in_flight = []
+    align, fill_target = rx_align, start_fill
+
+    for cycle in range(first_cycle, last_cycle + 1):
+        hold = cycle in hold_cycles
+        reset = cycle in reset_cycles
+        align_write = cycle in align_at and not hold
+        overflow = cycle in overflow_at and not hold
+        flush = align_write or overflow
+
+        # words seen by the read side this cycle
+        arrived = visible_at.get(cycle, [])
+        queue.extend(arrived)
+        if arrived and not hold:
+            offset = 15 if last_strobe is None else min(15, cycle - last_strobe)
+            if cycle in strobe_at:
+                offset = 0
+            events["visibility"].append((cycle + 1, offset))
+
+        # strobe delay line
+        if reset or cycle in align_at:
+            pending.clear()
+        elif cycle in strobe_at:
+            pending[cycle + align] = strobe_at[cycle]
+        instant = pending.pop(cycle, None)
+        if reset:
+            last_strobe = None
+        elif cycle in strobe_at:
+            last_strobe = cycle
+
+        # read decision
+        fill = len(queue)
+        target = max(fill_target, 1)
+        read_word = None
+        uncancelled = False
+        if hold or flush:
+            queue.clear()
+            running = False
+            extra_pending = False
+            if overflow:
+                events["overflows"].append((cycle + 1,))
+        elif extra_pending:
+            assert instant is None, "read instant during an extra read"
+            extra_pending = False
+            read_word = queue.popleft()
+            events["snaps"].append((cycle + 1, read_word >> 1, snap_tag))
+        elif instant is not None:
+            tag, first = instant
+            if not running:
+                if fill >= target:
+                    running = True
+                    read_word = queue.popleft()
+                    events["starts"].append((cycle + 1, tag))
+                    events["snaps"].append((cycle + 1, read_word >> 1, tag))
+            elif first and fill == target + 1:
+                read_word = queue.popleft()
+                uncancelled = True
+                extra_pending = True
+                snap_tag = tag
+                events["align_fixes"].append((cycle + 1, "extra"))
+            elif first and fill == target - 1:
+                events["align_fixes"].append((cycle + 1, "withheld"))
+                events["snaps"].append((cycle + 1, 0, tag))
+            elif fill == 0:
+                running = False
+                events["underflows"].append((cycle + 1,))
+            else:
+                read_word = queue.popleft()
+                events["snaps"].append((cycle + 1, read_word >> 1, tag))
+        if read_word is not None:
+            events["reads"].append((cycle, read_word, uncancelled))
+            in_flight.append((cycle, read_word, uncancelled))
+        events["fills"].append((cycle + 1, 0 if hold else fill))
+
+        # subtractor at R+3, output register loaded at the end of R+4
+        for index, item in enumerate(in_flight):
+            read_cycle, word, no_estimate = item[:3]
+            if read_cycle + 3 == cycle:
+                y_i, y_q, frame = unpack_word(word)
+                d_i, d_q = (0, 0) if no_estimate or not cancel_en else estimate
+                in_flight[index] = item[:3] + ((sat16(y_i - d_i), sat16(y_q - d_q), frame),)
+        if reset:
+            in_flight = []
+        for item in [item for item in in_flight if item[0] + 4 == cycle]:
+            events["outputs"].append((item[0] + LATENCY,) + item[3])
+        in_flight = [item for item in in_flight if item[0] + 4 > cycle]
+        if reset:
+            estimate = (0, 0)
+        elif cycle in estimate_at:
+            estimate = estimate_at[cycle]
+
+        if cycle in align_at:
+            align, fill_target = align_at[cycle]
+
+    return events

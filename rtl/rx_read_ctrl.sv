@@ -1,0 +1,185 @@
+// Core-side read control of the receive FIFO. Every sample strobe passes a
+// delay line and becomes a read instant rx_align cycles later. A stopped
+// stream starts at the first read instant that sees start_fill words, and a
+// running stream then reads exactly one word at each read instant, so words
+// are paired with strobes by count. At the first valid after substitute
+// strobes, a fill one above or below start_fill is corrected by an extra read
+// or a withheld read.
+module rx_read_ctrl (
+  input  logic        clk_core,
+  input  logic        rst,
+
+  input  logic        strobe,
+  input  logic        strobe_first_after_sub,
+  input  logic [9:0]  strobe_count,
+  input  logic [4:0]  rx_align,
+  input  logic [2:0]  start_fill,
+  input  logic        align_write,
+
+  input  logic        hold,
+  input  logic [3:0]  fill,
+  input  logic        visible,
+  input  logic        overflow,
+  input  logic [32:0] word,
+  output logic        read,
+  output logic        flush,
+  output logic        word_uncancelled,
+
+  output logic        running,
+  output logic        stream_start,
+  output logic [9:0]  start_tag,
+  output logic        snap_y_valid,
+  output logic [31:0] snap_y,
+  output logic [9:0]  snap_y_tag,
+  output logic        fifo_ovf,
+  output logic        fifo_udf,
+  output logic        align_fix,
+  output logic        vis_valid,
+  output logic [3:0]  vis_offset,
+  output logic [3:0]  fill_now
+);
+
+  // strobe delay line, tap k is the strobe of k cycles ago
+  logic [31:1] strobe_line;
+  logic [31:1] first_line;
+  logic [31:0] strobe_taps;
+  logic [31:0] first_taps;
+  logic [3:0]  pending;
+  logic [9:0]  line_tag;
+  logic        push;
+  logic        pop;
+  logic        instant;
+  logic        instant_first;
+  logic [9:0]  instant_tag;
+
+  assign strobe_taps = {strobe_line, strobe};
+  assign first_taps = {first_line, strobe_first_after_sub};
+
+  always_ff @(posedge clk_core) begin
+    if (rst || align_write) begin
+      strobe_line <= '0;
+    end else begin
+      strobe_line <= strobe_taps[30:0];
+    end
+    first_line <= first_taps[30:0];
+  end
+
+  assign instant = strobe_taps[rx_align];
+  assign instant_first = first_taps[rx_align];
+  assign instant_tag = (rx_align == 5'd0) ? strobe_count : line_tag;
+
+  // Tags are not carried in the line. The tag of the oldest strobe in the
+  // line is kept and stepped at each read instant, because strobe_count
+  // advances by one at every strobe.
+  assign push = strobe && rx_align != 5'd0;
+  assign pop = instant && rx_align != 5'd0;
+
+  always_ff @(posedge clk_core) begin
+    if (rst || align_write) begin
+      pending <= '0;
+    end else begin
+      pending <= pending + {3'd0, push} - {3'd0, pop};
+    end
+    if (push && pending == {3'd0, pop}) begin
+      line_tag <= strobe_count;
+    end else if (pop) begin
+      line_tag <= line_tag + 10'd1;
+    end
+  end
+
+  // read decision
+  logic [3:0] target;
+  logic       active;
+  logic       start;
+  logic       realign_extra;
+  logic       realign_withhold;
+  logic       underflow;
+  logic       normal;
+  logic       extra_pending;
+  logic       extra;
+
+  assign target = (start_fill == 3'd0) ? 4'd1 : {1'b0, start_fill};
+  assign flush = !hold && (align_write || overflow);
+  assign active = !hold && !flush;
+
+  assign start = active && instant && !running && fill >= target;
+  assign realign_extra = active && instant && running && instant_first && fill == target + 4'd1;
+  assign realign_withhold = active && instant && running && instant_first && fill == target - 4'd1;
+  assign underflow = active && instant && running && !realign_withhold && fill == 4'd0;
+  assign normal = active && instant && running && !realign_extra && !realign_withhold && fill != 4'd0;
+  assign extra = active && extra_pending;
+  assign read = start || realign_extra || normal || extra;
+
+  always_ff @(posedge clk_core) begin
+    if (rst || hold || flush || underflow) begin
+      running <= 1'b0;
+    end else if (start) begin
+      running <= 1'b1;
+    end
+  end
+
+  // events, one cycle after the read instant
+  logic snap_withheld;
+  logic [9:0] snap_tag;
+
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      extra_pending <= 1'b0;
+      word_uncancelled <= 1'b0;
+      stream_start <= 1'b0;
+      fifo_udf <= 1'b0;
+      fifo_ovf <= 1'b0;
+      align_fix <= 1'b0;
+      snap_y_valid <= 1'b0;
+      snap_withheld <= 1'b0;
+    end else begin
+      extra_pending <= realign_extra;
+      word_uncancelled <= realign_extra;
+      stream_start <= start;
+      fifo_udf <= underflow;
+      fifo_ovf <= overflow;
+      align_fix <= realign_extra | realign_withhold;
+      snap_y_valid <= start | normal | realign_withhold | extra;
+      snap_withheld <= realign_withhold;
+    end
+    if (start) begin
+      start_tag <= instant_tag;
+    end
+    if (start || normal || realign_extra || realign_withhold) begin
+      snap_tag <= instant_tag;
+    end
+  end
+
+  // The extra read of a realignment takes the paired word one cycle after the
+  // read instant, so its snapshot word follows one cycle later than usual.
+  assign snap_y = snap_withheld ? 32'd0 : word[32:1];
+  assign snap_y_tag = snap_tag;
+
+  // visibility offset and fill
+  logic [3:0] since_strobe;
+
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      since_strobe <= 4'd15;
+      vis_valid <= 1'b0;
+      vis_offset <= 4'd0;
+      fill_now <= 4'd0;
+    end else begin
+      if (strobe) begin
+        since_strobe <= 4'd1;
+      end else if (since_strobe != 4'd15) begin
+        since_strobe <= since_strobe + 4'd1;
+      end
+      vis_valid <= visible;
+      vis_offset <= strobe ? 4'd0 : since_strobe;
+      fill_now <= hold ? 4'd0 : fill;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst) begin
+      assert (!(extra_pending && instant && !hold)) else $error("rx_read_ctrl: read instant during an extra read");
+    end
+  end
+
+endmodule

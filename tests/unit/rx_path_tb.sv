@@ -1,0 +1,566 @@
+// Receive path unit testbench: capture, FIFO, read control and output stage
+`timescale 1ps/1fs
+
+module rx_path_tb;
+
+  localparam real CORE_HALF_PS = 500.0;
+  localparam real RX_HALF_PS = 2034.505208;
+  localparam real SAMPLE_CYCLES = 3125.0 / 768.0;
+
+  // random source, the same in every simulator
+  longint unsigned random_state;
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[31:0];
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(next_random() % (high - low + 1));
+  endfunction
+
+  // receive samples, a function of the sample number modulo 512
+  function automatic logic [15:0] sample_i(input int number);
+    return 16'((number % 512) * 64 - 16384);
+  endfunction
+
+  function automatic logic [15:0] sample_q(input int number);
+    return 16'(((number % 512) * 40503 + 12345) & 16'hffff);
+  endfunction
+
+  function automatic logic frame_rise(input int number);
+    return (number % 512) % 5 == 0 || (number % 512) % 7 == 3;
+  endfunction
+
+  function automatic logic frame_fall(input int number);
+    return (number % 512) % 5 == 0 || (number % 512) % 11 == 4;
+  endfunction
+
+  function automatic int decode_number(input logic [15:0] value);
+    return ((int'($signed(value)) + 16384 + 32) / 64) % 512;
+  endfunction
+
+  // scenario
+  string test_name;
+  int seed;
+  int run_cycles;
+  real rx_ppm;
+  real tx_ppm;
+  real rx_phase_ps;
+  int gap_count;
+
+  logic clk_core = 1'b0;
+  logic rx_fclk = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rx_rst_n = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [15:0] rx_data = '0;
+  logic rx_frame = 1'b0;
+
+  logic strobe = 1'b0;
+  logic strobe_first_after_sub = 1'b0;
+  logic [9:0] strobe_count = '0;
+  logic [4:0] rx_align = 5'd15;
+  logic [2:0] start_fill = 3'd4;
+  logic align_write = 1'b0;
+  logic cancel_en = 1'b1;
+  logic est_valid = 1'b0;
+  logic [15:0] est_i = '0;
+  logic [15:0] est_q = '0;
+
+  // design under test
+  logic core_reset;
+  logic fifo_clear;
+  logic rx_reset;
+  logic rx_reset_event;
+  logic [15:0] capture_i;
+  logic [15:0] capture_q;
+  logic capture_frame;
+  logic hold;
+  logic [3:0] fill;
+  logic visible;
+  logic overflow;
+  logic word_valid;
+  logic [32:0] word;
+  logic read;
+  logic flush;
+  logic word_uncancelled;
+  logic running;
+  logic stream_start;
+  logic [9:0] start_tag;
+  logic snap_y_valid;
+  logic [31:0] snap_y;
+  logic [9:0] snap_y_tag;
+  logic fifo_ovf;
+  logic fifo_udf;
+  logic align_fix;
+  logic vis_valid;
+  logic [3:0] vis_offset;
+  logic [3:0] fill_now;
+  logic [15:0] ul_i;
+  logic [15:0] ul_q;
+  logic ul_valid;
+  logic ul_frame;
+
+  reset_ctrl u_reset (
+    .clk_core       (clk_core),
+    .rx_fclk        (rx_fclk),
+    .rst_core_n     (rst_core_n),
+    .rx_rst_n       (rx_rst_n),
+    .scan_mode      (scan_mode),
+    .core_reset     (core_reset),
+    .fifo_clear     (fifo_clear),
+    .rx_reset       (rx_reset),
+    .rx_reset_event (rx_reset_event)
+  );
+
+  rx_capture u_capture (
+    .rx_fclk       (rx_fclk),
+    .rx_data       (rx_data),
+    .rx_frame      (rx_frame),
+    .capture_i     (capture_i),
+    .capture_q     (capture_q),
+    .capture_frame (capture_frame)
+  );
+
+  rx_fifo u_fifo (
+    .rx_fclk       (rx_fclk),
+    .rx_clear      (rx_reset),
+    .capture_i     (capture_i),
+    .capture_q     (capture_q),
+    .capture_frame (capture_frame),
+    .clk_core      (clk_core),
+    .clear         (fifo_clear),
+    .flush         (flush),
+    .read          (read),
+    .hold          (hold),
+    .fill          (fill),
+    .visible       (visible),
+    .overflow      (overflow),
+    .word_valid    (word_valid),
+    .word          (word)
+  );
+
+  rx_read_ctrl u_read (
+    .clk_core               (clk_core),
+    .rst                    (core_reset),
+    .strobe                 (strobe),
+    .strobe_first_after_sub (strobe_first_after_sub),
+    .strobe_count           (strobe_count),
+    .rx_align               (rx_align),
+    .start_fill             (start_fill),
+    .align_write            (align_write),
+    .hold                   (hold),
+    .fill                   (fill),
+    .visible                (visible),
+    .overflow               (overflow),
+    .word                   (word),
+    .read                   (read),
+    .flush                  (flush),
+    .word_uncancelled       (word_uncancelled),
+    .running                (running),
+    .stream_start           (stream_start),
+    .start_tag              (start_tag),
+    .snap_y_valid           (snap_y_valid),
+    .snap_y                 (snap_y),
+    .snap_y_tag             (snap_y_tag),
+    .fifo_ovf               (fifo_ovf),
+    .fifo_udf               (fifo_udf),
+    .align_fix              (align_fix),
+    .vis_valid              (vis_valid),
+    .vis_offset             (vis_offset),
+    .fill_now               (fill_now)
+  );
+
+  canceller_out u_out (
+    .clk_core         (clk_core),
+    .rst              (core_reset),
+    .cancel_en        (cancel_en),
+    .est_valid        (est_valid),
+    .est_i            (est_i),
+    .est_q            (est_q),
+    .word_valid       (word_valid),
+    .word             (word),
+    .word_uncancelled (word_uncancelled),
+    .ul_i             (ul_i),
+    .ul_q             (ul_q),
+    .ul_valid         (ul_valid),
+    .ul_frame         (ul_frame)
+  );
+
+  // clocks
+  real rx_half_ps;
+
+  always #(CORE_HALF_PS) clk_core = !clk_core;
+
+  initial begin
+    #(rx_phase_ps + 1.0);
+    forever begin
+      #(rx_half_ps) rx_fclk = !rx_fclk;
+    end
+  end
+
+  // receive lanes, centred between the edges
+  int rx_number = 0;
+
+  always @(posedge rx_fclk) begin
+    #(rx_half_ps / 2.0);
+    rx_data = sample_q(rx_number);
+    rx_frame = frame_fall(rx_number);
+  end
+
+  always @(negedge rx_fclk) begin
+    #(rx_half_ps / 2.0);
+    rx_number = rx_number + 1;
+    rx_data = sample_i(rx_number);
+    rx_frame = frame_rise(rx_number);
+  end
+
+  // reset pulses
+  int core_reset_at [4];
+  int core_reset_ps [4];
+  int rx_reset_at [4];
+  int rx_reset_ps [4];
+  int align_at [4];
+  int gap_start [16];
+  int gap_length [16];
+  int errors = 0;
+
+  task automatic pulse_reset(input bit core, input int at_cycle, input int width_ps);
+    #(real'(at_cycle) * 1000.0 + real'(random_range(0, 999)) - $realtime);
+    if (core) begin
+      rst_core_n = 1'b0;
+    end else begin
+      rx_rst_n = 1'b0;
+    end
+    #(real'(width_ps));
+    if (core) begin
+      rst_core_n = 1'b1;
+    end else begin
+      rx_rst_n = 1'b1;
+    end
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "steady";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    random_state = 64'h9e3779b97f4a7c15 ^ longint'(seed) * 64'd1000003;
+    void'(next_random());
+    run_cycles = 12000;
+    rx_ppm = real'(random_range(-30, 30));
+    tx_ppm = 0.0;
+    rx_phase_ps = real'(random_range(0, 4068));
+    gap_count = 0;
+    for (int index = 0; index < 4; index++) begin
+      core_reset_at[index] = 0;
+      rx_reset_at[index] = 0;
+      align_at[index] = 0;
+      core_reset_ps[index] = 0;
+      rx_reset_ps[index] = 0;
+    end
+    case (test_name)
+      "underflow": begin
+        tx_ppm = 2500.0;
+        run_cycles = 16000;
+      end
+      "overflow": begin
+        tx_ppm = -2500.0;
+        run_cycles = 16000;
+      end
+      "reset_core": begin
+        core_reset_at[0] = 3000;
+        core_reset_ps[0] = random_range(300, 1500);
+        core_reset_at[1] = 6000;
+        core_reset_ps[1] = random_range(20000, 90000);
+        core_reset_at[2] = 9000;
+        core_reset_ps[2] = random_range(3000, 12000);
+      end
+      "reset_rx": begin
+        rx_reset_at[0] = 3000;
+        rx_reset_ps[0] = random_range(300, 1500);
+        rx_reset_at[1] = 6000;
+        rx_reset_ps[1] = random_range(20000, 90000);
+        rx_reset_at[2] = 9000;
+        rx_reset_ps[2] = random_range(3000, 12000);
+      end
+      "align": begin
+        align_at[0] = 2500;
+        align_at[1] = 5000;
+        align_at[2] = 7500;
+        align_at[3] = 10000;
+      end
+      "realign": begin
+        rx_ppm = (seed % 2) != 0 ? 1500.0 : -1500.0;
+        gap_count = 16;
+        run_cycles = 20000;
+      end
+      default: begin
+      end
+    endcase
+    for (int index = 0; index < 16; index++) begin
+      gap_start[index] = 1000 + index * 1150 + random_range(0, 300);
+      gap_length[index] = random_range(20, 400);
+    end
+    rx_half_ps = RX_HALF_PS * (1.0 + rx_ppm * 1.0e-6);
+    $display("CFG test %s seed %0d rx_ppm %0d tx_ppm %0d phase_ps %0d", test_name, seed,
+             int'(rx_ppm), int'(tx_ppm), int'(rx_phase_ps));
+    $display("SET 0 15 4 1");
+
+    // power-up reset, released on no particular edge
+    #(real'(random_range(30000, 40000)));
+    rst_core_n = 1'b1;
+    #(real'(random_range(0, 5000)));
+    rx_rst_n = 1'b1;
+  end
+
+  initial begin
+    #(1.0);
+    for (int index = 0; index < 4; index++) begin
+      if (core_reset_at[index] != 0) begin
+        pulse_reset(1'b1, core_reset_at[index], core_reset_ps[index]);
+      end
+    end
+  end
+
+  initial begin
+    #(2.0);
+    for (int index = 0; index < 4; index++) begin
+      if (rx_reset_at[index] != 0) begin
+        pulse_reset(1'b0, rx_reset_at[index], rx_reset_ps[index]);
+      end
+    end
+  end
+
+  // transmit timing and the sample strobe, as the strobe rule gives it
+  int cycle = 0;
+  real next_valid = 60.0;
+  int accumulator = 0;
+  int last_valid = -100;
+  int last_substitute = -100;
+  bit substitute_since_valid = 1'b0;
+  int tag = 0;
+  int estimate_at [$];
+  int estimate_i_queue [$];
+  int estimate_q_queue [$];
+
+  function automatic bit in_gap(input int at_cycle);
+    for (int index = 0; index < gap_count; index++) begin
+      if (at_cycle >= gap_start[index] && at_cycle < gap_start[index] + gap_length[index]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // checks kept by the bench itself
+  int expected_visible = -1;
+  int last_output = -1;
+  bit read_history [0:7];
+  bit reset_history [0:7];
+  bit gap_history [0:7];
+  bit gap_pending = 1'b1;
+  int hold_start = -1;
+  int reset_start = -1;
+  int outputs = 0;
+  int tx_period_offset_cycles = 0;
+
+  always @(posedge clk_core) begin
+    // values of the cycle that ends at this edge
+    if (visible) begin
+      automatic logic [32:0] seen = u_fifo.storage[u_fifo.visible_previous[2:0]];
+      automatic int number = decode_number(seen[32:17]);
+      $display("VIS %0d %0d", cycle, seen);
+      if (expected_visible >= 0 && number != expected_visible) begin
+        $display("BENCH ERROR cycle %0d: visible word %0d, expected %0d", cycle, number, expected_visible);
+        errors++;
+      end
+      if (seen != {sample_i(number), sample_q(number), frame_rise(number) & frame_fall(number)}) begin
+        $display("BENCH ERROR cycle %0d: visible word %0d corrupted", cycle, number);
+        errors++;
+      end
+      expected_visible = (number + 1) % 512;
+    end
+    if (hold || overflow) begin
+      expected_visible = -1;
+    end
+    if (hold && hold_start < 0) begin
+      hold_start = cycle;
+    end
+    if (!hold && hold_start >= 0) begin
+      $display("HOLD %0d %0d", hold_start, cycle - 1);
+      hold_start = -1;
+    end
+    if (core_reset && reset_start < 0) begin
+      reset_start = cycle;
+    end
+    if (!core_reset && reset_start >= 0) begin
+      $display("CRST %0d %0d", reset_start, cycle - 1);
+      reset_start = -1;
+    end
+    if (overflow) begin
+      $display("OVFIN %0d", cycle);
+    end
+    if (read) begin
+      $display("READ %0d", cycle);
+    end
+    if (stream_start) begin
+      $display("START %0d %0d", cycle, start_tag);
+    end
+    if (fifo_udf) begin
+      $display("UDF %0d", cycle);
+    end
+    if (fifo_ovf) begin
+      $display("OVF %0d", cycle);
+    end
+    if (align_fix) begin
+      $display("FIX %0d", cycle);
+    end
+    if (snap_y_valid) begin
+      $display("SNAP %0d %0d %0d", cycle, snap_y, snap_y_tag);
+    end
+    if (vis_valid) begin
+      $display("VOFF %0d %0d", cycle, vis_offset);
+    end
+    if (rx_reset_event) begin
+      $display("RXEVT %0d", cycle);
+    end
+
+    // fixed latency from the read to the port
+    if (ul_valid != (read_history[4] && !reset_history[0] && !reset_history[1] &&
+                     !reset_history[2] && !reset_history[3] && !reset_history[4])) begin
+      $display("BENCH ERROR cycle %0d: ul_valid %0d without a read five cycles before", cycle, ul_valid);
+      errors++;
+    end
+    if (ul_valid) begin
+      automatic int number = decode_number(ul_i);
+      $display("UL %0d %0d %0d %0d", cycle, $signed(ul_i), $signed(ul_q), ul_frame);
+      outputs++;
+      if (!gap_history[4] && number != (last_output + 1) % 512) begin
+        $display("BENCH ERROR cycle %0d: output word %0d follows %0d", cycle, number, last_output);
+        errors++;
+      end
+      if (ul_frame != (frame_rise(number) & frame_fall(number))) begin
+        $display("BENCH ERROR cycle %0d: frame flag of word %0d", cycle, number);
+        errors++;
+      end
+      last_output = number;
+    end
+    if (core_reset && (ul_valid || ul_i != 0 || ul_q != 0 || ul_frame)) begin
+      if (reset_history[0]) begin
+        $display("BENCH ERROR cycle %0d: outputs not cleared in reset", cycle);
+        errors++;
+      end
+    end
+    for (int index = 7; index > 0; index--) begin
+      read_history[index] = read_history[index - 1];
+      reset_history[index] = reset_history[index - 1];
+      gap_history[index] = gap_history[index - 1];
+    end
+    if (flush || hold) begin
+      gap_pending = 1'b1;
+    end
+    read_history[0] = read;
+    reset_history[0] = core_reset;
+    gap_history[0] = read && gap_pending;
+    if (read) begin
+      gap_pending = 1'b0;
+    end
+
+    // next cycle
+    cycle++;
+    strobe <= 1'b0;
+    strobe_first_after_sub <= 1'b0;
+    align_write <= 1'b0;
+    est_valid <= 1'b0;
+
+    if (core_reset) begin
+      accumulator = 0;
+      tag = 0;
+      strobe_count <= '0;
+      last_valid = -100;
+      last_substitute = -100;
+      substitute_since_valid = 1'b0;
+      estimate_at.delete();
+      estimate_i_queue.delete();
+      estimate_q_queue.delete();
+    end else begin
+      automatic bit offered = 1'b0;
+      while (next_valid <= real'(cycle)) begin
+        next_valid += SAMPLE_CYCLES * (1.0 - tx_ppm * 1.0e-6);
+        offered = !in_gap(cycle);
+      end
+      if (offered && cycle - last_valid >= 4 && cycle - last_substitute >= 3) begin
+        strobe <= 1'b1;
+        strobe_first_after_sub <= substitute_since_valid;
+        $display("STROBE %0d %0d %0d", cycle, tag % 1024, substitute_since_valid);
+        substitute_since_valid = 1'b0;
+        accumulator = 0;
+        last_valid = cycle;
+      end else begin
+        // A refused valid restarts the substitute timing. Without this a
+        // transmitter that resumes just after a substitute is refused at
+        // every sample, since both then run at the same rate.
+        if (offered) begin
+          accumulator = 0;
+        end
+        accumulator += 768;
+        if (accumulator >= 3125) begin
+          accumulator -= 3125;
+          strobe <= 1'b1;
+          $display("STROBE %0d %0d 0", cycle, tag % 1024);
+          substitute_since_valid = 1'b1;
+          last_substitute = cycle;
+        end
+      end
+      if (last_valid == cycle || last_substitute == cycle) begin
+        strobe_count <= 10'(tag);
+        tag++;
+        estimate_at.push_back(cycle + 16);
+        estimate_i_queue.push_back(random_range(-20, 20));
+        estimate_q_queue.push_back(random_range(-32768, 32767));
+      end
+      if (estimate_at.size() != 0 && estimate_at[0] == cycle) begin
+        est_valid <= 1'b1;
+        est_i <= 16'(estimate_i_queue[0]);
+        est_q <= 16'(estimate_q_queue[0]);
+        $display("EST %0d %0d %0d", cycle, estimate_i_queue[0], estimate_q_queue[0]);
+        void'(estimate_at.pop_front());
+        void'(estimate_i_queue.pop_front());
+        void'(estimate_q_queue.pop_front());
+      end
+    end
+
+    for (int index = 0; index < 4; index++) begin
+      if (align_at[index] == cycle) begin
+        automatic int new_align = index == 0 ? 14 : index == 1 ? 0 : index == 2 ? 31 : 16;
+        automatic int new_fill = index == 0 ? 3 : index == 1 ? 0 : index == 2 ? 7 : 5;
+        align_write <= 1'b1;
+        rx_align <= 5'(new_align);
+        start_fill <= 3'(new_fill);
+        $display("ALIGN %0d %0d %0d", cycle, new_align, new_fill);
+      end
+    end
+
+    if (cycle == run_cycles) begin
+      if (outputs < run_cycles / 8) begin
+        $display("BENCH ERROR: only %0d output words", outputs);
+        errors++;
+      end
+      $display("END %0d", cycle);
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL (%0d errors)", errors);
+        $error("receive path testbench failed");
+      end
+      $finish;
+    end
+  end
+
+endmodule
