@@ -17,18 +17,18 @@ from ``ack``. It takes the fields into registers in that cycle, decodes and exec
 Each side holds its fields until the other side has answered, so only ``req`` and ``ack`` need synchronizers. One
 request is sent per transfer and only one is ever outstanding.
 
-======================  =============  ============  ==========================================================
-signal                  from           to            crossing
-======================  =============  ============  ==========================================================
-``req``                 bridge         register file ``sync_cell``, inverted once per request
-``write``, ``addr``,    bridge         register file held from the change of ``req`` until ``ack`` answers, taken
-``wdata``                                            only in the cycle that the synchronized ``req`` enables
-``ack``                 register file  bridge        ``sync_cell``, equals ``req`` once the request is answered
-``rdata``, ``error``    register file  bridge        held from the change of ``ack`` until the next request,
-                                                     taken only in the cycle that the synchronized ``ack`` enables
-``core_down``           register file  bridge        ``sync_cell``, set by the core reset
-``down_seen``           bridge         register file ``sync_cell``, the bridge's echo of ``core_down``
-======================  =============  ============  ==========================================================
+======================  =============  =============  ==========================================================
+signal                  from           to             crossing
+======================  =============  =============  ==========================================================
+``req``                 bridge         register file  ``sync_cell``, inverted once per request
+``write``, ``addr``,    bridge         register file  held from the change of ``req`` until ``ack`` answers, taken
+``wdata``                                             only in the cycle that the synchronized ``req`` enables
+``ack``                 register file  bridge         ``sync_cell``, equals ``req`` once the request is answered
+``rdata``, ``error``    register file  bridge         held from the change of ``ack`` until the next request,
+                                                      taken only in the cycle that the synchronized ``ack`` enables
+``core_down``           register file  bridge         ``sync_cell``, set by the core reset
+``down_seen``           bridge         register file  ``sync_cell``, the bridge's echo of ``core_down``
+======================  =============  =============  ==========================================================
 
 The held fields are sampled at least two cycles of the receiving clock after they last changed. A maximum delay of one
 ``clk_core`` period on the held paths of both directions is therefore enough, and it is far more than their length

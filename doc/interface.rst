@@ -16,8 +16,8 @@ port                                 dir     clock       function
 ``rst_core_n``                       in      async       core reset, active low, asserted asynchronously
 ``rx_rst_n``                         in      async       receive reset, active low, asserted asynchronously
 ``hresetn``                          in      ``hclk``    AHB reset, active low, released on ``hclk`` by the fabric
-``rx_data[15:0]``                    in      ``rx_fclk`` I on the rising edge, Q on the falling edge
-``rx_frame``                         in      ``rx_fclk`` frame marker, sampled on both edges
+``rx_data[15:0]``                    in      rx_fclk     I on the rising edge, Q on the falling edge
+``rx_frame``                         in      rx_fclk     frame marker, sampled on both edges
 ``tx0_i[15:0]``, ``tx0_q[15:0]``     in      core        carrier 1 transmit reference
 ``tx0_valid``                        in      core        carrier 1 sample valid
 ``tx1_i[15:0]``, ``tx1_q[15:0]``     in      core        carrier 2 transmit reference
@@ -106,12 +106,14 @@ resets.
 Snapshots and tap updates
 -------------------------
 
-Snapshot boundaries fall every 1,024 strobes from the start of the stream (the strobe of the first read is strobe 0).
-An update is started by ``CMD.update_start``, or after each completed update when ``CTRL.auto_update`` is set. Capture
+Snapshot boundaries fall every 1,024 strobes from the start of the stream. The strobe of the first read is strobe 0,
+and the first boundary is strobe 1,024. An update is started by ``CMD.update_start``, or after each completed update
+when ``CTRL.auto_update`` is set (an aborted update does not start another). Capture
 begins at the next boundary and stores 1,024 consecutive pairs of transmit base words and receive words (a strobe that
 read nothing stores ``y = 0``). The solver then computes new taps in the background and writes them into the shadow
 bank. The banks swap at the next boundary after the shadow bank is complete: outputs of strobes from that boundary on
-use the new taps. ``UPDATES`` counts completed and aborted updates.
+use the new taps. ``UPDATES`` counts completed and aborted updates. A tap whose value exceeds the 24-bit range (an IM2
+gain above 128) is written saturated.
 
 An update aborts, keeping the active taps, when a Cholesky pivot is at or below ``SOLVE.pivot_min``, on
 ``CMD.update_abort``, when the stream restarts during capture, and on a core reset.
@@ -176,7 +178,9 @@ offset      name                access  reset           fields
 ==========  ==================  ======  ==============  =====================================================
 
 Counters saturate at all ones. ``CMD.clear_stats`` clears the counters, the least and most figures of ``VISIBLE`` and
-``FILL``, and nothing else. Tap index i is 3k for ``a`` at delay k, 3k+1 for ``b`` and 3k+2 for the cross product, k = 0..3.
+``FILL``, and nothing else. An event in the cycle of ``clear_stats`` counts one. An event in the cycle of a W1C write
+leaves its flag set. The least and most fill are tracked only while the stream runs. Shadow taps read back
+sign-extended like the active ones. Tap indexes 12 to 15 are unmapped. Tap index i is 3k for ``a`` at delay k, 3k+1 for ``b`` and 3k+2 for the cross product, k = 0..3.
 Taps have 16 fractional bits.
 
 Requests that meet
@@ -190,6 +194,7 @@ case                                            outcome
 ``ALIGN`` written while the stream runs         The FIFO is flushed, the stream stops and restarts at the start fill with
                                                 the new values. A capture in progress is aborted and counted.
 ``CMD.update_start`` during an update           Ignored. The running update continues.
+``CMD.update_start`` while a swap is pending    Deferred. Capture starts at the boundary after the swap.
 ``CMD.update_abort`` while idle                 No effect.
 ``CMD.swap_taps``                               The shadow bank, as software wrote it, becomes active at the next boundary.
                                                 Ignored while an update is busy.
@@ -200,7 +205,8 @@ pending swap
 Solver's shadow write and a software read of    The read returns the value held when the core takes the request. Each 32-bit
 a tap                                           word is read atomically; the two halves of a tap can come from either side
                                                 of a swap.
-Any transfer while ``rst_core_n`` is low, or    ERROR response.
-pending when it falls
+Any transfer while ``rst_core_n`` is low, or    ERROR response, unless the core had already answered it. Such a
+pending when it falls                           transfer ends OKAY within 3 core and 4 ``hclk`` cycles of the fall, and a
+                                                read returns the value from before the reset.
 ``CTRL.auto_update`` cleared during an update   The running update completes. No further one starts.
 ==============================================  ===========================================================================

@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it, working concrete cases through it. The
+table keeps each fault that was shown with a failing case, the fix taken, and the test or run that covers it. A second
+review of the plan later added the cases marked S1 to S5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - TX valids and RX words each arrive with their own 4- and 5-cycle patterns. Pairing by arrival time meets a word
+       with the next sample's estimate in about 6 of 14 samples, moving with the ``rx_fclk`` phase and after resets, while
+       both latency figures stay constant.
+     - high
+     - Pairing by count: reads are paced by the sample strobe, one word ``rx_align`` cycles after each strobe once the
+       FIFO holds the start fill. Visibility offsets are reported for calibration.
+     - Bench runs ``phases``, ``resets`` and ``align_short`` (every word against the model, several ``rx_fclk`` phases,
+       ``rx_align`` one short pairs with the previous estimate).
+   * - R2
+     - With both valids low for 10 us the last estimate is subtracted from 2,458 samples that no longer carry it, and
+       the NCO falls one step behind for every missing sample.
+     - high
+     - One sample strobe from accepted valids, running on at 3125/768 cycles after 5 cycles without one. A strobe
+       without a valid carries zero samples.
+     - Bench run ``gaps`` (one missing valid, one too close, gaps of 2,000 and 10,000 cycles).
+   * - R3
+     - ``rx_rst_n`` alone clears only the write pointer, and the read side replays 11 stale words. With ``rst_core_n``
+       alone the write side keeps writing into a FIFO whose reader is in reset.
+     - high
+     - The FIFO clears on either reset, each brought into both sides through that side's own reset synchronizer.
+     - Bench run ``resets`` (each reset alone in mid-traffic with the read pointer away from zero).
+   * - R4
+     - An internal reset synchronizer on ``hresetn`` holds the bridge for two cycles, so the first transfer after the
+       release completes OKAY without effect. A transfer pending at a core reset waits for ever.
+     - high
+     - The bridge uses ``hresetn`` as the fabric delivers it, timed as an AHB input. A pending transfer ends with ERROR
+       when the core enters reset.
+     - Bench run ``host`` (write at the first ``hclk`` edge after release and read back, core reset in each cycle of a
+       write and of a read).
+   * - R5
+     - An idle carrier leaves its entries of R and p at zero, the loading is shifted out by the block exponent, the
+       pivot is zero and saturated taps are swapped in.
+     - medium
+     - Loading added after normalization, at least one LSB. A pivot at or below ``pivot_min`` aborts the update, keeps
+       the active taps and is counted.
+     - Model accuracy script (idle-carrier and no-transmit cases) and bench run ``idle``.
+   * - R6
+     - The bench figures were defined at internal points that the sign-off bench cannot see.
+     - medium
+     - Every figure is defined from port events (Rajshahi-IM2C interface, Pairing and latencies).
+     - Every bench run prints and asserts the figures.
+   * - R7
+     - Entries finished before the block exponent is known need 8,448 bits of flops.
+     - medium
+     - A first pass accumulates bounds of every entry, so the exponent is known before any other entry finishes.
+     - Solver unit bench (``u_mat`` against the model) and the trial synthesis.
+   * - R8
+     - The east outputs had no port buffer, which fails the electrical check at every switching port.
+     - high
+     - A buffer at every port, inputs included.
+     - Sign-off electrical check and the floorplan check in CI.
+   * - R9
+     - The outline arithmetic gave 52.1%, not 54%, and a 2:1 core inside equal margins is not a 2:1 die.
+     - medium
+     - The die is 2:1 and the core follows from the trial synthesis at 54%.
+     - Utilization script on the placed trial design.
+   * - S1
+     - ``rst_core_n`` resets ``rx_align`` while both streams run, so the stream restarts with the default value, and a
+       later write of the calibrated value does not move the pairing.
+     - high
+     - Any write of ``ALIGN`` flushes the FIFO and restarts the stream with the new values.
+     - Bench run ``resets`` (core reset, then ``ALIGN`` written, pairing against the calibrated one).
+   * - S2
+     - A stream started while transmit is idle runs on free strobes whose phase is set by the reset. The first valid
+       realigns the strobe and the pairing can end one sample away from a start with transmit running.
+     - high
+     - At the read instant of the first accepted valid after substitute strobes, the fill is compared with the start
+       fill, and one read is added or withheld.
+     - Bench run ``idle_start``.
+   * - S3
+     - A reset synchronizer asserts asynchronously into flops with synchronous reset, so its edge can land inside their
+       setup window and leave counters and control state wrong.
+     - high
+     - Each reset synchronizer is followed by two plain synchronizer stages, and only their output resets the domain.
+     - Crossing check of the sign-off run and the bench run ``resets``.
+   * - S4
+     - One missing valid puts a substitute strobe 3 cycles before the next valid, and the builder needs 4 cycles of the
+       shared multiplier per strobe.
+     - high
+     - A substitute strobe issues no products, because its samples are zero. Every unit sustains strobes 3 cycles
+       apart, which is the closest a substitute and a valid on the sample grid can fall.
+     - Bench run ``gaps`` and the transmit-path unit bench.
+   * - S5
+     - A clearance of two cycles on both sides of the visibility offsets cannot be met at most ``rx_fclk`` phases.
+     - medium
+     - Calibration takes the ``rx_align`` whose smaller clearance is largest, with at least one whole reported cycle.
+     - Bench runs ``phases`` (calibration at each phase).
+
+Findings answered without a change
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - finding
+     - reason
+   * - The cell limit of 100,000 allows 150,000 synthesized cells.
+     - It is a ceiling at twice the estimate, because synthesis settings alone move the count by half. Area is held by
+       ``NUM_UNITS``, set from the trial count, and by the utilization at the fixed outline.
+   * - ``clk_core`` skew and insertion as goals on the sign-off figures.
+     - Those figures count registers only and leave out the macros' clock pins, so our own script measures skew and
+       insertion over every sink.

@@ -1,0 +1,180 @@
+Rajshahi-IM2C specification
+===========================
+
+Rajshahi-IM2C removes the second-order intermodulation (IM2) of the radio's own dual-band transmit leakage from one
+uplink stream. Each transmit sample gives twelve regressors, a streaming estimate is formed from them with twelve
+complex taps, and the estimate is subtracted from the receive sample paired with it by count. In the background the
+block captures 1,024 aligned samples, solves the least-squares problem for new taps by Cholesky factorization, and
+swaps the taps in at a snapshot boundary. The block is one flat level, ``im2c``, in ASAP7 at 1.0 GHz, with about 50,000
+instances and eight ``fakeram_256x64`` macros. The SoC carries four copies, one per receive chain.
+
+What is seen at the ports and registers is specified in the Rajshahi-IM2C interface document. This document is the
+plan behind it: data flow, arithmetic, schedule, clocking, resets, modes and floorplan.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   tx0_*, tx1_* --> tx_ingress --> regressor_builder --> cmac_array --------> canceller_out --> ul_*
+                    (strobe)       (one complex mult,   (4 units, reserved    (subtract,
+                        |           delay line)          slots, adder tree)    saturate)
+                        |               |                     ^    ^               ^
+                       nco              v                     |    |               |
+                                    snapshot <----------- solver   tap_bank        |
+                                   (6 macros)              |  (u_mat, u_fac)       |
+   rx_data, rx_frame --> rx_capture --> rx_fifo --> read control ------------------+
+   AHB --> ahb_bridge (hclk) --> regs (clk_core)
+
+Every unit in the sample rate runs on one sample strobe made in ``tx_ingress``. The strobe is each accepted transmit
+valid, and substitute strobes keep the rate through transmit gaps (Rajshahi-IM2C interface, Transmit reference). For
+every strobe the builder forms the base regressors of the transmit sample with one shared complex multiplier, the
+array multiplies the twelve regressors by the active taps in three reserved issue cycles, and the estimate reaches the
+subtractor 20 cycles after the sample was at the port. The receive word paired with the strobe is read from the FIFO
+``rx_align`` cycles after the strobe and meets the estimate at the subtractor.
+
+The remaining issue cycles of the array, 1.069 per sample period on average, belong to the solver. It reads the
+snapshot, accumulates the normal equations, factors them and writes new taps into the shadow bank.
+
+Units
+-----
+
+=====================  ===============================================================================================
+unit                   job
+=====================  ===============================================================================================
+``tx_ingress``         TX input registers, accept and drop rules, substitute strobes, strobe count
+``nco``                32-bit phase accumulator, cosine and sine of each strobe's phase
+``regressor_builder``  shared 16x16 complex multiplier, base words ``a``, ``b`` and ``c``
+``cmac``               complex multiply-accumulate, 24x24-bit operands, 48-bit streaming and background accumulators
+``cmac_array``         ``NUM_UNITS`` copies of ``cmac``, regressor delay line, reserved slots, adder tree and rounding
+``tap_bank``           active and shadow taps, swap at a snapshot boundary
+``rx_capture``         DDR capture of 16 lanes and the frame lane on ``rx_fclk``
+``rx_fifo``            8 x 33-bit asynchronous FIFO with Gray pointers
+``rx_read_ctrl``       read instants, start fill, underflow, realignment, visibility and fill reports
+``canceller_out``      estimate register, subtract, saturate, output register
+``snapshot``           capture of 1,024 pairs into six macros and read-back for the solver
+``scheduler``          update start and abort, background grants, snapshot boundaries, tap swap requests
+``solver``             accumulation passes, normalization, loading, Cholesky, substitutions, tap write
+``rsqrt``              reciprocal square root of the Cholesky pivots
+``ahb_bridge``         AHB-Lite slave in ``hclk`` with a request and acknowledge crossing
+``regs``               register file in ``clk_core``
+``reset_ctrl``         reset synchronizers of both domains and the scan bypass
+wrappers               ``sram_256x64``, ``clock_gate``, ``sync_cell`` and ``reset_sync``, the only kit cells named
+=====================  ===============================================================================================
+
+``NUM_UNITS`` sets most of the area. Four units are planned and four to six are accepted; units beyond the fourth take
+no reserved slots and work for the solver in every cycle.
+
+Memories
+--------
+
+================================  ===============================================================
+macro instances                   contents
+================================  ===============================================================
+``u_tx_snap0`` to ``u_tx_snap3``  base words of snapshot sample n in macro n mod 4 at address n/4
+``u_rx_snap0``, ``u_rx_snap1``    receive words y of the snapshot, two to a 64-bit word
+``u_mat``                         R and p after block normalization
+``u_fac``                         the factor L, the reciprocal pivots and the forward solution z
+================================  ===============================================================
+
+The kit model drives X on ``rd_out`` in any cycle with ``ce_in`` low, so read data is taken into a register only in the
+cycle after a read. Each word is written once per capture, because the kit model ORs a write into the stored word. The
+Liberty view is typical only (218 ps clock to output, 50 ps setup and hold), so every SRAM timing figure is an estimate
+and carries a 10% derate.
+
+Latency
+-------
+
+Both latencies are fixed pipelines with no handshakes, so they do not depend on the FIFO fill, the forwarded-clock
+phase or the history of resets.
+
+==================================================  ======
+TX reference port to subtractor                     cycles
+==================================================  ======
+input register, accept decision, strobe             3
+builder, the rotated product is the last regressor  7
+transport to the array                              1
+three reserved slots, multiplier, last accumulate   7
+adder tree, rounding, transport to the subtractor   2
+total, against 22 allowed                           20
+==================================================  ======
+
+=================================  ======
+RX FIFO read instant to east port  cycles
+=================================  ======
+FIFO read register                 1
+transport east                     2
+subtract and saturate              1
+output register                    1
+total, against 8 allowed           5
+=================================  ======
+
+The TX latency is seen at the ports as ``rx_align + 6``, since the subtractor takes the receive word 3 cycles after its
+read instant and the strobe comes 3 cycles after the port. With the estimate at the subtractor 20 cycles after the
+port, ``rx_align`` of 14 to 16 pairs each word with its own strobe's estimate (Rajshahi-IM2C interface, Pairing and
+latencies).
+
+Clocks, resets and modes
+------------------------
+
+============  =================================  ========  ==========================
+clock         source                             period    setup and hold uncertainty
+============  =================================  ========  ==========================
+``clk_core``  chip PLL, south edge, centre       1.000 ns  30 ps, 8 ps
+``rx_fclk``   transceiver, south edge, west end  4.069 ns  100 ps, 8 ps
+``hclk``      SoC fabric, south edge             4.000 ns  100 ps, 8 ps
+============  =================================  ========  ==========================
+
+The three clocks are asynchronous to each other. Every crossing is a two-stage synchronizer, a Gray-coded pointer or a
+handshake with held data. ``rst_core_n`` and ``rx_rst_n`` are asserted asynchronously and released through
+``reset_sync``. Each reset synchronizer is followed by two plain synchronizer stages, and only their output resets the
+domain, so the asynchronous assertion edge never reaches flops with synchronous reset in the middle of a cycle. Flops
+use synchronous reset because no ASAP7 scan flop has an asynchronous one. ``hresetn`` arrives released on ``hclk`` and
+resets the bridge as it is, so a transfer in the first cycle after its release is served.
+
+The modes are ``func`` and ``shift``. In ``shift`` all three clocks run at 100 MHz from their ports, ``scan_en`` and
+``scan_mode`` are held at 1, clock gates pass their clocks through the test enable, and the reset synchronizers are
+bypassed. Chains never mix clocks: eight chains in ``clk_core``, one in ``hclk``, one in ``rx_fclk`` with its
+falling-edge flops first. No chain ends on a synchronizer's first stage.
+
+Receive lane budget
+-------------------
+
+The lanes are valid from 200 ps before to 200 ps after each edge at the pins, so the input delay against the pin is 0.2
+ns to 1.8345 ns on both edges of the 4.069 ns clock (half period 2.0345 ns). Setup has 200 ps minus the 100 ps
+uncertainty, 100 ps in all, for the capture flop's setup time and the data path minus the clock insertion. Hold has 200
+ps minus 8 ps for the hold time and the clock insertion minus the data path. A short ``rx_fclk`` tree of about 100 ps
+with lane routes of equal length fits both at SS and FF. Each lane's pin-to-flop delay must lie within 40 ps of the
+group mean.
+
+Floorplan
+---------
+
+Data enters west and leaves east. The outline is the die, twice as long east-west as north-south.
+
+.. code-block:: text
+
+    north: AHB pins                     +----------+
+    +-----------------------------------| mat  fac |--------+
+    | builder   scheduler   regs         +----------+  solver|
+    | nco        cmac array (middle band)      rsqrt   taps  |  east:
+    | tx_ingress                                  adder tree |  ul_*
+    |          +--------+--------+--------+       subtract   |
+    | capture  |tx0  tx1|tx2  tx3|rx0  rx1|      out regs    |
+    +----------+--------+--------+--------+------------------+
+      south: rx_fclk (west end), clk_core, hclk, resets, scan
+
+The six snapshot macros stand upright along the south edge in three facing pairs, one of each pair mirrored, so each
+pair's pins face a shared channel of about 12 um that holds their address, write and read registers. ``u_mat`` and
+``u_fac`` form a fourth pair at the north edge above the solver. Macros are flush with the core edge and have 2 um
+halos. The capture column and the FIFO write side sit in a fence at the south-west corner next to the lanes. Signals
+route on M1 to M7. The power mesh is on M8 and M9 with followpin rails on M1 and M2, and a macro grid reaches every
+macro's M4 supply pins. Supply block pins are on M9.
+
+The eight macros take 8 x 16.72 x 42 um = 5,618 um2. The core area follows from the trial synthesis at 54% utilization
+(standard cells, taps and macros over the core area), and the outline is frozen at RTL freeze.
+
+Status
+------
+
+The RTL is not frozen yet. The figures of the trial synthesis and placement stand in the project's run records.
