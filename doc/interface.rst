@@ -84,21 +84,30 @@ has passed the two-stage synchronizer. The core side pairs words with strobes by
   a second read one cycle later takes the paired word, whose output follows one cycle after the first. One word too few:
   that strobe reads nothing and produces no output. Either case is counted in ``TX_EVENTS``. This keeps the pairing equal to that of a stream started with transmit running.
 
-The block reports where in the sample period words become visible, as the number of cycles from the last strobe to the
-cycle in which the word becomes visible (``VISIBLE``, least and most since the last clear). Calibration chooses
-``rx_align`` so that the read instant is at least one reported cycle clear of every visibility offset, choosing the
-value whose smaller clearance is largest, and within the pairing window below.
+The block reports where in the sample period words become visible. ``VISIBLE`` bit k is set once a word has become
+visible k cycles after the last strobe (0 in the strobe's own cycle) since the last clear. The start decision is taken
+at a read instant, so calibration chooses ``rx_align`` within the pairing window such that the read instant never falls
+in a cycle whose offset from the last strobe is a set bit of ``VISIBLE``, and among those the value farthest from the
+set bits. The read instant's offset from the last strobe before it follows from the strobe pattern, which the radio
+knows: with samples 4 cycles apart it is ``(rx_align - 12) mod 4``, and a 5-cycle interval among the three before the
+read instant takes one cycle off. Example: with bits 2 and 3 set, ``rx_align`` 14, 15, 18 and 19 are excluded, and 16
+(offset 0) and 17 (offset 1) each stay one cycle clear.
 
 Latencies, defined from port events:
 
 * ``rx_latency_cycles``: from the read instant (strobe cycle plus ``rx_align``) to the cycle in which the output word is
   on the ``ul_*`` ports with ``ul_valid`` high: 5 cycles, constant.
-* ``tx_latency_cycles``: from the cycle in which the transmit sample is at the ``tx*`` ports to the cycle in which the
-  subtractor takes the receive word paired with it, which is the cycle of its ``ul_valid`` pulse minus 2. It equals
-  ``rx_align + 6``. The estimate of a strobe reaches the subtractor 20 cycles after its sample is at the port, so
-  ``rx_align`` must be at least 14 for a word to meet its own strobe's estimate, and at most 16 so that a strobe that
-  follows 3 cycles later has not yet replaced it. With ``rx_align = 13`` every word meets the previous strobe's
-  estimate. The legal pairing window is therefore 14 to 16, giving a TX latency of 20 to 22 cycles.
+* ``tx_latency_cycles``: from the cycle in which the transmit sample is at the ``tx*`` ports to the first cycle in
+  which the subtractor can take a receive word with that sample's estimate. The subtractor takes a word 3 cycles after
+  its read instant, which is 2 cycles before its ``ul_valid`` pulse, and a strobe comes 3 cycles after its sample is at
+  the port, so the figure is ``6 +`` the smallest ``rx_align`` at which words meet their own strobe's estimate. The
+  estimate of a strobe reaches the subtractor 20 cycles after its sample is at the port, so that smallest value is 14.
+  With ``rx_align = 13`` every word meets the previous strobe's estimate.
+
+The subtractor holds the last two estimates with their strobe numbers and takes the one of the strobe that read the
+word. A word therefore meets its own estimate for any ``rx_align`` from 14 to 19 (the pairing window), since the
+estimate of the second strobe after it arrives at least 6 cycles later. The calibrated value moves the read instant
+but not the TX latency.
 
 Both figures are fixed by the pipeline and do not depend on the FIFO fill, the phase of ``rx_fclk`` or the history of
 resets.
@@ -166,7 +175,7 @@ offset      name                access  reset           fields
 0x010       ``NCO_FREQ``        RW      0               32-bit phase step per strobe
 0x014       ``ALIGN``           RW      0x0000040F      [4:0] rx_align, [10:8] start_fill (1 to 5; 0 acts as 1)
 0x018       ``SOLVE``           RW      0x0000010C      [4:0] load_shift, [31:8] pivot_min
-0x01C       ``VISIBLE``         R       0x0000000F      [3:0] least, [11:8] most visibility offset since clear
+0x01C       ``VISIBLE``         R       0               [7:0] visibility offsets seen since clear, bit k for offset k
 0x020       ``FILL``            R       0x00000F00      [3:0] now, [11:8] least, [19:16] most fill since clear
 0x024       ``FIFO_EVENTS``     R       0               [15:0] overflows, [31:16] underflows
 0x028       ``TX_EVENTS``       R       0               [15:0] dropped samples, [31:16] alignment fixes
@@ -177,8 +186,8 @@ offset      name                access  reset           fields
 0x204+8i    ``SHADOW_IM[i]``    RW      0               shadow tap i, imaginary part
 ==========  ==================  ======  ==============  =====================================================
 
-Counters saturate at all ones. ``CMD.clear_stats`` clears the counters, the least and most figures of ``VISIBLE`` and
-``FILL``, and nothing else. An event in the cycle of ``clear_stats`` counts one. An event in the cycle of a W1C write
+Counters saturate at all ones. ``CMD.clear_stats`` clears the counters, ``VISIBLE``, the least and most figures of
+``FILL``, and nothing else. Visibility offsets above 7 set bit 7. An event in the cycle of ``clear_stats`` counts one. An event in the cycle of a W1C write
 leaves its flag set. The least and most fill are tracked only while the stream runs. Shadow taps read back
 sign-extended like the active ones. Tap indexes 12 to 15 are unmapped. Tap index i is 3k for ``a`` at delay k, 3k+1 for ``b`` and 3k+2 for the cross product, k = 0..3.
 Taps have 16 fractional bits.
