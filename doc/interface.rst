@@ -214,8 +214,9 @@ pending swap
 Solver's shadow write and a software read of    The read returns the value held when the core takes the request. Each 32-bit
 a tap                                           word is read atomically; the two halves of a tap can come from either side
                                                 of a swap.
-Any transfer while ``rst_core_n`` is low, or    ERROR response, unless the core had already answered it. Such a
-pending when it falls                           transfer ends OKAY within 3 core and 4 ``hclk`` cycles of the fall, and a
-                                                read returns the value from before the reset.
+Any transfer while ``rst_core_n`` is low, or    ERROR response within 3 core and 6 ``hclk`` cycles of the fall, unless
+pending when it falls                           the core had already answered it. Such a transfer ends OKAY within 3
+                                                core and 4 ``hclk`` cycles of the fall, and a read returns the value from
+                                                before the reset.
 ``CTRL.auto_update`` cleared during an update   The running update completes. No further one starts.
 ==============================================  ===========================================================================
