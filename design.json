@@ -74,16 +74,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=phase_a",
-      "+test=phase_b",
-      "+test=phase_c",
-      "+test=align",
-      "+test=gaps",
-      "+test=resets",
-      "+test=release_phases",
-      "+test=bus",
-      "+test=idle_carrier"
+      "+test=workload +rx_phase_ps=2000",
+      "+test=phases +rx_phase_ps=1900",
+      "+test=phases +rx_phase_ps=1975",
+      "+test=phases +rx_phase_ps=2050",
+      "+test=align_short +rx_phase_ps=2000",
+      "+test=gaps +rx_phase_ps=2000",
+      "+test=resets +rx_phase_ps=2000",
+      "+test=idle_start +rx_phase_ps=2000",
+      "+test=release_phases +rx_phase_ps=2000",
+      "+test=host +rx_phase_ps=2000",
+      "+test=idle +rx_phase_ps=2000"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,1885 @@
+// Self-checking top-level testbench of the IM2 canceller
+`timescale 1ns/1ps
+
+module im2c_tb;
+
+  // Transmit slots lie on the 3125/768 grid of the radio timebase, slot 0 in core cycle SLOT_BASE
+  localparam int SLOT_NUM = 3125;
+  localparam int SLOT_DEN = 768;
+  localparam longint SLOT_BASE = 64;
+  localparam int PERIOD = 1024;
+  localparam int TABLES = 2;
+  localparam int SETS = 10;
+  localparam int MASKS = 16;
+  localparam int RX_LATENCY = 5;
+  localparam int RX_RING = 1 << 17;
+  localparam int STROBE_RING = 1 << 14;
+  localparam int CYCLE_RING = 1 << 12;
+  localparam int AHB_TIMEOUT = 64;
+  localparam logic [32:0] NO_VALUE = 33'h1_0000_0000;
+
+  // registers
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_CMD = 12'h008;
+  localparam logic [11:0] REG_STATUS = 12'h00C;
+  localparam logic [11:0] REG_NCO_FREQ = 12'h010;
+  localparam logic [11:0] REG_ALIGN = 12'h014;
+  localparam logic [11:0] REG_SOLVE = 12'h018;
+  localparam logic [11:0] REG_VISIBLE = 12'h01C;
+  localparam logic [11:0] REG_FILL = 12'h020;
+  localparam logic [11:0] REG_FIFO_EVENTS = 12'h024;
+  localparam logic [11:0] REG_TX_EVENTS = 12'h028;
+  localparam logic [11:0] REG_UPDATES = 12'h02C;
+  localparam logic [11:0] REG_TAP = 12'h100;
+  localparam logic [11:0] REG_SHADOW = 12'h200;
+
+  localparam logic [31:0] CMD_UPDATE_START = 32'h1;
+  localparam logic [31:0] CMD_UPDATE_ABORT = 32'h2;
+  localparam logic [31:0] CMD_CLEAR_STATS = 32'h4;
+  localparam logic [31:0] CMD_SWAP_TAPS = 32'h8;
+
+  // case parameters
+  localparam int P_NCO_FREQ = 0;
+  localparam int P_NCO_SLOT = 1;
+  localparam int P_SOLVE_FIRST = 2;
+  localparam int P_SOLVE_COUNT = 3;
+  localparam int P_SOLVE2_FIRST = 4;
+  localparam int P_SOLVE2_COUNT = 5;
+  localparam int P_OUTCOME = 16;
+
+  // ports
+  logic        clk_core = 1'b0;
+  logic        hclk = 1'b0;
+  logic        rx_fclk = 1'b0;
+  logic        rst_core_n = 1'b0;
+  logic        rx_rst_n = 1'b0;
+  logic        hresetn = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [9:0]  scan_in = '0;
+  wire  [9:0]  scan_out;
+  logic [15:0] rx_data = '0;
+  logic        rx_frame = 1'b0;
+  logic [15:0] tx0_i = '0;
+  logic [15:0] tx0_q = '0;
+  logic        tx0_valid = 1'b0;
+  logic [15:0] tx1_i = '0;
+  logic [15:0] tx1_q = '0;
+  logic        tx1_valid = 1'b0;
+  wire  [15:0] ul_i;
+  wire  [15:0] ul_q;
+  wire         ul_valid;
+  wire         ul_frame;
+  logic        hsel = 1'b0;
+  logic [11:0] haddr = '0;
+  logic [1:0]  htrans = 2'b00;
+  logic        hwrite = 1'b0;
+  logic [2:0]  hsize = 3'd2;
+  logic [2:0]  hburst = 3'd0;
+  logic [3:0]  hprot = 4'b0011;
+  logic        hmastlock = 1'b0;
+  logic [31:0] hwdata = '0;
+  wire         hready;
+  wire  [31:0] hrdata;
+  wire         hreadyout;
+  wire         hresp;
+
+  // single slave, so the bus ready is the slave's own
+  assign hready = hreadyout;
+
+  im2c dut (
+    .clk_core(clk_core),
+    .hclk(hclk),
+    .rx_fclk(rx_fclk),
+    .rst_core_n(rst_core_n),
+    .rx_rst_n(rx_rst_n),
+    .hresetn(hresetn),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .rx_data(rx_data),
+    .rx_frame(rx_frame),
+    .tx0_i(tx0_i),
+    .tx0_q(tx0_q),
+    .tx0_valid(tx0_valid),
+    .tx1_i(tx1_i),
+    .tx1_q(tx1_q),
+    .tx1_valid(tx1_valid),
+    .ul_i(ul_i),
+    .ul_q(ul_q),
+    .ul_valid(ul_valid),
+    .ul_frame(ul_frame),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hburst(hburst),
+    .hprot(hprot),
+    .hmastlock(hmastlock),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hrdata(hrdata),
+    .hreadyout(hreadyout),
+    .hresp(hresp)
+  );
+
+  // run settings
+  string  test_name = "workload";
+  real    core_period_ns = 1.0;
+  longint core_fs = 1000000;
+  int     rx_phase_ps = 1100;
+  int     release_offset = 0;
+  int     failures = 0;
+  int     notes_checked = 0;
+
+  // case tables
+  logic [71:0] tx_table [TABLES * PERIOD];
+  logic [33:0] rx_table [TABLES * PERIOD];
+  logic [47:0] tap_table [SETS * 12];
+  logic [32:0] est_table [SETS * TABLES * MASKS * PERIOD];
+  logic [31:0] param_table [64];
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= 40) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  function automatic longint slot_cycle(longint slot);
+    return SLOT_BASE + (slot * SLOT_NUM + SLOT_DEN - 1) / SLOT_DEN;
+  endfunction
+
+  function automatic longint ceil_ticks(longint count);
+    return (count * SLOT_NUM + SLOT_DEN - 1) / SLOT_DEN;
+  endfunction
+
+  function automatic int wrap_index(longint value);
+    return int'(((value % PERIOD) + PERIOD) % PERIOD);
+  endfunction
+
+  function automatic logic [15:0] sat_sub(logic [15:0] y, logic [15:0] d);
+    int difference;
+    difference = int'($signed(y)) - int'($signed(d));
+    if (difference > 32767) begin
+      return 16'h7FFF;
+    end
+    if (difference < -32768) begin
+      return 16'h8000;
+    end
+    return difference[15:0];
+  endfunction
+
+  // ------------------------------------------------------------------
+  // clocks
+  // ------------------------------------------------------------------
+
+  longint cycle = -1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    core_fs = longint'(core_period_ns * 1.0e6 + 0.5);
+    forever begin
+      #(core_period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  // hclk runs 0.1% slow of 4 core periods so its phase against clk_core sweeps
+  initial begin
+    #(0.37 * core_period_ns);
+    forever begin
+      #(2.002 * core_period_ns);
+      hclk = ~hclk;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // receive lanes: rx_fclk from the shared reference, data center-aligned
+  // ------------------------------------------------------------------
+
+  longint rx_shift = 0;
+  int     rx_tab = 0;
+  bit     rx_clock_on = 1'b1;
+  longint rx_latest = -100;
+  logic [33:0] rx_record [RX_RING];
+  longint rx_origin_fs;
+
+  function automatic longint rx_quarter_fs(longint quarter);
+    return rx_origin_fs + (quarter * SLOT_NUM * core_fs) / (4 * SLOT_DEN);
+  endfunction
+
+  // first word whose rising edge at the pins is at or after a time
+  function automatic longint rx_word_after(real time_ns);
+    longint word;
+    word = (longint'(time_ns * 1.0e6) - rx_origin_fs) * 4 * SLOT_DEN / (4 * SLOT_NUM * core_fs);
+    while (rx_quarter_fs(4 * word) < longint'(time_ns * 1.0e6)) begin
+      word++;
+    end
+    return word;
+  endfunction
+
+  task automatic wait_until_fs(longint target_fs);
+    longint now_ps;
+    longint delay_ps;
+    now_ps = longint'($realtime * 1000.0 + 0.5);
+    delay_ps = target_fs / 1000 - now_ps;
+    if (delay_ps > 0) begin
+      #(real'(delay_ps) / 1000.0);
+    end
+  endtask
+
+  initial begin : radio_receive
+    logic [33:0] word;
+    void'($value$plusargs("rx_phase_ps=%d", rx_phase_ps));
+    #0;
+    rx_origin_fs = (2 * SLOT_BASE + 1) * core_fs / 2 + longint'(rx_phase_ps) * 1000;
+    for (longint m = -12; ; m++) begin
+      word = rx_table[rx_tab * PERIOD + wrap_index(m - rx_shift)];
+      if ($isunknown(word)) begin
+        word = '0;
+      end
+      rx_record[m & (RX_RING - 1)] = word;
+      rx_latest = m;
+      wait_until_fs(rx_quarter_fs(4 * m - 1));
+      rx_data = word[31:16];
+      rx_frame = word[32];
+      wait_until_fs(rx_quarter_fs(4 * m));
+      if (rx_clock_on) begin
+        rx_fclk = 1'b1;
+      end
+      wait_until_fs(rx_quarter_fs(4 * m + 1));
+      rx_data = word[15:0];
+      rx_frame = word[33];
+      wait_until_fs(rx_quarter_fs(4 * m + 2));
+      rx_fclk = 1'b0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // transmit reference and the strobe model
+  // ------------------------------------------------------------------
+
+  bit     tx_on = 1'b0;
+  bit     tx1_mute = 1'b0;
+  int     tx_tab = 0;
+  longint next_slot = 0;
+  longint gap_first[$];
+  longint gap_last[$];
+  longint close_cycle[$];
+  logic [31:0] noise = 32'h1D872B41;
+
+  // offers by cycle P
+  bit     offer_valid [CYCLE_RING];
+  longint offer_slot [CYCLE_RING];
+  longint offer_tag [CYCLE_RING];
+  int     offer_tab [CYCLE_RING];
+
+  // strobes by index (slot number) and by cycle
+  longint strobe_cycle [STROBE_RING];
+  bit     strobe_carries [STROBE_RING];
+  int     strobe_tab [STROBE_RING];
+  longint strobe_at_cycle [CYCLE_RING];
+  longint strobe_at_tag [CYCLE_RING];
+  longint output_of_strobe [STROBE_RING];
+
+  bit     model_known = 1'b0;
+  longint last_valid_cycle;
+  longint last_valid_index;
+  longint last_sub_cycle;
+  longint ticks_since;
+  longint next_tick;
+  longint model_cycle;
+  int     drops_seen_model = 0;
+  bit     drops_exact = 1'b1;
+  int     substitute_count = 0;
+  int     zero_estimate_checks = 0;
+
+  function automatic bit in_gap(longint slot);
+    foreach (gap_first[index]) begin
+      if (slot >= gap_first[index] && slot <= gap_last[index]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void record_strobe(longint index, longint at, bit carries, int tab);
+    strobe_cycle[index & (STROBE_RING - 1)] = at;
+    strobe_carries[index & (STROBE_RING - 1)] = carries;
+    strobe_tab[index & (STROBE_RING - 1)] = tab;
+    output_of_strobe[index & (STROBE_RING - 1)] = -1;
+    strobe_at_cycle[at & (CYCLE_RING - 1)] = index;
+    strobe_at_tag[at & (CYCLE_RING - 1)] = at;
+  endfunction
+
+  function automatic longint strobe_index_at(longint at);
+    if (at < 0 || strobe_at_tag[at & (CYCLE_RING - 1)] != at) begin
+      return -1;
+    end
+    return strobe_at_cycle[at & (CYCLE_RING - 1)];
+  endfunction
+
+  // One cycle of the accept and substitute rules, on the strobe timeline
+  function automatic void model_step(longint at);
+    longint offered;
+    bit     offer;
+    bit     tick;
+    bit     accept;
+    longint ticks_before;
+    ticks_before = ticks_since;
+    offered = at - 3;
+    offer = offered >= 0 && offer_tag[offered & (CYCLE_RING - 1)] == offered && offer_valid[offered & (CYCLE_RING - 1)];
+    tick = at == next_tick;
+    accept = offer && (at - last_valid_cycle >= 4) && (at - last_sub_cycle >= 3);
+    if (accept) begin
+      if (offer_slot[offered & (CYCLE_RING - 1)] < 0) begin
+        fail("stimulus error: a deliberately close offer is accepted by the model");
+      end
+      last_valid_index = offer_slot[offered & (CYCLE_RING - 1)];
+      last_valid_cycle = at;
+      ticks_since = 0;
+      next_tick = at + ceil_ticks(1);
+      record_strobe(last_valid_index, at, 1'b1, offer_tab[offered & (CYCLE_RING - 1)]);
+      strobe_after_sub[last_valid_index & (STROBE_RING - 1)] = ticks_before > 0;
+    end else if (tick) begin
+      ticks_since++;
+      last_sub_cycle = at;
+      next_tick = last_valid_cycle + ceil_ticks(ticks_since + 1);
+      record_strobe(last_valid_index + ticks_since, at, 1'b0, tx_tab);
+      substitute_count++;
+    end
+    if (offer && !accept) begin
+      drops_seen_model++;
+    end
+    model_cycle = at;
+  endfunction
+
+  // Drive cycle c of the transmit ports
+  function automatic void drive_transmit(longint at);
+    logic [71:0] entry;
+    bit          valid0;
+    bit          valid1;
+    bit          close;
+    longint      slot;
+    noise = {noise[30:0], noise[31] ^ noise[21] ^ noise[1] ^ noise[0]};
+    valid0 = 1'b0;
+    valid1 = 1'b0;
+    slot = -1;
+    entry = '0;
+    while (slot_cycle(next_slot) < at) begin
+      next_slot++;
+    end
+    close = close_cycle.size() > 0 && close_cycle[0] == at;
+    if (close) begin
+      void'(close_cycle.pop_front());
+    end
+    if (slot_cycle(next_slot) == at) begin
+      slot = next_slot;
+      entry = tx_table[tx_tab * PERIOD + wrap_index(slot)];
+      if (tx_on && !in_gap(slot) && !$isunknown(entry)) begin
+        valid0 = entry[64];
+        valid1 = entry[65] && !tx1_mute;
+      end
+      next_slot++;
+    end
+    if (close) begin
+      valid0 = 1'b1;
+      slot = -1;
+    end
+    tx0_valid <= valid0;
+    tx1_valid <= valid1;
+    tx0_i <= valid0 && !close ? entry[63:48] : noise[15:0];
+    tx0_q <= valid0 && !close ? entry[47:32] : noise[31:16];
+    tx1_i <= valid1 ? entry[31:16] : noise[23:8];
+    tx1_q <= valid1 ? entry[15:0] : ~noise[15:0];
+    offer_tag[at & (CYCLE_RING - 1)] = at;
+    offer_valid[at & (CYCLE_RING - 1)] = (valid0 || valid1) && rst_core_n;
+    offer_slot[at & (CYCLE_RING - 1)] = slot;
+    offer_tab[at & (CYCLE_RING - 1)] = tx_tab;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // scoreboard
+  // ------------------------------------------------------------------
+
+  int     rx_align = 15;
+  int     rx_align_old = 15;
+  int     start_fill = 4;
+  int     pairing = 0;
+  bit     pairing_known = 1'b0;
+  int     pairing_shift = 0;
+  longint last_word = -1000;
+  longint last_strobe = -1000;
+  longint last_output = -1000;
+  bit     restart_pending = 1'b0;
+  longint restart_first_word = -1000;
+  longint restart_deadline = -1;
+  bit     stream_start_known = 1'b0;
+  longint stream_start = 0;
+  bit     taps_cleared = 1'b0;
+  bit     align_late = 1'b0;
+  bit     previous_estimate = 1'b0;
+  bit     previous_next = 1'b0;
+  bit     pairing_relearn = 1'b0;
+  bit     pairing_from_sync = 1'b0;
+  bit     clip_watch = 1'b0;
+  int     clipped = 0;
+  longint start_output = -1;
+  bit     strobe_after_sub [STROBE_RING];
+  int     outputs_checked = 0;
+  int     outputs_unchecked = 0;
+  int     starts_seen = 0;
+
+  // tap sets in force, by strobe index
+  longint set_from[$];
+  int     set_id[$];
+  longint either_until = -1;
+  int     either_set = 0;
+
+  // update detection
+  bit     update_watch = 1'b0;
+  longint update_capture = -1;
+  int     update_candidates[$];
+  longint update_first_output = -1;
+  longint update_swap_output = -1;
+  int     update_set = -1;
+
+  // pending sync after a core reset
+  bit     sync_pending = 1'b0;
+  longint sync_output;
+  longint sync_word;
+  longint sync_index;
+
+  // latency figures
+  int     rx_latency_figure = -1;
+  int     tx_latency_figure = -1;
+  int     latency_samples = 0;
+
+  // output stage
+  logic [15:0] held_i;
+  logic [15:0] held_q;
+  logic        held_frame;
+  bit          held_valid = 1'b0;
+  longint      core_reset_at = -1;
+  longint      rx_reset_at = -1;
+  bit          stream_checks = 1'b0;
+
+  function automatic int set_for(longint index);
+    int result;
+    result = 0;
+    foreach (set_from[position]) begin
+      if (index >= set_from[position]) begin
+        result = set_id[position];
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic bit is_boundary(longint index);
+    return stream_start_known && (((index - stream_start) % PERIOD) + PERIOD) % PERIOD == 0;
+  endfunction
+
+  // Estimate of strobe index under a tap set; bit 32 set when the model has no value for it
+  function automatic logic [32:0] estimate_of(longint index, int set);
+    int mask;
+    int tab;
+    logic [32:0] value;
+    if (set == 0 || taps_cleared) begin
+      return '0;
+    end
+    mask = 0;
+    tab = strobe_tab[index & (STROBE_RING - 1)];
+    for (int delay = 0; delay < 4; delay++) begin
+      longint earlier;
+      earlier = index - delay;
+      if (strobe_cycle[earlier & (STROBE_RING - 1)] >= 0 && strobe_carries[earlier & (STROBE_RING - 1)]
+          && strobe_index_at(strobe_cycle[earlier & (STROBE_RING - 1)]) == earlier) begin
+        mask |= 1 << delay;
+        if (strobe_tab[earlier & (STROBE_RING - 1)] != tab) begin
+          return NO_VALUE;
+        end
+      end
+    end
+    if (mask == 0) begin
+      return '0;
+    end
+    value = est_table[((set * TABLES + tab) * MASKS + mask) * PERIOD + wrap_index(index)];
+    return value[32] === 1'b1 ? {1'b0, value[31:0]} : NO_VALUE;
+  endfunction
+
+  function automatic logic [32:0] expected_estimate(longint index);
+    longint source;
+    source = previous_estimate ? index - 1 : index;
+    return estimate_of(source, set_for(source));
+  endfunction
+
+  function automatic bit word_matches(logic [33:0] word, logic [32:0] estimate, logic [15:0] out_i,
+                                      logic [15:0] out_q, logic out_frame);
+    return sat_sub(word[31:16], estimate[31:16]) == out_i && sat_sub(word[15:0], estimate[15:0]) == out_q
+           && (word[32] && word[33]) == out_frame;
+  endfunction
+
+  function automatic string word_text(logic [33:0] word, logic [32:0] estimate);
+    return $sformatf("y=(%0d,%0d) d=(%0d,%0d) frame %0d expects (%0d,%0d)", $signed(word[31:16]),
+                     $signed(word[15:0]), $signed(estimate[31:16]), $signed(estimate[15:0]), word[32] && word[33],
+                     $signed(sat_sub(word[31:16], estimate[31:16])), $signed(sat_sub(word[15:0], estimate[15:0])));
+  endfunction
+
+  // Which nearby strobe's estimate met the word, for the latency figures
+  function automatic void measure_latency(longint at, longint word, longint index, logic [15:0] out_i,
+                                          logic [15:0] out_q, logic out_frame);
+    int     match_count;
+    longint matched;
+    logic [32:0] estimate;
+    logic [32:0] own;
+    int     rx_measured;
+    int     tx_measured;
+    match_count = 0;
+    matched = -1;
+    own = estimate_of(index, set_for(index));
+    if (own[32] || own == 0) begin
+      return;
+    end
+    for (longint candidate = index - 2; candidate <= index + 2; candidate++) begin
+      if (strobe_index_at(strobe_cycle[candidate & (STROBE_RING - 1)]) != candidate) begin
+        continue;
+      end
+      estimate = estimate_of(candidate, set_for(candidate));
+      if (!estimate[32] && word_matches(rx_record[word & (RX_RING - 1)], estimate, out_i, out_q, out_frame)) begin
+        match_count++;
+        matched = candidate;
+      end
+    end
+    if (match_count != 1 || !strobe_carries[matched & (STROBE_RING - 1)]) begin
+      return;
+    end
+    if (rx_align < 14 || rx_align > 16) begin
+      return;
+    end
+    tx_measured = int'(at - 2 - (strobe_cycle[matched & (STROBE_RING - 1)] - 3));
+    rx_measured = int'(at - (strobe_cycle[matched & (STROBE_RING - 1)] + rx_align));
+    latency_samples++;
+    if (rx_latency_figure < 0 && rx_align == 15) begin
+      rx_latency_figure = rx_measured;
+      tx_latency_figure = tx_measured;
+    end
+    if (rx_latency_figure >= 0 && rx_measured != rx_latency_figure) begin
+      fail($sformatf("rx_latency_cycles changed from %0d to %0d", rx_latency_figure, rx_measured));
+    end
+    if (tx_measured != rx_align + 6) begin
+      fail($sformatf("tx_latency_cycles is %0d at rx_align %0d, the interface gives rx_align + 6", tx_measured,
+                     rx_align));
+    end
+    if (rx_align == 15 && tx_measured != tx_latency_figure) begin
+      fail($sformatf("tx_latency_cycles changed from %0d to %0d", tx_latency_figure, tx_measured));
+    end
+  endfunction
+
+  // A new stream: find the first word by value and check the pairing
+  function automatic bit take_start(longint at, longint index, logic [15:0] out_i, logic [15:0] out_q,
+                                    logic out_frame);
+    logic [32:0] estimate;
+    longint found;
+    int     count;
+    previous_estimate = previous_next;
+    estimate = expected_estimate(index);
+    if (estimate[32]) begin
+      estimate = '0;
+    end
+    found = -1;
+    count = 0;
+    for (longint word = last_word + 1; word <= rx_latest; word++) begin
+      if (word_matches(rx_record[word & (RX_RING - 1)], estimate, out_i, out_q, out_frame)) begin
+        found = word;
+        count++;
+      end
+    end
+    if (count != 1) begin
+      return 1'b0;
+    end
+    if (restart_first_word > -1000 && (found < restart_first_word || found > restart_first_word + 6)) begin
+      fail($sformatf("first word after the restart is %0d, expected %0d to %0d (words lost or replayed)", found,
+                     restart_first_word, restart_first_word + 6));
+    end
+    if (restart_first_word > -1000) begin
+      $display("NOTE first word after the restart is %0d words after the release", found - restart_first_word);
+    end
+    if (pairing_known && pairing_relearn) begin
+      if (found - index - pairing > 1 || found - index - pairing < -1) begin
+        fail($sformatf("pairing moved from %0d to %0d with rx_align", pairing, found - index));
+      end
+      if (found - index != pairing) begin
+        $display("NOTE pairing %0d at rx_align %0d", found - index, rx_align);
+      end
+      pairing = int'(found - index);
+      pairing_shift = 0;
+    end else if (pairing_known && found - index != pairing + pairing_shift) begin
+      fail($sformatf("pairing after restart is %0d, expected %0d", found - index, pairing + pairing_shift));
+    end
+    if (!pairing_known) begin
+      pairing = int'(found - index);
+      pairing_known = 1'b1;
+      pairing_shift = 0;
+      $display("NOTE stream pairs receive word n+%0d with strobe n", pairing);
+    end else begin
+      pairing = pairing + pairing_shift;
+      pairing_shift = 0;
+    end
+    pairing_relearn = 1'b0;
+    stream_start = index;
+    stream_start_known = 1'b1;
+    start_output = at;
+    restart_pending = 1'b0;
+    restart_first_word = -1000;
+    starts_seen++;
+    last_word = found;
+    return 1'b1;
+  endfunction
+
+  function automatic void check_output(longint at, logic [15:0] out_i, logic [15:0] out_q, logic out_frame);
+    longint index;
+    longint read_at;
+    longint word;
+    logic [32:0] estimate;
+    logic [32:0] other;
+    int     set;
+    bit     done;
+
+    longint last_output_before;
+    last_output_before = last_output;
+    if (!model_known && at - last_output < 4 && !(at - last_output == 1 || at - last_output == 3)) begin
+      fail($sformatf("ul_valid pulses %0d cycles apart", at - last_output));
+    end
+    if (clip_watch && (out_i == 16'h7FFF || out_i == 16'h8000 || out_q == 16'h7FFF || out_q == 16'h8000)) begin
+      clipped++;
+    end
+
+    // read strobe, with the align in force
+    read_at = at - RX_LATENCY - rx_align;
+    index = strobe_index_at(read_at);
+
+    // free-running after a core reset: words only, until a transmit slot reads one
+    if (!model_known) begin
+      longint offered;
+      longint replay_end;
+      if (!taps_cleared) begin
+        fail("strobe model lost while taps are active");
+      end
+      if (restart_pending || last_word < -999) begin
+        done = 1'b0;
+        for (longint candidate = last_word + 1; candidate <= rx_latest; candidate++) begin
+          if (!done && word_matches(rx_record[candidate & (RX_RING - 1)], '0, out_i, out_q, out_frame)) begin
+            word = candidate;
+            done = 1'b1;
+          end
+        end
+        if (!done) begin
+          fail($sformatf("output (%0d,%0d) matches no receive word after %0d", $signed(out_i), $signed(out_q),
+                         last_word));
+          last_output = at;
+          return;
+        end
+        if (restart_first_word > -1000 && (word < restart_first_word || word > restart_first_word + 6)) begin
+          fail($sformatf("first word after the reset is %0d, expected %0d to %0d", word, restart_first_word,
+                         restart_first_word + 6));
+        end
+        if (restart_first_word > -1000) begin
+          $display("NOTE first word after the reset is %0d words after the release", word - restart_first_word);
+        end
+        restart_pending = 1'b0;
+        restart_first_word = -1000;
+        starts_seen++;
+        start_output = at;
+      end else begin
+        word = last_word + 1;
+        if (!word_matches(rx_record[word & (RX_RING - 1)], '0, out_i, out_q, out_frame)) begin
+          fail($sformatf("free-running output (%0d,%0d) is not word %0d, %s", $signed(out_i), $signed(out_q), word,
+                         word_text(rx_record[word & (RX_RING - 1)], '0)));
+        end
+      end
+      outputs_checked++;
+      last_word = word;
+      last_output = at;
+      offered = read_at - 3;
+      if (sync_pending) begin
+        if (at == sync_output + 1 && word == sync_word + 1 && pairing_from_sync) begin
+          pairing = pairing + 1;
+          $display("NOTE stream pairs receive word n+%0d with strobe n", pairing);
+        end
+        pairing_from_sync = 1'b0;
+        if (at == sync_output + 1 && word == sync_word + 1 && word - sync_index == pairing) begin
+          sync_pending = 1'b0;
+          model_known = 1'b1;
+          $display("NOTE realignment took one extra word");
+        end else if (sync_word - sync_index == pairing) begin
+          sync_pending = 1'b0;
+          model_known = 1'b1;
+        end else begin
+          fail($sformatf("pairing after the core reset is %0d, expected %0d", sync_word - sync_index, pairing));
+          sync_pending = 1'b0;
+          model_known = 1'b1;
+        end
+        if (model_known) begin
+          stream_start_known = start_output == sync_output;
+          stream_start = sync_index;
+          $display("NOTE strobes realigned at slot %0d, cycle %0d", sync_index, strobe_cycle[sync_index & (STROBE_RING - 1)]);
+        end
+        return;
+      end
+      if (offered >= 0 && offer_tag[offered & (CYCLE_RING - 1)] == offered && offer_valid[offered & (CYCLE_RING - 1)]
+          && offer_slot[offered & (CYCLE_RING - 1)] >= 0) begin
+        longint slot;
+        slot = offer_slot[offered & (CYCLE_RING - 1)];
+        for (longint earlier = slot - 4; earlier < slot; earlier++) begin
+          strobe_cycle[earlier & (STROBE_RING - 1)] = -1;
+        end
+        last_valid_index = slot;
+        last_valid_cycle = read_at;
+        last_sub_cycle = read_at - 100;
+        ticks_since = 0;
+        next_tick = read_at + ceil_ticks(1);
+        record_strobe(slot, read_at, 1'b1, offer_tab[offered & (CYCLE_RING - 1)]);
+        replay_end = model_cycle;
+        for (longint step = read_at + 1; step <= replay_end; step++) begin
+          model_step(step);
+        end
+        if (!pairing_known) begin
+          pairing = int'(word - slot);
+          pairing_known = 1'b1;
+          pairing_from_sync = 1'b1;
+          $display("NOTE stream pairs receive word n+%0d with strobe n", pairing);
+        end
+        sync_pending = 1'b1;
+        sync_output = at;
+        sync_word = word;
+        sync_index = slot;
+      end
+      return;
+    end
+
+    if (index < 0 && !restart_pending && last_word > -1000) begin
+      fail($sformatf("ul_valid with no strobe at its read instant (cycle %0d)", read_at));
+      last_output = at;
+      return;
+    end
+
+    if (restart_pending || last_word < -999) begin
+      // continuation of the old stream, or a start of a new one
+      longint old_index;
+      old_index = strobe_index_at(at - RX_LATENCY - rx_align_old);
+      estimate = old_index < 0 ? NO_VALUE : expected_estimate(old_index);
+      if (old_index >= 0 && !estimate[32] && last_word > -1000
+          && word_matches(rx_record[(last_word + 1) & (RX_RING - 1)], estimate, out_i, out_q, out_frame)
+          && (last_word + 1) - old_index == pairing) begin
+        word = last_word + 1;
+        last_word = word;
+        last_output = at;
+        outputs_checked++;
+        return;
+      end
+      index = strobe_index_at(read_at);
+      if (index < 0) begin
+        fail($sformatf("first output of a new stream has no strobe at its read instant (cycle %0d)", read_at));
+        last_output = at;
+        return;
+      end
+      if (!take_start(at, index, out_i, out_q, out_frame)) begin
+        fail($sformatf("output (%0d,%0d) at cycle %0d is neither the next word nor a new stream start",
+                       $signed(out_i), $signed(out_q), at));
+        last_output = at;
+        return;
+      end else begin
+        word = last_word;
+      end
+    end else begin
+      word = last_word + 1;
+      last_word = word;
+      if (word - index != pairing) begin
+        fail($sformatf("word %0d is paired with strobe %0d, pairing %0d expected", word, index, pairing));
+      end
+    end
+    last_output = at;
+    last_strobe = index;
+    output_of_strobe[index & (STROBE_RING - 1)] = at;
+
+    set = set_for(index);
+    estimate = expected_estimate(index);
+    if (at - last_output_before < 4 && !(at - last_output_before == 3 && !strobe_carries[(index - 1) & (STROBE_RING - 1)])) begin
+      fail($sformatf("ul_valid pulses %0d cycles apart", at - last_output_before));
+    end
+
+    // update swap: the first boundary that no longer matches the old taps
+    if (update_watch && is_boundary(index) && index >= update_capture + PERIOD) begin
+      if (!estimate[32] && !word_matches(rx_record[word & (RX_RING - 1)], estimate, out_i, out_q, out_frame)) begin
+        foreach (update_candidates[position]) begin
+          other = estimate_of(index, update_candidates[position]);
+          if (!other[32] && word_matches(rx_record[word & (RX_RING - 1)], other, out_i, out_q, out_frame)) begin
+            update_set = update_candidates[position];
+          end
+        end
+        if (update_set >= 0) begin
+          set_from.push_back(index);
+          set_id.push_back(update_set);
+          update_watch = 1'b0;
+          update_swap_output = at;
+          estimate = other;
+          estimate = estimate_of(index, update_set);
+          $display("NOTE new taps (set %0d) from strobe %0d, output cycle %0d", update_set, index, at);
+        end
+      end
+    end
+    if (index == update_capture) begin
+      update_first_output = at;
+    end
+
+    if (estimate[32]) begin
+      outputs_unchecked++;
+      return;
+    end
+
+    if (!word_matches(rx_record[word & (RX_RING - 1)], estimate, out_i, out_q, out_frame) && update_set >= 0
+        && set == update_set && at < update_swap_output + 2000) begin
+      // several solves can give the same first outputs: keep the one that still matches
+      foreach (update_candidates[position]) begin
+        other = estimate_of(index, update_candidates[position]);
+        if (!other[32] && word_matches(rx_record[word & (RX_RING - 1)], other, out_i, out_q, out_frame)) begin
+          update_set = update_candidates[position];
+          set_id[set_id.size() - 1] = update_set;
+          estimate = other;
+        end
+      end
+    end
+    if (!word_matches(rx_record[word & (RX_RING - 1)], estimate, out_i, out_q, out_frame)) begin
+      if (at <= either_until) begin
+        other = estimate_of(index, either_set);
+        if (!other[32] && word_matches(rx_record[word & (RX_RING - 1)], other, out_i, out_q, out_frame)) begin
+          outputs_checked++;
+          return;
+        end
+      end
+      fail($sformatf("word %0d strobe %0d set %0d: ul=(%0d,%0d) frame %0d, %s", word, index, set, $signed(out_i),
+                     $signed(out_q), out_frame, word_text(rx_record[word & (RX_RING - 1)], estimate)));
+      return;
+    end
+    outputs_checked++;
+    if (estimate == 0 && !strobe_carries[index & (STROBE_RING - 1)] && set != 0) begin
+      zero_estimate_checks++;
+    end
+    if (!previous_estimate) begin
+      measure_latency(at, word, index, out_i, out_q, out_frame);
+    end
+  endfunction
+
+  // per-cycle checks and stimulus
+  always @(posedge clk_core) begin
+    longint ended;
+    ended = cycle;
+
+    // outputs of the cycle that ends here
+    if (stream_checks) begin
+      if ($isunknown(ul_valid)) begin
+        fail("ul_valid is unknown");
+      end else if (ul_valid) begin
+        if (core_reset_at >= 0 && ended > core_reset_at + 2) begin
+          fail("ul_valid during the core reset");
+        end
+        if (rx_reset_at >= 0 && ended > rx_reset_at + 12) begin
+          fail("ul_valid during the receive reset");
+        end
+        if ($isunknown({ul_i, ul_q, ul_frame})) begin
+          fail("unknown ul_* with ul_valid");
+        end else begin
+          check_output(ended, ul_i, ul_q, ul_frame);
+        end
+        held_i = ul_i;
+        held_q = ul_q;
+        held_frame = ul_frame;
+        held_valid = core_reset_at < 0 && rx_reset_at < 0;
+      end else if (held_valid && core_reset_at < 0 && rx_reset_at < 0) begin
+        if (ul_i !== held_i || ul_q !== held_q || ul_frame !== held_frame) begin
+          fail("ul_i, ul_q or ul_frame changed between ul_valid pulses");
+          held_valid = 1'b0;
+        end
+      end
+      if (restart_deadline >= 0 && ended > restart_deadline && restart_pending) begin
+        fail("the stream did not restart in time");
+        restart_deadline = -1;
+      end
+    end
+
+    cycle = cycle + 1;
+    drive_transmit(cycle);
+    if (model_known || sync_pending) begin
+      model_step(cycle);
+    end else begin
+      model_cycle = cycle;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // AHB-Lite master
+  // ------------------------------------------------------------------
+
+  bit ahb_busy = 1'b0;
+  longint ahb_start_cycle;
+  longint ahb_end_cycle;
+
+  // One transfer, started right after an hclk edge
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input logic [2:0] size, output logic [31:0] read_data, output bit error);
+    int  waits;
+    bit  first_error;
+    ahb_busy = 1'b1;
+    ahb_start_cycle = cycle;
+    hsel <= 1'b1;
+    haddr <= address;
+    htrans <= 2'b10;
+    hwrite <= write;
+    hsize <= size;
+    waits = 0;
+    do begin
+      @(posedge hclk);
+      waits++;
+      if (waits > AHB_TIMEOUT) begin
+        fail("AHB address phase never accepted");
+        break;
+      end
+    end while (hready !== 1'b1);
+    hsel <= 1'b0;
+    htrans <= 2'b00;
+    hwrite <= 1'b0;
+    hwdata <= write ? data : 32'hDEAD_BEEF;
+    waits = 0;
+    first_error = 1'b0;
+    forever begin
+      @(posedge hclk);
+      if (hreadyout === 1'b1) begin
+        break;
+      end
+      if (hreadyout !== 1'b0) begin
+        fail("hreadyout unknown in a data phase");
+      end
+      first_error = hresp === 1'b1;
+      waits++;
+      if (waits > AHB_TIMEOUT) begin
+        fail($sformatf("AHB transfer to 0x%03h did not complete", address));
+        break;
+      end
+    end
+    read_data = hrdata;
+    error = hresp === 1'b1;
+    if (error && !first_error) begin
+      fail("ERROR response without its first cycle (hresp high, hreadyout low)");
+    end
+    if (!error && first_error) begin
+      fail("ERROR response dropped hresp in its second cycle");
+    end
+    if (hresp !== 1'b0 && hresp !== 1'b1) begin
+      fail("hresp unknown at the end of a transfer");
+    end
+    ahb_end_cycle = cycle;
+    ahb_busy = 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    @(posedge hclk);
+    ahb_transfer(1'b1, address, data, 3'd2, unused, error);
+    if (error) begin
+      fail($sformatf("write of 0x%08h to 0x%03h answered ERROR", data, address));
+    end
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    @(posedge hclk);
+    ahb_transfer(1'b0, address, 32'h0, 3'd2, data, error);
+    if (error) begin
+      fail($sformatf("read of 0x%03h answered ERROR", address));
+    end
+    if ($isunknown(data)) begin
+      fail($sformatf("read of 0x%03h returned unknown bits", address));
+    end
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
+                             input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (value & mask)) begin
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h", what, address, data,
+                     value, mask));
+    end
+  endtask
+
+  // idle bus: hreadyout high and hresp low
+  bit ahb_was_busy = 1'b1;
+
+  always @(posedge hclk) begin
+    if (!ahb_busy && !ahb_was_busy && hresetn && cycle > 200 && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
+      fail("idle AHB bus without hreadyout high and hresp low");
+    end
+    ahb_was_busy = ahb_busy;
+  end
+
+  // ------------------------------------------------------------------
+  // sequences
+  // ------------------------------------------------------------------
+
+  task automatic wait_cycles(input longint count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_cycle(input longint at);
+    while (cycle < at) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic wait_slot(input longint slot);
+    wait_cycle(slot_cycle(slot));
+  endtask
+
+  task automatic wait_started(input string what);
+    longint limit;
+    limit = cycle + 4000;
+    while ((restart_pending || !model_known || sync_pending || last_word < -999 || !stream_start_known)
+           && cycle < limit) begin
+      @(posedge clk_core);
+    end
+    if (cycle >= limit) begin
+      fail($sformatf("%s: the stream did not start with known strobes", what));
+    end
+  endtask
+
+  task automatic wait_synced(input string what);
+    longint limit;
+    limit = cycle + 4000;
+    while ((!model_known || sync_pending || last_word < -999) && cycle < limit) begin
+      @(posedge clk_core);
+    end
+    if (cycle >= limit) begin
+      fail($sformatf("%s: no transmit sample accepted after the core reset", what));
+    end
+  endtask
+
+  // Wait until the next boundary is far enough away for a command to land before it
+  task automatic wait_clear_of_boundary();
+    longint offset;
+    forever begin
+      @(posedge clk_core);
+      if (!stream_start_known || !model_known) begin
+        continue;
+      end
+      offset = ((last_valid_index - stream_start) % PERIOD + PERIOD) % PERIOD;
+      if (offset > 16 && offset < PERIOD - 64) begin
+        break;
+      end
+    end
+  endtask
+
+  function automatic longint next_boundary_after(longint index);
+    longint offset;
+    offset = ((index - stream_start) % PERIOD + PERIOD) % PERIOD;
+    return index + (PERIOD - offset);
+  endfunction
+
+  // shadow taps, then a swap at the next boundary
+  task automatic load_taps(input int set);
+    logic [47:0] tap;
+    longint boundary;
+    for (int index = 0; index < 12; index++) begin
+      tap = set == 0 ? '0 : tap_table[set * 12 + index];
+      reg_write(REG_SHADOW + 12'(8 * index), {8'hA5, tap[47:24]});
+      reg_write(REG_SHADOW + 12'(8 * index + 4), {8'h5A, tap[23:0]});
+    end
+    wait_clear_of_boundary();
+    boundary = next_boundary_after(last_valid_index);
+    reg_write(REG_CMD, CMD_SWAP_TAPS);
+    if (!stream_start_known || next_boundary_after(last_valid_index) != boundary) begin
+      fail("swap command crossed a boundary");
+    end
+    set_from.push_back(boundary);
+    set_id.push_back(set);
+    taps_cleared = 1'b0;
+    wait_cycle(strobe_cycle_estimate(boundary) + 40);
+    expect_read(REG_STATUS, 32'h4, 32'h0, "swap no longer pending");
+    check_active_taps(set, "after the swap");
+  endtask
+
+  function automatic longint strobe_cycle_estimate(longint index);
+    return slot_cycle(index) + 4;
+  endfunction
+
+  task automatic check_active_taps(input int set, input string what);
+    logic [47:0] tap;
+    logic [31:0] data;
+    for (int index = 0; index < 12; index++) begin
+      tap = set == 0 ? '0 : tap_table[set * 12 + index];
+      reg_read(REG_TAP + 12'(8 * index), data);
+      if (data !== {{8{tap[47]}}, tap[47:24]}) begin
+        fail($sformatf("%s: TAP_RE[%0d] reads 0x%08h, expected 0x%08h", what, index, data,
+                       {{8{tap[47]}}, tap[47:24]}));
+      end
+      reg_read(REG_TAP + 12'(8 * index + 4), data);
+      if (data !== {{8{tap[23]}}, tap[23:0]}) begin
+        fail($sformatf("%s: TAP_IM[%0d] reads 0x%08h, expected 0x%08h", what, index, data,
+                       {{8{tap[23]}}, tap[23:0]}));
+      end
+    end
+  endtask
+
+  // Restart causes: the bench expects a new stream start with the same pairing
+  function automatic void expect_restart(longint first_word, longint deadline);
+    restart_pending = 1'b1;
+    restart_first_word = first_word;
+    restart_deadline = deadline;
+    stream_start_known = 1'b0;
+  endfunction
+
+  task automatic write_align(input int align, input int fill);
+    longint first;
+    rx_align_old = rx_align;
+    first = rx_word_after($realtime) - 2;
+    expect_restart(-1000, cycle + 400);
+    pairing_shift = start_fill - fill;
+    pairing_relearn = align != rx_align;
+    previous_next = align < 14;
+    reg_write(REG_ALIGN, {21'h0, 3'(fill), 3'h0, 5'(align)});
+    rx_align = align;
+    start_fill = fill;
+    if (first < 0) begin
+      first = 0;
+    end
+  endtask
+
+  task automatic pulse_rx_reset(input longint length);
+    real released;
+    longint earlier_word;
+    earlier_word = last_word;
+    #(0.31 * core_period_ns);
+    rx_rst_n = 1'b0;
+    rx_reset_at = cycle;
+    held_valid = 1'b0;
+    wait_cycles(length);
+    #(0.43 * core_period_ns);
+    rx_rst_n = 1'b1;
+    released = $realtime;
+    rx_reset_at = -1;
+    expect_restart(rx_word_after(released), cycle + 400);
+    if (earlier_word < -999) begin
+      restart_first_word = -1000;
+    end
+  endtask
+
+  task automatic pulse_core_reset(input longint length);
+    real released;
+    #(0.29 * core_period_ns);
+    rst_core_n = 1'b0;
+
+    // Words read just before the reset reaches the core logic still leave with their estimates.
+    wait_cycles(4);
+    core_reset_at = cycle;
+    held_valid = 1'b0;
+    model_known = 1'b0;
+    sync_pending = 1'b0;
+    stream_start_known = 1'b0;
+    taps_cleared = 1'b1;
+    drops_exact = 1'b0;
+    update_watch = 1'b0;
+    set_from.delete();
+    set_id.delete();
+    wait_cycles(length);
+    #(0.41 * core_period_ns);
+    rst_core_n = 1'b1;
+    released = $realtime;
+    core_reset_at = -1;
+    expect_restart(rx_word_after(released), cycle + 600);
+    rx_align = 15;
+    rx_align_old = 15;
+    start_fill = 4;
+  endtask
+
+  task automatic pulse_bus_reset(input longint length);
+    @(posedge hclk);
+    hresetn <= 1'b0;
+    repeat (length) @(posedge hclk);
+    hresetn <= 1'b1;
+  endtask
+
+  // Read VISIBLE and check that the read instants stay clear of the visibility offsets
+  task automatic check_calibration();
+    logic [31:0] visible;
+    int least;
+    int most;
+    int clearance;
+    int read_offset;
+    clear_stats();
+    wait_cycles(600);
+    reg_read(REG_VISIBLE, visible);
+    least = visible[3:0];
+    most = visible[11:8];
+    clearance = 99;
+    for (int gap = 12; gap <= 13; gap++) begin
+      read_offset = rx_align - gap;
+      for (int offset = least; offset <= most; offset++) begin
+        int distance;
+        distance = read_offset > offset ? read_offset - offset : offset - read_offset;
+        if (distance < clearance) begin
+          clearance = distance;
+        end
+      end
+    end
+    $display("NOTE VISIBLE least %0d most %0d, read offsets %0d and %0d, clearance %0d", least, most, rx_align - 13,
+             rx_align - 12, clearance);
+    if (least > most) begin
+      fail("VISIBLE least above most");
+    end
+    if (clearance < 1) begin
+      fail($sformatf("rx_align %0d is not clear of the visibility offsets at this phase", rx_align));
+    end
+  endtask
+
+  task automatic clear_stats();
+    reg_write(REG_CMD, CMD_CLEAR_STATS);
+    drops_seen_model = 0;
+    drops_exact = model_known;
+  endtask
+
+  task automatic check_drops(input string what);
+    logic [31:0] data;
+    reg_read(REG_TX_EVENTS, data);
+    if (drops_exact && data[15:0] != drops_seen_model) begin
+      fail($sformatf("%s: %0d dropped samples counted, %0d expected", what, data[15:0], drops_seen_model));
+    end
+  endtask
+
+  task automatic check_fifo_quiet(input string what);
+    expect_read(REG_FIFO_EVENTS, 32'hFFFF_FFFF, 32'h0, {what, ": no FIFO overflow or underflow"});
+  endtask
+
+  // Start of every run: resets, then transmit, then the stream
+  task automatic power_up(input longint first_slot);
+    rst_core_n = 1'b0;
+    rx_rst_n = 1'b0;
+    hresetn = 1'b0;
+    core_reset_at = 0;
+    rx_reset_at = 0;
+    taps_cleared = 1'b1;
+    wait_cycle(SLOT_BASE - 6 + release_offset);
+    #(0.41 * core_period_ns);
+    rst_core_n = 1'b1;
+    rx_rst_n = 1'b1;
+    core_reset_at = -1;
+    rx_reset_at = -1;
+    @(posedge hclk);
+    hresetn <= 1'b1;
+    stream_checks = 1'b1;
+    tx_on = 1'b1;
+    next_slot = first_slot;
+    wait_synced("power-up");
+    if (!stream_start_known) begin
+      write_align(15, 4);
+    end
+    wait_started("power-up");
+    taps_cleared = 1'b0;
+  endtask
+
+  // Align the receive table so that strobe n meets table entry n, for the solver's snapshot
+  task automatic align_receive_table();
+    rx_shift = pairing;
+  endtask
+
+  // ------------------------------------------------------------------
+  // runs
+  // ------------------------------------------------------------------
+
+  // Sustained traffic through one full tap update
+  task automatic run_workload();
+    logic [31:0] data;
+    longint write_slot;
+    longint boundary;
+    int first;
+    power_up(0);
+    align_receive_table();
+    check_calibration();
+
+    // NCO step written after a known slot
+    write_slot = param_table[P_NCO_SLOT];
+    wait_cycle(slot_cycle(write_slot) + 3);
+    reg_write(REG_NCO_FREQ, param_table[P_NCO_FREQ]);
+    if (cycle > slot_cycle(write_slot + 6) + 3) begin
+      fail("NCO_FREQ write took longer than the candidate window");
+    end
+    clear_stats();
+
+    // update from the next boundary
+    wait_clear_of_boundary();
+    boundary = next_boundary_after(last_valid_index);
+    first = param_table[P_SOLVE_FIRST];
+    for (int candidate = 0; candidate < param_table[P_SOLVE_COUNT]; candidate++) begin
+      update_candidates.push_back(first + candidate);
+    end
+    update_capture = boundary;
+    update_watch = 1'b1;
+    reg_write(REG_CMD, CMD_UPDATE_START);
+    expect_read(REG_STATUS, 32'h2, 32'h2, "update busy");
+    while (update_watch && cycle < slot_cycle(boundary) + 150000) begin
+      wait_cycles(2000);
+    end
+    if (update_watch) begin
+      fail("no swap to new taps within 150,000 cycles of the capture");
+    end else begin
+      $display("FIGURE update_cycles %0d", update_swap_output - update_first_output);
+      check_active_taps(update_set, "solved taps");
+    end
+    reg_read(REG_UPDATES, data);
+    if (data !== 32'h0000_0001) begin
+      fail($sformatf("UPDATES reads 0x%08h after one completed update", data));
+    end
+    wait_cycles(3000);
+    check_drops("workload");
+    check_fifo_quiet("workload");
+  endtask
+
+  // Pairing and latencies at one rx_fclk phase, with each reset alone in mid-traffic
+  task automatic run_phase();
+    logic [31:0] data;
+    power_up(0);
+    check_calibration();
+    clear_stats();
+    load_taps(1);
+    wait_cycles(3000);
+    check_drops("steady traffic");
+    check_fifo_quiet("steady traffic");
+
+    // bus reset: the stream and the taps carry on untouched
+    pulse_bus_reset(3);
+    reg_write(REG_SHADOW, 32'h0012_3456);
+    expect_read(REG_SHADOW, 32'h00FF_FFFF, 32'h0012_3456, "write in the first cycle after hresetn");
+    check_active_taps(1, "after hresetn");
+    wait_cycles(2000);
+
+    // receive reset in mid-traffic
+    wait_cycles(37);
+    pulse_rx_reset(9);
+    wait_started("after rx_rst_n");
+    wait_cycles(3000);
+    check_active_taps(1, "after rx_rst_n");
+
+    // core reset in mid-traffic: taps clear, the pairing comes back
+    wait_cycles(23);
+    pulse_core_reset(11);
+    wait_synced("after rst_core_n");
+    expect_read(REG_ALIGN, 32'hFFFF_FFFF, 32'h0000_040F, "ALIGN reset value");
+    check_active_taps(0, "after rst_core_n");
+    write_align(15, 4);
+    wait_started("after the ALIGN write");
+    load_taps(2);
+    wait_cycles(3000);
+    reg_read(REG_STATUS, data);
+    if (data[0] !== 1'b1) begin
+      fail("STATUS.running low with the stream running");
+    end
+  endtask
+
+  // rx_align below the window, ALIGN writes mid-stream and a receive clock pause
+  task automatic run_align();
+    logic [31:0] data;
+    power_up(0);
+    check_calibration();
+    load_taps(1);
+    wait_cycles(1500);
+
+    // one cycle too early: each word meets the previous strobe's estimate
+    wait_clear_of_boundary();
+    write_align(13, 4);
+    wait_started("rx_align 13");
+    wait_cycles(3000);
+
+    // back into the window with a larger start fill
+    write_align(15, 5);
+    wait_started("start_fill 5");
+    wait_cycles(2000);
+    expect_read(REG_ALIGN, 32'hFFFF_FFFF, 32'h0000_050F, "ALIGN read back");
+    write_align(16, 4);
+    wait_started("rx_align 16");
+    wait_cycles(2000);
+    write_align(14, 4);
+    wait_started("rx_align 14");
+    wait_cycles(2000);
+    write_align(15, 4);
+    wait_started("rx_align 15");
+
+    // a pause of the forwarded clock underflows the FIFO and restarts the stream
+    clear_stats();
+    rx_clock_on = 1'b0;
+    expect_restart(-1000, cycle + 800);
+    wait_cycles(60);
+    rx_clock_on = 1'b1;
+    wait_started("after the underflow");
+    reg_read(REG_FIFO_EVENTS, data);
+    if (data[31:16] == 0) begin
+      fail("underflow not counted in FIFO_EVENTS");
+    end
+    expect_read(REG_STATUS, 32'h200, 32'h200, "STATUS.underflow_seen");
+    reg_write(REG_STATUS, 32'h200);
+    expect_read(REG_STATUS, 32'h200, 32'h0, "STATUS.underflow_seen cleared");
+    wait_cycles(2000);
+  endtask
+
+  // Missing and close valids, long transmit gaps, a start while transmit is idle
+  task automatic run_gaps();
+    logic [31:0] data;
+    longint slot;
+    power_up(0);
+    check_calibration();
+    load_taps(1);
+    clear_stats();
+
+    // one missing valid, then a valid too close behind an accepted one
+    slot = last_valid_index + 40;
+    gap_first.push_back(slot);
+    gap_last.push_back(slot);
+    close_cycle.push_back(slot_cycle(slot + 20) + 2);
+    close_cycle.push_back(slot_cycle(slot + 40) + 1);
+    wait_slot(slot + 60);
+
+    // a valid 1 cycle after a substitute strobe
+    slot = last_valid_index + 30;
+    gap_first.push_back(slot);
+    gap_last.push_back(slot);
+    close_cycle.push_back(slot_cycle(slot - 1) + 6);
+    wait_slot(slot + 30);
+    wait_cycles(40);
+    check_drops("close valids");
+    expect_read(REG_STATUS, 32'h400, 32'h400, "STATUS.drop_seen");
+
+    // gaps of 2,000 and 10,000 cycles
+    slot = last_valid_index + 20;
+    gap_first.push_back(slot);
+    gap_last.push_back(slot + 491);
+    wait_slot(slot + 600);
+    slot = last_valid_index + 20;
+    gap_first.push_back(slot);
+    gap_last.push_back(slot + 2457);
+
+    // restart of the stream in the middle of the long gap, so it starts on substitute strobes
+    wait_slot(slot + 1200);
+    pulse_rx_reset(5);
+    wait_slot(slot + 2600);
+    if (zero_estimate_checks == 0) begin
+      fail("no output checked with a zero estimate inside a gap");
+    end
+    $display("NOTE %0d substitute strobes, %0d outputs with zero estimate checked in gaps", substitute_count,
+             zero_estimate_checks);
+    check_drops("after the gaps");
+    check_fifo_quiet("gaps");
+    wait_cycles(2000);
+  endtask
+
+  // Each reset alone with the pointers away from zero, and core resets at four phases of the slot grid
+  task automatic run_resets();
+    longint slot;
+    power_up(0);
+    check_calibration();
+    load_taps(1);
+    wait_cycles(1000);
+
+    for (int phase = 0; phase < 4; phase++) begin
+      wait_cycles(3 + phase);
+      pulse_rx_reset(6 + phase);
+      wait_started($sformatf("receive reset %0d", phase));
+      wait_cycles(500);
+    end
+
+    // core reset in mid-traffic, then the calibrated ALIGN written again
+    wait_cycles(29);
+    pulse_core_reset(8);
+    wait_synced("core reset");
+    expect_read(REG_ALIGN, 32'hFFFF_FFFF, 32'h0000_040F, "ALIGN reset value");
+    write_align(15, 4);
+    wait_started("after the core reset");
+    load_taps(2);
+    wait_cycles(1500);
+
+    // bus reset alone
+    pulse_bus_reset(2);
+    check_active_taps(2, "after hresetn");
+    wait_cycles(500);
+  endtask
+
+  // Core resets while transmit is idle: the stream starts on free strobes and the first valid realigns it
+  task automatic run_idle_start();
+    longint slot;
+    power_up(0);
+    check_calibration();
+    wait_cycles(500);
+    for (int round = 0; round < 6; round++) begin
+      slot = last_valid_index + 10;
+      gap_first.push_back(slot);
+      gap_last.push_back(slot + 60 + round);
+      wait_slot(slot + 4);
+      wait_cycles(round);
+      pulse_core_reset(6 + round);
+      wait_slot(slot + 62 + round);
+      wait_synced($sformatf("first valid after free strobes, round %0d", round));
+      wait_cycles(400);
+    end
+    write_align(15, 4);
+    wait_started("after the idle starts");
+    load_taps(1);
+    wait_cycles(2000);
+  endtask
+
+  // Core resets released at each cycle of the sample period: transmit must be accepted again every time
+  task automatic run_release_phases();
+    power_up(0);
+    load_taps(1);
+    wait_cycles(1000);
+    for (int phase = 0; phase < 8; phase++) begin
+      wait_cycle(slot_cycle(last_valid_index + 8) + phase);
+      pulse_core_reset(11);
+      wait_synced($sformatf("core reset released at phase %0d of the slot grid", phase));
+      write_align(15, 4);
+      wait_started($sformatf("restart after release phase %0d", phase));
+      load_taps(phase % 2 + 1);
+      wait_cycles(300);
+    end
+  endtask
+
+  // Register map, responses, and core resets during transfers
+  task automatic run_host();
+    logic [31:0] data;
+    bit error;
+    power_up(0);
+
+    // reset values
+    expect_read(REG_ID, 32'hFFFF_FFFF, 32'h494D_3243, "ID");
+    expect_read(REG_CTRL, 32'hFFFF_FFFF, 32'h0000_0001, "CTRL reset value");
+    expect_read(REG_NCO_FREQ, 32'hFFFF_FFFF, 32'h0, "NCO_FREQ reset value");
+    expect_read(REG_ALIGN, 32'hFFFF_FFFF, 32'h0000_040F, "ALIGN reset value");
+    expect_read(REG_SOLVE, 32'hFFFF_FFFF, 32'h0000_010C, "SOLVE reset value");
+    expect_read(REG_UPDATES, 32'hFFFF_FFFF, 32'h0, "UPDATES reset value");
+    expect_read(REG_CMD, 32'hFFFF_FFFF, 32'h0, "CMD reads zero");
+    for (int index = 0; index < 12; index++) begin
+      expect_read(REG_SHADOW + 12'(8 * index), 32'hFFFF_FFFF, 32'h0, "SHADOW reset value");
+    end
+
+    // read-write registers and read-only ones
+    reg_write(REG_SOLVE, 32'h1234_5617);
+    expect_read(REG_SOLVE, 32'hFFFF_FF1F, 32'h1234_5617, "SOLVE read back");
+    reg_write(REG_SOLVE, 32'h0000_010C);
+    reg_write(REG_ID, 32'h0);
+    expect_read(REG_ID, 32'hFFFF_FFFF, 32'h494D_3243, "ID after a write");
+    reg_write(REG_SHADOW + 12'h4, 32'hFF80_0001);
+    expect_read(REG_SHADOW + 12'h4, 32'hFFFF_FFFF, 32'hFF80_0001, "SHADOW_IM sign extension");
+    reg_write(REG_SHADOW + 12'h4, 32'h0);
+
+    // ERROR cases: size, alignment, unmapped address
+    @(posedge hclk);
+    ahb_transfer(1'b0, REG_CTRL, 32'h0, 3'd1, data, error);
+    if (!error) fail("halfword read answered OKAY");
+    @(posedge hclk);
+    ahb_transfer(1'b1, REG_CTRL + 12'h2, 32'h0, 3'd2, data, error);
+    if (!error) fail("unaligned write answered OKAY");
+    @(posedge hclk);
+    ahb_transfer(1'b0, 12'h300, 32'h0, 3'd2, data, error);
+    if (!error) fail("read of an unmapped address answered OKAY");
+    @(posedge hclk);
+    ahb_transfer(1'b0, 12'h160, 32'h0, 3'd2, data, error);
+    if (!error) fail("read past the last tap answered OKAY");
+    expect_read(REG_CTRL, 32'hFFFF_FFFF, 32'h1, "CTRL after refused transfers");
+
+    // cancel off and on with taps active
+    load_taps(1);
+    wait_cycles(500);
+    either_until = cycle + 1000;
+    either_set = 0;
+    reg_write(REG_CTRL, 32'h0);
+    set_from.push_back(last_valid_index + 1);
+    set_id.push_back(0);
+    either_until = cycle + 40;
+    wait_cycles(600);
+    either_until = cycle + 1000;
+    either_set = 1;
+    reg_write(REG_CTRL, 32'h1);
+    set_from.push_back(last_valid_index + 1);
+    set_id.push_back(1);
+    either_until = cycle + 40;
+    wait_cycles(600);
+
+    // shadow write refused while a swap is pending
+    wait_clear_of_boundary();
+    reg_write(REG_CMD, CMD_SWAP_TAPS);
+    set_from.push_back(next_boundary_after(last_valid_index));
+    set_id.push_back(1);
+    @(posedge hclk);
+    ahb_transfer(1'b1, REG_SHADOW, 32'h1, 3'd2, data, error);
+    if (!error) fail("shadow write during a pending swap answered OKAY");
+    expect_read(REG_STATUS, 32'h4, 32'h4, "STATUS.swap_pending");
+    wait_cycles(4400);
+    expect_read(REG_STATUS, 32'h4, 32'h0, "swap done");
+
+    // update start then abort while idle has no effect
+    reg_write(REG_CMD, CMD_UPDATE_ABORT);
+    expect_read(REG_UPDATES, 32'hFFFF_FFFF, 32'h0, "abort while idle");
+    reg_write(REG_CMD, CMD_UPDATE_START);
+    expect_read(REG_STATUS, 32'h2, 32'h2, "update busy");
+    reg_write(REG_CMD, CMD_UPDATE_ABORT);
+    wait_cycles(200);
+    expect_read(REG_STATUS, 32'h802, 32'h800, "aborted update");
+    expect_read(REG_UPDATES, 32'hFFFF_FFFF, 32'h0001_0000, "one aborted update");
+
+    // the bus reset alone keeps the core's registers
+    reg_write(REG_NCO_FREQ, 32'h0);
+    reg_write(REG_SOLVE, 32'h0000_020D);
+    @(posedge hclk);
+    hresetn <= 1'b0;
+    repeat (2) @(posedge hclk);
+    hresetn <= 1'b1;
+    ahb_transfer(1'b1, REG_SHADOW + 12'h8, 32'h0000_7777, 3'd2, data, error);
+    if (error) fail("write at the first hclk edge after hresetn answered ERROR");
+    expect_read(REG_SHADOW + 12'h8, 32'hFFFF_FFFF, 32'h0000_7777, "write at the first edge after hresetn");
+    expect_read(REG_SOLVE, 32'hFFFF_FFFF, 32'h0000_020D, "SOLVE kept over hresetn");
+    check_active_taps(1, "after hresetn");
+
+    // core reset in each cycle of a write and of a read
+    stream_checks = 1'b0;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int offset = 0; offset < 28; offset++) begin
+        bit  pending_error;
+        real reset_time;
+        real done_time;
+        reg_write(REG_SOLVE, 32'h0000_020D);
+        @(posedge hclk);
+        fork
+          begin
+            ahb_transfer(kind == 0, REG_SOLVE, 32'h0000_030E, 3'd2, data, pending_error);
+            done_time = $realtime;
+          end
+          begin
+            #((offset + 0.3) * core_period_ns);
+            rst_core_n = 1'b0;
+            reset_time = $realtime;
+          end
+        join
+        if (!pending_error && done_time > reset_time + 8.0 * core_period_ns) begin
+          fail($sformatf("transfer pending at a core reset (offset %0d) answered OKAY", offset));
+        end
+        if (!pending_error && kind == 1 && data !== 32'h0000_020D) begin
+          fail($sformatf("read across a core reset returned 0x%08h", data));
+        end
+        wait_cycles(6);
+        @(posedge hclk);
+        ahb_transfer(1'b0, REG_CTRL, 32'h0, 3'd2, data, error);
+        if (!error) fail("transfer while the core is in reset answered OKAY");
+        #(0.41 * core_period_ns);
+        rst_core_n = 1'b1;
+
+        // a transfer in the first hclk cycle after the release gets ERROR, or is served in full
+        @(posedge hclk);
+        ahb_transfer(1'b1, REG_NCO_FREQ, 32'h0000_0011, 3'd2, data, error);
+        begin
+          int tries;
+          tries = 0;
+          do begin
+            @(posedge hclk);
+            ahb_transfer(1'b0, REG_SOLVE, 32'h0, 3'd2, data, pending_error);
+            tries++;
+          end while (pending_error && tries < 16);
+          if (pending_error) fail("core registers still refused 16 transfers after the core reset");
+        end
+        if (data !== 32'h0000_010C) begin
+          fail($sformatf("SOLVE reads 0x%08h after a core reset, not its reset value", data));
+        end
+        reg_read(REG_NCO_FREQ, data);
+        if (!error && data !== 32'h0000_0011) begin
+          fail("write in the first cycle after the core reset answered OKAY without effect");
+        end
+        if (error && data !== 32'h0) begin
+          fail("refused write in the first cycle after the core reset changed NCO_FREQ");
+        end
+        reg_write(REG_NCO_FREQ, 32'h0);
+      end
+    end
+    expect_read(REG_CTRL, 32'hFFFF_FFFF, 32'h1, "CTRL after the core resets");
+    check_active_taps(0, "after the core resets");
+  endtask
+
+  // An update with carrier 2 idle, then one with no transmit at all
+  task automatic run_idle();
+    logic [31:0] data;
+    longint boundary;
+    int outcome;
+    int completed;
+    int aborted;
+    completed = 0;
+    aborted = 0;
+    power_up(0);
+    align_receive_table();
+    wait_cycles(200);
+
+    for (int round = 0; round < 2; round++) begin
+      update_candidates.delete();
+      update_set = -1;
+      update_candidates.push_back(param_table[round == 0 ? P_SOLVE_FIRST : P_SOLVE2_FIRST]);
+      outcome = param_table[P_OUTCOME + update_candidates[0]];
+      if (round == 1) begin
+        tx_on = 1'b0;
+        wait_cycles(100);
+      end
+      wait_clear_of_boundary();
+      boundary = next_boundary_after(last_valid_index);
+      update_capture = boundary;
+      update_watch = outcome == 1;
+      reg_write(REG_CMD, CMD_UPDATE_START);
+      for (int wait_round = 0; wait_round < 75; wait_round++) begin
+        wait_cycles(2000);
+        reg_read(REG_STATUS, data);
+        if (!data[1] && !data[2]) begin
+          break;
+        end
+      end
+      if (data[1] || data[2]) begin
+        fail($sformatf("update %0d still busy after 150,000 cycles", round));
+      end
+      completed += outcome == 1;
+      aborted += outcome == 2;
+      wait_cycles(100);
+      expect_read(REG_UPDATES, 32'hFFFF_FFFF, {16'(aborted), 16'(completed)},
+                  $sformatf("update %0d counted as the model's outcome", round));
+      if (outcome == 2) begin
+        expect_read(REG_STATUS, 32'h800, 32'h800, "STATUS.abort_seen");
+      end
+      if (outcome == 1) begin
+        if (update_watch) begin
+          fail($sformatf("update %0d: new taps never reached the output", round));
+        end
+        check_active_taps(update_candidates[0], "solved taps");
+      end
+
+      // the idle carrier returns: outputs stay exact and none clips
+      clip_watch = 1'b1;
+      tx_on = 1'b1;
+      tx_tab = 1;
+      rx_tab = 1;
+      wait_cycles(4000);
+      clip_watch = 1'b0;
+      if (clipped > 0) begin
+        fail($sformatf("%0d outputs clipped after the carrier returned", clipped));
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // main
+  // ------------------------------------------------------------------
+
+  longint watchdog_cycles = 200000;
+
+  initial begin
+    string path;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("release=%d", release_offset));
+    foreach (strobe_cycle[index]) begin
+      strobe_cycle[index] = -1;
+    end
+    foreach (offer_tag[index]) begin
+      offer_tag[index] = -1;
+      strobe_at_tag[index] = -1;
+    end
+    path = {"tests/cases/", test_name};
+    $readmemh({path, ".tx.hex"}, tx_table);
+    $readmemh({path, ".rx.hex"}, rx_table);
+    $readmemh({path, ".taps.hex"}, tap_table);
+    $readmemh({path, ".est.hex"}, est_table);
+    $readmemh({path, ".param.hex"}, param_table);
+    if ($isunknown(param_table[0]) || $isunknown(tx_table[0]) || $isunknown(rx_table[0])) begin
+      $display("ERROR case files of run %s missing", test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $display("NOTE run %s, rx_fclk phase %0d ps", test_name, rx_phase_ps);
+
+    case (test_name)
+      "workload": begin
+        watchdog_cycles = 170000;
+        run_workload();
+      end
+      "phases": begin
+        watchdog_cycles = 60000;
+        run_phase();
+      end
+      "align_short": begin
+        watchdog_cycles = 60000;
+        run_align();
+      end
+      "gaps": begin
+        watchdog_cycles = 60000;
+        run_gaps();
+      end
+      "idle_start": begin
+        watchdog_cycles = 60000;
+        run_idle_start();
+      end
+      "resets": begin
+        watchdog_cycles = 60000;
+        run_resets();
+      end
+      "release_phases": begin
+        watchdog_cycles = 120000;
+        run_release_phases();
+      end
+      "host": begin
+        watchdog_cycles = 60000;
+        run_host();
+      end
+      "idle": begin
+        watchdog_cycles = 280000;
+        run_idle();
+      end
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    if (rx_latency_figure < 0) begin
+      fail("no output identified its strobe, so the latencies were not measured");
+    end else begin
+      $display("FIGURE rx_latency_cycles %0d", rx_latency_figure);
+      $display("FIGURE tx_latency_cycles %0d", tx_latency_figure);
+      if (rx_latency_figure != RX_LATENCY) begin
+        fail($sformatf("rx_latency_cycles %0d, the interface gives %0d", rx_latency_figure, RX_LATENCY));
+      end
+    end
+    $display("NOTE %0d outputs checked, %0d without a model value, %0d latency samples, %0d stream starts",
+             outputs_checked, outputs_unchecked, latency_samples, starts_seen);
+    if (outputs_checked < 1000) begin
+      fail("fewer than 1,000 outputs checked");
+    end
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", failures);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // watchdog
+  initial begin
+    #1;
+    wait (cycle >= watchdog_cycles);
+    fail($sformatf("watchdog: run %s still busy after %0d cycles", test_name, watchdog_cycles));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
