@@ -1,0 +1,131 @@
+# Rajshahi-IM2C implementation flow
+
+include tools/tools.mk
+
+DESIGN_TOP := im2c
+BUILD ?= build/flow
+THREADS ?= 8
+PYTHON ?= python3
+
+# design sources and constraints, in the order of the design description
+RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SDC_FUNC ?= constraints/func.sdc
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+# ASAP7 platform
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+MACRO_LEF := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+MACRO_LIB := $(LIB_DIR)/fakeram_256x64.lib
+VT_LIST := R L SL
+VT_NAME_R := RVT
+VT_NAME_L := LVT
+VT_NAME_SL := SLVT
+CELL_LEFS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEF)
+ss_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
+          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz
+SS_LIBS := $(foreach vt,$(VT_LIST),$(call ss_libs,$(VT_NAME_$(vt)))) $(MACRO_LIB)
+
+# Cells that synthesis must not use: the platform's congestion list, flops without a
+# scan twin (DFFHQx4, DFFLQx4), and scan flops and clock gates, which come only from
+# the scan swap and from the wrappers.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG*
+
+export DESIGN_TOP THREADS RTL_FILES SDC_FUNC SIGNOFF_SDC_DIR PLATFORM_DIR TECH_LEF MACRO_LEF CELL_LEFS SYNTH_DONT_USE
+export SYNTH_LIBS := $(SS_LIBS)
+export FLOW_BUILD := $(BUILD)
+
+# content stamps
+# A stage depends on a stamp that is rewritten only when the content of its inputs
+# changes, so touching a file or a rebuild that gives the same bytes redoes nothing.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: all synth floorplan place equiv ci-flow ci clean FORCE
+all: place
+
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
+SYNTH_COMMON := Makefile tools/tools.mk
+FLOW_COMMON := flow/settings.tcl $(SDC_FUNC) $(SYNTH_COMMON)
+
+# synthesis
+$(BUILD)/stamps/synth: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(SYNTH_COMMON))
+
+$(SYNTH_NETLIST): $(BUILD)/stamps/synth
+	@mkdir -p $(SYNTH_DIR)/stages
+	SYNTH_DIR=$(SYNTH_DIR) $(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	@$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log
+
+synth: $(SYNTH_NETLIST)
+
+# layout stages, one database each
+define run_stage
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@echo "stage $(1)"
+	STAGE=$(1) SYNTH_NETLIST=$(SYNTH_NETLIST) $(RUN_STAGE) $(2) > $(BUILD)/logs/$(1).log 2>&1 \
+	  || (tail -30 $(BUILD)/logs/$(1).log; exit 1)
+endef
+
+$(BUILD)/stamps/2_1: FORCE | $(SYNTH_NETLIST)
+	$(call stamp,$(SYNTH_NETLIST) flow/floorplan.tcl flow/floorplan.py $(FLOW_COMMON))
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/stamps/2_1 $(SYNTH_NETLIST)
+	$(call run_stage,2_1_floorplan,flow/floorplan.tcl)
+
+$(BUILD)/stamps/2_2: FORCE | $(BUILD)/2_1_floorplan.odb
+	$(call stamp,$(BUILD)/2_1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON))
+$(BUILD)/2_2_pdn.odb: $(BUILD)/stamps/2_2 $(BUILD)/2_1_floorplan.odb
+	$(call run_stage,2_2_pdn,flow/pdn.tcl)
+
+$(BUILD)/stamps/2_3: FORCE | $(BUILD)/2_2_pdn.odb
+	$(call stamp,$(BUILD)/2_2_pdn.odb flow/scan_swap.tcl flow/scan.py $(FLOW_COMMON))
+$(BUILD)/2_3_scan_swap.odb: $(BUILD)/stamps/2_3 $(BUILD)/2_2_pdn.odb
+	$(call run_stage,2_3_scan_swap,flow/scan_swap.tcl)
+
+$(BUILD)/stamps/3_1: FORCE | $(BUILD)/2_3_scan_swap.odb
+	$(call stamp,$(BUILD)/2_3_scan_swap.odb flow/scan_stitch.tcl flow/scan.py $(FLOW_COMMON))
+$(BUILD)/3_1_scan_stitch.odb: $(BUILD)/stamps/3_1 $(BUILD)/2_3_scan_swap.odb
+	$(call run_stage,3_1_scan_stitch,flow/scan_stitch.tcl)
+
+$(BUILD)/stamps/3_2: FORCE | $(BUILD)/3_1_scan_stitch.odb
+	$(call stamp,$(BUILD)/3_1_scan_stitch.odb flow/place.tcl flow/checks.tcl $(FLOW_COMMON))
+$(BUILD)/3_2_place.odb: $(BUILD)/stamps/3_2 $(BUILD)/3_1_scan_stitch.odb
+	$(call run_stage,3_2_place,flow/place.tcl)
+
+floorplan: $(BUILD)/2_3_scan_swap.odb
+place: $(BUILD)/3_2_place.odb
+
+# equivalence of the placed netlist with the RTL
+$(BUILD)/stamps/equiv: FORCE | $(BUILD)/3_2_place.odb
+	$(call stamp,$(BUILD)/3_2_place.v $(RTL_FILES) $(SYNTH_COMMON))
+$(BUILD)/equiv/verdict.txt: $(BUILD)/stamps/equiv $(BUILD)/3_2_place.odb
+	$(call prove_netlist,$(realpath $(BUILD))/equiv,$(BUILD)/3_2_place.v,$(SYNTH_DIR)/stages)
+
+equiv: $(BUILD)/equiv/verdict.txt
+
+# The flow as CI runs it: through placement, with the placement checks, the
+# floorplan and scan targets and the equivalence of the placed netlist.
+ci-flow: place equiv
+	@cat $(BUILD)/reports/checks.txt
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)/3_2_place.def flow/settings.tcl
+	@! grep -q "^FAIL" $(BUILD)/reports/checks.txt
+
+# everything that runs on a landing
+ci:
+	signoff run signoff/im2c.toml --only lock,design,bench
+	$(MAKE) ci-flow
+	signoff run signoff/im2c.toml --early $(BUILD)/3_2_place.def
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
