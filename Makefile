@@ -117,6 +117,7 @@ equiv: $(BUILD)/equiv/verdict.txt
 ci-flow: place equiv
 	@cat $(BUILD)/reports/checks.txt
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/3_2_place.def flow/settings.tcl
+	$(PYTHON) scripts/floorplan_mutants.py --jobs 4 $(BUILD)/3_2_place.def flow/settings.tcl
 	@! grep -q "^FAIL" $(BUILD)/reports/checks.txt
 
 # everything that runs on a landing

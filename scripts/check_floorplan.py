@@ -309,7 +309,7 @@ class Netlist:
         return [p for p, d in cell["pins"].items() if d["direction"] == direction]
 
     def forward(self, net):
-        """Scan inputs and output ports reached from a net through buffers and inverters."""
+        """Scan inputs and scan output ports reached from a net through buffers and inverters."""
         found, seen, todo = [], set(), [net]
         while todo:
             name = todo.pop()
@@ -318,7 +318,10 @@ class Netlist:
             seen.add(name)
             for instance, pin in self.loads.get(name, []):
                 if instance == "PIN":
-                    found.append(("PIN", pin))
+                    # A chain flop may also drive a functional output through its own port
+                    # buffer, so only the scan outputs count as the chain's next step.
+                    if pin.startswith("scan_out"):
+                        found.append(("PIN", pin))
                 elif pin == "SI" and SCAN_FLOP.match(self.master(instance)):
                     found.append((instance, pin))
                 elif PASS_THROUGH.match(self.master(instance)):
