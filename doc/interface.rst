@@ -90,8 +90,8 @@ at a read instant, so calibration chooses ``rx_align`` within the pairing window
 in a cycle whose offset from the last strobe is a set bit of ``VISIBLE``, and among those the value farthest from the
 set bits. The read instant's offset from the last strobe before it follows from the strobe pattern, which the radio
 knows: with samples 4 cycles apart it is ``(rx_align - 12) mod 4``, and a 5-cycle interval among the three before the
-read instant takes one cycle off. Example: with bits 2 and 3 set, ``rx_align`` 14, 15, 18 and 19 are excluded, and 16
-(offset 0) and 17 (offset 1) each stay one cycle clear.
+read instant takes one cycle off. Example: with bits 2 and 3 set, ``rx_align`` 15, 18 and 19 (offsets 3, 2 and 3)
+are excluded, and 16, 17 and 20 (offsets 0, 1 and 0) each stay one cycle clear.
 
 Latencies, defined from port events:
 
@@ -101,11 +101,11 @@ Latencies, defined from port events:
   which the subtractor can take a receive word with that sample's estimate. The subtractor takes a word 3 cycles after
   its read instant, which is 2 cycles before its ``ul_valid`` pulse, and a strobe comes 3 cycles after its sample is at
   the port, so the figure is ``6 +`` the smallest ``rx_align`` at which words meet their own strobe's estimate. The
-  estimate of a strobe reaches the subtractor 20 cycles after its sample is at the port, so that smallest value is 14.
-  With ``rx_align = 13`` every word meets the previous strobe's estimate.
+  estimate of a strobe reaches the subtractor 21 cycles after its sample is at the port, so that smallest value is 15
+  and the figure is 21. With ``rx_align = 14`` every word meets the previous strobe's estimate.
 
 The subtractor holds the last two estimates with their strobe numbers and takes the one of the strobe that read the
-word. A word therefore meets its own estimate for any ``rx_align`` from 14 to 19 (the pairing window), since the
+word. A word therefore meets its own estimate for any ``rx_align`` from 15 to 20 (the pairing window), since the
 estimate of the second strobe after it arrives at least 6 cycles later. The calibrated value moves the read instant
 but not the TX latency.
 

@@ -94,9 +94,9 @@ TX reference port to subtractor                     cycles
 input register, accept decision, strobe             3
 builder, the rotated product is the last regressor  7
 transport to the array                              1
-three reserved slots, multiplier, last accumulate   7
+three reserved slots, multiplier, last accumulate   8
 adder tree, rounding, transport to the subtractor   2
-total, against 22 allowed                           20
+total, against 22 allowed                           21
 ==================================================  ======
 
 =================================  ======
@@ -109,9 +109,10 @@ output register                    1
 total, against 8 allowed           5
 =================================  ======
 
-The TX latency is seen at the ports as ``rx_align + 6``, since the subtractor takes the receive word 3 cycles after its
-read instant and the strobe comes 3 cycles after the port. With the estimate at the subtractor 20 cycles after the
-port, ``rx_align`` of 14 to 16 pairs each word with its own strobe's estimate (Rajshahi-IM2C interface, Pairing and
+The subtractor takes a receive word 3 cycles after its read instant, and the strobe comes 3 cycles after the port.
+With the estimate at the subtractor 21 cycles after the port, the TX latency seen at the ports is 6 plus the smallest
+``rx_align`` at which words meet their own strobe's estimate, 15. The subtractor keeps the last two estimates, so any
+``rx_align`` from 15 to 20 pairs each word with its own strobe's estimate (Rajshahi-IM2C interface, Pairing and
 latencies).
 
 Clocks, resets and modes

@@ -150,17 +150,26 @@ S+4, S+5     a and b leave the multiplier
 S+6          c leaves the multiplier, the base word is registered
 S+7          ``base_valid``, ``base_word``, ``base_tag``. The delay line shifts at the end of the cycle.
 S+8 to S+10  reserved issue cycles. Unit k takes (h[3k], a[n-k]), (h[3k+1], b[n-k]), (h[3k+2], c[n-k]).
-S+11, S+12   operand register, first and second multiplier stages
-S+13         last product added to the streaming accumulators
-S+14         first adder stage (units 0 and 1 with the rounding constant, units 2 and 3)
-S+15         final sum, shift, saturation, ``cancel_en``
-S+16         ``est_valid`` with ``est_i``, ``est_q``
-S+17         ``d`` held in ``canceller_out`` until the next strobe's S'+17
+S+11         operand register of the last issue, products against the three bytes of y
+S+12         sums of the bytes into the four real products
+S+13         complex combine with negation
+S+14         last product added to the streaming accumulators
+S+15         carry-save reduction of the four accumulators and the rounding constant
+S+16         carry-propagate sum, shift, saturation, ``cancel_en``
+S+17         ``est_valid`` with ``est_i``, ``est_q``
+S+18         ``d`` held in ``canceller_out``
 ===========  ======================================================================================
 
-The shared multiplier has three stages (half products against the two bytes of y, their signed sum, rounding
-and saturation). Only accepted samples issue products, and they are at least 4 cycles apart, so the four
-issues of one sample never meet those of the next.
+Each unit multiplies in three stages, because a full 24 x 24 product does not fit one cycle at the slow
+corner. The first stage multiplies x by the three bytes of y (the two low bytes unsigned, the top byte
+signed), the second adds the three partial products of each real product, and the third forms the real and
+imaginary parts with the negations of ``op_conj`` and ``op_neg``. Because the four streaming accumulators
+sit apart on the die, the stage after them only reduces them and the rounding constant 2^15 to a
+carry-save pair. The long carry comes one cycle later, in the stage that also shifts and saturates.
+
+The shared multiplier of the builder has three stages (half products against the two bytes of y, their
+signed sum, rounding and saturation). Only accepted samples issue products, and they are at least 4 cycles
+apart, so the four issues of one sample never meet those of the next.
 
 Array background port
 ---------------------
@@ -168,8 +177,9 @@ Array background port
 A background operation is issued by raising ``bg_issue[u]`` with its operands in a cycle that is not
 reserved. It forms x y, or conj(x) y with ``bg_conj``, negated with ``bg_neg``, and adds it to the unit's
 background accumulator, or loads the accumulator with it when ``bg_clear`` is set. The accumulator shows the
-result ``BG_LATENCY`` = 4 cycles after the issue. ``bg_free_ahead[j]`` is high in cycle t when cycle t+j is
-free for units 0 to 3. Units 4 and 5, when ``NUM_UNITS`` is 5 or 6, have no reserved cycles.
+result ``BG_LATENCY`` = 5 cycles after the issue (operand register, three multiplier stages and the
+accumulator). ``bg_free_ahead[j]`` is high in cycle t when cycle t+j is free for units 0 to 3. Units 4
+and 5, when ``NUM_UNITS`` is 5 or 6, have no reserved cycles.
 
 Taps
 ----

@@ -1,8 +1,8 @@
 // Complex multiply-accumulate unit of the array, 24x24-bit signed operands.
-// Operands are registered in the issue cycle, the four real products are formed as half
-// products against the two 12-bit halves of y, and the signed sum of the halves gives the
-// 48-bit complex product one stage later. The product then enters either the streaming or the
-// background accumulator pair, which are separate registers.
+// Operands are registered in the issue cycle. Each real product is formed against the three bytes of
+// y, the bytes are summed into full products one stage later, and the signed complex combine follows in
+// a third stage. The product then enters either the streaming or the background accumulator pair,
+// which are separate registers.
 module cmac
   import im2c_pkg::*;
 #(
@@ -59,22 +59,16 @@ module cmac
     end
   end
 
-  // stage 1: half products against y = y_high * 2^12 + y_low
-  logic signed [36:0] rr_low;
-  logic signed [35:0] rr_high;
-  logic signed [36:0] ii_low;
-  logic signed [35:0] ii_high;
-  logic signed [36:0] ri_low;
-  logic signed [35:0] ri_high;
-  logic signed [36:0] ir_low;
-  logic signed [35:0] ir_high;
+  // stage 1: partial products against y = y[23:16] * 2^16 + y[15:8] * 2^8 + y[7:0]
+  logic signed [31:0] rr_part [3];
+  logic signed [31:0] ii_part [3];
+  logic signed [31:0] ri_part [3];
+  logic signed [31:0] ir_part [3];
   logic               valid_1;
   logic               stream_1;
   logic               clear_1;
-  logic               negate_rr;
-  logic               negate_ii;
-  logic               negate_ri;
-  logic               negate_ir;
+  logic               conj_1;
+  logic               neg_1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -85,37 +79,36 @@ module cmac
   end
 
   always_ff @(posedge clk) begin
-    rr_low <= xr * $signed({1'b0, yr[11:0]});
-    rr_high <= xr * $signed(yr[23:12]);
-    ii_low <= xi * $signed({1'b0, yi[11:0]});
-    ii_high <= xi * $signed(yi[23:12]);
-    ri_low <= xr * $signed({1'b0, yi[11:0]});
-    ri_high <= xr * $signed(yi[23:12]);
-    ir_low <= xi * $signed({1'b0, yr[11:0]});
-    ir_high <= xi * $signed(yr[23:12]);
+    rr_part[0] <= xr * $signed({1'b0, yr[7:0]});
+    rr_part[1] <= xr * $signed({1'b0, yr[15:8]});
+    rr_part[2] <= xr * $signed(yr[23:16]);
+    ii_part[0] <= xi * $signed({1'b0, yi[7:0]});
+    ii_part[1] <= xi * $signed({1'b0, yi[15:8]});
+    ii_part[2] <= xi * $signed(yi[23:16]);
+    ri_part[0] <= xr * $signed({1'b0, yi[7:0]});
+    ri_part[1] <= xr * $signed({1'b0, yi[15:8]});
+    ri_part[2] <= xr * $signed(yi[23:16]);
+    ir_part[0] <= xi * $signed({1'b0, yr[7:0]});
+    ir_part[1] <= xi * $signed({1'b0, yr[15:8]});
+    ir_part[2] <= xi * $signed(yr[23:16]);
     stream_1 <= stream_0;
     clear_1 <= clear_0;
-    negate_rr <= neg_0;
-    negate_ii <= !(conj_0 ^ neg_0);
-    negate_ri <= neg_0;
-    negate_ir <= conj_0 ^ neg_0;
+    conj_1 <= conj_0;
+    neg_1 <= neg_0;
   end
 
-  // stage 2: signed sum, a negated term is inverted with two carries added
-  logic signed [ACC_WIDTH-1:0] mask_rr;
-  logic signed [ACC_WIDTH-1:0] mask_ii;
-  logic signed [ACC_WIDTH-1:0] mask_ri;
-  logic signed [ACC_WIDTH-1:0] mask_ir;
-  logic signed [ACC_WIDTH-1:0] product_re;
-  logic signed [ACC_WIDTH-1:0] product_im;
+  // stage 2: full real products
+  logic signed [ACC_WIDTH-1:0] rr;
+  logic signed [ACC_WIDTH-1:0] ii;
+  logic signed [ACC_WIDTH-1:0] ri;
+  logic signed [ACC_WIDTH-1:0] ir;
   logic                        valid_2;
   logic                        stream_2;
   logic                        clear_2;
-
-  assign mask_rr = {ACC_WIDTH{negate_rr}};
-  assign mask_ii = {ACC_WIDTH{negate_ii}};
-  assign mask_ri = {ACC_WIDTH{negate_ri}};
-  assign mask_ir = {ACC_WIDTH{negate_ir}};
+  logic                        negate_rr;
+  logic                        negate_ii;
+  logic                        negate_ri;
+  logic                        negate_ir;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -126,16 +119,53 @@ module cmac
   end
 
   always_ff @(posedge clk) begin
-    product_re <= (48'(rr_low) ^ mask_rr) + ((48'(rr_high) <<< 12) ^ mask_rr) + (48'(ii_low) ^ mask_ii) + ((48'(ii_high) <<< 12) ^ mask_ii) + 48'({negate_rr, 1'b0}) + 48'({negate_ii, 1'b0});
-    product_im <= (48'(ri_low) ^ mask_ri) + ((48'(ri_high) <<< 12) ^ mask_ri) + (48'(ir_low) ^ mask_ir) + ((48'(ir_high) <<< 12) ^ mask_ir) + 48'({negate_ri, 1'b0}) + 48'({negate_ir, 1'b0});
+    rr <= 48'(rr_part[0]) + (48'(rr_part[1]) <<< 8) + (48'(rr_part[2]) <<< 16);
+    ii <= 48'(ii_part[0]) + (48'(ii_part[1]) <<< 8) + (48'(ii_part[2]) <<< 16);
+    ri <= 48'(ri_part[0]) + (48'(ri_part[1]) <<< 8) + (48'(ri_part[2]) <<< 16);
+    ir <= 48'(ir_part[0]) + (48'(ir_part[1]) <<< 8) + (48'(ir_part[2]) <<< 16);
     stream_2 <= stream_1;
     clear_2 <= clear_1;
+    negate_rr <= neg_1;
+    negate_ii <= !(conj_1 ^ neg_1);
+    negate_ri <= neg_1;
+    negate_ir <= conj_1 ^ neg_1;
   end
 
-  // stage 3: accumulate
+  // stage 3: complex combine, a negated term is inverted with two carries added
+  logic signed [ACC_WIDTH-1:0] mask_rr;
+  logic signed [ACC_WIDTH-1:0] mask_ii;
+  logic signed [ACC_WIDTH-1:0] mask_ri;
+  logic signed [ACC_WIDTH-1:0] mask_ir;
+  logic signed [ACC_WIDTH-1:0] product_re;
+  logic signed [ACC_WIDTH-1:0] product_im;
+  logic                        valid_3;
+  logic                        stream_3;
+  logic                        clear_3;
+
+  assign mask_rr = {ACC_WIDTH{negate_rr}};
+  assign mask_ii = {ACC_WIDTH{negate_ii}};
+  assign mask_ri = {ACC_WIDTH{negate_ri}};
+  assign mask_ir = {ACC_WIDTH{negate_ir}};
+
   always_ff @(posedge clk) begin
-    if (valid_2 && !stream_2) begin
-      if (clear_2) begin
+    if (rst) begin
+      valid_3 <= 1'b0;
+    end else begin
+      valid_3 <= valid_2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_re <= (rr ^ mask_rr) + (ii ^ mask_ii) + 48'({negate_rr & negate_ii, negate_rr ^ negate_ii});
+    product_im <= (ri ^ mask_ri) + (ir ^ mask_ir) + 48'({negate_ri & negate_ir, negate_ri ^ negate_ir});
+    stream_3 <= stream_2;
+    clear_3 <= clear_2;
+  end
+
+  // stage 4: accumulate
+  always_ff @(posedge clk) begin
+    if (valid_3 && !stream_3) begin
+      if (clear_3) begin
         bg_acc_re <= product_re;
         bg_acc_im <= product_im;
       end else begin
@@ -147,8 +177,8 @@ module cmac
 
   if (STREAMING) begin : g_streaming
     always_ff @(posedge clk) begin
-      if (valid_2 && stream_2) begin
-        if (clear_2) begin
+      if (valid_3 && stream_3) begin
+        if (clear_3) begin
           stream_acc_re <= product_re;
           stream_acc_im <= product_im;
         end else begin

@@ -1,8 +1,9 @@
 // The shared multiply-accumulate array and the streaming estimate.
 // Base words enter a four-deep delay line in S+7. Units 0 to 3 then take the three regressors of
 // delay k, with taps 3k to 3k+2, in the reserved issue cycles S+8 to S+10, and every other cycle is
-// free for the background port. Two adder stages sum the four streaming accumulators and round
-// the estimate, which leaves with est_valid in S+16. Units from 4 on serve the background only.
+// free for the background port. The four streaming accumulators and the rounding constant are reduced
+// to a carry-save pair, whose sum is shifted and saturated into the estimate that leaves with
+// est_valid in S+17. Units from 4 on serve the background only.
 module cmac_array
   import im2c_pkg::*;
 #(
@@ -172,20 +173,33 @@ module cmac_array
     );
   end
 
-  // adder tree, the rounding constant enters with the first pair
+  // carry-save reduction of the units and the rounding constant
+  // The units sit apart on the die, so the stage after their accumulators holds only three
+  // full-adder levels and leaves the wires most of the cycle. The carry-propagate add follows.
   localparam logic [ACC_WIDTH-1:0] ROUND_HALF = ACC_WIDTH'(1) << 15;
 
-  logic [ACC_WIDTH-1:0] pair01_re;
-  logic [ACC_WIDTH-1:0] pair01_im;
-  logic [ACC_WIDTH-1:0] pair23_re;
-  logic [ACC_WIDTH-1:0] pair23_im;
+  logic [ACC_WIDTH-1:0] first_sum_re;
+  logic [ACC_WIDTH-1:0] first_carry_re;
+  logic [ACC_WIDTH-1:0] second_sum_re;
+  logic [ACC_WIDTH-1:0] second_carry_re;
+  logic [ACC_WIDTH-1:0] first_sum_im;
+  logic [ACC_WIDTH-1:0] first_carry_im;
+  logic [ACC_WIDTH-1:0] second_sum_im;
+  logic [ACC_WIDTH-1:0] second_carry_im;
+  logic [ACC_WIDTH-1:0] tree_sum_re;
+  logic [ACC_WIDTH-1:0] tree_carry_re;
+  logic [ACC_WIDTH-1:0] tree_sum_im;
+  logic [ACC_WIDTH-1:0] tree_carry_im;
+
+  assign {first_carry_re, first_sum_re} = carry_save(stream_acc_re[0], stream_acc_re[1], stream_acc_re[2]);
+  assign {second_carry_re, second_sum_re} = carry_save(first_sum_re, first_carry_re, stream_acc_re[3]);
+  assign {first_carry_im, first_sum_im} = carry_save(stream_acc_im[0], stream_acc_im[1], stream_acc_im[2]);
+  assign {second_carry_im, second_sum_im} = carry_save(first_sum_im, first_carry_im, stream_acc_im[3]);
 
   always_ff @(posedge clk) begin
     if (strobe_stage[EST_OFFSET - 2]) begin
-      pair01_re <= stream_acc_re[0] + stream_acc_re[1] + ROUND_HALF;
-      pair01_im <= stream_acc_im[0] + stream_acc_im[1] + ROUND_HALF;
-      pair23_re <= stream_acc_re[2] + stream_acc_re[3];
-      pair23_im <= stream_acc_im[2] + stream_acc_im[3];
+      {tree_carry_re, tree_sum_re} <= carry_save(second_sum_re, second_carry_re, ROUND_HALF);
+      {tree_carry_im, tree_sum_im} <= carry_save(second_sum_im, second_carry_im, ROUND_HALF);
     end
   end
 
@@ -193,8 +207,8 @@ module cmac_array
   logic signed [ACC_WIDTH-1:0] total_re;
   logic signed [ACC_WIDTH-1:0] total_im;
 
-  assign total_re = pair01_re + pair23_re;
-  assign total_im = pair01_im + pair23_im;
+  assign total_re = tree_sum_re + tree_carry_re;
+  assign total_im = tree_sum_im + tree_carry_im;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -209,6 +223,11 @@ module cmac_array
       end
     end
   end
+
+  function automatic logic [2*ACC_WIDTH-1:0] carry_save(input logic [ACC_WIDTH-1:0] a, input logic [ACC_WIDTH-1:0] b,
+                                                         input logic [ACC_WIDTH-1:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
 
   function automatic logic signed [SAMPLE_WIDTH-1:0] saturate(input logic signed [ACC_WIDTH-17:0] value);
     if (value > 32'sd32767) begin

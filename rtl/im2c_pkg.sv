@@ -23,10 +23,10 @@ package im2c_pkg;
   localparam int BASE_OFFSET = 7;
   localparam int RESERVED_OFFSET = 8;
   localparam int RESERVED_CYCLES = 3;
-  localparam int EST_OFFSET = 16;
+  localparam int EST_OFFSET = 17;
 
   // background product issued in cycle t is in the accumulator from t + BG_LATENCY
-  localparam int BG_LATENCY = 4;
+  localparam int BG_LATENCY = 5;
 
   // the array reads the active taps of strobe S from S + RESERVED_OFFSET on
   localparam int SWAP_DELAY = RESERVED_OFFSET - 1;

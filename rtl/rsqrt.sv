@@ -1,7 +1,8 @@
 // Reciprocal square root of a Cholesky pivot.
 // The pivot (Q.22, at least 1) is normalized by an even power of two into f in [1, 4), a
 // 12-entry table gives a 4-bit seed, and three Newton steps y = y (3 - f y^2) / 2 run on one
-// two-stage multiplier. The result is 1/sqrt(pivot) = mantissa * 2^(exponent - 23).
+// multiplier of three stages, whose product is rounded in a fourth. The result is
+// 1/sqrt(pivot) = mantissa * 2^(exponent - 23).
 module rsqrt (
   input  logic        clk,
   input  logic        rst,
@@ -23,13 +24,15 @@ module rsqrt (
   logic [25:0] operand_b;
   logic [1:0]  step;
   logic [1:0]  round;
-  logic [1:0]  wait_count;
-  logic [34:0] partial_low;
-  logic [34:0] partial_middle;
-  logic [33:0] partial_high;
+  logic [2:0]  wait_count;
+  logic [32:0] partial [3];
+  logic [30:0] partial_top;
+  logic [39:0] pair_low;
+  logic [37:0] pair_high;
   logic [51:0] product;
   logic [25:0] square;
   logic [25:0] scaled;
+  logic [24:0] y_next;
   logic [25:0] correction;
   logic [7:0]  seed;
 
@@ -62,16 +65,30 @@ module rsqrt (
     endcase
   end
 
-  // two-stage multiplier
+  // multiplier against the 7-bit slices of operand_b
   always_ff @(posedge clk) begin
-    partial_low <= operand_a * operand_b[8:0];
-    partial_middle <= operand_a * operand_b[17:9];
-    partial_high <= operand_a * operand_b[25:18];
-    product <= {17'd0, partial_low} + {8'd0, partial_middle, 9'd0} + {partial_high, 18'd0};
+    partial[0] <= operand_a * operand_b[6:0];
+    partial[1] <= operand_a * operand_b[13:7];
+    partial[2] <= operand_a * operand_b[20:14];
+    partial_top <= operand_a * operand_b[25:21];
   end
 
-  assign square = 26'((product + 52'd4194304) >> 23);
-  assign scaled = 26'((product + 52'd2097152) >> 22);
+  always_ff @(posedge clk) begin
+    pair_low <= {7'd0, partial[0]} + {partial[1], 7'd0};
+    pair_high <= {5'd0, partial[2]} + {partial_top, 7'd0};
+  end
+
+  always_ff @(posedge clk) begin
+    product <= {12'd0, pair_low} + {pair_high, 14'd0};
+  end
+
+  // rounded forms of the product
+  always_ff @(posedge clk) begin
+    square <= 26'((product + 52'd4194304) >> 23);
+    scaled <= 26'((product + 52'd2097152) >> 22);
+    y_next <= 25'((product + 52'd8388608) >> 24);
+  end
+
   assign correction = 26'd25165824 - scaled;
 
   always_ff @(posedge clk) begin
@@ -123,16 +140,16 @@ module rsqrt (
               operand_b <= correction;
             end
           endcase
-          wait_count <= 2'd0;
+          wait_count <= 3'd0;
           state <= WAIT;
         end
 
-        // operands settle, then two multiplier stages
+        // operands settle, then three multiplier stages and the rounding
         WAIT: begin
-          wait_count <= wait_count + 2'd1;
-          if (wait_count == 2'd2) begin
+          wait_count <= wait_count + 3'd1;
+          if (wait_count == 3'd4) begin
             if (step == 2'd2) begin
-              y <= 25'((product + 52'd8388608) >> 24);
+              y <= y_next;
               step <= 2'd0;
               round <= round + 2'd1;
               state <= (round == 2'd2) ? FINISH : ISSUE;
