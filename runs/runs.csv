@@ -3,3 +3,4 @@ first-placement-a,2026-12-20,placement,-0.138,-36.7,0.030,0.097,-,68780,10077.8,
 first-placement-b,2026-12-20,placement,-0.110,-15.1,0.030,-,-,68265,10071.7,55.7,27.1,repairs with SLVT,2026-12-20-first-placement.rst
 first-placement-c,2026-12-20,placement,-0.173,-36.8,0.030,0.096,-,68738,10079.8,55.7,8.7,repair after the port buffers move,2026-12-20-first-placement.rst
 first-placement-d,2026-12-20,placement,-0.144,-35.3,0.030,0.096,-,68800,10084.4,55.7,8.7,signal layers M2 to M7,2026-12-20-first-placement.rst
+pipelined-multiplier,2026-12-20,placement,-0.0435,-0.9,0.030,-,-,73986,10976,55.3,7.6,three-stage cmac product and split rsqrt,2026-12-20-pipelined-multiplier.rst
