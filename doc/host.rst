@@ -121,9 +121,11 @@ returns them sign-extended to 32 bits. A shadow write sends the whole tap to the
 the shadow bank. This is safe because the write is refused whenever the solver or a swap owns the shadow bank.
 
 Event inputs are one-cycle pulses. An event in the same cycle as a write of 1 to its ``STATUS`` flag leaves the flag set.
-An event in the cycle in which ``CMD.clear_stats`` takes effect counts one. A ``VISIBLE`` sample in that cycle, or a
-``FILL`` sample while the stream runs, starts the new least and most. The least and most fill are taken in every cycle
-in which ``running`` is high. ``FILL.now`` is the fill of the current cycle.
+An event in the cycle in which ``CMD.clear_stats`` takes effect counts one. ``VISIBLE`` is a mask with bit k set once
+``vis_valid`` has come with offset k, and offsets of 8 to 15 set bit 7. For example, words seen at offsets 1, 2 and 9
+read as 0x86. A ``VISIBLE`` sample in the clearing cycle sets its bit in the new mask, and a ``FILL`` sample there while
+the stream runs starts the new least and most. The least and most fill are taken in every cycle in which ``running`` is
+high. ``FILL.now`` is the fill of the current cycle.
 
 The configuration fields are plain register outputs. ``CMD`` and ``ALIGN`` writes give one-cycle pulses
 (``cmd_update_start``, ``cmd_update_abort``, ``cmd_swap_taps`` and ``align_write``) in the cycle after the write,
@@ -135,7 +137,7 @@ Verification
 The unit testbench drives both modules with an AHB-Lite master of its own and stands in for the tap bank and the status
 sources. Its synchronizer model takes a change close to the sampling edge one cycle late at random, as a metastable first
 stage may. It checks the reset value and access of every register, the W1C flags, the counters up to saturation, the
-least and most figures, the taps, every ERROR case, runs of back-to-back transfers with and without cancelling after an
+visibility mask (offsets 0 to 12) and the least and most fill, the taps, every ERROR case, runs of back-to-back transfers with and without cancelling after an
 ERROR, a transfer in the first cycle after ``hresetn`` rises, ``hresetn`` in the middle of a command write, and the core
 reset asserted in each cycle of a write and of a read with pulses down to 1 ps. It runs in the simulator and in
 Verilator, at the clock pairs of the table above and with ``hclk`` at 125 MHz, where a core reset is shorter than one

@@ -43,9 +43,10 @@ Read control
 
 ``rx_read_ctrl`` decides, cycle by cycle, whether the core side reads a word. Every strobe enters a delay line of 31
 stages, so its *read instant* comes ``rx_align`` cycles after the strobe (``rx_align`` = 0 is the strobe's own cycle).
-The delay line carries the strobe and its ``strobe_first_after_sub`` flag. It does not carry the tag. Because
-``strobe_count`` advances by one at every strobe, the read control keeps the tag of the oldest strobe in the line and
-steps it at each read instant.
+The delay line carries the strobe, its ``strobe_first_after_sub`` flag and the low four bits of its tag. A strobe in
+the line is at most 10 strobes old, because strobes are at least 3 cycles apart, so the whole tag is the current
+``strobe_count`` minus the difference of the low bits. The tag of each read goes on with the word as ``word_tag`` (four
+bits), so the output stage knows which strobe read it.
 
 At a read instant the fill ``f`` is compared with the start fill (``start_fill``, where 0 acts as 1):
 
@@ -63,9 +64,13 @@ running, first valid after substitutes,           read nothing for this strobe (
 ================================================  ================================================================
 
 The withheld read takes precedence over the underflow, so with a start fill of 1 a first valid with ``f`` = 0 is a
-realignment. A write of ``ALIGN`` (``align_write``) flushes the FIFO, stops the stream and empties the delay line, so
-strobes whose read instant had not yet come get none. The new ``rx_align`` and ``start_fill`` must be on the inputs
-from the cycle after ``align_write``. An overflow flushes and stops in the same way but keeps the delay line.
+realignment. A write of ``ALIGN`` (``align_write``) flushes the FIFO and stops the stream. The delay line keeps running and is tapped
+at the new ``rx_align`` from the cycle of ``align_write`` on, so read instants go on while the FIFO refills and the
+stream restarts at exactly the start fill, as after an underflow. An earlier version emptied the line. The first read
+instant then came ``rx_align`` cycles or more after the flush, by which time five words could be visible with a start
+fill of 4 (seen at ``rx_align`` 16), and the stream started one word deep. A strobe whose instant moves across the write
+can get a second instant or none, which does no harm because the stream is stopped then. An overflow flushes and stops
+in the same way.
 
 Every event is registered, so it is seen one cycle after the read instant:
 
@@ -111,10 +116,13 @@ fill is then back at 4 and the pairing is the same as that of a stream started w
 Output stage and latency
 ------------------------
 
-``canceller_out`` loads the estimate ``d`` of a strobe from ``est_valid`` (cycle S+16), so ``d`` holds from S+17 until
-the next strobe's estimate replaces it. The word read at R passes the stages below. ``ul_valid`` is a one-cycle pulse
-for each word, and ``ul_i``, ``ul_q`` and ``ul_frame`` hold their last values between pulses. ``CTRL.cancel_en`` = 0
-and the older word of a realignment both use ``d`` = 0.
+``canceller_out`` keeps the last two estimates with the low four bits of their strobe numbers. It numbers the estimates
+itself by counting ``est_valid``, which comes exactly once for every strobe, in order, and clears with the core reset
+like ``strobe_count``. An estimate loaded from ``est_valid`` (cycle S+16) can be used from S+17. Each word takes the
+estimate whose number equals its ``word_tag``. When neither matches, its own estimate has not arrived yet and it takes
+the latest one. The word read at R passes the stages below. ``ul_valid`` is a one-cycle pulse for each word, and
+``ul_i``, ``ul_q`` and ``ul_frame`` hold their last values between pulses. ``CTRL.cancel_en`` = 0 and the older word
+of a realignment both use ``d`` = 0.
 
 ====================================================  =====================
 stage                                                 cycle the word is in
@@ -128,10 +136,11 @@ output register, on ``ul_*`` with ``ul_valid``        R+5
 ====================================================  =====================
 
 The receive latency from the read instant to the port is therefore 5 cycles, against 8 allowed. The subtractor takes
-the word in R+3 = S + ``rx_align`` + 3, and it meets its own strobe's estimate when S+17 <= R+3 < S'+17. Strobes are
-at least 3 cycles apart (S' >= S+3), so ``rx_align`` must be 14 to 16. A strobe that follows a first valid after
-substitutes comes at least 4 cycles later, which keeps the second read of a realignment (subtractor input at R+4)
-inside the same estimate.
+the word in R+3 = S + ``rx_align`` + 3. Its own estimate is there when S+17 <= R+3, so from ``rx_align`` = 14. It is
+still one of the two held when the estimate of the second strobe after it has not replaced it, that is R+3 < S''+17
+with S'' >= S+6, so up to ``rx_align`` = 19. The second read of a realignment reaches the subtractor one cycle later,
+and the strobe after a first valid following substitutes comes at least 4 cycles later, so S'' >= S+7 keeps it inside
+the same window. With ``rx_align`` = 13 every word meets the previous strobe's estimate.
 
 Resets
 ------
@@ -184,9 +193,14 @@ reset_core     ``rst_core_n`` pulses of 0.3 to 1.5 ns, 20 to 90 ns and 3 to 12 n
 reset_rx       ``rx_rst_n`` pulses of the same widths                                  restart, no stale word
 align          four ``ALIGN`` writes (``rx_align`` 14, 0, 31, 16)                      flush and restart
 realign        16 transmit gaps, receive 1,500 ppm off either way                      extra and withheld reads
+early          ``rx_align`` 13 with 16 transmit gaps                                  previous estimate
+late           ``rx_align`` 19 with 16 transmit gaps                                  own of the last two
 =============  ======================================================================  ========================
 
-Each test ran with seeds 1 to 3 in the simulator and in Verilator, and all 21 runs matched the model in both. The
+Each test ran with seeds 1 to 3 in Verilator, and all 27 runs matched the model. In the simulator every test ran
+with seed 1, and ``realign`` also with seed 2, and all matched. The ``late`` runs fail against an output stage that
+holds only the latest estimate, and the ``align`` runs fail against a read control that empties its delay line on an
+``ALIGN`` write. The
 strobe generator of the testbench lets a refused valid restart the substitute timing. Without that, a transmitter
 that resumes within 3 cycles after a substitute strobe is refused at every sample, and the testbench saw every valid
 of a run refused in this way.

@@ -103,7 +103,10 @@ S = P + 3. A refused sample is dropped whole and pulses ``tx_drop`` in the cycle
 
 A tick accumulator counts in units of 1/768 cycle. Every cycle it adds 768, and when it reaches 3125 it
 issues a substitute strobe and subtracts 3125. An accepted sample sets it to zero, and a sample wins over a
-tick in the same cycle. After the last accepted sample the first substitute strobe therefore comes 5 cycles
+tick in the same cycle. A sample refused only because it came fewer than 3 cycles after a substitute strobe
+also sets it to zero, but the 4-cycle spacing still counts from the last accepted sample. For example, with
+the sample at 12 missing and a stray one at 14 (strobe decision one cycle after the substitute at 16), the
+one at 14 is refused and the sample at 16 is accepted, 3 cycles after the substitute. After the last accepted sample the first substitute strobe therefore comes 5 cycles
 later and the next ones 4 or 5 cycles apart. The accumulator also starts at zero when the core reset is
 released, so strobes run from then on whether or not the transmit front end sends anything.
 

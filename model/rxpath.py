@@ -37,7 +37,7 @@ def simulate(strobes, visible, estimates=(), rx_align=15, start_fill=4,
 
     strobes: (cycle, tag, first_after_sub)
     visible: (cycle, word) in the order the words become visible
-    estimates: (cycle, d_i, d_q), the est_valid cycles
+    estimates: (cycle, tag, d_i, d_q), the est_valid cycles with the strobe number
     align_writes: (cycle, rx_align, start_fill)
     overflows: cycles in which the read side sees an overflow
     holds, core_resets: (first, last) cycle intervals
@@ -48,14 +48,14 @@ def simulate(strobes, visible, estimates=(), rx_align=15, start_fill=4,
     visible_at = {}
     for cycle, word in visible:
         visible_at.setdefault(cycle, []).append(word)
-    estimate_at = {cycle: (d_i, d_q) for cycle, d_i, d_q in estimates}
+    estimate_at = {cycle: (tag, d_i, d_q) for cycle, tag, d_i, d_q in estimates}
     align_at = {cycle: (align, fill) for cycle, align, fill in align_writes}
     overflow_at = set(overflows)
     hold_cycles = _cycles(holds)
     reset_cycles = _cycles(core_resets)
 
     every = [c for c, _, _ in strobes] + [c for c, _ in visible]
-    every += [c for c, _, _ in estimates] + list(align_at) + list(overflow_at)
+    every += [c for c, _, _, _ in estimates] + list(align_at) + list(overflow_at)
     every += list(hold_cycles) + list(reset_cycles)
     if not every:
         return {}
@@ -69,9 +69,11 @@ def simulate(strobes, visible, estimates=(), rx_align=15, start_fill=4,
     queue = deque()
     running = False
     extra_pending = False
-    pending = {}
+    line = {}
     last_strobe = None
-    estimate = (0, 0)
+    latest = (0, 0, 0)
+    previous = (0, 0, 0)
+    word_tag = 0
     in_flight = []
     align, fill_target = rx_align, start_fill
 
@@ -91,16 +93,22 @@ def simulate(strobes, visible, estimates=(), rx_align=15, start_fill=4,
                 offset = 0
             events["visibility"].append((cycle + 1, offset))
 
-        # strobe delay line
-        if reset or cycle in align_at:
-            pending.clear()
+        # strobe delay line, which an ALIGN write leaves running
+        if cycle in align_at:
+            align, fill_target = align_at[cycle]
+        if reset:
+            line.clear()
         elif cycle in strobe_at:
-            pending[cycle + align] = strobe_at[cycle]
-        instant = pending.pop(cycle, None)
+            line[cycle] = strobe_at[cycle]
+        instant = line.get(cycle - align)
+        for old in [c for c in line if c < cycle - 31]:
+            del line[old]
         if reset:
             last_strobe = None
         elif cycle in strobe_at:
             last_strobe = cycle
+        if instant is not None and not reset:
+            word_tag = instant[0]
 
         # read decision
         fill = len(queue)
@@ -143,27 +151,26 @@ def simulate(strobes, visible, estimates=(), rx_align=15, start_fill=4,
                 events["snaps"].append((cycle + 1, read_word >> 1, tag))
         if read_word is not None:
             events["reads"].append((cycle, read_word, uncancelled))
-            in_flight.append((cycle, read_word, uncancelled))
+            in_flight.append((cycle, read_word, uncancelled, word_tag))
         events["fills"].append((cycle + 1, 0 if hold else fill))
 
-        # subtractor at R+3, output register loaded at the end of R+4
+        # subtractor at R+3 takes the estimate of the word's strobe, or the latest
         for index, item in enumerate(in_flight):
-            read_cycle, word, no_estimate = item[:3]
+            read_cycle, word, no_estimate, tag = item[:4]
             if read_cycle + 3 == cycle:
                 y_i, y_q, frame = unpack_word(word)
-                d_i, d_q = (0, 0) if no_estimate or not cancel_en else estimate
-                in_flight[index] = item[:3] + ((sat16(y_i - d_i), sat16(y_q - d_q), frame),)
+                estimate = previous if tag != latest[0] and tag == previous[0] else latest
+                d_i, d_q = (0, 0) if no_estimate or not cancel_en else estimate[1:]
+                in_flight[index] = item[:4] + ((sat16(y_i - d_i), sat16(y_q - d_q), frame),)
         if reset:
             in_flight = []
         for item in [item for item in in_flight if item[0] + 4 == cycle]:
-            events["outputs"].append((item[0] + LATENCY,) + item[3])
+            events["outputs"].append((item[0] + LATENCY,) + item[4])
         in_flight = [item for item in in_flight if item[0] + 4 > cycle]
         if reset:
-            estimate = (0, 0)
+            latest = previous = (0, 0, 0)
         elif cycle in estimate_at:
-            estimate = estimate_at[cycle]
-
-        if cycle in align_at:
-            align, fill_target = align_at[cycle]
+            previous = latest
+            latest = estimate_at[cycle]
 
     return events

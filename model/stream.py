@@ -14,8 +14,8 @@ TAG_MODULUS = 1024
 STROBE_OFFSET = 3
 BASE_OFFSET = 7
 RESERVED_OFFSET = 8
-EST_OFFSET = 16
-BG_LATENCY = 4
+EST_OFFSET = 17
+BG_LATENCY = 5
 
 # formats
 SAMPLE_BITS = 16
@@ -97,7 +97,7 @@ def _ingress(cycles):
             acc = acc + TICK_STEP
         if accept or substitute:
             count = (count + 1) % TAG_MODULUS
-        since_valid = 1 if accept or realign else min(since_valid + 1, VALID_SPACING)
+        since_valid = 1 if accept else min(since_valid + 1, VALID_SPACING)
         since_sub = 1 if substitute else min(since_sub + 1, SUBSTITUTE_SPACING)
         if accept:
             sub_pending = False

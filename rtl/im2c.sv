@@ -137,6 +137,7 @@ module im2c
   logic        fifo_read;
   logic        fifo_flush;
   logic        word_uncancelled;
+  logic [3:0]  word_tag;
   logic        running;
   logic        stream_start;
   logic [9:0]  start_tag;
@@ -409,6 +410,7 @@ module im2c
     .read                   (fifo_read),
     .flush                  (fifo_flush),
     .word_uncancelled       (word_uncancelled),
+    .word_tag               (word_tag),
     .running                (running),
     .stream_start           (stream_start),
     .start_tag              (start_tag),
@@ -433,6 +435,7 @@ module im2c
     .word_valid       (fifo_word_valid),
     .word             (fifo_word),
     .word_uncancelled (word_uncancelled),
+    .word_tag         (word_tag),
     .ul_i             (ul_i),
     .ul_q             (ul_q),
     .ul_valid         (ul_valid),

@@ -91,8 +91,7 @@ module regs (
     logic [4:0]  sticky;
     logic [COUNTERS-1:0] events;
     logic [15:0] count [COUNTERS];
-    logic [3:0]  vis_least;
-    logic [3:0]  vis_most;
+    logic [7:0]  vis_seen;
     logic [3:0]  fill_least;
     logic [3:0]  fill_most;
 
@@ -174,7 +173,7 @@ module regs (
                 ADDR_NCO_FREQ:    read_value = nco_freq;
                 ADDR_ALIGN:       read_value = {21'd0, start_fill, 3'd0, rx_align};
                 ADDR_SOLVE:       read_value = {pivot_min, 3'd0, load_shift};
-                ADDR_VISIBLE:     read_value = {20'd0, vis_most, 4'd0, vis_least};
+                ADDR_VISIBLE:     read_value = {24'd0, vis_seen};
                 ADDR_FILL:        read_value = {12'd0, fill_most, 4'd0, fill_least, 4'd0, fill_now};
                 ADDR_FIFO_EVENTS: read_value = {count[1], count[0]};
                 ADDR_TX_EVENTS:   read_value = {count[3], count[2]};
@@ -327,24 +326,24 @@ module regs (
         end
     end
 
-    // Least and most since clear. A sample in the clearing cycle starts the
-    // new range, as an event there starts the counters at one.
+    // visibility offsets seen since clear
+    // A word seen in the clearing cycle sets its bit, as an event there starts
+    // the counters at one. Offsets above 7 share bit 7.
+    function automatic logic [7:0] offset_bit(input logic [3:0] offset);
+        return offset > 4'd7 ? 8'h80 : 8'h01 << offset[2:0];
+    endfunction
+
     always_ff @(posedge clk) begin
         if (rst) begin
-            vis_least <= 4'hF;
-            vis_most  <= 4'h0;
+            vis_seen <= '0;
         end else if (clear_stats) begin
-            vis_least <= vis_valid ? vis_offset : 4'hF;
-            vis_most  <= vis_valid ? vis_offset : 4'h0;
+            vis_seen <= vis_valid ? offset_bit(vis_offset) : 8'd0;
         end else if (vis_valid) begin
-            if (vis_offset < vis_least) begin
-                vis_least <= vis_offset;
-            end
-            if (vis_offset > vis_most) begin
-                vis_most <= vis_offset;
-            end
+            vis_seen <= vis_seen | offset_bit(vis_offset);
         end
     end
+
+    // Least and most fill since clear, with the same rule for the clearing cycle
 
     always_ff @(posedge clk) begin
         if (rst) begin

@@ -1,10 +1,10 @@
 // Core-side read control of the receive FIFO. Every sample strobe passes a
-// delay line and becomes a read instant rx_align cycles later. A stopped
-// stream starts at the first read instant that sees start_fill words, and a
-// running stream then reads exactly one word at each read instant, so words
-// are paired with strobes by count. At the first valid after substitute
-// strobes, a fill one above or below start_fill is corrected by an extra read
-// or a withheld read.
+// delay line with the low bits of its number and becomes a read instant
+// rx_align cycles later. A stopped stream starts at the first read instant
+// that sees start_fill words, and a running stream then reads exactly one word
+// at each read instant, so words are paired with strobes by count. At the
+// first valid after substitute strobes, a fill one above or below start_fill
+// is corrected by an extra read or a withheld read.
 module rx_read_ctrl (
   input  logic        clk_core,
   input  logic        rst,
@@ -24,6 +24,7 @@ module rx_read_ctrl (
   output logic        read,
   output logic        flush,
   output logic        word_uncancelled,
+  output logic [3:0]  word_tag,
 
   output logic        running,
   output logic        stream_start,
@@ -40,52 +41,40 @@ module rx_read_ctrl (
 );
 
   // strobe delay line, tap k is the strobe of k cycles ago
-  logic [31:1] strobe_line;
-  logic [31:1] first_line;
-  logic [31:0] strobe_taps;
-  logic [31:0] first_taps;
-  logic [3:0]  pending;
-  logic [9:0]  line_tag;
-  logic        push;
-  logic        pop;
-  logic        instant;
-  logic        instant_first;
-  logic [9:0]  instant_tag;
+  logic [31:1]      strobe_line;
+  logic [31:1]      first_line;
+  logic [31:1][3:0] low_line;
+  logic [31:0]      strobe_taps;
+  logic [31:0]      first_taps;
+  logic [31:0][3:0] low_taps;
+  logic             instant;
+  logic             instant_first;
+  logic [3:0]       instant_back;
+  logic [9:0]       instant_tag;
 
   assign strobe_taps = {strobe_line, strobe};
   assign first_taps = {first_line, strobe_first_after_sub};
+  assign low_taps = {low_line, strobe_count[3:0]};
 
+  // A write of ALIGN leaves the line running, so read instants go on at the
+  // new offset and the refilling FIFO meets them one strobe at a time. The
+  // stream then restarts at start_fill, as after an underflow.
   always_ff @(posedge clk_core) begin
-    if (rst || align_write) begin
+    if (rst) begin
       strobe_line <= '0;
     end else begin
       strobe_line <= strobe_taps[30:0];
     end
     first_line <= first_taps[30:0];
+    low_line <= low_taps[30:0];
   end
 
+  // A strobe in the line is at most 10 strobes old (31 cycles, 3 apart), so
+  // four low bits of its number give the whole number.
   assign instant = strobe_taps[rx_align];
   assign instant_first = first_taps[rx_align];
-  assign instant_tag = (rx_align == 5'd0) ? strobe_count : line_tag;
-
-  // Tags are not carried in the line. The tag of the oldest strobe in the
-  // line is kept and stepped at each read instant, because strobe_count
-  // advances by one at every strobe.
-  assign push = strobe && rx_align != 5'd0;
-  assign pop = instant && rx_align != 5'd0;
-
-  always_ff @(posedge clk_core) begin
-    if (rst || align_write) begin
-      pending <= '0;
-    end else begin
-      pending <= pending + {3'd0, push} - {3'd0, pop};
-    end
-    if (push && pending == {3'd0, pop}) begin
-      line_tag <= strobe_count;
-    end else if (pop) begin
-      line_tag <= line_tag + 10'd1;
-    end
-  end
+  assign instant_back = strobe_count[3:0] - low_taps[rx_align];
+  assign instant_tag = strobe_count - {6'd0, instant_back};
 
   // read decision
   logic [3:0] target;
@@ -144,6 +133,9 @@ module rx_read_ctrl (
     end
     if (start) begin
       start_tag <= instant_tag;
+    end
+    if (instant) begin
+      word_tag <= instant_tag[3:0];
     end
     if (start || normal || realign_extra || realign_withhold) begin
       snap_tag <= instant_tag;

@@ -42,7 +42,7 @@ module snapshot (
   logic         y_active;
   logic [10:0]  y_count;
   logic [9:0]   first_tag;
-  logic         frozen;
+  logic [63:0]  history [3];
   logic [63:0]  previous [3];
   logic [31:0]  y_even;
   logic         base_match;
@@ -140,20 +140,21 @@ module snapshot (
   end
 
   // the three base words before the first sample
+  // The history runs on every base word and is copied at the first sample.
+  // A capture can be armed only a few strobes before its boundary, so the
+  // words before it must already be at hand then.
   always_ff @(posedge clk) begin
     if (rst) begin
-      frozen <= 1'b0;
+      history <= '{default: '0};
       previous <= '{default: '0};
     end else begin
-      if (capture_start) begin
-        frozen <= 1'b0;
-      end else if (base_match && base_armed) begin
-        frozen <= 1'b1;
+      if (base_valid) begin
+        history[0] <= base_word;
+        history[1] <= history[0];
+        history[2] <= history[1];
       end
-      if (base_valid && !frozen && !(base_match && base_armed)) begin
-        previous[0] <= base_word;
-        previous[1] <= previous[0];
-        previous[2] <= previous[1];
+      if (base_match && base_armed) begin
+        previous <= history;
       end
     end
   end

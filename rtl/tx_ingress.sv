@@ -98,6 +98,7 @@ module tx_ingress
 
   // A sample refused only for following a substitute strobe still restarts the ticks. Otherwise
   // free-running ticks that start out of phase with the transmit grid would refuse every sample.
+  // It leaves the spacing count alone, which runs from the last accepted sample only.
   assign realign = offered && (since_valid >= 3'(VALID_SPACING)) && (since_sub < 2'(SUBSTITUTE_SPACING));
 
   always_ff @(posedge clk) begin
@@ -115,7 +116,7 @@ module tx_ingress
   always_ff @(posedge clk) begin
     if (rst) begin
       since_valid <= 3'(VALID_SPACING);
-    end else if (accept || realign) begin
+    end else if (accept) begin
       since_valid <= 3'd1;
     end else if (since_valid < 3'(VALID_SPACING)) begin
       since_valid <= since_valid + 3'd1;

@@ -452,8 +452,7 @@ module host_tb;
     logic [31:0] model_solve;
     logic [4:0]  model_sticky;
     int          model_count [6];
-    logic [3:0]  model_vis_least;
-    logic [3:0]  model_vis_most;
+    logic [7:0]  model_vis_seen;
     logic [3:0]  model_fill_least;
     logic [3:0]  model_fill_most;
 
@@ -468,8 +467,7 @@ module host_tb;
     endfunction
 
     function automatic void model_clear_ranges();
-        model_vis_least = 4'hF;
-        model_vis_most = 4'h0;
+        model_vis_seen = '0;
         model_fill_least = 4'hF;
         model_fill_most = 4'h0;
     endfunction
@@ -500,7 +498,7 @@ module host_tb;
             NCO_FREQ:    return model_nco;
             ALIGN:       return model_align;
             SOLVE:       return model_solve;
-            VISIBLE:     return {20'd0, model_vis_most, 4'd0, model_vis_least};
+            VISIBLE:     return {24'd0, model_vis_seen};
             FILL:        return {12'd0, model_fill_most, 4'd0, model_fill_least, 4'd0, fill_now};
             FIFO_EVENTS: return count_word(0, 1);
             TX_EVENTS:   return count_word(2, 3);
@@ -584,8 +582,7 @@ module host_tb;
         @(posedge clk_core);
         vis_valid  <= 1'b0;
         vis_offset <= $urandom;
-        if (offset < model_vis_least) model_vis_least = offset;
-        if (offset > model_vis_most) model_vis_most = offset;
+        model_vis_seen |= offset > 4'd7 ? 8'h80 : 8'd1 << offset;
     endtask
 
     task automatic show_fill(input logic running_in, input logic [3:0] fill);
@@ -750,7 +747,7 @@ module host_tb;
     endtask
 
     task automatic test_status();
-        logic [3:0] offsets [6];
+        logic [3:0] offsets [7];
         // live bits
         for (int pattern = 0; pattern < 8; pattern++) begin
             @(posedge clk_core);
@@ -817,8 +814,8 @@ module host_tb;
         read_word(TX_EVENTS, 32'hFFFF_FFFF, OKAY);
         read_word(UPDATES, 32'hFFFF_FFFF, OKAY);
 
-        // least and most
-        offsets = '{4'd7, 4'd3, 4'd9, 4'd5, 4'd2, 4'd12};
+        // visibility mask, and least and most fill
+        offsets = '{4'd7, 4'd3, 4'd9, 4'd5, 4'd2, 4'd12, 4'd0};
         foreach (offsets[index]) begin
             show_visibility(offsets[index]);
             read_word(VISIBLE, model_read(VISIBLE), OKAY);
@@ -881,8 +878,7 @@ module host_tb;
             join
             model_write(CMD, 32'h0000_0004);
             for (int index = 0; index < 6; index++) model_count[index] = 0;
-            model_vis_least = 4'd9;
-            model_vis_most = 4'd9;
+            model_vis_seen = 8'h80;
             model_fill_least = 4'd2;
             model_fill_most = 4'd2;
             read_word(VISIBLE, model_read(VISIBLE), OKAY);

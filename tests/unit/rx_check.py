@@ -11,7 +11,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import rxpath  # noqa: E402
 
-TESTS = ["steady", "underflow", "overflow", "reset_core", "reset_rx", "align", "realign"]
+TESTS = ["steady", "underflow", "overflow", "reset_core", "reset_rx", "align", "realign", "early", "late"]
 
 # events each test must show at least once, over all its seeds
 REQUIRED = {

@@ -87,6 +87,7 @@ module rx_path_tb;
   logic read;
   logic flush;
   logic word_uncancelled;
+  logic [3:0] word_tag;
   logic running;
   logic stream_start;
   logic [9:0] start_tag;
@@ -160,6 +161,7 @@ module rx_path_tb;
     .read                   (read),
     .flush                  (flush),
     .word_uncancelled       (word_uncancelled),
+    .word_tag               (word_tag),
     .running                (running),
     .stream_start           (stream_start),
     .start_tag              (start_tag),
@@ -184,6 +186,7 @@ module rx_path_tb;
     .word_valid       (word_valid),
     .word             (word),
     .word_uncancelled (word_uncancelled),
+    .word_tag         (word_tag),
     .ul_i             (ul_i),
     .ul_q             (ul_q),
     .ul_valid         (ul_valid),
@@ -300,6 +303,14 @@ module rx_path_tb;
         gap_count = 16;
         run_cycles = 20000;
       end
+      "early": begin
+        rx_align = 5'd13;
+        gap_count = 16;
+      end
+      "late": begin
+        rx_align = 5'd19;
+        gap_count = 16;
+      end
       default: begin
       end
     endcase
@@ -310,7 +321,7 @@ module rx_path_tb;
     rx_half_ps = RX_HALF_PS * (1.0 + rx_ppm * 1.0e-6);
     $display("CFG test %s seed %0d rx_ppm %0d tx_ppm %0d phase_ps %0d", test_name, seed,
              int'(rx_ppm), int'(tx_ppm), int'(rx_phase_ps));
-    $display("SET 0 15 4 1");
+    $display("SET 0 %0d 4 1", rx_align);
 
     // power-up reset, released on no particular edge
     #(real'(random_range(30000, 40000)));
@@ -346,6 +357,7 @@ module rx_path_tb;
   bit substitute_since_valid = 1'b0;
   int tag = 0;
   int estimate_at [$];
+  int estimate_tag_queue [$];
   int estimate_i_queue [$];
   int estimate_q_queue [$];
 
@@ -487,6 +499,7 @@ module rx_path_tb;
       last_substitute = -100;
       substitute_since_valid = 1'b0;
       estimate_at.delete();
+      estimate_tag_queue.delete();
       estimate_i_queue.delete();
       estimate_q_queue.delete();
     end else begin
@@ -520,8 +533,9 @@ module rx_path_tb;
       end
       if (last_valid == cycle || last_substitute == cycle) begin
         strobe_count <= 10'(tag);
-        tag++;
         estimate_at.push_back(cycle + 16);
+        estimate_tag_queue.push_back(tag % 1024);
+        tag++;
         estimate_i_queue.push_back(random_range(-20, 20));
         estimate_q_queue.push_back(random_range(-32768, 32767));
       end
@@ -529,8 +543,9 @@ module rx_path_tb;
         est_valid <= 1'b1;
         est_i <= 16'(estimate_i_queue[0]);
         est_q <= 16'(estimate_q_queue[0]);
-        $display("EST %0d %0d %0d", cycle, estimate_i_queue[0], estimate_q_queue[0]);
+        $display("EST %0d %0d %0d %0d", cycle, estimate_tag_queue[0], estimate_i_queue[0], estimate_q_queue[0]);
         void'(estimate_at.pop_front());
+        void'(estimate_tag_queue.pop_front());
         void'(estimate_i_queue.pop_front());
         void'(estimate_q_queue.pop_front());
       end

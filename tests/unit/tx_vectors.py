@@ -43,8 +43,8 @@ def transmit_traffic(rng, length):
     """Per-cycle TX port values: grid runs with missing and extra valids, jitter and gaps."""
     ports = [(0, 0, 0, 0, 0, 0)] * length
     cycle = rng.randint(0, 6)
+    kind = "resume"
     while cycle < length:
-        kind = rng.choice(["grid", "grid", "grid", "jitter", "gap", "one_carrier"])
         if kind == "gap":
             cycle += rng.choice([6, 9, 20, 57, 300, 2000, 3300])
             continue
@@ -62,6 +62,13 @@ def transmit_traffic(rng, length):
                 break
             if rng.random() < missing:
                 continue
+            # A missing sample and a sample one cycle after the substitute that covers it. That
+            # sample is refused, and the next one on the grid must still be accepted.
+            if kind == "resume" and k % 40 == 20:
+                late = start + ((k - 1) * stream.TICK_PERIOD) // stream.TICK_STEP + 6
+                if late < length:
+                    ports[late] = (sample(rng), sample(rng), 1, sample(rng), sample(rng), 1)
+                continue
             valid0, valid1 = carriers
             if kind != "one_carrier" and rng.random() < 0.05:
                 valid0, valid1 = rng.choice([(1, 0), (0, 1)])
@@ -71,6 +78,7 @@ def transmit_traffic(rng, length):
                 if close < length:
                     ports[close] = (sample(rng), sample(rng), 1, sample(rng), sample(rng), 1)
         cycle += rng.randint(1, 12)
+        kind = rng.choice(["grid", "grid", "grid", "jitter", "gap", "one_carrier", "resume"])
     return ports
 
 
