@@ -349,6 +349,7 @@ module im2c
   tap_bank u_taps (
     .clk            (clk_core),
     .rst            (core_reset),
+    .test_enable    (scan_en),
     .sol_tap_we     (sol_tap_we),
     .sol_tap_idx    (sol_tap_idx),
     .sol_tap_re     (sol_tap_re),

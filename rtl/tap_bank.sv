@@ -1,12 +1,14 @@
 // Active and shadow taps of the streaming estimate.
 // The solver and software write the shadow bank. A swap pulse in the boundary strobe's cycle S
 // copies the shadow bank into the active bank at the end of S+7, just before the array first
-// reads the taps of that strobe, so strobes from the boundary on use the new taps.
+// reads the taps of that strobe, so strobes from the boundary on use the new taps. The active
+// bank changes only at reset and at a copy, so its clock is gated off at all other times.
 module tap_bank
   import im2c_pkg::*;
 (
   input  logic                                clk,
   input  logic                                rst,
+  input  logic                                test_enable,
 
   input  logic                                sol_tap_we,
   input  logic [TAP_INDEX_WIDTH-1:0]          sol_tap_idx,
@@ -59,12 +61,24 @@ module tap_bank
     end
   end
 
+  // active bank clock
+  // The copy reads the shadow bank only while shadow writes are refused, so the gated flops
+  // never sample a value that changes on the same edge.
+  logic active_clk;
+
+  clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (rst | swap_stage[SWAP_DELAY]),
+    .test_enable (test_enable),
+    .gated_clk   (active_clk)
+  );
+
   // active bank
-  always_ff @(posedge clk) begin
+  always_ff @(posedge active_clk) begin
     if (rst) begin
       active_re <= '0;
       active_im <= '0;
-    end else if (swap_stage[SWAP_DELAY]) begin
+    end else begin
       active_re <= shadow_re;
       active_im <= shadow_im;
     end

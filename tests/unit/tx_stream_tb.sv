@@ -105,6 +105,7 @@ module tx_stream_tb;
   tap_bank u_taps (
     .clk            (clk),
     .rst            (rst),
+    .test_enable    (1'b0),
     .sol_tap_we     (sol_tap_we),
     .sol_tap_idx    (sol_tap_idx),
     .sol_tap_re     (sol_tap_re),

@@ -1,0 +1,9 @@
+rtl/im2c_pkg.sv
+rtl/clock_gate.sv
+rtl/tx_ingress.sv
+rtl/nco.sv
+rtl/regressor_builder.sv
+rtl/cmac.sv
+rtl/cmac_array.sv
+rtl/tap_bank.sv
+tests/unit/tx_stream_tb.sv
