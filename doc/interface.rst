@@ -84,14 +84,15 @@ has passed the two-stage synchronizer. The core side pairs words with strobes by
   a second read one cycle later takes the paired word, whose output follows one cycle after the first. One word too few:
   that strobe reads nothing and produces no output. Either case is counted in ``TX_EVENTS``. This keeps the pairing equal to that of a stream started with transmit running.
 
-The block reports where in the sample period words become visible. ``VISIBLE`` bit k is set once a word has become
-visible k cycles after the last strobe (0 in the strobe's own cycle) since the last clear. The start decision is taken
-at a read instant, so calibration chooses ``rx_align`` within the pairing window such that the read instant never falls
-in a cycle whose offset from the last strobe is a set bit of ``VISIBLE``, and among those the value farthest from the
-set bits. The read instant's offset from the last strobe before it follows from the strobe pattern, which the radio
-knows: with samples 4 cycles apart it is ``(rx_align - 12) mod 4``, and a 5-cycle interval among the three before the
-read instant takes one cycle off. Example: with bits 2 and 3 set, ``rx_align`` 15, 18 and 19 (offsets 3, 2 and 3)
-are excluded, and 16, 17 and 20 (offsets 0, 1 and 0) each stay one cycle clear.
+The block reports how the read instants fall against the moments at which words become visible. At every read
+instant, ``VISIBLE`` bit k is set when the newest visible word became visible k cycles earlier (bit 0: in the read
+instant's own cycle, bit 7: seven or more cycles earlier). The start decision is taken at a read instant, so a read
+instant in the cycle in which a word becomes visible (bit 0) makes the pairing after a restart depend on the
+synchronizer. A read instant 4 or more cycles after the newest word comes within a cycle of the next one. Calibration
+therefore keeps every set bit between 1 and 3: with the lowest set bit at b and the highest no more than b + 2, it adds
+``1 - b`` to ``rx_align``, and adds or takes 4 more to stay in the pairing window. Example: with ``rx_align = 17`` and
+bits 0, 1 and 2 set, the new value is 18, and bits 1, 2 and 3 are then set. Bits spread over four or more values mean
+that the two clocks' edges nearly coincide, and no setting is clear.
 
 Latencies, defined from port events:
 
@@ -175,7 +176,7 @@ offset      name                access  reset           fields
 0x010       ``NCO_FREQ``        RW      0               32-bit phase step per strobe
 0x014       ``ALIGN``           RW      0x0000040F      [4:0] rx_align, [10:8] start_fill (1 to 5; 0 acts as 1)
 0x018       ``SOLVE``           RW      0x0000010C      [4:0] load_shift, [31:8] pivot_min
-0x01C       ``VISIBLE``         R       0               [7:0] visibility offsets seen since clear, bit k for offset k
+0x01C       ``VISIBLE``         R       0               [7:0] ages of the newest word at read instants since clear
 0x020       ``FILL``            R       0x00000F00      [3:0] now, [11:8] least, [19:16] most fill since clear
 0x024       ``FIFO_EVENTS``     R       0               [15:0] overflows, [31:16] underflows
 0x028       ``TX_EVENTS``       R       0               [15:0] dropped samples, [31:16] alignment fixes
@@ -187,7 +188,7 @@ offset      name                access  reset           fields
 ==========  ==================  ======  ==============  =====================================================
 
 Counters saturate at all ones. ``CMD.clear_stats`` clears the counters, ``VISIBLE``, the least and most figures of
-``FILL``, and nothing else. Visibility offsets above 7 set bit 7. An event in the cycle of ``clear_stats`` counts one. An event in the cycle of a W1C write
+``FILL``, and nothing else. An event in the cycle of ``clear_stats`` counts one. An event in the cycle of a W1C write
 leaves its flag set. The least and most fill are tracked only while the stream runs. Shadow taps read back
 sign-extended like the active ones. Tap indexes 12 to 15 are unmapped. Tap index i is 3k for ``a`` at delay k, 3k+1 for ``b`` and 3k+2 for the cross product, k = 0..3.
 Taps have 16 fractional bits.

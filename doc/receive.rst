@@ -86,8 +86,8 @@ signal                 width  meaning
 ``fifo_ovf``           1      pulse, overflow (the FIFO was flushed)
 ``fifo_udf``           1      pulse, underflow
 ``align_fix``          1      pulse, a realignment read or withheld read
-``vis_valid``          1      pulse, a word became visible one cycle earlier
-``vis_offset``         4      cycles from the last strobe to that cycle (0 in the strobe's own cycle, at most 15)
+``vis_valid``          1      pulse, one cycle after each read instant
+``vis_offset``         4      cycles from the newest word's visibility to that read instant (0: same cycle, at most 15)
 ``fill_now``           4      the fill of the previous cycle, 0 while the FIFO is held in reset
 =====================  =====  ====================================================================================
 

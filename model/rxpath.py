@@ -70,7 +70,7 @@ def simulate(strobes, visible, estimates=(), rx_align=15, start_fill=4,
     running = False
     extra_pending = False
     line = {}
-    last_strobe = None
+    last_visible = None
     latest = (0, 0, 0)
     previous = (0, 0, 0)
     word_tag = 0
@@ -87,11 +87,7 @@ def simulate(strobes, visible, estimates=(), rx_align=15, start_fill=4,
         # words seen by the read side this cycle
         arrived = visible_at.get(cycle, [])
         queue.extend(arrived)
-        if arrived and not hold:
-            offset = 15 if last_strobe is None else min(15, cycle - last_strobe)
-            if cycle in strobe_at:
-                offset = 0
-            events["visibility"].append((cycle + 1, offset))
+        seen_now = bool(arrived) and not hold
 
         # strobe delay line, which an ALIGN write leaves running
         if cycle in align_at:
@@ -103,10 +99,15 @@ def simulate(strobes, visible, estimates=(), rx_align=15, start_fill=4,
         instant = line.get(cycle - align)
         for old in [c for c in line if c < cycle - 31]:
             del line[old]
+
+        # age of the newest visible word at the read instant
+        if instant is not None and not hold and not reset:
+            age = 0 if seen_now else (15 if last_visible is None else min(15, cycle - last_visible))
+            events["visibility"].append((cycle + 1, age))
         if reset:
-            last_strobe = None
-        elif cycle in strobe_at:
-            last_strobe = cycle
+            last_visible = None
+        elif seen_now:
+            last_visible = cycle
         if instant is not None and not reset:
             word_tag = instant[0]
 

@@ -147,23 +147,25 @@ module rx_read_ctrl (
   assign snap_y = snap_withheld ? 32'd0 : word[32:1];
   assign snap_y_tag = snap_tag;
 
-  // visibility offset and fill
-  logic [3:0] since_strobe;
+  // age of the newest word at each read instant, and the fill
+  // A read instant in the cycle in which a word becomes visible (age 0) makes the start
+  // decision depend on the synchronizer, so calibration keeps every age between 1 and 3.
+  logic [3:0] since_visible;
 
   always_ff @(posedge clk_core) begin
     if (rst) begin
-      since_strobe <= 4'd15;
+      since_visible <= 4'd15;
       vis_valid <= 1'b0;
       vis_offset <= 4'd0;
       fill_now <= 4'd0;
     end else begin
-      if (strobe) begin
-        since_strobe <= 4'd1;
-      end else if (since_strobe != 4'd15) begin
-        since_strobe <= since_strobe + 4'd1;
+      if (visible && !hold) begin
+        since_visible <= 4'd1;
+      end else if (since_visible != 4'd15) begin
+        since_visible <= since_visible + 4'd1;
       end
-      vis_valid <= visible;
-      vis_offset <= strobe ? 4'd0 : since_strobe;
+      vis_valid <= instant && !hold;
+      vis_offset <= (visible && !hold) ? 4'd0 : since_visible;
       fill_now <= hold ? 4'd0 : fill;
     end
   end
