@@ -10,6 +10,7 @@ PYTHON ?= python3
 # design sources and constraints, in the order of the design description
 RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC_FUNC ?= constraints/func.sdc
+SDC_SHIFT ?= constraints/shift.sdc
 SIGNOFF_SDC_DIR ?= /opt/signoff
 
 # ASAP7 platform
@@ -30,14 +31,21 @@ ss_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
           $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
           $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz
 SS_LIBS := $(foreach vt,$(VT_LIST),$(call ss_libs,$(VT_NAME_$(vt)))) $(MACRO_LIB)
+ff_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_FF_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_FF_nldm_220122.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_OA_$(1)_FF_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_FF_nldm_220123.lib \
+          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_FF_nldm_211120.lib.gz
+FF_LIBS := $(foreach vt,$(VT_LIST),$(call ff_libs,$(VT_NAME_$(vt)))) $(MACRO_LIB)
 
 # Cells that synthesis must not use: the platform's congestion list, flops without a
 # scan twin (DFFHQx4, DFFLQx4), and scan flops and clock gates, which come only from
 # the scan swap and from the wrappers.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG*
 
-export DESIGN_TOP THREADS RTL_FILES SDC_FUNC SIGNOFF_SDC_DIR PLATFORM_DIR TECH_LEF MACRO_LEF CELL_LEFS SYNTH_DONT_USE
+export DESIGN_TOP THREADS RTL_FILES SDC_FUNC SDC_SHIFT SIGNOFF_SDC_DIR PLATFORM_DIR TECH_LEF MACRO_LEF CELL_LEFS SYNTH_DONT_USE
 export SYNTH_LIBS := $(SS_LIBS)
+export FAST_LIBS := $(FF_LIBS)
 export FLOW_BUILD := $(BUILD)
 
 # content stamps
@@ -49,7 +57,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place equiv ci-flow ci clean FORCE
+.PHONY: all synth floorplan place cts grt route final picture views measure equiv ci-flow ci clean FORCE
 all: place
 
 SYNTH_DIR := $(BUILD)/synth
@@ -101,8 +109,90 @@ $(BUILD)/stamps/3_2: FORCE | $(BUILD)/3_1_scan_stitch.odb
 $(BUILD)/3_2_place.odb: $(BUILD)/stamps/3_2 $(BUILD)/3_1_scan_stitch.odb
 	$(call run_stage,3_2_place,flow/place.tcl)
 
+$(BUILD)/stamps/4_1: FORCE | $(BUILD)/3_2_place.odb
+	$(call stamp,$(BUILD)/3_2_place.odb flow/cts.tcl flow/checks.tcl $(FLOW_COMMON))
+$(BUILD)/4_1_cts.odb: $(BUILD)/stamps/4_1 $(BUILD)/3_2_place.odb
+	$(call run_stage,4_1_cts,flow/cts.tcl)
+
+$(BUILD)/stamps/4_2: FORCE | $(BUILD)/4_1_cts.odb
+	$(call stamp,$(BUILD)/4_1_cts.odb flow/shift_hold.tcl $(SDC_SHIFT) $(FLOW_COMMON))
+$(BUILD)/4_2_shift_hold.odb: $(BUILD)/stamps/4_2 $(BUILD)/4_1_cts.odb
+	$(call run_stage,4_2_shift_hold,flow/shift_hold.tcl)
+
+$(BUILD)/stamps/5_1: FORCE | $(BUILD)/4_2_shift_hold.odb
+	$(call stamp,$(BUILD)/4_2_shift_hold.odb flow/global_route.tcl flow/checks.tcl $(FLOW_COMMON))
+$(BUILD)/5_1_grt.odb: $(BUILD)/stamps/5_1 $(BUILD)/4_2_shift_hold.odb
+	$(call run_stage,5_1_grt,flow/global_route.tcl)
+
+$(BUILD)/stamps/5_2: FORCE | $(BUILD)/5_1_grt.odb
+	$(call stamp,$(BUILD)/5_1_grt.odb flow/detail_route.tcl $(FLOW_COMMON))
+$(BUILD)/5_2_route.odb: $(BUILD)/stamps/5_2 $(BUILD)/5_1_grt.odb
+	$(call run_stage,5_2_route,flow/detail_route.tcl)
+
+$(BUILD)/stamps/5_3: FORCE | $(BUILD)/5_2_route.odb
+	$(call stamp,$(BUILD)/5_2_route.odb flow/fill.tcl $(FLOW_COMMON))
+$(BUILD)/5_3_fill.odb: $(BUILD)/stamps/5_3 $(BUILD)/5_2_route.odb
+	$(call run_stage,5_3_fill,flow/fill.tcl)
+
+$(BUILD)/stamps/6_1: FORCE | $(BUILD)/5_3_fill.odb
+	$(call stamp,$(BUILD)/5_3_fill.odb flow/final.tcl flow/checks.tcl $(FLOW_COMMON))
+$(BUILD)/6_final.odb: $(BUILD)/stamps/6_1 $(BUILD)/5_3_fill.odb
+	$(call run_stage,6_final,flow/final.tcl)
+
+# GDS and picture
+# The fakeram has no drawn layout in the platform, so its cell keeps the pins and
+# outline of its LEF.
+KLAYOUT ?= klayout
+OPENROAD ?= openroad
+CELL_GDS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.py
+	$(KLAYOUT) -zz -r flow/gds.py -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(BUILD)/6_final.def \
+	  -rd out_file=$@ -rd "lef_files=$(TECH_LEF) $(CELL_LEFS)" -rd "gds_files=$(CELL_GDS)" > $(BUILD)/logs/6_gds.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/6_gds.log; exit 1)
+	@tail -1 $(BUILD)/logs/6_gds.log
+
+$(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=640 \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/logs/6_picture.log 2>&1 || (tail -20 $(BUILD)/logs/6_picture.log; exit 1)
+
+doc/layout.png: $(BUILD)/6_final.png
+	cp $< $@
+
+# hand-off views
+VIEWS := $(BUILD)/views
+$(VIEWS)/$(DESIGN_TOP)_ss.lib: $(BUILD)/6_final.odb flow/views.tcl
+	@mkdir -p $(VIEWS)
+	VIEW_CORNER=ss $(RUN_STAGE) flow/views.tcl > $(BUILD)/logs/views_ss.log 2>&1 || (tail -20 $(BUILD)/logs/views_ss.log; exit 1)
+$(VIEWS)/$(DESIGN_TOP).lef: $(VIEWS)/$(DESIGN_TOP)_ss.lib
+$(VIEWS)/$(DESIGN_TOP)_ff.lib: $(BUILD)/6_final.odb flow/views.tcl
+	@mkdir -p $(VIEWS)
+	VIEW_CORNER=ff $(RUN_STAGE) flow/views.tcl > $(BUILD)/logs/views_ff.log 2>&1 || (tail -20 $(BUILD)/logs/views_ff.log; exit 1)
+$(VIEWS)/$(DESIGN_TOP)_%.sdc: $(BUILD)/6_final.odb constraints/%.sdc flow/constraints_out.tcl
+	@mkdir -p $(VIEWS)
+	VIEW_SDC=constraints/$*.sdc VIEW_OUT=$@ $(RUN_STAGE) flow/constraints_out.tcl > $(BUILD)/logs/views_$*.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
+$(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP).spef $(VIEWS)/$(DESIGN_TOP).gds: $(VIEWS)/$(DESIGN_TOP).%: $(BUILD)/6_final.%
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# own measurements on the final layout: clock trees and receive lanes at SS and FF
+MEASURE := $(BUILD)/measure
+$(MEASURE)/sinks_%.tsv: $(BUILD)/6_final.odb scripts/clock_lanes.tcl
+	@mkdir -p $(MEASURE)
+	MEASURE_CORNER=$* MEASURE_ODB=$(BUILD)/6_final.odb MEASURE_SPEF=$(BUILD)/6_final.spef MEASURE_OUT=$(MEASURE) \
+	  $(RUN_STAGE) scripts/clock_lanes.tcl > $(MEASURE)/$*.log 2>&1 || (tail -20 $(MEASURE)/$*.log; exit 1)
+
 floorplan: $(BUILD)/2_3_scan_swap.odb
 place: $(BUILD)/3_2_place.odb
+cts: $(BUILD)/4_2_shift_hold.odb
+grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_3_fill.odb
+final: $(BUILD)/6_final.gds $(BUILD)/6_final.png
+picture: doc/layout.png
+views: $(foreach view,_ss.lib _ff.lib .lef _func.sdc _shift.sdc .v .spef .gds,$(VIEWS)/$(DESIGN_TOP)$(view))
+measure: $(MEASURE)/sinks_ss.tsv $(MEASURE)/sinks_ff.tsv
+	$(PYTHON) scripts/clock_lanes.py $(MEASURE)
 
 # equivalence of the placed netlist with the RTL
 $(BUILD)/stamps/equiv: FORCE | $(BUILD)/3_2_place.odb

@@ -173,7 +173,19 @@ route on M1 to M7. The power mesh is on M8 and M9 with followpin rails on M1 and
 macro's M4 supply pins. Supply block pins are on M9.
 
 The eight macros take 8 x 16.72 x 42 um = 5,618 um2. The core area follows from the trial synthesis at 54% utilization
-(standard cells, taps and macros over the core area), and the outline is frozen at RTL freeze.
+(standard cells, taps and macros over the core area), and the outline is frozen at RTL freeze. With the pipelined design the
+synthesized cells, the area the scan flops add, the port buffers, the macros and the taps need a core of 30,436 um2
+at 54%. The die is 252.72 x 126.36 um, exactly 2:1, with the core 1.998 um inside it on the west and east and 1.89 um
+on the south and north (248.72 x 122.58 um, 30,489 um2, 454 rows). This is larger than the plan's 220 x 110 um
+because the standard cells came to about 40% more than its estimate of 7,000 um2.
+
+Detailed sections
+-----------------
+
+The arithmetic and timing of each path are specified in further documents of this set: Rajshahi-IM2C streaming
+arithmetic and timing (the strobe, the NCO, the regressors and the estimate), receive path, pairing and resets,
+solver arithmetic and schedule, host interface, and scan and reset checks. The design is one flat level, so the
+timing of that level is the block's flat timing.
 
 Status
 ------

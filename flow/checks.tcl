@@ -1,5 +1,6 @@
 # Checks and figures of the placed design, for CI and the table of runs
 set block [ord::get_db_block]
+set checks_file [expr {[info exists checks_stage] ? "${checks_stage}_" : ""}]
 set dbu [expr {double([$block getDefUnits])}]
 set results {}
 
@@ -16,6 +17,8 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     dict incr counts macros
     dict set areas macros [expr {[dict get $areas macros] + $area}]
+  } elseif {[$master getType] eq "CORE_SPACER"} {
+    continue
   } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
     dict incr counts taps
     dict set areas taps [expr {[dict get $areas taps] + $area}]
@@ -44,8 +47,8 @@ set setup_tns [sta::total_negative_slack_cmd max]
 # unconstrained endpoints
 # check_setup also lists pins that only a set_max_delay bounds, such as the scan
 # inputs' first flops. A pin counts as constrained when a path to it has a slack.
-check_setup -unconstrained_endpoints -verbose > $build/reports/unconstrained.txt
-set listing [open $build/reports/unconstrained.txt]
+check_setup -unconstrained_endpoints -verbose > $build/reports/${checks_file}unconstrained.txt
+set listing [open $build/reports/${checks_file}unconstrained.txt]
 set missing {}
 foreach line [split [read $listing] "\n"] {
   set name [string trim $line]
@@ -113,7 +116,7 @@ foreach net {VDD VSS} {
 check supply_pins [expr {$open_pins == 0}] "$open_pins cell supply pins on no net"
 
 # placement and port buffers
-check placement [expr {![file exists $build/reports/placement_faults.txt]}] "check_placement"
+check placement [expr {![file exists $build/reports/${checks_file}placement_faults.txt]}] "check_placement"
 set bare {}
 foreach port [$block getBTerms] {
   set net [$port getNet]
@@ -132,11 +135,11 @@ foreach port [$block getBTerms] {
 check port_buffers [expr {[llength $bare] == 0}] "[llength $bare] ports without their own buffer[expr {[llength $bare] ? ": [join [lrange $bare 0 9] { }]" : {}}]"
 check slvt_share [expr {$slvt_share <= 32.0}] [format "%.1f%% of cells" $slvt_share]
 
-set out [open $build/reports/checks.txt w]
+set out [open $build/reports/${checks_file}checks.txt w]
 puts $out [join $results "\n"]
 close $out
 
-set out [open $build/reports/figures.txt w]
+set out [open $build/reports/${checks_file}figures.txt w]
 puts $out [format "cells %d\ncell_area_um2 %.1f\ntaps %d\nmacro_area_um2 %.1f\ncore_area_um2 %.1f" \
   [dict get $counts cells] [dict get $areas cells] [dict get $counts taps] [dict get $areas macros] $core_area]
 puts $out [format "utilization_pct %.1f\nslvt_pct %.1f\nlvt_pct %.1f" $utilization $slvt_share \

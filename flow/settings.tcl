@@ -10,6 +10,7 @@ set slow_libs $::env(SYNTH_LIBS)
 set tech_lef $::env(TECH_LEF)
 set cell_lefs $::env(CELL_LEFS)
 set sdc_func $::env(SDC_FUNC)
+set sdc_shift $::env(SDC_SHIFT)
 set dont_use_cells $::env(SYNTH_DONT_USE)
 
 # Repairs in the layout take no SLVT cells, so the SLVT share stays near what
@@ -64,3 +65,54 @@ proc stage_done {name} {
   write_db $::build/$name.odb
   write_def $::build/$name.def
 }
+
+# clock tree
+# Clock wires are estimated on M5, where the tree's trunks run. The macros' clock
+# pins join the register tree after it is built, so that they are clocked with the
+# flops in their channels and not on a tree of their own.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 40
+set macro_clock_pin clk
+set capture_clock_port rx_fclk
+set capture_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+
+# repair after the tree
+# The repairs behind the tree take no SLVT cells either. Freeing them raised the
+# share from 4% to 16% and gained no slack on the routed design.
+set tree_dont_use $layout_dont_use
+# Extraction of the routed design reads about 20 ps worse than the global routes,
+# so repair on the routes aims that much past zero.
+set setup_margin 0
+set route_setup_margin 25
+set hold_margin 15
+
+# Extraction at sign-off read up to 7% more slew than the global routes on long
+# repeater nets, so repair on the routes keeps 10% of each slew limit in hand.
+set route_slew_margin 10
+set slvt_limit_pct 32.0
+
+# Load the stage before at the slow and the fast corner. The SRAM has a typical
+# view only, so the same view serves both. Stages behind the tree read the
+# constraints with the tree built.
+proc load_corners {odb {tree_built 1} {sdc ""}} {
+  set ::clock_tree_built $tree_built
+  define_corners ss ff
+  foreach lib $::slow_libs {
+    read_liberty -corner ss $lib
+  }
+  foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner ff $lib
+  }
+  read_db $odb
+  read_sdc [expr {$sdc eq "" ? $::sdc_func : $sdc}]
+  source $::platform/setRC.tcl
+  set_dont_use $::tree_dont_use
+}
+
+# routing
+# Signals stay on M2 to M7 and clocks on M4 to M7, below the M8 and M9 mesh.
+set clock_min_layer M4
+set routing_adjustment 0.25
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -4,3 +4,7 @@ first-placement-b,2026-12-20,placement,-0.110,-15.1,0.030,-,-,68265,10071.7,55.7
 first-placement-c,2026-12-20,placement,-0.173,-36.8,0.030,0.096,-,68738,10079.8,55.7,8.7,repair after the port buffers move,2026-12-20-first-placement.rst
 first-placement-d,2026-12-20,placement,-0.144,-35.3,0.030,0.096,-,68800,10084.4,55.7,8.7,signal layers M2 to M7,2026-12-20-first-placement.rst
 pipelined-multiplier,2026-12-20,placement,-0.0435,-0.9,0.030,-,-,73986,10976,55.3,7.6,three-stage cmac product and split rsqrt,2026-12-20-pipelined-multiplier.rst
+first-route-a,2026-12-20,final,-0.019,-0.5,0.003,100,0,-,-,-,-,first routed design; shift hold unrepaired,2026-12-20-first-route.rst
+first-route-b,2026-12-20,final,-0.020,-0.2,0.014,36,0,80861,11715.1,58.3,5.4,shift hold stage and 25 ps route margin,2026-12-20-first-route.rst
+first-route-c,2026-12-20,final,0.041,0.0,0.014,100,0,77343,11267.3,55.8,16.0,new cmac RTL; SLVT free behind the tree,2026-12-20-first-route.rst
+first-route-d,2026-12-20,final,0.036,0.0,0.013,107,0,80639,11669.6,57.1,4.4,SLVT barred; shift hold cells held; slew margin,2026-12-20-first-route.rst

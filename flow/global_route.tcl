@@ -1,0 +1,36 @@
+# Global route, repair on routed estimates at both corners, antenna check
+source flow/settings.tcl
+load_corners $build/4_2_shift_hold.odb
+set_routing_layers -signal $signal_layers -clock $clock_min_layer-$max_signal_layer
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+
+set report $build/reports/grt
+global_route -congestion_report_file $report.congestion.rpt -verbose
+
+# repair on the routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $route_slew_margin
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $report.congestion_final.rpt
+
+# antennas
+check_antennas -report_file $report.antenna.txt
+
+estimate_parasitics -global_routing
+report_wns > $report.wns.txt
+report_tns > $report.tns.txt
+report_worst_slack -max > $report.setup.txt
+report_worst_slack -min > $report.hold.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report.paths.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report.hold_paths.txt
+report_check_types -violators -max_slew -max_capacitance -max_fanout > $report.limits.txt
+
+check_placement -verbose -report_file_name $build/reports/grt_placement_faults.txt
+global_connect
+set checks_stage grt
+source flow/checks.tcl
+
+stage_done 5_1_grt
