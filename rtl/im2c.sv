@@ -53,7 +53,6 @@ module im2c
   logic core_reset;
   logic fifo_clear;
   logic rx_reset;
-  logic rx_reset_event;
 
   // configuration
   logic        cancel_en;
@@ -209,8 +208,7 @@ module im2c
     .scan_mode      (scan_mode),
     .core_reset     (core_reset),
     .fifo_clear     (fifo_clear),
-    .rx_reset       (rx_reset),
-    .rx_reset_event (rx_reset_event)
+    .rx_reset       (rx_reset)
   );
 
   // host interface

@@ -74,7 +74,6 @@ module rx_path_tb;
   logic core_reset;
   logic fifo_clear;
   logic rx_reset;
-  logic rx_reset_event;
   logic [15:0] capture_i;
   logic [15:0] capture_q;
   logic capture_frame;
@@ -97,6 +96,7 @@ module rx_path_tb;
   logic fifo_ovf;
   logic fifo_udf;
   logic align_fix;
+  logic fifo_clear_previous = 1'b0;
   logic vis_valid;
   logic [3:0] vis_offset;
   logic [3:0] fill_now;
@@ -113,8 +113,7 @@ module rx_path_tb;
     .scan_mode      (scan_mode),
     .core_reset     (core_reset),
     .fifo_clear     (fifo_clear),
-    .rx_reset       (rx_reset),
-    .rx_reset_event (rx_reset_event)
+    .rx_reset       (rx_reset)
   );
 
   rx_capture u_capture (
@@ -439,9 +438,10 @@ module rx_path_tb;
     if (vis_valid) begin
       $display("VOFF %0d %0d", cycle, vis_offset);
     end
-    if (rx_reset_event) begin
+    if (fifo_clear && !fifo_clear_previous && !core_reset) begin
       $display("RXEVT %0d", cycle);
     end
+    fifo_clear_previous = fifo_clear;
 
     // fixed latency from the read to the port
     if (ul_valid != (read_history[4] && !reset_history[0] && !reset_history[1] &&
