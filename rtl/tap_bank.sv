@@ -74,11 +74,13 @@ module tap_bank
   );
 
   // active bank
+  // The copy condition stays on the flops as well, so the bank keeps its function wherever
+  // the gate is taken as a plain clock buffer.
   always_ff @(posedge active_clk) begin
     if (rst) begin
       active_re <= '0;
       active_im <= '0;
-    end else begin
+    end else if (swap_stage[SWAP_DELAY]) begin
       active_re <= shadow_re;
       active_im <= shadow_im;
     end
