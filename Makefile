@@ -57,7 +57,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place cts grt route final picture views measure equiv ci-flow ci clean FORCE
+.PHONY: all synth floorplan place cts grt route final picture views measure equiv equiv-final ci-flow ci clean FORCE
+.PHONY: scan-shift reset-check dft-selftest dft final-checks signoff-run signoff
 all: place
 
 SYNTH_DIR := $(BUILD)/synth
@@ -114,29 +115,29 @@ $(BUILD)/stamps/4_1: FORCE | $(BUILD)/3_2_place.odb
 $(BUILD)/4_1_cts.odb: $(BUILD)/stamps/4_1 $(BUILD)/3_2_place.odb
 	$(call run_stage,4_1_cts,flow/cts.tcl)
 
-$(BUILD)/stamps/4_2: FORCE | $(BUILD)/4_1_cts.odb
-	$(call stamp,$(BUILD)/4_1_cts.odb flow/shift_hold.tcl $(SDC_SHIFT) $(FLOW_COMMON))
-$(BUILD)/4_2_shift_hold.odb: $(BUILD)/stamps/4_2 $(BUILD)/4_1_cts.odb
-	$(call run_stage,4_2_shift_hold,flow/shift_hold.tcl)
-
-$(BUILD)/stamps/5_1: FORCE | $(BUILD)/4_2_shift_hold.odb
-	$(call stamp,$(BUILD)/4_2_shift_hold.odb flow/global_route.tcl flow/checks.tcl $(FLOW_COMMON))
-$(BUILD)/5_1_grt.odb: $(BUILD)/stamps/5_1 $(BUILD)/4_2_shift_hold.odb
+$(BUILD)/stamps/5_1: FORCE | $(BUILD)/4_1_cts.odb
+	$(call stamp,$(BUILD)/4_1_cts.odb flow/global_route.tcl flow/checks.tcl $(FLOW_COMMON))
+$(BUILD)/5_1_grt.odb: $(BUILD)/stamps/5_1 $(BUILD)/4_1_cts.odb
 	$(call run_stage,5_1_grt,flow/global_route.tcl)
 
 $(BUILD)/stamps/5_2: FORCE | $(BUILD)/5_1_grt.odb
-	$(call stamp,$(BUILD)/5_1_grt.odb flow/detail_route.tcl $(FLOW_COMMON))
-$(BUILD)/5_2_route.odb: $(BUILD)/stamps/5_2 $(BUILD)/5_1_grt.odb
-	$(call run_stage,5_2_route,flow/detail_route.tcl)
+	$(call stamp,$(BUILD)/5_1_grt.odb flow/shift_hold.tcl $(SDC_SHIFT) $(FLOW_COMMON))
+$(BUILD)/5_2_shift_hold.odb: $(BUILD)/stamps/5_2 $(BUILD)/5_1_grt.odb
+	$(call run_stage,5_2_shift_hold,flow/shift_hold.tcl)
 
-$(BUILD)/stamps/5_3: FORCE | $(BUILD)/5_2_route.odb
-	$(call stamp,$(BUILD)/5_2_route.odb flow/fill.tcl $(FLOW_COMMON))
-$(BUILD)/5_3_fill.odb: $(BUILD)/stamps/5_3 $(BUILD)/5_2_route.odb
-	$(call run_stage,5_3_fill,flow/fill.tcl)
+$(BUILD)/stamps/5_3: FORCE | $(BUILD)/5_2_shift_hold.odb
+	$(call stamp,$(BUILD)/5_2_shift_hold.odb flow/detail_route.tcl $(FLOW_COMMON))
+$(BUILD)/5_3_route.odb: $(BUILD)/stamps/5_3 $(BUILD)/5_2_shift_hold.odb
+	$(call run_stage,5_3_route,flow/detail_route.tcl)
 
-$(BUILD)/stamps/6_1: FORCE | $(BUILD)/5_3_fill.odb
-	$(call stamp,$(BUILD)/5_3_fill.odb flow/final.tcl flow/checks.tcl $(FLOW_COMMON))
-$(BUILD)/6_final.odb: $(BUILD)/stamps/6_1 $(BUILD)/5_3_fill.odb
+$(BUILD)/stamps/5_4: FORCE | $(BUILD)/5_3_route.odb
+	$(call stamp,$(BUILD)/5_3_route.odb flow/fill.tcl $(FLOW_COMMON))
+$(BUILD)/5_4_fill.odb: $(BUILD)/stamps/5_4 $(BUILD)/5_3_route.odb
+	$(call run_stage,5_4_fill,flow/fill.tcl)
+
+$(BUILD)/stamps/6_1: FORCE | $(BUILD)/5_4_fill.odb
+	$(call stamp,$(BUILD)/5_4_fill.odb flow/final.tcl flow/checks.tcl $(FLOW_COMMON))
+$(BUILD)/6_final.odb: $(BUILD)/stamps/6_1 $(BUILD)/5_4_fill.odb
 	$(call run_stage,6_final,flow/final.tcl)
 
 # GDS and picture
@@ -185,22 +186,67 @@ $(MEASURE)/sinks_%.tsv: $(BUILD)/6_final.odb scripts/clock_lanes.tcl
 
 floorplan: $(BUILD)/2_3_scan_swap.odb
 place: $(BUILD)/3_2_place.odb
-cts: $(BUILD)/4_2_shift_hold.odb
-grt: $(BUILD)/5_1_grt.odb
-route: $(BUILD)/5_3_fill.odb
+cts: $(BUILD)/4_1_cts.odb
+grt: $(BUILD)/5_2_shift_hold.odb
+route: $(BUILD)/5_4_fill.odb
 final: $(BUILD)/6_final.gds $(BUILD)/6_final.png
 picture: doc/layout.png
 views: $(foreach view,_ss.lib _ff.lib .lef _func.sdc _shift.sdc .v .spef .gds,$(VIEWS)/$(DESIGN_TOP)$(view))
 measure: $(MEASURE)/sinks_ss.tsv $(MEASURE)/sinks_ff.tsv
 	$(PYTHON) scripts/clock_lanes.py $(MEASURE)
 
-# equivalence of the placed netlist with the RTL
+# The netlists come with their databases.
+$(BUILD)/3_2_place.v: $(BUILD)/3_2_place.odb ;
+$(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.odb ;
+
+# equivalence of the placed and the routed netlist with the RTL
+# The folder is given as the shell sees it, since the checker refuses a path through
+# the build link and make can only resolve it once the folder exists.
 $(BUILD)/stamps/equiv: FORCE | $(BUILD)/3_2_place.odb
 	$(call stamp,$(BUILD)/3_2_place.v $(RTL_FILES) $(SYNTH_COMMON))
 $(BUILD)/equiv/verdict.txt: $(BUILD)/stamps/equiv $(BUILD)/3_2_place.odb
-	$(call prove_netlist,$(realpath $(BUILD))/equiv,$(BUILD)/3_2_place.v,$(SYNTH_DIR)/stages)
+	$(call prove_netlist,$$(realpath -m $(BUILD))/equiv,$(BUILD)/3_2_place.v,$(SYNTH_DIR)/stages)
+
+$(BUILD)/stamps/equiv_final: FORCE | $(BUILD)/6_final.odb
+	$(call stamp,$(BUILD)/6_final.v $(RTL_FILES) $(SYNTH_COMMON))
+$(BUILD)/equiv_final/verdict.txt: $(BUILD)/stamps/equiv_final $(BUILD)/6_final.odb
+	$(call prove_netlist,$$(realpath -m $(BUILD))/equiv_final,$(BUILD)/6_final.v,$(SYNTH_DIR)/stages)
 
 equiv: $(BUILD)/equiv/verdict.txt
+equiv-final: $(BUILD)/equiv_final/verdict.txt
+
+# scan shift and reset checks
+# They run on the routed netlist unless DFT_NETLIST names another, such as the
+# placed one. Each writes report.txt into its own folder under DFT_BUILD, and
+# dft-selftest passes only when each check reports the fault of a broken copy.
+DFT_BUILD ?= $(BUILD)/dft
+DFT_NETLIST ?= $(BUILD)/6_final.v
+export SIMULATE
+
+scan-shift: $(DFT_NETLIST)
+	$(PYTHON) scripts/scan_shift.py $(DFT_NETLIST) --chains $(BUILD)/scan_chains.tsv --work $(DFT_BUILD)/scan
+
+reset-check: $(DFT_NETLIST)
+	$(PYTHON) scripts/reset_check.py --work $(DFT_BUILD)/reset
+	$(PYTHON) scripts/reset_check.py --netlist $(DFT_NETLIST) --work $(DFT_BUILD)/reset_netlist
+
+dft-selftest: $(DFT_NETLIST)
+	rm -rf $(DFT_BUILD)/scan_cut $(DFT_BUILD)/reset_mutant
+	$(PYTHON) scripts/scan_shift.py $(DFT_NETLIST) --chains $(BUILD)/scan_chains.tsv --cut 4 \
+	  --work $(DFT_BUILD)/scan_cut > /dev/null || true
+	grep -q "^FAIL chain 4: [1-9][0-9]* of" $(DFT_BUILD)/scan_cut/report.txt
+	$(PYTHON) scripts/reset_check.py --drop-reset rtl/canceller_out.sv:ul_frame \
+	  --work $(DFT_BUILD)/reset_mutant > /dev/null || true
+	grep -q "^FAIL ul_frame unknown in [1-9]" $(DFT_BUILD)/reset_mutant/report.txt
+
+dft: scan-shift reset-check dft-selftest
+
+# checks of the final layout: the stage's own (SLVT share among them) and the
+# floorplan and scan targets, utilization included
+final-checks: $(BUILD)/6_final.def
+	@cat $(BUILD)/reports/final_checks.txt
+	$(PYTHON) scripts/check_floorplan.py --routed $(BUILD)/6_final.def flow/settings.tcl
+	@! grep -q "^FAIL" $(BUILD)/reports/final_checks.txt
 
 # The flow as CI runs it: through placement, with the placement checks, the
 # floorplan and scan targets and the equivalence of the placed netlist.
@@ -215,6 +261,26 @@ ci:
 	signoff run signoff/im2c.toml --only lock,design,bench
 	$(MAKE) ci-flow
 	signoff run signoff/im2c.toml --early $(BUILD)/3_2_place.def
+
+# sign-off
+# Every stage is built again from nothing, then the sign-off command and our own
+# checks run in turn. A failed step does not stop the ones after it, and the
+# target fails at the end if any step did. The results stand in SIGNOFF_RESULTS.
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_RESULTS := $(BUILD)/signoff_results.txt
+SIGNOFF_STEPS := final views picture signoff-run measure final-checks scan-shift reset-check dft-selftest
+
+signoff-run: $(BUILD)/6_final.gds
+	signoff run signoff/im2c.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)
+
+signoff:
+	$(MAKE) --no-print-directory clean
+	@mkdir -p $(BUILD)
+	@status=0; for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then result=PASS; else result=FAIL; status=1; fi; \
+	  echo "$$result $$step" >> $(SIGNOFF_RESULTS); \
+	done; \
+	echo; cat $(SIGNOFF_RESULTS); exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -1,6 +1,6 @@
 # Final database, netlist, parasitics and timing at both corners
 source flow/settings.tcl
-load_corners $build/5_3_fill.odb
+load_corners $build/5_4_fill.odb
 set_routing_layers -signal $signal_layers -clock $clock_min_layer-$max_signal_layer
 
 # M8 and M9 carry only the mesh, and the platform gives them no resistance.
@@ -8,7 +8,8 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 stage_done 6_final
-write_verilog $build/6_final.v
+# Fillers carry no logic, and the cell models of the simulator have none.
+write_verilog -remove_cells $filler_cells $build/6_final.v
 write_sdc $build/6_final.sdc
 
 # The database and DEF are written first, because extraction drops the router's

@@ -123,8 +123,12 @@ foreach port [$block getBTerms] {
   set loads [$net getITerms]
   if {[$port getIoType] eq "INPUT" && ([llength $loads] != 1 ||
       [[[[lindex $loads 0] getInst] getMaster] getName] ne $port_buffer)} {
-    set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] "port_buffer_[$port getName]"]
-    set inside [odb::dbNet_create $block "port_net_[$port getName]"]
+    # Names made here take no brackets. The database keeps them unescaped, so the
+    # netlist and the parasitics written later disagree on them, and sign-off timed
+    # these nets without wires.
+    set suffix [string map {[ _ ] {}} [$port getName]]
+    set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] "port_buffer_$suffix"]
+    set inside [odb::dbNet_create $block "port_net_$suffix"]
     foreach iterm $loads {
       $iterm connect $inside
     }

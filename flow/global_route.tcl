@@ -1,6 +1,6 @@
 # Global route, repair on routed estimates at both corners, antenna check
 source flow/settings.tcl
-load_corners $build/4_2_shift_hold.odb
+load_corners $build/4_1_cts.odb
 set_routing_layers -signal $signal_layers -clock $clock_min_layer-$max_signal_layer
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 

@@ -111,8 +111,9 @@ proc port_buffer {port_name direction} {
   }
   # Timing-driven placement drops buffers that it did not put in itself, unless
   # they are held.
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::port_buffer] "scan_port_buffer_$port_name"]
-  set inside [odb::dbNet_create $block "scan_port_net_$port_name"]
+  set suffix [string map {[ _ ] {}} $port_name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::port_buffer] "scan_port_buffer_$suffix"]
+  set inside [odb::dbNet_create $block "scan_port_net_$suffix"]
   if {$direction eq "input"} {
     [$buffer findITerm A] connect $outside
     [$buffer findITerm Y] connect $inside
@@ -131,6 +132,10 @@ proc port_buffer {port_name direction} {
 
 # stitch
 # SDFH has only QN, so each chain inverts at every flop; the shift test allows for it.
+# The last flop reaches scan_out through an AND with scan_mode, so that scan_out is 0
+# in functional mode as the RTL has it. Without the gate, chains that end on a
+# register without reset leave scan_out unknown after reset.
+set mode_net [port_buffer $scan_mode_port input]
 set chains [dict create]
 set plan [open $build/scan_chains.tsv]
 while {[gets $plan line] >= 0} {
@@ -153,7 +158,13 @@ dict for {chain names} $chains {
   if {[$last getNet] ne "NULL"} {
     $last disconnect
   }
-  $last connect $previous
+  set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] "scan_out_gate_$chain"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $mode_net
+  [$gate findITerm Y] connect $gated
+  $gate setDoNotTouch 1
+  $last connect $gated
   [$last getInst] setDoNotTouch 1
 }
 

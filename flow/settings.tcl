@@ -42,7 +42,9 @@ set signal_layers $min_signal_layer-$max_signal_layer
 
 # scan
 set scan_enable_port scan_en
+set scan_mode_port scan_mode
 set scan_chain_count 10
+set scan_out_gate AND2x2_ASAP7_75t_R
 
 # placement
 set place_density 0.62

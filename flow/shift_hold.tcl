@@ -1,32 +1,53 @@
-# Hold repair in scan shift, at both corners
+# Hold repair in scan shift, at both corners, on the global routes
 source flow/settings.tcl
-load_corners $build/4_1_cts.odb 1 $sdc_shift
+load_corners $build/5_1_grt.odb 1 $sdc_shift
 set_routing_layers -signal $signal_layers -clock $clock_min_layer-$max_signal_layer
 
 # The functional constraints leave hold unchecked from the scan inputs, so paths
-# from scan_in to the first flop of each chain are only repaired here, against the
-# shift mode's input delays.
-estimate_parasitics -placement
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+# from scan_in to the first flop of each chain, and a few flop to flop, are only
+# repaired here, against the shift mode's input delays. On placement estimates
+# this repair left scan_in[2] 31 ps short at sign-off, so it waits for the routes.
+estimate_parasitics -global_routing
+set report $build/reports/shift_hold
+report_worst_slack -min > $report.before.txt
 
-# The functional mode sees no hold on these paths, so its later setup repair
-# would take the new buffers out again. They are held.
-set held 0
+# Every cell already placed is held during the repair. Shift mode has setup to
+# spare everywhere, so the repair would otherwise resize cells on functional paths
+# that this session does not time.
+set block [ord::get_db_block]
+set held {}
 foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
+  if {![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
-    incr held
+    lappend held $inst
   }
 }
-puts "held $held hold cells of the shift mode"
-estimate_parasitics -placement
-report_worst_slack -min > $build/reports/shift_hold.txt
-report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $build/reports/shift_hold_paths.txt
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/grt.congestion_shift.rpt
 
-stage_done 4_2_shift_hold
+# scan inputs and scan flops
+estimate_parasitics -global_routing
+report_worst_slack -min > $report.txt
+set scan_report [open $report.scan.txt w]
+puts $scan_report "port        hold_ps  endpoint"
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set path [find_timing_paths -from [get_ports "scan_in\[$chain\]"] -path_delay min]
+  puts $scan_report [format "%-10s %8.1f  %s" "scan_in\[$chain\]" [expr {[$path slack] * 1e12}] \
+    [get_full_name [$path endpoint]]]
+}
+set scan_pins [get_pins -hierarchical */SI]
+set missed [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 \
+  -to $scan_pins]
+puts $scan_report "\n[llength $scan_pins] scan flop inputs, [llength $missed] missing hold"
+foreach path $missed {
+  puts $scan_report [format "%8.1f  %s" [expr {[$path slack] * 1e12}] [get_full_name [$path endpoint]]]
+}
+close $scan_report
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $report.paths.txt
+
+stage_done 5_2_shift_hold

@@ -8,3 +8,4 @@ first-route-a,2026-12-20,final,-0.019,-0.5,0.003,100,0,-,-,-,-,first routed desi
 first-route-b,2026-12-20,final,-0.020,-0.2,0.014,36,0,80861,11715.1,58.3,5.4,shift hold stage and 25 ps route margin,2026-12-20-first-route.rst
 first-route-c,2026-12-20,final,0.041,0.0,0.014,100,0,77343,11267.3,55.8,16.0,new cmac RTL; SLVT free behind the tree,2026-12-20-first-route.rst
 first-route-d,2026-12-20,final,0.036,0.0,0.013,107,0,80639,11669.6,57.1,4.4,SLVT barred; shift hold cells held; slew margin,2026-12-20-first-route.rst
+scan-shift-hold,2026-12-20,final,0.029,0.0,0.012,50,0,81138,11779.7,58.5,3.4,shift hold on global routes; port buffer names without brackets; scan_out gated by scan_mode,2026-12-20-scan-shift-hold.rst

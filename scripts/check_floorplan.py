@@ -43,6 +43,7 @@ CHAIN_CLOCKS = ["clk_core"] * 8 + ["hclk", "rx_fclk"]
 
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV|CLKBUF)")
 CLOCK_GATE = re.compile(r"^ICG")
+SCAN_OUT_GATE = re.compile(r"^AND2x")
 SCAN_FLOP = re.compile(r"^SDF")
 FALLING_FLOP = re.compile(r"^SDFL")
 
@@ -106,7 +107,7 @@ def check_outline(report, design, lef, settings, core):
         report.item("settings_outline", False, "neither DIE_AREA nor die_aspect is set")
 
 
-def check_utilization(report, design, lef, settings, core):
+def check_utilization(report, design, lef, settings, core, routed=False):
     cells = macros = 0.0
     for component in design.components.values():
         master = component["master"]
@@ -120,6 +121,13 @@ def check_utilization(report, design, lef, settings, core):
     area = (core[2] - core[0]) * (core[3] - core[1])
     percent = 100 * (cells + macros) / area
     missing = sorted({c["master"] for c in design.components.values() if c["master"] not in lef.macros})
+    # The 54% is the floorplan's starting figure. The clock tree and the repairs add cells
+    # after placement, so a routed layout only reports it.
+    if routed:
+        print("NOTE utilization: %.1f%% of %.0f um2 after the clock tree and repairs (judged at placement)%s" % (
+            percent, area, ", no LEF for " + " ".join(missing[:5]) if missing else ""))
+        report.item("lef_coverage", not missing, "every cell has a LEF view")
+        return
     report.item("utilization", abs(percent - UTILIZATION_PCT) <= UTILIZATION_BAND_PCT and not missing,
                 "%.1f%% of %.0f um2 (cells and taps %.0f, macros %.0f; want %.0f +- %.0f)%s" % (
                     percent, area, cells, macros, UTILIZATION_PCT, UTILIZATION_BAND_PCT,
@@ -308,8 +316,20 @@ class Netlist:
         cell = self.lef.macros.get(self.master(instance), {"pins": {}})
         return [p for p, d in cell["pins"].items() if d["direction"] == direction]
 
+    def source_port(self, net):
+        """The input port that drives a net through buffers, if any."""
+        for _ in range(200):
+            cell, pin = self.driver.get(net, (None, None))
+            if cell == "PIN":
+                return pin
+            if cell is None or not re.match(r"^(BUF|HB|CLKBUF)", self.master(cell)):
+                return None
+            net = self.net_of.get((cell, "A"))
+        return None
+
     def forward(self, net):
-        """Scan inputs and scan output ports reached from a net through buffers and inverters."""
+        """Scan inputs and scan output ports reached from a net through buffers, inverters
+        and the AND gates that scan_mode opens ahead of scan_out."""
         found, seen, todo = [], set(), [net]
         while todo:
             name = todo.pop()
@@ -324,6 +344,10 @@ class Netlist:
                         found.append(("PIN", pin))
                 elif pin == "SI" and SCAN_FLOP.match(self.master(instance)):
                     found.append((instance, pin))
+                elif SCAN_OUT_GATE.match(self.master(instance)) and pin in ("A", "B"):
+                    enable = self.net_of.get((instance, "B" if pin == "A" else "A"))
+                    if self.source_port(enable) == "scan_mode" and (instance, "Y") in self.net_of:
+                        todo.append(self.net_of[(instance, "Y")])
                 elif PASS_THROUGH.match(self.master(instance)):
                     for out in self.pins_of(instance, "OUTPUT"):
                         if (instance, out) in self.net_of:
@@ -422,6 +446,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed DEF")
     parser.add_argument("settings", help="flow settings (make syntax)")
+    parser.add_argument("--routed", action="store_true", help="a routed DEF: utilization is reported, not judged")
     parser.add_argument("--lef", action="append", help="LEF files, technology first (default: the ASAP7 platform's)")
     arguments = parser.parse_args()
 
@@ -434,7 +459,7 @@ def main():
         report.item("read", False, "the DEF has no DIEAREA or no rows")
     else:
         check_outline(report, design, lef, settings, core)
-        check_utilization(report, design, lef, settings, core)
+        check_utilization(report, design, lef, settings, core, arguments.routed)
         check_macros(report, design, lef, core)
         check_halos(report, design, lef, settings)
         check_pins(report, design, lef)

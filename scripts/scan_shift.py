@@ -24,6 +24,8 @@ BENCH = gate_sim.ROOT / "tests/scan/scan_shift_tb.sv"
 BUFFER = re.compile(r"(BUF|HB\d)")
 INVERTER = re.compile(r"(INV|CKINV)")
 CLOCK_GATE = re.compile(r"ICG")
+SCAN_OUT_GATE = re.compile(r"AND2x")
+SCAN_MODE = "scan_mode"
 SCAN_FLOP = re.compile(r"SDF([HL])x")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN", "rd_out"}
 
@@ -57,8 +59,22 @@ class Netlist:
         base = net.split("[")[0]
         return net if base in ports else None
 
+    def source_port(self, net):
+        """The input port that drives a net through buffers, if any."""
+        for _ in range(64):
+            if net is None or self.port_of(net, self.inputs):
+                return net
+            if net not in self.drivers:
+                return None
+            master, pins, _ = self.instances[self.drivers[net][0]]
+            if not BUFFER.match(master):
+                return None
+            net = pins.get("A")
+        return None
+
     def next_in_chain(self, net):
-        """Scan inputs and output ports reached from a net through buffers and inverters."""
+        """Scan inputs and output ports reached from a net through buffers, inverters
+        and the AND gates that scan_mode opens ahead of scan_out."""
         found = []
         frontier = [(net, 0)]
         while frontier:
@@ -73,6 +89,9 @@ class Netlist:
                     frontier.append((pins["Y"], inversions))
                 elif pin == "A" and INVERTER.match(master) and "Y" in pins:
                     frontier.append((pins["Y"], inversions + 1))
+                elif pin in ("A", "B") and SCAN_OUT_GATE.match(master) and "Y" in pins:
+                    if self.source_port(pins.get("B" if pin == "A" else "A")) == SCAN_MODE:
+                        frontier.append((pins["Y"], inversions))
         return found
 
     def clock_of(self, name):
