@@ -28,7 +28,16 @@ set_design_rules -same_polarity
 # the project, so their folder is opened to them.
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FUNC)
 
-synthesize -stages $out_dir/stages
+# The reset ports reach the domains through the scan bypass cells of reset_sync, which
+# synthesis does not buffer, and its estimate of that unbuffered net put the clock out of
+# reach, so it relaxed every path. The layout buffers and times these paths against the
+# constraints' own bounds, so synthesis leaves them out.
+set_false_path -from [get_ports {rst_core_n rx_rst_n}]
+
+# High effort builds the array's sums as fast adders. At the default effort the stage-2
+# sums of cmac came out as ripple carries and the estimate missed the clock by 123 ps;
+# at high it misses by 8 ps, in 40 s on 4 threads.
+synthesize -effort high -stages $out_dir/stages
 
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt
