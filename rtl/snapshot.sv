@@ -190,9 +190,13 @@ module snapshot (
       rx_snap_ce <= '0;
       rx_snap_we <= '0;
       if (base_match) begin
-        tx_snap_ce[base_count[1:0]] <= 1'b1;
-        tx_snap_we[base_count[1:0]] <= 1'b1;
-        tx_snap_addr[8 * base_count[1:0] +: 8] <= base_count[9:2];
+        for (int macro = 0; macro < 4; macro++) begin
+          if (base_count[1:0] == 2'(macro)) begin
+            tx_snap_ce[macro] <= 1'b1;
+            tx_snap_we[macro] <= 1'b1;
+            tx_snap_addr[8 * macro +: 8] <= base_count[9:2];
+          end
+        end
         tx_write_data <= base_word;
       end else if (read_en) begin
         tx_snap_ce <= tx_read;
@@ -201,9 +205,13 @@ module snapshot (
         end
       end
       if (y_match && y_count[0]) begin
-        rx_snap_ce[y_count[1]] <= 1'b1;
-        rx_snap_we[y_count[1]] <= 1'b1;
-        rx_snap_addr[8 * y_count[1] +: 8] <= y_count[9:2];
+        for (int macro = 0; macro < 2; macro++) begin
+          if (y_count[1] == 1'(macro)) begin
+            rx_snap_ce[macro] <= 1'b1;
+            rx_snap_we[macro] <= 1'b1;
+            rx_snap_addr[8 * macro +: 8] <= y_count[9:2];
+          end
+        end
         rx_write_data <= {y_even, snap_y};
       end else if (read_en) begin
         rx_snap_ce <= rx_read;
