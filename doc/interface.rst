@@ -89,10 +89,13 @@ instant, ``VISIBLE`` bit k is set when the newest visible word became visible k 
 instant's own cycle, bit 7: seven or more cycles earlier). The start decision is taken at a read instant, so a read
 instant in the cycle in which a word becomes visible (bit 0) makes the pairing after a restart depend on the
 synchronizer. A read instant 4 or more cycles after the newest word comes within a cycle of the next one. Calibration
-therefore keeps every set bit between 1 and 3: with the lowest set bit at b and the highest no more than b + 2, it adds
-``1 - b`` to ``rx_align``, and adds or takes 4 more to stay in the pairing window. Example: with ``rx_align = 17`` and
-bits 0, 1 and 2 set, the new value is 18, and bits 1, 2 and 3 are then set. Bits spread over four or more values mean
-that the two clocks' edges nearly coincide, and no setting is clear.
+therefore moves every set bit to between 1 and 3. The set bits form one run of adjacent ages, which can wrap from the
+longest age (4, or 5 where strobes are 5 cycles apart) round to 0, because the next word becoming visible in the read
+instant's own cycle is the age after the longest. With the run starting at bit b and no more than three bits long,
+calibration adds ``1 - b`` to ``rx_align``, and adds or takes 4 more to stay in the pairing window. Examples: with
+``rx_align = 17`` and bits 0, 1 and 2 set, the new value is 18, and bits 1, 2 and 3 are then set. With bits 3, 4 and 0
+set (``0x19``) the run starts at 3, so ``rx_align`` 17 becomes 15. A run of four or more bits means that the two
+clocks' edges nearly coincide, and no setting is clear.
 
 Latencies, defined from port events:
 
