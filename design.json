@@ -75,14 +75,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +rx_phase_ps=2000",
-      "+test=phases +rx_phase_ps=1900",
-      "+test=phases +rx_phase_ps=1975",
-      "+test=phases +rx_phase_ps=2050",
-      "+test=align_short +rx_phase_ps=2000",
-      "+test=gaps +rx_phase_ps=2000",
-      "+test=resets +rx_phase_ps=2000",
-      "+test=idle_start +rx_phase_ps=2000",
-      "+test=release_phases +rx_phase_ps=2000",
+      "+test=phases +rx_phase_ps=0",
+      "+test=phases +rx_phase_ps=1000",
+      "+test=phases +rx_phase_ps=2000",
+      "+test=phases +rx_phase_ps=3000",
+      "+test=phases +rx_phase_ps=3557",
+      "+test=align_short +rx_phase_ps=500",
+      "+test=gaps +rx_phase_ps=1500",
+      "+test=resets +rx_phase_ps=2500",
+      "+test=starts +rx_phase_ps=3300",
       "+test=host +rx_phase_ps=2000",
       "+test=idle +rx_phase_ps=2000"
     ]

@@ -16,11 +16,25 @@ against the core clock. Transmit slot n falls in core cycle 64 + ceil(3125 n / 7
 spacing. The receive words follow the same timebase, offset by ``+rx_phase_ps``. The lanes are center-aligned, with I
 around the rising edge and Q around the falling edge, and the data changes halfway between edges.
 
+Because the two periods are in the exact ratio 3125/768, every ``rx_fclk`` edge drifts through every position against
+``clk_core`` and would sooner or later land on a core edge at 1 ps resolution. In a zero-delay simulation the FIFO
+synchronizers then race the write pointer, and two simulators can disagree on ``VISIBLE`` and on the start of the
+stream. The bench therefore puts every ``rx_fclk`` edge on an odd picosecond, up to 1 ps late, while ``clk_core`` edges
+fall on multiples of 500 ps. ``hclk`` starts at 371 ps and moves by 2,002 ps, so its edges are odd too, and no two
+clocks ever have an edge in the same time step. The ``rx_rst_n`` release, 200 ps before an ``rx_fclk`` edge, and the
+core reset release, 410 ps after a core edge, stay clear of the other clock as well. The AHB signals and ``hresetn``
+change 100 ps after an ``hclk`` edge, as they would behind a register. When they changed at the edge itself, Verilator
+let the bridge's flops take the next transfer's address in back-to-back transfers.
+
 Transmit and receive tables are one period of 1,024 slots. Where a run updates the taps, the signals are periodic in
 that period and the NCO step (30.0 MHz, ``NCO_FREQ`` = 125 x 2^22) is too, so the normal equations of a capture do not
 depend on where in the period the capture starts. The generator checks that the solver's block exponent does not
-either. Once the bench has seen the pairing, it shifts the receive table so that strobe n meets table entry n, which is
-the pairing the model's snapshot uses.
+either. Once the bench has calibrated, it shifts the receive table so that strobe n meets table entry n, which is
+the pairing the model's snapshot uses. The receive timeline is kept in eighths of a sample period, so the bench can
+slip the words against the strobes by one eighth a word, eight words for every whole word. When the bench stops
+``rx_fclk`` (to underflow the FIFO), the words whose rising edge it held back are never captured, and the word captured
+just before the pause is written at the first edge after it. The count of words then goes on without a gap, so the
+pairing is taken from the word after that one.
 
 The bench keeps its own copy of the strobe rules from the interface (Transmit reference): a valid is refused when it
 comes fewer than 4 cycles after the last accepted one or fewer than 3 after a substitute strobe, and the j-th
@@ -36,27 +50,52 @@ Every ``ul_valid`` pulse is checked as follows.
 * The read strobe is the one ``rx_align`` + 5 cycles before the pulse. There must be one.
 * The receive word is the one after the previous output. After a restart it is found by value, and it must be at most
   6 words after the first word driven after the release, and later than every word already put out.
-* The word index minus the strobe index (the pairing) is the same through the whole run, across every reset. A write
-  of ``ALIGN`` with a new ``start_fill`` moves it by the change in fill. A new ``rx_align`` may move it by one.
-* ``ul_i``, ``ul_q`` and ``ul_frame`` equal ``sat16(y - d)`` and the frame flag of y, with d from the model.
-* Pulses are at least 4 cycles apart, except 3 cycles behind a substitute strobe and 1 cycle for the extra word of a
-  realignment.
+* ``ul_i``, ``ul_q`` and ``ul_frame`` equal ``sat16(y - d)`` and the frame flag of y, with d from the model. For
+  ``rx_align`` 15 to 20 (the pairing window), d is the estimate of the read strobe. For 14 it is the previous
+  strobe's. The second read of a realignment reaches the subtractor a cycle later, so at 14 it meets its own
+  strobe's estimate.
+* Pulses are at least 4 cycles apart, except 3 cycles behind a substitute strobe or behind the second read of a
+  realignment, and 1 cycle for that second read.
 * Between pulses the outputs hold their values, and no pulse comes while either reset holds its logic.
+
+Calibration and pairing
+-----------------------
+
+The pairing is the word index minus the read strobe's index. Every run calibrates once, after the latency sweep, at
+``rx_align`` 15. The bench clears the statistics just after a missing sample of its table and reads ``VISIBLE`` about
+560 cycles later, before the next one, because a substitute strobe can come a cycle after the grid sample and add an
+age. With b the lowest set bit, it adds ``1 - b`` to ``rx_align`` and then 4 either way until the value lies in 15 to
+20. It writes the value, waits for the stream to start, and reads ``VISIBLE`` again the same way. Only bits 1 to 3 may
+then be set, and when no 4 was added the mask must be the first one moved by exactly ``1 - b`` places. The run fails
+when the first mask spreads over more than three ages.
+
+The ages wrap at the word spacing of 4.07 cycles. When a read instant falls between 3 cycles after one word and the
+cycle of the next, ``VISIBLE`` reads 0x19 (bits 0, 3 and 4), where bit 0 is really an age of 4 to 5 cycles. The
+interface's rule takes b = 0 there and finds the bits spread over five values. The bench instead reads bit 0 as the
+age after bit 4 when bits 1 and 2 are clear, takes b from bits 3 and up, and moves ``rx_align`` by ``1 - b`` as
+usual. At 1000 ps this gives 17 and a second mask of 0x06. Without this reading, about a quarter of all receive phases
+could not be calibrated.
+
+From then on every start at the calibrated value must give the pairing seen at calibration, across receive resets,
+``ALIGN`` writes and underflows. A start fill of 5 lowers it by one, and a slip of the receive words by k words moves
+it by k. Starts at any other value (the sweep, or the reset value after a core reset) may lie one word either side,
+until the calibrated value is written back. A realignment at the first accepted sample after substitute strobes is
+expected only where the bench has slipped the receive words, or away from the calibrated value. An extra word must
+leave uncancelled and be followed one cycle later by the paired word, a withheld read must produce no output, and
+either must leave the pairing at its calibrated value.
 
 Latency figures
 ---------------
 
-Both figures are measured at the ports, as the interface defines them (Pairing and latencies). For each output whose
-estimate is not zero, the bench searches the strobes two either side of the read strobe for the one whose estimate
-gives the output value. When exactly one does, and it is a transmit slot, the output is at cycle U and that sample was
-at the ports in cycle P:
+Both figures come from port events, as the interface defines them (Pairing and latencies).
 
-* ``tx_latency_cycles`` = U - 2 - P,
-* ``rx_latency_cycles`` = U - (P + 3 + ``rx_align``).
-
-The first such output at ``rx_align`` = 15 sets the figures, and every later one must give the same values, whatever
-resets and restarts came between. At ``rx_align`` 14 and 16 the TX figure must be ``rx_align`` + 6. A run fails when no
-output could be measured. All runs use ``rx_align`` = 15, so the spread across runs must be zero.
+* ``tx_latency_cycles`` is 6 plus the smallest ``rx_align`` at which words meet their own strobe's estimate. Each
+  run sweeps for it at the start: ``ALIGN`` is written with ``rx_align`` 14, where every word must meet the previous
+  strobe's estimate, then 15, where it must meet its own. When a step does not behave so, the sweep walks on (up to
+  20, or down to 10) to find the step. A step counts when at least 20 outputs meet one estimate and none another.
+  The sweep is repeated after receive and core resets, and it must give the same figure, which must be 21.
+* ``rx_latency_cycles`` is taken from every output that meets its own strobe's estimate and no other strobe's: the
+  pulse cycle minus the strobe cycle plus ``rx_align``. It must be 5 every time.
 
 ``update_cycles`` runs from the output of the capture's first strobe to the first output cancelled with the new taps.
 Capture starts at the first boundary after ``CMD.update_start``, and boundaries fall every 1,024 strobes from the
@@ -64,72 +103,127 @@ strobe of the stream's first read. The bench issues every command at least 64 st
 which boundary takes it. The new taps are recognized at the boundary whose output no longer matches the old taps but
 matches the model's solve.
 
-The NCO step is written after slot 1,200. The first strobe that advances by it can be any of the next six, so the
-generator solves for each of them, and the bench takes the solve that the output matches. It then reads back the
-active taps, which must equal that solve bit for bit.
+The NCO step is written after slot 4,000. The first strobe that advances by it can be any of the next six, so the
+generator solves for each of them, and the bench takes the solve that the output matches. The write must end by 3
+cycles after the sixth strobe, since the core has taken it before its answer crosses back into ``hclk`` through a
+two-stage synchronizer. The bench then reads back the active taps, which must equal that solve bit for bit.
+
+Requests that meet
+------------------
+
+* A swap command written near a boundary strobe: when the transfer ended before the strobe, the swap must happen at
+  that boundary, when it started after the strobe at the next one, and otherwise the outputs decide, which must then
+  agree with ``STATUS.swap_pending``.
+* A core reset in each of 28 cycles of a write and of a read: a transfer that ends after the fall must end ERROR
+  within 3 core and 6 ``hclk`` cycles of it, or OKAY within 3 core and 4 ``hclk`` cycles with a read returning the
+  value from before the reset. Both outcomes must occur, and no transfer may end otherwise.
 
 Runs
 ----
 
 Each run is selected by ``+test=NAME``, has a watchdog, and ends with ``BENCH PASS`` or ``BENCH FAIL``. Every run
-prints ``FIGURE rx_latency_cycles`` and ``FIGURE tx_latency_cycles``.
+prints ``FIGURE rx_latency_cycles`` and ``FIGURE tx_latency_cycles``. ``+output_messages=N`` raises the number of
+output mismatches printed (40 by default). The review cases R1 to R6 and S1 to S5 are those of
+``doc/design_review.rst``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 56 12 18
+   :widths: 16 58 12 14
 
    * - run
      - what it checks
      - review case
      - figures
    * - ``workload``
-     - Both carriers with the NCO running, one full update started by ``CMD.update_start``, the solved taps in the
-       output stream and in ``TAP_RE`` and ``TAP_IM``, ``UPDATES``, no drops and no FIFO events. It gives the activity
-       for power.
+     - Both carriers with the NCO at 30 MHz, one full update started by ``CMD.update_start``, the solved taps in the
+       output stream and in ``TAP_RE`` and ``TAP_IM``, ``UPDATES``, no drops and no FIFO events. ``CTRL.auto_update``
+       is set during the first update, so a second one starts at once and solves the same taps, and cleared during
+       the second, which completes with no third after it. It gives the activity for power.
      - R6
      - latencies, ``update_cycles``
-   * - ``phases`` at 3 phases
-     - Calibration clearance from ``VISIBLE`` at ``rx_align`` = 15, taps loaded through the shadow bank, then each
-       reset alone in mid-traffic: ``hresetn`` (a write in its first cycle, taps kept), ``rx_rst_n`` (stream
-       restarts with the same pairing), ``rst_core_n`` (taps and ``ALIGN`` return to reset values, pairing comes back).
-     - R1, R3, R6, S5
+   * - ``phases`` at 0, 1000, 2000, 3000 and 3557 ps
+     - Sweep and calibration at five phases spread over the 4,069 ps period, then each reset alone in mid-traffic:
+       ``hresetn`` with a write at the first ``hclk`` edge after it, ``rx_rst_n`` released 200 ps before an
+       ``rx_fclk`` edge (same pairing, sweep repeated), ``rst_core_n`` with a read whose address phase is sampled at
+       the first ``hclk`` edge after the release (ERROR, or OKAY with the reset value), taps and ``ALIGN`` back at
+       their reset values, the calibrated pairing back once the value is written again, sweep repeated.
+     - R1, R3, R4, R6, S5
      - latencies
-   * - ``align_short``
-     - ``rx_align`` = 13 pairs each word with the previous strobe's estimate. ``ALIGN`` writes in mid-stream restart
-       the pairing, a start fill of 5 moves it by one word, ``rx_align`` 14 and 16 keep the TX figure at
-       ``rx_align`` + 6. A 60-cycle pause of ``rx_fclk`` underflows the FIFO, which is counted and flagged.
+   * - ``align_short`` at 500 ps
+     - Every ``rx_align`` from 15 to 20 meets the own estimate, 14 the previous one. A start fill of 5 moves the
+       pairing by one word, and ``FILL`` must then show a least and a most fill one word higher than at a start fill
+       of 4. A 60-cycle pause of ``rx_fclk`` underflows the FIFO. Six words slipped in over 48 overflow
+       it, once or more, and each overflow must restart the stream. Both events are counted and flagged, the flags
+       clear by W1C, and the calibrated pairing, moved by the six words, comes back.
      - R1, R6
      - latencies
-   * - ``gaps``
-     - One missing valid, a valid 2 cycles after an accepted one, one 1 cycle after a substitute strobe, gaps of 2,000
-       and 10,000 cycles (zero estimate from the fourth strobe in, exact outputs after), a receive reset in the long
-       gap so the stream starts on substitute strobes, and the drop count and ``STATUS.drop_seen``.
+   * - ``gaps`` at 1500 ps
+     - One missing valid, a valid 2 cycles after an accepted one, one 1 cycle after a substitute strobe, two
+       2,000-cycle gaps with one receive word slipped in (extra word) and one slipped out (withheld read), both counted
+       in ``TX_EVENTS`` and ``STATUS.align_fix_seen``, and a 10,000-cycle gap with a receive reset in it, so the stream
+       starts on substitute strobes and comes back to the calibrated pairing. Zero estimate from the fourth strobe of
+       a gap on, and the drop count.
      - R2, S4
      - latencies
-   * - ``resets``
-     - Four receive resets in mid-traffic with the pointers away from zero (no repeated or lost word, the first word
-       after the release), a core reset followed by the calibrated ``ALIGN`` write, and a bus reset.
+   * - ``resets`` at 2500 ps
+     - Four receive resets in mid-traffic with the pointers away from zero (no repeated or lost word, a word at the
+       first ``rx_fclk`` edge), a core reset with a transfer in its first ``hclk`` cycle, the calibrated ``ALIGN``
+       written back, and a bus reset.
      - R3, S1, S3
      - latencies
-   * - ``idle_start``
-     - Six core resets during transmit gaps, so the stream starts on free strobes. The first accepted valid must
-       bring back the pairing of a start with transmit running, with an extra word or a withheld read where needed.
-     - S2
-     - latencies
-   * - ``release_phases``
-     - Core resets released at eight successive cycles against the slot grid. Transmit must be accepted again after
-       each.
+   * - ``starts`` at 3300 ps
+     - Core resets released at eight successive cycles against the slot grid, so a valid arrives in every cycle after
+       the release, then six core resets in transmit gaps, so the stream starts on substitute strobes and the first
+       accepted valid realigns it to the calibrated pairing.
      - R2, S2
      - latencies
-   * - ``host``
-     - Register reset values, read-only and read-write fields, ERROR for size, alignment and unmapped addresses,
-       ``cancel_en``, a shadow write refused during a pending swap, update start and abort, a write at the first
-       ``hclk`` edge after ``hresetn``, and a core reset in each of 28 cycles of a write and of a read (ERROR, reset
-       values after, a transfer in the first cycle after the release).
+   * - ``host`` at 2000 ps
+     - Register reset values, read-only and read-write fields, ERROR for size, alignment and unmapped addresses
+       (tap indexes 12 to 15 among them), back-to-back transfers in all four orders of read and write, ``cancel_en``,
+       a shadow write refused during a pending swap, seven swap commands around a boundary strobe, eight shadow writes
+       that end 20 to 31 cycles after a boundary swap (refused while the copy is pending, never in the active taps), update start and
+       abort, a start deferred behind a pending swap, a start and a swap in one write, a start ignored during a
+       capture, captures aborted by an ``ALIGN`` write and by a receive reset, a solve aborted by command (each
+       counted in ``UPDATES`` with the taps kept), ``FILL`` at its reset value while the receive side is held in
+       reset, a write at the first ``hclk`` edge after ``hresetn``, and a core reset in each of 28 cycles of a write
+       and of a read, with a transfer in the first cycle after each release.
      - R4
      - latencies
-   * - ``idle``
+   * - ``idle`` at 2000 ps
      - An update with carrier 2 idle (the model gives zero taps for it), then carrier 2 back with no clipped output,
        then an update with no transmit at all (the model aborts it, and the abort is counted).
      - R5
      - latencies
+
+Results
+-------
+
+All twelve runs pass on the current RTL, in Verilator 5.046 (``--binary --timing``) and in the four-state simulator
+with the kit's sequential, inverter and AO cell models. The two simulators print the same lines in every run. Times
+are wall-clock seconds of one run.
+
+=================  ==========  ===========  ============  ==========================
+run                phase (ps)  Verilator    four-state    figures
+=================  ==========  ===========  ============  ==========================
+``workload``       2000        0.8          1.7           ``update_cycles`` 87,500
+``phases``         0           0.2          0.8
+``phases``         1000        0.2          0.9           ages wrapped (0x19)
+``phases``         2000        0.2          0.8
+``phases``         3000        0.2          0.9
+``phases``         3557        0.2          0.7
+``align_short``    500         0.2          0.7
+``gaps``           1500        0.2          0.4           ages wrapped (0x19)
+``resets``         2500        0.1          0.4
+``starts``         3300        0.4          0.8
+``host``           2000        0.8          0.9
+``idle``           2000        1.0          1.6
+=================  ==========  ===========  ============  ==========================
+
+Every run gives ``rx_latency_cycles`` 5 and ``tx_latency_cycles`` 21. The sign-off bench check passes in 63 s, build
+included (3.1 s of simulation), and coverage reaches 97.7% of lines and 96.2% of branches.
+
+The mutation check does not start yet. Read through Yosys, the RTL writes the snapshot addresses of macros 1 to 3
+wrongly (``tx_snap_addr[8 * base_count[1:0] +: 8]`` and the receive one in ``snapshot.sv``), so the workload solves
+other taps before any mutant is on. With those two writes unrolled into constant slices, 29 of 30 mutants and 18 of
+20 in control logic are caught.
+

@@ -34,9 +34,10 @@ OUTCOME_ABORT = 2
 SINGLE_MISSING = (15, 14, 13, 11, 7)
 GAP_EDGES = (12, 8, 3, 1)
 
-# NCO step of 30.0 MHz at 245.76 MS/s, a multiple of 2^22 so the rotation repeats every 1024 strobes
+# NCO step of 30.0 MHz at 245.76 MS/s, a multiple of 2^22 so the rotation repeats every 1024 strobes.
+# The step is written after the latency sweep, the calibration and two tap swaps.
 NCO_STEP = 125 << 22
-NCO_SLOT = 1200
+NCO_SLOT = 4000
 NCO_CANDIDATES = 6
 
 HEADER = "// Written by model/cases.py for run {run}: {what}. Regenerate rather than edit."
@@ -245,6 +246,8 @@ def workload_case(seed):
         seed += 1000
     case.transmit[0] = table
     case.receive[0] = im2_receive(rng, nominal)
+    case.taps[1] = scaled_taps(0.4)
+    case.add_estimates(1, 0, base_words(table, [0] * PERIOD), case.taps[1], (15,))
     case.params[P_NCO_FREQ] = NCO_STEP
     case.params[P_NCO_SLOT] = NCO_SLOT
     case.params[P_SOLVE_FIRST] = 3
@@ -280,6 +283,9 @@ def idle_carrier_case(seed):
     case.receive[0] = im2_receive(rng, idle_words)
     case.receive[1] = im2_receive(rng, both_words)
     masks = SINGLE_MISSING + GAP_EDGES
+    case.taps[1] = scaled_taps(0.4)
+    case.add_estimates(1, 0, idle_words, case.taps[1], masks)
+    case.add_estimates(1, 1, both_words, case.taps[1], masks)
 
     outcome, taps = solve(idle_words, case.receive[0])
     case.params[P_SOLVE_FIRST] = 3
@@ -316,10 +322,9 @@ def main():
         "workload": lambda: workload_case(11),
         "phases": lambda: streaming_case("phases", 21),
         "align_short": lambda: streaming_case("align_short", 24),
-        "idle_start": lambda: streaming_case("idle_start", 22, gaps=True),
+        "starts": lambda: streaming_case("starts", 22, gaps=True),
         "gaps": lambda: streaming_case("gaps", 25, gaps=True),
         "resets": lambda: streaming_case("resets", 26),
-        "release_phases": lambda: streaming_case("release_phases", 29),
         "host": lambda: streaming_case("host", 27),
         "idle": lambda: idle_carrier_case(28),
     }

@@ -12,10 +12,17 @@ module im2c_tb;
   localparam int SETS = 10;
   localparam int MASKS = 16;
   localparam int RX_LATENCY = 5;
+  localparam int TX_LATENCY = 21;
+  localparam int ALIGN_FIRST = 15;
+  localparam int ALIGN_LAST = 20;
   localparam int RX_RING = 1 << 17;
   localparam int STROBE_RING = 1 << 14;
   localparam int CYCLE_RING = 1 << 12;
   localparam int AHB_TIMEOUT = 64;
+
+  // The bus and hresetn change 100 ps after an hclk edge, as behind a register. Changed at the edge itself, the
+  // bridge's flops could take the new address in Verilator, which schedules the bench's nonblocking writes first.
+  localparam real BUS_DRIVE = 0.1;
   localparam logic [32:0] NO_VALUE = 33'h1_0000_0000;
 
   // registers
@@ -133,6 +140,7 @@ module im2c_tb;
   int     rx_phase_ps = 1100;
   int     release_offset = 0;
   int     failures = 0;
+  longint cycle = -1;
   int     notes_checked = 0;
 
   // case tables
@@ -142,9 +150,19 @@ module im2c_tb;
   logic [32:0] est_table [SETS * TABLES * MASKS * PERIOD];
   logic [31:0] param_table [64];
 
+  // Output checks can fail on every word, so only their first 40 messages are printed
+  int output_failures = 0;
+  int output_messages = 40;
+
   function automatic void fail(string message);
     failures++;
-    if (failures <= 40) begin
+    $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic void fail_output(string message);
+    failures++;
+    output_failures++;
+    if (output_failures <= output_messages) begin
       $display("ERROR cycle %0d: %s", cycle, message);
     end
   endfunction
@@ -177,8 +195,6 @@ module im2c_tb;
   // clocks
   // ------------------------------------------------------------------
 
-  longint cycle = -1;
-
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
     core_fs = longint'(core_period_ns * 1.0e6 + 0.5);
@@ -188,9 +204,10 @@ module im2c_tb;
     end
   end
 
-  // hclk runs 0.1% slow of 4 core periods so its phase against clk_core sweeps
+  // hclk runs 0.1% slow of 4 core periods so its phase against clk_core sweeps. Its edges fall on odd
+  // picoseconds and never on a clk_core edge, which would race the bridge synchronizers.
   initial begin
-    #(0.37 * core_period_ns);
+    #(0.371 * core_period_ns);
     forever begin
       #(2.002 * core_period_ns);
       hclk = ~hclk;
@@ -198,7 +215,7 @@ module im2c_tb;
   end
 
   // ------------------------------------------------------------------
-  // receive lanes: rx_fclk from the shared reference, data center-aligned
+  // receive lanes: rx_fclk from the radio timebase, data center-aligned
   // ------------------------------------------------------------------
 
   longint rx_shift = 0;
@@ -206,26 +223,66 @@ module im2c_tb;
   bit     rx_clock_on = 1'b1;
   longint rx_latest = -100;
   logic [33:0] rx_record [RX_RING];
+  bit     rx_dropped [RX_RING];
   longint rx_origin_fs;
 
-  function automatic longint rx_quarter_fs(longint quarter);
-    return rx_origin_fs + (quarter * SLOT_NUM * core_fs) / (4 * SLOT_DEN);
+  // A word whose rising edge the bench held back is never captured. The word captured before the pause is written
+  // at the first edge after it, so the stream goes on from there without a gap in its count.
+  function automatic longint next_delivered(longint word);
+    longint next;
+    next = word + 1;
+    while (next < rx_latest && rx_dropped[next & (RX_RING - 1)]) begin
+      next++;
+    end
+    return next;
+  endfunction
+
+  // The receive timeline is kept in eighths of a sample period. A slew moves the words by one eighth per word,
+  // so that a whole extra or missing word takes eight words and no data edge meets a clock edge.
+  int     rx_skew = 0;
+  int     rx_slew_left = 0;
+
+  function automatic longint rx_eighth_fs(longint eighth);
+    return rx_origin_fs + (eighth * SLOT_NUM * core_fs) / (8 * SLOT_DEN);
+  endfunction
+
+  // The exact receive timeline meets every clk_core edge sooner or later at 1 ps resolution, and the FIFO
+  // synchronizers then race the write pointer in a zero-delay simulation. Every rx_fclk edge is therefore put on an
+  // odd picosecond, while clk_core edges fall on multiples of 500 ps.
+  function automatic longint rx_edge_fs(longint eighth);
+    longint edge_ps;
+    edge_ps = rx_eighth_fs(eighth) / 1000;
+    if (edge_ps % 2 == 0) begin
+      edge_ps++;
+    end
+    return edge_ps * 1000;
   endfunction
 
   // first word whose rising edge at the pins is at or after a time
   function automatic longint rx_word_after(real time_ns);
     longint word;
-    word = (longint'(time_ns * 1.0e6) - rx_origin_fs) * 4 * SLOT_DEN / (4 * SLOT_NUM * core_fs);
-    while (rx_quarter_fs(4 * word) < longint'(time_ns * 1.0e6)) begin
+    word = (longint'(time_ns * 1.0e6) - rx_origin_fs) * SLOT_DEN / (SLOT_NUM * core_fs) - 2;
+    while (rx_eighth_fs(8 * word - rx_skew) < longint'(time_ns * 1.0e6)) begin
       word++;
     end
     return word;
   endfunction
 
+  // Move the receive words against the strobes by whole words: positive brings words early
+  task automatic rx_slew(input int words);
+    rx_slew_left = 8 * words;
+    while (rx_slew_left != 0) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // The time is copied into a variable first, because Verilator 5.046 gives zero for $realtime * 1000.0.
   task automatic wait_until_fs(longint target_fs);
+    real    now_ns;
     longint now_ps;
     longint delay_ps;
-    now_ps = longint'($realtime * 1000.0 + 0.5);
+    now_ns = $realtime;
+    now_ps = longint'(now_ns * 1000.0 + 0.5);
     delay_ps = target_fs / 1000 - now_ps;
     if (delay_ps > 0) begin
       #(real'(delay_ps) / 1000.0);
@@ -244,17 +301,25 @@ module im2c_tb;
       end
       rx_record[m & (RX_RING - 1)] = word;
       rx_latest = m;
-      wait_until_fs(rx_quarter_fs(4 * m - 1));
+      if (rx_slew_left > 0) begin
+        rx_skew++;
+        rx_slew_left--;
+      end else if (rx_slew_left < 0) begin
+        rx_skew--;
+        rx_slew_left++;
+      end
+      wait_until_fs(rx_eighth_fs(8 * m - 2 - rx_skew));
       rx_data = word[31:16];
       rx_frame = word[32];
-      wait_until_fs(rx_quarter_fs(4 * m));
+      wait_until_fs(rx_edge_fs(8 * m - rx_skew));
+      rx_dropped[m & (RX_RING - 1)] = !rx_clock_on;
       if (rx_clock_on) begin
         rx_fclk = 1'b1;
       end
-      wait_until_fs(rx_quarter_fs(4 * m + 1));
+      wait_until_fs(rx_eighth_fs(8 * m + 2 - rx_skew));
       rx_data = word[15:0];
       rx_frame = word[33];
-      wait_until_fs(rx_quarter_fs(4 * m + 2));
+      wait_until_fs(rx_edge_fs(8 * m + 4 - rx_skew));
       rx_fclk = 1'b0;
     end
   end
@@ -281,6 +346,7 @@ module im2c_tb;
   // strobes by index (slot number) and by cycle
   longint strobe_cycle [STROBE_RING];
   bit     strobe_carries [STROBE_RING];
+  bit     strobe_after_sub [STROBE_RING];
   int     strobe_tab [STROBE_RING];
   longint strobe_at_cycle [CYCLE_RING];
   longint strobe_at_tag [CYCLE_RING];
@@ -312,6 +378,7 @@ module im2c_tb;
     strobe_carries[index & (STROBE_RING - 1)] = carries;
     strobe_tab[index & (STROBE_RING - 1)] = tab;
     output_of_strobe[index & (STROBE_RING - 1)] = -1;
+    strobe_after_sub[index & (STROBE_RING - 1)] = 1'b0;
     strobe_at_cycle[at & (CYCLE_RING - 1)] = index;
     strobe_at_tag[at & (CYCLE_RING - 1)] = at;
   endfunction
@@ -424,12 +491,36 @@ module im2c_tb;
   bit     align_late = 1'b0;
   bit     previous_estimate = 1'b0;
   bit     previous_next = 1'b0;
-  bit     pairing_relearn = 1'b0;
   bit     pairing_from_sync = 1'b0;
+
+  // calibrated pairing, for a start fill of 4
+  bit     pairing_locked = 1'b0;
+  bit     pairing_free = 1'b0;
+  int     locked_pairing = 0;
+  int     locked_align = -1;
+
+  // realignment at the first accepted sample after substitute strobes
+  bit     fix_allowed = 1'b0;
+  bit     extra_pending = 1'b0;
+  longint extra_at = -1;
+  longint extra_index = -1;
+  bit     last_uncancelled = 1'b0;
+  int     extra_words = 0;
+  int     withheld_reads = 0;
+
+  // swap command near a boundary, until the outputs tell which boundary took it
+  longint swap_unsure_index = -1;
+  int     swap_old_set = 0;
+  int     swap_new_set = 0;
+  bit     last_was_extra = 1'b0;
+
+  // latency sweep
+  int     sweep_own = 0;
+  int     sweep_previous = 0;
+  int     sweep_other = 0;
   bit     clip_watch = 1'b0;
   int     clipped = 0;
   longint start_output = -1;
-  bit     strobe_after_sub [STROBE_RING];
   int     outputs_checked = 0;
   int     outputs_unchecked = 0;
   int     starts_seen = 0;
@@ -529,7 +620,8 @@ module im2c_tb;
                      $signed(sat_sub(word[31:16], estimate[31:16])), $signed(sat_sub(word[15:0], estimate[15:0])));
   endfunction
 
-  // Which nearby strobe's estimate met the word, for the latency figures
+  // Which nearby strobe's estimate met the word. The sweep counts own and previous matches, and every own match
+  // gives the RX latency from the read instant.
   function automatic void measure_latency(longint at, longint word, longint index, logic [15:0] out_i,
                                           logic [15:0] out_q, logic out_frame);
     int     match_count;
@@ -537,7 +629,6 @@ module im2c_tb;
     logic [32:0] estimate;
     logic [32:0] own;
     int     rx_measured;
-    int     tx_measured;
     match_count = 0;
     matched = -1;
     own = estimate_of(index, set_for(index));
@@ -554,28 +645,76 @@ module im2c_tb;
         matched = candidate;
       end
     end
-    if (match_count != 1 || !strobe_carries[matched & (STROBE_RING - 1)]) begin
+    if (match_count != 1) begin
       return;
     end
-    if (rx_align < 14 || rx_align > 16) begin
+    if (matched == index) begin
+      sweep_own++;
+    end else if (matched == index - 1) begin
+      sweep_previous++;
+    end else begin
+      sweep_other++;
+    end
+    if (matched != index) begin
       return;
     end
-    tx_measured = int'(at - 2 - (strobe_cycle[matched & (STROBE_RING - 1)] - 3));
-    rx_measured = int'(at - (strobe_cycle[matched & (STROBE_RING - 1)] + rx_align));
+    rx_measured = int'(at - (strobe_cycle[index & (STROBE_RING - 1)] + rx_align));
     latency_samples++;
-    if (rx_latency_figure < 0 && rx_align == 15) begin
+    if (rx_latency_figure < 0) begin
       rx_latency_figure = rx_measured;
-      tx_latency_figure = tx_measured;
-    end
-    if (rx_latency_figure >= 0 && rx_measured != rx_latency_figure) begin
-      fail($sformatf("rx_latency_cycles changed from %0d to %0d", rx_latency_figure, rx_measured));
-    end
-    if (tx_measured != rx_align + 6) begin
-      fail($sformatf("tx_latency_cycles is %0d at rx_align %0d, the interface gives rx_align + 6", tx_measured,
+    end else if (rx_measured != rx_latency_figure) begin
+      fail_output($sformatf("rx_latency_cycles changed from %0d to %0d at rx_align %0d", rx_latency_figure, rx_measured,
                      rx_align));
     end
-    if (rx_align == 15 && tx_measured != tx_latency_figure) begin
-      fail($sformatf("tx_latency_cycles changed from %0d to %0d", tx_latency_figure, tx_measured));
+  endfunction
+
+  // A realignment is expected only where the bench slipped the receive words, or away from the calibrated rx_align
+  function automatic bit realign_ok();
+    return fix_allowed || !pairing_locked || rx_align != locked_align;
+  endfunction
+
+  function automatic int expected_pairing();
+    return locked_pairing + 4 - start_fill;
+  endfunction
+
+  // After calibration a start at the calibrated rx_align must give the calibrated pairing. Any other rx_align
+  // (the sweep, or the reset value after a core reset) may start one word either side of it.
+  function automatic bit pairing_ok(longint value);
+    if (pairing_free) begin
+      return 1'b1;
+    end
+    if (pairing_locked && rx_align == locked_align) begin
+      return value == expected_pairing();
+    end
+    if (pairing_locked) begin
+      return value >= expected_pairing() - 1 && value <= expected_pairing() + 1;
+    end
+    if (pairing_known) begin
+      return value >= pairing + pairing_shift - 1 && value <= pairing + pairing_shift + 1;
+    end
+    return 1'b1;
+  endfunction
+
+  // For a failing output: which nearby word and strobe estimate would give it
+  function automatic void explain_output(longint at, logic [15:0] out_i, logic [15:0] out_q, logic out_frame);
+    longint index;
+    logic [32:0] estimate;
+    index = strobe_index_at(at - RX_LATENCY - rx_align);
+    if (output_failures > output_messages) begin
+      return;
+    end
+    for (longint word = last_word - 8; word <= rx_latest; word++) begin
+      for (longint candidate = index - 3; candidate <= index + 3; candidate++) begin
+        estimate = index < 0 || strobe_index_at(strobe_cycle[candidate & (STROBE_RING - 1)]) != candidate ? '0 :
+                   estimate_of(candidate, set_for(candidate));
+        if (!estimate[32] && word_matches(rx_record[word & (RX_RING - 1)], estimate, out_i, out_q, out_frame)) begin
+          $display("NOTE   output at %0d is word %0d (last %0d) with the estimate of strobe %0d (read strobe %0d)", at,
+                   word, last_word, candidate, index);
+        end
+      end
+      if (word_matches(rx_record[word & (RX_RING - 1)], '0, out_i, out_q, out_frame)) begin
+        $display("NOTE   output at %0d is word %0d (last %0d) uncancelled", at, word, last_word);
+      end
     end
   endfunction
 
@@ -598,38 +737,45 @@ module im2c_tb;
         count++;
       end
     end
+    // Found with a neighbour's estimate, or none: the start is taken so the stream can be followed, and it fails.
+    for (longint other = index - 1; other <= index + 2 && count == 0; other++) begin
+      logic [32:0] trial;
+      trial = other == index + 2 ? '0 : estimate_of(other, set_for(other));
+      if (trial[32] || other == (previous_estimate ? index - 1 : index)) begin
+        continue;
+      end
+      for (longint word = last_word + 1; word <= rx_latest; word++) begin
+        if (word_matches(rx_record[word & (RX_RING - 1)], trial, out_i, out_q, out_frame)) begin
+          found = word;
+          count++;
+        end
+      end
+      if (count == 1) begin
+        fail_output($sformatf("stream start at strobe %0d, rx_align %0d: word %0d met %s, not the estimate expected", index,
+                       rx_align, found, other == index + 2 ? "no estimate" : $sformatf("the estimate of strobe %0d",
+                       other)));
+      end
+    end
     if (count != 1) begin
       return 1'b0;
     end
     if (restart_first_word > -1000 && (found < restart_first_word || found > restart_first_word + 6)) begin
-      fail($sformatf("first word after the restart is %0d, expected %0d to %0d (words lost or replayed)", found,
+      fail_output($sformatf("first word after the restart is %0d, expected %0d to %0d (words lost or replayed)", found,
                      restart_first_word, restart_first_word + 6));
     end
     if (restart_first_word > -1000) begin
       $display("NOTE first word after the restart is %0d words after the release", found - restart_first_word);
     end
-    if (pairing_known && pairing_relearn) begin
-      if (found - index - pairing > 1 || found - index - pairing < -1) begin
-        fail($sformatf("pairing moved from %0d to %0d with rx_align", pairing, found - index));
-      end
-      if (found - index != pairing) begin
-        $display("NOTE pairing %0d at rx_align %0d", found - index, rx_align);
-      end
-      pairing = int'(found - index);
-      pairing_shift = 0;
-    end else if (pairing_known && found - index != pairing + pairing_shift) begin
-      fail($sformatf("pairing after restart is %0d, expected %0d", found - index, pairing + pairing_shift));
+    if (!pairing_ok(next_delivered(found) - (index + 1))) begin
+      fail_output($sformatf("pairing after restart at rx_align %0d is %0d, expected %0d", rx_align,
+                     next_delivered(found) - (index + 1), pairing_locked ? expected_pairing() : pairing + pairing_shift));
     end
-    if (!pairing_known) begin
-      pairing = int'(found - index);
-      pairing_known = 1'b1;
-      pairing_shift = 0;
-      $display("NOTE stream pairs receive word n+%0d with strobe n", pairing);
-    end else begin
-      pairing = pairing + pairing_shift;
-      pairing_shift = 0;
+    if (!pairing_known || found - index != pairing) begin
+      $display("NOTE stream pairs receive word n+%0d with strobe n at rx_align %0d", found - index, rx_align);
     end
-    pairing_relearn = 1'b0;
+    pairing = int'(found - index);
+    pairing_known = 1'b1;
+    pairing_shift = 0;
     stream_start = index;
     stream_start_known = 1'b1;
     start_output = at;
@@ -652,7 +798,7 @@ module im2c_tb;
     longint last_output_before;
     last_output_before = last_output;
     if (!model_known && at - last_output < 4 && !(at - last_output == 1 || at - last_output == 3)) begin
-      fail($sformatf("ul_valid pulses %0d cycles apart", at - last_output));
+      fail_output($sformatf("ul_valid pulses %0d cycles apart", at - last_output));
     end
     if (clip_watch && (out_i == 16'h7FFF || out_i == 16'h8000 || out_q == 16'h7FFF || out_q == 16'h8000)) begin
       clipped++;
@@ -667,7 +813,7 @@ module im2c_tb;
       longint offered;
       longint replay_end;
       if (!taps_cleared) begin
-        fail("strobe model lost while taps are active");
+        fail_output("strobe model lost while taps are active");
       end
       if (restart_pending || last_word < -999) begin
         done = 1'b0;
@@ -678,13 +824,13 @@ module im2c_tb;
           end
         end
         if (!done) begin
-          fail($sformatf("output (%0d,%0d) matches no receive word after %0d", $signed(out_i), $signed(out_q),
+          fail_output($sformatf("output (%0d,%0d) matches no receive word after %0d", $signed(out_i), $signed(out_q),
                          last_word));
           last_output = at;
           return;
         end
         if (restart_first_word > -1000 && (word < restart_first_word || word > restart_first_word + 6)) begin
-          fail($sformatf("first word after the reset is %0d, expected %0d to %0d", word, restart_first_word,
+          fail_output($sformatf("first word after the reset is %0d, expected %0d to %0d", word, restart_first_word,
                          restart_first_word + 6));
         end
         if (restart_first_word > -1000) begin
@@ -695,9 +841,9 @@ module im2c_tb;
         starts_seen++;
         start_output = at;
       end else begin
-        word = last_word + 1;
+        word = next_delivered(last_word);
         if (!word_matches(rx_record[word & (RX_RING - 1)], '0, out_i, out_q, out_frame)) begin
-          fail($sformatf("free-running output (%0d,%0d) is not word %0d, %s", $signed(out_i), $signed(out_q), word,
+          fail_output($sformatf("free-running output (%0d,%0d) is not word %0d, %s", $signed(out_i), $signed(out_q), word,
                          word_text(rx_record[word & (RX_RING - 1)], '0)));
         end
       end
@@ -711,15 +857,18 @@ module im2c_tb;
           $display("NOTE stream pairs receive word n+%0d with strobe n", pairing);
         end
         pairing_from_sync = 1'b0;
-        if (at == sync_output + 1 && word == sync_word + 1 && word - sync_index == pairing) begin
+        if (at == sync_output + 1 && word == sync_word + 1 && pairing_ok(word - sync_index)) begin
           sync_pending = 1'b0;
           model_known = 1'b1;
+          pairing = int'(word - sync_index);
           $display("NOTE realignment took one extra word");
-        end else if (sync_word - sync_index == pairing) begin
+        end else if (pairing_ok(sync_word - sync_index)) begin
           sync_pending = 1'b0;
           model_known = 1'b1;
+          pairing = int'(sync_word - sync_index);
         end else begin
-          fail($sformatf("pairing after the core reset is %0d, expected %0d", sync_word - sync_index, pairing));
+          fail_output($sformatf("pairing after the core reset is %0d, expected %0d", sync_word - sync_index,
+                         pairing_locked ? expected_pairing() : pairing));
           sync_pending = 1'b0;
           model_known = 1'b1;
         end
@@ -761,8 +910,45 @@ module im2c_tb;
       return;
     end
 
+    // second read of a realignment: the paired word, one cycle after the uncancelled older one
+    if (!restart_pending && last_word > -1000 && at == last_output + 1 && last_strobe >= 0
+        && strobe_after_sub[last_strobe & (STROBE_RING - 1)]
+        && output_of_strobe[last_strobe & (STROBE_RING - 1)] == last_output) begin
+      index = last_strobe;
+      word = last_word + 1;
+      if (!last_uncancelled) begin
+        fail_output($sformatf("second read at strobe %0d after an output that was cancelled", index));
+      end
+      if (!realign_ok()) begin
+        fail_output($sformatf("extra word at strobe %0d in a calibrated stream without a slip", index));
+      end
+      extra_pending = 1'b0;
+      extra_words++;
+      last_was_extra = 1'b1;
+      last_word = word;
+      last_output = at;
+      pairing = int'(word - index);
+      $display("NOTE extra word at strobe %0d, pairing now %0d", index, pairing);
+      if (pairing_locked && rx_align == locked_align && !pairing_free && pairing != expected_pairing()) begin
+        fail_output($sformatf("pairing after the extra word is %0d, expected %0d", pairing, expected_pairing()));
+      end
+      // The second read reaches the subtractor a cycle later than its read instant's words, so it meets its own
+      // strobe's estimate one rx_align earlier than they do.
+      estimate = rx_align + 1 < ALIGN_FIRST ? estimate_of(index - 1, set_for(index - 1)) : estimate_of(index, set_for(index));
+      if (!estimate[32] && !word_matches(rx_record[word & (RX_RING - 1)], estimate, out_i, out_q, out_frame)) begin
+        fail_output($sformatf("second read of the realignment: ul=(%0d,%0d), %s", $signed(out_i), $signed(out_q),
+                       word_text(rx_record[word & (RX_RING - 1)], estimate)));
+      end
+      outputs_checked++;
+      return;
+    end
+    if (extra_pending) begin
+      fail_output($sformatf("uncancelled output at strobe %0d was not followed by a second read", extra_index));
+      extra_pending = 1'b0;
+    end
+
     if (index < 0 && !restart_pending && last_word > -1000) begin
-      fail($sformatf("ul_valid with no strobe at its read instant (cycle %0d)", read_at));
+      fail_output($sformatf("ul_valid with no strobe at its read instant (cycle %0d)", read_at));
       last_output = at;
       return;
     end
@@ -781,36 +967,85 @@ module im2c_tb;
         outputs_checked++;
         return;
       end
+
+      // the old stream's next word with a neighbour's estimate: a wrong value, not a new stream
+      if (old_index >= 0 && last_word > -1000 && (last_word + 1) - old_index == pairing) begin
+        for (longint other = old_index - 1; other <= old_index + 1; other++) begin
+          estimate = estimate_of(other, set_for(other));
+          if (!estimate[32] && word_matches(rx_record[(last_word + 1) & (RX_RING - 1)], estimate, out_i, out_q,
+                                            out_frame)) begin
+            fail_output($sformatf("word %0d read at strobe %0d met the estimate of strobe %0d", last_word + 1,
+                                  old_index, other));
+            last_word++;
+            last_output = at;
+            return;
+          end
+        end
+      end
       index = strobe_index_at(read_at);
       if (index < 0) begin
-        fail($sformatf("first output of a new stream has no strobe at its read instant (cycle %0d)", read_at));
+        fail_output($sformatf("first output of a new stream has no strobe at its read instant (cycle %0d)", read_at));
         last_output = at;
         return;
       end
       if (!take_start(at, index, out_i, out_q, out_frame)) begin
-        fail($sformatf("output (%0d,%0d) at cycle %0d is neither the next word nor a new stream start",
+        fail_output($sformatf("output (%0d,%0d) at cycle %0d is neither the next word nor a new stream start",
                        $signed(out_i), $signed(out_q), at));
+        explain_output(at, out_i, out_q, out_frame);
         last_output = at;
         return;
       end else begin
         word = last_word;
       end
     end else begin
-      word = last_word + 1;
+      word = next_delivered(last_word);
+      pairing += int'(word - last_word - 1);
       last_word = word;
+      if (word - index == pairing - 1 && strobe_after_sub[(index - 1) & (STROBE_RING - 1)]
+          && strobe_index_at(strobe_cycle[(index - 1) & (STROBE_RING - 1)]) == index - 1
+          && output_of_strobe[(index - 1) & (STROBE_RING - 1)] < 0) begin
+        if (!realign_ok()) begin
+          fail_output($sformatf("read withheld at strobe %0d in a calibrated stream without a slip", index - 1));
+        end
+        withheld_reads++;
+        pairing--;
+        $display("NOTE read withheld at strobe %0d, pairing now %0d", index - 1, pairing);
+        if (pairing_locked && rx_align == locked_align && !pairing_free && pairing != expected_pairing()) begin
+          fail_output($sformatf("pairing after the withheld read is %0d, expected %0d", pairing, expected_pairing()));
+        end
+      end
       if (word - index != pairing) begin
-        fail($sformatf("word %0d is paired with strobe %0d, pairing %0d expected", word, index, pairing));
+        fail_output($sformatf("word %0d is paired with strobe %0d, pairing %0d expected", word, index, pairing));
       end
     end
     last_output = at;
     last_strobe = index;
     output_of_strobe[index & (STROBE_RING - 1)] = at;
 
+    if (swap_unsure_index >= 0 && index >= swap_unsure_index) begin
+      logic [32:0] with_new;
+      logic [32:0] with_old;
+      bit new_matches;
+      bit old_matches;
+      with_new = estimate_of(index, swap_new_set);
+      with_old = estimate_of(index, swap_old_set);
+      new_matches = !with_new[32] && word_matches(rx_record[word & (RX_RING - 1)], with_new, out_i, out_q, out_frame);
+      old_matches = !with_old[32] && word_matches(rx_record[word & (RX_RING - 1)], with_old, out_i, out_q, out_frame);
+      if (new_matches && !old_matches) begin
+        swap_unsure_index = -1;
+      end else if (old_matches && !new_matches) begin
+        set_from[set_from.size() - 1] = swap_unsure_index + PERIOD;
+        swap_unsure_index = -1;
+      end
+    end
+
     set = set_for(index);
     estimate = expected_estimate(index);
-    if (at - last_output_before < 4 && !(at - last_output_before == 3 && !strobe_carries[(index - 1) & (STROBE_RING - 1)])) begin
-      fail($sformatf("ul_valid pulses %0d cycles apart", at - last_output_before));
+    if (at - last_output_before < 4 && !(at - last_output_before == 3 && !strobe_carries[(index - 1) & (STROBE_RING - 1)])
+        && !(at - last_output_before == 3 && last_was_extra)) begin
+      fail_output($sformatf("ul_valid pulses %0d cycles apart", at - last_output_before));
     end
+    last_was_extra = 1'b0;
 
     // update swap: the first boundary that no longer matches the old taps
     if (update_watch && is_boundary(index) && index >= update_capture + PERIOD) begin
@@ -853,6 +1088,16 @@ module im2c_tb;
         end
       end
     end
+    measure_latency(at, word, index, out_i, out_q, out_frame);
+    last_uncancelled = strobe_after_sub[index & (STROBE_RING - 1)]
+                       && word_matches(rx_record[word & (RX_RING - 1)], '0, out_i, out_q, out_frame);
+    if (last_uncancelled && !word_matches(rx_record[word & (RX_RING - 1)], estimate, out_i, out_q, out_frame)) begin
+      extra_pending = 1'b1;
+      extra_at = at;
+      extra_index = index;
+      outputs_checked++;
+      return;
+    end
     if (!word_matches(rx_record[word & (RX_RING - 1)], estimate, out_i, out_q, out_frame)) begin
       if (at <= either_until) begin
         other = estimate_of(index, either_set);
@@ -861,16 +1106,14 @@ module im2c_tb;
           return;
         end
       end
-      fail($sformatf("word %0d strobe %0d set %0d: ul=(%0d,%0d) frame %0d, %s", word, index, set, $signed(out_i),
+      fail_output($sformatf("word %0d strobe %0d set %0d: ul=(%0d,%0d) frame %0d, %s", word, index, set, $signed(out_i),
                      $signed(out_q), out_frame, word_text(rx_record[word & (RX_RING - 1)], estimate)));
+      explain_output(at, out_i, out_q, out_frame);
       return;
     end
     outputs_checked++;
     if (estimate == 0 && !strobe_carries[index & (STROBE_RING - 1)] && set != 0) begin
       zero_estimate_checks++;
-    end
-    if (!previous_estimate) begin
-      measure_latency(at, word, index, out_i, out_q, out_frame);
     end
   endfunction
 
@@ -882,16 +1125,16 @@ module im2c_tb;
     // outputs of the cycle that ends here
     if (stream_checks) begin
       if ($isunknown(ul_valid)) begin
-        fail("ul_valid is unknown");
+        fail_output("ul_valid is unknown");
       end else if (ul_valid) begin
         if (core_reset_at >= 0 && ended > core_reset_at + 2) begin
-          fail("ul_valid during the core reset");
+          fail_output("ul_valid during the core reset");
         end
         if (rx_reset_at >= 0 && ended > rx_reset_at + 12) begin
-          fail("ul_valid during the receive reset");
+          fail_output("ul_valid during the receive reset");
         end
         if ($isunknown({ul_i, ul_q, ul_frame})) begin
-          fail("unknown ul_* with ul_valid");
+          fail_output("unknown ul_* with ul_valid");
         end else begin
           check_output(ended, ul_i, ul_q, ul_frame);
         end
@@ -901,12 +1144,16 @@ module im2c_tb;
         held_valid = core_reset_at < 0 && rx_reset_at < 0;
       end else if (held_valid && core_reset_at < 0 && rx_reset_at < 0) begin
         if (ul_i !== held_i || ul_q !== held_q || ul_frame !== held_frame) begin
-          fail("ul_i, ul_q or ul_frame changed between ul_valid pulses");
+          fail_output("ul_i, ul_q or ul_frame changed between ul_valid pulses");
           held_valid = 1'b0;
         end
       end
+      if (extra_pending && ended > extra_at + 1) begin
+        fail_output($sformatf("uncancelled output at strobe %0d was not followed by a second read", extra_index));
+        extra_pending = 1'b0;
+      end
       if (restart_deadline >= 0 && ended > restart_deadline && restart_pending) begin
-        fail("the stream did not restart in time");
+        fail_output("the stream did not restart in time");
         restart_deadline = -1;
       end
     end
@@ -935,6 +1182,7 @@ module im2c_tb;
     bit  first_error;
     ahb_busy = 1'b1;
     ahb_start_cycle = cycle;
+    #(BUS_DRIVE * core_period_ns);
     hsel <= 1'b1;
     haddr <= address;
     htrans <= 2'b10;
@@ -949,6 +1197,7 @@ module im2c_tb;
         break;
       end
     end while (hready !== 1'b1);
+    #(BUS_DRIVE * core_period_ns);
     hsel <= 1'b0;
     htrans <= 2'b00;
     hwrite <= 1'b0;
@@ -1015,6 +1264,52 @@ module im2c_tb;
       fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h", what, address, data,
                      value, mask));
     end
+  endtask
+
+  // Two transfers back to back: the second address phase is on the bus during the first data phase
+  task automatic ahb_pair(input bit first_write, input logic [11:0] first_address, input logic [31:0] first_data,
+                          input bit second_write, input logic [11:0] second_address, input logic [31:0] second_data,
+                          output logic [31:0] first_read, output logic [31:0] second_read);
+    int waits;
+    @(posedge hclk);
+    ahb_busy = 1'b1;
+    #(BUS_DRIVE * core_period_ns);
+    hsel <= 1'b1;
+    haddr <= first_address;
+    htrans <= 2'b10;
+    hwrite <= first_write;
+    hsize <= 3'd2;
+    do begin
+      @(posedge hclk);
+    end while (hready !== 1'b1);
+    #(BUS_DRIVE * core_period_ns);
+    haddr <= second_address;
+    hwrite <= second_write;
+    hwdata <= first_write ? first_data : 32'hDEAD_BEEF;
+    waits = 0;
+    do begin
+      @(posedge hclk);
+      waits++;
+    end while (hready !== 1'b1 && waits <= AHB_TIMEOUT);
+    first_read = hrdata;
+    if (hresp !== 1'b0 || waits > AHB_TIMEOUT) begin
+      fail($sformatf("first of two back-to-back transfers to 0x%03h did not end OKAY", first_address));
+    end
+    #(BUS_DRIVE * core_period_ns);
+    hsel <= 1'b0;
+    htrans <= 2'b00;
+    hwrite <= 1'b0;
+    hwdata <= second_write ? second_data : 32'hDEAD_BEEF;
+    waits = 0;
+    do begin
+      @(posedge hclk);
+      waits++;
+    end while (hready !== 1'b1 && waits <= AHB_TIMEOUT);
+    second_read = hrdata;
+    if (hresp !== 1'b0 || waits > AHB_TIMEOUT) begin
+      fail($sformatf("second of two back-to-back transfers to 0x%03h did not end OKAY", second_address));
+    end
+    ahb_busy = 1'b0;
   endtask
 
   // idle bus: hreadyout high and hresp low
@@ -1143,31 +1438,29 @@ module im2c_tb;
   endfunction
 
   task automatic write_align(input int align, input int fill);
-    longint first;
     rx_align_old = rx_align;
-    first = rx_word_after($realtime) - 2;
     expect_restart(-1000, cycle + 400);
     pairing_shift = start_fill - fill;
-    pairing_relearn = align != rx_align;
-    previous_next = align < 14;
+    previous_next = align < ALIGN_FIRST;
     reg_write(REG_ALIGN, {21'h0, 3'(fill), 3'h0, 5'(align)});
     rx_align = align;
     start_fill = fill;
-    if (first < 0) begin
-      first = 0;
-    end
   endtask
 
   task automatic pulse_rx_reset(input longint length);
     real released;
     longint earlier_word;
+    longint next_word;
     earlier_word = last_word;
     #(0.31 * core_period_ns);
     rx_rst_n = 1'b0;
     rx_reset_at = cycle;
     held_valid = 1'b0;
     wait_cycles(length);
-    #(0.43 * core_period_ns);
+
+    // release 200 ps ahead of a rising rx_fclk edge, so a word is offered in the first cycle out of reset
+    next_word = rx_word_after($realtime + 0.3);
+    wait_until_fs(rx_edge_fs(8 * next_word - rx_skew) - 200000);
     rx_rst_n = 1'b1;
     released = $realtime;
     rx_reset_at = -1;
@@ -1177,8 +1470,10 @@ module im2c_tb;
     end
   endtask
 
-  task automatic pulse_core_reset(input longint length);
+  task automatic pulse_core_reset(input longint length, input bit probe = 1'b0);
     real released;
+    logic [31:0] data;
+    bit error;
     #(0.29 * core_period_ns);
     rst_core_n = 1'b0;
 
@@ -1195,9 +1490,27 @@ module im2c_tb;
     set_from.delete();
     set_id.delete();
     wait_cycles(length);
-    #(0.41 * core_period_ns);
-    rst_core_n = 1'b1;
-    released = $realtime;
+    if (probe) begin
+      // address phase driven before the release and sampled at the first hclk edge after it
+      @(posedge hclk);
+      fork
+        ahb_transfer(1'b0, REG_ALIGN, 32'h0, 3'd2, data, error);
+        begin
+          @(posedge clk_core);
+          #(0.41 * core_period_ns);
+          rst_core_n = 1'b1;
+          released = $realtime;
+        end
+      join
+      if (!error && data !== 32'h0000_040F) begin
+        fail($sformatf("read in the first hclk cycle after the core reset returned 0x%08h with OKAY", data));
+      end
+      $display("NOTE transfer in the first hclk cycle after the core reset: %s", error ? "ERROR" : "OKAY");
+    end else begin
+      #(0.41 * core_period_ns);
+      rst_core_n = 1'b1;
+      released = $realtime;
+    end
     core_reset_at = -1;
     expect_restart(rx_word_after(released), cycle + 600);
     rx_align = 15;
@@ -1207,42 +1520,190 @@ module im2c_tb;
 
   task automatic pulse_bus_reset(input longint length);
     @(posedge hclk);
+    #(BUS_DRIVE * core_period_ns);
     hresetn <= 1'b0;
     repeat (length) @(posedge hclk);
+    #(BUS_DRIVE * core_period_ns);
     hresetn <= 1'b1;
   endtask
 
-  // Read VISIBLE and check that the read instants stay clear of the visibility offsets
-  task automatic check_calibration();
-    logic [31:0] visible;
-    int least;
-    int most;
-    int clearance;
-    int read_offset;
-    clear_stats();
-    wait_cycles(600);
-    reg_read(REG_VISIBLE, visible);
-    least = visible[3:0];
-    most = visible[11:8];
-    clearance = 99;
-    for (int gap = 12; gap <= 13; gap++) begin
-      read_offset = rx_align - gap;
-      for (int offset = least; offset <= most; offset++) begin
-        int distance;
-        distance = read_offset > offset ? read_offset - offset : offset - read_offset;
-        if (distance < clearance) begin
-          clearance = distance;
+  // hresetn released with a write whose address phase is sampled at the first hclk edge after it
+  task automatic bus_reset_then_write(input longint length, input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] data;
+    bit error;
+    @(posedge hclk);
+    #(BUS_DRIVE * core_period_ns);
+    hresetn <= 1'b0;
+    repeat (length) @(posedge hclk);
+    #(BUS_DRIVE * core_period_ns);
+    hresetn <= 1'b1;
+    ahb_transfer(1'b1, address, value, 3'd2, data, error);
+    if (error) begin
+      fail("write at the first hclk edge after hresetn answered ERROR");
+    end
+  endtask
+
+  // The TX figure is 6 plus the smallest rx_align at which words meet their own strobe's estimate. Start one below
+  // the pairing window and walk up while words meet the previous estimate, or down while they meet their own.
+  task automatic sweep_latency();
+    int outcome;
+    int smallest;
+    int figure;
+    smallest = -1;
+    sweep_at(ALIGN_FIRST - 1, outcome);
+    if (outcome == 0) begin
+      for (int align = ALIGN_FIRST; align <= ALIGN_LAST && smallest < 0; align++) begin
+        sweep_at(align, outcome);
+        if (outcome == 1) begin
+          smallest = align;
+        end
+      end
+    end else if (outcome == 1) begin
+      for (int align = ALIGN_FIRST - 2; align >= ALIGN_FIRST - 5 && smallest < 0; align--) begin
+        sweep_at(align, outcome);
+        if (outcome == 0) begin
+          smallest = align + 1;
         end
       end
     end
-    $display("NOTE VISIBLE least %0d most %0d, read offsets %0d and %0d, clearance %0d", least, most, rx_align - 13,
-             rx_align - 12, clearance);
-    if (least > most) begin
-      fail("VISIBLE least above most");
+    if (smallest < 0) begin
+      fail("the rx_align sweep found no step from the previous estimate to the own one");
+      return;
     end
-    if (clearance < 1) begin
-      fail($sformatf("rx_align %0d is not clear of the visibility offsets at this phase", rx_align));
+    figure = smallest + 6;
+    $display("NOTE sweep: words meet their own estimate from rx_align %0d on", smallest);
+    if (tx_latency_figure < 0) begin
+      tx_latency_figure = figure;
+    end else if (figure != tx_latency_figure) begin
+      fail($sformatf("tx_latency_cycles changed from %0d to %0d", tx_latency_figure, figure));
     end
+  endtask
+
+  // outcome 1: own estimate, 0: previous estimate, -1: neither or mixed
+  task automatic sweep_at(input int align, output int outcome);
+    write_align(align, 4);
+    wait_started($sformatf("sweep at rx_align %0d", align));
+    sweep_own = 0;
+    sweep_previous = 0;
+    sweep_other = 0;
+    wait_cycles(400);
+    outcome = -1;
+    if (sweep_own >= 20 && sweep_previous == 0 && sweep_other == 0) begin
+      outcome = 1;
+    end
+    if (sweep_previous >= 20 && sweep_own == 0 && sweep_other == 0) begin
+      outcome = 0;
+    end
+    if (outcome < 0) begin
+      fail($sformatf("sweep at rx_align %0d: %0d own, %0d previous and %0d other matches", align, sweep_own,
+                     sweep_previous, sweep_other));
+    end
+  endtask
+
+  // VISIBLE over a few hundred strobes of steady transmit. It is read between two missing samples of the table,
+  // because a substitute strobe can come a cycle later than the grid sample and add an age.
+  task automatic read_visible(output logic [7:0] ages);
+    logic [31:0] data;
+    wait_after_missing();
+    clear_stats();
+    wait_cycles(560);
+    reg_read(REG_VISIBLE, data);
+    ages = data[7:0];
+    $display("NOTE VISIBLE reads 0x%08h at rx_align %0d", data, rx_align);
+    if (data[31:8] != 0) begin
+      fail($sformatf("VISIBLE reads 0x%08h, bits above 7 set", data));
+    end
+  endtask
+
+  function automatic int lowest_bit(logic [7:0] mask);
+    for (int position = 0; position < 8; position++) begin
+      if (mask[position]) begin
+        return position;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int highest_bit(logic [7:0] mask);
+    for (int position = 7; position >= 0; position--) begin
+      if (mask[position]) begin
+        return position;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Move the read instants so that every age at them is 1 to 3 cycles: add 1 - b to rx_align for the lowest set
+  // bit b, and 4 either way to stay in the pairing window. The pairing that follows is then held for the rest of the
+  // run.
+  //
+  // Ages wrap at the word spacing of about 4.07 cycles. Bit 0 with bit 3 or 4 and neither 1 nor 2 (0x19, for
+  // example) means read instants that fall from 3 cycles after one word to the cycle of the next. The lowest bit is
+  // then taken from bits 3 and up, and bit 0 stands for an age of 4 or 5.
+  task automatic calibrate();
+    logic [7:0] ages_first;
+    logic [7:0] ages_calibrated;
+    int lowest;
+    int highest;
+    int best;
+    int measured_at;
+    bit wrapped;
+
+    measured_at = rx_align;
+    read_visible(ages_first);
+    wrapped = ages_first[0] && ages_first[2:1] == 0 && ages_first[7:3] != 0;
+    lowest = wrapped ? lowest_bit(ages_first & 8'hF8) : lowest_bit(ages_first);
+    highest = wrapped ? (highest_bit(ages_first) > 4 ? highest_bit(ages_first) : 4) : highest_bit(ages_first);
+    best = rx_align;
+    if (ages_first == 0) begin
+      fail("VISIBLE shows no age with the stream running");
+    end else if (highest > lowest + 2) begin
+      fail($sformatf("VISIBLE 0x%02h spreads over more than three ages, so no rx_align is clear", ages_first));
+    end else begin
+      best = rx_align + 1 - lowest;
+      while (best < ALIGN_FIRST) begin
+        best += 4;
+      end
+      while (best > ALIGN_LAST) begin
+        best -= 4;
+      end
+    end
+    if (wrapped) begin
+      $display("NOTE calibrated rx_align %0d, ages wrapped", best);
+    end else begin
+      $display("NOTE calibrated rx_align %0d", best);
+    end
+    locked_align = best;
+    write_align(best, 4);
+    wait_started("after calibration");
+    locked_pairing = pairing;
+    pairing_locked = 1'b1;
+    $display("NOTE calibrated pairing %0d", locked_pairing);
+
+    // The ages move with the read instant. Without a wrap the mask moves by exactly the change of rx_align.
+    read_visible(ages_calibrated);
+    if (ages_calibrated == 0 || ages_calibrated[0] || ages_calibrated[7:4] != 0) begin
+      fail($sformatf("VISIBLE 0x%02h after calibration, ages 1 to 3 expected", ages_calibrated));
+    end
+    if (ages_first != 0 && !wrapped && best - measured_at == 1 - lowest
+        && ages_calibrated != (lowest <= 1 ? ages_first << (1 - lowest) : ages_first >> (lowest - 1))) begin
+      fail($sformatf("VISIBLE 0x%02h after rx_align moved by %0d from 0x%02h", ages_calibrated, 1 - lowest,
+                     ages_first));
+    end
+  endtask
+
+  // Write the calibrated value back, as the radio does after a core reset, and check the pairing
+  task automatic recalibrate();
+    write_align(locked_align, 4);
+    wait_started("calibrated rx_align written back");
+  endtask
+
+  // Every run starts here: taps for the sweep, the sweep, then calibration
+  task automatic start_run(input int set);
+    power_up(0);
+    load_taps(set);
+    sweep_latency();
+    calibrate();
   endtask
 
   task automatic clear_stats();
@@ -1278,6 +1739,7 @@ module im2c_tb;
     core_reset_at = -1;
     rx_reset_at = -1;
     @(posedge hclk);
+    #(BUS_DRIVE * core_period_ns);
     hresetn <= 1'b1;
     stream_checks = 1'b1;
     tx_on = 1'b1;
@@ -1299,21 +1761,37 @@ module im2c_tb;
   // runs
   // ------------------------------------------------------------------
 
+  // Wait for a table slot well clear of the missing samples, so no realignment check falls in what follows
+  task automatic wait_after_missing();
+    forever begin
+      @(posedge clk_core);
+      if (model_known && wrap_index(last_valid_index) % 211 == 20) begin
+        break;
+      end
+    end
+  endtask
+
   // Sustained traffic through one full tap update
   task automatic run_workload();
     logic [31:0] data;
     longint write_slot;
     longint boundary;
     int first;
-    power_up(0);
+    start_run(1);
+    load_taps(0);
     align_receive_table();
-    check_calibration();
 
     // NCO step written after a known slot
     write_slot = param_table[P_NCO_SLOT];
+    if (slot_cycle(write_slot) < cycle + 100) begin
+      fail($sformatf("slot %0d for the NCO_FREQ write has already passed", write_slot));
+    end
     wait_cycle(slot_cycle(write_slot) + 3);
     reg_write(REG_NCO_FREQ, param_table[P_NCO_FREQ]);
-    if (cycle > slot_cycle(write_slot + 6) + 3) begin
+
+    // The core takes the write at least 3 cycles before the transfer ends, since its answer crosses into hclk
+    // through a two-stage synchronizer.
+    if (cycle > slot_cycle(write_slot + 6) + 6) begin
       fail("NCO_FREQ write took longer than the candidate window");
     end
     clear_stats();
@@ -1329,6 +1807,7 @@ module im2c_tb;
     update_watch = 1'b1;
     reg_write(REG_CMD, CMD_UPDATE_START);
     expect_read(REG_STATUS, 32'h2, 32'h2, "update busy");
+    reg_write(REG_CTRL, 32'h3);
     while (update_watch && cycle < slot_cycle(boundary) + 150000) begin
       wait_cycles(2000);
     end
@@ -1336,12 +1815,32 @@ module im2c_tb;
       fail("no swap to new taps within 150,000 cycles of the capture");
     end else begin
       $display("FIGURE update_cycles %0d", update_swap_output - update_first_output);
+      if (update_swap_output - update_first_output > 110000) begin
+        fail("update_cycles above the 110,000 allowed");
+      end
       check_active_taps(update_set, "solved taps");
     end
     reg_read(REG_UPDATES, data);
     if (data !== 32'h0000_0001) begin
       fail($sformatf("UPDATES reads 0x%08h after one completed update", data));
     end
+
+    // With auto_update set during the first update, the second starts at once. The signals repeat every period,
+    // so it solves the same taps. Cleared during the second update, auto_update lets it complete and starts no third.
+    expect_read(REG_STATUS, 32'h6, 32'h2, "second update started by auto_update");
+    wait_cycles(6000);
+    reg_write(REG_CTRL, 32'h1);
+    for (int poll = 0; poll < 75 && data[15:0] < 2; poll++) begin
+      wait_cycles(2000);
+      reg_read(REG_UPDATES, data);
+    end
+    if (data !== 32'h0000_0002) begin
+      fail($sformatf("UPDATES reads 0x%08h, where the second update should have completed", data));
+    end
+    check_active_taps(update_set, "taps of the second update");
+    wait_cycles(10000);
+    expect_read(REG_STATUS, 32'h6, 32'h0, "no third update after auto_update was cleared");
+    expect_read(REG_UPDATES, 32'hFFFF_FFFF, 32'h2, "no third update after auto_update was cleared");
     wait_cycles(3000);
     check_drops("workload");
     check_fifo_quiet("workload");
@@ -1350,71 +1849,99 @@ module im2c_tb;
   // Pairing and latencies at one rx_fclk phase, with each reset alone in mid-traffic
   task automatic run_phase();
     logic [31:0] data;
-    power_up(0);
-    check_calibration();
+    start_run(1);
     clear_stats();
-    load_taps(1);
     wait_cycles(3000);
     check_drops("steady traffic");
     check_fifo_quiet("steady traffic");
 
     // bus reset: the stream and the taps carry on untouched
-    pulse_bus_reset(3);
-    reg_write(REG_SHADOW, 32'h0012_3456);
+    bus_reset_then_write(3, REG_SHADOW, 32'h0012_3456);
     expect_read(REG_SHADOW, 32'h00FF_FFFF, 32'h0012_3456, "write in the first cycle after hresetn");
     check_active_taps(1, "after hresetn");
-    wait_cycles(2000);
+    wait_cycles(1000);
 
-    // receive reset in mid-traffic
+    // receive reset in mid-traffic, a word offered in the first rx_fclk cycle after it
     wait_cycles(37);
     pulse_rx_reset(9);
     wait_started("after rx_rst_n");
-    wait_cycles(3000);
+    wait_cycles(1500);
     check_active_taps(1, "after rx_rst_n");
+    sweep_latency();
+    recalibrate();
+    wait_cycles(1500);
 
-    // core reset in mid-traffic: taps clear, the pairing comes back
+    // core reset in mid-traffic with a transfer in its first cycle: taps clear, the pairing comes back
     wait_cycles(23);
-    pulse_core_reset(11);
+    pulse_core_reset(11, 1'b1);
     wait_synced("after rst_core_n");
     expect_read(REG_ALIGN, 32'hFFFF_FFFF, 32'h0000_040F, "ALIGN reset value");
     check_active_taps(0, "after rst_core_n");
-    write_align(15, 4);
-    wait_started("after the ALIGN write");
+    recalibrate();
     load_taps(2);
-    wait_cycles(3000);
+    sweep_latency();
+    recalibrate();
+    wait_cycles(2000);
     reg_read(REG_STATUS, data);
     if (data[0] !== 1'b1) begin
       fail("STATUS.running low with the stream running");
     end
   endtask
 
-  // rx_align below the window, ALIGN writes mid-stream and a receive clock pause
+  // Fill figures over a few hundred strobes of steady transmit
+  task automatic read_fill(output int now, output int least, output int most);
+    logic [31:0] data;
+    wait_after_missing();
+    clear_stats();
+    wait_cycles(560);
+    reg_read(REG_FILL, data);
+    now = data[3:0];
+    least = data[11:8];
+    most = data[19:16];
+    $display("NOTE FILL reads 0x%08h at start fill %0d", data, start_fill);
+    if (data[31:20] != 0 || data[15:12] != 0 || data[7:4] != 0 || least > most || most > 8 || least == 0) begin
+      fail($sformatf("FILL reads 0x%08h with the stream running", data));
+    end
+  endtask
+
+  // The whole pairing window, rx_align 14, the start fill, and the FIFO run dry and overfull
   task automatic run_align();
     logic [31:0] data;
-    power_up(0);
-    check_calibration();
-    load_taps(1);
-    wait_cycles(1500);
+    int starts_before;
+    int fill_now;
+    int fill_least;
+    int fill_most;
+    int fill_least_five;
+    int fill_most_five;
+    start_run(1);
+
+    // every rx_align of the window pairs each word with its own strobe's estimate
+    for (int align = ALIGN_FIRST; align <= ALIGN_LAST; align++) begin
+      write_align(align, 4);
+      wait_started($sformatf("rx_align %0d", align));
+      wait_cycles(1200);
+    end
 
     // one cycle too early: each word meets the previous strobe's estimate
-    wait_clear_of_boundary();
-    write_align(13, 4);
-    wait_started("rx_align 13");
-    wait_cycles(3000);
-
-    // back into the window with a larger start fill
-    write_align(15, 5);
-    wait_started("start_fill 5");
-    wait_cycles(2000);
-    expect_read(REG_ALIGN, 32'hFFFF_FFFF, 32'h0000_050F, "ALIGN read back");
-    write_align(16, 4);
-    wait_started("rx_align 16");
-    wait_cycles(2000);
-    write_align(14, 4);
+    write_align(ALIGN_FIRST - 1, 4);
     wait_started("rx_align 14");
-    wait_cycles(2000);
-    write_align(15, 4);
-    wait_started("rx_align 15");
+    wait_cycles(1500);
+    recalibrate();
+    wait_cycles(1000);
+    read_fill(fill_now, fill_least, fill_most);
+
+    // A start fill of 5 starts one strobe later, so the FIFO holds one word more at every cycle
+    write_align(locked_align, 5);
+    wait_started("start_fill 5");
+    wait_cycles(1500);
+    read_fill(fill_now, fill_least_five, fill_most_five);
+    if (fill_least_five != fill_least + 1 || fill_most_five != fill_most + 1) begin
+      fail($sformatf("fill %0d to %0d at start fill 5, %0d to %0d at 4", fill_least_five, fill_most_five, fill_least,
+                     fill_most));
+    end
+    expect_read(REG_ALIGN, 32'hFFFF_FFFF, {21'h0, 3'd5, 3'h0, 5'(locked_align)}, "ALIGN read back");
+    recalibrate();
+    wait_cycles(1000);
 
     // a pause of the forwarded clock underflows the FIFO and restarts the stream
     clear_stats();
@@ -1430,17 +1957,52 @@ module im2c_tb;
     expect_read(REG_STATUS, 32'h200, 32'h200, "STATUS.underflow_seen");
     reg_write(REG_STATUS, 32'h200);
     expect_read(REG_STATUS, 32'h200, 32'h0, "STATUS.underflow_seen cleared");
+    wait_cycles(1500);
+
+    // Six words slipped in quickly overflow the FIFO, once or more, as the read pointer reaches the write side two
+    // rx_fclk edges late. Every overflow restarts the stream, so a restart is expected throughout the slip, and the
+    // pairing is checked after a clean restart at the end.
+    wait_after_missing();
+    clear_stats();
+    pairing_free = 1'b1;
+    fix_allowed = 1'b1;
+    starts_before = starts_seen;
+    rx_slew_left = 8 * 6;
+    for (int settle = 0; settle < 120; settle += rx_slew_left == 0) begin
+      if (!restart_pending) begin
+        expect_restart(-1000, -1);
+      end
+      @(posedge clk_core);
+    end
+    locked_pairing += 6;
+    restart_pending = 1'b0;
+    pairing_free = 1'b0;
+    fix_allowed = 1'b0;
+    reg_read(REG_FIFO_EVENTS, data);
+    if (data[15:0] == 0) begin
+      fail("overflow not counted in FIFO_EVENTS");
+    end
+    if (data[15:0] != starts_seen - starts_before) begin
+      fail($sformatf("%0d overflows counted, %0d restarts seen", data[15:0], starts_seen - starts_before));
+    end
+    $display("NOTE FIFO_EVENTS 0x%08h after the slip", data);
+    expect_read(REG_STATUS, 32'h100, 32'h100, "STATUS.overflow_seen");
+    reg_write(REG_STATUS, 32'h100);
+    expect_read(REG_STATUS, 32'h100, 32'h0, "STATUS.overflow_seen cleared");
+    recalibrate();
     wait_cycles(2000);
   endtask
 
-  // Missing and close valids, long transmit gaps, a start while transmit is idle
+  // Missing and close valids, transmit gaps with the receive words slipped, a start while transmit is idle
   task automatic run_gaps();
     logic [31:0] data;
     longint slot;
-    power_up(0);
-    check_calibration();
-    load_taps(1);
+    int extra_before;
+    int withheld_before;
+    start_run(1);
     clear_stats();
+    extra_before = extra_words;
+    withheld_before = withheld_reads;
 
     // one missing valid, then a valid too close behind an accepted one
     slot = last_valid_index + 40;
@@ -1460,19 +2022,57 @@ module im2c_tb;
     check_drops("close valids");
     expect_read(REG_STATUS, 32'h400, 32'h400, "STATUS.drop_seen");
 
-    // gaps of 2,000 and 10,000 cycles
+    // 2,000-cycle gap with one word slipped in: the first valid after it takes an extra word
     slot = last_valid_index + 20;
     gap_first.push_back(slot);
     gap_last.push_back(slot + 491);
+    wait_slot(slot + 100);
+    fix_allowed = 1'b1;
+    rx_slew(1);
+    locked_pairing += 1;
     wait_slot(slot + 600);
+    fix_allowed = 1'b0;
+    if (extra_words - extra_before != 1 || withheld_reads != withheld_before) begin
+      fail($sformatf("one word slipped in: %0d extra words and %0d withheld reads", extra_words - extra_before,
+                     withheld_reads - withheld_before));
+    end
+
+    // the same with one word slipped out: the first valid after the gap reads nothing
+    slot = last_valid_index + 20;
+    gap_first.push_back(slot);
+    gap_last.push_back(slot + 491);
+    wait_slot(slot + 100);
+    fix_allowed = 1'b1;
+    rx_slew(-1);
+    locked_pairing -= 1;
+    wait_slot(slot + 600);
+    fix_allowed = 1'b0;
+    if (extra_words - extra_before != 1 || withheld_reads - withheld_before != 1) begin
+      fail($sformatf("one word slipped out: %0d extra words and %0d withheld reads", extra_words - extra_before,
+                     withheld_reads - withheld_before));
+    end
+    reg_read(REG_TX_EVENTS, data);
+    if (data[31:16] != 2) begin
+      fail($sformatf("TX_EVENTS counts %0d alignment fixes, 2 expected", data[31:16]));
+    end
+    expect_read(REG_STATUS, 32'h1000, 32'h1000, "STATUS.align_fix_seen");
+
+    // 10,000-cycle gap with a receive reset in it, so the stream starts on substitute strobes. Those may sit
+    // one cycle off the transmit grid, so the start may take either word and the first valid may realign it.
     slot = last_valid_index + 20;
     gap_first.push_back(slot);
     gap_last.push_back(slot + 2457);
-
-    // restart of the stream in the middle of the long gap, so it starts on substitute strobes
     wait_slot(slot + 1200);
+    fix_allowed = 1'b1;
+    pairing_free = 1'b1;
     pulse_rx_reset(5);
+    wait_slot(slot + 2457);
+    pairing_free = 1'b0;
     wait_slot(slot + 2600);
+    fix_allowed = 1'b0;
+    if (pairing != expected_pairing()) begin
+      fail($sformatf("pairing after the long gap is %0d, expected %0d", pairing, expected_pairing()));
+    end
     if (zero_estimate_checks == 0) begin
       fail("no output checked with a zero estimate inside a gap");
     end
@@ -1483,12 +2083,9 @@ module im2c_tb;
     wait_cycles(2000);
   endtask
 
-  // Each reset alone with the pointers away from zero, and core resets at four phases of the slot grid
+  // Each reset alone with the pointers away from zero
   task automatic run_resets();
-    longint slot;
-    power_up(0);
-    check_calibration();
-    load_taps(1);
+    start_run(1);
     wait_cycles(1000);
 
     for (int phase = 0; phase < 4; phase++) begin
@@ -1497,15 +2094,18 @@ module im2c_tb;
       wait_started($sformatf("receive reset %0d", phase));
       wait_cycles(500);
     end
+    sweep_latency();
+    recalibrate();
 
     // core reset in mid-traffic, then the calibrated ALIGN written again
     wait_cycles(29);
-    pulse_core_reset(8);
+    pulse_core_reset(8, 1'b1);
     wait_synced("core reset");
     expect_read(REG_ALIGN, 32'hFFFF_FFFF, 32'h0000_040F, "ALIGN reset value");
-    write_align(15, 4);
-    wait_started("after the core reset");
+    recalibrate();
     load_taps(2);
+    sweep_latency();
+    recalibrate();
     wait_cycles(1500);
 
     // bus reset alone
@@ -1514,12 +2114,26 @@ module im2c_tb;
     wait_cycles(500);
   endtask
 
-  // Core resets while transmit is idle: the stream starts on free strobes and the first valid realigns it
-  task automatic run_idle_start();
+  // Core resets released at each cycle of the sample period, then core resets while transmit is idle, so the
+  // stream starts on substitute strobes and the first valid realigns it.
+  task automatic run_starts();
     longint slot;
-    power_up(0);
-    check_calibration();
+    start_run(1);
     wait_cycles(500);
+    for (int phase = 0; phase < 8; phase++) begin
+      wait_cycle(slot_cycle(last_valid_index + 8) + phase);
+      pulse_core_reset(11);
+      wait_synced($sformatf("core reset released at phase %0d of the slot grid", phase));
+      recalibrate();
+      load_taps(phase % 2 + 1);
+      if (phase % 4 == 0) begin
+        sweep_latency();
+        recalibrate();
+      end
+      wait_cycles(300);
+    end
+
+    fix_allowed = 1'b1;
     for (int round = 0; round < 6; round++) begin
       slot = last_valid_index + 10;
       gap_first.push_back(slot);
@@ -1531,32 +2145,165 @@ module im2c_tb;
       wait_synced($sformatf("first valid after free strobes, round %0d", round));
       wait_cycles(400);
     end
-    write_align(15, 4);
-    wait_started("after the idle starts");
+    fix_allowed = 1'b0;
+    recalibrate();
     load_taps(1);
+    sweep_latency();
+    recalibrate();
     wait_cycles(2000);
   endtask
 
-  // Core resets released at each cycle of the sample period: transmit must be accepted again every time
-  task automatic run_release_phases();
-    power_up(0);
-    load_taps(1);
-    wait_cycles(1000);
-    for (int phase = 0; phase < 8; phase++) begin
-      wait_cycle(slot_cycle(last_valid_index + 8) + phase);
-      pulse_core_reset(11);
-      wait_synced($sformatf("core reset released at phase %0d of the slot grid", phase));
-      write_align(15, 4);
-      wait_started($sformatf("restart after release phase %0d", phase));
-      load_taps(phase % 2 + 1);
-      wait_cycles(300);
+  // A swap command written close to a boundary strobe. A command whose transfer ended before the strobe must swap
+  // there, one that started after it must wait a period, and one in between may do either.
+
+  task automatic swap_near_boundary(input int set, input int old_set, input int lead);
+    logic [47:0] tap;
+    logic [31:0] data;
+    bit error;
+    longint boundary;
+    longint strobe_at;
+    longint started;
+    longint ended;
+    longint taken;
+    for (int index = 0; index < 12; index++) begin
+      tap = tap_table[set * 12 + index];
+      reg_write(REG_SHADOW + 12'(8 * index), {8'h00, tap[47:24]});
+      reg_write(REG_SHADOW + 12'(8 * index + 4), {8'h00, tap[23:0]});
+    end
+    wait_clear_of_boundary();
+    boundary = next_boundary_after(last_valid_index);
+    wait_cycle(slot_cycle(boundary) + 3 - lead);
+    @(posedge hclk);
+    started = cycle;
+    ahb_transfer(1'b1, REG_CMD, CMD_SWAP_TAPS, 3'd2, data, error);
+    ended = cycle;
+    if (error) begin
+      fail("swap command answered ERROR");
+    end
+    wait_cycle(slot_cycle(boundary) + 8);
+    strobe_at = strobe_cycle[boundary & (STROBE_RING - 1)];
+    if (strobe_index_at(strobe_at) != boundary) begin
+      fail($sformatf("boundary strobe %0d not seen", boundary));
+    end
+    taken = ended < strobe_at ? boundary : started > strobe_at ? boundary + PERIOD : -1;
+    set_from.push_back(taken < 0 ? boundary : taken);
+    set_id.push_back(set);
+    swap_old_set = old_set;
+    swap_new_set = set;
+    swap_unsure_index = taken < 0 ? boundary : -1;
+    wait_cycle(strobe_at + 200);
+    if (swap_unsure_index >= 0) begin
+      fail($sformatf("swap near boundary %0d: outputs never told which boundary took it", boundary));
+      swap_unsure_index = -1;
+    end
+    reg_read(REG_STATUS, data);
+    taken = set_from[set_from.size() - 1];
+    $display("NOTE swap written %0d to %0d cycles from the boundary strobe, taken %0d periods after it",
+             started - strobe_at, ended - strobe_at, (taken - boundary) / PERIOD);
+    if (data[2] !== (taken != boundary)) begin
+      fail($sformatf("STATUS.swap_pending is %0d after the boundary", data[2]));
+    end
+    if (taken != boundary) begin
+      wait_cycle(strobe_at + slot_cycle(PERIOD) - slot_cycle(0) + 200);
+      expect_read(REG_STATUS, 32'h4, 32'h0, "swap done a period later");
     end
   endtask
 
-  // Register map, responses, and core resets during transfers
+  // Status of the update and the swap, bit 1 and bit 2 of STATUS
+  task automatic expect_update_state(input bit busy, input bit pending, input string what);
+    expect_read(REG_STATUS, 32'h6, {29'h0, pending, busy, 1'b0}, what);
+  endtask
+
+  task automatic write_shadow(input int set);
+    logic [47:0] tap;
+    for (int index = 0; index < 12; index++) begin
+      tap = tap_table[set * 12 + index];
+      reg_write(REG_SHADOW + 12'(8 * index), {8'h00, tap[47:24]});
+      reg_write(REG_SHADOW + 12'(8 * index + 4), {8'h00, tap[23:0]});
+    end
+  endtask
+
+  function automatic longint boundary_cycle(longint index);
+    return strobe_cycle_estimate(index);
+  endfunction
+
+  // Updates that meet a software swap, a capture or a solve. The random receive words of this run would give taps
+  // the model does not hold, so every update here ends aborted.
+  task automatic update_requests();
+    longint boundary;
+    int aborted;
+    aborted = 1;
+
+    // a start while a swap is pending waits for the swap, and a start during the capture is ignored
+    write_shadow(1);
+    wait_clear_of_boundary();
+    boundary = next_boundary_after(last_valid_index);
+    reg_write(REG_CMD, CMD_SWAP_TAPS);
+    set_from.push_back(boundary);
+    set_id.push_back(1);
+    reg_write(REG_CMD, CMD_UPDATE_START);
+    expect_update_state(1'b0, 1'b1, "start deferred behind a pending swap");
+    wait_cycle(boundary_cycle(boundary) + 40);
+    expect_update_state(1'b1, 1'b0, "armed after the swap");
+    check_active_taps(1, "swap ahead of a deferred start");
+    wait_cycle(boundary_cycle(boundary + PERIOD + 200));
+    expect_update_state(1'b1, 1'b0, "capturing");
+    reg_write(REG_CMD, CMD_UPDATE_START);
+
+    // an ALIGN write restarts the stream and aborts the capture
+    write_align(locked_align, 4);
+    wait_started("ALIGN written during a capture");
+    aborted++;
+    expect_update_state(1'b0, 1'b0, "capture aborted by an ALIGN write");
+    expect_read(REG_UPDATES, 32'hFFFF_FFFF, {16'(aborted), 16'h0}, "capture aborted by an ALIGN write");
+    wait_cycles(4 * PERIOD + 400);
+    expect_update_state(1'b0, 1'b0, "start during the capture ignored");
+
+    // start and swap in one write: the swap first, the capture a period later, then an abort while solving
+    write_shadow(2);
+    wait_clear_of_boundary();
+    boundary = next_boundary_after(last_valid_index);
+    reg_write(REG_CMD, CMD_UPDATE_START | CMD_SWAP_TAPS);
+    set_from.push_back(boundary);
+    set_id.push_back(2);
+    expect_update_state(1'b0, 1'b1, "start and swap in one write");
+    wait_cycle(boundary_cycle(boundary) + 40);
+    expect_update_state(1'b1, 1'b0, "armed after the swap of the same write");
+    check_active_taps(2, "swap written with a start");
+    wait_cycle(boundary_cycle(boundary + 2 * PERIOD + 300));
+    expect_update_state(1'b1, 1'b0, "solving");
+    reg_write(REG_STATUS, 32'h800);
+    reg_write(REG_CMD, CMD_UPDATE_ABORT);
+    aborted++;
+    wait_cycles(40);
+    expect_update_state(1'b0, 1'b0, "solve aborted");
+    expect_read(REG_STATUS, 32'h800, 32'h800, "STATUS.abort_seen after the solve abort");
+    expect_read(REG_UPDATES, 32'hFFFF_FFFF, {16'(aborted), 16'h0}, "solve aborted");
+    check_active_taps(2, "taps kept over an aborted solve");
+
+    // a receive reset during the capture aborts it
+    wait_clear_of_boundary();
+    boundary = next_boundary_after(last_valid_index);
+    reg_write(REG_CMD, CMD_UPDATE_START);
+    wait_cycle(boundary_cycle(boundary + 300));
+    pulse_rx_reset(7);
+    wait_started("receive reset during a capture");
+    aborted++;
+    expect_update_state(1'b0, 1'b0, "capture aborted by a receive reset");
+    expect_read(REG_UPDATES, 32'hFFFF_FFFF, {16'(aborted), 16'h0}, "capture aborted by a receive reset");
+    check_active_taps(2, "taps kept over an aborted capture");
+    reg_write(REG_STATUS, 32'h800);
+  endtask
+
+  // Register map, responses, swaps at a boundary, and core resets during transfers
   task automatic run_host();
     logic [31:0] data;
+    logic [31:0] second;
+    logic [11:0] unmapped [6] = '{12'h030, 12'h0FC, 12'h160, 12'h17C, 12'h260, 12'h1F8};
     bit error;
+    int answered_error;
+    int answered_okay;
+    int answered_before;
     power_up(0);
 
     // reset values
@@ -1594,10 +2341,34 @@ module im2c_tb;
     @(posedge hclk);
     ahb_transfer(1'b0, 12'h160, 32'h0, 3'd2, data, error);
     if (!error) fail("read past the last tap answered OKAY");
+    foreach (unmapped[index]) begin
+      @(posedge hclk);
+      ahb_transfer(index % 2 == 0, unmapped[index], 32'h0000_0001, 3'd2, data, error);
+      if (!error) fail($sformatf("transfer to the unmapped address 0x%03h answered OKAY", unmapped[index]));
+    end
     expect_read(REG_CTRL, 32'hFFFF_FFFF, 32'h1, "CTRL after refused transfers");
+    expect_read(REG_SHADOW + 12'h58, 32'hFFFF_FFFF, 32'h0, "last shadow tap after refused writes");
+
+    // back-to-back transfers in each order of read and write
+    ahb_pair(1'b1, REG_SOLVE, 32'h00AB_CD05, 1'b0, REG_SOLVE, 32'h0, data, second);
+    if (second !== 32'h00AB_CD05) fail($sformatf("read right behind a write returned 0x%08h", second));
+    ahb_pair(1'b0, REG_ID, 32'h0, 1'b1, REG_SOLVE, 32'h0012_3408, data, second);
+    if (data !== 32'h494D_3243) fail($sformatf("ID read ahead of a write returned 0x%08h", data));
+    ahb_pair(1'b0, REG_SOLVE, 32'h0, 1'b0, REG_SHADOW + 12'h58, 32'h0, data, second);
+    if (data !== 32'h0012_3408 || second !== 32'h0) begin
+      fail($sformatf("two reads back to back returned 0x%08h and 0x%08h", data, second));
+    end
+    ahb_pair(1'b1, REG_SOLVE, 32'h0000_010C, 1'b1, REG_SHADOW + 12'h58, 32'h0000_0042, data, second);
+    expect_read(REG_SOLVE, 32'hFFFF_FFFF, 32'h0000_010C, "first of two writes back to back");
+    expect_read(REG_SHADOW + 12'h58, 32'hFFFF_FFFF, 32'h42, "second of two writes back to back");
+    reg_write(REG_SHADOW + 12'h58, 32'h0);
+
+    // taps, sweep and calibration
+    load_taps(1);
+    sweep_latency();
+    calibrate();
 
     // cancel off and on with taps active
-    load_taps(1);
     wait_cycles(500);
     either_until = cycle + 1000;
     either_set = 0;
@@ -1626,6 +2397,35 @@ module im2c_tb;
     wait_cycles(4400);
     expect_read(REG_STATUS, 32'h4, 32'h0, "swap done");
 
+    // swap commands landing at and around a boundary strobe
+    for (int attempt = 0; attempt < 7; attempt++) begin
+      swap_near_boundary(attempt % 2 == 0 ? 2 : 1, attempt % 2 == 0 ? 1 : 2, 40 - 6 * attempt);
+    end
+    check_active_taps(2, "after the swaps near boundaries");
+
+    // Shadow writes landing just after a boundary swap. Until the copy into the active bank is done the swap is
+    // still pending, so a write must be refused there, and one taken after it must not reach the active taps.
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      int set;
+      logic [47:0] tap;
+      longint boundary;
+      set = attempt % 2 == 0 ? 1 : 2;
+      write_shadow(set);
+      wait_clear_of_boundary();
+      boundary = next_boundary_after(last_valid_index);
+      reg_write(REG_CMD, CMD_SWAP_TAPS);
+      set_from.push_back(boundary);
+      set_id.push_back(set);
+      wait_cycle(strobe_cycle_estimate(boundary) - 10 + 2 * attempt);
+      @(posedge hclk);
+      ahb_transfer(1'b1, REG_SHADOW, 32'h0055_AA55, 3'd2, data, error);
+      $display("NOTE shadow write %0d cycles from the boundary strobe: %s", ahb_end_cycle - strobe_cycle_estimate(boundary),
+               error ? "ERROR" : "OKAY");
+      wait_cycle(strobe_cycle_estimate(boundary) + 60);
+      tap = tap_table[set * 12];
+      expect_read(REG_TAP, 32'hFFFF_FFFF, {{8{tap[47]}}, tap[47:24]}, "active tap 0 after a shadow write at the swap");
+    end
+
     // update start then abort while idle has no effect
     reg_write(REG_CMD, CMD_UPDATE_ABORT);
     expect_read(REG_UPDATES, 32'hFFFF_FFFF, 32'h0, "abort while idle");
@@ -1635,27 +2435,41 @@ module im2c_tb;
     wait_cycles(200);
     expect_read(REG_STATUS, 32'h802, 32'h800, "aborted update");
     expect_read(REG_UPDATES, 32'hFFFF_FFFF, 32'h0001_0000, "one aborted update");
+    update_requests();
+
+    // statistics cleared with the stream stopped keep the fill figures at their reset values
+    fork
+      pulse_rx_reset(300);
+      begin
+        wait_cycles(40);
+        clear_stats();
+        expect_read(REG_FILL, 32'hFFFF_FFFF, 32'h0000_0F00, "FILL with the receive side in reset");
+        expect_read(REG_STATUS, 32'h1, 32'h0, "STATUS.running with the receive side in reset");
+      end
+    join
+    wait_started("after a long receive reset");
 
     // the bus reset alone keeps the core's registers
     reg_write(REG_NCO_FREQ, 32'h0);
     reg_write(REG_SOLVE, 32'h0000_020D);
-    @(posedge hclk);
-    hresetn <= 1'b0;
-    repeat (2) @(posedge hclk);
-    hresetn <= 1'b1;
-    ahb_transfer(1'b1, REG_SHADOW + 12'h8, 32'h0000_7777, 3'd2, data, error);
-    if (error) fail("write at the first hclk edge after hresetn answered ERROR");
+    bus_reset_then_write(2, REG_SHADOW + 12'h8, 32'h0000_7777);
     expect_read(REG_SHADOW + 12'h8, 32'hFFFF_FFFF, 32'h0000_7777, "write at the first edge after hresetn");
     expect_read(REG_SOLVE, 32'hFFFF_FFFF, 32'h0000_020D, "SOLVE kept over hresetn");
-    check_active_taps(1, "after hresetn");
+    check_active_taps(2, "after hresetn");
 
-    // core reset in each cycle of a write and of a read
+    // Core reset in each cycle of a write and of a read. A transfer the core has not answered ends ERROR within
+    // 3 core and 6 hclk cycles of the fall, one it has answered ends OKAY within 3 core and 4 hclk cycles.
     stream_checks = 1'b0;
+    answered_error = 0;
+    answered_okay = 0;
+    answered_before = 0;
     for (int kind = 0; kind < 2; kind++) begin
       for (int offset = 0; offset < 28; offset++) begin
         bit  pending_error;
         real reset_time;
         real done_time;
+        real hclk_period;
+        hclk_period = 4.004 * core_period_ns;
         reg_write(REG_SOLVE, 32'h0000_020D);
         @(posedge hclk);
         fork
@@ -1669,22 +2483,40 @@ module im2c_tb;
             reset_time = $realtime;
           end
         join
-        if (!pending_error && done_time > reset_time + 8.0 * core_period_ns) begin
-          fail($sformatf("transfer pending at a core reset (offset %0d) answered OKAY", offset));
-        end
-        if (!pending_error && kind == 1 && data !== 32'h0000_020D) begin
-          fail($sformatf("read across a core reset returned 0x%08h", data));
+        if (done_time < reset_time) begin
+          answered_before++;
+          if (pending_error) fail($sformatf("transfer ended before the core reset (offset %0d) with ERROR", offset));
+          if (kind == 1 && data !== 32'h0000_020D) fail($sformatf("read before a core reset returned 0x%08h", data));
+        end else if (pending_error) begin
+          answered_error++;
+          if (done_time > reset_time + 3.0 * core_period_ns + 6.0 * hclk_period) begin
+            fail($sformatf("ERROR came %.1f ns after the core reset fell (offset %0d)", done_time - reset_time,
+                           offset));
+          end
+        end else begin
+          answered_okay++;
+          if (done_time > reset_time + 3.0 * core_period_ns + 4.0 * hclk_period) begin
+            fail($sformatf("OKAY came %.1f ns after the core reset fell (offset %0d)", done_time - reset_time,
+                           offset));
+          end
+          if (kind == 1 && data !== 32'h0000_020D) begin
+            fail($sformatf("read across a core reset returned 0x%08h with OKAY", data));
+          end
         end
         wait_cycles(6);
         @(posedge hclk);
         ahb_transfer(1'b0, REG_CTRL, 32'h0, 3'd2, data, error);
         if (!error) fail("transfer while the core is in reset answered OKAY");
-        #(0.41 * core_period_ns);
-        rst_core_n = 1'b1;
 
         // a transfer in the first hclk cycle after the release gets ERROR, or is served in full
         @(posedge hclk);
-        ahb_transfer(1'b1, REG_NCO_FREQ, 32'h0000_0011, 3'd2, data, error);
+        fork
+          ahb_transfer(1'b1, REG_NCO_FREQ, 32'h0000_0011, 3'd2, data, error);
+          begin
+            #(0.41 * core_period_ns);
+            rst_core_n = 1'b1;
+          end
+        join
         begin
           int tries;
           tries = 0;
@@ -1708,6 +2540,11 @@ module im2c_tb;
         reg_write(REG_NCO_FREQ, 32'h0);
       end
     end
+    $display("NOTE transfers at a core reset: %0d ERROR, %0d OKAY after the fall, %0d done before it",
+             answered_error, answered_okay, answered_before);
+    if (answered_error == 0 || answered_okay == 0) begin
+      fail("the core reset sweep did not give both ERROR and OKAY outcomes");
+    end
     expect_read(REG_CTRL, 32'hFFFF_FFFF, 32'h1, "CTRL after the core resets");
     check_active_taps(0, "after the core resets");
   endtask
@@ -1721,7 +2558,7 @@ module im2c_tb;
     int aborted;
     completed = 0;
     aborted = 0;
-    power_up(0);
+    start_run(1);
     align_receive_table();
     wait_cycles(200);
 
@@ -1787,6 +2624,7 @@ module im2c_tb;
     string path;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("release=%d", release_offset));
+    void'($value$plusargs("output_messages=%d", output_messages));
     foreach (strobe_cycle[index]) begin
       strobe_cycle[index] = -1;
     end
@@ -1809,39 +2647,35 @@ module im2c_tb;
 
     case (test_name)
       "workload": begin
-        watchdog_cycles = 170000;
+        watchdog_cycles = 340000;
         run_workload();
       end
       "phases": begin
-        watchdog_cycles = 60000;
+        watchdog_cycles = 80000;
         run_phase();
       end
       "align_short": begin
-        watchdog_cycles = 60000;
+        watchdog_cycles = 80000;
         run_align();
       end
       "gaps": begin
-        watchdog_cycles = 60000;
+        watchdog_cycles = 80000;
         run_gaps();
       end
-      "idle_start": begin
-        watchdog_cycles = 60000;
-        run_idle_start();
-      end
       "resets": begin
-        watchdog_cycles = 60000;
+        watchdog_cycles = 80000;
         run_resets();
       end
-      "release_phases": begin
-        watchdog_cycles = 120000;
-        run_release_phases();
+      "starts": begin
+        watchdog_cycles = 150000;
+        run_starts();
       end
       "host": begin
-        watchdog_cycles = 60000;
+        watchdog_cycles = 200000;
         run_host();
       end
       "idle": begin
-        watchdog_cycles = 280000;
+        watchdog_cycles = 320000;
         run_idle();
       end
       default: fail($sformatf("unknown run %s", test_name));
@@ -1850,15 +2684,18 @@ module im2c_tb;
   end
 
   task automatic finish_run();
-    if (rx_latency_figure < 0) begin
-      fail("no output identified its strobe, so the latencies were not measured");
-    end else begin
-      $display("FIGURE rx_latency_cycles %0d", rx_latency_figure);
-      $display("FIGURE tx_latency_cycles %0d", tx_latency_figure);
-      if (rx_latency_figure != RX_LATENCY) begin
-        fail($sformatf("rx_latency_cycles %0d, the interface gives %0d", rx_latency_figure, RX_LATENCY));
-      end
+    if (rx_latency_figure < 0 || tx_latency_figure < 0) begin
+      fail("the latencies were not measured");
     end
+    $display("FIGURE rx_latency_cycles %0d", rx_latency_figure);
+    $display("FIGURE tx_latency_cycles %0d", tx_latency_figure);
+    if (rx_latency_figure >= 0 && rx_latency_figure != RX_LATENCY) begin
+      fail($sformatf("rx_latency_cycles %0d, the interface gives %0d", rx_latency_figure, RX_LATENCY));
+    end
+    if (tx_latency_figure >= 0 && tx_latency_figure != TX_LATENCY) begin
+      fail($sformatf("tx_latency_cycles %0d, the interface gives %0d", tx_latency_figure, TX_LATENCY));
+    end
+    $display("NOTE %0d extra words and %0d withheld reads at realignments", extra_words, withheld_reads);
     $display("NOTE %0d outputs checked, %0d without a model value, %0d latency samples, %0d stream starts",
              outputs_checked, outputs_unchecked, latency_samples, starts_seen);
     if (outputs_checked < 1000) begin
