@@ -58,7 +58,7 @@ define stamp
 endef
 
 .PHONY: all synth floorplan place cts grt route final picture views measure equiv equiv-final ci-flow ci clean FORCE
-.PHONY: scan-shift reset-check dft-selftest dft final-checks signoff-run signoff
+.PHONY: scan-shift reset-check dft-selftest dft final-checks signoff-run signoff lane-table
 all: place
 
 SYNTH_DIR := $(BUILD)/synth
@@ -194,6 +194,16 @@ picture: doc/layout.png
 views: $(foreach view,_ss.lib _ff.lib .lef _func.sdc _shift.sdc .v .spef .gds,$(VIEWS)/$(DESIGN_TOP)$(view))
 measure: $(MEASURE)/sinks_ss.tsv $(MEASURE)/sinks_ff.tsv
 	$(PYTHON) scripts/clock_lanes.py $(MEASURE)
+
+# The hand-off's clock and lane tables, from the measurement of the routed design
+lane-table: measure
+	{ echo ".. Made by make lane-table from scripts/clock_lanes.py on the routed design."; echo; \
+	  echo "Receive lanes and clocks"; echo "========================"; echo; \
+	  echo "Clock arrivals at every sink, macro clock pins included, at SS and FF:"; echo; \
+	  cat $(MEASURE)/clocks.rst; echo; \
+	  echo "Each receive lane's pin-to-flop data delay and clock arrival, with their offsets from the"; \
+	  echo "lane-group mean (limit 40 ps), and its setup and hold slack, at SS and FF:"; echo; \
+	  cat $(MEASURE)/lanes.rst; } > doc/lanes.rst
 
 # The netlists come with their databases.
 $(BUILD)/3_2_place.v: $(BUILD)/3_2_place.odb ;

@@ -51,15 +51,29 @@ set lanes [open $out/lanes_$corner.tsv w]
 puts $lanes "lane\tflop\tedge\tdata_late_ps\tdata_early_ps\tclock_late_ps\tclock_early_ps\tsetup_slack_ps\thold_slack_ps"
 set clock_port [get_ports rx_fclk]
 
-# D pins of the flops behind a lane's pin and its port buffer
+# D pins of the flops behind a lane's pin, through the port buffer and any buffers that
+# repair added on the way (hold repair puts one ahead of each falling-edge flop)
 proc lane_flops {name} {
   set found {}
-  foreach buffer_pin [[[[ord::get_db_block] findBTerm $name] getNet] getITerms] {
-    foreach iterm [[[[$buffer_pin getInst] findITerm Y] getNet] getITerms] {
-      if {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "D"} {
-        lappend found [get_pins "[[$iterm getInst] getName]/D"]
+  set nets [list [[[ord::get_db_block] findBTerm $name] getNet]]
+  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+          if {[[$iterm getMTerm] getName] eq "D"} {
+            lappend found [get_pins "[$inst getName]/D"]
+          }
+        } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
       }
     }
+    set nets $next
   }
   return $found
 }
