@@ -32,3 +32,37 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 what = "unread_input"
 names = ["hburst", "hprot", "hmastlock", "htrans[0]"]
 reason = "the AHB-Lite slave serves single 32-bit transfers: burst type, protection and lock are accepted and ignored, and htrans[1] alone tells an active transfer from IDLE and BUSY"
+
+# clock domain crossings, functional mode
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rx_rst_n"]
+to = ["u_reset.u_core_release.first_stage", "u_reset.u_core_release.second_stage", "u_reset.u_fifo_release.first_stage", "u_reset.u_fifo_release.second_stage", "u_reset.u_rx_release.first_stage", "u_reset.u_rx_release.second_stage"]
+modes = ["func"]
+reason = "asynchronous reset ports, asserted at any time and released through the reset synchronizers of each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.u_rx_release.fourth_stage"]
+modes = ["func"]
+reason = "the receive side's reset state, taken into the core through a two-stage synchronizer so that the core side holds the FIFO until the write side has left its reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_bridge.req", "u_ahb_bridge.down_seen", "u_regs.ack", "u_regs.core_down", "u_fifo.write_gray", "u_fifo.read_gray", "u_fifo.overflow_toggle"]
+reason = "request and acknowledge toggles of the bridge, the core-reset flag and its echo, the FIFO's Gray pointers and its overflow toggle, each into a two-stage sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.write", "u_ahb_bridge.addr", "u_ahb_bridge.wdata"]
+reason = "request fields held from the request toggle until the acknowledge; the register file takes them only in the cycle its synchronized request enables"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata", "u_regs.error"]
+reason = "answer held from the acknowledge toggle until the next request; the bridge takes it only in the cycle its synchronized acknowledge enables"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.storage"]
+reason = "FIFO words, written a cycle before the write pointer moves and read only behind the synchronized write pointer"
