@@ -75,15 +75,12 @@ set_max_delay 2000 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # scan ports
-# In this mode scan_in reaches only scan inputs that scan_en deselects, and scan_out
-# follows a functional flop that nobody samples. Both are bounded to one core cycle
-# so they stay constrained, and their hold is not checked.
+# In this mode scan_in reaches only scan inputs that scan_en deselects. It is bounded
+# to one core cycle so that it stays constrained, and its hold is not checked. scan_out
+# is gated low by scan_mode here, so it carries no path.
 set scan_inputs [get_ports {scan_in[*]}]
 set_max_delay 1000 -ignore_clock_latency -from $scan_inputs
 set_false_path -hold -from $scan_inputs
-set scan_outputs [get_ports {scan_out[*]}]
-set_max_delay 1000 -ignore_clock_latency -to $scan_outputs
-set_false_path -hold -to $scan_outputs
 
 # clock domain crossings
 # Every crossing between clk_core and rx_fclk or hclk is a two-stage sync_cell, a
