@@ -21,7 +21,7 @@ review of the plan later added the cases marked S1 to S5.
      - high
      - Pairing by count: reads are paced by the sample strobe, one word ``rx_align`` cycles after each strobe once the
        FIFO holds the start fill. Visibility offsets are reported for calibration.
-     - Bench runs ``phases``, ``resets`` and ``align_short`` (every word against the model, several ``rx_fclk`` phases,
+     - Bench runs ``phases`` at five ``rx_fclk`` phases, ``resets`` and ``align_short`` (every word against the model,
        ``rx_align`` one short pairs with the previous estimate).
    * - R2
      - With both valids low for 10 us the last estimate is subtracted from 2,458 samples that no longer carry it, and
@@ -83,7 +83,7 @@ review of the plan later added the cases marked S1 to S5.
      - high
      - At the read instant of the first accepted valid after substitute strobes, the fill is compared with the start
        fill, and one read is added or withheld.
-     - Bench run ``idle_start``.
+     - Bench run ``starts`` (streams started on substitute strobes at eight reset release phases).
    * - S3
      - A reset synchronizer asserts asynchronously into flops with synchronous reset, so its edge can land inside their
        setup window and leave counters and control state wrong.
@@ -96,12 +96,15 @@ review of the plan later added the cases marked S1 to S5.
      - high
      - A substitute strobe issues no products, because its samples are zero. Every unit sustains strobes 3 cycles
        apart, which is the closest a substitute and a valid on the sample grid can fall.
-     - Bench run ``gaps`` and the transmit-path unit bench.
+     - Bench run ``gaps`` and the transmit-path unit bench (its ``resume`` case: a refused valid after a substitute
+       strobe restarts the ticks but not the 4-cycle spacing).
    * - S5
      - A clearance of two cycles on both sides of the visibility offsets cannot be met at most ``rx_fclk`` phases.
      - medium
      - Calibration takes the ``rx_align`` whose smaller clearance is largest, with at least one whole reported cycle.
-     - Bench runs ``phases`` (calibration at each phase).
+     - Bench runs ``phases`` (calibration from ``VISIBLE`` at each phase). The visibility report was changed from
+       an offset against the strobe to the age of the newest word at each read instant, since the offset and the read
+       instant both move with the strobe pattern and the first form excluded every setting at most phases.
 
 Findings answered without a change
 ----------------------------------

@@ -108,6 +108,15 @@ generator solves for each of them, and the bench takes the solve that the output
 cycles after the sixth strobe, since the core has taken it before its answer crosses back into ``hclk`` through a
 two-stage synchronizer. The bench then reads back the active taps, which must equal that solve bit for bit.
 
+A realignment keeps the stream running, so it must not abort a capture. The ``gaps`` run ends with an update whose
+capture holds two 24-slot gaps, at table entries 300 and 560, with one receive word slipped in during the first and
+one slipped out during the second. Its snapshot pairs each strobe with the paired word: from the first valid after
+the first gap up to the second gap that is the receive entry after the strobe's own, and the withheld read stores
+zero. To keep both gaps inside one capture, the bench first writes ``ALIGN`` at table entry 900, so the stream and its
+boundaries restart 1 to 39 entries later, and the generator checks that every start in that range gives the same
+taps. The update must complete (``UPDATES`` 1, no ``STATUS.abort_seen``), with two alignment fixes in ``TX_EVENTS``,
+the model's taps at the outputs from the swap boundary on, and the same taps in ``TAP_RE`` and ``TAP_IM``.
+
 Requests that meet
 ------------------
 
@@ -162,7 +171,7 @@ output mismatches printed (40 by default). The review cases R1 to R6 and S1 to S
        2,000-cycle gaps with one receive word slipped in (extra word) and one slipped out (withheld read), both counted
        in ``TX_EVENTS`` and ``STATUS.align_fix_seen``, and a 10,000-cycle gap with a receive reset in it, so the stream
        starts on substitute strobes and comes back to the calibrated pairing. Zero estimate from the fourth strobe of
-       a gap on, and the drop count.
+       a gap on, and the drop count. Then one update whose capture holds an extra word and a withheld read.
      - R2, S4
      - latencies
    * - ``resets`` at 2500 ps
@@ -205,25 +214,41 @@ are wall-clock seconds of one run.
 =================  ==========  ===========  ============  ==========================
 run                phase (ps)  Verilator    four-state    figures
 =================  ==========  ===========  ============  ==========================
-``workload``       2000        0.8          1.7           ``update_cycles`` 87,500
+``workload``       2000        0.6          1.7           ``update_cycles`` 87,500
 ``phases``         0           0.2          0.8
 ``phases``         1000        0.2          0.9           ages wrapped (0x19)
-``phases``         2000        0.2          0.8
-``phases``         3000        0.2          0.9
+``phases``         2000        0.1          0.8
+``phases``         3000        0.1          0.9
 ``phases``         3557        0.2          0.7
-``align_short``    500         0.2          0.7
-``gaps``           1500        0.2          0.4           ages wrapped (0x19)
+``align_short``    500         0.1          0.7
+``gaps``           1500        0.5          0.7           ages wrapped (0x19)
 ``resets``         2500        0.1          0.4
 ``starts``         3300        0.4          0.8
-``host``           2000        0.8          0.9
+``host``           2000        0.5          0.9
 ``idle``           2000        1.0          1.6
 =================  ==========  ===========  ============  ==========================
 
-Every run gives ``rx_latency_cycles`` 5 and ``tx_latency_cycles`` 21. The sign-off bench check passes in 63 s, build
-included (3.1 s of simulation), and coverage reaches 97.7% of lines and 96.2% of branches.
+Every run gives ``rx_latency_cycles`` 5 and ``tx_latency_cycles`` 21. The sign-off bench check passes in 62 s, build
+included (4.2 s of simulation), and coverage reaches 97.7% of lines and 96.4% of branches.
 
-The mutation check does not start yet. Read through Yosys, the RTL writes the snapshot addresses of macros 1 to 3
-wrongly (``tx_snap_addr[8 * base_count[1:0] +: 8]`` and the receive one in ``snapshot.sv``), so the workload solves
-other taps before any mutant is on. With those two writes unrolled into constant slices, 29 of 30 mutants and 18 of
-20 in control logic are caught.
+=================  =======  ======  ===========  ==========================
+mutants            counted  caught  survived     proved equivalent, redrawn
+=================  =======  ======  ===========  ==========================
+all modules        30       29      1 (7)        1
+control logic      20       18      2 (94, 106)  4
+=================  =======  ======  ===========  ==========================
 
+Known weaknesses
+----------------
+
+The three survivors change no port, as far as we can see, but the prover gives up on them within its time limit.
+
+* 106 (``scheduler.sv``): read through Yosys, the mutant clears ``software_swap`` whenever the scheduler is not idle.
+  The flag is only ever set while idle, and the scheduler leaves idle only on the boundary that clears it or on a
+  start with no swap pending, so the flag is always clear outside idle already. Every run swaps software taps, and
+  ``host`` does so near boundaries, checking the outputs from the boundary on, ``TAP_RE``, ``TAP_IM`` and
+  ``STATUS.swap_pending``.
+* 94 (``solver.sv``): the mutant also clears ``unit_count`` on a solver start outside the idle and configuration
+  states. The count is zero in all of those states.
+* 7 (``rsqrt.sv``): the mutant loads ``operand_a`` in every state. The multiplier's product is taken only in the
+  last wait cycle after an issue, and until then the step, ``y`` and ``f`` that select the operand do not change.

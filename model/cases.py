@@ -24,6 +24,10 @@ P_SOLVE_FIRST = 2
 P_SOLVE_COUNT = 3
 P_SOLVE2_FIRST = 4
 P_SOLVE2_COUNT = 5
+P_FIX_GAP1 = 6
+P_FIX_GAP2 = 7
+P_FIX_LENGTH = 8
+P_FIX_RESTART = 9
 P_OUTCOME = 16
 
 OUTCOME_TAPS = 1
@@ -39,6 +43,14 @@ GAP_EDGES = (12, 8, 3, 1)
 NCO_STEP = 125 << 22
 NCO_SLOT = 4000
 NCO_CANDIDATES = 6
+
+# An update whose capture holds two short gaps, one word slipped in during the first and out during the second.
+# Table entries of the first missing slots, the gap length, and where the bench restarts the stream so that the
+# capture begins a few entries later.
+FIX_GAPS = (300, 560)
+FIX_LENGTH = 24
+FIX_RESTART = 900
+FIX_STARTS = range(FIX_RESTART + 1, FIX_RESTART + 40)
 
 HEADER = "// Written by model/cases.py for run {run}: {what}. Regenerate rather than edit."
 
@@ -233,6 +245,58 @@ def streaming_case(name, seed, gaps=False):
     return case
 
 
+def realign_capture(table, words, receive, start):
+    """Snapshot of a capture from table entry start over both gaps. The first valid after the first gap takes an
+    extra word, so its strobe and those up to the second gap pair with the next receive word. The first valid after
+    the second gap reads nothing and stores zero."""
+    gapped = list(words)
+    for first in FIX_GAPS:
+        for entry in range(first, first + FIX_LENGTH):
+            gapped[entry] = (0, 0, 0, 0)
+    extra, withheld = (first + FIX_LENGTH for first in FIX_GAPS)
+    base = [stream.pack_base_word(gapped[(start + n) % PERIOD]) for n in range(-solver.PRE, PERIOD)]
+    y = []
+    for n in range(PERIOD):
+        entry = (start + n) % PERIOD
+        if extra <= entry < withheld:
+            y.append(receive[(entry + 1) % PERIOD])
+        elif entry == withheld:
+            y.append((0, 0))
+        else:
+            y.append(receive[entry])
+    return solver.solve(solver.Snapshot(base, y))
+
+
+def gaps_case():
+    """Gaps run: sets 1 and 2 as in every streaming run, and the update over two realignments as set 3."""
+    case = streaming_case("gaps", 25, gaps=True)
+    table = case.transmit[0]
+    words = base_words(table, [0] * PERIOD)
+    for first in FIX_GAPS:
+        assert table[first + FIX_LENGTH][0] or table[first + FIX_LENGTH][1], "no valid after a gap"
+        assert all(table[entry][0] or table[entry][1] for entry in range(first - 4, first + FIX_LENGTH + 5)
+                   if not first <= entry < first + FIX_LENGTH), "a missing slot next to a gap"
+    assert FIX_GAPS[1] + FIX_LENGTH + 8 < FIX_STARTS[0], "a gap outside the capture"
+    results = [realign_capture(table, words, case.receive[0], start) for start in FIX_STARTS]
+    if any(result.taps is None for result in results):
+        outcome, taps = OUTCOME_ABORT, None
+    else:
+        outcome, taps = OUTCOME_TAPS, results[0].taps
+        assert all(result.taps == taps for result in results), "taps depend on where the capture starts"
+    case.params[P_SOLVE_FIRST] = 3
+    case.params[P_SOLVE_COUNT] = 1
+    case.params[P_OUTCOME + 3] = outcome
+    case.params[P_FIX_GAP1], case.params[P_FIX_GAP2] = FIX_GAPS
+    case.params[P_FIX_LENGTH] = FIX_LENGTH
+    case.params[P_FIX_RESTART] = FIX_RESTART
+    if taps is not None:
+        case.taps[3] = taps
+        case.add_estimates(3, 0, words, taps, SINGLE_MISSING + GAP_EDGES)
+    print("gaps: capture over two realignments: " + ("taps " + " ".join(f"{re}{im:+d}j" for re, im in taps)
+                                                       if taps else "aborted"))
+    return case
+
+
 def workload_case(seed):
     """Both carriers, the NCO at 30 MHz and one full update; one solve for each strobe that may take the step first."""
     case = Case("workload")
@@ -323,7 +387,7 @@ def main():
         "phases": lambda: streaming_case("phases", 21),
         "align_short": lambda: streaming_case("align_short", 24),
         "starts": lambda: streaming_case("starts", 22, gaps=True),
-        "gaps": lambda: streaming_case("gaps", 25, gaps=True),
+        "gaps": gaps_case,
         "resets": lambda: streaming_case("resets", 26),
         "host": lambda: streaming_case("host", 27),
         "idle": lambda: idle_carrier_case(28),

@@ -53,6 +53,10 @@ module im2c_tb;
   localparam int P_SOLVE_COUNT = 3;
   localparam int P_SOLVE2_FIRST = 4;
   localparam int P_SOLVE2_COUNT = 5;
+  localparam int P_FIX_GAP1 = 6;
+  localparam int P_FIX_GAP2 = 7;
+  localparam int P_FIX_LENGTH = 8;
+  localparam int P_FIX_RESTART = 9;
   localparam int P_OUTCOME = 16;
 
   // ports
@@ -2081,6 +2085,96 @@ module im2c_tb;
     check_drops("after the gaps");
     check_fifo_quiet("gaps");
     wait_cycles(2000);
+    update_over_realignments();
+  endtask
+
+  // An update whose capture holds a realignment of each kind. The stream keeps running, so the capture completes,
+  // and the solve must be the model's for a snapshot of the paired words, with zero for the withheld read.
+  task automatic update_over_realignments();
+    logic [31:0] data;
+    longint slot;
+    longint boundary;
+    int outcome;
+    int length;
+    int offset;
+    int extra_before;
+    int withheld_before;
+    outcome = param_table[P_OUTCOME + param_table[P_SOLVE_FIRST]];
+    length = param_table[P_FIX_LENGTH];
+
+    // restart so that the boundaries fall just after the table entry P_FIX_RESTART
+    slot = last_valid_index + 64;
+    slot += wrap_index(param_table[P_FIX_RESTART] - slot);
+    wait_slot(slot);
+    write_align(locked_align, 4);
+    wait_started("restart before the capture");
+    offset = wrap_index(stream_start - param_table[P_FIX_RESTART]);
+    if (offset < 1 || offset > 39) begin
+      fail($sformatf("stream restarted at table entry %0d, the model solved for %0d to %0d", wrap_index(stream_start),
+                     param_table[P_FIX_RESTART] + 1, param_table[P_FIX_RESTART] + 39));
+    end
+    align_receive_table();
+    clear_stats();
+    extra_before = extra_words;
+    withheld_before = withheld_reads;
+
+    update_candidates.delete();
+    update_candidates.push_back(param_table[P_SOLVE_FIRST]);
+    update_set = -1;
+    wait_clear_of_boundary();
+    boundary = next_boundary_after(last_valid_index);
+    update_capture = boundary;
+    update_watch = outcome == 1;
+    reg_write(REG_CMD, CMD_UPDATE_START);
+    expect_read(REG_STATUS, 32'h2, 32'h2, "update busy");
+
+    // one word slipped in during the first gap, and out during the second
+    for (int gap = 0; gap < 2; gap++) begin
+      slot = boundary + wrap_index(param_table[P_FIX_GAP1 + gap] - boundary);
+      gap_first.push_back(slot);
+      gap_last.push_back(slot + length - 1);
+      wait_slot(slot + 2);
+      fix_allowed = 1'b1;
+      rx_slew(gap == 0 ? 1 : -1);
+      locked_pairing += gap == 0 ? 1 : -1;
+      wait_slot(slot + length + 20);
+      fix_allowed = 1'b0;
+    end
+    if (extra_words - extra_before != 1 || withheld_reads - withheld_before != 1) begin
+      fail($sformatf("capture with two realignments: %0d extra words and %0d withheld reads",
+                     extra_words - extra_before, withheld_reads - withheld_before));
+    end
+    if (cycle > slot_cycle(boundary + PERIOD) - 100) begin
+      fail("realignments not inside the capture");
+    end
+    expect_read(REG_STATUS, 32'h2, 32'h2, "update busy after both realignments");
+
+    for (int wait_round = 0; wait_round < 75; wait_round++) begin
+      wait_cycles(2000);
+      reg_read(REG_STATUS, data);
+      if (!data[1] && !data[2]) begin
+        break;
+      end
+    end
+    if (data[1] || data[2]) begin
+      fail("update over two realignments still busy after 150,000 cycles");
+    end
+    wait_cycles(100);
+    expect_read(REG_UPDATES, 32'hFFFF_FFFF, outcome == 1 ? 32'h1 : 32'h1_0000, "update over two realignments");
+    expect_read(REG_STATUS, 32'h800, outcome == 1 ? 32'h0 : 32'h800, "STATUS.abort_seen after two realignments");
+    reg_read(REG_TX_EVENTS, data);
+    if (data[31:16] != 2) begin
+      fail($sformatf("TX_EVENTS counts %0d alignment fixes in the capture, 2 expected", data[31:16]));
+    end
+    if (outcome == 1) begin
+      if (update_watch) begin
+        fail("taps solved over two realignments never reached the output");
+      end
+      check_active_taps(update_candidates[0], "taps solved over two realignments");
+    end
+    wait_cycles(2000);
+    check_drops("update over two realignments");
+    check_fifo_quiet("update over two realignments");
   endtask
 
   // Each reset alone with the pointers away from zero
@@ -2659,7 +2753,7 @@ module im2c_tb;
         run_align();
       end
       "gaps": begin
-        watchdog_cycles = 80000;
+        watchdog_cycles = 220000;
         run_gaps();
       end
       "resets": begin
