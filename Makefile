@@ -268,9 +268,9 @@ ci-flow: place equiv
 
 # everything that runs on a landing
 ci:
-	signoff run signoff/im2c.toml --only lock,design,bench
+	signoff run signoff/im2c.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_ci
 	$(MAKE) ci-flow
-	signoff run signoff/im2c.toml --early $(BUILD)/3_2_place.def
+	signoff run signoff/im2c.toml --early $(BUILD)/3_2_place.def --out $(BUILD)/signoff_early
 
 # sign-off
 # Every stage is built again from nothing, then the sign-off command and our own
