@@ -173,11 +173,12 @@ route on M1 to M7. The power mesh is on M8 and M9 with followpin rails on M1 and
 macro's M4 supply pins. Supply block pins are on M9.
 
 The eight macros take 8 x 16.72 x 42 um = 5,618 um2. The core area follows from the trial synthesis at 54% utilization
-(standard cells, taps and macros over the core area), and the outline is frozen at RTL freeze. With the pipelined design the
-synthesized cells, the area the scan flops add, the port buffers, the macros and the taps need a core of 30,436 um2
-at 54%. The die is 252.72 x 126.36 um, exactly 2:1, with the core 1.998 um inside it on the west and east and 1.89 um
-on the south and north (248.72 x 122.58 um, 30,489 um2, 454 rows). This is larger than the plan's 220 x 110 um
-because the standard cells came to about 40% more than its estimate of 7,000 um2.
+(standard cells, taps and macros over the core area), and the outline is frozen at RTL freeze. At RTL freeze the
+synthesized cells take 9,451 um2, and with the area that the scan flops add (784 um2), the port buffers, the macros and
+the taps the core needs 29,666 um2 at 54%. The die is 249.48 x 124.74 um, exactly 2:1, with the core 1.998 um inside
+it on the west and east and 1.89 um on the south and north (245.48 x 120.96 um, 29,694 um2, 448 rows). This is
+larger than the plan's 220 x 110 um because the standard cells came to about a third more than its estimate of
+7,000 um2. Placement ends at 55.5%, and the clock trees and repairs take the routed design to 57.1%.
 
 Detailed sections
 -----------------
@@ -190,4 +191,5 @@ timing of that level is the block's flat timing.
 Status
 ------
 
-The RTL is not frozen yet. The figures of the trial synthesis and placement stand in the project's run records.
+The RTL is frozen at commit 220603d. From then on an RTL change needs a reason from a report, a review or a failing
+test. The outline above joins the targets. The figures of every run stand in the project's run records.
