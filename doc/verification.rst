@@ -252,3 +252,29 @@ The three survivors change no port, as far as we can see, but the prover gives u
   states. The count is zero in all of those states.
 * 7 (``rsqrt.sv``): the mutant loads ``operand_a`` in every state. The multiplier's product is taken only in the
   last wait cycle after an issue, and until then the step, ``y`` and ``f`` that select the operand do not change.
+
+What coverage leaves out
+------------------------
+
+Coverage passes with 97.7% of lines and 96.4% of branches (sign-off run ``signoff-1``). The branches that no run
+reaches, by module:
+
+=====================  ======================================================================================
+module                 branches not reached, and why
+=====================  ======================================================================================
+``ahb_bridge``         The answer path while an earlier request is still pending in the core after
+                       ``hresetn`` (lines 94, 103, 105, 182). Reachable, but no run resets the bus in that
+                       window. The ``default`` arm of its fully decoded state machine (122) is unreachable.
+``scheduler``          An update start while solved taps wait for their swap (130). Reachable, not yet run.
+                       The state machine's ``default`` arm (140) is unreachable.
+``snapshot``           The tag self-check (133): base words and receive words always arrive in tag order, so a
+                       mismatch does not occur.
+``rsqrt``              Seed entries 12 and 13 and the saturation of the result: the normalized pivots of the
+                       cases never fall in those ranges. The ``default`` arm is unreachable.
+``solver``,            The limits of the block shift and the saturation of the factor and of read-out words,
+``solver_factor``,     which the cases' data never reach, the bound-length compare of equal bounds (445), and the
+``solver_readout``     ``default`` arms of the state machines and of the slot tables.
+``tap_bank``           Writes to tap indexes 12 to 15, which the register file refuses before they reach the
+                       bank, and the else arm of the copy enable behind the clock gate, since the gate runs the
+                       flops only for a reset or a copy.
+=====================  ======================================================================================
