@@ -49,3 +49,16 @@ Notes of the run that stay true: the fakeram has a typical view only, so every p
 drop are estimates; ASAP7 has no LVS deck, so LVS traced the GDS's metal to the cells' pins and extracted no device;
 the DRC deck ran on 65 of the die's 325 windows, and 53,323 markers lie in 11 rules that stock blocks break too.
 Three control and datapath mutants survive, and the verification plan explains why no port shows them.
+
+``make signoff`` from a clean checkout
+--------------------------------------
+
+``make signoff THREADS=8`` was then run once in a fresh clone of commit 3e0c99f, with no build folder. It rebuilt
+every stage, the views and the picture, and ran the whole sign-off and our own scripts in about 45 minutes::
+
+  SIGNOFF PASS im2c: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  PASS final / views / picture / signoff-run / measure / final-checks / scan-shift / reset-check / dft-selftest
+
+Its figures equal this run's to the last digit (setup +45.438 ps, hold +12.16 ps, 64,349 synthesized cells, 72.837
+mW), and its layout picture is byte-identical, so the flow repeats exactly at a fixed thread count. The lock check was
+not applicable there only because the clone had no locked copy beside it to compare with.
