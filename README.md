@@ -11,8 +11,8 @@ block is one flat level, `im2c`, in ASAP7 at 1.0 GHz, with about 64,000 synthesi
 
 The design is signed off: the sign-off command gave **SIGNOFF PASS** in both modes (`func`, `shift`) at the SS, TT
 and FF corners, and our own scripts passed, on a build of every stage from a clean build folder at commit `220603d`
-(run `signoff-1`, recorded in [runs/2026-12-20-signoff.rst](runs/2026-12-20-signoff.rst)). The RTL is frozen at that
-commit. Figures that rest on the fakeram's typical-only view (SRAM paths, power and IR drop) are estimates.
+(run `signoff-1`, recorded in [runs/2026-12-20-signoff.rst](runs/2026-12-20-signoff.rst)). `make signoff` from a clean
+clone of commit `3e0c99f` repeated the verdict with the same figures. The RTL is frozen at commit `220603d`. Figures that rest on the fakeram's typical-only view (SRAM paths, power and IR drop) are estimates.
 
 | target | limit | measured | from |
 | --- | --- | --- | --- |
