@@ -119,3 +119,9 @@ max = 22
 figure = "tx_latency_spread"
 value = "bench_max_tx_latency_cycles - bench_min_tx_latency_cycles"
 max = 0
+
+# outline, fixed at RTL freeze: 249.480 x 124.740 um (2:1) from the
+# specification's starting utilization of 54%
+[[goal]]
+figure = "die_area_um2"
+max = 31120.2
