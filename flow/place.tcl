@@ -2,6 +2,24 @@
 source flow/settings.tcl
 load_stage $build/3_1_scan_stitch.odb
 set_routing_layers -signal $signal_layers
+set block [ord::get_db_block]
+
+# receive lane nets
+# Each lane runs from its pin through the port buffer straight to its rising- and
+# falling-edge capture flops, and both nets are held from here on, the scan swap being
+# done. Hold repair otherwise pads the falling-edge flop, whose hold slack at SS is the
+# smaller (SDFL has the longer hold time), although it holds by 70 ps or more at both
+# corners. The pad cost the Q lanes 40 ps of setup against the I lanes.
+foreach port [$block getBTerms] {
+  if {[string match rx_data* [$port getName]] || [$port getName] eq "rx_frame"} {
+    [$port getNet] setDoNotTouch 1
+    foreach iterm [[$port getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $port_buffer} {
+        [[[$iterm getInst] findITerm Y] getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
 
 # global placement
 # It starts from the first placement, which the chains were ordered by.
@@ -11,7 +29,6 @@ global_placement -timing_driven -skip_initial_place -density $place_density -ran
 # Global placement pulls a port buffer towards the logic behind it. Each is put back
 # at its pin, legalized there and fixed, so the wire between pin and buffer stays
 # short and the logic takes the long wire.
-set block [ord::get_db_block]
 set core [$block getCoreArea]
 set margin [expr {round(0.6 * [$block getDefUnits])}]
 set port_buffers {}
