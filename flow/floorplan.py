@@ -75,6 +75,16 @@ def outline(facts, notes):
     rows = round((height - 2 * y0) / row_h)
     die_h = round(rows * row_h + 2 * y0, 4)
     die_w = round(aspect * die_h, 4)
+    sized = (die_w, die_h)
+
+    # frozen outline
+    # The frozen die replaces the one sized from this netlist. It must hold whole rows
+    # inside the margin, or the core would not be the one that was frozen.
+    if "die_size" in facts:
+        die_w, die_h = (float(v) for v in facts["die_size"])
+        rows = round((die_h - 2 * y0) / row_h)
+        if abs(rows * row_h + 2 * y0 - die_h) > 1e-6:
+            raise SystemExit(f"frozen die height {die_h} does not hold whole rows of {row_h} um inside {y0} um")
     sites = math.floor((die_w - 2 * x0) / site_w)
     core = (x0, y0, round(x0 + sites * site_w, 4), round(y0 + rows * row_h, 4))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -86,6 +96,9 @@ def outline(facts, notes):
     notes.append(f"  macros ({len(facts['macro'])})                {macros:10.1f} um2")
     notes.append(f"  taps and endcaps, estimate {taps:10.1f} um2")
     notes.append(f"  core needed at {utilization:.0%}         {needed:10.1f} um2")
+    notes.append(f"  die sized at {utilization:.0%}           {sized[0]:.3f} x {sized[1]:.3f} um")
+    if "die_size" in facts:
+        notes.append(f"  die frozen at RTL freeze   {die_w:.3f} x {die_h:.3f} um")
     notes.append(f"  die {die_w:.3f} x {die_h:.3f} um, core {core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f}")
     notes.append(f"  core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um = {core_area:.1f} um2, {rows} rows")
     notes.append(f"  planned utilization {(cells + scan + buffers + macros + taps) / core_area:.1%}")

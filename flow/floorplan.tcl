@@ -66,6 +66,7 @@ puts $facts "port_buffer_area\t[expr {$buffered_ports * [master_area [$db findMa
 set tap [$db findMaster $tap_master]
 puts $facts "tap\t[expr {[$tap getWidth] / double($dbu)}]\t$tap_distance"
 puts $facts "settings\t$utilization\t$die_aspect\t$core_margin\t$macro_halo\t$macro_channel"
+puts $facts "die_size\t[join $die_size \t]"
 puts $facts "pin_layers\t$pin_layer_horizontal\t$pin_layer_vertical"
 close $facts
 

@@ -21,6 +21,10 @@ set layout_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
 set site_name asap7sc7p5t
 set utilization 0.54
 set die_aspect 2.0
+# The outline was frozen at RTL freeze: the die that 54% starting utilization gave
+# for the trial netlist (run signoff-1). The floorplan keeps it whatever the netlist's
+# area, and reports the utilization that results.
+set die_size {249.480 124.740}
 set core_margin 2.0
 set macro_master fakeram_256x64
 set macro_halo 2.0

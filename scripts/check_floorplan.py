@@ -13,6 +13,8 @@ import layout_files  # noqa: E402
 UTILIZATION_PCT = 54.0
 UTILIZATION_BAND_PCT = 3.0
 ASPECT = 2.0
+# outline frozen at RTL freeze, the die_area_um2 goal of the limits
+FROZEN_DIE_UM = (249.480, 124.740)
 ASPECT_TOLERANCE = 0.01
 HALO_UM = 2.0
 FLUSH_UM = 0.3
@@ -91,6 +93,10 @@ def check_outline(report, design, lef, settings, core):
     ratio = width / height
     report.item("outline", abs(ratio / ASPECT - 1) <= ASPECT_TOLERANCE,
                 "die %.3f x %.3f um, %.3f:1 (want %.1f:1)" % (width, height, ratio, ASPECT))
+    frozen = abs(die[0]) < 0.001 and abs(die[1]) < 0.001 and \
+        all(abs(have - want) < 0.001 for have, want in zip((width, height), FROZEN_DIE_UM))
+    report.item("frozen_outline", frozen, "die %.3f x %.3f um at (%.3f, %.3f), frozen %.3f x %.3f um at the origin" % (
+        width, height, die[0], die[1], *FROZEN_DIE_UM))
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     core_ratio = core_width / core_height
     report.item("core", abs(core_ratio / ASPECT - 1) <= 2 * ASPECT_TOLERANCE,
@@ -100,6 +106,10 @@ def check_outline(report, design, lef, settings, core):
         same = len(values) == 4 and all(abs(a - b) < 0.01 for a, b in zip(values, die))
         report.item("settings_outline", same, "DIE_AREA %s against the DEF's %s" % (
             settings["DIE_AREA"], " ".join("%g" % v for v in die)))
+    elif "die_size" in settings:
+        values = [float(v) for v in settings["die_size"].split()]
+        same = len(values) == 2 and all(abs(a - b) < 0.001 for a, b in zip(values, FROZEN_DIE_UM))
+        report.item("settings_outline", same, "die_size %s, frozen %.3f %.3f" % (settings["die_size"], *FROZEN_DIE_UM))
     elif "die_aspect" in settings:
         report.item("settings_outline", abs(float(settings["die_aspect"]) - ASPECT) < 0.001,
                     "die_aspect %s" % settings["die_aspect"])

@@ -73,6 +73,11 @@ def mutate(case, text, settings, design):
         x1, y1, _, y2 = match.groups()
         new = "DIEAREA ( %s %s ) ( %d %s )" % (x1, y1, int(x1) + int(case["width_um"] * units), y2)
         return text[:match.start()] + new + text[match.end():], settings
+    if edit == "scale_die":
+        match = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+        x1, y1, x2, y2 = (int(v) for v in match.groups())
+        new = "DIEAREA ( %d %d ) ( %d %d )" % (x1, y1, x1 + round((x2 - x1) * case["factor"]), y1 + round((y2 - y1) * case["factor"]))
+        return text[:match.start()] + new + text[match.end():], settings
     if edit == "drop_cells":
         head, rest = text.split("\nCOMPONENTS", 1)
         body, tail = rest.split("END COMPONENTS", 1)
