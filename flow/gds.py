@@ -32,5 +32,10 @@ for cell in list(layout.each_cell()):
     cell.clear()
     cell.copy_tree(source)
 
-layout.write(out_file)  # noqa: F821
+# Without time stamps, the same layout always gives the same bytes, so the release's
+# checksum can be checked against a rebuild.
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(out_file, save)  # noqa: F821
 print("cells without a drawn layout: " + (" ".join(sorted(set(missing))) or "none"))

@@ -51,8 +51,8 @@ set lanes [open $out/lanes_$corner.tsv w]
 puts $lanes "lane\tflop\tedge\tdata_late_ps\tdata_early_ps\tclock_late_ps\tclock_early_ps\tsetup_slack_ps\thold_slack_ps"
 set clock_port [get_ports rx_fclk]
 
-# D pins of the flops behind a lane's pin, through the port buffer and any buffers that
-# repair added on the way (hold repair puts one ahead of each falling-edge flop)
+# D pins of the flops behind a lane's pin, through the port buffer and any buffer that
+# repair might add on the way (the lane nets are held, so none is expected)
 proc lane_flops {name} {
   set found {}
   set nets [list [[[ord::get_db_block] findBTerm $name] getNet]]
