@@ -51,9 +51,13 @@ export FLOW_BUILD := $(BUILD)
 # content stamps
 # A stage depends on a stamp that is rewritten only when the content of its inputs
 # changes, so touching a file or a rebuild that gives the same bytes redoes nothing.
+# The stamp holds the checksums of the files that the stage reads and the values of
+# the make variables that it reads, and nothing else of the Makefile, so a change to
+# a later stage or to the documents leaves the earlier databases valid.
+# stamp: files, variables
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
+	@{ sha256sum $(1); $(foreach name,$(2),printf '%s=%s\n' '$(name)' '$($(name))';) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -63,12 +67,15 @@ all: place
 
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
-SYNTH_COMMON := Makefile tools/tools.mk
-FLOW_COMMON := flow/settings.tcl $(SDC_FUNC) $(SYNTH_COMMON)
+SYNTH_VARS := SYNTHESIZE DESIGN_TOP THREADS SYNTH_LIBS SYNTH_DONT_USE SIGNOFF_SDC_DIR
+# Every layout stage reads the settings, the functional constraints, the libraries
+# and the kit's files.
+FLOW_COMMON := flow/settings.tcl $(SDC_FUNC)
+FLOW_VARS := RUN_STAGE DESIGN_TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEFS SYNTH_LIBS FAST_LIBS SYNTH_DONT_USE SIGNOFF_SDC_DIR
 
 # synthesis
 $(BUILD)/stamps/synth: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(SYNTH_COMMON))
+	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl,$(SYNTH_VARS))
 
 $(SYNTH_NETLIST): $(BUILD)/stamps/synth
 	@mkdir -p $(SYNTH_DIR)/stages
@@ -86,57 +93,57 @@ define run_stage
 endef
 
 $(BUILD)/stamps/2_1: FORCE | $(SYNTH_NETLIST)
-	$(call stamp,$(SYNTH_NETLIST) flow/floorplan.tcl flow/floorplan.py $(FLOW_COMMON))
+	$(call stamp,$(SYNTH_NETLIST) flow/floorplan.tcl flow/floorplan.py $(FLOW_COMMON),$(FLOW_VARS))
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/stamps/2_1 $(SYNTH_NETLIST)
 	$(call run_stage,2_1_floorplan,flow/floorplan.tcl)
 
 $(BUILD)/stamps/2_2: FORCE | $(BUILD)/2_1_floorplan.odb
-	$(call stamp,$(BUILD)/2_1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/2_1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON),$(FLOW_VARS))
 $(BUILD)/2_2_pdn.odb: $(BUILD)/stamps/2_2 $(BUILD)/2_1_floorplan.odb
 	$(call run_stage,2_2_pdn,flow/pdn.tcl)
 
 $(BUILD)/stamps/2_3: FORCE | $(BUILD)/2_2_pdn.odb
-	$(call stamp,$(BUILD)/2_2_pdn.odb flow/scan_swap.tcl flow/scan.py $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/2_2_pdn.odb flow/scan_swap.tcl flow/scan.py $(FLOW_COMMON),$(FLOW_VARS))
 $(BUILD)/2_3_scan_swap.odb: $(BUILD)/stamps/2_3 $(BUILD)/2_2_pdn.odb
 	$(call run_stage,2_3_scan_swap,flow/scan_swap.tcl)
 
 $(BUILD)/stamps/3_1: FORCE | $(BUILD)/2_3_scan_swap.odb
-	$(call stamp,$(BUILD)/2_3_scan_swap.odb flow/scan_stitch.tcl flow/scan.py $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/2_3_scan_swap.odb flow/scan_stitch.tcl flow/scan.py $(FLOW_COMMON),$(FLOW_VARS))
 $(BUILD)/3_1_scan_stitch.odb: $(BUILD)/stamps/3_1 $(BUILD)/2_3_scan_swap.odb
 	$(call run_stage,3_1_scan_stitch,flow/scan_stitch.tcl)
 
 $(BUILD)/stamps/3_2: FORCE | $(BUILD)/3_1_scan_stitch.odb
-	$(call stamp,$(BUILD)/3_1_scan_stitch.odb flow/place.tcl flow/checks.tcl $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/3_1_scan_stitch.odb flow/place.tcl flow/checks.tcl $(FLOW_COMMON),$(FLOW_VARS))
 $(BUILD)/3_2_place.odb: $(BUILD)/stamps/3_2 $(BUILD)/3_1_scan_stitch.odb
 	$(call run_stage,3_2_place,flow/place.tcl)
 
 $(BUILD)/stamps/4_1: FORCE | $(BUILD)/3_2_place.odb
-	$(call stamp,$(BUILD)/3_2_place.odb flow/cts.tcl flow/checks.tcl $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/3_2_place.odb flow/cts.tcl flow/checks.tcl $(FLOW_COMMON),$(FLOW_VARS))
 $(BUILD)/4_1_cts.odb: $(BUILD)/stamps/4_1 $(BUILD)/3_2_place.odb
 	$(call run_stage,4_1_cts,flow/cts.tcl)
 
 $(BUILD)/stamps/5_1: FORCE | $(BUILD)/4_1_cts.odb
-	$(call stamp,$(BUILD)/4_1_cts.odb flow/global_route.tcl flow/checks.tcl $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/4_1_cts.odb flow/global_route.tcl flow/checks.tcl $(FLOW_COMMON),$(FLOW_VARS))
 $(BUILD)/5_1_grt.odb: $(BUILD)/stamps/5_1 $(BUILD)/4_1_cts.odb
 	$(call run_stage,5_1_grt,flow/global_route.tcl)
 
 $(BUILD)/stamps/5_2: FORCE | $(BUILD)/5_1_grt.odb
-	$(call stamp,$(BUILD)/5_1_grt.odb flow/shift_hold.tcl $(SDC_SHIFT) $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/5_1_grt.odb flow/shift_hold.tcl $(SDC_SHIFT) $(FLOW_COMMON),$(FLOW_VARS))
 $(BUILD)/5_2_shift_hold.odb: $(BUILD)/stamps/5_2 $(BUILD)/5_1_grt.odb
 	$(call run_stage,5_2_shift_hold,flow/shift_hold.tcl)
 
 $(BUILD)/stamps/5_3: FORCE | $(BUILD)/5_2_shift_hold.odb
-	$(call stamp,$(BUILD)/5_2_shift_hold.odb flow/detail_route.tcl $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/5_2_shift_hold.odb flow/detail_route.tcl $(FLOW_COMMON),$(FLOW_VARS))
 $(BUILD)/5_3_route.odb: $(BUILD)/stamps/5_3 $(BUILD)/5_2_shift_hold.odb
 	$(call run_stage,5_3_route,flow/detail_route.tcl)
 
 $(BUILD)/stamps/5_4: FORCE | $(BUILD)/5_3_route.odb
-	$(call stamp,$(BUILD)/5_3_route.odb flow/fill.tcl $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/5_3_route.odb flow/fill.tcl $(FLOW_COMMON),$(FLOW_VARS))
 $(BUILD)/5_4_fill.odb: $(BUILD)/stamps/5_4 $(BUILD)/5_3_route.odb
 	$(call run_stage,5_4_fill,flow/fill.tcl)
 
 $(BUILD)/stamps/6_1: FORCE | $(BUILD)/5_4_fill.odb
-	$(call stamp,$(BUILD)/5_4_fill.odb flow/final.tcl flow/checks.tcl $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/5_4_fill.odb flow/final.tcl flow/checks.tcl $(FLOW_COMMON),$(FLOW_VARS))
 $(BUILD)/6_final.odb: $(BUILD)/stamps/6_1 $(BUILD)/5_4_fill.odb
 	$(call run_stage,6_final,flow/final.tcl)
 
@@ -153,12 +160,29 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.py
 	  || (tail -20 $(BUILD)/logs/6_gds.log; exit 1)
 	@tail -1 $(BUILD)/logs/6_gds.log
 
-$(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=640 \
-	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/logs/6_picture.log 2>&1 || (tail -20 $(BUILD)/logs/6_picture.log; exit 1)
+# The floorplan picture colours the cells by unit and the routed one shows the wires.
+$(BUILD)/6_final_units.txt: $(BUILD)/6_final.odb flow/picture.tcl
+	PICTURE_VIEW=floorplan PICTURE_DEF=$(BUILD)/6_final.def PICTURE_SHAPES=$@ \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/logs/6_picture_units.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/6_picture_units.log; exit 1)
+	@grep "left without a unit" $(BUILD)/logs/6_picture_units.log
+
+$(BUILD)/6_final.png: $(BUILD)/6_final_units.txt flow/picture.py
+	$(KLAYOUT) -zz -r flow/picture.py -rd shapes_file=$< -rd out_file=$@ -rd width=640 > $(BUILD)/logs/6_picture.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/6_picture.log; exit 1)
+
+$(BUILD)/6_final_routed.png: $(BUILD)/6_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_VIEW=routed PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=640 \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/logs/6_picture_routed.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/6_picture_routed.log; exit 1)
 
 doc/layout.png: $(BUILD)/6_final.png
 	cp $< $@
+
+doc/layout_routed.png: $(BUILD)/6_final_routed.png
+	cp $< $@
+
+picture: doc/layout_routed.png
 
 # hand-off views
 VIEWS := $(BUILD)/views
@@ -176,6 +200,13 @@ $(VIEWS)/$(DESIGN_TOP)_%.sdc: $(BUILD)/6_final.odb constraints/%.sdc flow/constr
 $(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP).spef $(VIEWS)/$(DESIGN_TOP).gds: $(VIEWS)/$(DESIGN_TOP).%: $(BUILD)/6_final.%
 	@mkdir -p $(VIEWS)
 	cp $< $@
+
+# pin table of the integration notes, from the LEF abstract
+.PHONY: pin-table
+pin-table: $(VIEWS)/$(DESIGN_TOP).lef scripts/pin_table.py
+	$(PYTHON) scripts/pin_table.py $(VIEWS)/$(DESIGN_TOP).lef --macro $(DESIGN_TOP) > doc/pins.rst.new \
+	  || (rm -f doc/pins.rst.new; exit 1)
+	mv doc/pins.rst.new doc/pins.rst
 
 # own measurements on the final layout: clock trees and receive lanes at SS and FF
 MEASURE := $(BUILD)/measure
@@ -213,12 +244,12 @@ $(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.
 # The folder is given as the shell sees it, since the checker refuses a path through
 # the build link and make can only resolve it once the folder exists.
 $(BUILD)/stamps/equiv: FORCE | $(BUILD)/3_2_place.odb
-	$(call stamp,$(BUILD)/3_2_place.v $(RTL_FILES) $(SYNTH_COMMON))
+	$(call stamp,$(BUILD)/3_2_place.v $(RTL_FILES) tools/tools.mk,THREADS SS_LIBS)
 $(BUILD)/equiv/verdict.txt: $(BUILD)/stamps/equiv $(BUILD)/3_2_place.odb
 	$(call prove_netlist,$$(realpath -m $(BUILD))/equiv,$(BUILD)/3_2_place.v,$(SYNTH_DIR)/stages)
 
 $(BUILD)/stamps/equiv_final: FORCE | $(BUILD)/6_final.odb
-	$(call stamp,$(BUILD)/6_final.v $(RTL_FILES) $(SYNTH_COMMON))
+	$(call stamp,$(BUILD)/6_final.v $(RTL_FILES) tools/tools.mk,THREADS SS_LIBS)
 $(BUILD)/equiv_final/verdict.txt: $(BUILD)/stamps/equiv_final $(BUILD)/6_final.odb
 	$(call prove_netlist,$$(realpath -m $(BUILD))/equiv_final,$(BUILD)/6_final.v,$(SYNTH_DIR)/stages)
 
@@ -280,8 +311,10 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_RESULTS := $(BUILD)/signoff_results.txt
 SIGNOFF_STEPS := final views picture signoff-run measure final-checks scan-shift reset-check dft-selftest
 
+# SIGNOFF_FLAGS takes --record, to renew runs/signoff.csv, or --release.
+SIGNOFF_FLAGS ?=
 signoff-run: $(BUILD)/6_final.gds
-	signoff run signoff/im2c.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)
+	signoff run signoff/im2c.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 signoff:
 	$(MAKE) --no-print-directory clean
