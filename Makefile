@@ -51,6 +51,7 @@ export FLOW_BUILD := $(BUILD)
 # content stamps
 # A stage depends on a stamp that is rewritten only when the content of its inputs
 # changes, so touching a file or a rebuild that gives the same bytes redoes nothing.
+# The database before a stage is an input of its stamp and only an order for make.
 # The stamp holds the checksums of the files that the stage reads and the values of
 # the make variables that it reads, and nothing else of the Makefile, so a change to
 # a later stage or to the documents leaves the earlier databases valid.
@@ -94,57 +95,57 @@ endef
 
 $(BUILD)/stamps/2_1: FORCE | $(SYNTH_NETLIST)
 	$(call stamp,$(SYNTH_NETLIST) flow/floorplan.tcl flow/floorplan.py $(FLOW_COMMON),$(FLOW_VARS))
-$(BUILD)/2_1_floorplan.odb: $(BUILD)/stamps/2_1 $(SYNTH_NETLIST)
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/stamps/2_1 | $(SYNTH_NETLIST)
 	$(call run_stage,2_1_floorplan,flow/floorplan.tcl)
 
 $(BUILD)/stamps/2_2: FORCE | $(BUILD)/2_1_floorplan.odb
 	$(call stamp,$(BUILD)/2_1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON),$(FLOW_VARS))
-$(BUILD)/2_2_pdn.odb: $(BUILD)/stamps/2_2 $(BUILD)/2_1_floorplan.odb
+$(BUILD)/2_2_pdn.odb: $(BUILD)/stamps/2_2 | $(BUILD)/2_1_floorplan.odb
 	$(call run_stage,2_2_pdn,flow/pdn.tcl)
 
 $(BUILD)/stamps/2_3: FORCE | $(BUILD)/2_2_pdn.odb
 	$(call stamp,$(BUILD)/2_2_pdn.odb flow/scan_swap.tcl flow/scan.py $(FLOW_COMMON),$(FLOW_VARS))
-$(BUILD)/2_3_scan_swap.odb: $(BUILD)/stamps/2_3 $(BUILD)/2_2_pdn.odb
+$(BUILD)/2_3_scan_swap.odb: $(BUILD)/stamps/2_3 | $(BUILD)/2_2_pdn.odb
 	$(call run_stage,2_3_scan_swap,flow/scan_swap.tcl)
 
 $(BUILD)/stamps/3_1: FORCE | $(BUILD)/2_3_scan_swap.odb
 	$(call stamp,$(BUILD)/2_3_scan_swap.odb flow/scan_stitch.tcl flow/scan.py $(FLOW_COMMON),$(FLOW_VARS))
-$(BUILD)/3_1_scan_stitch.odb: $(BUILD)/stamps/3_1 $(BUILD)/2_3_scan_swap.odb
+$(BUILD)/3_1_scan_stitch.odb: $(BUILD)/stamps/3_1 | $(BUILD)/2_3_scan_swap.odb
 	$(call run_stage,3_1_scan_stitch,flow/scan_stitch.tcl)
 
 $(BUILD)/stamps/3_2: FORCE | $(BUILD)/3_1_scan_stitch.odb
 	$(call stamp,$(BUILD)/3_1_scan_stitch.odb flow/place.tcl flow/checks.tcl $(FLOW_COMMON),$(FLOW_VARS))
-$(BUILD)/3_2_place.odb: $(BUILD)/stamps/3_2 $(BUILD)/3_1_scan_stitch.odb
+$(BUILD)/3_2_place.odb: $(BUILD)/stamps/3_2 | $(BUILD)/3_1_scan_stitch.odb
 	$(call run_stage,3_2_place,flow/place.tcl)
 
 $(BUILD)/stamps/4_1: FORCE | $(BUILD)/3_2_place.odb
 	$(call stamp,$(BUILD)/3_2_place.odb flow/cts.tcl flow/checks.tcl $(FLOW_COMMON),$(FLOW_VARS))
-$(BUILD)/4_1_cts.odb: $(BUILD)/stamps/4_1 $(BUILD)/3_2_place.odb
+$(BUILD)/4_1_cts.odb: $(BUILD)/stamps/4_1 | $(BUILD)/3_2_place.odb
 	$(call run_stage,4_1_cts,flow/cts.tcl)
 
 $(BUILD)/stamps/5_1: FORCE | $(BUILD)/4_1_cts.odb
 	$(call stamp,$(BUILD)/4_1_cts.odb flow/global_route.tcl flow/checks.tcl $(FLOW_COMMON),$(FLOW_VARS))
-$(BUILD)/5_1_grt.odb: $(BUILD)/stamps/5_1 $(BUILD)/4_1_cts.odb
+$(BUILD)/5_1_grt.odb: $(BUILD)/stamps/5_1 | $(BUILD)/4_1_cts.odb
 	$(call run_stage,5_1_grt,flow/global_route.tcl)
 
 $(BUILD)/stamps/5_2: FORCE | $(BUILD)/5_1_grt.odb
 	$(call stamp,$(BUILD)/5_1_grt.odb flow/shift_hold.tcl $(SDC_SHIFT) $(FLOW_COMMON),$(FLOW_VARS))
-$(BUILD)/5_2_shift_hold.odb: $(BUILD)/stamps/5_2 $(BUILD)/5_1_grt.odb
+$(BUILD)/5_2_shift_hold.odb: $(BUILD)/stamps/5_2 | $(BUILD)/5_1_grt.odb
 	$(call run_stage,5_2_shift_hold,flow/shift_hold.tcl)
 
 $(BUILD)/stamps/5_3: FORCE | $(BUILD)/5_2_shift_hold.odb
 	$(call stamp,$(BUILD)/5_2_shift_hold.odb flow/detail_route.tcl $(FLOW_COMMON),$(FLOW_VARS))
-$(BUILD)/5_3_route.odb: $(BUILD)/stamps/5_3 $(BUILD)/5_2_shift_hold.odb
+$(BUILD)/5_3_route.odb: $(BUILD)/stamps/5_3 | $(BUILD)/5_2_shift_hold.odb
 	$(call run_stage,5_3_route,flow/detail_route.tcl)
 
 $(BUILD)/stamps/5_4: FORCE | $(BUILD)/5_3_route.odb
 	$(call stamp,$(BUILD)/5_3_route.odb flow/fill.tcl $(FLOW_COMMON),$(FLOW_VARS))
-$(BUILD)/5_4_fill.odb: $(BUILD)/stamps/5_4 $(BUILD)/5_3_route.odb
+$(BUILD)/5_4_fill.odb: $(BUILD)/stamps/5_4 | $(BUILD)/5_3_route.odb
 	$(call run_stage,5_4_fill,flow/fill.tcl)
 
 $(BUILD)/stamps/6_1: FORCE | $(BUILD)/5_4_fill.odb
 	$(call stamp,$(BUILD)/5_4_fill.odb flow/final.tcl flow/checks.tcl $(FLOW_COMMON),$(FLOW_VARS))
-$(BUILD)/6_final.odb: $(BUILD)/stamps/6_1 $(BUILD)/5_4_fill.odb
+$(BUILD)/6_final.odb: $(BUILD)/stamps/6_1 | $(BUILD)/5_4_fill.odb
 	$(call run_stage,6_final,flow/final.tcl)
 
 # GDS and picture
@@ -186,11 +187,11 @@ picture: doc/layout_routed.png
 
 # hand-off views
 VIEWS := $(BUILD)/views
-$(VIEWS)/$(DESIGN_TOP)_ss.lib: $(BUILD)/6_final.odb flow/views.tcl
+$(VIEWS)/$(DESIGN_TOP)_ss.lib: $(BUILD)/6_final.odb $(SDC_FUNC) flow/views.tcl
 	@mkdir -p $(VIEWS)
 	VIEW_CORNER=ss $(RUN_STAGE) flow/views.tcl > $(BUILD)/logs/views_ss.log 2>&1 || (tail -20 $(BUILD)/logs/views_ss.log; exit 1)
 $(VIEWS)/$(DESIGN_TOP).lef: $(VIEWS)/$(DESIGN_TOP)_ss.lib
-$(VIEWS)/$(DESIGN_TOP)_ff.lib: $(BUILD)/6_final.odb flow/views.tcl
+$(VIEWS)/$(DESIGN_TOP)_ff.lib: $(BUILD)/6_final.odb $(SDC_FUNC) flow/views.tcl
 	@mkdir -p $(VIEWS)
 	VIEW_CORNER=ff $(RUN_STAGE) flow/views.tcl > $(BUILD)/logs/views_ff.log 2>&1 || (tail -20 $(BUILD)/logs/views_ff.log; exit 1)
 $(VIEWS)/$(DESIGN_TOP)_%.sdc: $(BUILD)/6_final.odb constraints/%.sdc flow/constraints_out.tcl
@@ -200,6 +201,27 @@ $(VIEWS)/$(DESIGN_TOP)_%.sdc: $(BUILD)/6_final.odb constraints/%.sdc flow/constr
 $(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP).spef $(VIEWS)/$(DESIGN_TOP).gds: $(VIEWS)/$(DESIGN_TOP).%: $(BUILD)/6_final.%
 	@mkdir -p $(VIEWS)
 	cp $< $@
+
+# The views against flat timing of the routed layout, at SS and FF in both modes.
+# check-views reads the views that make views wrote, rewrites doc/view_timing.rst
+# and fails where a port path or a clock insertion differs by more than 2% of the
+# clock's functional period. views-selftest passes only when the check reports a
+# copy of the models whose checks at tx0_i[0] lie 60 ps later, and a copy of the
+# abstract that lost the pin haddr[0].
+VIEWS_CHECK ?= $(BUILD)/views_check
+CHECK_VIEWS = $(PYTHON) scripts/check_views.py --views $(VIEWS) --layout $(BUILD) --timer "$(RUN_STAGE)"
+.PHONY: check-views views-selftest
+
+check-views:
+	$(CHECK_VIEWS) --work $(VIEWS_CHECK)/views --table doc/view_timing.rst
+
+views-selftest:
+	rm -rf $(VIEWS_CHECK)/late_checks $(VIEWS_CHECK)/lost_pin
+	$(CHECK_VIEWS) --work $(VIEWS_CHECK)/late_checks --shift-arcs 'tx0_i[0]:60' > /dev/null || true
+	grep -q '^FAIL ss func tx0_i\[0\] in setup: ' $(VIEWS_CHECK)/late_checks/report.txt
+	grep -q '^FAIL ff func tx0_i\[0\] in hold: ' $(VIEWS_CHECK)/late_checks/report.txt
+	$(CHECK_VIEWS) --work $(VIEWS_CHECK)/lost_pin --drop-lef-pin 'haddr[0]' > /dev/null || true
+	grep -q '^FAIL ss: pin haddr\[0\] is in the Liberty model but not in the LEF abstract' $(VIEWS_CHECK)/lost_pin/report.txt
 
 # pin table of the integration notes, from the LEF abstract
 .PHONY: pin-table
