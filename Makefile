@@ -188,18 +188,18 @@ picture: doc/layout_routed.png
 # hand-off views
 VIEWS := $(BUILD)/views
 $(VIEWS)/$(DESIGN_TOP)_ss.lib: $(BUILD)/6_final.odb $(SDC_FUNC) flow/views.tcl
-	@mkdir -p $(VIEWS)
+	@mkdir -p $(VIEWS) $(BUILD)/logs
 	VIEW_CORNER=ss $(RUN_STAGE) flow/views.tcl > $(BUILD)/logs/views_ss.log 2>&1 || (tail -20 $(BUILD)/logs/views_ss.log; exit 1)
 $(VIEWS)/$(DESIGN_TOP).lef: $(VIEWS)/$(DESIGN_TOP)_ss.lib
 $(VIEWS)/$(DESIGN_TOP)_ff.lib: $(BUILD)/6_final.odb $(SDC_FUNC) flow/views.tcl
-	@mkdir -p $(VIEWS)
+	@mkdir -p $(VIEWS) $(BUILD)/logs
 	VIEW_CORNER=ff $(RUN_STAGE) flow/views.tcl > $(BUILD)/logs/views_ff.log 2>&1 || (tail -20 $(BUILD)/logs/views_ff.log; exit 1)
 $(VIEWS)/$(DESIGN_TOP)_%.sdc: $(BUILD)/6_final.odb constraints/%.sdc flow/constraints_out.tcl
-	@mkdir -p $(VIEWS)
+	@mkdir -p $(VIEWS) $(BUILD)/logs
 	VIEW_SDC=constraints/$*.sdc VIEW_OUT=$@ $(RUN_STAGE) flow/constraints_out.tcl > $(BUILD)/logs/views_$*.log 2>&1 \
 	  || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
 $(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP).spef $(VIEWS)/$(DESIGN_TOP).gds: $(VIEWS)/$(DESIGN_TOP).%: $(BUILD)/6_final.%
-	@mkdir -p $(VIEWS)
+	@mkdir -p $(VIEWS) $(BUILD)/logs
 	cp $< $@
 
 # The views against flat timing of the routed layout, at SS and FF in both modes.
@@ -212,10 +212,10 @@ VIEWS_CHECK ?= $(BUILD)/views_check
 CHECK_VIEWS = $(PYTHON) scripts/check_views.py --views $(VIEWS) --layout $(BUILD) --timer "$(RUN_STAGE)"
 .PHONY: check-views views-selftest
 
-check-views:
+check-views: views
 	$(CHECK_VIEWS) --work $(VIEWS_CHECK)/views --table doc/view_timing.rst
 
-views-selftest:
+views-selftest: views
 	rm -rf $(VIEWS_CHECK)/late_checks $(VIEWS_CHECK)/lost_pin
 	$(CHECK_VIEWS) --work $(VIEWS_CHECK)/late_checks --shift-arcs 'tx0_i[0]:60' > /dev/null || true
 	grep -q '^FAIL ss func tx0_i\[0\] in setup: ' $(VIEWS_CHECK)/late_checks/report.txt
@@ -331,7 +331,7 @@ ci:
 # target fails at the end if any step did. The results stand in SIGNOFF_RESULTS.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_RESULTS := $(BUILD)/signoff_results.txt
-SIGNOFF_STEPS := final views picture signoff-run measure final-checks scan-shift reset-check dft-selftest
+SIGNOFF_STEPS := final views check-views views-selftest picture signoff-run measure final-checks scan-shift reset-check dft-selftest
 
 # SIGNOFF_FLAGS takes --record, to renew runs/signoff.csv, or --release.
 SIGNOFF_FLAGS ?=
