@@ -63,7 +63,7 @@ define stamp
 endef
 
 .PHONY: all synth floorplan place cts grt route final picture views measure equiv equiv-final ci-flow ci clean FORCE
-.PHONY: scan-shift reset-check dft-selftest dft final-checks signoff-run signoff lane-table
+.PHONY: scan-shift reset-check dft-selftest dft final-checks signoff-run signoff lane-table worst-paths
 all: place
 
 SYNTH_DIR := $(BUILD)/synth
@@ -236,6 +236,22 @@ $(MEASURE)/sinks_%.tsv: $(BUILD)/6_final.odb scripts/clock_lanes.tcl
 	@mkdir -p $(MEASURE)
 	MEASURE_CORNER=$* MEASURE_ODB=$(BUILD)/6_final.odb MEASURE_SPEF=$(BUILD)/6_final.spef MEASURE_OUT=$(MEASURE) \
 	  $(RUN_STAGE) scripts/clock_lanes.tcl > $(MEASURE)/$*.log 2>&1 || (tail -20 $(MEASURE)/$*.log; exit 1)
+
+# The worst setup paths in func at SS and hold paths at FF, a line each with their units
+# and clock arrivals, and the full reports beside them. SS_SPEF and FF_SPEF can name the
+# sign-off run's own extraction, so that the slacks are the ones it reported.
+SS_SPEF ?= $(BUILD)/6_final.spef
+FF_SPEF ?= $(BUILD)/6_final.spef
+PATH_COUNT ?= 5
+worst-paths: $(BUILD)/6_final.odb scripts/worst_paths.tcl
+	@mkdir -p $(MEASURE)
+	PATHS_CORNER=ss PATHS_CHECK=setup PATHS_COUNT=$(PATH_COUNT) PATHS_ODB=$(BUILD)/6_final.odb PATHS_SDC=$(SDC_FUNC) \
+	  PATHS_SPEF=$(SS_SPEF) PATHS_OUT=$(MEASURE)/worst_setup_ss.tsv $(RUN_STAGE) scripts/worst_paths.tcl > $(MEASURE)/worst_setup_ss.log 2>&1 \
+	  || (tail -20 $(MEASURE)/worst_setup_ss.log; exit 1)
+	PATHS_CORNER=ff PATHS_CHECK=hold PATHS_COUNT=$(PATH_COUNT) PATHS_ODB=$(BUILD)/6_final.odb PATHS_SDC=$(SDC_FUNC) \
+	  PATHS_SPEF=$(FF_SPEF) PATHS_OUT=$(MEASURE)/worst_hold_ff.tsv $(RUN_STAGE) scripts/worst_paths.tcl > $(MEASURE)/worst_hold_ff.log 2>&1 \
+	  || (tail -20 $(MEASURE)/worst_hold_ff.log; exit 1)
+	@cat $(MEASURE)/worst_setup_ss.tsv $(MEASURE)/worst_hold_ff.tsv
 
 floorplan: $(BUILD)/2_3_scan_swap.odb
 place: $(BUILD)/3_2_place.odb
