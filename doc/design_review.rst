@@ -5,15 +5,19 @@ The plan was reviewed before design work by engineers who had no part in it, wor
 table keeps each fault that was shown with a failing case, the fix taken, and the test or run that covers it. A second
 review of the plan later added the cases marked S1 to S5.
 
+The last column names the fault that the sign-off faults check plants for the case: a patch that puts the fault back
+into the RTL, and the run or check that must then fail. Where no patch can plant the fault, it gives the reason.
+
 .. list-table::
    :header-rows: 1
-   :widths: 5 38 8 30 19
+   :widths: 5 30 7 22 16 20
 
    * - case
      - failing case
      - severity
      - fix
      - covered by
+     - planted fault
    * - R1
      - TX valids and RX words each arrive with their own 4- and 5-cycle patterns. Pairing by arrival time meets a word
        with the next sample's estimate in about 6 of 14 samples, moving with the ``rx_fclk`` phase and after resets, while
@@ -23,19 +27,27 @@ review of the plan later added the cases marked S1 to S5.
        FIFO holds the start fill. Visibility offsets are reported for calibration.
      - Bench runs ``phases`` at five ``rx_fclk`` phases, ``resets`` and ``align_short`` (every word against the model,
        ``rx_align`` one short pairs with the previous estimate).
+     - ``r1_arrival_pairing``: a running stream reads each word as it becomes visible. Fails ``phases`` at every
+       phase, ``align_short`` and ``resets``.
    * - R2
      - With both valids low for 10 us the last estimate is subtracted from 2,458 samples that no longer carry it, and
        the NCO falls one step behind for every missing sample.
      - high
      - One sample strobe from accepted valids, running on at 3125/768 cycles after 5 cycles without one. A strobe
        without a valid carries zero samples.
-     - Bench run ``gaps`` (one missing valid, one too close, gaps of 2,000 and 10,000 cycles).
+     - Bench run ``gaps`` (one missing valid, one too close, gaps of 2,000 and 10,000 cycles) and the transmit-path
+       unit bench (the NCO through substitute strobes).
+     - ``r2_no_substitute``: no substitute strobes. Fails ``gaps`` and every other run but ``workload``.
+       ``r2_nco_frozen``: the NCO stands still on substitute strobes. Every bench run passes with it, because no
+       run sets ``NCO_FREQ`` and leaves gaps in transmit, so the transmit-path unit bench must catch it.
    * - R3
      - ``rx_rst_n`` alone clears only the write pointer, and the read side replays 11 stale words. With ``rst_core_n``
        alone the write side keeps writing into a FIFO whose reader is in reset.
      - high
      - The FIFO clears on either reset, each brought into both sides through that side's own reset synchronizer.
      - Bench run ``resets`` (each reset alone in mid-traffic with the read pointer away from zero).
+     - ``r3_fifo_core_reset_only`` (read side cleared by the core reset alone) and ``r3_fifo_rx_reset_only``
+       (write side cleared by the receive reset alone). Both fail ``resets``.
    * - R4
      - An internal reset synchronizer on ``hresetn`` holds the bridge for two cycles, so the first transfer after the
        release completes OKAY without effect. A transfer pending at a core reset waits for ever.
@@ -44,6 +56,8 @@ review of the plan later added the cases marked S1 to S5.
        when the core enters reset.
      - Bench run ``host`` (write at the first ``hclk`` edge after release and read back, core reset in each cycle of a
        write and of a read).
+     - ``r4_hresetn_synchronized`` (two-stage synchronizer on ``hresetn`` in the bridge) and ``r4_pending_waits``
+       (a waiting transfer ignores the core reset). Both fail ``host``.
    * - R5
      - An idle carrier leaves its entries of R and p at zero, the loading is shifted out by the block exponent, the
        pivot is zero and saturated taps are swapped in.
@@ -51,45 +65,62 @@ review of the plan later added the cases marked S1 to S5.
      - Loading added after normalization, at least one LSB. A pivot at or below ``pivot_min`` aborts the update, keeps
        the active taps and is counted.
      - Model accuracy script (idle-carrier and no-transmit cases) and bench run ``idle``.
+     - ``r5_loading_lost`` (no loading reaches the factorization) and ``r5_no_pivot_check`` (only a negative pivot
+       aborts). Both fail ``idle``.
    * - R6
      - The bench figures were defined at internal points that the sign-off bench cannot see.
      - medium
      - Every figure is defined from port events (Rajshahi-IM2C interface, Pairing and latencies).
      - Every bench run prints and asserts the figures.
+     - None. The case is about where the figures are defined, which no change of the RTL can undo.
    * - R7
      - Entries finished before the block exponent is known need 8,448 bits of flops.
      - medium
      - A first pass accumulates bounds of every entry, so the exponent is known before any other entry finishes.
      - Solver unit bench (``u_mat`` against the model) and the trial synthesis.
+     - None. The fault is the flop count of a solver that was never built, and no bench measures area.
    * - R8
      - The east outputs had no port buffer, which fails the electrical check at every switching port.
      - high
      - A buffer at every port, inputs included.
      - Sign-off electrical check and the floorplan check in CI.
+     - None. The port buffers come from the floorplan stage and not from the RTL, so a plant needs a new layout.
    * - R9
      - The outline arithmetic gave 52.1%, not 54%, and a 2:1 core inside equal margins is not a 2:1 die.
      - medium
      - The die is 2:1 and the core follows from the trial synthesis at 54%.
      - Utilization script on the placed trial design.
+     - None. The outline is a layout setting fixed by the locked limits, and the floorplan check's own mutations
+       (``narrow_die``, ``die_grown_at_same_aspect``, ``sparse_placement``) plant its faults.
    * - S1
      - ``rst_core_n`` resets ``rx_align`` while both streams run, so the stream restarts with the default value, and a
        later write of the calibrated value does not move the pairing.
      - high
      - Any write of ``ALIGN`` flushes the FIFO and restarts the stream with the new values.
      - Bench run ``resets`` (core reset, then ``ALIGN`` written, pairing against the calibrated one).
+     - ``s1_align_no_flush``: an ``ALIGN`` write neither flushes nor restarts. Fails ``resets`` and every other
+       run, since each calibrates by writing ``ALIGN``.
    * - S2
      - A stream started while transmit is idle runs on free strobes whose phase is set by the reset. The first valid
        realigns the strobe and the pairing can end one sample away from a start with transmit running.
      - high
      - At the read instant of the first accepted valid after substitute strobes, the fill is compared with the start
        fill, and one read is added or withheld.
-     - Bench run ``starts`` (streams started on substitute strobes at eight reset release phases).
+     - Bench runs ``starts`` (streams started on substitute strobes at eight reset release phases) and ``gaps``
+       (a word slipped in and one slipped out during transmit gaps).
+     - ``s2_no_fill_correction``: no extra or withheld read. Fails ``gaps``, where the words slipped during the
+       gaps find no correction. ``starts`` passes with it, because none of its streams at 3300 ps needs a
+       correction, with or without the fault.
    * - S3
      - A reset synchronizer asserts asynchronously into flops with synchronous reset, so its edge can land inside their
        setup window and leave counters and control state wrong.
      - high
      - Each reset synchronizer is followed by two plain synchronizer stages, and only their output resets the domain.
      - Crossing check of the sign-off run and the bench run ``resets``.
+     - ``s3_async_into_domain``: the domain reset comes from the second stage. A zero-delay simulation has no
+       setup window, so every bench run passes. On the synthesized netlist the crossing check fails, because the
+       receive reset state reaches the core from a stage that the reset clears asynchronously. Inside one domain
+       the check does not see the fault.
    * - S4
      - One missing valid puts a substitute strobe 3 cycles before the next valid, and the builder needs 4 cycles of the
        shared multiplier per strobe.
@@ -98,6 +129,8 @@ review of the plan later added the cases marked S1 to S5.
        apart, which is the closest a substitute and a valid on the sample grid can fall.
      - Bench run ``gaps`` and the transmit-path unit bench (its ``resume`` case: a refused valid after a substitute
        strobe restarts the ticks but not the 4-cycle spacing).
+     - ``s4_substitute_issues``: a substitute strobe issues products. The builder's assertion stops ``gaps`` and
+       most other runs. ``s4_substitute_spacing``: a substitute strobe starts the 4-cycle spacing. Fails ``gaps``.
    * - S5
      - A clearance of two cycles on both sides of the visibility offsets cannot be met at most ``rx_fclk`` phases.
      - medium
@@ -105,6 +138,8 @@ review of the plan later added the cases marked S1 to S5.
      - Bench runs ``phases`` (calibration from ``VISIBLE`` at each phase). The visibility report was changed from
        an offset against the strobe to the age of the newest word at each read instant, since the offset and the read
        instant both move with the strobe pattern and the first form excluded every setting at most phases.
+     - ``s5_visibility_at_strobe``: the ages are taken at each strobe. Fails ``phases`` at 0, 1000, 2000 and 3000
+       ps.
 
 Findings answered without a change
 ----------------------------------

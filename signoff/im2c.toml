@@ -66,3 +66,85 @@ reason = "answer held from the acknowledge toggle until the next request; the br
 scheme = "qualified"
 from = ["u_fifo.storage"]
 reason = "FIFO words, written a cycle before the write pointer moves and read only behind the synchronized write pointer"
+
+# planted faults
+# Each puts back a fault of the design review, and names the run or check that must catch it.
+[[fault]]
+name = "r1_arrival_pairing"
+patch = "tests/faults/r1_arrival_pairing.patch"
+fails = "bench:run/test=phases,rx_phase_ps=0"
+
+[[fault]]
+name = "r2_no_substitute"
+patch = "tests/faults/r2_no_substitute.patch"
+fails = "bench:run/test=gaps,rx_phase_ps=1500"
+
+[[fault]]
+name = "r2_nco_frozen"
+patch = "tests/faults/r2_nco_frozen.patch"
+command = "python3 tests/unit/tx_run.py --jobs 1"
+says = "TX UNIT FAIL"
+
+[[fault]]
+name = "r3_fifo_core_reset_only"
+patch = "tests/faults/r3_fifo_core_reset_only.patch"
+fails = "bench:run/test=resets,rx_phase_ps=2500"
+
+[[fault]]
+name = "r3_fifo_rx_reset_only"
+patch = "tests/faults/r3_fifo_rx_reset_only.patch"
+fails = "bench:run/test=resets,rx_phase_ps=2500"
+
+[[fault]]
+name = "r4_hresetn_synchronized"
+patch = "tests/faults/r4_hresetn_synchronized.patch"
+fails = "bench:run/test=host,rx_phase_ps=2000"
+
+[[fault]]
+name = "r4_pending_waits"
+patch = "tests/faults/r4_pending_waits.patch"
+fails = "bench:run/test=host,rx_phase_ps=2000"
+
+[[fault]]
+name = "r5_loading_lost"
+patch = "tests/faults/r5_loading_lost.patch"
+fails = "bench:run/test=idle,rx_phase_ps=2000"
+
+[[fault]]
+name = "r5_no_pivot_check"
+patch = "tests/faults/r5_no_pivot_check.patch"
+fails = "bench:run/test=idle,rx_phase_ps=2000"
+
+[[fault]]
+name = "s1_align_no_flush"
+patch = "tests/faults/s1_align_no_flush.patch"
+fails = "bench:run/test=resets,rx_phase_ps=2500"
+
+[[fault]]
+name = "s2_no_fill_correction"
+patch = "tests/faults/s2_no_fill_correction.patch"
+fails = "bench:run/test=gaps,rx_phase_ps=1500"
+
+# The bench cannot see where a reset lands in the setup window, so the crossing check must:
+# the receive side's reset state then crosses into the core from a stage that the reset clears
+# asynchronously. Only the logic is needed, from a synthesized netlist.
+[[fault]]
+name = "s3_async_into_domain"
+patch = "tests/faults/s3_async_into_domain.patch"
+build = "make -f tests/faults/faults.mk synth-def THREADS=1"
+fails = "crossings:unlisted/func"
+
+[[fault]]
+name = "s4_substitute_issues"
+patch = "tests/faults/s4_substitute_issues.patch"
+fails = "bench:run/test=gaps,rx_phase_ps=1500"
+
+[[fault]]
+name = "s4_substitute_spacing"
+patch = "tests/faults/s4_substitute_spacing.patch"
+fails = "bench:run/test=gaps,rx_phase_ps=1500"
+
+[[fault]]
+name = "s5_visibility_at_strobe"
+patch = "tests/faults/s5_visibility_at_strobe.patch"
+fails = "bench:run/test=phases,rx_phase_ps=1000"

@@ -1,5 +1,6 @@
 rtl/im2c_pkg.sv
 rtl/clock_gate.sv
+tests/unit/tx_clock_gate_cell.sv
 rtl/tx_ingress.sv
 rtl/nco.sv
 rtl/regressor_builder.sv
