@@ -66,7 +66,8 @@
   "bench": {
     "top": "im2c_tb",
     "files": [
-      "tb/im2c_tb.sv"
+      "tb/im2c_tb.sv",
+      "tb/im2c_invariants.sv"
     ],
     "inc": [],
     "data": [
