@@ -63,7 +63,7 @@ define stamp
 endef
 
 .PHONY: all synth floorplan place cts grt route final picture views measure equiv equiv-final ci-flow ci clean FORCE
-.PHONY: scan-shift reset-check dft-selftest dft final-checks signoff-run signoff lane-table worst-paths
+.PHONY: scan-shift reset-check dft-selftest dft invariants final-checks signoff-run signoff lane-table worst-paths
 all: place
 
 SYNTH_DIR := $(BUILD)/synth
@@ -320,6 +320,11 @@ dft-selftest: $(DFT_NETLIST)
 
 dft: scan-shift reset-check dft-selftest
 
+# The bench with the invariants of three units bound into them, apart from the sign-off
+# bench, which must not reach inside the design.
+invariants:
+	sh tests/mutants/invariants.sh $(BUILD)/invariants
+
 # checks of the final layout: the stage's own (SLVT share among them) and the
 # floorplan and scan targets, utilization included
 final-checks: $(BUILD)/6_final.def
@@ -338,6 +343,7 @@ ci-flow: place equiv
 # everything that runs on a landing
 ci:
 	signoff run signoff/im2c.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_ci
+	$(MAKE) invariants
 	$(MAKE) ci-flow
 	signoff run signoff/im2c.toml --early $(BUILD)/3_2_place.def --out $(BUILD)/signoff_early
 
@@ -347,7 +353,7 @@ ci:
 # target fails at the end if any step did. The results stand in SIGNOFF_RESULTS.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_RESULTS := $(BUILD)/signoff_results.txt
-SIGNOFF_STEPS := final views check-views views-selftest picture signoff-run measure final-checks scan-shift reset-check dft-selftest
+SIGNOFF_STEPS := final views check-views views-selftest picture signoff-run measure final-checks scan-shift reset-check dft-selftest invariants
 
 # SIGNOFF_FLAGS takes --record, to renew runs/signoff.csv, or --release.
 SIGNOFF_FLAGS ?=

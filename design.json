@@ -66,8 +66,7 @@
   "bench": {
     "top": "im2c_tb",
     "files": [
-      "tb/im2c_tb.sv",
-      "tb/im2c_invariants.sv"
+      "tb/im2c_tb.sv"
     ],
     "inc": [],
     "data": [
