@@ -11,3 +11,5 @@ first-route-d,2026-12-20,final,0.036,0.0,0.013,107,0,80639,11669.6,57.1,4.4,SLVT
 scan-shift-hold,2026-12-20,final,0.029,0.0,0.012,50,0,81138,11779.7,58.5,3.4,shift hold on global routes; port buffer names without brackets; scan_out gated by scan_mode,2026-12-20-scan-shift-hold.rst
 signoff-1,2026-12-20,signoff,0.045,0.0,0.012,0,0,74704,11225.9,57.1,4.6,whole sign-off PASS at commit 220603d,2026-12-20-signoff.rst
 make-signoff-clean,2026-12-20,signoff,0.045,0.0,0.012,0,0,74704,11225.9,57.1,4.6,make signoff from a clean clone of 3e0c99f: PASS with equal figures,2026-12-20-signoff.rst
+lanes-held,2026-12-20,final,0.038,0.0,0.013,0,0,74687,11224.2,57.1,4.6,receive lane nets held from placement on; frozen outline; trial build f4,2026-12-20-closure.rst
+signoff-2,2026-12-20,signoff,0.045,0.0,0.012,0,0,74687,11224.2,57.1,4.6,whole sign-off PASS with --record at commit 43ba9c9; build from an empty folder,2026-12-20-closure.rst

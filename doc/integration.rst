@@ -1,0 +1,307 @@
+Rajshahi-IM2C integration
+=========================
+
+The chip carries four instances of ``im2c``, one for each receive chain. Each instance is a hard block with its pins
+on the outline and its supply on M9 straps, and it is handed off as the views that ``make views`` builds from the
+routed design. The figures here are those of the recorded sign-off run ``signoff-2`` (commit 43ba9c9), and they
+change only with a new recorded run.
+
+Outline and placement
+---------------------
+
+The outline is 249.48 x 124.74 um (31,120 um2), so the four instances take 124,480 um2 before any channel. Its origin
+is the south-west corner, and the abstract is a block with no symmetry statement. Every instance is placed unrotated
+(R0). The pin sides, the lane matching and the supply connection below assume that orientation, and a rotation by 90
+degrees would turn the pins' M4 and M5 against their preferred directions.
+
+The block's M4 and M5 tracks start 0.012 um from its origin with a pitch of 0.048 um, as the platform's track plan has
+them. The origin of each instance is therefore placed on a multiple of 0.048 um in x and y, so that every pin lies on
+a track of the chip.
+
+Data enters on the west edge and leaves on the east edge. The AHB-Lite slave is on the north edge, and the clocks,
+resets and scan ports are on the south edge. The receive lanes sit at the south end of the west edge, and
+``rx_fclk`` at the west end of the south edge, 6.9 um from the lowest lane around the corner, so that the chip can
+bring a lane group and its clock to the same place.
+
+Pins
+----
+
+.. include:: pins.rst
+
+Each instance decodes 12 address bits, so the chip's AHB decoder gives it a window of 4 KB and its own ``hsel``.
+
+Blockages and layers
+--------------------
+
+The block's signals use M1 to M7. The router took M2 to M7 for signals and M4 to M7 for the clock trees, and M1 holds
+the cells' pins. The supply uses followpin rails on M1 and M2, straps on M7 at a pitch of 5.4 um, a mesh on M8
+(east-west) and M9 (north-south), and vias from M4 to M7 for the macros' own supply pins. On M8 and M9 a strap 1.6 um
+wide stands every 10.8 um, alternating VDD and VSS, and nothing else lies on those layers.
+
+The abstract obstructs M1 to M9 and the threshold-voltage implant layers over the whole outline. The chip therefore
+places no cell and routes no wire or via on M1 to M9 over an instance, and only the Pad layer above M9 is free. A
+route across the block between the mesh straps would need an abstract that shows the gaps.
+
+The block needs no halo outside its outline. Its cells, macros and supply grid lie inside its core, which stands
+1.998 um in from the west and east edges and 1.89 um in from the south and north edges, and only the pins' own wires
+cross that ring. The eight macros and their 2 um halos are inside the core. Every pin is reached from outside on its
+own layer, so the chip keeps the M4 tracks in front of the west and east rows and the M5 tracks in front of the north
+and south rows free of its own blockages. The north row is the densest, with 94 pins at 0.5 um.
+
+Supply
+------
+
+The supply pins are the M9 straps of the block's mesh, 11 for VDD and 12 for VSS, each 1.6 um wide and running from
+y = 1.881 um to 122.859 um (the table under Pins gives their positions). The chip's grid must connect to every strap
+of both nets, with vias from above at regular intervals along its length, and leave none of them floating. The
+block's IR figure below was computed with every strap held at the supply over its whole length, so any drop in the
+chip's grid up to a point on a strap belongs to the chip's share.
+
+=====================================================  ======================  =======================
+figure                                                 one instance            four instances
+=====================================================  ======================  =======================
+power in the workload run, TT                          72.8 mW                 291.3 mW
+of it in the eight macros (typical view, an estimate)  42.6 mW                 170.4 mW
+current at 0.7 V                                       104 mA                  416 mA
+static IR drop per rail, block                         1.44% (10.1 mV)         --
+left for the chip of the 3% budget, per rail           1.56% (10.9 mV)         --
+=====================================================  ======================  =======================
+
+The IR analysis takes 2.5 mW for each macro, as the block's sign-off limits set it, and both the drop and the power
+rest on the fakeram's typical-only view. The budget of 3% of the 0.7 V supply is 21.0 mV per rail. The block takes
+10.1 mV of it inside its own grid, so the chip's grid must deliver each instance's current to its straps with no more
+than 10.9 mV of drop on VDD and on VSS.
+
+Clocks
+------
+
+The three clocks are asynchronous to each other, and every crossing between them lies inside the block. The chip
+therefore balances none of them against another.
+
+============  =================  ==============================  =================  ============  ===============
+clock         pin, south (x um)  source                          period             uncertainty,  pin load,
+                                                                 (func, shift)      setup, hold   SS, FF (fF)
+============  =================  ==============================  =================  ============  ===============
+``clk_core``  134.652            chip PLL                        1.000 ns, 10 ns    30 ps, 8 ps   9.17, 9.63
+``rx_fclk``   3.996              the chain's transceiver, with   4.069 ns (both     100 ps, 8 ps  13.07, 13.60
+                                 its lanes                       edges), 10 ns
+``hclk``      192.444            SoC fabric                      4.000 ns, 10 ns    100 ps, 8 ps  2.44, 2.89
+============  =================  ==============================  =================  ============  ===============
+
+Inside the block, the clocks reach their sinks after these delays from the pin (Receive lanes and clocks):
+
+=================================  ======  ====================  ====================
+sinks                              count   SS (ps)               FF (ps)
+=================================  ======  ====================  ====================
+``clk_core``, every sink           10,317  220.7 to 234.8        126.2 to 142.3
+``clk_core``, macro clock pins     8       227.5 to 230.5        130.6 to 136.8
+``hclk``                           129     145.5 to 146.7        94.9 to 96.4
+``rx_fclk``, capture flops         34      104.1 to 108.5        52.6 to 54.8
+``rx_fclk``, every sink            320     104.1 to 161.9        52.6 to 97.2
+=================================  ======  ====================  ====================
+
+The port budgets count from the mean arrival of the clock at the block's registers, not from its pin. The chip's tree
+for ``clk_core`` and ``hclk`` must therefore take each instance's clock pin as a sink that is already 220 to 234 ps
+deep at SS and 126 to 142 ps deep at FF for ``clk_core``, and 146 to 147 ps and 95 to 96 ps for ``hclk``, and balance
+the chip's registers that talk to the block against that depth. The Liberty views carry the insertion as minimum and
+maximum clock tree path arcs, so a clock tree tool that reads them can balance against it directly. Because the
+block's insertion shrinks by about 90 ps from SS to FF, the balance must be checked at both corners.
+
+``rx_fclk`` is not balanced against anything on the chip. It must instead stay matched to its lanes, as below.
+
+Receive lanes
+~~~~~~~~~~~~~
+
+The transceiver's 17 lanes (``rx_data[15:0]`` and ``rx_frame``) are valid from 200 ps before to 200 ps after each edge
+of ``rx_fclk``, a window of 400 ps (Rajshahi-IM2C interface, Receive port). The block's constraints place that window
+at its own pins, so whatever the chip adds between the package balls and the west pins is taken from the block's
+margins. Of the 200 ps before the edge, the block keeps 100 ps as setup uncertainty and leaves 100 ps for the flop's
+setup time and the data path minus the clock insertion. Of the 200 ps after the edge, it keeps 8 ps as hold
+uncertainty and leaves 192 ps for the hold time and the clock insertion minus the data path. Every lane runs from its
+pin through one port buffer to its two capture flops, 43 to 48 ps at SS, and the lanes lie within 3.7 ps of their mean
+(Receive lanes and clocks). The lane table shows what the worst lane has left:
+
+======  =======================================  =======================================
+corner  setup slack, worst lane                  hold slack, worst lane
+======  =======================================  =======================================
+SS      113.9 ps (``rx_frame``, falling edge)    88.5 ps (``rx_data[0]``, falling edge)
+FF      109.5 ps (``rx_frame``, rising edge)     140.3 ps (``rx_data[0]``, falling edge)
+======  =======================================  =======================================
+
+A lane whose route from its ball to its pin is d slower than the route of ``rx_fclk`` sees its window d later against
+the clock edge. It loses d of setup slack and gains d of hold slack, and a faster lane does the reverse. For every one
+of the 17 lanes, the chip must therefore keep the ball-to-pin delay of the lane minus that of ``rx_fclk`` between
+-88 ps (the hold slack at SS) and +109 ps (the setup slack at FF), at both corners. As an example, a lane routed 30 ps
+slower than the clock leaves 79.5 ps of setup slack at FF and 83.9 ps at SS. The Q lanes hold by less than the I
+lanes at SS, because the falling-edge scan flop needs 26.7 ps of hold against 9.8 ps for the rising-edge one.
+
+The constraints take the falling edge of ``rx_fclk`` exactly half a period (2,034.5 ps) after the rising edge at the
+pin. Any duty-cycle distortion that the chip's clock route adds moves the falling edge against the Q samples, and it
+counts against the same bounds.
+
+Resets
+------
+
+==============  =======  ==============================  ===================================================
+reset           pin,     assertion and release           effect when asserted alone
+                south x
+==============  =======  ==============================  ===================================================
+``rst_core_n``  193.452  asserted asynchronously,        All core state clears. Registers take their reset
+                         released through a              values, taps go to zero (the output equals the
+                         synchronizer in ``clk_core``    input), the solver stops and the FIFO is flushed.
+                                                         Transmit valids are ignored, and AHB transfers get
+                                                         ERROR.
+``rx_rst_n``    5.004    asserted asynchronously,        Capture and both sides of the FIFO clear. The
+                         released through                output stream pauses and restarts at the start fill
+                         synchronizers in ``rx_fclk``    with the same latencies and pairing. Registers and
+                         and ``clk_core``                taps are kept.
+``hresetn``     194.412  synchronous to ``hclk``, an     Only the bridge clears. The core keeps its
+                         AHB input                       configuration and taps.
+==============  =======  ==============================  ===================================================
+
+Every flop of the block resets synchronously, because no ASAP7 scan flop has an asynchronous reset. A reset therefore
+acts only while its clocks run. An asserted ``rst_core_n`` reaches the core's flops at the third ``clk_core`` edge
+after its fall, and the domain leaves reset at the fourth edge after its rise. ``rx_rst_n`` does the same in
+``rx_fclk`` for the capture and the FIFO's write side, and in ``clk_core`` for the FIFO's read side.
+
+After power-up, the chip holds all three resets low while all three clocks run, for at least three cycles of each
+clock (about 12.2 ns for ``rx_fclk``). The reset check held them for about 40 ns. The resets may then be released in
+any order. The FIFO's read side waits until it has seen its write side's reset end, and the bridge answers ERROR until
+it sees the core out of reset. In the testbench the first OKAY read ended 36 to 52 ns after the release of
+``rst_core_n`` (Host interface, Core reset), so software either waits that long or retries on ERROR.
+
+``hresetn`` is timed as an AHB input, so it must arrive between 0 and 1,600 ps after the ``hclk`` edge at the bridge's
+registers, on assertion and on release alike. The fabric is expected to drive it from a register in ``hclk``. A chip
+that makes it from an asynchronous source must synchronize it to ``hclk`` first.
+
+Scan
+----
+
+The block has ten scan chains, each from ``scan_in[k]`` to ``scan_out[k]``, and no chain crosses a clock domain.
+
+=====  ============  ======  ==================  ==================  ========================================
+chain  clock         flops   falling-edge flops  polarity at output  region
+=====  ============  ======  ==================  ==================  ========================================
+0-3    ``clk_core``  1,288   0                   as shifted in       southern half, west to east in quarters
+4-6    ``clk_core``  1,288   0                   as shifted in       northern half, the three western quarters
+7      ``clk_core``  1,289   0                   inverted            northern half, the eastern quarter
+8      ``hclk``      129     0                   inverted            the AHB bridge
+9      ``rx_fclk``   318     17, at its head     as shifted in       capture and the FIFO write side
+=====  ============  ======  ==================  ==================  ========================================
+
+The polarity follows from the flops and inverters of each chain, since every ASAP7 scan flop passes its data on
+inverted. The 17 falling-edge flops of chain 9 come first, so a bit reaches ``scan_out[9]`` after 317 rising edges.
+Every other chain needs one rising edge for each flop, so a full load takes 1,289 shift cycles, 12.9 us at 100 MHz.
+
+In shift mode ``scan_en`` and ``scan_mode`` are both held at 1, and each of the three clocks runs at 100 MHz from its
+own pin. The clocks may be pulsed together or apart. ``scan_mode`` lets the clock gates pass their clocks and bypasses
+the reset synchronizers, so the reset ports then drive the resets directly, and the scan check held them released
+during shift. In functional mode both are held at 0, and every ``scan_out`` is then gated low. Both are timed as
+constants in each mode, so the chip changes them only while the clocks are stopped. Only shift is constrained. A
+capture pulse with ``scan_en`` at 0 and ``scan_mode`` at 1 lies in neither mode's constraints.
+
+In shift mode every port has a budget of 3.0 ns in and out, counted from the mean arrival of its own domain's clock.
+The ports of chains 0 to 7 and the core ports count from ``clk_core``, those of chain 8 and the AHB ports from
+``hclk``, and those of chain 9 and the receive ports from ``rx_fclk``. The routed netlist shifted all ten chains
+without a mismatch (Rajshahi-IM2C scan and reset checks, Scan shift check).
+
+Port budgets
+------------
+
+Every input was timed with a ``BUFx4_ASAP7_75t_R`` driving it, and every output with a load of 5 fF. Budgets count
+from the mean arrival of the clock at the block's registers. An input budget of 0 to 450 ps means that the chip's data
+must reach the pin no earlier than 0 ps and no later than 450 ps after that edge. An output budget of 0 to 500 ps
+means that the chip's path from the pin to its own register may take up to 500 ps, setup included, and must cover
+that register's hold time by itself, since the output may change right at the edge.
+
+==================  ========================================  =====  ==============  ===========================
+interface           ports                                     side   clock           budget
+==================  ========================================  =====  ==============  ===========================
+transmit reference  ``tx0_*``, ``tx1_*``                      west   ``clk_core``    in, 0 to 450 ps
+uplink              ``ul_*``                                  east   ``clk_core``    out, 0 to 500 ps
+AHB-Lite            ``hsel``, ``haddr``, ``htrans``,          north  ``hclk``        in, 0 to 1,600 ps
+                    ``hwrite``, ``hsize``, ``hburst``,
+                    ``hprot``, ``hmastlock``, ``hwdata``,
+                    ``hready``, ``hresetn`` (south)
+AHB-Lite            ``hrdata``, ``hreadyout``, ``hresp``      north  ``hclk``        out, 0 to 1,600 ps
+receive lanes       ``rx_data[15:0]``, ``rx_frame``           west   ``rx_fclk``,    valid from 200 ps before
+                                                                     both edges      to 200 ps after each edge,
+                                                                                     at the pins
+resets              ``rst_core_n``, ``rx_rst_n``              south  none            asynchronous
+scan control        ``scan_en``, ``scan_mode``                south  none            constant in each mode
+scan shift          every port but the clocks, ``scan_en``    all    the port's      in and out, 0 to 3.0 ns
+                    and ``scan_mode``                                domain
+==================  ========================================  =====  ==============  ===========================
+
+Inside the block, the constraints bound the path from each reset pin to the flops it reaches at 2.0 ns. In functional
+mode ``scan_in`` reaches only deselected scan inputs and is bounded to 1.0 ns inside the block, so its level does not
+matter there.
+
+Software
+--------
+
+``rx_align`` sets the cycle in which each strobe reads its receive word, and it must be calibrated against the phase
+of ``rx_fclk`` (Rajshahi-IM2C interface, Pairing and latencies). After a core reset and after power-up, ``ALIGN``
+holds its reset value (``rx_align`` 15, start fill 4), and software calibrates in this order:
+
+#. Wait until transfers answer OKAY, write the configuration (``CTRL``, ``NCO_FREQ``, taps) and wait for
+   ``STATUS.running``.
+#. Write ``CMD.clear_stats``, let the stream run for a few hundred cycles, and read ``VISIBLE``.
+#. Find the run of set bits and its first bit b, reading a run that wraps from the longest age to bit 0 as the
+   interface describes (Rajshahi-IM2C interface, Pairing and latencies). A run of four or more bits means that no
+   setting is clear, and the calibration is repeated later.
+#. Add ``1 - b`` to ``rx_align``, and add or take 4 until the value lies from 15 to 20.
+#. Write ``ALIGN`` with the new ``rx_align`` and a start fill of 4. The write flushes the FIFO and restarts the
+   stream.
+#. Wait for ``STATUS.running``, clear the statistics again and read ``VISIBLE``. Only bits 1 to 3 may be set.
+
+The calibrated value is kept. After each later core reset, software writes it back to ``ALIGN`` before it relies on
+the pairing, because a start at the reset value can pair one word off. It calibrates again whenever either clock has
+been stopped, restarted or retuned, because the phase between them may then differ. After ``rx_rst_n`` alone, the
+registers are kept and the stream restarts with the same pairing, so nothing is written. ``hresetn`` alone leaves the
+core untouched (Rajshahi-IM2C interface, Resets).
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/flow/views`` from the routed design. The Liberty views model functional
+mode only, from the functional constraints without their port drivers and with the routed parasitics, each corner in
+a session of its own. Their setup and hold checks at the inputs carry the block's 5% derate, and their clock-to-output
+and clock tree arcs carry none. A chip that derates the instance like its own cells reads up to 23 ps less slack at
+the outputs at SS than flat timing gives, most of it the clock reconvergence credit that flat timing takes inside the
+block. Shift mode is best timed flat, with the netlist and the SPEF, since the models hold no reset bypass and no
+arc to ``scan_out``.
+
+===================  ===================================  ==================  ========================================
+view                 used for                             corner              resting on an estimate
+===================  ===================================  ==================  ========================================
+``im2c.lef``         placement and routing of the chip    --                  --
+``im2c_ss.lib``      the chip's setup timing              SS, 0.63 V, 100 C   SRAM paths, from the fakeram's
+                                                                              typical-only view with a 10% derate
+``im2c_ff.lib``      the chip's hold timing               FF, 0.77 V, 0 C     SRAM paths, as above
+``im2c.v``           chip netlist, simulation, scan and   --                  --
+                     flat timing (with tap cells, no
+                     fillers)
+``im2c.spef``        flat timing of the chip              every corner        --
+``im2c_func.sdc``    the block's functional constraints,  --                  --
+                     as read on the built trees
+``im2c_shift.sdc``   the block's shift constraints, the   --                  --
+                     same way
+``im2c.gds``         the chip's GDS merge, DRC and LVS    --                  The fakeram cells hold only their LEF
+                                                                              pins and outline. LVS traced metal and
+                                                                              vias to the cells' pins and extracted
+                                                                              no device.
+===================  ===================================  ==================  ========================================
+
+The SPEF serves every corner, because the kit has one set of extraction rules. In the SDC views the mean arrival of
+each clock stands as the clock pin of one register, the one that stays nearest the mean at both corners. The DRC deck
+ran on 65 of the block's 325 windows, and 53,575 markers lie in 11 rules that stock blocks break too. A chip DRC with
+the same deck will report them over each instance.
+
+Views against flat timing
+-------------------------
+
+The Liberty views stand in for the netlist and its parasitics when the chip is timed. The table compares them with the
+flat timing of the same routed design at the same corners.
+
+.. include:: view_timing.rst
