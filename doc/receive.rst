@@ -193,14 +193,14 @@ reset_core     ``rst_core_n`` pulses of 0.3 to 1.5 ns, 20 to 90 ns and 3 to 12 n
 reset_rx       ``rx_rst_n`` pulses of the same widths                                  restart, no stale word
 align          four ``ALIGN`` writes (``rx_align`` 14, 0, 31, 16)                      flush and restart
 realign        16 transmit gaps, receive 1,500 ppm off either way                      extra and withheld reads
-early          ``rx_align`` 13 with 16 transmit gaps                                  previous estimate
-late           ``rx_align`` 19 with 16 transmit gaps                                  own of the last two
+early          ``rx_align`` 13 with 16 transmit gaps                                   previous estimate
+late           ``rx_align`` 19 with 16 transmit gaps                                   own of the last two
 =============  ======================================================================  ========================
 
 Each test ran with seeds 1 to 3 in Verilator, and all 27 runs matched the model. In the simulator every test ran
 with seed 1, and ``realign`` also with seed 2, and all matched. The ``late`` runs fail against an output stage that
 holds only the latest estimate, and the ``align`` runs fail against a read control that empties its delay line on an
-``ALIGN`` write. The
-strobe generator of the testbench lets a refused valid restart the substitute timing. Without that, a transmitter
+``ALIGN`` write. The strobe
+generator of the testbench lets a refused valid restart the substitute timing. Without that, a transmitter
 that resumes within 3 cycles after a substitute strobe is refused at every sample, and the testbench saw every valid
 of a run refused in this way.
