@@ -5,7 +5,9 @@ The top-level testbench ``im2c_tb`` (``tb/im2c_tb.sv``) drives the block only th
 the ports and registers show, as the Rajshahi-IM2C interface document specifies them. It was written from that
 document and from the reference model, not from the RTL. Every run reads its stimulus and expected values from
 ``tests/cases/``, which ``model/cases.py`` writes from the model (``model/stream.py`` for the strobes, base words and
-estimates, ``model/solver.py`` for the tap updates). The bench reads files with ``$readmemh`` and writes none.
+estimates, ``model/solver.py`` for the tap updates). The bench reads files with ``$readmemh`` and writes none. Three
+rules inside units are the exception. Assertions bound into the units check them in runs of their own (Invariants
+bound into units).
 
 How the bench works
 -------------------
@@ -238,20 +240,121 @@ all modules        30       29      1 (7)        1
 control logic      20       18      2 (94, 106)  4
 =================  =======  ======  ===========  ==========================
 
+A run of the mutation check alone (``--only mutants``) drew the same mutants and left the same three survivors. Its
+own proofs take the whole block and give up on all three. Taken unit by unit, 106 is proved equivalent, and 94 and 7
+rest on simulation alone (Known weaknesses).
+
+Invariants bound into units
+---------------------------
+
+Each survivor changes logic whose effect a rule inside its unit hides. ``tb/im2c_invariants.sv`` binds one checker
+for each rule into its unit from the bench side, so the RTL holds no assertion.
+
+==================================  =========  ======================================================================
+assertion                           unit       rule
+==================================  =========  ======================================================================
+``software_swap_only_in_idle``      scheduler  ``software_swap`` is clear in every state but ``IDLE``
+``unit_count_zero_outside_config``  solver     ``unit_count`` is zero in every state but ``IDLE`` and ``CONFIG``
+``operand_select_stable_in_wait``   rsqrt      in every ``WAIT`` cycle, ``step``, ``y`` and ``f`` hold their values of
+                                               the last ``ISSUE``, so the operand they select does not move before
+                                               the product is taken
+==================================  =========  ======================================================================
+
+Note that ``unit_count`` is not zero in ``CONFIG``, where it counts the units, and not always in ``IDLE``, because it
+has no reset and a stop in ``CONFIG`` leaves it where it was. The mutant differs only in the other states, so the
+rule that matters leaves out both.
+
+The sign-off design check refuses a bench that reaches inside the design (item ``bench/inside``, one place for each
+``bind``), so the checkers are not part of the sign-off bench. ``make invariants`` (``tests/mutants/invariants.sh``)
+runs ``workload`` and ``host`` in the four-state simulator with the file bound in, and fails on a broken rule and on a
+rule that was judged in no cycle. A checker counts the cycles in which its rule applied and prints the count each time
+it reaches a power of ten, for example ``INVARIANT software_swap_only_in_idle, cycles checked: 10000``. It prints
+nothing at the end, so the last line of a run stays ``BENCH PASS``. The highest counts were:
+
+==============  ===========  ===========  ==========
+run             scheduler    solver       rsqrt
+==============  ===========  ===========  ==========
+``workload``    100,000      100,000      1,000
+``host``        10,000       1,000        none
+==============  ===========  ===========  ==========
+
+Only the runs that start an update leave the idle states. With the file bound into all twelve runs in Verilator,
+``gaps`` and ``idle`` reached 10,000 and 100,000 cycles of the scheduler's rule as well, the other eight judged
+nothing, and no rule broke. Verilator gave the same counts as the four-state simulator.
+
+Every assertion was seen to fail on a copy of its unit that breaks its rule. ``tests/mutants/broken_copies.sh`` edits
+a copy of each unit under ``build/mutants/broken``, runs one bench run with the copy in place of the original in the
+four-state simulator, and passes only when that run fails on the assertion. Verilator stopped on the same assertion
+at the same cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 12 36
+
+   * - unit
+     - broken copy
+     - run
+     - first failure
+   * - scheduler
+     - ``software_swap`` is kept when the swap boundary leaves ``IDLE``
+     - ``host``
+     - 85,825 ns: software_swap set outside idle
+   * - solver
+     - ``unit_count`` stays at 3 at the end of ``CONFIG``
+     - ``workload``
+     - 23,347 ns: unit_count is 3 outside the idle and configuration states
+   * - rsqrt
+     - ``y`` follows the rounded product in every wait cycle of the third Newton step and takes it once more at the
+       end
+     - ``workload``
+     - 97,990 ns: step 2, y 01fb710, f 86330c moved from 458000086330c before the product
+
+The broken rsqrt copy still ends with ``BENCH PASS``. Its ``y`` moves during the wait but is loaded with the right
+product at the end, so no port shows the change and only the assertion does.
+
 Known weaknesses
 ----------------
 
-The three survivors change no port, as far as we can see, but the prover gives up on them within its time limit.
+The mutation check mutates the block as Yosys reads it. ``tests/mutants/prove_survivors.py`` rebuilds each survivor
+at the level of its unit, from the list in ``tests/mutants/survivors.json``. It reads the unit with the same Yosys
+passes, finds the cell that the check forced by its type, its source span and the signal on its pin, and forces the
+same net. The same rule applied to the flat design that the check wrote finds exactly the cell that the check forced
+(``$procmux$7706``, ``$procmux$1405_CMP0`` and ``$procmux$2756_CMP0``). The changes are:
 
-* 106 (``scheduler.sv``): read through Yosys, the mutant clears ``software_swap`` whenever the scheduler is not idle.
-  The flag is only ever set while idle, and the scheduler leaves idle only on the boundary that clears it or on a
-  start with no swap pending, so the flag is always clear outside idle already. Every run swaps software taps, and
-  ``host`` does so near boundaries, checking the outputs from the boundary on, ``TAP_RE``, ``TAP_IM`` and
-  ``STATUS.swap_pending``.
-* 94 (``solver.sv``): the mutant also clears ``unit_count`` on a solver start outside the idle and configuration
-  states. The count is zero in all of those states.
-* 7 (``rsqrt.sv``): the mutant loads ``operand_a`` in every state. The multiplier's product is taken only in the
-  last wait cycle after an issue, and until then the step, ``y`` and ``f`` that select the operand do not change.
+* 106 (``scheduler.sv:74``): the value that ``software_swap`` keeps in every state but ``IDLE`` is stuck at 0, so the
+  mutant clears the flag whenever the scheduler is not idle.
+* 94 (``solver.sv:385``): the ``IDLE`` case match in the logic of ``unit_count`` is stuck at 1, so a solver start
+  clears the count in every state but ``CONFIG``.
+* 7 (``rsqrt.sv:128``): the ``ISSUE`` case match in the logic of ``operand_a`` is stuck at 1, so the mutant reloads
+  the operand from ``step``, ``y`` and ``f`` in every cycle.
+
+Each mutant is synthesized, and its netlist is proved equal to the mutant as written, which takes 3 s or less. The
+netlist is then proved against the unit as read without the mutant, from one cycle of reset with registers free
+(``tools/prove_mutant.sh``). The equivalence checker takes no assumption on internal state, only inputs held
+constant, so the invariant cannot be given to it as such. We gave it instead as one more output, which the unit
+computes from the rule and the mutant holds at 1, so that one pass would prove the rule and the equivalence together.
+As a second opinion, the open tools prove the same pair from a start of zeros, as the mutation check's own proofs do:
+Yosys builds the miter, and ABC runs signal correspondence and then property-directed reachability. The solver is
+proved with its factor engine, read-out and slot table as black boxes compared at their pins.
+
+=======  =========  ===========================  ===========================  ==============================
+mutant   unit       equivalence checker          with the rule as an output   open tools, from zeros
+=======  =========  ===========================  ===========================  ==============================
+106      scheduler  equivalent, 1 s              equivalent, 1 s              proved, under 1 s
+94       solver     no answer, 1,859 s of 3,600  no answer, 540 s of 600      undecided at the 1,200 s limit
+7        rsqrt      no answer, 3,061 s of 3,600  no answer, 1,487 s of 1,800  undecided at the 1,200 s limit
+=======  =========  ===========================  ===========================  ==============================
+
+"No answer" is the checker's exit 2: its search found no relation between the registers of the two units. The solver
+gave no answer either when the registers that no reset sets were taken to start alike in both (540 s each way). Both
+tools were seen to fail on a bad input: with the scheduler's net stuck at 1 instead of 0, the checker finds the units
+different (exit 1) and ABC finds a difference, and the checker finds the broken scheduler copy above different too.
+
+* 106 is proved equivalent to the scheduler at its ports. In ``python3 tests/mutants/prove_survivors.py --only 106``
+  every proof ends equivalent (exit 0) with its certificate checked, and ``--control`` also proves the scheduler as
+  read equal to its RTL.
+* 94 and 7 are not proved. That they change no port rests on simulation alone: the twelve runs, which pass with
+  either mutant, and the bound assertions of their rules, which held on the RTL in every cycle the runs reached.
 
 What coverage leaves out
 ------------------------
@@ -278,3 +381,22 @@ module                 branches not reached, and why
                        bank, and the else arm of the copy enable behind the clock gate, since the gate runs the
                        flops only for a reset or a copy.
 =====================  ======================================================================================
+
+Planted faults
+--------------
+
+Each high- and medium-severity case of the design review whose covering test is a run has a planted fault: a patch
+under ``tests/faults/`` that puts the case's fault back into the RTL, and the run or check that must fail on it
+(Rajshahi-IM2C design review, the planted fault column). The sign-off faults check plants each in a copy of the
+project. All fifteen were caught in run ``signoff-2``.
+
+Three findings came from planting them, and they stay open:
+
+* The frozen NCO of R2 passes every run of the top-level bench, because no run both sets ``NCO_FREQ`` and has
+  transmit gaps. Only the transmit-path unit bench catches it.
+* The ``starts`` run never needs the fill correction of S2. None of its six starts on substitute strobes adds or
+  withholds a read, at 3300 ps or with the release moved by one cycle, so the S2 fault is caught by ``gaps`` alone,
+  through the words that it slips during gaps.
+* The crossing check catches the asynchronous reset of S3 only where it crosses into the core from the receive side.
+  An asynchronous reset edge into the core's own flops is not judged by that check, and a zero-delay simulation does
+  not show it.

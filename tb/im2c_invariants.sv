@@ -33,7 +33,7 @@ module scheduler_invariants (
 
   software_swap_only_in_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !idle |-> !software_swap)
-    else $error("software_swap set outside idle");
+    else $error("software_swap_only_in_idle: software_swap set outside idle");
 
   invariant_count #(.NAME("software_swap_only_in_idle")) u_count (
     .clk (clk),
@@ -51,7 +51,8 @@ module solver_invariants (
 
   unit_count_zero_outside_config: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !idle_or_config |-> unit_count == 8'd0)
-    else $error("unit_count is %0d outside the idle and configuration states", unit_count);
+    else $error("unit_count_zero_outside_config: unit_count is %0d outside the idle and configuration states",
+                unit_count);
 
   invariant_count #(.NAME("unit_count_zero_outside_config")) u_count (
     .clk (clk),
@@ -81,7 +82,7 @@ module rsqrt_invariants (
 
   operand_select_stable_in_wait: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     waiting |-> {step, y, f} == issued_select)
-    else $error("operand select moved before the product was taken: step %0d, y %h, f %h, at issue %h",
+    else $error("operand_select_stable_in_wait: step %0d, y %h, f %h moved from %h before the product",
                 step, y, f, issued_select);
 
   invariant_count #(.NAME("operand_select_stable_in_wait")) u_count (
