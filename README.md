@@ -9,7 +9,8 @@ block is one flat level, `im2c`, in ASAP7 at 1.0 GHz, with about 64,000 synthesi
 
 ## Status
 
-The design is signed off: the sign-off command gave **SIGNOFF PASS** in both modes (`func`, `shift`) at the SS, TT
+This is release 1.0, tagged `v1.0`; [doc/release.rst](doc/release.rst) lists what it holds, its figures against the
+targets, its known weaknesses and the checksums of its GDS, LEF and Liberty views. The design is signed off: the sign-off command gave **SIGNOFF PASS** in both modes (`func`, `shift`) at the SS, TT
 and FF corners, with the frozen outline's `die_area_um2` goal among the passed checks, and our own scripts passed, on a
 build of every stage from an empty build folder at commit `43ba9c9` (run `signoff-2`, recorded in
 [runs/2026-12-20-closure.rst](runs/2026-12-20-closure.rst)). The RTL is frozen at commit `220603d`. Figures that rest
@@ -47,9 +48,10 @@ would limit a faster clock (runs/2026-12-20-closure.rst, Worst paths).
 
 Open items and weaknesses, none of which the sign-off command judges:
 
-* Three mutants survive (`rsqrt.sv:128`, `solver.sv:385`, `scheduler.sv:74`). The invariants that make them
-  harmless are asserted in `make invariants` and hold in every cycle judged; doc/verification.rst says which of the
-  three were also proved equivalent to the original unit.
+* Three mutants survive (`rsqrt.sv:128`, `solver.sv:385`, `scheduler.sv:74`). The one in the scheduler was proved
+  equivalent to its unit. The other two got no answer from the equivalence checker or from the open tools, so that
+  they change no port rests on simulation alone: the bench runs, and the invariants that `make invariants` asserts
+  inside the units, which held in every cycle judged (doc/verification.rst, Known weaknesses).
 * The bench has three known gaps, found by planting the review's faults: no top-level run catches a frozen NCO (the
   transmit-path unit bench does), the `starts` run never needs the fill correction after substitute strobes (`gaps`
   catches its fault), and the crossing check judges an asynchronous reset only where it crosses from the receive side
@@ -86,6 +88,7 @@ never committed.
 | [doc/specification.rst](doc/specification.rst) | the plan: data flow, units, memories, latency, clocking, floorplan |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, pairing, latencies and the outcome of requests that meet |
 | [doc/integration.rst](doc/integration.rst) | outline, pins, supply, clocks, resets, scan, port budgets, calibration and views for the chip |
+| [doc/release.rst](doc/release.rst) | release 1.0: contents, figures, weaknesses and view checksums |
 | [doc/streaming.rst](doc/streaming.rst) | strobe, NCO, regressors and estimate arithmetic and timeline |
 | [doc/receive.rst](doc/receive.rst) | capture, FIFO, pairing rules and resets |
 | [doc/solver.rst](doc/solver.rst) | snapshot, accumulation passes, normalization, Cholesky and schedule |
