@@ -30,13 +30,14 @@ file               SHA-256
 =================  ================================================================
 
 These were read off the build of run ``signoff-2`` (commit ``43ba9c9``), whose layout inputs the release commit
-leaves unchanged, and the release run is to give the same.
+leaves unchanged. The release run, ``make signoff`` with ``--release`` from a fresh clone of commit ``1c42886`` (tag
+``v1.0``), gave the same four checksums and **SIGNOFF PASS** with nothing pending.
 
 Figures against the targets
 ---------------------------
 
 Run ``signoff-2`` is the recorded sign-off, and ``make measure``, ``make final-checks``, ``make dft`` and the testbench
-ran on its build. The release run repeats them.
+ran on its build. The release run repeated every figure below.
 
 ======================================================  ===================  ========================  ==============
 target                                                  limit                measured                  from

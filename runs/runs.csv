@@ -13,3 +13,4 @@ signoff-1,2026-12-20,signoff,0.045,0.0,0.012,0,0,74704,11225.9,57.1,4.6,whole si
 make-signoff-clean,2026-12-20,signoff,0.045,0.0,0.012,0,0,74704,11225.9,57.1,4.6,make signoff from a clean clone of 3e0c99f: PASS with equal figures,2026-12-20-signoff.rst
 lanes-held,2026-12-20,final,0.038,0.0,0.013,0,0,74687,11224.2,57.1,4.6,receive lane nets held from placement on; frozen outline; trial build f4,2026-12-20-closure.rst
 signoff-2,2026-12-20,signoff,0.045,0.0,0.012,0,0,74687,11224.2,57.1,4.6,whole sign-off PASS with --record at commit 43ba9c9; build from an empty folder,2026-12-20-closure.rst
+release-1.0,2026-12-21,signoff,0.045,0.0,0.012,0,0,74687,11224.2,57.1,4.6,make signoff --release from a fresh clone of 1c42886 (v1.0): PASS with nothing pending,2026-12-21-release.rst

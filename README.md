@@ -9,8 +9,11 @@ block is one flat level, `im2c`, in ASAP7 at 1.0 GHz, with about 64,000 synthesi
 
 ## Status
 
-This is release 1.0, tagged `v1.0`; [doc/release.rst](doc/release.rst) lists what it holds, its figures against the
-targets, its known weaknesses and the checksums of its GDS, LEF and Liberty views. The design is signed off: the sign-off command gave **SIGNOFF PASS** in both modes (`func`, `shift`) at the SS, TT
+Release 1.0 is commit `1c42886` (tag `v1.0`). [doc/release.rst](doc/release.rst) lists what it holds, its figures
+against the targets, its known weaknesses and the checksums of its GDS, LEF and Liberty views. Its release run, `make
+signoff` with `--release` from a fresh clone of that commit, gave **SIGNOFF PASS** with nothing pending, the same
+figures as below and the same checksums ([runs/2026-12-21-release.rst](runs/2026-12-21-release.rst)). The design is
+signed off: the sign-off command gave **SIGNOFF PASS** in both modes (`func`, `shift`) at the SS, TT
 and FF corners, with the frozen outline's `die_area_um2` goal among the passed checks, and our own scripts passed, on a
 build of every stage from an empty build folder at commit `43ba9c9` (run `signoff-2`, recorded in
 [runs/2026-12-20-closure.rst](runs/2026-12-20-closure.rst)). The RTL is frozen at commit `220603d`. Figures that rest
