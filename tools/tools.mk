@@ -18,11 +18,13 @@ RUN_STAGE = $(PNR_TOOL) -exit
 # simulation and equivalence
 SIMULATE = $(SIM_TOOL) sim
 PROVE = $(EQUIV_TOOL) --config
+EQUIV_SUMMARY = $(PYTHON) tools/equiv_summary.py
 
 # Equivalence of a netlist of the flow with the RTL. The checker refuses paths
 # through a link and inputs in its own folder, so it runs in the real build folder
 # with its inputs one folder below. Scan is held off and scan_out, which the RTL ties
-# low and the chains drive, is taken off both sides.
+# low and the chains drive, is taken off both sides. equiv_summary.py counts the
+# compare points of the report into summary.txt and fails unless every one is proved.
 # prove_netlist: folder, netlist, stages of synthesis
 define prove_netlist
 	@rm -rf $(1) && mkdir -p $(1)/in
@@ -47,7 +49,9 @@ define prove_netlist
 	  "budget_wall_s: 1800" \
 	  "threads: $(THREADS)" \
 	  "report_json: 'report.json'" > $(1)/job.yaml
-	cd $(1) && $(PROVE) job.yaml > run.log 2>&1 || (tail -5 run.log; exit 1)
+	cd $(1) && { $(PROVE) job.yaml > run.log 2>&1; echo $$? > status.txt; }
+	$(EQUIV_SUMMARY) $(1)/report.json --status "$$(cat $(1)/status.txt)" --out $(1)/summary.txt \
+	  || (tail -5 $(1)/run.log; exit 1)
 	@grep -h "Verdict" $(1)/run.log | sed 's/.*Verdict/Verdict/' | tee $(1)/verdict.txt
 endef
 space := $(subst ,, )
