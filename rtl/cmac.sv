@@ -2,7 +2,8 @@
 // Operands are registered in the issue cycle. Each real product is formed against the three bytes of
 // y, the bytes are summed into full products one stage later, and the signed complex combine follows in
 // a third stage. The product then enters either the streaming or the background accumulator pair,
-// which are separate registers.
+// which are separate registers. Each stage is clocked only behind a valid operation, and each
+// accumulator pair only when a product of its kind arrives.
 module cmac
   import im2c_pkg::*;
 #(
@@ -10,6 +11,7 @@ module cmac
 ) (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        test_enable,
 
   input  logic                        op_valid,
   input  logic                        op_stream,
@@ -46,7 +48,19 @@ module cmac
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each stage is clocked only when the stage before holds a valid operation. The
+  // registers of stages 1 to 3 have no enable of their own. Held between operations,
+  // they give the same products as registers clocked in every cycle.
+  logic operand_clk;
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (op_valid),
+    .test_enable (test_enable),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     if (op_valid) begin
       stream_0 <= op_stream;
       clear_0 <= op_clear;
@@ -78,7 +92,16 @@ module cmac
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic stage_1_clk;
+
+  clock_gate u_stage_1_gate (
+    .clk         (clk),
+    .enable      (valid_0),
+    .test_enable (test_enable),
+    .gated_clk   (stage_1_clk)
+  );
+
+  always_ff @(posedge stage_1_clk) begin
     rr_part[0] <= xr * $signed({1'b0, yr[7:0]});
     rr_part[1] <= xr * $signed({1'b0, yr[15:8]});
     rr_part[2] <= xr * $signed(yr[23:16]);
@@ -118,7 +141,16 @@ module cmac
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic stage_2_clk;
+
+  clock_gate u_stage_2_gate (
+    .clk         (clk),
+    .enable      (valid_1),
+    .test_enable (test_enable),
+    .gated_clk   (stage_2_clk)
+  );
+
+  always_ff @(posedge stage_2_clk) begin
     rr <= 48'(rr_part[0]) + (48'(rr_part[1]) <<< 8) + (48'(rr_part[2]) <<< 16);
     ii <= 48'(ii_part[0]) + (48'(ii_part[1]) <<< 8) + (48'(ii_part[2]) <<< 16);
     ri <= 48'(ri_part[0]) + (48'(ri_part[1]) <<< 8) + (48'(ri_part[2]) <<< 16);
@@ -155,7 +187,16 @@ module cmac
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic stage_3_clk;
+
+  clock_gate u_stage_3_gate (
+    .clk         (clk),
+    .enable      (valid_2),
+    .test_enable (test_enable),
+    .gated_clk   (stage_3_clk)
+  );
+
+  always_ff @(posedge stage_3_clk) begin
     product_re <= (rr ^ mask_rr) + (ii ^ mask_ii) + 48'({negate_rr & negate_ii, negate_rr ^ negate_ii});
     product_im <= (ri ^ mask_ri) + (ir ^ mask_ir) + 48'({negate_ri & negate_ir, negate_ri ^ negate_ir});
     stream_3 <= stream_2;
@@ -163,8 +204,20 @@ module cmac
   end
 
   // stage 4: accumulate
-  always_ff @(posedge clk) begin
-    if (valid_3 && !stream_3) begin
+  logic bg_write;
+  logic bg_clk;
+
+  assign bg_write = valid_3 && !stream_3;
+
+  clock_gate u_bg_gate (
+    .clk         (clk),
+    .enable      (bg_write),
+    .test_enable (test_enable),
+    .gated_clk   (bg_clk)
+  );
+
+  always_ff @(posedge bg_clk) begin
+    if (bg_write) begin
       if (clear_3) begin
         bg_acc_re <= product_re;
         bg_acc_im <= product_im;
@@ -176,8 +229,20 @@ module cmac
   end
 
   if (STREAMING) begin : g_streaming
-    always_ff @(posedge clk) begin
-      if (valid_3 && stream_3) begin
+    logic stream_write;
+    logic stream_clk;
+
+    assign stream_write = valid_3 && stream_3;
+
+    clock_gate u_stream_gate (
+      .clk         (clk),
+      .enable      (stream_write),
+      .test_enable (test_enable),
+      .gated_clk   (stream_clk)
+    );
+
+    always_ff @(posedge stream_clk) begin
+      if (stream_write) begin
         if (clear_3) begin
           stream_acc_re <= product_re;
           stream_acc_im <= product_im;

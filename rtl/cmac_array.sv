@@ -11,6 +11,7 @@ module cmac_array
 ) (
   input  logic                                    clk,
   input  logic                                    rst,
+  input  logic                                    test_enable,
 
   input  logic                                    strobe,
   input  logic                                    base_valid,
@@ -23,7 +24,7 @@ module cmac_array
   output logic signed [SAMPLE_WIDTH-1:0]          est_i,
   output logic signed [SAMPLE_WIDTH-1:0]          est_q,
 
-  output logic [3:0]                              bg_free_ahead,
+  output logic [4:0]                              bg_free_ahead,
   input  logic [NUM_UNITS-1:0]                    bg_issue,
   input  logic [NUM_UNITS-1:0]                    bg_conj,
   input  logic [NUM_UNITS-1:0]                    bg_neg,
@@ -62,14 +63,22 @@ module cmac_array
   assign slot = strobe_stage[RESERVED_OFFSET +: RESERVED_CYCLES];
   assign reserved = |slot;
 
-  for (genvar ahead = 0; ahead < 4; ahead++) begin : g_free_ahead
+  for (genvar ahead = 0; ahead < 5; ahead++) begin : g_free_ahead
     assign bg_free_ahead[ahead] = !(|strobe_stage[RESERVED_OFFSET - ahead +: RESERVED_CYCLES]);
   end
 
   // regressor delay line, newest first
   logic [NUM_DELAYS-1:0][BASE_WIDTH-1:0] delay_line;
+  logic                                  delay_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_delay_gate (
+    .clk         (clk),
+    .enable      (rst || base_valid),
+    .test_enable (test_enable),
+    .gated_clk   (delay_clk)
+  );
+
+  always_ff @(posedge delay_clk) begin
     if (rst) begin
       delay_line <= '0;
     end else if (base_valid) begin
@@ -157,6 +166,7 @@ module cmac_array
     ) u_cmac (
       .clk           (clk),
       .rst           (rst),
+      .test_enable   (test_enable),
       .op_valid      (op_valid),
       .op_stream     (op_stream),
       .op_clear      (op_clear),
@@ -196,7 +206,16 @@ module cmac_array
   assign {first_carry_im, first_sum_im} = carry_save(stream_acc_im[0], stream_acc_im[1], stream_acc_im[2]);
   assign {second_carry_im, second_sum_im} = carry_save(first_sum_im, first_carry_im, stream_acc_im[3]);
 
-  always_ff @(posedge clk) begin
+  logic tree_clk;
+
+  clock_gate u_tree_gate (
+    .clk         (clk),
+    .enable      (strobe_stage[EST_OFFSET - 2]),
+    .test_enable (test_enable),
+    .gated_clk   (tree_clk)
+  );
+
+  always_ff @(posedge tree_clk) begin
     if (strobe_stage[EST_OFFSET - 2]) begin
       {tree_carry_re, tree_sum_re} <= carry_save(second_sum_re, second_carry_re, ROUND_HALF);
       {tree_carry_im, tree_sum_im} <= carry_save(second_sum_im, second_carry_im, ROUND_HALF);

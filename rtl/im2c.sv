@@ -111,7 +111,7 @@ module im2c
   logic        swap_at_strobe;
 
   // background port
-  logic [3:0]                              bg_free_ahead;
+  logic [4:0]                              bg_free_ahead;
   logic [NUM_UNITS-1:0]                    bg_issue;
   logic [NUM_UNITS-1:0]                    bg_conj;
   logic [NUM_UNITS-1:0]                    bg_neg;
@@ -151,7 +151,7 @@ module im2c
   logic [3:0]  fill_now;
 
   // update control
-  logic [3:0]  grant_ahead;
+  logic [4:0]  grant_ahead;
   logic        capture_start;
   logic [9:0]  capture_tag;
   logic        capture_stop;
@@ -239,6 +239,7 @@ module im2c
   regs u_regs (
     .clk              (clk_core),
     .rst              (core_reset),
+    .test_enable      (scan_mode),
     .req              (host_req),
     .write            (host_write),
     .addr             (host_addr),
@@ -322,6 +323,7 @@ module im2c
   ) u_array (
     .clk           (clk_core),
     .rst           (core_reset),
+    .test_enable   (scan_mode),
     .strobe        (strobe),
     .base_valid    (base_valid),
     .base_word     (base_word),
@@ -347,7 +349,7 @@ module im2c
   tap_bank u_taps (
     .clk            (clk_core),
     .rst            (core_reset),
-    .test_enable    (scan_en),
+    .test_enable    (scan_mode),
     .sol_tap_we     (sol_tap_we),
     .sol_tap_idx    (sol_tap_idx),
     .sol_tap_re     (sol_tap_re),
@@ -475,6 +477,7 @@ module im2c
   snapshot u_snapshot (
     .clk           (clk_core),
     .rst           (core_reset),
+    .test_enable   (scan_mode),
     .capture_start (capture_start),
     .capture_tag   (capture_tag),
     .capture_stop  (capture_stop),
@@ -508,6 +511,7 @@ module im2c
   ) u_solver (
     .clk         (clk_core),
     .rst         (core_reset),
+    .test_enable (scan_mode),
     .start       (solve_start),
     .stop        (solve_stop),
     .load_shift  (load_shift),
@@ -548,76 +552,84 @@ module im2c
 
   // snapshot macros, south edge
   sram_256x64 u_tx_snap0 (
-    .clk  (clk_core),
-    .ce   (tx_snap_ce[0]),
-    .we   (tx_snap_we[0]),
-    .addr (tx_snap_addr[7:0]),
-    .wd   (tx_snap_wd[63:0]),
-    .rd   (tx_snap_rd[63:0])
+    .clk         (clk_core),
+    .test_enable (scan_mode),
+    .ce          (tx_snap_ce[0]),
+    .we          (tx_snap_we[0]),
+    .addr        (tx_snap_addr[7:0]),
+    .wd          (tx_snap_wd[63:0]),
+    .rd          (tx_snap_rd[63:0])
   );
 
   sram_256x64 u_tx_snap1 (
-    .clk  (clk_core),
-    .ce   (tx_snap_ce[1]),
-    .we   (tx_snap_we[1]),
-    .addr (tx_snap_addr[15:8]),
-    .wd   (tx_snap_wd[127:64]),
-    .rd   (tx_snap_rd[127:64])
+    .clk         (clk_core),
+    .test_enable (scan_mode),
+    .ce          (tx_snap_ce[1]),
+    .we          (tx_snap_we[1]),
+    .addr        (tx_snap_addr[15:8]),
+    .wd          (tx_snap_wd[127:64]),
+    .rd          (tx_snap_rd[127:64])
   );
 
   sram_256x64 u_tx_snap2 (
-    .clk  (clk_core),
-    .ce   (tx_snap_ce[2]),
-    .we   (tx_snap_we[2]),
-    .addr (tx_snap_addr[23:16]),
-    .wd   (tx_snap_wd[191:128]),
-    .rd   (tx_snap_rd[191:128])
+    .clk         (clk_core),
+    .test_enable (scan_mode),
+    .ce          (tx_snap_ce[2]),
+    .we          (tx_snap_we[2]),
+    .addr        (tx_snap_addr[23:16]),
+    .wd          (tx_snap_wd[191:128]),
+    .rd          (tx_snap_rd[191:128])
   );
 
   sram_256x64 u_tx_snap3 (
-    .clk  (clk_core),
-    .ce   (tx_snap_ce[3]),
-    .we   (tx_snap_we[3]),
-    .addr (tx_snap_addr[31:24]),
-    .wd   (tx_snap_wd[255:192]),
-    .rd   (tx_snap_rd[255:192])
+    .clk         (clk_core),
+    .test_enable (scan_mode),
+    .ce          (tx_snap_ce[3]),
+    .we          (tx_snap_we[3]),
+    .addr        (tx_snap_addr[31:24]),
+    .wd          (tx_snap_wd[255:192]),
+    .rd          (tx_snap_rd[255:192])
   );
 
   sram_256x64 u_rx_snap0 (
-    .clk  (clk_core),
-    .ce   (rx_snap_ce[0]),
-    .we   (rx_snap_we[0]),
-    .addr (rx_snap_addr[7:0]),
-    .wd   (rx_snap_wd[63:0]),
-    .rd   (rx_snap_rd[63:0])
+    .clk         (clk_core),
+    .test_enable (scan_mode),
+    .ce          (rx_snap_ce[0]),
+    .we          (rx_snap_we[0]),
+    .addr        (rx_snap_addr[7:0]),
+    .wd          (rx_snap_wd[63:0]),
+    .rd          (rx_snap_rd[63:0])
   );
 
   sram_256x64 u_rx_snap1 (
-    .clk  (clk_core),
-    .ce   (rx_snap_ce[1]),
-    .we   (rx_snap_we[1]),
-    .addr (rx_snap_addr[15:8]),
-    .wd   (rx_snap_wd[127:64]),
-    .rd   (rx_snap_rd[127:64])
+    .clk         (clk_core),
+    .test_enable (scan_mode),
+    .ce          (rx_snap_ce[1]),
+    .we          (rx_snap_we[1]),
+    .addr        (rx_snap_addr[15:8]),
+    .wd          (rx_snap_wd[127:64]),
+    .rd          (rx_snap_rd[127:64])
   );
 
   // matrix and factor macros, north edge
   sram_256x64 u_mat (
-    .clk  (clk_core),
-    .ce   (mat_ce),
-    .we   (mat_we),
-    .addr (mat_addr),
-    .wd   (mat_wd),
-    .rd   (mat_rd)
+    .clk         (clk_core),
+    .test_enable (scan_mode),
+    .ce          (mat_ce),
+    .we          (mat_we),
+    .addr        (mat_addr),
+    .wd          (mat_wd),
+    .rd          (mat_rd)
   );
 
   sram_256x64 u_fac (
-    .clk  (clk_core),
-    .ce   (fac_ce),
-    .we   (fac_we),
-    .addr (fac_addr),
-    .wd   (fac_wd),
-    .rd   (fac_rd)
+    .clk         (clk_core),
+    .test_enable (scan_mode),
+    .ce          (fac_ce),
+    .we          (fac_we),
+    .addr        (fac_addr),
+    .wd          (fac_wd),
+    .rd          (fac_rd)
   );
 
 endmodule

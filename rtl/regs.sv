@@ -4,10 +4,12 @@
 // answer by toggling ack together with rdata and error. core_down is set by
 // reset and stays set until the bridge echoes it on down_seen. No request is
 // taken meanwhile, and when the echo arrives the bridge has cleared req, so
-// ack is cleared to match it.
+// ack is cleared to match it. The registers that only a transfer loads are
+// clocked only at reset and while a transfer is taken or executed.
 module regs (
     input  logic         clk,
     input  logic         rst,
+    input  logic         test_enable,
     input  logic         req,
     input  logic         write,
     input  logic [11:2]  addr,
@@ -121,6 +123,16 @@ module regs (
     // request
     assign take = req_sync != ack && !core_down && !busy;
 
+    // transfer clock
+    logic host_clk;
+
+    clock_gate u_host_gate (
+        .clk         (clk),
+        .enable      (rst || take || busy),
+        .test_enable (test_enable),
+        .gated_clk   (host_clk)
+    );
+
     always_ff @(posedge clk) begin
         if (rst) begin
             busy <= 1'b0;
@@ -131,7 +143,7 @@ module regs (
 
     // The bridge holds these fields from its req change until ack answers,
     // and take follows the synchronized req, so they are stable here.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge host_clk) begin
         if (take) begin
             op_write <= write;
             op_addr  <= addr;
@@ -208,7 +220,7 @@ module regs (
 
     // rdata and error are left out of reset, so a core reset never changes
     // them while the bridge may be sampling an answer.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge host_clk) begin
         if (busy) begin
             rdata <= read_value;
             error <= decode_error || refused;
@@ -216,7 +228,7 @@ module regs (
     end
 
     // configuration
-    always_ff @(posedge clk) begin
+    always_ff @(posedge host_clk) begin
         if (rst) begin
             cancel_en   <= 1'b1;
             auto_update <= 1'b0;
@@ -276,7 +288,7 @@ module regs (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge host_clk) begin
         if (write_now && tap_page_shadow) begin
             sw_tap_idx <= tap_index;
             sw_tap_re  <= tap_imag ? shadow_re_word[tap_index] : op_wdata[23:0];

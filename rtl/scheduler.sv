@@ -14,8 +14,8 @@ module scheduler (
   input  logic       cmd_update_abort,
   input  logic       cmd_swap_taps,
   input  logic       auto_update,
-  input  logic [3:0] bg_free_ahead,
-  output logic [3:0] grant_ahead,
+  input  logic [4:0] bg_free_ahead,
+  output logic [4:0] grant_ahead,
   output logic       capture_start,
   output logic [9:0] capture_tag,
   output logic       capture_stop,
@@ -44,7 +44,7 @@ module scheduler (
   assign swap_at_strobe = boundary && swap_pending;
   assign update_busy = (state == ARMED) || (state == CAPTURE) || (state == SOLVE);
   assign swap_pending = (state == SWAP) || software_swap;
-  assign grant_ahead = (state == SOLVE) ? bg_free_ahead : 4'd0;
+  assign grant_ahead = (state == SOLVE) ? bg_free_ahead : 5'd0;
 
   // a restart of the stream breaks the pairing of a capture
   assign capture_abort = cmd_update_abort || stream_start || !running || capture_error;

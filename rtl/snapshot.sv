@@ -3,10 +3,12 @@
 // taken by tag from that strobe on: base word n goes to tx macro n mod 4 at address n/4, and
 // receive words go two to a word, pair m to rx macro m mod 2 at address m/2. The three base words
 // before the first sample stay in registers. A read of step n returns the base words of samples
-// n to n-3 and y[n] three cycles later.
+// n to n-3 and y[n] three cycles later. The history, the macro port registers and the read
+// data registers are clocked only in the cycles that load them.
 module snapshot (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
   input  logic         capture_start,
   input  logic [9:0]   capture_tag,
   input  logic         capture_stop,
@@ -143,7 +145,16 @@ module snapshot (
   // The history runs on every base word and is copied at the first sample.
   // A capture can be armed only a few strobes before its boundary, so the
   // words before it must already be at hand then.
-  always_ff @(posedge clk) begin
+  logic history_clk;
+
+  clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (rst || base_valid),
+    .test_enable (test_enable),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
     if (rst) begin
       history <= '{default: '0};
       previous <= '{default: '0};
@@ -156,12 +167,6 @@ module snapshot (
       if (base_match && base_armed) begin
         previous <= history;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (y_match && !y_count[0]) begin
-      y_even <= snap_y;
     end
   end
 
@@ -194,30 +199,60 @@ module snapshot (
           if (base_count[1:0] == 2'(macro)) begin
             tx_snap_ce[macro] <= 1'b1;
             tx_snap_we[macro] <= 1'b1;
-            tx_snap_addr[8 * macro +: 8] <= base_count[9:2];
           end
         end
-        tx_write_data <= base_word;
       end else if (read_en) begin
         tx_snap_ce <= tx_read;
-        for (int macro = 0; macro < 4; macro++) begin
-          tx_snap_addr[8 * macro +: 8] <= tx_address[macro];
-        end
       end
       if (y_match && y_count[0]) begin
         for (int macro = 0; macro < 2; macro++) begin
           if (y_count[1] == 1'(macro)) begin
             rx_snap_ce[macro] <= 1'b1;
             rx_snap_we[macro] <= 1'b1;
-            rx_snap_addr[8 * macro +: 8] <= y_count[9:2];
           end
         end
-        rx_write_data <= {y_even, snap_y};
       end else if (read_en) begin
         rx_snap_ce <= rx_read;
-        for (int macro = 0; macro < 2; macro++) begin
-          rx_snap_addr[8 * macro +: 8] <= rx_address[macro];
+      end
+    end
+  end
+
+  // addresses and write data
+  logic port_clk;
+
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (base_match || y_match || read_en),
+    .test_enable (test_enable),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    if (base_match) begin
+      for (int macro = 0; macro < 4; macro++) begin
+        if (base_count[1:0] == 2'(macro)) begin
+          tx_snap_addr[8 * macro +: 8] <= base_count[9:2];
         end
+      end
+      tx_write_data <= base_word;
+    end else if (read_en) begin
+      for (int macro = 0; macro < 4; macro++) begin
+        tx_snap_addr[8 * macro +: 8] <= tx_address[macro];
+      end
+    end
+    if (y_match && !y_count[0]) begin
+      y_even <= snap_y;
+    end
+    if (y_match && y_count[0]) begin
+      for (int macro = 0; macro < 2; macro++) begin
+        if (y_count[1] == 1'(macro)) begin
+          rx_snap_addr[8 * macro +: 8] <= y_count[9:2];
+        end
+      end
+      rx_write_data <= {y_even, snap_y};
+    end else if (read_en) begin
+      for (int macro = 0; macro < 2; macro++) begin
+        rx_snap_addr[8 * macro +: 8] <= rx_address[macro];
       end
     end
   end
@@ -236,7 +271,16 @@ module snapshot (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      ((|tx_read_delay) || (|rx_read_delay)),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     for (int macro = 0; macro < 4; macro++) begin
       if (tx_read_delay[macro]) begin
         tx_data[macro] <= tx_snap_rd[64 * macro +: 64];

@@ -3,18 +3,20 @@
 // bound every entry and fix the block exponents. Each later pass reads the snapshot once in
 // background slots, one entry per unit (two real entries when packed), and every entry is
 // normalized as it leaves its accumulator and written to u_mat. The factor engine then solves
-// with unit 0 and writes the taps to the shadow bank.
+// with unit 0 and writes the taps to the shadow bank. The solver's clock runs only while it
+// is busy and for a few cycles after, until its pipelines have drained.
 module solver #(
   parameter int NUM_UNITS = 4,
   parameter int BG_LATENCY = 4
 ) (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      test_enable,
   input  logic                      start,
   input  logic                      stop,
   input  logic [4:0]                load_shift,
   input  logic [23:0]               pivot_min,
-  input  logic [3:0]                grant_ahead,
+  input  logic [4:0]                grant_ahead,
   output logic                      snap_read,
   output logic [10:0]               snap_index,
   input  logic [255:0]              snap_words,
@@ -176,6 +178,33 @@ module solver #(
 
   assign busy = (state != IDLE);
 
+  // solver clock
+  // After the state machine returns to IDLE the array can still deliver a product
+  // (BG_LATENCY), and the readout and the macro ports need a few cycles more, so the
+  // clock runs on for DRAIN_CYCLES. It stops only with every pipeline empty.
+  localparam int DRAIN_CYCLES = 16;
+
+  logic       solver_clk;
+  logic       clock_on;
+  logic [4:0] drain_count;
+
+  always_ff @(posedge clk) begin
+    if (rst || start || busy) begin
+      drain_count <= 5'(DRAIN_CYCLES);
+    end else if (drain_count != 5'd0) begin
+      drain_count <= drain_count - 5'd1;
+    end
+  end
+
+  assign clock_on = rst || start || stop || busy || (drain_count != 5'd0);
+
+  clock_gate u_solver_gate (
+    .clk         (clk),
+    .enable      (clock_on),
+    .test_enable (test_enable),
+    .gated_clk   (solver_clk)
+  );
+
   // pass table lookup
   assign table_index = bound_pass ? 7'(unit_count) : slot_base + 7'(unit_count);
 
@@ -194,12 +223,13 @@ module solver #(
     .dest_im (table_dest_im)
   );
 
-  // The snapshot is read every cycle and a read is kept when the slot three cycles on is free,
-  // else it is read again. The operands are then registered before the array, which keeps the
-  // snapshot macros and the array a full cycle apart with the three-cycle grant of the contract.
+  // The snapshot is read only where the slot four cycles on is free, and the read is kept
+  // when that slot is still granted in the next cycle, else it is read again. The operands
+  // are then registered before the array, which keeps the snapshot macros and the array a
+  // full cycle apart with the three-cycle grant of the contract.
   assign commit = (state == RUN) && read_pending && grant_ahead[3];
   assign step_next = commit ? step + 11'sd1 : step;
-  assign snap_read = (state == RUN) && (step_next <= 11'sd1023);
+  assign snap_read = (state == RUN) && (step_next <= 11'sd1023) && grant_ahead[4];
   assign snap_index = step_next;
 
   always_comb begin
@@ -241,7 +271,17 @@ module solver #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // operand registers, clocked only for a kept read
+  logic operand_clk;
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (commit_delay[1]),
+    .test_enable (test_enable),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     if (commit_delay[1]) begin
       for (int unit = 0; unit < NUM_UNITS; unit++) begin
         operand_xr[unit] <= components[cfg_xr[unit]];
@@ -271,14 +311,14 @@ module solver #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge solver_clk) begin
     ro_in_re <= bg_acc_re[48 * readout_unit +: 48];
     ro_in_im <= bg_acc_im[48 * readout_unit +: 48];
     ro_in_shift <= readout_shift;
     ro_in_tag <= readout_tag;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge solver_clk) begin
     if (rst) begin
       ro_in_valid <= 1'b0;
     end else begin
@@ -289,7 +329,7 @@ module solver #(
   solver_readout #(
     .TAG_WIDTH (15)
   ) u_readout (
-    .clk       (clk),
+    .clk       (solver_clk),
     .rst       (rst),
     .in_valid  (ro_in_valid),
     .in_re     (ro_in_re),
@@ -303,13 +343,13 @@ module solver #(
   );
 
   // u_mat read data, held from the cycle after a read
-  always_ff @(posedge clk) begin
+  always_ff @(posedge solver_clk) begin
     if (mat_read_delay) begin
       mat_data <= mat_rd;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge solver_clk) begin
     if (rst) begin
       mat_ce <= 1'b0;
       mat_we <= 1'b0;
@@ -338,7 +378,7 @@ module solver #(
   end
 
   // pass sequence
-  always_ff @(posedge clk) begin
+  always_ff @(posedge solver_clk) begin
     if (rst || stop) begin
       state <= IDLE;
       read_pending <= 1'b0;
@@ -496,7 +536,7 @@ module solver #(
   solver_factor #(
     .BG_LATENCY (BG_LATENCY)
   ) u_factor (
-    .clk             (clk),
+    .clk             (solver_clk),
     .rst             (rst),
     .start           (factor_start),
     .stop            (stop),

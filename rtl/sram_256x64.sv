@@ -1,6 +1,9 @@
 // Single-port SRAM, 256 words of 64 bits; rd is valid only in the cycle after a read
+// The macro's clock runs only in cycles with ce high. Its clock pin draws most of the
+// macro's power on every edge, whether or not the macro is enabled.
 module sram_256x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -8,8 +11,17 @@ module sram_256x64 (
   output logic [63:0] rd
 );
 
+  logic macro_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x64 u_ram (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

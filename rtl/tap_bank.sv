@@ -1,8 +1,9 @@
 // Active and shadow taps of the streaming estimate.
 // The solver and software write the shadow bank. A swap pulse in the boundary strobe's cycle S
 // copies the shadow bank into the active bank at the end of S+7, just before the array first
-// reads the taps of that strobe, so strobes from the boundary on use the new taps. The active
-// bank changes only at reset and at a copy, so its clock is gated off at all other times.
+// reads the taps of that strobe, so strobes from the boundary on use the new taps. Each bank
+// is clocked only in the cycles that can change it: the shadow bank at reset and at a write,
+// the active bank at reset and at a copy.
 module tap_bank
   import im2c_pkg::*;
 (
@@ -44,7 +45,16 @@ module tap_bank
   assign swap_busy = |swap_stage;
 
   // shadow bank, the solver before software
-  always_ff @(posedge clk) begin
+  logic shadow_clk;
+
+  clock_gate u_shadow_gate (
+    .clk         (clk),
+    .enable      (rst | sol_tap_we | sw_tap_we),
+    .test_enable (test_enable),
+    .gated_clk   (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
     if (rst) begin
       shadow_re <= '0;
       shadow_im <= '0;

@@ -64,4 +64,16 @@ check solver "+test=workload +rx_phase_ps=2000" unit_count_zero_outside_config \
 check rsqrt "+test=workload +rx_phase_ps=2000" operand_select_stable_in_wait \
     "s/wait_count <= wait_count + 3'd1;/wait_count <= wait_count + 3'd1;\n          if (step == 2'd2) y <= y_next;/"
 
+# snapshot read every cycle of a pass, as before the reads followed the free slots
+check solver "+test=workload +rx_phase_ps=2000" snapshot_read_kept \
+    "s/(step_next <= 11'sd1023) \&\& grant_ahead\[4\];/(step_next <= 11'sd1023);/"
+
+# solver clock stopped as the solve ends, before its pipelines drain
+check solver "+test=workload +rx_phase_ps=2000" solver_clock_stops_at_rest \
+    "s/localparam int DRAIN_CYCLES = 16;/localparam int DRAIN_CYCLES = 0;/"
+
+# test enable inverted at the cell, so every gate stays open in functional mode
+check clock_gate "+test=host +rx_phase_ps=2000" gate_passes_its_enable \
+    "s/\.SE   (test_enable),/.SE   (!test_enable),/"
+
 [ "$failures" -eq 0 ]

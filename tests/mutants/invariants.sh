@@ -36,7 +36,8 @@ run workload +test=workload +rx_phase_ps=2000
 run host +test=host +rx_phase_ps=2000
 
 # Each invariant must have been judged in some cycles, or its pass says nothing.
-for invariant in software_swap_only_in_idle unit_count_zero_outside_config operand_select_stable_in_wait; do
+for invariant in software_swap_only_in_idle unit_count_zero_outside_config operand_select_stable_in_wait \
+    snapshot_read_kept solver_clock_stops_at_rest gate_passes_its_enable; do
     cycles=$(sed -n "s/^INVARIANT $invariant, cycles checked: //p" "$build"/*.log | sort -n | tail -1)
     broken=$(cat "$build"/*.log | grep -c "Scope: .*\.$invariant\$" || true)
     if [ "$broken" -gt 0 ]; then

@@ -8,7 +8,7 @@ module solver_cmac_stub #(
   input  logic                    clk,
   input  logic                    rst,
   input  logic                    strobe,
-  output logic [3:0]              bg_free_ahead,
+  output logic [4:0]              bg_free_ahead,
   input  logic [NUM_UNITS-1:0]    bg_issue,
   input  logic [24*NUM_UNITS-1:0] bg_xr,
   input  logic [24*NUM_UNITS-1:0] bg_xi,
@@ -28,7 +28,7 @@ module solver_cmac_stub #(
   logic [47:0] pipe_im [NUM_UNITS][BG_LATENCY-1];
   int          issues;
 
-  assign bg_free_ahead = ~reserved[3:0];
+  assign bg_free_ahead = ~reserved[4:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -1,3 +1,5 @@
+rtl/clock_gate.sv
+tests/unit/tx_clock_gate_cell.sv
 rtl/rsqrt.sv
 rtl/solver_readout.sv
 rtl/solver_slot_table.sv

@@ -38,8 +38,8 @@ module solver_tb;
   logic        stream_start;
   logic        cmd_update_start;
   logic        cmd_update_abort;
-  logic [3:0]  bg_free_ahead;
-  logic [3:0]  grant_ahead;
+  logic [4:0]  bg_free_ahead;
+  logic [4:0]  grant_ahead;
   logic        capture_start;
   logic [9:0]  capture_tag;
   logic        capture_stop;
@@ -186,6 +186,7 @@ module solver_tb;
   snapshot u_snapshot (
     .clk           (clk),
     .rst           (rst),
+    .test_enable   (1'b0),
     .capture_start (capture_start),
     .capture_tag   (capture_tag),
     .capture_stop  (capture_stop),
@@ -219,6 +220,7 @@ module solver_tb;
   ) u_solver (
     .clk         (clk),
     .rst         (rst),
+    .test_enable (1'b0),
     .start       (solve_start),
     .stop        (solve_stop),
     .load_shift  (params[0][4:0]),

@@ -43,7 +43,7 @@ module tx_stream_tb;
   logic [NUM_UNITS-1:0][TAP_WIDTH-1:0] bg_yi;
   logic [NUM_UNITS-1:0][ACC_WIDTH-1:0] bg_acc_re;
   logic [NUM_UNITS-1:0][ACC_WIDTH-1:0] bg_acc_im;
-  logic [3:0]                          bg_free_ahead;
+  logic [4:0]                          bg_free_ahead;
 
   logic                           strobe;
   logic                           strobe_sub;
@@ -127,6 +127,7 @@ module tx_stream_tb;
   ) u_array (
     .clk           (clk),
     .rst           (rst),
+    .test_enable   (1'b0),
     .strobe        (strobe),
     .base_valid    (base_valid),
     .base_word     (base_word),
@@ -239,8 +240,8 @@ module tx_stream_tb;
     compare(cycle, "est_i", 128'(est_i), 128'(value[at + 1 +: 16]));
     compare(cycle, "est_q", 128'(est_q), 128'(value[at + 17 +: 16]));
     at += 33;
-    compare(cycle, "bg_free_ahead", 128'(bg_free_ahead), 128'(value[at +: 4]));
-    at += 4;
+    compare(cycle, "bg_free_ahead", 128'(bg_free_ahead), 128'(value[at +: 5]));
+    at += 5;
     compare(cycle, "swap_busy", 128'(swap_busy), 128'(value[at]));
     at += 1;
     for (int unit = 0; unit < MAX_UNITS; unit++) begin

@@ -313,10 +313,10 @@ def build(seed, units, length):
             counts["est"] += 1
         counts["drop"] += int("drop" in event)
 
-        free = 0xF
+        free = 0x1F
         first = span_of[cycle]
         if first is not None and not in_reset:
-            for j in range(4):
+            for j in range(5):
                 if cycle + j in reserved_in_span.get(first, ()):
                     free &= ~(1 << j)
 
@@ -333,7 +333,7 @@ def build(seed, units, length):
         exp.add("est" in event, 1)
         exp.add(held_est[0], 16)
         exp.add(held_est[1], 16)
-        exp.add(free, 4)
+        exp.add(free, 5)
         exp.add(swap_busy[cycle], 1)
         for unit in range(MAX_UNITS):
             value = acc_expected[unit][cycle] if unit < units else None
