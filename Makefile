@@ -118,9 +118,14 @@ $(BUILD)/stamps/3_2: FORCE | $(BUILD)/3_1_scan_stitch.odb
 $(BUILD)/3_2_place.odb: $(BUILD)/stamps/3_2 | $(BUILD)/3_1_scan_stitch.odb
 	$(call run_stage,3_2_place,flow/place.tcl)
 
-$(BUILD)/stamps/4_1: FORCE | $(BUILD)/3_2_place.odb
-	$(call stamp,$(BUILD)/3_2_place.odb flow/cts.tcl flow/checks.tcl $(FLOW_COMMON),$(FLOW_VARS))
-$(BUILD)/4_1_cts.odb: $(BUILD)/stamps/4_1 | $(BUILD)/3_2_place.odb
+$(BUILD)/stamps/3_3: FORCE | $(BUILD)/3_2_place.odb
+	$(call stamp,$(BUILD)/3_2_place.odb flow/spares.tcl flow/checks.tcl $(FLOW_COMMON),$(FLOW_VARS))
+$(BUILD)/3_3_spares.odb: $(BUILD)/stamps/3_3 | $(BUILD)/3_2_place.odb
+	$(call run_stage,3_3_spares,flow/spares.tcl)
+
+$(BUILD)/stamps/4_1: FORCE | $(BUILD)/3_3_spares.odb
+	$(call stamp,$(BUILD)/3_3_spares.odb flow/cts.tcl flow/checks.tcl $(FLOW_COMMON),$(FLOW_VARS))
+$(BUILD)/4_1_cts.odb: $(BUILD)/stamps/4_1 | $(BUILD)/3_3_spares.odb
 	$(call run_stage,4_1_cts,flow/cts.tcl)
 
 $(BUILD)/stamps/5_1: FORCE | $(BUILD)/4_1_cts.odb
@@ -230,6 +235,26 @@ pin-table: $(VIEWS)/$(DESIGN_TOP).lef scripts/pin_table.py
 	  || (rm -f doc/pins.rst.new; exit 1)
 	mv doc/pins.rst.new doc/pins.rst
 
+# The outline and every pin shape of the abstract must stay exactly those of release
+# 1.0. pin-shapes-selftest passes only when the check fails on a copy of the abstract
+# with haddr[0] moved 0.1 um along the north edge, and on a copy without haddr[0].
+PIN_SHAPES_REFERENCE := tests/cases/pin_shapes_1_0.tsv
+PIN_SHAPES_CHECK := $(BUILD)/pin_shapes
+PIN_SHAPES = $(PYTHON) scripts/pin_shapes.py --macro $(DESIGN_TOP)
+.PHONY: pin-shapes pin-shapes-selftest
+
+pin-shapes: $(VIEWS)/$(DESIGN_TOP).lef scripts/pin_shapes.py
+	$(PIN_SHAPES) $(VIEWS)/$(DESIGN_TOP).lef --reference $(PIN_SHAPES_REFERENCE)
+
+pin-shapes-selftest: $(VIEWS)/$(DESIGN_TOP).lef scripts/pin_shapes.py
+	rm -rf $(PIN_SHAPES_CHECK) && mkdir -p $(PIN_SHAPES_CHECK)
+	$(PIN_SHAPES) $(VIEWS)/$(DESIGN_TOP).lef --copy $(PIN_SHAPES_CHECK)/moved_pin.lef --shift-pin 'haddr[0]:0.1'
+	! $(PIN_SHAPES) $(PIN_SHAPES_CHECK)/moved_pin.lef --reference $(PIN_SHAPES_REFERENCE) > $(PIN_SHAPES_CHECK)/moved_pin.txt
+	grep -q '^FAIL pin haddr\[0\]: input signal M5 .* of the LEF is not in the reference' $(PIN_SHAPES_CHECK)/moved_pin.txt
+	$(PIN_SHAPES) $(VIEWS)/$(DESIGN_TOP).lef --copy $(PIN_SHAPES_CHECK)/lost_pin.lef --drop-pin 'haddr[0]'
+	! $(PIN_SHAPES) $(PIN_SHAPES_CHECK)/lost_pin.lef --reference $(PIN_SHAPES_REFERENCE) > $(PIN_SHAPES_CHECK)/lost_pin.txt
+	grep -q '^FAIL pin haddr\[0\]: in the reference, not in the LEF' $(PIN_SHAPES_CHECK)/lost_pin.txt
+
 # own measurements on the final layout: clock trees and receive lanes at SS and FF
 MEASURE := $(BUILD)/measure
 $(MEASURE)/sinks_%.tsv: $(BUILD)/6_final.odb scripts/clock_lanes.tcl
@@ -255,6 +280,7 @@ worst-paths: $(BUILD)/6_final.odb scripts/worst_paths.tcl
 
 floorplan: $(BUILD)/2_3_scan_swap.odb
 place: $(BUILD)/3_2_place.odb
+spares: $(BUILD)/3_3_spares.odb
 cts: $(BUILD)/4_1_cts.odb
 grt: $(BUILD)/5_2_shift_hold.odb
 route: $(BUILD)/5_4_fill.odb
@@ -282,12 +308,12 @@ $(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.
 # The folder is given as the shell sees it, since the checker refuses a path through
 # the build link and make can only resolve it once the folder exists.
 $(BUILD)/stamps/equiv: FORCE | $(BUILD)/3_2_place.odb
-	$(call stamp,$(BUILD)/3_2_place.v $(RTL_FILES) tools/tools.mk,THREADS SS_LIBS)
+	$(call stamp,$(BUILD)/3_2_place.v $(RTL_FILES) tools/tools.mk tools/equiv_summary.py,THREADS SS_LIBS)
 $(BUILD)/equiv/verdict.txt: $(BUILD)/stamps/equiv $(BUILD)/3_2_place.odb
 	$(call prove_netlist,$$(realpath -m $(BUILD))/equiv,$(BUILD)/3_2_place.v,$(SYNTH_DIR)/stages)
 
 $(BUILD)/stamps/equiv_final: FORCE | $(BUILD)/6_final.odb
-	$(call stamp,$(BUILD)/6_final.v $(RTL_FILES) tools/tools.mk,THREADS SS_LIBS)
+	$(call stamp,$(BUILD)/6_final.v $(RTL_FILES) tools/tools.mk tools/equiv_summary.py,THREADS SS_LIBS)
 $(BUILD)/equiv_final/verdict.txt: $(BUILD)/stamps/equiv_final $(BUILD)/6_final.odb
 	$(call prove_netlist,$$(realpath -m $(BUILD))/equiv_final,$(BUILD)/6_final.v,$(SYNTH_DIR)/stages)
 
@@ -332,6 +358,51 @@ final-checks: $(BUILD)/6_final.def
 	$(PYTHON) scripts/check_floorplan.py --routed $(BUILD)/6_final.def flow/settings.tcl
 	@! grep -q "^FAIL" $(BUILD)/reports/final_checks.txt
 
+# power tables of the power document
+# gate-table counts the registers and macros behind each clock gate of the routed
+# netlist. power-table sets the power by unit of the sign-off run beside that of an
+# earlier run, whose power/instances.tsv POWER_BEFORE names.
+POWER_BEFORE ?=
+POWER_BEFORE_LABEL ?= release 1.0
+POWER_AFTER_LABEL ?= this build
+.PHONY: gate-table power-table
+
+gate-table: $(BUILD)/6_final.v scripts/gate_table.py
+	$(PYTHON) scripts/gate_table.py $(BUILD)/6_final.v --run "$(POWER_AFTER_LABEL)" > doc/gates.rst.new \
+	  || (rm -f doc/gates.rst.new; exit 1)
+	mv doc/gates.rst.new doc/gates.rst
+
+power-table: scripts/power_table.py
+	test -n "$(POWER_BEFORE)"
+	$(PYTHON) scripts/power_table.py --before $(POWER_BEFORE) --before-label "$(POWER_BEFORE_LABEL)" \
+	  --after $(SIGNOFF_OUT)/power/instances.tsv --after-label "$(POWER_AFTER_LABEL)" \
+	  --limits signoff/im2c.limits.toml > doc/power_units.rst.new || (rm -f doc/power_units.rst.new; exit 1)
+	mv doc/power_units.rst.new doc/power_units.rst
+
+# spare cells
+# spare-check holds the final layout to the list of spares that the spare stage
+# wrote, and spare-table also writes their table into doc/spares.rst. spare-selftest
+# passes only when the check reports a copy of the layout that lost a spare and a
+# copy in which a spare drives a net.
+SPARE_DEF ?= $(BUILD)/6_final.def
+SPARE_WORK ?= $(BUILD)/spares_check
+SPARE_CHECK = $(PYTHON) scripts/spare_table.py $(SPARE_DEF) flow/settings.tcl --spares $(BUILD)/spares.tsv \
+  --chains $(BUILD)/scan_chains.tsv
+.PHONY: spares spare-check spare-table spare-selftest
+
+spare-check: $(SPARE_DEF)
+	$(SPARE_CHECK)
+
+spare-table: $(SPARE_DEF)
+	$(SPARE_CHECK) --table doc/spares.rst
+
+spare-selftest: $(SPARE_DEF)
+	rm -rf $(SPARE_WORK)
+	! $(SPARE_CHECK) --drop spare_nand2_0 --work $(SPARE_WORK)/dropped > /dev/null
+	grep -q "^FAIL spare_nand2_0 is missing" $(SPARE_WORK)/dropped/report.txt
+	! $(SPARE_CHECK) --connect spare_inv_0 --work $(SPARE_WORK)/connected > /dev/null
+	grep -q "^FAIL spare_inv_0 output Y drives " $(SPARE_WORK)/connected/report.txt
+
 # The flow as CI runs it: through placement, with the placement checks, the
 # floorplan and scan targets and the equivalence of the placed netlist.
 ci-flow: place equiv
@@ -353,12 +424,27 @@ ci:
 # target fails at the end if any step did. The results stand in SIGNOFF_RESULTS.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_RESULTS := $(BUILD)/signoff_results.txt
-SIGNOFF_STEPS := final views check-views views-selftest picture signoff-run measure final-checks scan-shift reset-check dft-selftest invariants
+SIGNOFF_STEPS := final equiv-final views check-views views-selftest pin-shapes pin-shapes-selftest picture \
+  signoff-run power-streaming measure final-checks spare-check spare-selftest scan-shift reset-check dft-selftest \
+  invariants
 
 # SIGNOFF_FLAGS takes --record, to renew runs/signoff.csv, or --release.
 SIGNOFF_FLAGS ?=
 signoff-run: $(BUILD)/6_final.gds
 	signoff run signoff/im2c.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+# power of the stream alone, in the window that signoff/im2c-streaming.toml sets after
+# the workload's tap updates
+STREAMING_OUT := $(BUILD)/signoff_streaming
+STREAMING_FIGURES := power_mw internal_power_mw switching_power_mw leakage_power_mw clock_power_mw \
+  sequential_power_mw combinational_power_mw macro_power_mw workload_ns workload_energy_nj
+.PHONY: power-streaming
+
+power-streaming: $(BUILD)/6_final.gds
+	signoff run signoff/im2c-streaming.toml --only power -D build=$(BUILD) -j $(THREADS) --out $(STREAMING_OUT)
+	@$(PYTHON) -c "import json, sys; figures = json.load(open(sys.argv[1]))['figures']; \
+	  print('\n'.join(f'{name} {figures[name]:.3f}' for name in sys.argv[2:]))" \
+	  $(STREAMING_OUT)/report.json $(STREAMING_FIGURES)
 
 signoff:
 	$(MAKE) --no-print-directory clean

@@ -1,40 +1,14 @@
 # Clock trees, then setup and hold repair at both corners on the built trees
 source flow/settings.tcl
-load_corners $build/3_2_place.odb 0
+load_corners $build/3_3_spares.odb 0
 set_routing_layers -signal $signal_layers -clock $clock_min_layer-$max_signal_layer
 set_wire_rc -clock -layer $clock_wire_layer
 
 set block [ord::get_db_block]
 
-# macro clock pins off the tree
-# The tree builder would put the eight SRAMs on a macro tree of their own, clocked
-# well before their flops. Each is taken off and remembers the nearest flop on its
-# clock, which stands in the channel beside the macro.
-set macro_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set pin [$inst findITerm $macro_clock_pin]
-  lassign [$pin getAvgXY] ok x y
-  set nearest NULL
-  set best inf
-  foreach iterm [[$pin getNet] getITerms] {
-    set flop [$iterm getInst]
-    if {[[$iterm getMTerm] getName] ne "CLK" || ![[$flop getMaster] isSequential]} {
-      continue
-    }
-    lassign [$flop getLocation] flop_x flop_y
-    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-    if {$distance < $best} {
-      set nearest $iterm
-      set best $distance
-    }
-  }
-  lappend macro_pins $pin $nearest
-  $pin disconnect
-}
-
+# The eight SRAMs are clocked through their own clock gates, which stand beside
+# their clock pins and are sinks of the register tree like the flops in the
+# channels, so the tree builder balances them with those flops.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -apply_ndr none
 
@@ -87,32 +61,6 @@ foreach pin $capture_pins {
   }
 }
 
-# macro clock pins on the register tree
-# A fakeram clock pin loads 25 fF, as much as a whole leaf of flops, so each macro
-# gets a leaf buffer of its own beside its pin. The buffer is a copy of the leaf
-# that clocks the nearest flop and hangs on the same branch, so the macro sits at
-# the depth and about the latency of its flops.
-foreach {pin flop_pin} $macro_pins {
-  set leaf [[[$flop_pin getNet] getFirstOutput] getInst]
-  set branch [[$leaf findITerm A] getNet]
-  set name [[$pin getInst] getName]
-  set buffer [odb::dbInst_create $block [$leaf getMaster] "clkbuf_macro_[string map {. _} $name]"]
-  set net [odb::dbNet_create $block "clknet_macro_[string map {. _} $name]"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $branch
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  lassign [$pin getAvgXY] ok x y
-  set macro_box [[$pin getInst] getBBox]
-  if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-    set x [expr {[$macro_box xMin] - [[$buffer getMaster] getWidth]}]
-  } else {
-    set x [$macro_box xMax]
-  }
-  $buffer setLocation $x [expr {$y - [[$buffer getMaster] getHeight] / 2}]
-  $buffer setPlacementStatus PLACED
-  puts "$name clocked from [$branch getName] beside [[$flop_pin getInst] getName]"
-}
 detailed_placement
 
 # constraints again on the built trees

@@ -54,6 +54,22 @@ set scan_out_gate AND2x2_ASAP7_75t_R
 set place_density 0.62
 set place_seed 1
 
+# spare cells
+# About 1% of the logic cells stand by for a metal-only fix, as kind, master and
+# share in percent. The library has no 2:1 mux, so an AO22 spare with an inverter
+# spare beside it serves as one. Every input is tied low and every output is open.
+set spare_fraction 0.01
+set spare_mix {nand2 NAND2x1_ASAP7_75t_R 16 nor2 NOR2x1_ASAP7_75t_R 16 inv INVx1_ASAP7_75t_R 14 \
+  buf BUFx2_ASAP7_75t_R 10 ao21 AO21x1_ASAP7_75t_R 8 ao22 AO22x1_ASAP7_75t_R 10 \
+  oa21 OA21x2_ASAP7_75t_R 8 oa22 OA22x2_ASAP7_75t_R 6 dff DFFHQNx1_ASAP7_75t_R 12}
+set spare_tie_master TIELOx1_ASAP7_75t_R
+# One cluster of spares and its tie cell sits in each tile of a grid over the core.
+# A tile that holds at least spare_dense_cells placed cells named after the dense
+# units gets four clusters in place of one.
+set spare_pitch 20.0
+set spare_dense_units {u_array u_solver}
+set spare_dense_cells 100
+
 # Read the cells and the database that the stage before wrote.
 proc load_stage {odb} {
   foreach lib $::slow_libs {
@@ -73,14 +89,11 @@ proc stage_done {name} {
 }
 
 # clock tree
-# Clock wires are estimated on M5, where the tree's trunks run. The macros' clock
-# pins join the register tree after it is built, so that they are clocked with the
-# flops in their channels and not on a tree of their own.
+# Clock wires are estimated on M5, where the tree's trunks run.
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 40
-set macro_clock_pin clk
 set capture_clock_port rx_fclk
 set capture_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 

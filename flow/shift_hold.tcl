@@ -1,6 +1,10 @@
 # Hold repair in scan shift, at both corners, on the global routes
 source flow/settings.tcl
 load_corners $build/5_1_grt.odb 1 $sdc_shift
+# A clock gate whose test enable is held at 1 passes no clock edge in this timer,
+# which would leave every register behind a gate out of the repair. The test
+# enable is left free here instead, so those registers are timed on both values.
+unset_case_analysis [get_ports $scan_mode_port]
 set_routing_layers -signal $signal_layers -clock $clock_min_layer-$max_signal_layer
 
 # The functional constraints leave hold unchecked from the scan inputs, so paths

@@ -22,6 +22,12 @@ sdc = ["constraints/shift.sdc"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# The radio unit's thermal budget holds the four blocks of the chip to 58 mW each on the
+# workload at TT, the fixed macro power of the limits included.
+[[goal]]
+figure = "power_mw"
+max = 58.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -32,6 +38,10 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 what = "unread_input"
 names = ["hburst", "hprot", "hmastlock", "htrans[0]"]
 reason = "the AHB-Lite slave serves single 32-bit transfers: burst type, protection and lock are accepted and ignored, and htrans[1] alone tells an active transfer from IDLE and BUSY"
+
+# The spare cells (spare_*) have no entry. With every input on a tie cell and every
+# output open, structure, crossings, constrained, clocks and equiv find nothing in
+# them, and an entry that matches no finding fails.
 
 # clock domain crossings, functional mode
 [[crossing]]
