@@ -156,3 +156,50 @@ Findings answered without a change
    * - ``clk_core`` skew and insertion as goals on the sign-off figures.
      - Those figures count registers only and leave out the macros' clock pins, so our own script measures skew and
        insertion over every sink.
+
+Release 1.1: clock gating
+-------------------------
+
+The clock gating of release 1.1 changes the clocking of the plan, so the power plan (Rajshahi-IM2C power and clock
+gating) and the RTL change were reviewed the same way before the release, by an engineer who had no part in them.
+The review worked every gate against the next-state function of its registers in release 1.0, the snapshot read
+schedule for four to six units, scan, timing, reset, equivalence and mutation. It found the gates' coverage, the
+read schedule (no kept read is skipped, and the update time is unchanged), shift and the reset check sound, and
+showed the three cases below. No patch plants G1 to G3: the bench cannot see any of them at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 26 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A stop during the reciprocal square root of a pivot resets the factor engine but not ``rsqrt``, whose root
+       takes about 58 cycles. The solver's gate closes 16 cycles after the stop and leaves ``rsqrt`` frozen in
+       ``WAIT`` until the next update, whose first root restarts it. No port shows it, but the gate closed on
+       registers that still had to change.
+     - low
+     - A stop resets ``rsqrt`` as well, and the bound rule ``solver_clock_stops_at_rest`` includes its state.
+     - Solver unit bench, mode ``rootabort``: an abort three cycles into the first root, then a second update. It
+       failed with the clock stopped and ``rsqrt`` in ``WAIT`` before the fix, and passes after it.
+   * - G2
+     - Every gate takes ``scan_mode`` as its test enable, and ``scan_mode`` stays at 1 in test, so a scan capture
+       passes every clock whatever the gate's enable is. A defect that holds an enable low (the solver's, or a
+       macro's ``ce``) cannot be found by scan, while every update would hang in the field.
+     - medium
+     - None in this release. The change request names ``scan_mode`` as the test enable, and the block defines no
+       capture mode and no test patterns beyond the scan shift check. Taking ``scan_en`` instead would let a capture
+       cycle test the enables, and stays open as a weakness for a later test mode.
+     - Not covered: listed in the known weaknesses of the release.
+   * - G3
+     - A gate whose enable is wider than needed (an enable tied to 1) passes every bench run and every bound rule,
+       since its registers load the same values. Only the power check sees it, and a small bank lies below its
+       resolution.
+     - low
+     - None. A widened gate costs power and no function. The streaming-only power check shows the large gates: with
+       the solver, the macros and the snapshot idle, any of them held open would raise that figure.
+     - The power check of the workload and of its streaming-only window (``make signoff``, step
+       ``power-streaming``). A small gate held open is not covered.

@@ -214,9 +214,10 @@ module solver_factor #(
     endcase
   end
 
+  // A stop ends a root in progress too, so that the solver's clock stops with the unit idle.
   rsqrt u_rsqrt (
     .clk      (clk),
-    .rst      (rst),
+    .rst      (rst || stop),
     .start    (root_start),
     .pivot    (sum_re),
     .done     (root_done),

@@ -187,7 +187,7 @@ bind solver solver_gating_invariants u_gating_invariants (
   .clock_on  (clock_on),
   .at_rest   (!read_pending && commit_delay == 2'd0 && first_delay == 2'd0 && !operand_valid && !operand_first &&
               !ro_in_valid && !ro_out_valid && !mat_ce && !mat_read_delay && !second_write && !factor_start &&
-              !done && !pivot_fail && !fac_ce && !sol_tap_we && !factor_busy),
+              !done && !pivot_fail && !fac_ce && !sol_tap_we && !factor_busy && u_factor.u_rsqrt.state == 3'd0),
   .read_open (read_pending && state == RUN && !stop),
   .kept      (grant_ahead[3])
 );

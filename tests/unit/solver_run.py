@@ -10,7 +10,7 @@ ROOT = Path(__file__).resolve().parents[2]
 # (NUM_UNITS, BG_LATENCY, case, mode)
 RUNS = [
     (4, 4, "reference", "solve"), (4, 4, "strong", "solve"), (4, 4, "idle", "solve"),
-    (4, 4, "quiet", "pivot"), (4, 4, "reference", "abort"),
+    (4, 4, "quiet", "pivot"), (4, 4, "reference", "abort"), (4, 4, "reference", "rootabort"),
     (5, 4, "reference", "solve"), (6, 4, "reference", "solve"), (4, 6, "reference", "solve"),
 ]
 

@@ -469,7 +469,31 @@ module solver_tb;
     @(posedge clk);
     check_writes_once();
 
-    if (mode == "abort") begin
+    if (mode == "rootabort") begin
+      // abort while the first pivot's reciprocal square root runs, then solve again
+      wait (u_solver.u_factor.u_rsqrt.state != 3'd0);
+      wait_cycles(3);
+      cmd_update_abort <= 1'b1;
+      @(posedge clk);
+      cmd_update_abort <= 1'b0;
+      wait (!u_solver.clock_on);
+      if (u_solver.u_factor.u_rsqrt.state != 3'd0 || u_solver.u_factor.busy || solver_busy) begin
+        $error("solver clock stopped with rsqrt in state %0d, factor busy %b, solver busy %b",
+               u_solver.u_factor.u_rsqrt.state, u_solver.u_factor.busy, solver_busy);
+        errors++;
+      end
+      wait_cycles(5000);
+      cmd_update_start <= 1'b1;
+      @(posedge clk);
+      cmd_update_start <= 1'b0;
+      wait (solved || failed);
+      wait_cycles(2);
+      // The second capture holds other samples, so its taps are not the model's.
+      if (!solved || abort_count != 1 || tap_writes != 12) begin
+        $error("update after a root abort: solved %b, %0d aborts, %0d tap writes", solved, abort_count, tap_writes);
+        errors++;
+      end
+    end else if (mode == "abort") begin
       wait (u_solver.slot_base == 7'(2 * NUM_UNITS));
       @(posedge clk);
       cmd_update_abort <= 1'b1;
