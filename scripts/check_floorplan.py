@@ -148,9 +148,11 @@ def check_utilization(report, design, lef, settings, core, routed=False):
         report.item("settings_utilization", abs(share - UTILIZATION_PCT) < 0.01, "utilization setting %s" % value)
 
 
-def find_macro(design, name):
+def find_macro(design, name, lef):
+    # The wrapper instance also holds the macro's clock gate, so only a block counts.
     found = [c for c in design.components.values()
-             if re.search(r"(^|[./])%s([./]|$)" % re.escape(name), c["name"])]
+             if re.search(r"(^|[./])%s([./]|$)" % re.escape(name), c["name"])
+             and lef.macros.get(c["master"], {}).get("class", "").startswith("BLOCK")]
     return found[0] if len(found) == 1 else None
 
 
@@ -163,7 +165,7 @@ def pin_side(component, lef):
 
 
 def check_pair(report, name, pair, design, lef, core, edge):
-    members = [find_macro(design, instance) for instance in pair]
+    members = [find_macro(design, instance, lef) for instance in pair]
     if None in members:
         report.item(name, False, "instances %s not found exactly once" % " ".join(pair))
         return
@@ -192,10 +194,10 @@ def check_macros(report, design, lef, core):
     report.item("macro_count", len(placed) == 8, "%d fakeram_256x64 instances (want 8)" % len(placed))
     for pair in SNAPSHOT_PAIRS:
         check_pair(report, "macros_" + pair[0][2:] + "_" + pair[1][-1], pair, design, lef, core, "south")
-    snapshots = [find_macro(design, n) for pair in SNAPSHOT_PAIRS for n in pair]
+    snapshots = [find_macro(design, n, lef) for pair in SNAPSHOT_PAIRS for n in pair]
     if None not in snapshots:
         order = sorted(snapshots, key=lambda c: c["x"])
-        pairs = [{find_macro(design, n)["name"] for n in pair} for pair in SNAPSHOT_PAIRS]
+        pairs = [{find_macro(design, n, lef)["name"] for n in pair} for pair in SNAPSHOT_PAIRS]
         together = all({c["name"] for c in order[2 * i:2 * i + 2]} in pairs for i in range(3))
         report.item("macros_snapshot_row", together, "west to east: " + " ".join(c["name"] for c in order))
     check_pair(report, "macros_mat_fac", MATRIX_PAIR, design, lef, core, "north")
