@@ -8,9 +8,15 @@ set report $build/reports/grt
 global_route -congestion_report_file $report.congestion.rpt -verbose
 
 # repair on the routes
+# The timer gives no slew on a net that case analysis holds constant, but the slew limit
+# still applies there. scan_mode reaches the 42 clock gates across the die, and one of
+# its branches left the gates' test enables up to 22 ps over the limit at SS, so both
+# scan controls are freed for the slew repair and held again for the timing repair.
 estimate_parasitics -global_routing
 global_route -start_incremental
+unset_case_analysis [get_ports [list $scan_enable_port $scan_mode_port]]
 repair_design -slew_margin $route_slew_margin
+set_case_analysis 0 [get_ports [list $scan_enable_port $scan_mode_port]]
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
