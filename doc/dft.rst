@@ -3,7 +3,7 @@ Rajshahi-IM2C scan and reset checks
 
 Every flop of im2c is a scan flop except the six set-reset flops of the three ``reset_sync`` instances, which have no
 scan twin in ASAP7. The scan swap turns each ``DFFHQN`` and ``DFFLQN`` into the ``SDFH`` or ``SDFL`` of the same drive
-and threshold voltage (10,752 flops), and the stitch stage orders them by location after a first global placement
+and threshold voltage (10,757 flops in release 1.1), and the stitch stage orders them by location after a first global placement
 (``flow/scan.py``, ``flow/scan_stitch.tcl``). The ASAP7 scan flops have only a ``QN`` output, so each one inverts the
 data it passes on, and placement may also put inverters into a chain when it buffers a ``QN`` net. A chain therefore
 delivers the complement of its input whenever it holds an odd number of inversions in all.
@@ -11,16 +11,17 @@ delivers the complement of its input whenever it holds an odd number of inversio
 Chains
 ------
 
-=====  ============  ======  ==================  ========================================
-chain  clock         flops   falling-edge flops  region
-=====  ============  ======  ==================  ========================================
-0-3    ``clk_core``  1,288   0                   southern half, west to east in quarters
-4-7    ``clk_core``  1,288   0                   northern half, west to east in quarters
-8      ``hclk``      129     0                   the AHB bridge
-9      ``rx_fclk``   318     17                  capture and the FIFO write side
-=====  ============  ======  ==================  ========================================
+=====  ============  ============  ==================  ========================================
+chain  clock         flops         falling-edge flops  region
+=====  ============  ============  ==================  ========================================
+0-3    ``clk_core``  1,288, 1,289  0                   southern half, west to east in quarters
+4-7    ``clk_core``  1,288, 1,289  0                   northern half, west to east in quarters
+8      ``hclk``      129           0                   the AHB bridge
+9      ``rx_fclk``   318           17                  capture and the FIFO write side
+=====  ============  ============  ==================  ========================================
 
-Chain 7 holds one flop more than the others (1,289). Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, through
+Chains 0 and 4 hold 1,288 flops and the other six ``clk_core`` chains 1,289. The spare flops stand on no chain, since
+their clocks are tied low and they serve only a later fix in metal (Rajshahi-IM2C spare cells). Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, through
 an AND with ``scan_mode`` ahead of the port buffer, so that ``scan_out`` is low in functional mode as the RTL ties it. The order of the flops is written by the stitch stage into
 ``build/flow/scan_chains.tsv``, which both checks below read.
 
@@ -28,7 +29,9 @@ Shift mode
 ----------
 
 In shift mode ``scan_en`` and ``scan_mode`` are held at 1 and each clock runs at 100 MHz from its own port.
-``reset_ctrl`` then takes both reset ports directly instead of through the synchronizers. The resets have no other
+``scan_mode`` is the test enable of every clock gate, so each gate passes its clock and every flop behind a gate
+shifts in every cycle, as the flops on a free clock do. ``reset_ctrl`` then takes both reset ports directly instead
+of through the synchronizers. The resets have no other
 role in shift, so the checks hold them released. Since no chain crosses a clock domain, the three clocks can be pulsed
 together.
 
@@ -56,26 +59,26 @@ reached ``scan_out`` is compared, so a bit lost, added, inverted or stuck anywhe
 an unknown value counts as one as well. In each shift cycle the inputs change 2.5 ns after the rising edge and
 ``scan_out`` is sampled 1 ns before the next one.
 
-Result on the routed netlist (``make dft`` on the build of the final sign-off run, 4,379 shift cycles, 1.7 s of
-simulation):
+Result on the routed netlist of release 1.1 (``make dft`` on the build of run ``signoff-3``, 4,379 shift cycles,
+2.0 s of simulation):
 
 =====  ============  ======  =========  ==============  =============  ==========
 chain  clock         flops   inverters  latency cycles  bits compared  mismatches
 =====  ============  ======  =========  ==============  =============  ==========
-0      ``clk_core``  1,288   132        1,288           3,091          0
-1      ``clk_core``  1,288   172        1,288           3,091          0
-2      ``clk_core``  1,288   68         1,288           3,091          0
-3      ``clk_core``  1,288   36         1,288           3,091          0
-4      ``clk_core``  1,288   90         1,288           3,091          0
-5      ``clk_core``  1,288   132        1,288           3,091          0
-6      ``clk_core``  1,288   156        1,288           3,091          0
-7      ``clk_core``  1,289   54         1,289           3,090          0
+0      ``clk_core``  1,288   216        1,288           3,091          0
+1      ``clk_core``  1,289   124        1,289           3,090          0
+2      ``clk_core``  1,289   180        1,289           3,090          0
+3      ``clk_core``  1,289   32         1,289           3,090          0
+4      ``clk_core``  1,288   110        1,288           3,091          0
+5      ``clk_core``  1,289   114        1,289           3,090          0
+6      ``clk_core``  1,289   54         1,289           3,090          0
+7      ``clk_core``  1,289   50         1,289           3,090          0
 8      ``hclk``      129     0          129             4,250          0
 9      ``rx_fclk``   318     2          317             4,062          0
 =====  ============  ======  =========  ==============  =============  ==========
 
 To see that the check can fail, ``--cut 4`` runs it on a copy of the netlist in the build folder in which the middle
-flop of chain 4 (``u_array.g_unit[3].u_cmac.xi[10]``) takes its scan input from a constant 0. The trace reports that
+flop of chain 4 (``u_array.g_unit[0].u_cmac.ir[14]``) takes its scan input from a constant 0. The trace reports that
 chain 4 ends early, and the simulation finds bits wrong at ``scan_out[4]`` while the other nine chains pass. The
 ``dft-selftest`` target repeats this on every run of ``make dft``.
 
@@ -108,7 +111,7 @@ RTL, ``ul_frame``      fail        ``ul_frame`` unknown after reset
 reset removed
 =====================  ==========  ======================================================
 
-Each run takes under 2 s of simulation. The last line is the failure test of the check itself, run with
+Each run takes under 4 s of simulation. The last line is the failure test of the check itself, run with
 ``--drop-reset rtl/canceller_out.sv:ul_frame`` on a copy of the RTL in the build folder. The make targets
 ``scan-shift``, ``reset-check`` and ``dft-selftest`` run both checks and both failure tests, and ``make dft`` runs
 all of them.

@@ -3,8 +3,10 @@ Rajshahi-IM2C integration
 
 The chip carries four instances of ``im2c``, one for each receive chain. Each instance is a hard block with its pins
 on the outline and its supply on M9 straps, and it is handed off as the views that ``make views`` builds from the
-routed design. The figures here are those of the recorded sign-off run ``signoff-2`` (commit 43ba9c9), and they
-change only with a new recorded run.
+routed design. The figures here are those of release 1.1, from the recorded sign-off run ``signoff-3`` (commit
+01a64f0), and they change only with a new recorded run. The outline and every pin are those of release 1.0, so a
+chip planned around release 1.0 takes release 1.1 without a change to its floorplan: the pin table below and the
+abstract's pin shapes are checked against release 1.0's in every sign-off run (``make pin-shapes``).
 
 Outline and placement
 ---------------------
@@ -57,20 +59,39 @@ of both nets, with vias from above at regular intervals along its length, and le
 block's IR figure below was computed with every strap held at the supply over its whole length, so any drop in the
 chip's grid up to a point on a strap belongs to the chip's share.
 
-=====================================================  ======================  =======================
-figure                                                 one instance            four instances
-=====================================================  ======================  =======================
-power in the workload run, TT                          72.8 mW                 291.3 mW
-of it in the eight macros (typical view, an estimate)  42.6 mW                 170.4 mW
-current at 0.7 V                                       104 mA                  416 mA
-static IR drop per rail, block                         1.44% (10.1 mV)         --
-left for the chip of the 3% budget, per rail           1.56% (10.9 mV)         --
-=====================================================  ======================  =======================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - one instance
+     - four instances
+   * - power in the workload run, TT
+     - 50.0 mW
+     - 200.0 mW
+   * - of it in the eight macros (typical view, an estimate)
+     - 23.6 mW
+     - 94.3 mW
+   * - power while streaming, no update running, TT
+     - 44.3 mW
+     - 177.3 mW
+   * - current at 0.7 V, workload
+     - 71 mA
+     - 286 mA
+   * - static IR drop per rail, block
+     - 0.76% (5.3 mV)
+     - --
+   * - left for the chip of the 3% budget, per rail
+     - 2.24% (15.7 mV)
+     - --
 
 The IR analysis takes 2.5 mW for each macro, as the block's sign-off limits set it, and both the drop and the power
 rest on the fakeram's typical-only view. The budget of 3% of the 0.7 V supply is 21.0 mV per rail. The block takes
-10.1 mV of it inside its own grid, so the chip's grid must deliver each instance's current to its straps with no more
-than 10.9 mV of drop on VDD and on VSS.
+5.3 mV of it inside its own grid, so the chip's grid must deliver each instance's current to its straps with no more
+than 15.7 mV of drop on VDD and on VSS. Release 1.1 gates the macros' clocks and most register banks, which took the
+workload from 72.8 mW to 50.0 mW, and an instance that only streams draws 44.3 mW (Rajshahi-IM2C power and clock
+gating, Results). A radio runs an update now and then, so the streaming figure is the one to budget for most of the
+time and the workload figure the peak.
 
 Clocks
 ------
@@ -82,30 +103,51 @@ therefore balances none of them against another.
 clock         pin, south (x um)  source                          period             uncertainty,  pin load,
                                                                  (func, shift)      setup, hold   SS, FF (fF)
 ============  =================  ==============================  =================  ============  ===============
-``clk_core``  134.652            chip PLL                        1.000 ns, 10 ns    30 ps, 8 ps   9.17, 9.63
-``rx_fclk``   3.996              the chain's transceiver, with   4.069 ns (both     100 ps, 8 ps  13.07, 13.60
+``clk_core``  134.652            chip PLL                        1.000 ns, 10 ns    30 ps, 8 ps   7.40, 7.86
+``rx_fclk``   3.996              the chain's transceiver, with   4.069 ns (both     100 ps, 8 ps  12.51, 13.05
                                  its lanes                       edges), 10 ns
-``hclk``      192.444            SoC fabric                      4.000 ns, 10 ns    100 ps, 8 ps  2.44, 2.89
+``hclk``      192.444            SoC fabric                      4.000 ns, 10 ns    100 ps, 8 ps  2.79, 3.25
 ============  =================  ==============================  =================  ============  ===============
 
 Inside the block, the clocks reach their sinks after these delays from the pin (Receive lanes and clocks):
 
-=================================  ======  ====================  ====================
-sinks                              count   SS (ps)               FF (ps)
-=================================  ======  ====================  ====================
-``clk_core``, every sink           10,317  220.7 to 234.8        126.2 to 142.3
-``clk_core``, macro clock pins     8       227.5 to 230.5        130.6 to 136.8
-``hclk``                           129     145.5 to 146.7        94.9 to 96.4
-``rx_fclk``, capture flops         34      104.1 to 108.5        52.6 to 54.8
-``rx_fclk``, every sink            320     104.1 to 161.9        52.6 to 97.2
-=================================  ======  ====================  ====================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - sinks
+     - count
+     - SS (ps)
+     - FF (ps)
+   * - ``clk_core``, every sink
+     - 10,322
+     - 233.9 to 264.5
+     - 133.8 to 154.7
+   * - ``clk_core``, macro clock pins
+     - 8
+     - 236.7 to 259.7
+     - 134.3 to 146.4
+   * - ``hclk``
+     - 129
+     - 142.4 to 144.3
+     - 91.7 to 93.7
+   * - ``rx_fclk``, capture flops
+     - 34
+     - 103.1 to 108.1
+     - 52.3 to 55.0
+   * - ``rx_fclk``, every sink
+     - 320
+     - 103.1 to 139.7
+     - 52.3 to 84.3
 
 The port budgets count from the mean arrival of the clock at the block's registers, not from its pin. The chip's tree
-for ``clk_core`` and ``hclk`` must therefore take each instance's clock pin as a sink that is already 220 to 234 ps
-deep at SS and 126 to 142 ps deep at FF for ``clk_core``, and 146 to 147 ps and 95 to 96 ps for ``hclk``, and balance
-the chip's registers that talk to the block against that depth. The Liberty views carry the insertion as minimum and
+for ``clk_core`` and ``hclk`` must therefore take each instance's clock pin as a sink that is already 234 to 264 ps
+deep at SS and 134 to 155 ps deep at FF for ``clk_core``, and 142 to 144 ps and 92 to 94 ps for ``hclk``, and balance
+the chip's registers that talk to the block against that depth. Release 1.1 clocks most registers and every macro
+through clock gates, which the block's tree balances with the free registers, so this depth already includes them
+and the chip sees no gate. The Liberty views carry the insertion as minimum and
 maximum clock tree path arcs, so a clock tree tool that reads them can balance against it directly. Because the
-block's insertion shrinks by about 90 ps from SS to FF, the balance must be checked at both corners.
+block's insertion shrinks by about 110 ps from SS to FF, the balance must be checked at both corners.
 
 ``rx_fclk`` is not balanced against anything on the chip. It must instead stay matched to its lanes, as below.
 
@@ -118,21 +160,28 @@ at its own pins, so whatever the chip adds between the package balls and the wes
 margins. Of the 200 ps before the edge, the block keeps 100 ps as setup uncertainty and leaves 100 ps for the flop's
 setup time and the data path minus the clock insertion. Of the 200 ps after the edge, it keeps 8 ps as hold
 uncertainty and leaves 192 ps for the hold time and the clock insertion minus the data path. Every lane runs from its
-pin through one port buffer to its two capture flops, 43 to 48 ps at SS, and the lanes lie within 3.7 ps of their mean
-(Receive lanes and clocks). The lane table shows what the worst lane has left:
+pin through one port buffer to its two capture flops, 43 to 47 ps at SS, and the lanes lie within 2.8 ps of their
+mean (Receive lanes and clocks). The lane table shows what the worst lane has left:
 
-======  =======================================  =======================================
-corner  setup slack, worst lane                  hold slack, worst lane
-======  =======================================  =======================================
-SS      113.9 ps (``rx_frame``, falling edge)    88.5 ps (``rx_data[0]``, falling edge)
-FF      109.5 ps (``rx_frame``, rising edge)     140.3 ps (``rx_data[0]``, falling edge)
-======  =======================================  =======================================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - corner
+     - setup slack, worst lane
+     - hold slack, worst lane
+   * - SS
+     - 114.8 ps (``rx_data[11]``, falling edge)
+     - 89.2 ps (``rx_data[1]``, falling edge)
+   * - FF
+     - 108.9 ps (``rx_data[11]``, rising edge)
+     - 140.2 ps (``rx_data[0]``, falling edge)
 
 A lane whose route from its ball to its pin is d slower than the route of ``rx_fclk`` sees its window d later against
 the clock edge. It loses d of setup slack and gains d of hold slack, and a faster lane does the reverse. For every one
 of the 17 lanes, the chip must therefore keep the ball-to-pin delay of the lane minus that of ``rx_fclk`` between
--88 ps (the hold slack at SS) and +109 ps (the setup slack at FF), at both corners. As an example, a lane routed 30 ps
-slower than the clock leaves 79.5 ps of setup slack at FF and 83.9 ps at SS. The Q lanes hold by less than the I
+-89 ps (the hold slack at SS) and +108 ps (the setup slack at FF), at both corners. As an example, a lane routed
+30 ps slower than the clock leaves 78.9 ps of setup slack at FF and 84.8 ps at SS. The Q lanes hold by less than the I
 lanes at SS, because the falling-edge scan flop needs 26.7 ps of hold against 9.8 ps for the rising-edge one.
 
 The constraints take the falling edge of ``rx_fclk`` exactly half a period (2,034.5 ps) after the rising edge at the
@@ -182,9 +231,14 @@ The block has ten scan chains, each from ``scan_in[k]`` to ``scan_out[k]``, and 
 =====  ============  ======  ==================  ==================  ========================================
 chain  clock         flops   falling-edge flops  polarity at output  region
 =====  ============  ======  ==================  ==================  ========================================
-0-3    ``clk_core``  1,288   0                   as shifted in       southern half, west to east in quarters
-4-6    ``clk_core``  1,288   0                   as shifted in       northern half, the three western quarters
-7      ``clk_core``  1,289   0                   inverted            northern half, the eastern quarter
+0      ``clk_core``  1,288   0                   as shifted in       southern half, western quarter
+1      ``clk_core``  1,289   0                   inverted            southern half, second quarter
+2      ``clk_core``  1,289   0                   inverted            southern half, third quarter
+3      ``clk_core``  1,289   0                   inverted            southern half, eastern quarter
+4      ``clk_core``  1,288   0                   as shifted in       northern half, western quarter
+5      ``clk_core``  1,289   0                   inverted            northern half, second quarter
+6      ``clk_core``  1,289   0                   inverted            northern half, third quarter
+7      ``clk_core``  1,289   0                   inverted            northern half, eastern quarter
 8      ``hclk``      129     0                   inverted            the AHB bridge
 9      ``rx_fclk``   318     17, at its head     as shifted in       capture and the FIFO write side
 =====  ============  ======  ==================  ==================  ========================================
@@ -237,6 +291,20 @@ Inside the block, the constraints bound the path from each reset pin to the flop
 mode ``scan_in`` reaches only deselected scan inputs and is bounded to 1.0 ns inside the block, so its level does not
 matter there.
 
+Spare cells
+-----------
+
+The layout holds 707 spare cells for a later fix in metal alone: NAND2, NOR2, inverters, buffers, AO21, AO22, OA21,
+OA22 and plain D flip-flops, with their inputs on tie-low cells and their outputs open. They stand in clusters on a
+grid of about 20 um over the core, four to a tile over the array and the solver, where most logic is (Rajshahi-IM2C
+spare cells, which lists each with its place). They are on no scan chain and no clock net, so the chip's scan and
+clock plans do not see them.
+
+A metal-only change of this block may touch the signal wires and vias of M1 to M7 (V1 to V6) and nothing else. The
+cells' base layers, V0 and the cells' own M1 shapes stay, and so do the supply rails on M1 and M2, the straps on M7
+and the mesh on M8 and M9 with the supply pins. The pins and the abstract do not change in such a fix, so the chip's
+floorplan and routing around the instance stay valid, but the views and the block's sign-off are made again.
+
 Software
 --------
 
@@ -267,9 +335,9 @@ Hand-off views
 ``make views`` writes the views into ``build/flow/views`` from the routed design. The Liberty views model functional
 mode only, from the functional constraints without their port drivers and with the routed parasitics, each corner in
 a session of its own. Their setup and hold checks at the inputs carry the block's 5% derate, and their clock-to-output
-and clock tree arcs carry none. A chip that derates the instance like its own cells reads up to 23 ps less slack at
-the outputs at SS than flat timing gives, most of it the clock reconvergence credit that flat timing takes inside the
-block. Shift mode is best timed flat, with the netlist and the SPEF, since the models hold no reset bypass and no
+and clock tree arcs carry none. A chip that derates the instance like its own cells reads less slack at the
+outputs at SS than flat timing gives (release 1.0: up to 23 ps), most of it the clock reconvergence credit that flat
+timing takes inside the block. Shift mode is best timed flat, with the netlist and the SPEF, since the models hold no reset bypass and no
 arc to ``scan_out``.
 
 ===================  ===================================  ==================  ========================================
@@ -295,7 +363,7 @@ view                 used for                             corner              re
 
 The SPEF serves every corner, because the kit has one set of extraction rules. In the SDC views the mean arrival of
 each clock stands as the clock pin of one register, the one that stays nearest the mean at both corners. The DRC deck
-ran on 65 of the block's 325 windows, and 53,575 markers lie in 11 rules that stock blocks break too. A chip DRC with
+ran on 65 of the block's 325 windows, and 51,454 markers lie in 14 rules that stock blocks break too. A chip DRC with
 the same deck will report them over each instance.
 
 Views against flat timing

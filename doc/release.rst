@@ -1,5 +1,178 @@
-Rajshahi-IM2C release 1.0
-=========================
+Rajshahi-IM2C releases
+======================
+
+Each release is a commit of the repository, and everything in it is built from that commit by ``make signoff``: the
+RTL and its testbench, the constraints of both modes, the layout flow, the hand-off views (the GDS, the LEF
+abstract, Liberty models at SS and FF, the routed netlist, its SPEF and the written SDC of each mode, built into
+``build/flow/views``), the documents, the sign-off configuration and the run records. No view is committed. A rebuild
+at 8 threads gives the same bytes, so the checksums identify the views of a release.
+
+Release 1.1
+-----------
+
+Release 1.1 is the commit tagged ``v1.1``. It is release 1.0 with lower power and with spare cells, on the same
+outline and pins and with the same behaviour at the ports, since the chip has planned around them.
+
+What changed
+~~~~~~~~~~~~
+
+* The eight macros are clocked through clock gates opened by their chip enables, and the snapshot macros are read
+  only in the slots that keep the read.
+* 34 more clock gates stand before the banks that are idle most of the time: the array units' operand registers,
+  multiplier stages and accumulators, the delay line and adder tree, the solver, its operand registers, the snapshot
+  unit's history, macro ports and read data, the shadow taps and the register file's transfer registers. Every gate
+  takes ``scan_mode`` as its test enable (Rajshahi-IM2C power and clock gating).
+* A solver stop resets the reciprocal square root, so that the solver's clock stops with it idle (Rajshahi-IM2C
+  design review, Release 1.1).
+* The layout reserves 707 spare cells for a fix in metal alone (Rajshahi-IM2C spare cells).
+* ``make signoff`` also proves the routed netlist against the RTL, measures the streaming-only power, holds the
+  abstract's pin shapes to release 1.0's and checks the spare cells.
+
+Figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``signoff-3`` (commit ``01a64f0``) is the recorded sign-off of release 1.1, and ``make measure``,
+``make final-checks``, ``make dft`` and the testbench ran on its build. Release 1.0's figures are those of its
+release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - target
+     - limit
+     - release 1.1
+     - release 1.0
+   * - power, workload at TT
+     - <= 58.0 mW
+     - 50.00 mW
+     - 72.83 mW
+   * - power, streaming only at TT
+     - none
+     - 44.32 mW
+     - 73.50 mW
+   * - setup slack, ``func``, SS, 5% OCV
+     - >= 0
+     - +16.7 ps
+     - +44.7 ps
+   * - hold slack, every mode and corner
+     - >= 0
+     - +6.9 ps (FF)
+     - +12.2 ps (FF)
+   * - ``clk_core`` skew, every sink, SS / FF
+     - <= 80 ps
+     - 30.6 / 21.0 ps
+     - 14.1 / 16.1 ps
+   * - ``clk_core`` insertion, SS / FF
+     - <= 350 ps
+     - 264.5 / 154.7 ps
+     - 234.8 / 142.3 ps
+   * - ``rx_fclk`` insertion to the capture flops, SS / FF
+     - <= 350 ps
+     - 108.1 / 55.0 ps
+     - 108.5 / 54.8 ps
+   * - lane pin-to-flop delay from the group mean, SS / FF
+     - <= 40 ps
+     - 2.8 / 1.6 ps
+     - 3.7 / 2.1 ps
+   * - lane setup and hold slack, worst lane, SS
+     - >= 0
+     - 114.8 and 89.2 ps
+     - 113.9 and 88.5 ps
+   * - lane setup and hold slack, worst lane, FF
+     - >= 0
+     - 108.9 and 140.2 ps
+     - 109.5 and 140.3 ps
+   * - RX FIFO output to east port latency, spread
+     - <= 8 cycles, 0
+     - 5, 0
+     - 5, 0
+   * - TX port to subtractor latency, spread
+     - <= 22 cycles, 0
+     - 21, 0
+     - 21, 0
+   * - tap update time
+     - <= 110,000 cycles
+     - 87,500
+     - 87,500
+   * - SLVT share
+     - <= 32%
+     - 5.1%
+     - 4.6%
+   * - static IR drop per rail
+     - <= 3%
+     - 0.76%
+     - 1.44%
+   * - die area, frozen outline
+     - <= 31,120.2 um2
+     - 31,120.1 um2
+     - 31,120.1 um2
+   * - outline and pin shapes of release 1.0
+     - unchanged
+     - unchanged
+     - --
+   * - signal layers
+     - M1 to M7
+     - M2 to M7
+     - M2 to M7
+   * - DRC and router violations
+     - 0
+     - 0
+     - 0
+   * - routed netlist against the RTL
+     - every point proved
+     - 794 of 794
+     - not run
+   * - coverage, lines and branches
+     - >= 90%
+     - 97.7% and 95.4%
+     - 97.7% and 96.4%
+   * - mutants caught, all and control
+     - 26/30 and 14/20
+     - 28/30 and 19/20
+     - 29/30 and 18/20
+   * - planted faults of the design review
+     - all caught
+     - 15 of 15
+     - 15 of 15
+   * - scan shift, ten chains
+     - no mismatch
+     - 0 mismatches
+     - 0 mismatches
+   * - control outputs after each reset
+     - none unknown
+     - none
+     - none
+
+The power, the IR drop and every path through a macro rest on the fakeram's typical-only view and are estimates.
+
+Views
+~~~~~
+
+The checksums were read off the build of run ``signoff-3`` (commit ``01a64f0``), whose layout inputs the release
+commit leaves unchanged. The LEF abstract is byte for byte that of release 1.0.
+
+===============  ====================================================================
+file             SHA-256
+===============  ====================================================================
+``im2c.gds``     ``cd64a1d0a8a65f4ba6cc1f3929ca418fefffb6fbdd2f0c4cc2824717a7e0c4e1``
+``im2c.lef``     ``04b5babdaed7205fb0b8659a69ca2bbbd746fd26dfceb9906327cf6cda5a9476``
+``im2c_ss.lib``  ``4e20d90bf69386ce5f271abb716e5bb0ecfc014f53ff0e03aa054e12da676192``
+``im2c_ff.lib``  ``d79ecd75537abc5df6ddf437e8d8a7a0eebe5b65e3af0fff597ead7952ae1261``
+===============  ====================================================================
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* Three mutants survive. ``rsqrt.sv:128`` and ``solver.sv:425`` rest on simulation alone, as in release 1.0, and
+  ``clock_gate.sv:9`` holds one gate open, which the bound rule ``gate_passes_its_enable`` catches (Rajshahi-IM2C
+  verification, Known weaknesses).
+* Scan capture cannot test the clock gates' enables, and a gate opened wider than its enable shows only as power
+  (Rajshahi-IM2C design review, Release 1.1, G2 and G3).
+* The bench gaps, the missing LVS deck, the DRC windows and the Liberty models' limits of release 1.0 stand as below.
+
+Release 1.0
+-----------
 
 Release 1.0 is the block ``im2c`` as it goes to chip integration: one receive chain's IM2 canceller in ASAP7 at
 1.0 GHz, with four array units and eight ``fakeram_256x64`` macros, on the 249.480 x 124.740 um outline frozen at RTL
@@ -7,7 +180,7 @@ freeze. The RTL has not changed since commit ``220603d``. The layout was rebuilt
 lane nets held from placement on, which balanced the I and Q lanes.
 
 What the release holds
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 The release is a commit of the repository, and everything in it is built from that commit by ``make signoff``:
 
@@ -34,7 +207,7 @@ leaves unchanged. The release run, ``make signoff`` with ``--release`` from a fr
 ``v1.0``), gave the same four checksums and **SIGNOFF PASS** with nothing pending.
 
 Figures against the targets
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run ``signoff-2`` is the recorded sign-off, and ``make measure``, ``make final-checks``, ``make dft`` and the testbench
 ran on its build. The release run repeated every figure below.
@@ -69,7 +242,7 @@ Power in the workload run is 72.8 mW at TT, 42.6 mW of it in the macros. That fi
 through a macro rest on the fakeram's typical-only view and are estimates.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 * Three mutants survive (``rsqrt.sv:128``, ``solver.sv:385``, ``scheduler.sv:74``). The one in the scheduler was
   proved equivalent to its unit. For the other two, that they change no port rests on simulation alone: the bench

@@ -154,9 +154,11 @@ Schedule
 --------
 
 Each unit issues one operation a cycle, and 1.069 of every 4.069 cycles are background cycles, so
-a pass of 1,024 steps takes 1,024 x 4.069 / 1.069 = 3,898 cycles. The snapshot is read every cycle
-of a pass, and a read is kept when ``bg_free_ahead[3]`` shows its issue cycle free, else it is read
-again. The operands are then registered in the solver, and the array sees a register-to-register
+a pass of 1,024 steps takes 1,024 x 4.069 / 1.069 = 3,898 cycles. The snapshot is read only in a
+cycle whose slot four cycles on is free (``grant_ahead[4]``), and the read is kept when that slot is
+still granted in the next cycle (``grant_ahead[3]``), else it is read again. Only a stop that ends
+the pass leaves a read unkept, so the snapshot macros are clocked in 1.069 cycles of every 4.069.
+The operands are then registered in the solver, and the array sees a register-to-register
 transfer. After the last issue of a pass the units are read out one every two cycles, which
 adds about 20 cycles a pass.
 

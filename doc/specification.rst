@@ -77,8 +77,9 @@ macro instances                   contents
 ``u_fac``                         the factor L, the reciprocal pivots and the forward solution z
 ================================  ===============================================================
 
-The kit model drives X on ``rd_out`` in any cycle with ``ce_in`` low, so read data is taken into a register only in the
-cycle after a read. Each word is written once per capture, because the kit model ORs a write into the stored word. The
+Each macro's clock passes a clock gate in its wrapper that opens only in cycles with ``ce_in`` high, since the clock
+pin draws most of the macro's power on every edge. The kit model drives X on ``rd_out`` in any cycle with ``ce_in``
+low, so read data is taken into a register only in the cycle after a read. Each word is written once per capture, because the kit model ORs a write into the stored word. The
 Liberty view is typical only (218 ps clock to output, 50 ps setup and hold), so every SRAM timing figure is an estimate
 and carries a 10% derate.
 
@@ -133,6 +134,10 @@ domain, so the asynchronous assertion edge never reaches flops with synchronous 
 use synchronous reset because no ASAP7 scan flop has an asynchronous one. ``hresetn`` arrives released on ``hclk`` and
 resets the bridge as it is, so a transfer in the first cycle after its release is served.
 
+Most registers of ``clk_core`` and all eight macros are clocked through clock gates that open only in the cycles in
+which they load or are read (Rajshahi-IM2C power and clock gating). Every gate takes ``scan_mode`` as its test
+enable.
+
 The modes are ``func`` and ``shift``. In ``shift`` all three clocks run at 100 MHz from their ports, ``scan_en`` and
 ``scan_mode`` are held at 1, clock gates pass their clocks through the test enable, and the reset synchronizers are
 bypassed. Chains never mix clocks: eight chains in ``clk_core``, one in ``hclk``, one in ``rx_fclk`` with its
@@ -185,11 +190,12 @@ Detailed sections
 
 The arithmetic and timing of each path are specified in further documents of this set: Rajshahi-IM2C streaming
 arithmetic and timing (the strobe, the NCO, the regressors and the estimate), receive path, pairing and resets,
-solver arithmetic and schedule, host interface, and scan and reset checks. The design is one flat level, so the
+solver arithmetic and schedule, host interface, power and clock gating, spare cells, and scan and reset checks. The design is one flat level, so the
 timing of that level is the block's flat timing.
 
 Status
 ------
 
-The RTL is frozen at commit 220603d. From then on an RTL change needs a reason from a report, a review or a failing
-test. The outline above joins the targets. The figures of every run stand in the project's run records.
+The RTL was frozen at commit 220603d, and from then on an RTL change needs a reason from a report, a review or a
+failing test. Release 1.1 changes it for power only, as the power plan (Rajshahi-IM2C power and clock gating, sections
+Where the power went in release 1.0 and Clock gates) gives the reasons. No behaviour at the ports changes. The outline above joins the targets. The figures of every run stand in the project's run records.

@@ -181,7 +181,7 @@ A background operation is issued by raising ``bg_issue[u]`` with its operands in
 reserved. It forms x y, or conj(x) y with ``bg_conj``, negated with ``bg_neg``, and adds it to the unit's
 background accumulator, or loads the accumulator with it when ``bg_clear`` is set. The accumulator shows the
 result ``BG_LATENCY`` = 5 cycles after the issue (operand register, three multiplier stages and the
-accumulator). ``bg_free_ahead[j]`` is high in cycle t when cycle t+j is free for units 0 to 3. Units 4
+accumulator). ``bg_free_ahead[j]``, for j from 0 to 4, is high in cycle t when cycle t+j is free for units 0 to 3. Units 4
 and 5, when ``NUM_UNITS`` is 5 or 6, have no reserved cycles.
 
 Taps

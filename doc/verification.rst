@@ -209,9 +209,10 @@ output mismatches printed (40 by default). The review cases R1 to R6 and S1 to S
 Results
 -------
 
-All twelve runs pass on the current RTL, in Verilator 5.046 (``--binary --timing``) and in the four-state simulator
-with the kit's sequential, inverter and AO cell models. The two simulators print the same lines in every run. Times
-are wall-clock seconds of one run.
+All twelve runs pass on the RTL of release 1.1, in Verilator 5.046 (the sign-off bench check of run signoff-3) and in
+the four-state simulator with the kit's sequential, inverter and AO cell models, with the figures below. The times,
+wall-clock seconds of one run, are those of release 1.0. In release 1.1 the four-state runs took 0.6 to 5.0 s each,
+since its clock gates are kit cells with a latch.
 
 =================  ==========  ===========  ============  ==========================
 run                phase (ps)  Verilator    four-state    figures
@@ -230,25 +231,33 @@ run                phase (ps)  Verilator    four-state    figures
 ``idle``           2000        1.0          1.6
 =================  ==========  ===========  ============  ==========================
 
-Every run gives ``rx_latency_cycles`` 5 and ``tx_latency_cycles`` 21. The sign-off bench check passes in 62 s, build
-included (4.2 s of simulation), and coverage reaches 97.7% of lines and 96.4% of branches.
+Every run gives ``rx_latency_cycles`` 5 and ``tx_latency_cycles`` 21. In release 1.1 the sign-off bench check passes
+in 144 s within the whole sign-off run ``signoff-3``, and coverage reaches 97.7% of lines and 95.4% of branches
+(96.4% in release 1.0, What coverage leaves out).
 
-=================  =======  ======  ===========  ==========================
-mutants            counted  caught  survived     proved equivalent, redrawn
-=================  =======  ======  ===========  ==========================
-all modules        30       29      1 (7)        1
-control logic      20       18      2 (94, 106)  4
-=================  =======  ======  ===========  ==========================
+===============  ================  =======  ======  ===========  ==========================
+release          mutants           counted  caught  survived     proved equivalent, redrawn
+===============  ================  =======  ======  ===========  ==========================
+1.0              all modules       30       29      1 (7)        1
+1.0              control logic     20       18      2 (94, 106)  4
+1.1              all modules       30       28      2 (7, 21)    0
+1.1              control logic     20       19      1 (94)       5
+===============  ================  =======  ======  ===========  ==========================
 
-A run of the mutation check alone (``--only mutants``) drew the same mutants and left the same three survivors. Its
-own proofs take the whole block and give up on all three. Taken unit by unit, 106 is proved equivalent, and 94 and 7
-rest on simulation alone (Known weaknesses).
+A run of the mutation check alone (``--only mutants``) drew the same mutants as the whole run of each release. Its
+own proofs take the whole block and give up on every survivor. Taken unit by unit, 106 is proved equivalent, and 94
+and 7 rest on simulation alone (Known weaknesses). Survivor 21 of release 1.1 inverts the test enable at the cell of
+one clock gate (``u_array.g_unit[2].u_cmac.u_stage_1_gate``), which then passes every edge. Its registers load the
+same values in every cycle as behind the closed gate, so no port shows it, and the bound rule
+``gate_passes_its_enable`` catches it: with the test enable inverted in the wrapper, that gate's checker reports an
+edge passed with its enable low at 5 ns of the ``host`` run, with those of the other 41 gates.
 
 Invariants bound into units
 ---------------------------
 
-Each survivor changes logic whose effect a rule inside its unit hides. ``tb/im2c_invariants.sv`` binds one checker
-for each rule into its unit from the bench side, so the RTL holds no assertion.
+Each survivor changes logic whose effect a rule inside its unit hides, and the clock gates of release 1.1 must open
+in every cycle in which their registers load, which no port shows until a value is lost. ``tb/im2c_invariants.sv``
+binds one checker for each rule into its unit from the bench side, so the RTL holds no assertion.
 
 ==================================  =========  ======================================================================
 assertion                           unit       rule
@@ -258,6 +267,13 @@ assertion                           unit       rule
 ``operand_select_stable_in_wait``   rsqrt      in every ``WAIT`` cycle, ``step``, ``y`` and ``f`` hold their values of
                                                the last ``ISSUE``, so the operand they select does not move before
                                                the product is taken
+``gate_passes_its_enable``          every      each high phase of the clock passes the gate exactly when the
+                                    gate       enable or the test enable was high as the phase began
+``solver_clock_stops_at_rest``      solver     while the solver's gate is closed, no read is pending, the operand,
+                                               readout and ``u_mat`` pipelines are empty, the factor engine is idle,
+                                               and no pulse output (done, abort, tap write, macro enables) is high
+``snapshot_read_kept``              solver     a snapshot read issued in a pass is kept in the next cycle, unless
+                                               a stop ends the pass
 ==================================  =========  ======================================================================
 
 Note that ``unit_count`` is not zero in ``CONFIG``, where it counts the units, and not always in ``IDLE``, because it
@@ -271,14 +287,18 @@ rule that was judged in no cycle. A checker counts the cycles in which its rule 
 it reaches a power of ten, for example ``INVARIANT software_swap_only_in_idle, cycles checked: 10000``. It prints
 nothing at the end, so the last line of a run stays ``BENCH PASS``. The highest counts were:
 
-==============  ===========  ===========  ==========
-run             scheduler    solver       rsqrt
-==============  ===========  ===========  ==========
-``workload``    100,000      100,000      1,000
-``host``        10,000       1,000        none
-==============  ===========  ===========  ==========
+==============  ===========  ===========  ==========  ==========  ===========  ===========
+run             scheduler    solver       rsqrt       gates       solver rest  read kept
+==============  ===========  ===========  ==========  ==========  ===========  ===========
+``workload``    100,000      100,000      1,000       100,000     10,000       10,000
+``host``        10,000       1,000        none        100,000     100,000      100
+==============  ===========  ===========  ==========  ==========  ===========  ===========
 
-Only the runs that start an update leave the idle states. With the file bound into all twelve runs in Verilator,
+The gates' rule counts, for each of the 42 gates apart, the cycles in which it was closed, and the table gives the
+highest of them.
+
+Only the runs that start an update leave the idle states. In release 1.0, with the file bound into all twelve runs in
+Verilator,
 ``gaps`` and ``idle`` reached 10,000 and 100,000 cycles of the scheduler's rule as well, the other eight judged
 nothing, and no rule broke. Verilator gave the same counts as the four-state simulator.
 
@@ -308,6 +328,18 @@ at the same cycle.
        end
      - ``workload``
      - 97,990 ns: step 2, y 01fb710, f 86330c moved from 458000086330c before the product
+   * - clock_gate
+     - the cell's test enable takes the inverse of ``test_enable``, so every gate stays open in functional mode
+     - ``host``
+     - ``u_tx_snap0.u_clock_gate`` passed an edge with its enable low
+   * - solver
+     - ``DRAIN_CYCLES`` is 0, so the clock stops as the solver returns to ``IDLE``
+     - ``workload``
+     - the solver clock stopped with work in its pipelines
+   * - solver
+     - the snapshot is read in every cycle of a pass, as in release 1.0
+     - ``workload``
+     - a snapshot read was issued for a slot that did not keep it
 
 The broken rsqrt copy still ends with ``BENCH PASS``. Its ``y`` moves during the wait but is loaded with the right
 product at the end, so no port shows the change and only the assertion does.
@@ -323,8 +355,8 @@ same net. The same rule applied to the flat design that the check wrote finds ex
 
 * 106 (``scheduler.sv:74``): the value that ``software_swap`` keeps in every state but ``IDLE`` is stuck at 0, so the
   mutant clears the flag whenever the scheduler is not idle.
-* 94 (``solver.sv:385``): the ``IDLE`` case match in the logic of ``unit_count`` is stuck at 1, so a solver start
-  clears the count in every state but ``CONFIG``.
+* 94 (``solver.sv:385``, ``solver.sv:425`` in release 1.1): the ``IDLE`` case match in the logic of ``unit_count``
+  is stuck at 1, so a solver start clears the count in every state but ``CONFIG``.
 * 7 (``rsqrt.sv:128``): the ``ISSUE`` case match in the logic of ``operand_a`` is stuck at 1, so the mutant reloads
   the operand from ``step``, ``y`` and ``f`` in every cycle.
 
@@ -356,10 +388,14 @@ different (exit 1) and ABC finds a difference, and the checker finds the broken 
 * 94 and 7 are not proved. That they change no port rests on simulation alone: the twelve runs, which pass with
   either mutant, and the bound assertions of their rules, which held on the RTL in every cycle the runs reached.
 
+These unit proofs ran on the RTL of release 1.0, whose source lines ``tests/mutants/survivors.json`` gives. They were
+not run again for release 1.1, in which the solver runs behind its clock gate and 94 stands at line 425, so 94 and 7
+still rest on simulation, and 106 was not drawn.
+
 What coverage leaves out
 ------------------------
 
-Coverage passes with 97.7% of lines and 96.4% of branches (sign-off run ``signoff-1``). The branches that no run
+Coverage passes with 97.7% of lines and 95.4% of branches (release 1.1, run signoff-3). The branches that no run
 reaches, by module:
 
 =====================  ======================================================================================
@@ -370,16 +406,19 @@ module                 branches not reached, and why
                        window. The ``default`` arm of its fully decoded state machine (122) is unreachable.
 ``scheduler``          An update start while solved taps wait for their swap (130). Reachable, not yet run.
                        The state machine's ``default`` arm (140) is unreachable.
-``snapshot``           The tag self-check (133): base words and receive words always arrive in tag order, so a
+``snapshot``           The tag self-check (135): base words and receive words always arrive in tag order, so a
                        mismatch does not occur.
 ``rsqrt``              Seed entries 12 and 13 and the saturation of the result: the normalized pivots of the
                        cases never fall in those ranges. The ``default`` arm is unreachable.
 ``solver``,            The limits of the block shift and the saturation of the factor and of read-out words,
-``solver_factor``,     which the cases' data never reach, the bound-length compare of equal bounds (445), and the
+``solver_factor``,     which the cases' data never reach, the bound-length compare of equal bounds (485), and the
 ``solver_readout``     ``default`` arms of the state machines and of the slot tables.
 ``tap_bank``           Writes to tap indexes 12 to 15, which the register file refuses before they reach the
-                       bank, and the else arm of the copy enable behind the clock gate, since the gate runs the
-                       flops only for a reset or a copy.
+                       bank, and the else arms of the write and copy enables behind the two clock gates.
+``cmac``,              The else arm of each load enable that its registers keep behind a clock gate opened by
+``cmac_array``,        that same enable: the operand register, both accumulator pairs, the delay line, the
+``snapshot``,          adder tree register, the snapshot history and the solver's operand registers. The gate
+``solver``             clocks them only when the enable is high.
 =====================  ======================================================================================
 
 Planted faults

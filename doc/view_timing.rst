@@ -26,25 +26,25 @@ Functional mode
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
 path                           check  SS model  SS flat  SS diff  FF model  FF flat  FF diff  limit
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
-rx_data[0] to rising capture   setup  128.3     125.4    +2.9     115.4     112.7    +2.7     81
-rx_data[0] to rising capture   hold   114.0     114.8    -0.7     145.7     147.7    -2.0     81
-rx_data[0] to falling capture  setup  122.0     119.4    +2.6     115.1     112.5    +2.6     81
-rx_data[0] to falling capture  hold   87.9      88.5     -0.6     138.3     140.3    -1.9     81
-tx0_i[0] in                    setup  279.3     275.9    +3.4     403.9     407.1    -3.2     20
-tx0_i[0] in                    hold   114.9     110.3    +4.5     39.8      39.1     +0.8     20
-ul_i[0] out                    setup  279.5     273.2    +6.3     379.0     377.3    +1.7     20
-ul_i[0] out                    hold   133.5     129.1    +4.4     51.9      54.6     -2.7     20
-haddr[0] in                    setup  1741.0    1734.8   +6.2     2035.6    2031.9   +3.7     80
-haddr[0] in                    hold   123.9     117.2    +6.7     52.4      48.3     +4.1     80
-hrdata[0] out                  setup  2107.2    2099.4   +7.8     2210.1    2206.9   +3.2     80
-hrdata[0] out                  hold   154.7     148.1    +6.6     69.0      66.4     +2.6     80
-scan_in[0] in                  setup  689.3     695.3    -5.9     851.8     852.0    -0.2     20
-rst_core_n in                  setup  1762.2    1761.0   +1.2     1883.5    1881.4   +2.1     20
-rx_rst_n in                    setup  1835.3    1791.0   +44.3    1923.9    1888.8   +35.1    81
-clk_core insertion             late   225.0     226.4    -1.4     137.0     132.3    +4.7     20
-clk_core insertion             early  198.1     193.1    +5.0     115.8     114.0    +1.8     20
-hclk insertion                 late   140.0     145.8    -5.8     91.9      95.4     -3.5     80
-hclk insertion                 early  131.1     124.5    +6.6     86.2      82.2     +4.1     80
+rx_data[0] to rising capture   setup  126.8     124.0    +2.8     115.1     112.5    +2.6     81
+rx_data[0] to rising capture   hold   115.2     115.9    -0.7     145.9     147.8    -1.9     81
+rx_data[0] to falling capture  setup  120.9     118.4    +2.5     115.0     112.5    +2.5     81
+rx_data[0] to falling capture  hold   88.8      89.3     -0.6     138.4     140.2    -1.8     81
+tx0_i[0] in                    setup  331.6     334.9    -3.3     429.6     434.6    -5.0     20
+tx0_i[0] in                    hold   56.6      59.1     -2.5     10.3      12.5     -2.2     20
+ul_i[0] out                    setup  265.7     265.0    +0.7     365.9     366.7    -0.8     20
+ul_i[0] out                    hold   127.5     128.6    -1.1     58.6      62.5     -3.9     20
+haddr[0] in                    setup  1701.0    1693.9   +7.1     2018.7    2014.2   +4.5     80
+haddr[0] in                    hold   164.8     159.5    +5.3     71.3      68.5     +2.8     80
+hrdata[0] out                  setup  2119.5    2113.0   +6.5     2214.7    2212.5   +2.2     80
+hrdata[0] out                  hold   143.7     136.2    +7.5     63.9      60.2     +3.7     80
+scan_in[0] in                  setup  713.0     711.1    +1.8     867.1     859.9    +7.2     20
+rst_core_n in                  setup  1765.3    1765.3   -0.1     1888.0    1884.7   +3.3     20
+rx_rst_n in                    setup  1687.4    1661.6   +25.8    1859.0    1835.1   +23.9    81
+clk_core insertion             late   252.6     247.9    +4.7     148.1     142.2    +5.8     20
+clk_core insertion             early  207.3     209.9    -2.6     119.7     121.6    -1.8     20
+hclk insertion                 late   137.7     144.3    -6.6     89.4      93.7     -4.3     80
+hclk insertion                 early  127.9     122.7    +5.2     83.3      80.5     +2.8     80
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
 
 Shift mode
@@ -53,25 +53,25 @@ Shift mode
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
 path                           check  SS model  SS flat  SS diff  FF model  FF flat  FF diff  limit
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
-rx_data[0] to rising capture   setup  6772.2    6765.8   +6.4     6820.6    6817.7   +2.9     81
-rx_data[0] to rising capture   hold   9.4       50.6     -41.2    -4.5      29.1     -33.6    81
-rx_data[0] to falling capture  setup  1765.9    1759.8   +6.1     1820.3    1817.5   +2.8     81
-rx_data[0] to falling capture  hold   4983.2    5024.3   -41.1    4988.2    5021.7   -33.5    81
-tx0_i[0] in                    setup  6729.3    6725.9   +3.4     6853.9    6857.1   -3.2     20
-tx0_i[0] in                    hold   114.9     110.3    +4.5     39.8      39.1     +0.8     20
-ul_i[0] out                    setup  6779.5    6773.2   +6.3     6879.0    6877.3   +1.7     20
-ul_i[0] out                    hold   133.5     129.1    +4.4     51.9      54.6     -2.7     20
-haddr[0] in                    setup  6341.0    6334.8   +6.2     6635.6    6631.9   +3.7     80
-haddr[0] in                    hold   123.9     117.2    +6.7     52.4      48.3     +4.1     80
-hrdata[0] out                  setup  6707.2    6699.4   +7.8     6810.1    6806.9   +3.2     80
-hrdata[0] out                  hold   154.7     148.1    +6.6     69.0      66.4     +2.6     80
-scan_in[0] in                  setup  6632.4    6629.0   +3.4     6800.6    6803.8   -3.2     20
-clk_core insertion             late   225.0     226.4    -1.4     137.0     132.3    +4.7     20
-clk_core insertion             early  198.1     193.1    +5.0     115.8     114.0    +1.8     20
-hclk insertion                 late   140.0     145.8    -5.8     91.9      95.4     -3.5     80
-hclk insertion                 early  131.1     124.5    +6.6     86.2      82.2     +4.1     80
-rx_fclk insertion              late   156.1     159.6    -3.5     94.8      95.0     -0.2     81
-rx_fclk insertion              early  95.4      135.8    -40.5    49.8      81.5     -31.6    81
+rx_data[0] to rising capture   setup  6791.8    6785.1   +6.8     6832.7    6828.6   +4.2     81
+rx_data[0] to rising capture   hold   10.0      33.9     -23.9    -4.3      19.7     -23.9    81
+rx_data[0] to falling capture  setup  1786.0    1779.5   +6.5     1832.6    1828.5   +4.1     81
+rx_data[0] to falling capture  hold   4983.6    5007.4   -23.8    4988.3    5012.1   -23.9    81
+tx0_i[0] in                    setup  6781.6    6784.9   -3.3     6879.6    6884.6   -5.0     20
+tx0_i[0] in                    hold   56.6      59.1     -2.5     10.3      12.5     -2.2     20
+ul_i[0] out                    setup  6765.7    6765.0   +0.7     6865.9    6866.7   -0.8     20
+ul_i[0] out                    hold   127.5     128.6    -1.1     58.6      62.5     -3.9     20
+haddr[0] in                    setup  6301.0    6293.9   +7.1     6618.7    6614.2   +4.5     80
+haddr[0] in                    hold   164.8     159.5    +5.3     71.3      68.5     +2.8     80
+hrdata[0] out                  setup  6719.5    6713.0   +6.5     6814.7    6812.5   +2.2     80
+hrdata[0] out                  hold   143.7     136.2    +7.5     63.9      60.2     +3.7     80
+scan_in[0] in                  setup  6637.7    6641.1   -3.4     6808.8    6813.8   -5.0     20
+clk_core insertion             late   252.6     247.9    +4.7     148.1     142.2    +5.8     20
+clk_core insertion             early  207.3     209.9    -2.6     119.7     121.6    -1.8     20
+hclk insertion                 late   137.7     144.3    -6.6     89.4      93.7     -4.3     80
+hclk insertion                 early  127.9     122.7    +5.2     83.3      80.5     +2.8     80
+rx_fclk insertion              late   134.9     138.9    -4.0     82.4      84.0     -1.6     81
+rx_fclk insertion              early  94.8      118.1    -23.3    49.9      71.9     -22.1    81
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
 
 All figures are in ps.
