@@ -10,7 +10,7 @@ at 8 threads gives the same bytes, so the checksums identify the views of a rele
 Release 1.1
 -----------
 
-Release 1.1 is the commit tagged ``v1.1``. It is release 1.0 with lower power and with spare cells, on the same
+Release 1.1 is commit ``ce617a5``, tagged ``v1.1``. It is release 1.0 with lower power and with spare cells, on the same
 outline and pins and with the same behaviour at the ports, since the chip has planned around them.
 
 What changed
@@ -150,7 +150,9 @@ Views
 ~~~~~
 
 The checksums were read off the build of run ``signoff-3`` (commit ``01a64f0``), whose layout inputs the release
-commit leaves unchanged. The LEF abstract is byte for byte that of release 1.0.
+commit leaves unchanged. The LEF abstract is byte for byte that of release 1.0. The release run, ``make signoff``
+with ``--release`` from a fresh clone of commit ``ce617a5`` (tag ``v1.1``), gave the same four checksums and
+**SIGNOFF PASS** with nothing pending (runs/2026-12-21-release-1.1.rst).
 
 ===============  ====================================================================
 file             SHA-256

@@ -18,3 +18,4 @@ gating-trial,2026-12-21,signoff,0.028,0.0,0.013,0,0,81048,11773.2,59.0,6.0,first
 gating-rec,2026-12-21,signoff,0.028,0.0,0.013,0,0,81048,11773.2,59.0,6.0,make signoff --record at 56b703b: SIGNOFF PASS; own step final-checks failed on the macro search of the floorplan check,2026-12-21-power.rst
 signoff-3a,2026-12-21,signoff,0.026,0.0,0.007,0,0,79748,11690.4,58.7,5.1,make signoff --record at 024ab7e: electrical failed on 12 clock gate test enables (scan_mode slew); stopped,2026-12-21-power.rst
 signoff-3,2026-12-21,signoff,0.017,0.0,0.007,0,0,79746,11691.0,58.7,5.1,make signoff --record at 01a64f0 from an empty build folder: SIGNOFF PASS and every own step; 50.00 mW,2026-12-21-power.rst
+release-1.1,2026-12-21,signoff,0.017,0.0,0.007,0,0,79746,11691.0,58.7,5.1,make signoff --release from a fresh clone of ce617a5 (v1.1): PASS with nothing pending,2026-12-21-release-1.1.rst

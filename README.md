@@ -9,9 +9,12 @@ block is one flat level, `im2c`, in ASAP7 at 1.0 GHz, with about 66,000 synthesi
 
 ## Status
 
-Release 1.1 is the commit tagged `v1.1`. It gates the clocks of the eight macros and of the register banks that are
-idle most of the time, reads the snapshot macros only in the slots that keep the read, and reserves spare cells for a
-fix in metal alone, with the outline, the pins and the behaviour at the ports of release 1.0. Its recorded sign-off
+Release 1.1 is commit `ce617a5` (tag `v1.1`). Its release run, `make signoff` with `--release` from a fresh clone
+of that commit, gave **SIGNOFF PASS** with nothing pending, the figures below and the checksums of
+[doc/release.rst](doc/release.rst) ([runs/2026-12-21-release-1.1.rst](runs/2026-12-21-release-1.1.rst)).
+Release 1.1 gates the clocks of the eight macros and of the register banks that are idle most of the time, reads
+the snapshot macros only in the slots that keep the read, and reserves spare cells for a fix in metal alone, with
+the outline, the pins and the behaviour at the ports of release 1.0. Its recorded sign-off
 run `signoff-3`, `make signoff` with `--record` on a build of every stage from an empty build folder at commit
 `01a64f0`, gave **SIGNOFF PASS** in both modes (`func`, `shift`) at the SS, TT and FF corners, the power goal of
 58.0 mW and the frozen outline's `die_area_um2` goal among the passed checks, and every own script passed
