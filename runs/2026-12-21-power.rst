@@ -10,7 +10,7 @@ also gained a stage that reserves spare cells.
 Trial layout
 ------------
 
-The first layout of the gated RTL (``gating-trial``, commit ``fec8481`` with the flow changes of ``56b703b``) gave a
+The first layout of the gated RTL (``gating-trial``, commit ``f99c952`` with the flow changes of ``56b703b``) gave a
 whole sign-off run that passed every check but ``record``, which had no renewed figures to compare. Its figures:
 
 * Synthesis estimated the array multipliers 49 ps short of the clock (release 1.0: a lane 8 ps short), placement

@@ -14,7 +14,7 @@ make-signoff-clean,2026-12-20,signoff,0.045,0.0,0.012,0,0,74704,11225.9,57.1,4.6
 lanes-held,2026-12-20,final,0.038,0.0,0.013,0,0,74687,11224.2,57.1,4.6,receive lane nets held from placement on; frozen outline; trial build f4,2026-12-20-closure.rst
 signoff-2,2026-12-20,signoff,0.045,0.0,0.012,0,0,74687,11224.2,57.1,4.6,whole sign-off PASS with --record at commit 43ba9c9; build from an empty folder,2026-12-20-closure.rst
 release-1.0,2026-12-21,signoff,0.045,0.0,0.012,0,0,74687,11224.2,57.1,4.6,make signoff --release from a fresh clone of 1c42886 (v1.0): PASS with nothing pending,2026-12-21-release.rst
-gating-trial,2026-12-21,signoff,0.028,0.0,0.013,0,0,81048,11773.2,59.0,6.0,first layout of the gated RTL (fec8481 and the flow of 56b703b): all checks passed but record; 49.98 mW,2026-12-21-power.rst
+gating-trial,2026-12-21,signoff,0.028,0.0,0.013,0,0,81048,11773.2,59.0,6.0,first layout of the gated RTL (f99c952 and the flow of 56b703b): all checks passed but record; 49.98 mW,2026-12-21-power.rst
 gating-rec,2026-12-21,signoff,0.028,0.0,0.013,0,0,81048,11773.2,59.0,6.0,make signoff --record at 56b703b: SIGNOFF PASS; own step final-checks failed on the macro search of the floorplan check,2026-12-21-power.rst
 signoff-3a,2026-12-21,signoff,0.026,0.0,0.007,0,0,79748,11690.4,58.7,5.1,make signoff --record at 024ab7e: electrical failed on 12 clock gate test enables (scan_mode slew); stopped,2026-12-21-power.rst
 signoff-3,2026-12-21,signoff,0.017,0.0,0.007,0,0,79746,11691.0,58.7,5.1,make signoff --record at 01a64f0 from an empty build folder: SIGNOFF PASS and every own step; 50.00 mW,2026-12-21-power.rst
