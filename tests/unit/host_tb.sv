@@ -172,6 +172,7 @@ module host_tb;
     regs u_regs (
         .clk             (clk_core),
         .rst             (rst),
+        .test_enable     (1'b0),
         .req             (req),
         .write           (write),
         .addr            (addr),
