@@ -1,18 +1,36 @@
 #!/bin/sh
 # The bench with the invariants of tb/im2c_invariants.sv bound into its units. The
 # sign-off bench must not reach inside the design, so these runs stand apart from it.
-# usage: tests/mutants/invariants.sh [BUILD_FOLDER]
+# usage: tests/mutants/invariants.sh [BUILD_FOLDER [DESIGN_JSON]]
 set -eu
 
 build=${1:-build/invariants}
+design=${2:-design.json}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 cells=$flow_home/platforms/asap7/verilog/stdcell
 mkdir -p "$build"
 
 printf '%s\n' "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
   "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" > "$build/libraries.txt"
-python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > "$build/sources.f"
-printf '%s\n' tb/models/fakeram_256x64.sv tb/im2c_tb.sv tb/im2c_invariants.sv >> "$build/sources.f"
+
+# sources of the design description
+# The memory model and the invariants are taken from the folder of the bench, so that
+# a patched copy of the bench brings its own.
+python3 -c '
+import json, os, sys
+design = json.load(open(sys.argv[1]))
+bench = design["bench"]["files"]
+folder = os.path.dirname(bench[0])
+print("\n".join([*design["files"], os.path.join(folder, "models/fakeram_256x64.sv"), *bench,
+                 os.path.join(folder, "im2c_invariants.sv")]))
+' "$design" > "$build/sources.f"
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design")
+while read -r source; do
+    if [ ! -f "$source" ]; then
+        echo "FAIL $source does not exist"
+        exit 1
+    fi
+done < "$build/sources.f"
 
 failures=0
 
@@ -20,7 +38,7 @@ failures=0
 run() {
     name=$1
     shift
-    if SIM_THREADS=${SIM_THREADS:-2} sh tools/simulate.sh im2c_tb "$build/sources.f" "$build/libraries.txt" rtl \
+    if SIM_THREADS=${SIM_THREADS:-2} sh tools/simulate.sh "$top" "$build/sources.f" "$build/libraries.txt" rtl \
         "$@" +period_ns=1 > "$build/$name.log" 2>&1; then
         status=0
     else
@@ -39,7 +57,12 @@ run host +test=host +rx_phase_ps=2000
 for invariant in software_swap_only_in_idle unit_count_zero_outside_config operand_select_stable_in_wait \
     snapshot_read_kept solver_clock_stops_at_rest gate_passes_its_enable; do
     cycles=$(sed -n "s/^INVARIANT $invariant, cycles checked: //p" "$build"/*.log | sort -n | tail -1)
-    broken=$(cat "$build"/*.log | grep -c "Scope: .*\.$invariant\$" || true)
+    # An assertion names itself in the scope line below its error, the clock gate
+    # checker only in the message.
+    broken=$(cat "$build"/*.log | awk -v name="$invariant" '
+        error { count += hit || $0 ~ ("Scope: .*\\." name "$"); error = 0 }
+        /^ERROR: / { error = 1; hit = index($0, ": " name ": ") > 0 }
+        END { print count + error * hit }')
     if [ "$broken" -gt 0 ]; then
         echo "FAIL $invariant: broken $broken times"
         failures=$((failures + 1))

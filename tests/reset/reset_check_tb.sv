@@ -1,4 +1,4 @@
-// Four-state reset check: no control output of im2c is unknown once its reset has acted
+// Four-state reset check: no control output of im2c and no bit of STATUS is unknown once its reset has acted
 `timescale 1ns/1ps
 module reset_check_tb;
 
@@ -6,6 +6,8 @@ module reset_check_tb;
   localparam int IDLE_CYCLES = 600;
   localparam int AFTER_RESET_CYCLES = 300;
   localparam logic [31:0] BLOCK_ID = 32'h494D_3243;
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_STATUS = 12'h00C;
 
   // clocks at their functional rates, asynchronous to each other
   logic clk_core = 1'b0;
@@ -106,7 +108,23 @@ module reset_check_tb;
   int    pulses;
   int    unknown_words;
   int    unknown_reads;
+  int    status_reads;
   int    failures;
+
+  function automatic string status_field(int index);
+    case (index)
+      0:       return "running";
+      1:       return "update_busy";
+      2:       return "swap_pending";
+      8:       return "overflow_seen";
+      9:       return "underflow_seen";
+      10:      return "drop_seen";
+      11:      return "abort_seen";
+      12:      return "align_fix_seen";
+      13:      return "done_seen";
+      default: return "reserved";
+    endcase
+  endfunction
 
   // Every output is sampled on each falling edge of clk_core, which falls between
   // the edges of all three clocks often enough to see each output cycle.
@@ -135,15 +153,13 @@ module reset_check_tb;
     end
   end
 
-  // register read, one transfer on the bus
-  task automatic read_id(input string when);
-    logic [31:0] data;
-    logic        error;
+  // register reads, one transfer on the bus
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data, output logic error);
     @(posedge hclk);
     #0.2;
     hsel = 1'b1;
     htrans = 2'b10;
-    haddr = 12'h000;
+    haddr = address;
     hwrite = 1'b0;
     do @(posedge hclk); while (hreadyout !== 1'b1);
     #0.2;
@@ -152,6 +168,12 @@ module reset_check_tb;
     do @(posedge hclk); while (hreadyout !== 1'b1);
     data = hrdata;
     error = hresp;
+  endtask
+
+  task automatic read_id(input string when);
+    logic [31:0] data;
+    logic        error;
+    read_register(ADDR_ID, data, error);
     if ($isunknown({data, error})) begin
       $display("UNKNOWN read of ID %s: hrdata %h hresp %b", when, data, error);
       unknown_reads++;
@@ -160,6 +182,33 @@ module reset_check_tb;
       failures++;
     end else begin
       $display("RESET read of ID %s: %h", when, data);
+    end
+  endtask
+
+  // Every bit of STATUS must be known once the core reset has acted. No update is
+  // started in this bench, so done_seen must also read 0.
+  task automatic read_status(input string when);
+    logic [31:0] data;
+    logic        error;
+    read_register(ADDR_STATUS, data, error);
+    $display("RESET read of STATUS %s: %b hresp %b", when, data, error);
+    status_reads++;
+    for (int index = 0; index < 32; index++) begin
+      if ($isunknown(data[index])) begin
+        $display("UNKNOWN STATUS[%0d] %s %s (hrdata[%0d])", index, status_field(index), when, index);
+        unknown_reads++;
+      end
+    end
+    if ($isunknown(error)) begin
+      $display("UNKNOWN hresp of the STATUS read %s", when);
+      unknown_reads++;
+    end else if (error) begin
+      $display("FAILED read of STATUS %s: hresp 1", when);
+      failures++;
+    end
+    if (data[13] === 1'b1) begin
+      $display("FAILED STATUS[13] done_seen set %s with no update", when);
+      failures++;
     end
   endtask
 
@@ -186,6 +235,7 @@ module reset_check_tb;
     hresetn = 1'b1;
     core_cycles(IDLE_CYCLES);
     read_id("after power-on reset");
+    read_status("after power-on reset");
 
     // core reset alone, asserted and released between edges
     core_cycles(17);
@@ -196,6 +246,7 @@ module reset_check_tb;
     rst_core_n = 1'b1;
     core_cycles(AFTER_RESET_CYCLES);
     read_id("after rst_core_n alone");
+    read_status("after rst_core_n alone");
 
     // receive reset alone
     #0.41;
@@ -205,6 +256,7 @@ module reset_check_tb;
     rx_rst_n = 1'b1;
     core_cycles(AFTER_RESET_CYCLES);
     read_id("after rx_rst_n alone");
+    read_status("after rx_rst_n alone");
 
     // bus reset alone, on hclk as the fabric gives it
     @(posedge hclk);
@@ -215,6 +267,7 @@ module reset_check_tb;
     hresetn = 1'b1;
     core_cycles(AFTER_RESET_CYCLES);
     read_id("after hresetn alone");
+    read_status("after hresetn alone");
 
     // summary
     for (int index = 0; index < CONTROLS; index++) begin
@@ -224,6 +277,7 @@ module reset_check_tb;
       end
     end
     $display("RESET ul_valid pulses %0d, with unknown data %0d", pulses, unknown_words);
+    $display("RESET STATUS reads %0d", status_reads);
     if (pulses == 0) begin
       $display("FAILED no ul_valid pulse in the run");
       failures++;
