@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it, working concrete cases through it. The
+The plan was reviewed before design work from the requirements and the plan alone, working concrete cases through it. The
 table keeps each fault that was shown with a failing case, the fix taken, and the test or run that covers it. A second
 review of the plan later added the cases marked S1 to S5.
 
@@ -161,8 +161,8 @@ Release 1.1: clock gating
 -------------------------
 
 The clock gating of release 1.1 changes the clocking of the plan, so the power plan (Rajshahi-IM2C power and clock
-gating) and the RTL change were reviewed the same way before the release, by an engineer who had no part in them.
-The review worked every gate against the next-state function of its registers in release 1.0, the snapshot read
+gating) and the RTL change were reviewed the same way before the release, from the requirements, the plan, the
+power plan and the change alone. The review worked every gate against the next-state function of its registers in release 1.0, the snapshot read
 schedule for four to six units, scan, timing, reset, equivalence and mutation. It found the gates' coverage, the
 read schedule (no kept read is skipped, and the update time is unchanged), shift and the reset check sound, and
 showed the three cases below. No patch plants G1 to G3: the bench cannot see any of them at the ports.
@@ -203,3 +203,94 @@ showed the three cases below. No patch plants G1 to G3: the bench cannot see any
        the solver, the macros and the snapshot idle, any of them held open would raise that figure.
      - The power check of the workload and of its streaming-only window (``make signoff``, step
        ``power-streaming``). A small gate held open is not covered.
+
+Release 1.2: ECO 1
+------------------
+
+ECO 1 adds ``STATUS.done_seen`` and moves the clock gates' test enable to ``scan_en``, in metal alone on the layout
+of release 1.1 (Rajshahi-IM2C ECO 1). Its change list and plan were reviewed before any routing, from the
+requirements, the interface document, the scan and spare cell documents and the change list alone, without the RTL
+or the layout. The review found the priority of reset, completion and clear sound, as well as each reset alone, a
+read in the first cycle after a reset, the write values, ``CMD.clear_stats``, aborted updates, the gates' behaviour
+when ``scan_en`` changes in either clock phase, functional and shift mode, the chains and power. It showed the cases
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 26 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A spare flop hung on the nearest clock leaf can sit behind one of the 42 gates, for example the solver's. An
+       update sets the flag, the solver's gate closes after its drain, and a later clearing write or core reset never
+       reaches the flop, so the flag stays set.
+     - high
+     - The plan takes only a leaf that carries the ``clk_core`` port's clock through buffers alone (a gated clock
+       has another signature in the plan's simulation, since a clock gate holds state), and the nearest such leaf to
+       the spare flop.
+     - The plan's log names the leaf. The bench clears the flag long after each update, with the solver idle, and a
+       copy of the RTL with the flag behind the register file's gate fails the workload, idle and gaps runs.
+   * - E2
+     - A flag written inside the register file's gated block sees no completion while the bus is idle, and a flag
+       whose clear wins over a completion in the same cycle loses that update. The ports show neither the cycle of a
+       completion nor that of a write's execution, so a bench that writes near a completion by chance passes both.
+     - medium
+     - The RTL change clocks the flag free of the gate. The bench waits for each completion with the bus idle and
+       places clearing writes before, across and after it.
+     - The bench catches the gated copy. The same-cycle case rests on the equivalence of the routed netlist with the
+       changed RTL and on the register file's unit bench, which drives a completion into the cycle of the write.
+   * - E3
+     - ``UPDATES[15:0]`` saturates only after 65,535 updates, which no simulation reaches. A flag set by the
+       counter's saturating increment would stop after that many updates, and every run would pass.
+     - medium
+     - The flag takes the scheduler's ``update_done`` register directly, ahead of the counter, in the RTL and in
+       the layout.
+     - Equivalence of the routed netlist with the changed RTL. Saturation itself is not simulated.
+   * - E4
+     - The four-state reset check read only ``ID`` after reset, so a flag left without its reset would pass it.
+     - medium
+     - The check also reads ``STATUS`` after every reset and fails on any unknown bit.
+     - ``make eco-reset-check`` on the changed RTL and the ECO's netlist, and ``make eco-reset-selftest``, which
+       must see a copy without the flag's reset fail on ``STATUS[13]``.
+   * - E5
+     - The interface did not say when an update completes, nor what ``CMD.update_abort`` does once the shadow bank
+       is written and the swap waits for its boundary.
+     - medium
+     - The interface now says that an update completes at the boundary where its taps become active, that a swap
+       asked by ``CMD.swap_taps`` is not counted, and that an abort in that wait has no effect. This is the
+       behaviour of release 1.1.
+     - The bench's completion checks expect the count and the flag at the swap's boundary.
+   * - E6
+     - With the gates' test enable on ``scan_en``, the time from a change of ``scan_en`` to the next clock edge at
+       each gate matters in a capture, and neither signed-off mode times it, since both hold ``scan_en`` constant.
+     - medium
+     - None in this release: the block defines no capture mode. The scan document states the margin that a tester
+       must leave between ``scan_en`` and the capture edge.
+     - Not covered: listed in the known weaknesses of the release.
+   * - E7
+     - The spare flop is on no chain, so it powers up unknown in test and a pattern that reads ``STATUS`` unloads an
+       unknown in ``rdata[13]``. The few faults in the flag's logic can be tested only in sequence.
+     - low
+     - None. The change request asks for a plain spare flop. Listed as a weakness.
+     - Not covered: listed in the known weaknesses of the release.
+   * - E8
+     - The changed registers of the flag have no partner by name in the routed netlist, which the equivalence must
+       still prove.
+     - low
+     - None needed in the design. The equivalence pairs registers by behaviour.
+     - ``make eco-equiv-final``: every compare point proved.
+   * - E9
+     - The frozen check and the spare check would fail on the used spares and on the new clock sink.
+     - low
+     - The frozen table excepts the spare flop on the clock tree by name, and the spare check takes the ECO's change
+       list and holds each used spare to it.
+     - The ECO's sign-off run (frozen) and ``make eco-spare-check`` with ``make eco-spare-selftest``.
+   * - E10
+     - A write in flight when ``hresetn`` falls has no stated outcome. This is older than the ECO.
+     - low
+     - None in this release.
+     - Not covered: listed in the known weaknesses of the release.

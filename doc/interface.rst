@@ -175,7 +175,8 @@ offset      name                access  reset           fields
                                                         [3] swap_taps; reads 0
 0x00C       ``STATUS``          R/W1C   0               [0] running, [1] update_busy, [2] swap_pending (read only);
                                                         [8] overflow_seen, [9] underflow_seen, [10] drop_seen,
-                                                        [11] abort_seen, [12] align_fix_seen (write 1 to clear)
+                                                        [11] abort_seen, [12] align_fix_seen, [13] done_seen
+                                                        (write 1 to clear; bit 13 from release 1.2)
 0x010       ``NCO_FREQ``        RW      0               32-bit phase step per strobe
 0x014       ``ALIGN``           RW      0x0000040F      [4:0] rx_align, [10:8] start_fill (1 to 5; 0 acts as 1)
 0x018       ``SOLVE``           RW      0x0000010C      [4:0] load_shift, [31:8] pivot_min
@@ -191,10 +192,17 @@ offset      name                access  reset           fields
 ==========  ==================  ======  ==============  =====================================================
 
 Counters saturate at all ones. ``CMD.clear_stats`` clears the counters, ``VISIBLE``, the least and most figures of
-``FILL``, and nothing else. An event in the cycle of ``clear_stats`` counts one. An event in the cycle of a W1C write
-leaves its flag set. The least and most fill are tracked only while the stream runs. Shadow taps read back
-sign-extended like the active ones. Tap indexes 12 to 15 are unmapped. Tap index i is 3k for ``a`` at delay k, 3k+1 for ``b`` and 3k+2 for the cross product, k = 0..3.
-Taps have 16 fractional bits.
+``FILL``, and nothing else, so the flags of ``STATUS`` keep their values. An event in the cycle of ``clear_stats``
+counts one. An event in the cycle of a W1C write leaves its flag set. The least and most fill are tracked only while
+the stream runs. Shadow taps read back sign-extended like the active ones. Tap indexes 12 to 15 are unmapped. Tap
+index i is 3k for ``a`` at delay k, 3k+1 for ``b`` and 3k+2 for the cross product, k = 0..3. Taps have 16 fractional
+bits.
+
+An update completes at the boundary where its taps become active, and ``UPDATES[15:0]`` counts it there. A swap that
+``CMD.swap_taps`` asked for is no update and is not counted. ``STATUS.done_seen`` (from release 1.2) is set in every
+cycle in which that count would advance, also once it has saturated. Software that clears the flag and later reads it
+set knows that at least one update has completed in between, whatever the counter shows. Release 1.1 reads 0 in
+bit 13.
 
 Requests that meet
 ------------------
@@ -209,6 +217,11 @@ case                                            outcome
 ``CMD.update_start`` during an update           Ignored. The running update continues.
 ``CMD.update_start`` while a swap is pending    Deferred. Capture starts at the boundary after the swap.
 ``CMD.update_abort`` while idle                 No effect.
+``CMD.update_abort`` once the solver has        No effect. The update completes at the boundary and is counted in
+written the shadow bank (``swap_pending``       ``UPDATES[15:0]``, and ``STATUS.done_seen`` is set there.
+set, ``update_busy`` clear)
+Write of 1 to ``STATUS[13]`` in the cycle in    ``STATUS.done_seen`` stays set, as for every W1C flag.
+which an update completes
 ``CMD.swap_taps``                               The shadow bank, as software wrote it, becomes active at the next boundary.
                                                 Ignored while an update is busy.
 ``CMD.update_start`` with ``swap_taps`` set     The swap is taken first, and the update starts its capture at the boundary

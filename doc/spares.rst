@@ -1,18 +1,23 @@
-.. Made by make spare-table from scripts/spare_table.py, from 6_final.def.
+.. Made by make eco-spare-table from scripts/spare_table.py, from 6_final.def and changes.tsv of ECO 1.
 
 Spare cells
 ===========
 
-The layout of ``im2c`` carries 707 spare cells (622 gates and 85 D flip-flops), so that a later fix can be made in
-metal alone. The spare stage adds 1% of the logic cells that placement leaves, which is 0.9% of the 78,907 other
-logic cells of this layout once the clock trees and the repairs have added theirs. The spares stand in 128
-clusters, each around a tie-low cell that holds all their inputs at 0, clock pins included. Their outputs are open.
-Every spare is named ``spare_<kind>_<n>``, and each tie cell ``spare_tie_<n>`` with its net ``spare_tie_net_<n>``.
-The spares are on no scan chain and no clock net, and the repairs after their stage leave the gates and tie cells
-alone. The flops are left free for the tree builder, which stops on a held flop.
+The spare stage placed 707 spare cells (622 gates and 85 D flip-flops) in the layout of ``im2c``, so that a later
+fix can be made in metal alone. It adds 1% of the logic cells that placement leaves, which is 0.9% of the 78,907
+other logic cells of this layout once the clock trees and the repairs have added theirs. ECO 1 uses 7 of them, and
+700 spares are left (616 gates and 84 D flip-flops). The spares left stand in 128 clusters, each around a tie-low
+cell that holds all their inputs at 0, clock pins included. Their outputs are open. Every spare is named
+``spare_<kind>_<n>``, and each tie cell ``spare_tie_<n>`` with its net ``spare_tie_net_<n>``. The spares left are
+on no scan chain and no clock net, and the repairs after their stage leave the gates and tie cells alone. The flops
+are left free for the tree builder, which stops on a held flop.
 
-``make spare-check`` finds every spare of the list that the spare stage wrote (``spares.tsv`` in the build folder)
-in the final layout, with its master, its inputs on its own tie net and its output open, and fails otherwise.
+``make eco-spare-check`` finds every spare of the list that the spare stage wrote (``spares.tsv`` in the build
+folder) in the final layout of ECO 1, with its master and at its place in the layout that the ECO started from. A
+spare that the change list of the ECO (``changes.tsv``) uses must have every pin that the list names on the net
+that the list gives, and a net that the ECO made on a spare output must reach exactly the pins that the list gives
+it. Every other spare input must be on its own tie net and every other spare output open. The check fails
+otherwise.
 
 Metal-only changes
 ------------------
@@ -28,23 +33,44 @@ and wired to its new driver, the other inputs stay tied, and the output is wired
 joins a clock domain hangs on the nearest leaf net of that clock's tree. The sign-off's frozen check holds the fix
 to this, with this release's final layout as its start and ``keep = ["base_layers"]``.
 
+Spares used by ECO 1
+--------------------
+
+ECO 1 uses 7 spares (6 gates and 1 D flip-flop). Every pin of them that its change list names is on the net that
+the list gives. No input of these spares is left on a tie net. The flop ``spare_dff_78`` takes its clock from
+``clknet_leaf_162_clk_core``. The function of each spare below is the one that the change list gives, and its place
+is the lower left corner of its placement in um, the same as before the ECO:
+
+==============  ===================================  ====================  =======  =======
+name            function                             master                x        y
+==============  ===================================  ====================  =======  =======
+spare_inv_91    done_seen: update_done               INVx1_ASAP7_75t_R     113.616  112.590
+spare_nor2_104  done_seen: write of 1 to STATUS[13]  NOR2x1_ASAP7_75t_R    113.076  112.590
+spare_nor2_105  done_seen: held unless cleared       NOR2x1_ASAP7_75t_R    130.950  107.460
+spare_ao22_65   done_seen: next state                AO22x1_ASAP7_75t_R    115.074  112.590
+spare_dff_78    done_seen register                   DFFHQNx1_ASAP7_75t_R  113.778  112.590
+spare_nor2_89   read: STATUS selected and done_seen  NOR2x1_ASAP7_75t_R    114.426  92.070
+spare_ao21_52   read: rdata[13] next state           AO21x1_ASAP7_75t_R    115.614  112.860
+==============  ===================================  ====================  =======  =======
+
 Types
 -----
 
-The library has no 2:1 mux. An AO22 spare with an inverter spare of its cluster serves as one.
+The library has no 2:1 mux. An AO22 spare with an inverter spare of its cluster serves as one. These counts and
+those of the places below are of the spares left.
 
 =====  ====================  =======================================================  =====
 kind   master                function                                                 count
 =====  ====================  =======================================================  =====
 nand2  NAND2x1_ASAP7_75t_R   2-input NAND                                             113
-nor2   NOR2x1_ASAP7_75t_R    2-input NOR                                              113
-inv    INVx1_ASAP7_75t_R     inverter                                                 99
+nor2   NOR2x1_ASAP7_75t_R    2-input NOR                                              110
+inv    INVx1_ASAP7_75t_R     inverter                                                 98
 buf    BUFx2_ASAP7_75t_R     buffer                                                   71
-ao21   AO21x1_ASAP7_75t_R    (A1 & A2) | B                                            57
-ao22   AO22x1_ASAP7_75t_R    (A1 & A2) | (B1 & B2), a 2:1 mux with an inverter spare  71
+ao21   AO21x1_ASAP7_75t_R    (A1 & A2) | B                                            56
+ao22   AO22x1_ASAP7_75t_R    (A1 & A2) | (B1 & B2), a 2:1 mux with an inverter spare  70
 oa21   OA21x2_ASAP7_75t_R    (A1 | A2) & B                                            56
 oa22   OA22x2_ASAP7_75t_R    (A1 | A2) & (B1 | B2)                                    42
-dff    DFFHQNx1_ASAP7_75t_R  D flip-flop on the rising edge, output QN                85
+dff    DFFHQNx1_ASAP7_75t_R  D flip-flop on the rising edge, output QN                84
 tie    TIELOx1_ASAP7_75t_R   tie-low, holds the inputs of its cluster                 128
 =====  ====================  =======================================================  =====
 
@@ -59,8 +85,8 @@ cluster lies on a macro or its halo. So the spares are densest over the array an
 tiles                 clusters  gates  flops
 ====================  ========  =====  =====
 CMAC array (u_array)  82        397    55
-solver (u_solver)     21        104    12
-rest of the core      25        121    18
+solver (u_solver)     21        103    12
+rest of the core      25        116    17
 ====================  ========  =====  =====
 
 Spares, gates and flops, in each sixth of the die (83.2 x 62.4 um):
@@ -68,11 +94,11 @@ Spares, gates and flops, in each sixth of the die (83.2 x 62.4 um):
 =====  ====  ======  ====
 half   west  middle  east
 =====  ====  ======  ====
-north  165   144     106
+north  165   137     106
 south  22    38      232
 =====  ====  ======  ====
 
-Every spare and tie cell, with the lower left corner of its placement in um:
+Every spare left and every tie cell, with the lower left corner of its placement in um:
 
 ===============  ====================  =======  =======
 name             master                x        y
@@ -739,7 +765,6 @@ spare_tie_101    TIELOx1_ASAP7_75t_R   113.184  92.340
 spare_dff_67     DFFHQNx1_ASAP7_75t_R  115.074  92.340
 spare_inv_78     INVx1_ASAP7_75t_R     114.966  92.880
 spare_nand2_89   NAND2x1_ASAP7_75t_R   114.048  92.880
-spare_nor2_89    NOR2x1_ASAP7_75t_R    114.426  92.070
 spare_oa21_44    OA21x2_ASAP7_75t_R    113.346  92.340
 spare_oa22_33    OA22x2_ASAP7_75t_R    113.616  92.610
 spare_tie_102    TIELOx1_ASAP7_75t_R   134.082  92.340
@@ -847,16 +872,10 @@ spare_nand2_103  NAND2x1_ASAP7_75t_R   99.360   117.450
 spare_nand2_104  NAND2x1_ASAP7_75t_R   99.846   118.260
 spare_nor2_103   NOR2x1_ASAP7_75t_R    99.090   118.260
 spare_tie_118    TIELOx1_ASAP7_75t_R   112.914  112.590
-spare_ao21_52    AO21x1_ASAP7_75t_R    115.614  112.860
-spare_ao22_65    AO22x1_ASAP7_75t_R    115.074  112.590
 spare_buf_65     BUFx2_ASAP7_75t_R     114.858  112.320
-spare_dff_78     DFFHQNx1_ASAP7_75t_R  113.778  112.590
-spare_inv_91     INVx1_ASAP7_75t_R     113.616  112.590
-spare_nor2_104   NOR2x1_ASAP7_75t_R    113.076  112.590
 spare_tie_119    TIELOx1_ASAP7_75t_R   128.898  108.000
 spare_inv_92     INVx1_ASAP7_75t_R     130.302  107.730
 spare_nand2_105  NAND2x1_ASAP7_75t_R   129.978  107.460
-spare_nor2_105   NOR2x1_ASAP7_75t_R    130.950  107.460
 spare_oa21_52    OA21x2_ASAP7_75t_R    129.060  108.000
 spare_oa22_39    OA22x2_ASAP7_75t_R    129.924  108.000
 spare_tie_120    TIELOx1_ASAP7_75t_R   138.672  108.270
