@@ -439,7 +439,7 @@ ci:
 ECO_BUILD := $(BUILD)/eco1
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := eco/eco1-rtl.patch eco/eco1-bench.patch
-ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 .PHONY: eco-src
 
 $(ECO_BUILD)/stamps/src: FORCE
@@ -464,7 +464,7 @@ eco-src: $(ECO_SRC)/design.json
 ECO_LIBS := $(SS_LIBS)
 ECO_TOP_LAYER ?= M4
 ECO_VARS := $(FLOW_VARS) ECO_LIBS ECO_TOP_LAYER
-.PHONY: eco-plan eco-route eco-final eco-synth eco-gds eco-equiv-final
+.PHONY: eco-plan eco-route eco-final eco-netlist eco-gds eco-picture eco-equiv-final
 
 $(ECO_BUILD)/stamps/plan: FORCE | $(BUILD)/6_final.odb
 	$(call stamp,$(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/spares.tsv eco/eco1.py,ECO_LIBS ECO_TOP_LAYER)
@@ -509,31 +509,28 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/stamps/final | $(ECO_BUILD)/7_1_eco_route
 
 eco-final: $(ECO_BUILD)/6_final.odb
 
-# synthesis of the patched RTL, for the equivalence of the ECO's netlist
-$(ECO_BUILD)/stamps/synth: FORCE | $(ECO_SRC)/design.json
-	$(call stamp,$(ECO_RTL_FILES) $(SDC_FUNC) tools/synth.tcl,$(SYNTH_VARS))
-$(ECO_BUILD)/synth/$(DESIGN_TOP).v: $(ECO_BUILD)/stamps/synth | $(ECO_SRC)/design.json
-	@mkdir -p $(ECO_BUILD)/synth/stages
-	RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_BUILD)/synth $(SYNTHESIZE) > $(ECO_BUILD)/synth/synth.log 2>&1 \
-	  || (tail -20 $(ECO_BUILD)/synth/synth.log; exit 1)
-	@$(SYNTH_SUMMARY) $(ECO_BUILD)/synth/synth.log
+# The synthesized netlist that the ECO's layout realizes: that of release 1.1 with the change
+# list applied. A new synthesis of the changed RTL builds some logic anew (a multiplier of the
+# array among it), which the layout does not have, so the sign-off's equivalence cannot pair it.
+ECO_NETLIST := $(ECO_BUILD)/$(DESIGN_TOP)_patched.v
+$(ECO_NETLIST): $(SYNTH_NETLIST) $(ECO_BUILD)/edits.tcl eco/patch_netlist.py
+	$(PYTHON) eco/patch_netlist.py $(SYNTH_NETLIST) $@ --changes $(ECO_BUILD)/changes.tsv --layout $(BUILD)/6_final.v
 
-# The equivalence with the final netlist pairs registers by name, and the layout holds the
-# register that the ECO adds in a spare flop. A copy of the netlist names that register
-# after its spare.
-$(ECO_BUILD)/synth/$(DESIGN_TOP)_spares.v: $(ECO_BUILD)/synth/$(DESIGN_TOP).v $(ECO_BUILD)/edits.tcl eco/name_registers.py
-	$(PYTHON) eco/name_registers.py $< $@ --registers $(ECO_BUILD)/registers.tsv --to spare
-
-eco-synth: $(ECO_BUILD)/synth/$(DESIGN_TOP)_spares.v
+eco-netlist: $(ECO_NETLIST)
 
 # Any target of the final layout, run on the ECO's: make eco-views, eco-measure and so on.
-# The patched RTL stands in for the RTL there, and the synthesis of it for the synthesis.
+# The patched RTL stands in for the RTL there.
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" -o $(ECO_BUILD)/6_final.odb
 eco-%: $(ECO_BUILD)/6_final.odb
 	$(ECO_MAKE) $*
 
 eco-gds: $(ECO_BUILD)/6_final.odb
 	$(ECO_MAKE) $(ECO_BUILD)/6_final.gds
+
+# The routed picture of the ECO goes beside that of release 1.1.
+eco-picture: $(ECO_BUILD)/6_final.odb
+	$(ECO_MAKE) $(ECO_BUILD)/6_final_routed.png
+	cp $(ECO_BUILD)/6_final_routed.png doc/eco1_layout_routed.png
 
 # The spare targets on the ECO's layout, with its change list and the places of
 # release 1.1. eco-spare-table writes doc/spares.rst.
@@ -543,8 +540,24 @@ ECO_SPARES = SPARE_USED=$(ECO_BUILD)/changes.tsv SPARE_BEFORE=$(BUILD)/6_final.d
 eco-spare-check eco-spare-table eco-spare-selftest: $(ECO_BUILD)/6_final.odb
 	$(ECO_MAKE) $(ECO_SPARES) $(patsubst eco-%,%,$@)
 
-eco-equiv-final: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/synth/$(DESIGN_TOP).v
-	$(ECO_MAKE) equiv-final
+# Equivalence of the ECO's routed netlist with the changed RTL. The stages of a new synthesis
+# describe another netlist than the layout's, so the checker is guided by the stages of
+# release 1.1 with the ECO's changes written into them.
+ECO_EQUIV := $(ECO_BUILD)/equiv_final
+$(ECO_BUILD)/stamps/equiv_final: FORCE | $(ECO_BUILD)/6_final.odb $(ECO_SRC)/design.json
+	$(call stamp,$(ECO_BUILD)/6_final.v $(ECO_BUILD)/registers.tsv $(ECO_RTL_FILES) $(SYNTH_DIR)/stages/ladder.txt \
+	  tools/tools.mk tools/equiv_summary.py tools/eco_guide.py,THREADS SS_LIBS)
+$(ECO_EQUIV)/verdict.txt: $(ECO_BUILD)/stamps/equiv_final
+	$(PYTHON) tools/eco_guide.py $(SYNTH_DIR)/stages $(ECO_BUILD)/guide --registers $(ECO_BUILD)/registers.tsv
+	$(MAKE) --no-print-directory RTL_FILES="$(ECO_RTL_FILES)" eco-prove
+
+# The proof alone, with the changed RTL in place of the RTL. It has no prerequisites, so that
+# nothing of release 1.1 is built again with the changed RTL.
+.PHONY: eco-prove
+eco-prove:
+	$(call prove_netlist,$$(realpath -m $(ECO_EQUIV)),$(ECO_BUILD)/6_final.v,$(ECO_BUILD)/guide)
+
+eco-equiv-final: $(ECO_EQUIV)/verdict.txt
 
 # capture check of the clock gates
 # In a capture cycle (scan_mode 1, scan_en 0) every clock gate must follow its own
@@ -616,10 +629,10 @@ ECO_SIGNOFF_OUT := $(ECO_BUILD)/signoff
 ECO_STREAMING_OUT := $(ECO_BUILD)/signoff_streaming
 .PHONY: eco-signoff-run eco-power-streaming
 
-eco-signoff-run: eco-gds eco-synth
+eco-signoff-run: eco-gds eco-netlist
 	signoff run signoff/im2c-eco1.toml -D build=$(BUILD) -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
-eco-power-streaming: eco-gds eco-synth
+eco-power-streaming: eco-gds eco-netlist
 	signoff run signoff/im2c-eco1-streaming.toml --only power -D build=$(BUILD) -j $(THREADS) --out $(ECO_STREAMING_OUT)
 	@$(PYTHON) -c "import json, sys; figures = json.load(open(sys.argv[1]))['figures']; \
 	  print('\n'.join(f'{name} {figures[name]:.3f}' for name in sys.argv[2:]))" \
@@ -633,7 +646,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_RESULTS := $(BUILD)/signoff_results.txt
 # The steps of release 1.1, then the same for ECO 1 on its own layout, which starts from
 # the database of release 1.1.
-ECO_SIGNOFF_STEPS := eco-src eco-synth eco-final eco-gds eco-equiv-final eco-views eco-check-views eco-views-selftest \
+ECO_SIGNOFF_STEPS := eco-src eco-netlist eco-final eco-gds eco-equiv-final eco-views eco-check-views eco-views-selftest \
   eco-pin-shapes eco-pin-shapes-selftest eco-picture eco-table eco-signoff-run eco-power-streaming eco-measure \
   eco-final-checks eco-spare-check eco-spare-selftest eco-scan-shift capture-check capture-selftest eco-reset-check \
   eco-reset-selftest eco-invariants eco-unit eco-unit-selftest

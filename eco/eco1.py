@@ -15,6 +15,7 @@ MASK = (1 << PATTERNS) - 1
 STATUS_WORD = 0x003
 ADDRESS_BITS = range(2, 12)
 DONE_SEEN = "u_regs.done_seen"
+MAX_SUPPORT = 26
 
 
 # Liberty: the function of each output pin, and which cells hold state
@@ -207,6 +208,81 @@ class Design:
     def nets_equal(self, signature):
         return sorted(net for net, value in self.values.items() if value == signature and net in self.driver)
 
+    # The nets that a net reaches through buffers and inverters alone, each with the number of
+    # inversions on the way, modulo 2.
+    def tree(self, root):
+        found = {root: 0}
+        stack = [root]
+        while stack:
+            net = stack.pop()
+            for name, pin in self.loads.get(net, []):
+                master, pins = self.instances[name]
+                if not master.startswith(("BUF", "INV", "HB")) or pin != "A":
+                    continue
+                output = pins.get("Y")
+                if output and output not in found:
+                    found[output] = found[net] ^ (1 if master.startswith("INV") else 0)
+                    stack.append(output)
+        return found
+
+    # Proves that a net computes a function, over every state of the registers and ports of its
+    # cone (at most MAX_SUPPORT of them). The function takes the states by register or port
+    # name, each an integer with a bit for every combination.
+    def computes(self, net, function):
+        support = []
+        inner = set()
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            source = self.driver.get(current)
+            cell = self.cells[self.instances[source[0]][0]] if source else None
+            if cell is None or cell["state"] or cell["pins"][source[1]].get("function") is None:
+                support.append(current)
+                continue
+            inner.add(current)
+            pins = self.instances[source[0]][1]
+            stack += [n for p, n in pins.items() if cell["pins"].get(p, {}).get("direction") == "input"]
+        if len(support) > MAX_SUPPORT:
+            raise SystemExit(f"{net}: {len(support)} inputs in its cone, more than {MAX_SUPPORT} to enumerate")
+        width = 1 << len(support)
+        full = (1 << width) - 1
+        values = {}
+        for index, name in enumerate(support):
+            pattern = ((1 << (1 << index)) - 1) << (1 << index)
+            length = 1 << (index + 1)
+            while length < width:
+                pattern |= pattern << length
+                length *= 2
+            values[name] = pattern & full
+        while inner:
+            ready = []
+            for current in sorted(inner):
+                master, pins = self.instances[self.driver[current][0]]
+                cell = self.cells[master]
+                inputs = {p: n for p, n in pins.items() if cell["pins"].get(p, {}).get("direction") == "input"}
+                if all(n in values for n in inputs.values()):
+                    expression = cell["pins"][self.driver[current][1]]["function"]
+                    expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
+                    values[current] = eval(expression, {}, {p: values[n] for p, n in inputs.items()}) & full
+                    ready.append(current)
+            if not ready:
+                raise SystemExit(f"{net}: its cone has a loop")
+            inner -= set(ready)
+        states = {}
+        for name in support:
+            source = self.driver.get(name)
+            if source and self.cells[self.instances[source[0]][0]]["state"]:
+                states[source[0].split("$")[0]] = ~values[name] & full
+            else:
+                states[name] = values[name]
+        if values[net] != function(states) & full:
+            raise SystemExit(f"{net} does not compute its function in every state of its {len(support)} inputs")
+        return len(support)
+
 
 def distance(first, second):
     return math.hypot(first[0] - second[0], first[1] - second[1])
@@ -288,9 +364,7 @@ def plan_done_seen(design, plan):
         state = design.state(f"u_regs.op_addr[{bit}]")
         status_address &= state if (STATUS_WORD >> (bit - 2)) & 1 else ~state
     status_address &= MASK
-    busy = design.state("u_regs.busy")
-    status_write = busy & design.state("u_regs.op_write") & status_address
-    reset = design.values[design.pin_net("u_reset.u_core_release.u_bypass", "Y")]
+    status_write = design.state("u_regs.busy") & design.state("u_regs.op_write") & status_address
 
     def one(name, signature):
         nets = design.nets_equal(signature)
@@ -303,16 +377,32 @@ def plan_done_seen(design, plan):
         "wdata13_n": design.pin_net(design.register("u_regs.op_wdata[13]"), "QN"),
         "status_write_n": one("status_write_n", ~status_write & MASK),
         "status_address_n": one("status_address_n", ~status_address & MASK),
-        "busy": one("busy", busy),
         "rdata13_next": design.pin_net(design.register("u_regs.rdata[13]"), "D"),
     }
-    reset_n = design.nets_equal(~reset & MASK)
-    clock = design.values["clk_core"]
-    leaves = [net for net in design.nets_equal(clock)
-              if any(design.instances[name][0].startswith(("SDF", "DFF")) and pin == "CLK"
-                     for name, pin in design.loads.get(net, []))]
-    if not reset_n or not leaves:
-        raise SystemExit("no inverted core reset net or no free-running clk_core leaf")
+
+    # The signatures find the two logic nets, and an enumeration of their cones proves them.
+    def address_is_status(states):
+        result = -1
+        for bit in ADDRESS_BITS:
+            state = states[f"u_regs.op_addr[{bit}]"]
+            result &= state if (STATUS_WORD >> (bit - 2)) & 1 else ~state
+        return result
+    proved = [design.computes(taps["status_address_n"], lambda states: ~address_is_status(states)),
+              design.computes(taps["status_write_n"], lambda states: ~(
+                  states["u_regs.busy"] & states["u_regs.op_write"] & address_is_status(states)))]
+    print(f"status_address_n and status_write_n proved over every state of their {proved[0]} and {proved[1]} inputs")
+
+    # Buffer trees: busy and the inverted core reset from their sources, and the clk_core leaves
+    # that carry the port's clock through buffers alone, with no clock gate between.
+    busy_nets = [net for net, inverted in design.tree(design.pin_net(design.register("u_regs.busy"), "QN")).items()
+                 if inverted]
+    reset_n = [net for net, inverted in design.tree(design.pin_net("u_reset.u_core_release.u_bypass", "Y")).items()
+               if inverted]
+    leaves = [net for net, inverted in design.tree("clk_core").items()
+              if not inverted and any(design.instances[name][0].startswith(("SDF", "DFF")) and pin == "CLK"
+                                      for name, pin in design.loads.get(net, []))]
+    if not busy_nets or not reset_n or not leaves:
+        raise SystemExit("no busy net, inverted core reset net or free-running clk_core leaf")
 
     # Spares nearest to the logic that the flag joins: the read data register and the
     # drivers of the nets it taps.
@@ -325,7 +415,7 @@ def plan_done_seen(design, plan):
     clear = plan.take_spare("nor2", anchor, "done_seen: write of 1 to STATUS[13]",
                             [taps["status_write_n"], taps["wdata13_n"]])
     status_done = plan.take_spare("nor2", anchor, "read: STATUS selected and done_seen", [taps["status_address_n"]])
-    read = plan.take_spare("ao21", anchor, "read: rdata[13] next state", [taps["busy"], taps["rdata13_next"]])
+    read = plan.take_spare("ao21", anchor, "read: rdata[13] next state", [taps["rdata13_next"]])
     hold = plan.take_spare("nor2", anchor, "done_seen: held unless cleared")
     next_state = plan.take_spare("ao22", anchor, "done_seen: next state")
 
@@ -354,6 +444,7 @@ def plan_done_seen(design, plan):
     plan.connect(status_done, "B", taps["status_address_n"], "read: STATUS selected and done_seen")
     plan.connect(status_done, "Y", "eco1_status_done", "read: STATUS selected and done_seen", new_net=True)
     plan.connect(read, "A1", "eco1_status_done", "read: rdata[13] next state")
+    taps["busy"] = nearest_net(design, busy_nets, design.place(read))
     plan.connect(read, "A2", taps["busy"], "read: rdata[13] next state")
     plan.connect(read, "B", taps["rdata13_next"], "read: rdata[13] next state")
     plan.connect(read, "Y", "eco1_rdata13_next", "read: rdata[13] next state", new_net=True)

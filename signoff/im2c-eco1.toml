@@ -6,9 +6,9 @@ design = "$build/eco1/src/design.json"
 build = "build/flow"
 
 [files]
-# synthesis of the changed RTL, with the register that the layout holds in a spare flop
-# named after that spare
-synth = "$build/eco1/synth/im2c_spares.v"
+# the synthesized netlist of release 1.1 with the change list applied, which the layout
+# realizes (Rajshahi-IM2C ECO 1, Equivalence)
+synth = "$build/eco1/im2c_patched.v"
 def = "$build/eco1/6_final.def"
 gds = "$build/eco1/6_final.gds"
 
