@@ -208,17 +208,18 @@ $(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP).spef $(VIEWS)/$(DESIGN_TOP).gds:
 	cp $< $@
 
 # The views against flat timing of the routed layout, at SS and FF in both modes.
-# check-views reads the views that make views wrote, rewrites doc/view_timing.rst
+# check-views reads the views that make views wrote, rewrites VIEW_TABLE
 # and fails where a port path or a clock insertion differs by more than 2% of the
 # clock's functional period. views-selftest passes only when the check reports a
 # copy of the models whose checks at tx0_i[0] lie 60 ps later, and a copy of the
 # abstract that lost the pin haddr[0].
 VIEWS_CHECK ?= $(BUILD)/views_check
+VIEW_TABLE ?= doc/view_timing.rst
 CHECK_VIEWS = $(PYTHON) scripts/check_views.py --views $(VIEWS) --layout $(BUILD) --timer "$(RUN_STAGE)"
 .PHONY: check-views views-selftest
 
 check-views: views
-	$(CHECK_VIEWS) --work $(VIEWS_CHECK)/views --table doc/view_timing.rst
+	$(CHECK_VIEWS) --work $(VIEWS_CHECK)/views --table $(VIEW_TABLE)
 
 views-selftest: views
 	rm -rf $(VIEWS_CHECK)/late_checks $(VIEWS_CHECK)/lost_pin
@@ -464,7 +465,7 @@ eco-src: $(ECO_SRC)/design.json
 ECO_LIBS := $(SS_LIBS)
 ECO_TOP_LAYER ?= M4
 ECO_VARS := $(FLOW_VARS) ECO_LIBS ECO_TOP_LAYER
-.PHONY: eco-plan eco-route eco-final eco-netlist eco-gds eco-picture eco-equiv-final
+.PHONY: eco-plan eco-route eco-final eco-netlist eco-gds eco-check-views eco-picture eco-equiv-final
 
 $(ECO_BUILD)/stamps/plan: FORCE | $(BUILD)/6_final.odb
 	$(call stamp,$(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/spares.tsv eco/eco1.py,ECO_LIBS ECO_TOP_LAYER)
@@ -526,6 +527,10 @@ eco-%: $(ECO_BUILD)/6_final.odb
 
 eco-gds: $(ECO_BUILD)/6_final.odb
 	$(ECO_MAKE) $(ECO_BUILD)/6_final.gds
+
+# The ECO's views against its flat timing, in a table of their own
+eco-check-views: $(ECO_BUILD)/6_final.odb
+	$(ECO_MAKE) VIEW_TABLE=doc/eco1_view_timing.rst check-views
 
 # The routed picture of the ECO goes beside that of release 1.1.
 eco-picture: $(ECO_BUILD)/6_final.odb
