@@ -229,9 +229,8 @@ below.
        update sets the flag, the solver's gate closes after its drain, and a later clearing write or core reset never
        reaches the flop, so the flag stays set.
      - high
-     - The plan takes only a leaf that carries the ``clk_core`` port's clock through buffers alone (a gated clock
-       has another signature in the plan's simulation, since a clock gate holds state), and the nearest such leaf to
-       the spare flop.
+     - The plan takes only a leaf that the ``clk_core`` port reaches through buffers and inverters alone, never
+       through a clock gate, and the nearest such leaf to the spare flop.
      - The plan's log names the leaf. The bench clears the flag long after each update, with the solver idle, and a
        copy of the RTL with the flag behind the register file's gate fails the workload, idle and gaps runs.
    * - E2
@@ -281,7 +280,8 @@ below.
      - The changed registers of the flag have no partner by name in the routed netlist, which the equivalence must
        still prove.
      - low
-     - None needed in the design. The equivalence pairs registers by behaviour.
+     - None needed in the design. The guide of the equivalence checker pairs ``u_regs.done_seen`` with the
+       inverted output of its spare flop.
      - ``make eco-equiv-final``: every compare point proved.
    * - E9
      - The frozen check and the spare check would fail on the used spares and on the new clock sink.

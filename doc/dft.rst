@@ -28,9 +28,10 @@ an AND with ``scan_mode`` ahead of the port buffer, so that ``scan_out`` is low 
 Shift mode
 ----------
 
-In shift mode ``scan_en`` and ``scan_mode`` are held at 1 and each clock runs at 100 MHz from its own port.
-``scan_mode`` is the test enable of every clock gate, so each gate passes its clock and every flop behind a gate
-shifts in every cycle, as the flops on a free clock do. ``reset_ctrl`` then takes both reset ports directly instead
+In shift mode ``scan_en`` and ``scan_mode`` are held at 1 and each clock runs at 100 MHz from its own port. The test
+enable of every clock gate is ``scan_mode`` in release 1.1 and ``scan_en`` from release 1.2 (Rajshahi-IM2C ECO 1).
+Both are 1 in shift, so in either release each gate passes its clock and every flop behind a gate shifts in every
+cycle, as the flops on a free clock do. ``reset_ctrl`` then takes both reset ports directly instead
 of through the synchronizers. The resets have no other
 role in shift, so the checks hold them released. Since no chain crosses a clock domain, the three clocks can be pulsed
 together.
@@ -38,6 +39,38 @@ together.
 The ``rx_fclk`` chain holds the 17 falling-edge capture flops first. A bit driven after a rising edge is taken by them
 half a cycle later, so this chain needs one rising edge fewer than its length (317 cycles) to bring a bit to
 ``scan_out[9]``.
+
+Capture
+-------
+
+A capture cycle holds ``scan_mode`` at 1 and ``scan_en`` at 0 and pulses the clocks once, so that every scan flop
+takes its functional input. In release 1.1 the gates' test enable is ``scan_mode``, so every gate passes the capture
+edge and the registers behind a gate capture whatever the gate's enable is. No capture can then see an enable held
+low by a defect (Rajshahi-IM2C design review, Release 1.1: clock gating, G2). From release 1.2 the test enable is
+``scan_en``, so in a capture cycle each gate passes the edge only when its own enable is high, as in functional mode.
+A register behind a closed gate keeps the value that shift loaded, and a pattern that expects it to load tests the
+enable. In shift and in functional mode nothing changes.
+
+``make capture-check`` runs ``scripts/capture_check.py`` on the routed netlist of ECO 1. It finds every clock gate
+(the count must be 42) and simulates the netlist without delays, with ``scan_mode`` at 1 and the three clocks run
+together from one 100 MHz clock, as in shift. Each gate's enable is forced, and over 16 rising edges each gate must
+pass no edge with its enable and ``scan_en`` at 0, every edge with its enable at 1, and every edge with ``scan_en``
+at 1. ``make capture-selftest`` runs the same check on the routed netlist of release 1.1, where every gate takes
+``scan_mode`` as its test enable, and passes only when all 42 gates fail the first case.
+
+The flop that holds ``STATUS.done_seen`` from release 1.2 is a spare flop on no chain (Rajshahi-IM2C spare cells).
+Shift cannot load it, so it powers up unknown in test, and a pattern that reads ``STATUS`` unloads an unknown in
+``rdata[13]``. The few faults of the flag's logic can be tested only in sequence.
+This is a weakness of release 1.2 (Rajshahi-IM2C releases, Release 1.2).
+
+Neither signed-off mode times ``scan_en`` in capture, because both hold it constant. Before a capture edge,
+``scan_en`` must have fallen at every gate's test enable, with the gate's setup time, before that edge reaches the
+gate, and it must stay low until after the edge. The same holds for the scan enable of every scan flop, which
+release 1.1 already left untimed. The block gives no figure for the delay of the ``scan_en`` tree, since no mode
+times it. A tester must therefore change ``scan_en`` only while the clocks are stopped, let it settle at every gate
+before it pulses the capture clock, and raise it again only after the capture pulse has ended at every gate. A whole
+shift period (10 ns at 100 MHz) on each side of the capture pulse is the natural choice, but it rests on no timing
+report.
 
 Scan shift check
 ----------------
@@ -77,6 +110,8 @@ chain  clock         flops   inverters  latency cycles  bits compared  mismatche
 9      ``rx_fclk``   318     2          317             4,062          0
 =====  ============  ======  =========  ==============  =============  ==========
 
+``make eco-scan-shift`` runs the same check on the routed netlist of ECO 1, whose chains are those of release 1.1.
+
 To see that the check can fail, ``--cut 4`` runs it on a copy of the netlist in the build folder in which the middle
 flop of chain 4 (``u_array.g_unit[0].u_cmac.ir[14]``) takes its scan input from a constant 0. The trace reports that
 chain 4 ends early, and the simulation finds bits wrong at ``scan_out[4]`` while the other nine chains pass. The
@@ -95,7 +130,10 @@ The three clocks run at their functional rates and the receive lanes carry a cou
 runs. All three resets are asserted from time zero and released as the interface describes them: ``rst_core_n`` and
 ``rx_rst_n`` between clock edges, ``hresetn`` just after an ``hclk`` edge. After 600 core cycles of running, each
 reset is asserted alone for 40 core cycles (10 ``hclk`` cycles for ``hresetn``) and followed by 300 cycles of running.
-The ``ID`` register is read after every reset.
+The ``ID`` and ``STATUS`` registers are read after every reset. Every bit of ``STATUS`` must be known, and
+``done_seen`` must read 0, since the check starts no update. ``make eco-reset-check`` runs the check on the changed
+RTL and on the routed netlist of ECO 1, and ``make eco-reset-selftest`` must see a copy of that RTL without the
+flag's reset fail on ``STATUS[13]``.
 
 From 30 ns on, while the power-on resets are still held, ``ul_valid``, ``ul_frame``, ``hreadyout``, ``hresp`` and
 ``scan_out`` are sampled on every falling edge of ``clk_core`` and must never be unknown. The interface gives no

@@ -8,6 +8,24 @@ routed design. The figures here are those of release 1.1, from the recorded sign
 chip planned around release 1.0 takes release 1.1 without a change to its floorplan: the pin table below and the
 abstract's pin shapes are checked against release 1.0's in every sign-off run (``make pin-shapes``).
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with ECO 1, made in metal alone on its routed layout (Rajshahi-IM2C ECO 1). For the chip it
+changes the following:
+
+* Masks M1 to M6 and V1 to V5 are made again. M7 to M9, V6 to V9, the supply straps and mesh and every base layer
+  stay as they are in release 1.1, so a chip built on the base layers of release 1.1 takes release 1.2 with new masks
+  of those metal layers alone.
+* The outline, the pins and the abstract do not change, so the chip's floorplan and its routing around each instance
+  stay valid. The views are written again from the ECO's layout.
+* ``STATUS`` gains bit 13, ``done_seen``, set when an update completes and cleared by a write of 1 (Rajshahi-IM2C
+  interface, Registers). It reads 0 after reset. In release 1.1 the bit reads 0 and a write to it has no effect.
+* In a scan capture, with ``scan_mode`` at 1 and ``scan_en`` at 0, each clock gate follows its own enable, where the
+  gates of release 1.1 pass every edge. Shift and functional mode are unchanged (Scan, below).
+* The ``clk_core`` tree gains one sink on one of its leaves, the spare flop of ``done_seen``, and is otherwise that of
+  release 1.1.
+
 Outline and placement
 ---------------------
 
@@ -248,11 +266,18 @@ inverted. The 17 falling-edge flops of chain 9 come first, so a bit reaches ``sc
 Every other chain needs one rising edge for each flop, so a full load takes 1,289 shift cycles, 12.9 us at 100 MHz.
 
 In shift mode ``scan_en`` and ``scan_mode`` are both held at 1, and each of the three clocks runs at 100 MHz from its
-own pin. The clocks may be pulsed together or apart. ``scan_mode`` lets the clock gates pass their clocks and bypasses
-the reset synchronizers, so the reset ports then drive the resets directly, and the scan check held them released
-during shift. In functional mode both are held at 0, and every ``scan_out`` is then gated low. Both are timed as
-constants in each mode, so the chip changes them only while the clocks are stopped. Only shift is constrained. A
-capture pulse with ``scan_en`` at 0 and ``scan_mode`` at 1 lies in neither mode's constraints.
+own pin. The clocks may be pulsed together or apart. The clock gates' test enable is ``scan_mode`` in release 1.1 and
+``scan_en`` from release 1.2, so in shift every gate passes its clock in either release. ``scan_mode`` bypasses the
+reset synchronizers, so the reset ports then drive the resets directly, and the scan check held them released during
+shift. In functional mode both are held at 0, and every ``scan_out`` is then gated low. Both are timed as constants in
+each mode, so the chip changes them only while the clocks are stopped. Only shift is constrained. A capture pulse with
+``scan_en`` at 0 and ``scan_mode`` at 1 lies in neither mode's constraints.
+
+In such a capture the gates of release 1.1 pass every edge, and those of release 1.2 pass it only when their own
+enable is high, so a capture can test the enables. The path from the ``scan_en`` pin to the gates' test enables, like
+the one to the scan flops, is timed in no mode. The tester must let ``scan_en`` settle at every gate before it pulses
+the capture clock, and keep it low until the pulse has ended (Rajshahi-IM2C scan and reset checks, Capture). The flop
+of ``STATUS.done_seen`` is on no chain, so it powers up unknown in test.
 
 In shift mode every port has a budget of 3.0 ns in and out, counted from the mean arrival of its own domain's clock.
 The ports of chains 0 to 7 and the core ports count from ``clk_core``, those of chain 8 and the AHB ports from
@@ -298,12 +323,14 @@ The layout holds 707 spare cells for a later fix in metal alone: NAND2, NOR2, in
 OA22 and plain D flip-flops, with their inputs on tie-low cells and their outputs open. They stand in clusters on a
 grid of about 20 um over the core, four to a tile over the array and the solver, where most logic is (Rajshahi-IM2C
 spare cells, which lists each with its place). They are on no scan chain and no clock net, so the chip's scan and
-clock plans do not see them.
+clock plans do not see them. Release 1.2 uses 7 of them for ECO 1 and leaves 700. The spare flop that holds
+``STATUS.done_seen`` hangs on a leaf of the ``clk_core`` tree inside the block and on no chain.
 
 A metal-only change of this block may touch the signal wires and vias of M1 to M7 (V1 to V6) and nothing else. The
 cells' base layers, V0 and the cells' own M1 shapes stay, and so do the supply rails on M1 and M2, the straps on M7
 and the mesh on M8 and M9 with the supply pins. The pins and the abstract do not change in such a fix, so the chip's
-floorplan and routing around the instance stay valid, but the views and the block's sign-off are made again.
+floorplan and routing around the instance stay valid, but the views and the block's sign-off are made again. ECO 1
+changed M1 to M6 and V1 to V5 (Rajshahi-IM2C ECO 1, Masks).
 
 Software
 --------

@@ -44,11 +44,12 @@ and only registers, macros and gates are split by unit.
 Clock gates
 -----------
 
-Every gate is an instance of the ``clock_gate`` wrapper, an ICG cell with ``scan_mode`` on its test enable. A gate
-opens a clock for the next cycle when its enable is high before the rising edge. The rule for each bank is that
-its gate opens in every cycle in which one of its registers or its macro must change or be read. Most gates take
-exactly the load condition that the registers already had, and the registers keep that condition as their own
-enable, so the bank behaves alike with the gate open or closed. Where a gate's enable is wider than the load
+Every gate is an instance of the ``clock_gate`` wrapper, an ICG cell whose test enable is ``scan_mode`` in release
+1.1 and ``scan_en`` from release 1.2 (Rajshahi-IM2C ECO 1). A gate opens a clock for the next cycle when its enable is
+high before the rising edge. The rule for each bank is that its gate opens in every cycle in which one of its
+registers or its macro must change or be read. Most gates take exactly the load condition that the registers
+already had, and the registers keep that condition as their own enable, so the bank behaves alike with the gate open
+or closed. Where a gate's enable is wider than the load
 condition, or where the registers have no enable of their own, the table says why that is safe.
 
 .. list-table::
@@ -139,8 +140,11 @@ rest. Its enable then has less of the cycle, which the timing repair covers. The
 clock pins. The tree's skew and insertion over every sink, the macros' clock pins included, stand in the README's
 table and in the integration notes (Clocks).
 
-In ``shift`` mode ``scan_mode`` is held at 1 and every gate passes its clock, so every register shifts in every
-cycle. In functional mode ``scan_mode`` is 0 and the gates follow their enables.
+In ``shift`` mode ``scan_en`` and ``scan_mode`` are held at 1 and every gate passes its clock, so every register
+shifts in every cycle. In functional mode both are 0 and the gates follow their enables. The gates of release 1.2
+take ``scan_en`` where those of release 1.1 take ``scan_mode``, and the two are equal in both modes, so neither mode
+changes. Only in a scan capture, with ``scan_mode`` at 1 and ``scan_en`` at 0, do the gates of release 1.2 follow
+their enables where those of release 1.1 pass every edge.
 
 Results
 -------
@@ -199,6 +203,10 @@ It rests on another synthesized netlist (65,648 cells against 64,349) and anothe
 For the four blocks of the chip this is 200.0 mW on the workload and 177.3 mW while streaming. The static IR drop
 at the workload's power is 0.76% of the supply (5.3 mV, 1.44% in release 1.0), which leaves 2.24% of the
 specification's 3% to the chip's own grid.
+
+Release 1.2 wires six spare gates and one spare flop for ``STATUS.done_seen``, the flop on the free ``clk_core``
+tree, and leaves every gate's enable as it is in functional mode. Its configuration holds it to the same 58.0 mW
+goal, and its figures stand in Rajshahi-IM2C ECO 1, Figures.
 
 Power by unit
 ~~~~~~~~~~~~~

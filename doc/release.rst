@@ -5,7 +5,202 @@ Each release is a commit of the repository, and everything in it is built from t
 RTL and its testbench, the constraints of both modes, the layout flow, the hand-off views (the GDS, the LEF
 abstract, Liberty models at SS and FF, the routed netlist, its SPEF and the written SDC of each mode, built into
 ``build/flow/views``), the documents, the sign-off configuration and the run records. No view is committed. A rebuild
-at 8 threads gives the same bytes, so the checksums identify the views of a release.
+at 8 threads gives the same bytes, so the checksums identify the views of a release. From release 1.2,
+``make signoff`` builds the layout of release 1.1 and then ECO 1 on it, and the views of release 1.2 are built into
+``build/flow/eco1/views``.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with ECO 1, made in metal alone on its routed layout (Rajshahi-IM2C ECO 1). Every cell and
+every base layer of release 1.1 stays, and so do the outline, the pins and the abstract. Masks M1 to M6 and V1 to V5
+change.
+
+What changed
+~~~~~~~~~~~~
+
+* ``STATUS.done_seen`` (bit 13) is set in every cycle in which an update completes and cleared by a write of 1 or a
+  core reset (Rajshahi-IM2C interface, Registers). It is built from seven spare cells, six gates and a flop on the
+  free ``clk_core`` tree.
+* Every clock gate takes ``scan_en`` as its test enable in place of ``scan_mode``, so a scan capture can test the
+  gates' enables. This answers finding G2 of release 1.1 (Rajshahi-IM2C design review, Release 1.1: clock gating).
+  Four buffers of the ``scan_mode`` tree, which carry the 42 gates, now take ``scan_en``, and three reset bypasses
+  moved to the ``scan_mode`` net beside them.
+* The interface now says when an update completes, and that ``CMD.update_abort`` has no effect once the shadow bank
+  is written. Release 1.1 already behaves so.
+* The RTL and bench changes are patches applied to copies, so ``make`` still builds release 1.1. The ECO has its own
+  sign-off configuration, which holds it to the layout of release 1.1 with no cell added, removed, moved or resized.
+* ``make signoff`` also runs the capture check of the clock gates, the reset check with ``STATUS`` read after every
+  reset, the register file's unit bench with the flag, and the spare check against the ECO's change list.
+
+Figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``signoff-4`` is the recorded sign-off of release 1.2, and the ECO's targets (``make eco-measure``,
+``make eco-final-checks``, ``make eco-scan-shift`` and the others) and the testbench ran on its build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - target
+     - limit
+     - release 1.2
+     - release 1.1
+   * - power, workload at TT
+     - <= 58.0 mW
+     - 49.98 mW
+     - 50.00 mW
+   * - power, streaming only at TT
+     - none
+     - 44.32 mW
+     - 44.32 mW
+   * - setup slack, ``func``, SS, 5% OCV
+     - >= 0
+     - +16.7 ps
+     - +16.7 ps
+   * - hold slack, every mode and corner
+     - >= 0
+     - +6.9 ps (FF)
+     - +6.9 ps (FF)
+   * - ``clk_core`` skew, every sink, SS / FF
+     - <= 80 ps
+     - 30.6 / 21.0 ps
+     - 30.6 / 21.0 ps
+   * - ``clk_core`` insertion, SS / FF
+     - <= 350 ps
+     - 264.5 / 154.7 ps
+     - 264.5 / 154.7 ps
+   * - ``rx_fclk`` insertion to the capture flops, SS / FF
+     - <= 350 ps
+     - 108.1 / 55.0 ps
+     - 108.1 / 55.0 ps
+   * - lane pin-to-flop delay from the group mean, SS / FF
+     - <= 40 ps
+     - 2.8 / 1.6 ps
+     - 2.8 / 1.6 ps
+   * - lane setup and hold slack, worst lane, SS
+     - >= 0
+     - 114.8 and 89.2 ps
+     - 114.8 and 89.2 ps
+   * - lane setup and hold slack, worst lane, FF
+     - >= 0
+     - 108.9 and 140.2 ps
+     - 108.9 and 140.2 ps
+   * - RX FIFO output to east port latency, spread
+     - <= 8 cycles, 0
+     - 5, 0
+     - 5, 0
+   * - TX port to subtractor latency, spread
+     - <= 22 cycles, 0
+     - 21, 0
+     - 21, 0
+   * - tap update time
+     - <= 110,000 cycles
+     - 87,500
+     - 87,500
+   * - SLVT share
+     - <= 32%
+     - 5.1%
+     - 5.1%
+   * - static IR drop per rail
+     - <= 3%
+     - 0.76%
+     - 0.76%
+   * - die area, frozen outline
+     - <= 31,120.2 um2
+     - 31,120.1 um2
+     - 31,120.1 um2
+   * - outline, pins and placement of release 1.1
+     - unchanged
+     - unchanged
+     - --
+   * - cells added, removed, moved, resized
+     - 0
+     - 0
+     - --
+   * - nets rerouted
+     - <= 29
+     - 28
+     - --
+   * - base layers, M7 to M9, V6 to V9 and Pad of release 1.1
+     - unchanged
+     - unchanged
+     - --
+   * - DRC and router violations
+     - 0
+     - 0
+     - 0
+   * - routed netlist against the RTL
+     - every point proved
+     - 794 of 794
+     - 794 of 794
+   * - coverage, lines and branches
+     - >= 90%
+     - 97.8% and 95.4%
+     - 97.7% and 95.4%
+   * - mutants caught, all and control
+     - 26/30 and 14/20
+     - 29/30 and 19/20
+     - 28/30 and 19/20
+   * - planted faults of the design review
+     - all caught
+     - 15 of 15, in the configuration of release 1.1
+     - 15 of 15
+   * - scan shift, ten chains
+     - no mismatch
+     - 0 mismatches
+     - 0 mismatches
+   * - clock gates that follow their enable in capture
+     - 42 of 42
+     - 42 of 42
+     - 0 of 42
+   * - control outputs after each reset
+     - none unknown
+     - none, ``STATUS`` included
+     - none
+
+The power, the IR drop and every path through a macro rest on the fakeram's typical-only view and are estimates.
+
+Views
+~~~~~
+
+The checksums were read off the build of run ``signoff-4`` (commit ``cbd385b``), whose layout inputs the release
+commit leaves unchanged. The views are those of the ECO, in ``build/flow/eco1/views``. The LEF abstract is byte for
+byte that of releases 1.0 and 1.1, and the same run built the GDS of release 1.1 again with its checksum.
+
+===============  ====================================================================
+file             SHA-256
+===============  ====================================================================
+``im2c.gds``     ``f1dc47b8b906e248a917e607f4fad5f8c89681ef53e7913c395dd0b325a25ad8``
+``im2c.lef``     ``04b5babdaed7205fb0b8659a69ca2bbbd746fd26dfceb9906327cf6cda5a9476``
+``im2c_ss.lib``  ``30ae1ff272a7ba4eec5c4bd61ea9129d33bc539a42449da9cb351dacd994b570``
+``im2c_ff.lib``  ``fe49db9ecbd857db0c6b1b37f112bea417abcd9cad8b26a1dad5504f8e190ec7``
+===============  ====================================================================
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The spare flop of ``STATUS.done_seen`` is on no scan chain. It powers up unknown in test, a pattern that reads
+  ``STATUS`` unloads an unknown in ``rdata[13]``, and the flag's logic can be tested only in sequence
+  (Rajshahi-IM2C design review, Release 1.2: ECO 1, E7).
+* The timing of ``scan_en`` in a capture is checked in no signed-off mode, since both hold it constant. A tester must
+  let it settle at every gate before the capture edge (Rajshahi-IM2C scan and reset checks, Capture, and
+  Rajshahi-IM2C design review, Release 1.2: ECO 1, E6).
+* The setup margin stays at 16.7 ps, because the ECO keeps the clock tree of release 1.1. In run ``signoff-3`` the
+  worst setup path ran from stage 1 to stage 2 of an array multiplier, and the tree left the stage 2 gate's branch
+  26.9 ps ahead of the stage 1 gate's branch. The tree is listed for a later change.
+* The saturation of ``UPDATES`` is not simulated, and the rule that a completion in the cycle of a clearing write
+  leaves the flag set is checked only by the unit bench and by the equivalence of the routed netlist
+  (Rajshahi-IM2C ECO 1, Not checked).
+* A write in flight when ``hresetn`` falls has no stated outcome (Rajshahi-IM2C design review, Release 1.2: ECO 1,
+  E10). This is older than the ECO.
+* The ECO's configuration takes as its synthesized netlist that of release 1.1 with the change list applied, not a
+  new synthesis of the changed RTL, which the layout does not realize (Rajshahi-IM2C ECO 1, Equivalence). The routed
+  netlist is proved against the changed RTL at every compare point.
+* A gate opened wider than its enable shows only as power (Rajshahi-IM2C design review, Release 1.1: clock gating,
+  G3), and the surviving mutants, the bench gaps, the missing LVS deck, the DRC windows and the Liberty models'
+  limits of the releases below still hold.
 
 Release 1.1
 -----------

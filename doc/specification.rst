@@ -135,12 +135,13 @@ use synchronous reset because no ASAP7 scan flop has an asynchronous one. ``hres
 resets the bridge as it is, so a transfer in the first cycle after its release is served.
 
 Most registers of ``clk_core`` and all eight macros are clocked through clock gates that open only in the cycles in
-which they load or are read (Rajshahi-IM2C power and clock gating). Every gate takes ``scan_mode`` as its test
-enable.
+which they load or are read (Rajshahi-IM2C power and clock gating). In release 1.1 every gate takes ``scan_mode`` as
+its test enable. From release 1.2 every gate takes ``scan_en``, so that a scan capture can test the gates' enables
+(Rajshahi-IM2C ECO 1).
 
 The modes are ``func`` and ``shift``. In ``shift`` all three clocks run at 100 MHz from their ports, ``scan_en`` and
-``scan_mode`` are held at 1, clock gates pass their clocks through the test enable, and the reset synchronizers are
-bypassed. Chains never mix clocks: eight chains in ``clk_core``, one in ``hclk``, one in ``rx_fclk`` with its
+``scan_mode`` are held at 1, clock gates pass their clocks through the test enable in either release, and the reset
+synchronizers are bypassed. Chains never mix clocks: eight chains in ``clk_core``, one in ``hclk``, one in ``rx_fclk`` with its
 falling-edge flops first. No chain ends on a synchronizer's first stage.
 
 Receive lane budget
@@ -190,12 +191,15 @@ Detailed sections
 
 The arithmetic and timing of each path are specified in further documents of this set: Rajshahi-IM2C streaming
 arithmetic and timing (the strobe, the NCO, the regressors and the estimate), receive path, pairing and resets,
-solver arithmetic and schedule, host interface, power and clock gating, spare cells, and scan and reset checks. The design is one flat level, so the
-timing of that level is the block's flat timing.
+solver arithmetic and schedule, host interface, power and clock gating, spare cells, ECO 1, and scan and reset
+checks. The design is one flat level, so the timing of that level is the block's flat timing.
 
 Status
 ------
 
 The RTL was frozen at commit 220603d, and from then on an RTL change needs a reason from a report, a review or a
 failing test. Release 1.1 changes it for power only, as the power plan (Rajshahi-IM2C power and clock gating, sections
-Where the power went in release 1.0 and Clock gates) gives the reasons. No behaviour at the ports changes. The outline above joins the targets. The figures of every run stand in the project's run records.
+Where the power went in release 1.0 and Clock gates) gives the reasons. No behaviour at the ports changes. Release 1.2
+is ECO 1, made in metal alone on the layout of release 1.1. It adds ``STATUS.done_seen`` and takes ``scan_en`` as the
+clock gates' test enable, and the reasons stand in Rajshahi-IM2C ECO 1, Why. The outline above joins the targets. The
+figures of every run stand in the project's run records.

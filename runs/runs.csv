@@ -19,3 +19,7 @@ gating-rec,2026-12-21,signoff,0.028,0.0,0.013,0,0,81048,11773.2,59.0,6.0,make si
 signoff-3a,2026-12-21,signoff,0.026,0.0,0.007,0,0,79748,11690.4,58.7,5.1,make signoff --record at 024ab7e: electrical failed on 12 clock gate test enables (scan_mode slew); stopped,2026-12-21-power.rst
 signoff-3,2026-12-21,signoff,0.017,0.0,0.007,0,0,79746,11691.0,58.7,5.1,make signoff --record at 01a64f0 from an empty build folder: SIGNOFF PASS and every own step; 50.00 mW,2026-12-21-power.rst
 release-1.1,2026-12-21,signoff,0.017,0.0,0.007,0,0,79746,11691.0,58.7,5.1,make signoff --release from a fresh clone of ce617a5 (v1.1): PASS with nothing pending,2026-12-21-release-1.1.rst
+eco-resynth-trial,2026-12-21,signoff,-,-,-,-,-,-,-,-,-,equiv check alone with a new synthesis of the ECO's RTL as files.synth: 278 register next states undecided,2026-12-21-eco1.rst
+eco-equiv-a,2026-12-21,final,-,-,-,-,-,-,-,-,-,ECO routed netlist against the changed RTL with the change in the middle stages of the guide: INCONCLUSIVE on rdata[13],2026-12-21-eco1.rst
+eco-equiv-b,2026-12-21,final,-,-,-,-,-,-,-,-,-,the same with the change in all 25 stages of the guide: 794 of 794 proved,2026-12-21-eco1.rst
+signoff-4,2026-12-21,signoff,0.017,0.0,0.007,0,0,79746,11691.0,58.7,5.1,make signoff --record at cbd385b from an empty build folder: SIGNOFF PASS of release 1.1 and of ECO 1 and every own step; 0 cells changed and 28 nets rerouted,2026-12-21-eco1.rst

@@ -17,3 +17,21 @@ im2c,synth_cells,65648
 im2c,timed_endpoints,44463
 im2c,tx_latency_spread,0
 im2c,wire_length_um,487362
+im2c-eco1,bench_rx_latency_cycles,5
+im2c-eco1,bench_tx_latency_cycles,21
+im2c-eco1,bench_update_cycles,87500
+im2c-eco1,cell_area_um2,11691
+im2c-eco1,core_area_um2,29693.7
+im2c-eco1,die_area_um2,31120.1
+im2c-eco1,excepted_endpoints,1218
+im2c-eco1,exceptions,12
+im2c-eco1,hold_slack_ns,0.006848
+im2c-eco1,max_delays_ns,13
+im2c-eco1,period_ns,1
+im2c-eco1,power_mw,49.9845
+im2c-eco1,rx_latency_spread,0
+im2c-eco1,setup_slack_ns,0.016722
+im2c-eco1,synth_cells,65656
+im2c-eco1,timed_endpoints,44465
+im2c-eco1,tx_latency_spread,0
+im2c-eco1,wire_length_um,487466
