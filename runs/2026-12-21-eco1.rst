@@ -31,7 +31,7 @@ change, and no wire or via on M7 and above.
 Equivalence
 -----------
 
-The issue asked for ``files.synth`` from a synthesis of the patched RTL. That synthesis builds the multipliers of
+The change request takes ``files.synth`` from a synthesis of the patched RTL. That synthesis builds the multipliers of
 array unit 3 in another form than release 1.1, so the sign-off's ``equiv`` check, which pairs the layout with that
 netlist register by register, could not decide them (run ``eco-resynth-trial``, 811 s)::
 
