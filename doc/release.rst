@@ -167,7 +167,10 @@ Views
 
 The checksums were read off the build of run ``signoff-4`` (commit ``cbd385b``), whose layout inputs the release
 commit leaves unchanged. The views are those of the ECO, in ``build/flow/eco1/views``. The LEF abstract is byte for
-byte that of releases 1.0 and 1.1, and the same run built the GDS of release 1.1 again with its checksum.
+byte that of releases 1.0 and 1.1, and the same run built the GDS of release 1.1 again with its checksum. The
+release run, ``make signoff`` with ``--release`` from a fresh clone of commit ``fa831ab`` (tag ``v1.2``), gave the
+same four checksums and **SIGNOFF PASS** of both configurations with nothing pending
+(runs/2026-12-21-release-1.2.rst).
 
 ===============  ====================================================================
 file             SHA-256

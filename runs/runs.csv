@@ -23,3 +23,4 @@ eco-resynth-trial,2026-12-21,signoff,-,-,-,-,-,-,-,-,-,equiv check alone with a 
 eco-equiv-a,2026-12-21,final,-,-,-,-,-,-,-,-,-,ECO routed netlist against the changed RTL with the change in the middle stages of the guide: INCONCLUSIVE on rdata[13],2026-12-21-eco1.rst
 eco-equiv-b,2026-12-21,final,-,-,-,-,-,-,-,-,-,the same with the change in all 25 stages of the guide: 794 of 794 proved,2026-12-21-eco1.rst
 signoff-4,2026-12-21,signoff,0.017,0.0,0.007,0,0,79746,11691.0,58.7,5.1,make signoff --record at cbd385b from an empty build folder: SIGNOFF PASS of release 1.1 and of ECO 1 and every own step; 0 cells changed and 28 nets rerouted,2026-12-21-eco1.rst
+release-1.2,2026-12-21,signoff,0.017,0.0,0.007,0,0,79746,11691.0,58.7,5.1,make signoff --release from a fresh clone of fa831ab (v1.2): PASS of both configurations with nothing pending,2026-12-21-release-1.2.rst

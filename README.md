@@ -9,6 +9,9 @@ block is one flat level, `im2c`, in ASAP7 at 1.0 GHz, with about 66,000 synthesi
 
 ## Status
 
+Release 1.2 is commit `fa831ab` (tag `v1.2`). Its recorded run `signoff-4` and its release run `release-1.2` gave
+**SIGNOFF PASS** for both of its configurations, release 1.1's and the ECO's, with nothing pending, and every own step
+passed (run records [ECO 1](runs/2026-12-21-eco1.rst) and [Release 1.2](runs/2026-12-21-release-1.2.rst)).
 Release 1.2 is ECO 1, a change in metal alone on the routed layout of release 1.1
 ([Rajshahi-IM2C ECO 1](doc/eco1.rst)). It adds `STATUS.done_seen`, a write-1-to-clear flag set in every cycle in which
 an update completes, and takes `scan_en` in place of `scan_mode` as the test enable of the 42 clock gates, so that a
@@ -16,8 +19,9 @@ scan capture can test the gates' enables. Seven spare cells of release 1.1 carry
 of release 1.1 stays, and so do the outline, the pins and the abstract. Masks M1 to M6 and V1 to V5 change, and M7 to
 M9 do not. The RTL and bench changes are patches applied to copies, so `make` still builds release 1.1, and the ECO
 has its own sign-off configuration, whose frozen check holds it to the layout of release 1.1. Its recorded sign-off
-run is `signoff-4`, `make signoff` with `--record` at commit `cbd385b`, and its release run is `release-1.2`, `make signoff` with
-`--release` from a fresh clone. The figures of release 1.2 below come from `signoff-4`, and
+run is `signoff-4`, `make signoff` with `--record` at commit `cbd385b`, and its release run is `release-1.2`,
+`make signoff` with `--release` from a fresh clone of `fa831ab`, which gave the same figures and view checksums. The
+figures of release 1.2 below come from `signoff-4`, and
 [Rajshahi-IM2C releases](doc/release.rst) gives the contents, figures, weaknesses and view checksums of every release.
 
 Release 1.1 is commit `ce617a5` (tag `v1.1`). Its recorded run `signoff-3` (commit `01a64f0`) and its release run
