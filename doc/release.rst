@@ -170,7 +170,7 @@ commit leaves unchanged. The views are those of the ECO, in ``build/flow/eco1/vi
 byte that of releases 1.0 and 1.1, and the same run built the GDS of release 1.1 again with its checksum. The
 release run, ``make signoff`` with ``--release`` from a fresh clone of commit ``fa831ab`` (tag ``v1.2``), gave the
 same four checksums and **SIGNOFF PASS** of both configurations with nothing pending
-(runs/2026-12-21-release-1.2.rst).
+(run record Release 1.2).
 
 ===============  ====================================================================
 file             SHA-256
@@ -350,7 +350,7 @@ Views
 The checksums were read off the build of run ``signoff-3`` (commit ``01a64f0``), whose layout inputs the release
 commit leaves unchanged. The LEF abstract is byte for byte that of release 1.0. The release run, ``make signoff``
 with ``--release`` from a fresh clone of commit ``ce617a5`` (tag ``v1.1``), gave the same four checksums and
-**SIGNOFF PASS** with nothing pending (runs/2026-12-21-release-1.1.rst).
+**SIGNOFF PASS** with nothing pending (run record Release 1.1).
 
 ===============  ====================================================================
 file             SHA-256
