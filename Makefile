@@ -427,221 +427,18 @@ ci-flow: place equiv
 # everything that runs on a landing
 ci:
 	signoff run signoff/im2c.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_ci
-	$(MAKE) eco-src
-	signoff run signoff/im2c-eco1.toml --only lock,design,bench -D build=$(BUILD) --out $(BUILD)/signoff_ci_eco1
 	$(MAKE) invariants
 	$(MAKE) ci-flow
 	signoff run signoff/im2c.toml --early $(BUILD)/3_2_place.def --out $(BUILD)/signoff_early
 
-# metal-only ECO 1 on the routed database of release 1.1
-# The design of release 1.1 stays as it is and make still builds it. The ECO's RTL
-# and bench changes are patches in eco/ that are applied to copies under ECO_SRC,
-# with a design description that names the copies.
-ECO_BUILD := $(BUILD)/eco1
-ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := eco/eco1-rtl.patch eco/eco1-bench.patch
-ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-.PHONY: eco-src
-
-$(ECO_BUILD)/stamps/src: FORCE
-	$(call stamp,$(RTL_FILES) tb/im2c_tb.sv tb/im2c_invariants.sv design.json $(ECO_PATCHES),ECO_SRC)
-
-$(ECO_SRC)/design.json: $(ECO_BUILD)/stamps/src
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	$(PYTHON) -c "import json, sys; design = json.load(open('design.json')); \
-	  design['files'] = [sys.argv[1] + '/' + name for name in design['files']]; \
-	  design['bench']['files'] = [sys.argv[1] + '/' + name for name in design['bench']['files']]; \
-	  json.dump(design, open(sys.argv[2], 'w'), indent=2)" $(ECO_SRC) $@
-
-eco-src: $(ECO_SRC)/design.json
-
-# The plan finds the nets and spares of the change on the final layout of release 1.1
-# and writes the edit commands and the change list. The route stage makes the edits on
-# that database and routes the changed nets, and the final stage writes the ECO's
-# database, netlist, parasitics and reports under the file names of the flow's final
-# stage, so that every check of a final layout runs on it with BUILD=$(ECO_BUILD).
-ECO_LIBS := $(SS_LIBS)
-ECO_TOP_LAYER ?= M4
-ECO_VARS := $(FLOW_VARS) ECO_LIBS ECO_TOP_LAYER
-.PHONY: eco-plan eco-route eco-final eco-netlist eco-gds eco-check-views eco-picture eco-equiv-final
-
-$(ECO_BUILD)/stamps/plan: FORCE | $(BUILD)/6_final.odb
-	$(call stamp,$(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/spares.tsv eco/eco1.py,ECO_LIBS ECO_TOP_LAYER)
-$(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/stamps/plan | $(BUILD)/6_final.odb
-	@mkdir -p $(ECO_BUILD)/logs
-	$(PYTHON) eco/eco1.py $(BUILD)/6_final.v $(BUILD)/6_final.def --spares $(BUILD)/spares.tsv --liberty $(ECO_LIBS) \
-	  --top-layer $(ECO_TOP_LAYER) --edits $@.new --changes $(ECO_BUILD)/changes.tsv --table $(ECO_BUILD)/changes.rst \
-	  --registers $(ECO_BUILD)/registers.tsv \
-	  | tee $(ECO_BUILD)/logs/plan.log
-	mv $@.new $@
-
-$(ECO_BUILD)/stamps/route: FORCE | $(ECO_BUILD)/edits.tcl
-	$(call stamp,$(BUILD)/6_final.odb $(ECO_BUILD)/edits.tcl eco/eco1_route.tcl $(FLOW_COMMON),$(ECO_VARS))
-$(ECO_BUILD)/7_1_eco_route.odb: $(ECO_BUILD)/stamps/route | $(ECO_BUILD)/edits.tcl
-	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	@echo "stage eco route"
-	ECO_START=$(BUILD)/6_final.odb ECO_EDITS=$(ECO_BUILD)/edits.tcl ECO_TOP_LAYER=$(ECO_TOP_LAYER) FLOW_BUILD=$(ECO_BUILD) \
-	  $(RUN_STAGE) eco/eco1_route.tcl > $(ECO_BUILD)/logs/7_1_eco_route.log 2>&1 \
-	  || (tail -30 $(ECO_BUILD)/logs/7_1_eco_route.log; exit 1)
-
-eco-plan: $(ECO_BUILD)/edits.tcl
-
-# the change list of the ECO document
-.PHONY: eco-table
-eco-table: $(ECO_BUILD)/edits.tcl
-	cp $(ECO_BUILD)/changes.rst doc/eco1_changes.rst
-eco-route: $(ECO_BUILD)/7_1_eco_route.odb
-
-# The flow's own final stage reads the ECO's route under the name of the fill stage's
-# database. A new final database makes the results below it stale, so they go.
-ECO_DERIVED := views views_check measure dft equiv_final signoff signoff_streaming pin_shapes spares_check 6_final.gds \
-  6_final.png 6_final_routed.png 6_final_units.txt
-$(ECO_BUILD)/stamps/final: FORCE | $(ECO_BUILD)/7_1_eco_route.odb
-	$(call stamp,$(ECO_BUILD)/7_1_eco_route.odb flow/final.tcl flow/checks.tcl $(FLOW_COMMON),$(FLOW_VARS))
-$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/stamps/final | $(ECO_BUILD)/7_1_eco_route.odb
-	rm -rf $(addprefix $(ECO_BUILD)/,$(ECO_DERIVED))
-	ln -sf 7_1_eco_route.odb $(ECO_BUILD)/5_4_fill.odb
-	cp $(BUILD)/scan_chains.tsv $(BUILD)/spares.tsv $(ECO_BUILD)/
-	@echo "stage eco final"
-	FLOW_BUILD=$(ECO_BUILD) $(RUN_STAGE) flow/final.tcl > $(ECO_BUILD)/logs/6_final.log 2>&1 \
-	  || (tail -30 $(ECO_BUILD)/logs/6_final.log; exit 1)
-
-eco-final: $(ECO_BUILD)/6_final.odb
-
-# The synthesized netlist that the ECO's layout realizes: that of release 1.1 with the change
-# list applied. A new synthesis of the changed RTL builds some logic anew (a multiplier of the
-# array among it), which the layout does not have, so the sign-off's equivalence cannot pair it.
-ECO_NETLIST := $(ECO_BUILD)/$(DESIGN_TOP)_patched.v
-$(ECO_NETLIST): $(SYNTH_NETLIST) $(ECO_BUILD)/edits.tcl eco/patch_netlist.py
-	$(PYTHON) eco/patch_netlist.py $(SYNTH_NETLIST) $@ --changes $(ECO_BUILD)/changes.tsv --layout $(BUILD)/6_final.v
-
-eco-netlist: $(ECO_NETLIST)
-
-# Any target of the final layout, run on the ECO's: make eco-views, eco-measure and so on.
-# The patched RTL stands in for the RTL there.
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" -o $(ECO_BUILD)/6_final.odb
-eco-%: $(ECO_BUILD)/6_final.odb
-	$(ECO_MAKE) $*
-
-eco-gds: $(ECO_BUILD)/6_final.odb
-	$(ECO_MAKE) $(ECO_BUILD)/6_final.gds
-
-# The ECO's views against its flat timing, in a table of their own
-eco-check-views: $(ECO_BUILD)/6_final.odb
-	$(ECO_MAKE) VIEW_TABLE=doc/eco1_view_timing.rst check-views
-
-# The routed picture of the ECO goes beside that of release 1.1.
-eco-picture: $(ECO_BUILD)/6_final.odb
-	$(ECO_MAKE) $(ECO_BUILD)/6_final_routed.png
-	cp $(ECO_BUILD)/6_final_routed.png doc/eco1_layout_routed.png
-
-# The spare targets on the ECO's layout, with its change list and the places of
-# release 1.1. eco-spare-table writes doc/spares.rst.
-ECO_SPARES = SPARE_USED=$(ECO_BUILD)/changes.tsv SPARE_BEFORE=$(BUILD)/6_final.def \
-  SPARE_CLAIM=spare_inv_91/A=_048056_ SPARE_UNDO=spare_nor2_104/B
-.PHONY: eco-spare-check eco-spare-table eco-spare-selftest
-eco-spare-check eco-spare-table eco-spare-selftest: $(ECO_BUILD)/6_final.odb
-	$(ECO_MAKE) $(ECO_SPARES) $(patsubst eco-%,%,$@)
-
-# Equivalence of the ECO's routed netlist with the changed RTL. The stages of a new synthesis
-# describe another netlist than the layout's, so the checker is guided by the stages of
-# release 1.1 with the ECO's changes written into them.
-ECO_EQUIV := $(ECO_BUILD)/equiv_final
-$(ECO_BUILD)/stamps/equiv_final: FORCE | $(ECO_BUILD)/6_final.odb $(ECO_SRC)/design.json
-	$(call stamp,$(ECO_BUILD)/6_final.v $(ECO_BUILD)/registers.tsv $(ECO_RTL_FILES) $(SYNTH_DIR)/stages/ladder.txt \
-	  tools/tools.mk tools/equiv_summary.py tools/eco_guide.py,THREADS SS_LIBS)
-$(ECO_EQUIV)/verdict.txt: $(ECO_BUILD)/stamps/equiv_final
-	$(PYTHON) tools/eco_guide.py $(SYNTH_DIR)/stages $(ECO_BUILD)/guide --registers $(ECO_BUILD)/registers.tsv
-	$(MAKE) --no-print-directory RTL_FILES="$(ECO_RTL_FILES)" eco-prove
-
-# The proof alone, with the changed RTL in place of the RTL. It has no prerequisites, so that
-# nothing of release 1.1 is built again with the changed RTL.
-.PHONY: eco-prove
-eco-prove:
-	$(call prove_netlist,$$(realpath -m $(ECO_EQUIV)),$(ECO_BUILD)/6_final.v,$(ECO_BUILD)/guide)
-
-eco-equiv-final: $(ECO_EQUIV)/verdict.txt
-
 # capture check of the clock gates
 # In a capture cycle (scan_mode 1, scan_en 0) every clock gate must follow its own
-# enable. Release 1.1 still takes scan_mode as the gates' test enable, so there every
-# gate passes its clock with the enable held low, and capture-selftest requires exactly
-# that failure for all 42 gates.
-CAPTURE_NETLIST ?= $(ECO_BUILD)/6_final.v
-.PHONY: capture-check capture-selftest
+# enable, which holds only while the gates take scan_en as their test enable.
+CAPTURE_NETLIST ?= $(BUILD)/6_final.v
+.PHONY: capture-check
 
-capture-check: $(ECO_BUILD)/6_final.odb
-	$(PYTHON) scripts/capture_check.py $(CAPTURE_NETLIST) --work $(ECO_BUILD)/dft/capture
-
-capture-selftest: $(BUILD)/6_final.odb
-	rm -rf $(DFT_BUILD)/capture_1_1
-	$(PYTHON) scripts/capture_check.py $(BUILD)/6_final.v --work $(DFT_BUILD)/capture_1_1 > /dev/null || true
-	test "$$(grep -c '^FAIL [^ ]* *clk_core *scan_mode .*  GCLK passes [1-9][0-9]* of [1-9][0-9]* edges with ENA held 0$$' \
-	  $(DFT_BUILD)/capture_1_1/report.txt)" -eq 42
-	grep -q "^SUMMARY 42 clock gates, 0 pass, 42 fail$$" $(DFT_BUILD)/capture_1_1/report.txt
-
-# reset check, its self-test and the bound invariants of ECO 1, on the patched RTL and
-# bench and on the ECO's routed netlist
-.PHONY: eco-reset-check eco-reset-selftest eco-invariants
-
-eco-reset-check: $(ECO_SRC)/design.json $(ECO_BUILD)/6_final.odb
-	$(PYTHON) scripts/reset_check.py --design $(ECO_SRC)/design.json --work $(ECO_BUILD)/dft/reset
-	$(PYTHON) scripts/reset_check.py --netlist $(ECO_BUILD)/6_final.v --work $(ECO_BUILD)/dft/reset_netlist
-
-eco-reset-selftest: $(ECO_SRC)/design.json
-	rm -rf $(ECO_BUILD)/dft/reset_mutant
-	$(PYTHON) scripts/reset_check.py --design $(ECO_SRC)/design.json --drop-reset $(ECO_SRC)/rtl/regs.sv:done_seen \
-	  --work $(ECO_BUILD)/dft/reset_mutant > /dev/null || true
-	grep -q "^FAIL STATUS\[13\] done_seen unknown in [1-9]" $(ECO_BUILD)/dft/reset_mutant/report.txt
-
-eco-invariants: $(ECO_SRC)/design.json
-	sh tests/mutants/invariants.sh $(ECO_BUILD)/invariants $(ECO_SRC)/design.json
-
-# host unit testbench of ECO 1
-# The unit patch adds the done_seen cases to the host testbench. host_run.sh builds from
-# the tree that holds it, so each copy puts the patched rtl/ beside the patched
-# tests/unit/. The self-test swaps the two branches of done_seen, so that a clearing write
-# wins over a completion in its own cycle, and every run must then fail on that case.
-ECO_UNIT := $(ECO_BUILD)/unit
-ECO_UNIT_PATCH := eco/eco1-unit.patch
-.PHONY: eco-unit eco-unit-selftest
-
-# eco_unit_tree: folder
-define eco_unit_tree
-	rm -rf $(1) && mkdir -p $(1)/tests
-	cp -r $(ECO_SRC)/rtl $(1)/
-	cp -r tests/unit $(1)/tests/
-	patch -s -p1 -d $(1) < $(ECO_UNIT_PATCH)
-endef
-
-eco-unit: $(ECO_SRC)/design.json
-	$(call eco_unit_tree,$(ECO_UNIT)/patched)
-	sh $(ECO_UNIT)/patched/tests/unit/host_run.sh $$(realpath $(ECO_UNIT))/patched/work
-
-eco-unit-selftest: $(ECO_SRC)/design.json
-	$(call eco_unit_tree,$(ECO_UNIT)/clear_wins)
-	perl -0pi -e 's/( *end else if \(update_done\) begin\n.*\n)( *end else if \(write_now && op_addr == ADDR_STATUS && op_wdata\[13\]\) begin\n.*\n)/$$2$$1/' \
-	  $(ECO_UNIT)/clear_wins/rtl/regs.sv
-	! cmp -s $(ECO_SRC)/rtl/regs.sv $(ECO_UNIT)/clear_wins/rtl/regs.sv
-	! sh $(ECO_UNIT)/clear_wins/tests/unit/host_run.sh $$(realpath $(ECO_UNIT))/clear_wins/work
-	test "$$(grep -l 'STATUS\[13\] reads 0 after a completion in the execution cycle of the clearing write, expected 1$$' \
-	  $(ECO_UNIT)/clear_wins/work/*.log | wc -l)" -eq "$$(grep -c '^+' tests/unit/host_runs.txt)"
-
-# the ECO's own sign-off configuration, and its power of the stream alone
-ECO_SIGNOFF_OUT := $(ECO_BUILD)/signoff
-ECO_STREAMING_OUT := $(ECO_BUILD)/signoff_streaming
-.PHONY: eco-signoff-run eco-power-streaming
-
-eco-signoff-run: eco-gds eco-netlist
-	signoff run signoff/im2c-eco1.toml -D build=$(BUILD) -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-
-eco-power-streaming: eco-gds eco-netlist
-	signoff run signoff/im2c-eco1-streaming.toml --only power -D build=$(BUILD) -j $(THREADS) --out $(ECO_STREAMING_OUT)
-	@$(PYTHON) -c "import json, sys; figures = json.load(open(sys.argv[1]))['figures']; \
-	  print('\n'.join(f'{name} {figures[name]:.3f}' for name in sys.argv[2:]))" \
-	  $(ECO_STREAMING_OUT)/report.json $(STREAMING_FIGURES)
+capture-check: $(CAPTURE_NETLIST)
+	$(PYTHON) scripts/capture_check.py $(CAPTURE_NETLIST) --work $(DFT_BUILD)/capture
 
 # sign-off
 # Every stage is built again from nothing, then the sign-off command and our own
@@ -649,15 +446,9 @@ eco-power-streaming: eco-gds eco-netlist
 # target fails at the end if any step did. The results stand in SIGNOFF_RESULTS.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_RESULTS := $(BUILD)/signoff_results.txt
-# The steps of release 1.1, then the same for ECO 1 on its own layout, which starts from
-# the database of release 1.1.
-ECO_SIGNOFF_STEPS := eco-src eco-netlist eco-final eco-gds eco-equiv-final eco-views eco-check-views eco-views-selftest \
-  eco-pin-shapes eco-pin-shapes-selftest eco-picture eco-table eco-signoff-run eco-power-streaming eco-measure \
-  eco-final-checks eco-spare-check eco-spare-selftest eco-scan-shift capture-check capture-selftest eco-reset-check \
-  eco-reset-selftest eco-invariants eco-unit eco-unit-selftest
 SIGNOFF_STEPS := final equiv-final views check-views views-selftest pin-shapes pin-shapes-selftest picture \
   signoff-run power-streaming measure final-checks spare-check spare-selftest scan-shift reset-check dft-selftest \
-  invariants $(ECO_SIGNOFF_STEPS)
+  capture-check invariants
 
 # SIGNOFF_FLAGS takes --record, to renew runs/signoff.csv, or --release.
 SIGNOFF_FLAGS ?=

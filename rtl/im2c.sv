@@ -239,7 +239,7 @@ module im2c
   regs u_regs (
     .clk              (clk_core),
     .rst              (core_reset),
-    .test_enable      (scan_mode),
+    .test_enable      (scan_en),
     .req              (host_req),
     .write            (host_write),
     .addr             (host_addr),
@@ -323,7 +323,7 @@ module im2c
   ) u_array (
     .clk           (clk_core),
     .rst           (core_reset),
-    .test_enable   (scan_mode),
+    .test_enable   (scan_en),
     .strobe        (strobe),
     .base_valid    (base_valid),
     .base_word     (base_word),
@@ -349,7 +349,7 @@ module im2c
   tap_bank u_taps (
     .clk            (clk_core),
     .rst            (core_reset),
-    .test_enable    (scan_mode),
+    .test_enable    (scan_en),
     .sol_tap_we     (sol_tap_we),
     .sol_tap_idx    (sol_tap_idx),
     .sol_tap_re     (sol_tap_re),
@@ -477,7 +477,7 @@ module im2c
   snapshot u_snapshot (
     .clk           (clk_core),
     .rst           (core_reset),
-    .test_enable   (scan_mode),
+    .test_enable   (scan_en),
     .capture_start (capture_start),
     .capture_tag   (capture_tag),
     .capture_stop  (capture_stop),
@@ -511,7 +511,7 @@ module im2c
   ) u_solver (
     .clk         (clk_core),
     .rst         (core_reset),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .start       (solve_start),
     .stop        (solve_stop),
     .load_shift  (load_shift),
@@ -553,7 +553,7 @@ module im2c
   // snapshot macros, south edge
   sram_256x64 u_tx_snap0 (
     .clk         (clk_core),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .ce          (tx_snap_ce[0]),
     .we          (tx_snap_we[0]),
     .addr        (tx_snap_addr[7:0]),
@@ -563,7 +563,7 @@ module im2c
 
   sram_256x64 u_tx_snap1 (
     .clk         (clk_core),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .ce          (tx_snap_ce[1]),
     .we          (tx_snap_we[1]),
     .addr        (tx_snap_addr[15:8]),
@@ -573,7 +573,7 @@ module im2c
 
   sram_256x64 u_tx_snap2 (
     .clk         (clk_core),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .ce          (tx_snap_ce[2]),
     .we          (tx_snap_we[2]),
     .addr        (tx_snap_addr[23:16]),
@@ -583,7 +583,7 @@ module im2c
 
   sram_256x64 u_tx_snap3 (
     .clk         (clk_core),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .ce          (tx_snap_ce[3]),
     .we          (tx_snap_we[3]),
     .addr        (tx_snap_addr[31:24]),
@@ -593,7 +593,7 @@ module im2c
 
   sram_256x64 u_rx_snap0 (
     .clk         (clk_core),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .ce          (rx_snap_ce[0]),
     .we          (rx_snap_we[0]),
     .addr        (rx_snap_addr[7:0]),
@@ -603,7 +603,7 @@ module im2c
 
   sram_256x64 u_rx_snap1 (
     .clk         (clk_core),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .ce          (rx_snap_ce[1]),
     .we          (rx_snap_we[1]),
     .addr        (rx_snap_addr[15:8]),
@@ -614,7 +614,7 @@ module im2c
   // matrix and factor macros, north edge
   sram_256x64 u_mat (
     .clk         (clk_core),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .ce          (mat_ce),
     .we          (mat_we),
     .addr        (mat_addr),
@@ -624,7 +624,7 @@ module im2c
 
   sram_256x64 u_fac (
     .clk         (clk_core),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .ce          (fac_ce),
     .we          (fac_we),
     .addr        (fac_addr),

@@ -91,6 +91,7 @@ module regs (
     logic [23:0] shadow_im_word [16];
     logic        clear_stats;
     logic [4:0]  sticky;
+    logic        done_seen;
     logic [COUNTERS-1:0] events;
     logic [15:0] count [COUNTERS];
     logic [7:0]  vis_seen;
@@ -181,7 +182,7 @@ module regs (
                 ADDR_ID:          read_value = ID_VALUE;
                 ADDR_CTRL:        read_value = {30'd0, auto_update, cancel_en};
                 ADDR_CMD:         read_value = '0;
-                ADDR_STATUS:      read_value = {19'd0, sticky, 5'd0, swap_pending, update_busy, running};
+                ADDR_STATUS:      read_value = {18'd0, done_seen, sticky, 5'd0, swap_pending, update_busy, running};
                 ADDR_NCO_FREQ:    read_value = nco_freq;
                 ADDR_ALIGN:       read_value = {21'd0, start_fill, 3'd0, rx_align};
                 ADDR_SOLVE:       read_value = {pivot_min, 3'd0, load_shift};
@@ -320,6 +321,18 @@ module regs (
             if (align_fix) begin
                 sticky[4] <= 1'b1;
             end
+        end
+    end
+
+    // The completion flag sees every completed update, so it is clocked
+    // free of the transfer gate, like the other flags.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            done_seen <= 1'b0;
+        end else if (update_done) begin
+            done_seen <= 1'b1;
+        end else if (write_now && op_addr == ADDR_STATUS && op_wdata[13]) begin
+            done_seen <= 1'b0;
         end
     end
 
