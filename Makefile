@@ -301,6 +301,83 @@ lane-table: measure
 	  echo "lane-group mean (limit 40 ps), and its setup and hold slack, at SS and FF:"; echo; \
 	  cat $(MEASURE)/lanes.rst; } > doc/lanes.rst
 
+# clock gate branches and hold buffers of the routed layout
+# The branch tables come from a timing session at each corner that walks the tree of
+# BRANCH_CLOCK, and the SS session also writes the worst setup paths, which the hold
+# table reads. Each self-test passes only when its check stops with its message on a
+# broken copy: a missing SPEF, a SPEF without one leaf net of the tree, a netlist in
+# which the first hold buffer drives nothing and a netlist cut short.
+BRANCH_CLOCK ?= clk_core
+BRANCH_PATHS ?= 100
+BRANCH_WORK ?= $(BUILD)/branches
+BRANCH_CHECK ?= $(BUILD)/branches_check
+BRANCH_SESSION = BRANCH_CLOCK=$(BRANCH_CLOCK) BRANCH_ODB=$(BUILD)/6_final.odb BRANCH_SDC=$(SDC_FUNC) \
+  $(RUN_STAGE) scripts/clock_branches.tcl
+HOLD_WORK ?= $(BUILD)/hold
+HOLD_CHECK ?= $(BUILD)/hold_check
+HOLD_TABLE = $(PYTHON) scripts/hold_buffers.py --paths $(BRANCH_WORK)/paths_ss.tsv --chains $(BUILD)/scan_chains.tsv
+.PHONY: branch-table branch-table-selftest hold-table hold-table-selftest tree-picture
+
+$(BRANCH_WORK)/tree_ss.tsv: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC_FUNC) scripts/clock_branches.tcl
+	@mkdir -p $(BRANCH_WORK)
+	BRANCH_CORNER=ss BRANCH_PATHS=$(BRANCH_PATHS) BRANCH_SPEF=$(BUILD)/6_final.spef BRANCH_OUT=$(BRANCH_WORK) \
+	  $(BRANCH_SESSION) > $(BRANCH_WORK)/ss.log 2>&1 \
+	  || (rm -f $@ $(BRANCH_WORK)/paths_ss.tsv; tail -5 $(BRANCH_WORK)/ss.log; exit 1)
+$(BRANCH_WORK)/paths_ss.tsv: $(BRANCH_WORK)/tree_ss.tsv ;
+
+$(BRANCH_WORK)/tree_ff.tsv: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC_FUNC) scripts/clock_branches.tcl
+	@mkdir -p $(BRANCH_WORK)
+	BRANCH_CORNER=ff BRANCH_SPEF=$(BUILD)/6_final.spef BRANCH_OUT=$(BRANCH_WORK) \
+	  $(BRANCH_SESSION) > $(BRANCH_WORK)/ff.log 2>&1 || (rm -f $@; tail -5 $(BRANCH_WORK)/ff.log; exit 1)
+
+branch-table: $(BRANCH_WORK)/tree_ss.tsv $(BRANCH_WORK)/tree_ff.tsv scripts/clock_branches.py
+	$(PYTHON) scripts/clock_branches.py $(BRANCH_WORK) --table doc/clock_branches.rst.new --tsv doc/clock_branches.tsv.new \
+	  || (rm -f doc/clock_branches.rst.new doc/clock_branches.tsv.new; exit 1)
+	mv doc/clock_branches.rst.new doc/clock_branches.rst
+	mv doc/clock_branches.tsv.new doc/clock_branches.tsv
+
+branch-table-selftest: $(BUILD)/6_final.odb $(BUILD)/6_final.spef scripts/clock_branches.tcl
+	rm -rf $(BRANCH_CHECK) && mkdir -p $(BRANCH_CHECK)/no_spef $(BRANCH_CHECK)/open_leaf
+	! BRANCH_CORNER=ss BRANCH_SPEF=$(BRANCH_CHECK)/no_spef/6_final.spef BRANCH_OUT=$(BRANCH_CHECK)/no_spef \
+	  $(BRANCH_SESSION) > $(BRANCH_CHECK)/no_spef/ss.log 2>&1
+	grep -q "FAIL read: no parasitics at " $(BRANCH_CHECK)/no_spef/ss.log
+	net=$$(awk '$$2 ~ /^clknet_leaf_[0-9]+_$(BRANCH_CLOCK)$$/ { print $$1; exit }' $(BUILD)/6_final.spef) && test -n "$$net" && \
+	  awk -v net="$$net" '$$1 == "*D_NET" && $$2 == net { skip = 1 } !skip { print } skip && $$1 == "*END" { skip = 0 }' \
+	  $(BUILD)/6_final.spef > $(BRANCH_CHECK)/open_leaf/6_final.spef
+	! BRANCH_CORNER=ss BRANCH_SPEF=$(BRANCH_CHECK)/open_leaf/6_final.spef BRANCH_OUT=$(BRANCH_CHECK)/open_leaf \
+	  $(BRANCH_SESSION) > $(BRANCH_CHECK)/open_leaf/ss.log 2>&1
+	grep -q "FAIL read: the parasitics miss 1 clock nets of $(BRANCH_CLOCK), driven by clkbuf_leaf_" $(BRANCH_CHECK)/open_leaf/ss.log
+
+hold-table: $(BUILD)/6_final.v $(BRANCH_WORK)/paths_ss.tsv scripts/hold_buffers.py
+	$(HOLD_TABLE) $(BUILD)/6_final.v --table doc/hold_buffers.rst.new --work $(HOLD_WORK) \
+	  || (rm -f doc/hold_buffers.rst.new; exit 1)
+	mv doc/hold_buffers.rst.new doc/hold_buffers.rst
+
+hold-table-selftest: $(BUILD)/6_final.v $(BRANCH_WORK)/paths_ss.tsv scripts/hold_buffers.py
+	rm -rf $(HOLD_CHECK) && mkdir -p $(HOLD_CHECK)
+	awk '!done && $$2 ~ /^hold[0-9]+$$/ { cut = 1 } cut && /\.Y\(/ { sub(/\.Y\([^)]*\)/, ".Y()"); cut = 0; done = 1 } { print }' \
+	  $(BUILD)/6_final.v > $(HOLD_CHECK)/open_output.v
+	! $(HOLD_TABLE) $(HOLD_CHECK)/open_output.v --table $(HOLD_CHECK)/open_output.rst --work $(HOLD_CHECK)/open_output \
+	  > $(HOLD_CHECK)/open_output.txt
+	grep -q "^FAIL hold[0-9]*: output Y drives nothing" $(HOLD_CHECK)/open_output.txt
+	head -c 5000000 $(BUILD)/6_final.v > $(HOLD_CHECK)/cut_short.v
+	! $(HOLD_TABLE) $(HOLD_CHECK)/cut_short.v --table $(HOLD_CHECK)/cut_short.rst --work $(HOLD_CHECK)/cut_short \
+	  > $(HOLD_CHECK)/cut_short.txt
+	grep -q "^FAIL read: .*cut_short.v ends before the module does" $(HOLD_CHECK)/cut_short.txt
+
+# The clock tree picture draws the buffers, the sinks and the routed wires of each
+# branch in a colour of its own, over the cells.
+$(BRANCH_WORK)/tree_shapes.txt: $(BUILD)/6_final.def $(BRANCH_WORK)/tree_ss.tsv scripts/clock_tree_picture.tcl
+	PICTURE_DEF=$(BUILD)/6_final.def PICTURE_TREE=$(BRANCH_WORK)/tree_ss.tsv PICTURE_CLOCK=$(BRANCH_CLOCK) PICTURE_SHAPES=$@ \
+	  $(OPENROAD) -no_init -exit scripts/clock_tree_picture.tcl > $(BRANCH_WORK)/picture_shapes.log 2>&1 \
+	  || (rm -f $@; tail -20 $(BRANCH_WORK)/picture_shapes.log; exit 1)
+
+doc/clock_tree.png: $(BRANCH_WORK)/tree_shapes.txt scripts/clock_tree_picture.py
+	$(KLAYOUT) -zz -r scripts/clock_tree_picture.py -rd shapes_file=$< -rd out_file=$@ -rd width=640 \
+	  > $(BRANCH_WORK)/picture.log 2>&1 || (tail -20 $(BRANCH_WORK)/picture.log; exit 1)
+
+tree-picture: doc/clock_tree.png
+
 # The netlists come with their databases.
 $(BUILD)/3_2_place.v: $(BUILD)/3_2_place.odb ;
 $(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.odb ;
