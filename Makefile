@@ -414,13 +414,16 @@ reset-check: $(DFT_NETLIST)
 	$(PYTHON) scripts/reset_check.py --netlist $(DFT_NETLIST) --work $(DFT_BUILD)/reset_netlist
 
 dft-selftest: $(DFT_NETLIST)
-	rm -rf $(DFT_BUILD)/scan_cut $(DFT_BUILD)/reset_mutant
+	rm -rf $(DFT_BUILD)/scan_cut $(DFT_BUILD)/reset_mutant $(DFT_BUILD)/reset_done_seen
 	$(PYTHON) scripts/scan_shift.py $(DFT_NETLIST) --chains $(BUILD)/scan_chains.tsv --cut 4 \
 	  --work $(DFT_BUILD)/scan_cut > /dev/null || true
 	grep -q "^FAIL chain 4: [1-9][0-9]* of" $(DFT_BUILD)/scan_cut/report.txt
 	$(PYTHON) scripts/reset_check.py --drop-reset rtl/canceller_out.sv:ul_frame \
 	  --work $(DFT_BUILD)/reset_mutant > /dev/null || true
 	grep -q "^FAIL ul_frame unknown in [1-9]" $(DFT_BUILD)/reset_mutant/report.txt
+	! $(PYTHON) scripts/reset_check.py --drop-reset rtl/regs.sv:done_seen \
+	  --work $(DFT_BUILD)/reset_done_seen > /dev/null
+	grep -q "^FAIL STATUS\[13\] done_seen unknown in [1-9]" $(DFT_BUILD)/reset_done_seen/report.txt
 
 dft: scan-shift reset-check dft-selftest
 
@@ -511,11 +514,50 @@ ci:
 # capture check of the clock gates
 # In a capture cycle (scan_mode 1, scan_en 0) every clock gate must follow its own
 # enable, which holds only while the gates take scan_en as their test enable.
+# capture-selftest passes only when all 42 gates fail on copies of the netlist in
+# which every gate's test enable is scan_mode or tied high.
 CAPTURE_NETLIST ?= $(BUILD)/6_final.v
-.PHONY: capture-check
+.PHONY: capture-check capture-selftest
 
 capture-check: $(CAPTURE_NETLIST)
 	$(PYTHON) scripts/capture_check.py $(CAPTURE_NETLIST) --work $(DFT_BUILD)/capture
+
+# capture_broken: test enable, its name in the report
+define capture_broken
+	rm -rf $(DFT_BUILD)/capture_$(1)
+	! $(PYTHON) scripts/capture_check.py $(CAPTURE_NETLIST) --test-enable $(1) \
+	  --work $(DFT_BUILD)/capture_$(1) > /dev/null
+	test "$$(grep -c "^FAIL [^ ]* *clk_core *$(2) .*  GCLK passes [1-9][0-9]* of [1-9][0-9]* edges with ENA held 0$$" \
+	  $(DFT_BUILD)/capture_$(1)/report.txt)" -eq 42
+	grep -q "^SUMMARY 42 clock gates, 0 pass, 42 fail$$" $(DFT_BUILD)/capture_$(1)/report.txt
+endef
+
+capture-selftest: $(CAPTURE_NETLIST)
+	$(call capture_broken,scan_mode,scan_mode)
+	$(call capture_broken,high,1'b1)
+
+# unit testbench of the bridge and the register file
+# host_run.sh builds from the tree that holds it, so the self-test copies rtl/ and
+# tests/unit/ side by side. The copy swaps the two branches of done_seen, so that a
+# clearing write wins over a completion in its own cycle, and every run must then
+# fail on that case.
+UNIT_BUILD ?= $(BUILD)/unit
+.PHONY: unit unit-selftest
+
+unit:
+	sh tests/unit/host_run.sh $$(realpath -m $(UNIT_BUILD))/host
+
+unit-selftest:
+	rm -rf $(UNIT_BUILD)/clear_wins && mkdir -p $(UNIT_BUILD)/clear_wins/tests
+	cp -r rtl $(UNIT_BUILD)/clear_wins/
+	cp -r tests/unit $(UNIT_BUILD)/clear_wins/tests/
+	perl -0pi -e 's/( *end else if \(update_done\) begin\n.*\n)( *end else if \(write_now && op_addr == ADDR_STATUS && op_wdata\[13\]\) begin\n.*\n)/$$2$$1/' \
+	  $(UNIT_BUILD)/clear_wins/rtl/regs.sv
+	! cmp -s rtl/regs.sv $(UNIT_BUILD)/clear_wins/rtl/regs.sv
+	! sh $(UNIT_BUILD)/clear_wins/tests/unit/host_run.sh $$(realpath -m $(UNIT_BUILD))/clear_wins/work
+	runs=$$(grep -c '^+' tests/unit/host_runs.txt) && test "$$runs" -gt 0 && \
+	  test "$$(grep -l 'STATUS\[13\] reads 0 after a completion in the execution cycle of the clearing write, expected 1$$' \
+	  $(UNIT_BUILD)/clear_wins/work/*.log | wc -l)" -eq "$$runs"
 
 # sign-off
 # Every stage is built again from nothing, then the sign-off command and our own
@@ -525,7 +567,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_RESULTS := $(BUILD)/signoff_results.txt
 SIGNOFF_STEPS := final equiv-final views check-views views-selftest pin-shapes pin-shapes-selftest picture \
   signoff-run power-streaming measure final-checks spare-check spare-selftest scan-shift reset-check dft-selftest \
-  capture-check invariants
+  capture-check capture-selftest invariants unit unit-selftest
 
 # SIGNOFF_FLAGS takes --record, to renew runs/signoff.csv, or --release.
 SIGNOFF_FLAGS ?=

@@ -219,7 +219,7 @@ check                                      result
 frozen                                     pass, 16 of 16 items, the spare flop the one excepted clock sink
 cells added, removed, moved, resized       0, 0, 0, 0
 nets rerouted                              28 (goal at most 29)
-slack                                      pass, setup +16.7 ps (SS, ``func``), hold +6.9 ps (FF), as in release 1.1
+slack                                      pass, setup +16.7 ps (SS, ``func``), hold +6.8 ps (FF)
 electrical, clocks                         pass
 size, placement, crossings, grid           pass
 structure                                  pass
@@ -338,7 +338,7 @@ Release 1.1 is run ``signoff-3``, and release 1.2 is run ``signoff-4``.
      - +16.7 ps
    * - hold slack, every mode and corner
      - +6.9 ps (FF)
-     - +6.9 ps (FF)
+     - +6.8 ps (FF)
    * - ``clk_core`` skew, every sink, SS / FF
      - 30.6 / 21.0 ps
      - 30.6 / 21.0 ps
@@ -385,7 +385,28 @@ Release 1.1 is run ``signoff-3``, and release 1.2 is run ``signoff-4``.
      - 28/30 and 19/20
      - 29/30 and 19/20
 
-Setup and hold slack are those of release 1.1. The mutants differ from those of release 1.1 because the sign-off
-draws them from the changed RTL. Its draw set aside one mutant by rule, since it changed only scan mode, and the two
-survivors are ``rsqrt.sv:128`` and ``solver.sv:425``, as in release 1.1. The ECO keeps the clock tree of release
-1.1, which sets the setup margin (Rajshahi-IM2C releases, Release 1.2, Known weaknesses).
+Setup slack is that of release 1.1, and hold slack is 0.07 ps less. The mutants differ from those of release 1.1 because
+the sign-off draws them from the changed RTL. Its draw set aside one mutant by rule, since it changed only scan mode,
+and the two survivors are ``rsqrt.sv:128`` and ``solver.sv:425``, as in release 1.1. The ECO keeps the clock tree of
+release 1.1, which sets the setup margin (Rajshahi-IM2C releases, Release 1.2, Known weaknesses).
+
+A later change in metal
+=======================
+
+Once release 1.2 was out, ECO 1 was folded into the RTL and the benches, and its make targets and patches were
+removed. Its checks now run on the design itself: ``make unit`` and ``make unit-selftest`` (the register file's unit
+bench, whose self-test lets the clearing write win), ``make capture-check`` and ``make capture-selftest``, and
+``make reset-check`` with ``make dft-selftest``, which must see a copy of the RTL without the reset of
+``done_seen`` fail on ``STATUS[13]``. The unit bench now also counts ``UPDATES[15:0]`` up to all ones and reads the
+flag set by completions past that point, which the list above left to the equivalence.
+
+``eco/`` keeps what a later change in metal reuses. ``eco/eco_lib.py`` reads the routed netlist, its DEF and the Liberty
+functions, finds registers by their RTL names and logic nets by the function that they compute, proves each net over its
+cone, follows buffer trees, picks the free spare of a kind nearest to the nets that it taps, and writes the edit
+commands, the change list and its table. A later change needs a short plan script of its own on that library, as
+``eco/eco1.py`` is for ECO 1, run on the final netlist and DEF of the release that it starts from and on that build's
+spare list. ``eco/eco_route.tcl`` loads the database that ``ECO_START`` names, makes the edits of the file that
+``ECO_EDITS`` names and routes the changed nets as Route and final stage above describes, with ``ECO_TOP_LAYER`` as the
+highest layer of the new wires, and the flow's final stage then runs on its result. The make targets of release 1.2 show
+how these were chained. ``eco/patch_netlist.py`` and the equivalence guide name the nets of ECO 1, so a later change
+adapts copies of them.

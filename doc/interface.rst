@@ -150,6 +150,33 @@ reset asserted alone      effect
 No port accepts a transfer while the logic behind it is in reset: ``ul_valid`` stays low, transmit samples are ignored
 and AHB transfers get ERROR (core reset) or are not seen (``hresetn`` low, ``hreadyout`` high).
 
+The bridge sends a write to the register file at the ``hclk`` edge that ends the first cycle of its data phase, where
+it takes ``hwdata``. From that edge on ``hresetn`` cannot call the write back. When ``hresetn`` falls during a write,
+the first ``hclk`` edge that samples it low decides the outcome:
+
+=====================================================  ===========================================================
+first edge with ``hresetn`` low                        outcome
+=====================================================  ===========================================================
+the edge that ends the first cycle of the data phase   The write is dropped. It never reaches the register file,
+                                                       and no register changes.
+any later edge of the data phase                       The write executes in the register file exactly once.
+=====================================================  ===========================================================
+
+In both cases the data phase ends at that edge without a response, because the bridge is idle from it on with
+``hreadyout`` high and ``hresp`` low. When an interrupted write executes is not fixed. It may be before or after
+``hresetn`` falls or rises, depending on the crossing. Its order against later transfers is fixed, because the bridge
+holds every transfer taken after the release until the core has answered the interrupted request. Software sees no
+response, so it learns the outcome by reading the register back once ``hresetn`` has risen. The read returns the
+written value if the write executed and the old value if it was dropped. A command or a write of 1 to clear a flag
+therefore acts once or not at all. A read is sent at the end of its address phase and changes no register, so a
+bus reset during a read has no effect on the core.
+
+A transfer taken while an interrupted request is still unanswered waits in the bridge and is sent at the first edge
+after the answer arrives, a write no earlier than the end of its first data phase cycle. If ``hresetn`` falls again
+before that edge, the transfer is dropped, and once it is sent it executes exactly once. When the answer arrives
+depends on the crossing, so either outcome can occur and software must allow for both. Requests always execute in the
+order in which the bridge took them, and none executes twice. These rules hold while the core stays out of reset.
+
 AHB-Lite slave
 --------------
 

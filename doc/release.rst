@@ -61,7 +61,7 @@ Run ``signoff-4`` is the recorded sign-off of release 1.2, and the ECO's targets
      - +16.7 ps
    * - hold slack, every mode and corner
      - >= 0
-     - +6.9 ps (FF)
+     - +6.8 ps (FF)
      - +6.9 ps (FF)
    * - ``clk_core`` skew, every sink, SS / FF
      - <= 80 ps

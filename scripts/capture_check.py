@@ -15,6 +15,7 @@ MARKER = "  // @gates@\n"
 CLOCK_GATE = re.compile(r"ICGx\w*_ASAP7")
 GATE_PINS = ("CLK", "ENA", "SE", "GCLK")
 CASES = {1: "ENA held 0", 2: "ENA held 1", 3: "scan_en 1"}
+TEST_ENABLES = {"scan_mode": "scan_mode", "high": "1'b1"}
 
 WINDOW_LINE = re.compile(r"CAPTURE window (\d+) gates (\d+)$")
 RESULT_LINE = re.compile(r"CAPTURE gate (\d+) case (\d) clock (\d+) gated (\d+) unknown (\d+)$")
@@ -34,6 +35,19 @@ def find_gates(netlist):
                           "test_enable": test_enable,
                           "clock": clock if clock and inversions == 0 else "unknown"})
     return gates
+
+
+def rewire_test_enable(text, gates, net):
+    """The netlist text with the SE pin of every clock gate on net, and the count of pins moved."""
+    names = {gate["name"] for gate in gates}
+    statements = text.split(";")
+    moved = 0
+    for index, statement in enumerate(statements):
+        instance = re.match(r"\s*(\w+)\s+(\\\S+|\w+)\s*\(", statement)
+        if instance and instance.group(2).lstrip("\\") in names:
+            statements[index], count = re.subn(r"\.SE\(\s*[^()]*?\s*\)", f".SE({net})", statement)
+            moved += count
+    return ";".join(statements), moved
 
 
 def escaped(name):
@@ -123,6 +137,9 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--work", default="build/dft/capture")
     parser.add_argument("--expect", type=int, default=42, help="number of clock gates the netlist must hold")
+    parser.add_argument("--test-enable", choices=sorted(TEST_ENABLES),
+                        help="check a copy of the netlist in the work folder in which every clock gate takes this "
+                             "test enable, to see the check fail")
     arguments = parser.parse_args()
 
     work = Path(arguments.work)
@@ -136,6 +153,16 @@ def main():
     # clock gates of the netlist
     netlist = scan_shift.Netlist(netlist_path.read_text())
     gates = find_gates(netlist)
+
+    # broken copy for the self-test
+    if arguments.test_enable:
+        text, moved = rewire_test_enable(netlist_path.read_text(), gates, TEST_ENABLES[arguments.test_enable])
+        if moved != len(gates):
+            sys.exit(f"capture: moved the test enable of {moved} of {len(gates)} clock gates")
+        netlist_path = work / f"netlist_test_enable_{arguments.test_enable}.v"
+        netlist_path.write_text(text)
+        netlist = scan_shift.Netlist(text)
+        gates = find_gates(netlist)
     if len(gates) != arguments.expect:
         failures.append(f"the netlist holds {len(gates)} clock gates, {arguments.expect} expected")
     if not gates:

@@ -990,6 +990,78 @@ module host_tb;
         check_all_registers();
     endtask
 
+    task automatic check_updates(input logic [31:0] expected, input string when);
+        result_t result;
+        transfer(1'b0, UPDATES, '0, 3'b010, result);
+        if (result.outcome != OKAY) begin
+            fail($sformatf("read of UPDATES %s: outcome %0d", when, result.outcome));
+        end else if (result.rdata !== expected) begin
+            fail($sformatf("UPDATES reads 0x%08h %s, expected 0x%08h", result.rdata, when, expected));
+        end
+        if (model_read(UPDATES) !== expected) begin
+            fail($sformatf("register model holds UPDATES 0x%08h %s", model_read(UPDATES), when));
+        end
+    endtask
+
+    task automatic check_done_seen(input bit expected, input string when);
+        result_t result;
+        transfer(1'b0, STATUS, '0, 3'b010, result);
+        if (result.outcome != OKAY) begin
+            fail($sformatf("read of STATUS %s: outcome %0d", when, result.outcome));
+        end else if (result.rdata[13] !== expected) begin
+            fail($sformatf("STATUS[13] reads %b %s, expected %b", result.rdata[13], when, expected));
+        end
+    endtask
+
+    task automatic clear_done_seen();
+        write_word(STATUS, 32'h0000_2000, OKAY);
+        model_write(STATUS, 32'h0000_2000);
+    endtask
+
+    // UPDATES[15:0] up to all ones and on past it. update_done is held high
+    // for most of the way, one completion a cycle, and pulsed alone near the
+    // top, where the flag is cleared before each completion.
+    task automatic test_update_count();
+        write_word(CMD, 32'h0000_0004, OKAY);
+        model_write(CMD, 32'h0000_0004);
+        clear_done_seen();
+        check_updates(32'h0000_0000, "after clear_stats");
+
+        pulse_events(6'h10, 65533);
+        check_updates(32'h0000_FFFD, "after 65533 completions");
+        clear_done_seen();
+        pulse_events(6'h10, 1);
+        check_updates(32'h0000_FFFE, "after 65534 completions");
+        check_done_seen(1'b1, "after the completion that took UPDATES to 0xFFFE");
+        clear_done_seen();
+        pulse_events(6'h10, 1);
+        check_updates(32'h0000_FFFF, "after 65535 completions");
+        check_done_seen(1'b1, "after the completion that took UPDATES to 0xFFFF");
+
+        // saturated: the count holds and every completion still sets the flag
+        for (int index = 0; index < 3; index++) begin
+            clear_done_seen();
+            check_done_seen(1'b0, "after its clearing write with UPDATES at all ones");
+            pulse_events(6'h10, 1);
+            check_updates(32'h0000_FFFF, "after a completion with UPDATES at all ones");
+            check_done_seen(1'b1, "after a completion with UPDATES at all ones");
+        end
+        pulse_events(6'h10, 1000);
+        check_updates(32'h0000_FFFF, "after 1000 more completions");
+        repeat (200) @(posedge clk_core);
+        check_updates(32'h0000_FFFF, "200 cycles after the last completion");
+
+        // clear_stats clears the count and leaves the flag, and counting resumes
+        write_word(CMD, 32'h0000_0004, OKAY);
+        model_write(CMD, 32'h0000_0004);
+        check_updates(32'h0000_0000, "after clear_stats with UPDATES at all ones");
+        check_done_seen(1'b1, "after clear_stats");
+        pulse_events(6'h10, 1);
+        check_updates(32'h0000_0001, "after the first completion past clear_stats");
+        clear_done_seen();
+        check_all_registers();
+    endtask
+
     task automatic test_taps();
         logic [31:0] value;
         int writes_before;
@@ -1260,6 +1332,190 @@ module host_tb;
         if (starts == 0) fail("no interrupted command reached the core");
     endtask
 
+    // Writes of NCO_FREQ that the register file executed, in order
+    logic [31:0] nco_executed [$];
+
+    always @(posedge clk_core) begin
+        if (u_regs.write_now && u_regs.op_addr == NCO_FREQ[11:2]) begin
+            nco_executed.push_back(u_regs.op_wdata);
+        end
+    end
+
+    // Where a write stands when hresetn falls. req_before is the bridge's req
+    // in the first cycle of the write's data phase.
+    localparam int UNSENT = 0;
+    localparam int BEHIND = 1;
+    localparam int TO_CORE = 2;
+    localparam int BACK = 3;
+    localparam int SEEN = 4;
+    localparam string PHASE_NAME [5] = '{"not sent", "waiting behind an earlier request",
+                                         "sent, not yet answered by the register file",
+                                         "answered, ack in the crossing back", "answer seen by the bridge"};
+    int phase_count [2][5];
+
+    function automatic int write_phase(input logic req_before);
+        if (u_bridge.req == req_before) begin
+            return u_bridge.ack_sync == u_bridge.req ? UNSENT : BEHIND;
+        end else if (u_regs.ack != u_bridge.req) begin
+            return TO_CORE;
+        end else if (u_bridge.ack_sync != u_bridge.req) begin
+            return BACK;
+        end
+        return SEEN;
+    endfunction
+
+    // Drops hresetn at the present negative edge for one to three cycles and
+    // queues a read of NCO_FREQ for the first edge after the release.
+    task automatic reset_bridge_then_read(output int read_id);
+        hresetn = 1'b0;
+        master_hold = 1'b1;
+        repeat ($urandom_range(1, 3)) @(negedge hclk);
+        read_id = queue_transfer(1'b0, NCO_FREQ, '0, 3'b010, 0);
+        master_hold = 1'b0;
+        @(negedge hclk);
+        hresetn = 1'b1;
+    endtask
+
+    // The executed writes of NCO_FREQ against those expected, and the read
+    // after the release against the last of them
+    task automatic check_interrupted(input int read_id, input logic [31:0] expected [$],
+                                     input logic [31:0] previous, input string name);
+        result_t result;
+        wait_result(read_id, result);
+        if (nco_executed != expected) begin
+            fail($sformatf("%s: %0d writes executed, expected %0d", name, nco_executed.size(), expected.size()));
+        end
+        if (result.outcome != OKAY) begin
+            fail($sformatf("%s: read after the release outcome %0d", name, result.outcome));
+        end else if (result.rdata !== (expected.size() > 0 ? expected[$] : previous)) begin
+            fail($sformatf("%s: read after the release 0x%08h, expected 0x%08h", name, result.rdata,
+                           expected.size() > 0 ? expected[$] : previous));
+        end
+        if (expected.size() > 0) model_write(NCO_FREQ, expected[$]);
+        repeat (8) @(posedge hclk);
+        read_word(NCO_FREQ, model_nco, OKAY);
+        if (nco_executed != expected) fail($sformatf("%s: a write executed after the read", name));
+    endtask
+
+    // hresetn falling in each cycle of a write's data phase. The bridge sends
+    // the write at the edge that ends the first cycle, so hresetn low at that
+    // edge drops it and low at any later one leaves it to execute once, ahead
+    // of the read taken after the release.
+    task automatic test_bridge_reset_in_write();
+        int last_offset;
+        last_offset = -1;
+        for (int offset = 0; offset < 64; offset++) begin
+            int          id;
+            int          read_id;
+            int          phase;
+            logic        req_before;
+            logic [31:0] previous;
+            logic [31:0] value;
+            logic [31:0] expected [$];
+            result_t     result;
+            string       name;
+            measure = 1'b0;
+            read_word(ID, 32'h494D_3243, OKAY);
+            previous = model_nco;
+            value = $urandom;
+            if (value == previous) value = ~previous;
+            nco_executed.delete();
+            id = queue_transfer(1'b1, NCO_FREQ, value, 3'b010, 0);
+            wait (accepted_id >= id);
+            @(negedge hclk);
+            req_before = u_bridge.req;
+            repeat (offset) @(negedge hclk);
+            if (results.exists(id)) begin
+                model_write(NCO_FREQ, value);
+                last_offset = offset;
+                break;
+            end
+            phase = write_phase(req_before);
+            phase_count[0][phase]++;
+            name = $sformatf("hresetn low from the end of data phase cycle %0d of a write (%s)", offset + 1,
+                             PHASE_NAME[phase]);
+            if ((phase == UNSENT) != (offset == 0)) begin
+                fail($sformatf("%s: the bridge did not send the write at the end of the first cycle", name));
+            end
+            reset_bridge_then_read(read_id);
+            wait_result(id, result);
+            if (result.outcome != DROPPED) begin
+                fail($sformatf("%s: the write ended with outcome %0d", name, result.outcome));
+            end
+            if (offset > 0) expected.push_back(value);
+            check_interrupted(read_id, expected, previous, name);
+        end
+        if (last_offset < 2) fail($sformatf("a write's data phase ended after %0d cycles", last_offset));
+        if (phase_count[0][UNSENT] == 0) fail("hresetn met no write before it was sent");
+        if (phase_count[0][TO_CORE] + phase_count[0][BACK] + phase_count[0][SEEN] == 0) begin
+            fail("hresetn met no write after it was sent");
+        end
+        measure = 1'b1;
+    endtask
+
+    // A write taken right after hresetn rises, behind a write that the reset
+    // interrupted after it was sent. The second is sent only once the first
+    // is answered, so hresetn falling again drops it unless it was sent, and
+    // the two never execute out of order.
+    task automatic test_bridge_reset_behind_write();
+        int last_offset;
+        last_offset = -1;
+        for (int offset = 0; offset < 64; offset++) begin
+            int          first_id;
+            int          second_id;
+            int          read_id;
+            int          phase;
+            logic        req_first;
+            logic        req_before;
+            logic [31:0] previous;
+            logic [31:0] first;
+            logic [31:0] second;
+            logic [31:0] expected [$];
+            string       name;
+            measure = 1'b0;
+            read_word(ID, 32'h494D_3243, OKAY);
+            previous = model_nco;
+            first = previous ^ 32'h0000_FFFF;
+            second = previous ^ 32'hFFFF_0000;
+            nco_executed.delete();
+            first_id = queue_transfer(1'b1, NCO_FREQ, first, 3'b010, 0);
+            wait (accepted_id >= first_id);
+            @(negedge hclk);
+            req_first = u_bridge.req;
+            @(negedge hclk);
+            if (u_bridge.req == req_first) fail("first write not sent at the end of its first data phase cycle");
+            hresetn = 1'b0;
+            second_id = queue_transfer(1'b1, NCO_FREQ, second, 3'b010, 0);
+            @(negedge hclk);
+            hresetn = 1'b1;
+            wait (accepted_id >= second_id);
+            @(negedge hclk);
+            req_before = u_bridge.req;
+            repeat (offset) @(negedge hclk);
+            expected.push_back(first);
+            if (results.exists(second_id)) begin
+                expected.push_back(second);
+                model_write(NCO_FREQ, second);
+                if (nco_executed != expected) fail("two writes after hresetn not executed in order");
+                last_offset = offset;
+                break;
+            end
+            phase = write_phase(req_before);
+            phase_count[1][phase]++;
+            name = $sformatf("hresetn low from the end of data phase cycle %0d of a write behind another (%s)",
+                             offset + 1, PHASE_NAME[phase]);
+            if (phase >= TO_CORE) expected.push_back(second);
+            reset_bridge_then_read(read_id);
+            check_interrupted(read_id, expected, previous, name);
+        end
+        if (last_offset < 2) fail($sformatf("the second write's data phase ended after %0d cycles", last_offset));
+
+        // With hclk as fast as clk_core or faster, an answer takes more than the
+        // three hclk cycles from the first write's request to the second's.
+        if (hclk_ps <= core_ps && phase_count[1][BEHIND] == 0) fail("no write waited behind an interrupted one");
+        measure = 1'b1;
+    endtask
+
     // watchdog
     initial begin
         #(64'd50_000_000_000);
@@ -1298,6 +1554,8 @@ module host_tb;
         test_status();
         $display("host test done_seen");
         test_done_seen();
+        $display("host test update_count");
+        test_update_count();
         $display("host test taps");
         test_taps();
         $display("host test errors");
@@ -1317,12 +1575,21 @@ module host_tb;
         if (reset_errors == 0) fail("no transfer ended with ERROR at a core reset");
         $display("host test bridge_reset");
         test_bridge_reset_in_transfer();
+        $display("host test bridge_reset_in_write");
+        test_bridge_reset_in_write();
+        test_bridge_reset_behind_write();
 
         $display("host hclk_ps %0d core_ps %0d drift_ps %0d seed %0d", hclk_ps, core_ps, drift_ps, seed);
         $display("host read_cycles %0d to %0d", read_cycles_min, read_cycles_max);
         $display("host write_cycles %0d to %0d", write_cycles_min, write_cycles_max);
         $display("host error_after_core_reset_ps %0d (%0d hclk cycles), %0d ERROR, %0d OKAY", error_bound_ps,
                  (error_bound_ps + hclk_ps - 1) / hclk_ps, reset_errors, late_okay);
+        for (int kind = 0; kind < 2; kind++) begin
+            for (int phase = 0; phase < 5; phase++) begin
+                $display("host hresetn_in_write %s%s: %0d", kind != 0 ? "behind another, " : "", PHASE_NAME[phase],
+                         phase_count[kind][phase]);
+            end
+        end
         if (failures == 0) begin
             $display("BENCH PASS");
         end else begin

@@ -1,4 +1,4 @@
-# ECO 1: the planned pin changes on the routed layout of release 1.1, then a route of the
+# Metal-only ECO: the pin changes of an edits file on a routed database, then a route of the
 # changed nets alone
 source flow/settings.tcl
 load_corners $::env(ECO_START)
@@ -55,8 +55,8 @@ foreach object [lsort -unique $held] {
   $object setDoNotTouch 1
 }
 
-# The new nets, and the tapped nets whose wires lie no higher, keep to M2 to M4 where the
-# router can. A tapped net with wires above keeps them, since a layer range on it would have
+# The new nets, and the tapped nets whose wires lie no higher, keep to M2 up to ECO_TOP_LAYER
+# where the router can. A tapped net with wires above keeps them, since a layer range on it would have
 # it routed anew.
 set_net_routing -layers $min_signal_layer-$::env(ECO_TOP_LAYER) [get_nets [concat $created $low]]
 
