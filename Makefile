@@ -192,16 +192,18 @@ picture: doc/layout_routed.png
 
 # hand-off views
 VIEWS := $(BUILD)/views
-$(VIEWS)/$(DESIGN_TOP)_ss.lib: $(BUILD)/6_final.odb $(SDC_FUNC) flow/views.tcl
+$(VIEWS)/$(DESIGN_TOP)_ss.lib $(VIEWS)/$(DESIGN_TOP)_ff.lib: $(VIEWS)/$(DESIGN_TOP)_%.lib: $(BUILD)/6_final.odb $(SDC_FUNC) flow/views.tcl
 	@mkdir -p $(VIEWS) $(BUILD)/logs
-	VIEW_CORNER=ss $(RUN_STAGE) flow/views.tcl > $(BUILD)/logs/views_ss.log 2>&1 || (tail -20 $(BUILD)/logs/views_ss.log; exit 1)
+	VIEW_MODE=func VIEW_CORNER=$* $(RUN_STAGE) flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
 $(VIEWS)/$(DESIGN_TOP).lef: $(VIEWS)/$(DESIGN_TOP)_ss.lib
-$(VIEWS)/$(DESIGN_TOP)_ff.lib: $(BUILD)/6_final.odb $(SDC_FUNC) flow/views.tcl
+$(VIEWS)/$(DESIGN_TOP)_shift_ss.lib $(VIEWS)/$(DESIGN_TOP)_shift_ff.lib: $(VIEWS)/$(DESIGN_TOP)_shift_%.lib: $(BUILD)/6_final.odb $(SDC_SHIFT) flow/views.tcl
 	@mkdir -p $(VIEWS) $(BUILD)/logs
-	VIEW_CORNER=ff $(RUN_STAGE) flow/views.tcl > $(BUILD)/logs/views_ff.log 2>&1 || (tail -20 $(BUILD)/logs/views_ff.log; exit 1)
-$(VIEWS)/$(DESIGN_TOP)_%.sdc: $(BUILD)/6_final.odb constraints/%.sdc flow/constraints_out.tcl
+	VIEW_MODE=shift VIEW_CORNER=$* $(RUN_STAGE) flow/views.tcl > $(BUILD)/logs/views_shift_$*.log 2>&1 || (tail -20 $(BUILD)/logs/views_shift_$*.log; exit 1)
+$(VIEWS)/$(DESIGN_TOP)_func.sdc: $(SDC_FUNC)
+$(VIEWS)/$(DESIGN_TOP)_shift.sdc: $(SDC_SHIFT)
+$(VIEWS)/$(DESIGN_TOP)_func.sdc $(VIEWS)/$(DESIGN_TOP)_shift.sdc: $(VIEWS)/$(DESIGN_TOP)_%.sdc: $(BUILD)/6_final.odb flow/constraints_out.tcl
 	@mkdir -p $(VIEWS) $(BUILD)/logs
-	VIEW_SDC=constraints/$*.sdc VIEW_OUT=$@ $(RUN_STAGE) flow/constraints_out.tcl > $(BUILD)/logs/views_$*.log 2>&1 \
+	VIEW_SDC=$(filter %.sdc,$^) VIEW_OUT=$@ $(RUN_STAGE) flow/constraints_out.tcl > $(BUILD)/logs/views_$*.log 2>&1 \
 	  || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
 $(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP).spef $(VIEWS)/$(DESIGN_TOP).gds: $(VIEWS)/$(DESIGN_TOP).%: $(BUILD)/6_final.%
 	@mkdir -p $(VIEWS) $(BUILD)/logs
@@ -211,8 +213,8 @@ $(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP).spef $(VIEWS)/$(DESIGN_TOP).gds:
 # check-views reads the views that make views wrote, rewrites VIEW_TABLE
 # and fails where a port path or a clock insertion differs by more than 2% of the
 # clock's functional period. views-selftest passes only when the check reports a
-# copy of the models whose checks at tx0_i[0] lie 60 ps later, and a copy of the
-# abstract that lost the pin haddr[0].
+# copy of the models whose checks at tx0_i[0] lie 60 ps later, the same at
+# scan_in[0] in the shift models, and a copy of the abstract that lost the pin haddr[0].
 VIEWS_CHECK ?= $(BUILD)/views_check
 VIEW_TABLE ?= doc/view_timing.rst
 CHECK_VIEWS = $(PYTHON) scripts/check_views.py --views $(VIEWS) --layout $(BUILD) --timer "$(RUN_STAGE)"
@@ -222,12 +224,16 @@ check-views: views
 	$(CHECK_VIEWS) --work $(VIEWS_CHECK)/views --table $(VIEW_TABLE)
 
 views-selftest: views
-	rm -rf $(VIEWS_CHECK)/late_checks $(VIEWS_CHECK)/lost_pin
-	$(CHECK_VIEWS) --work $(VIEWS_CHECK)/late_checks --shift-arcs 'tx0_i[0]:60' > /dev/null || true
+	rm -rf $(VIEWS_CHECK)/late_checks $(VIEWS_CHECK)/late_scan $(VIEWS_CHECK)/lost_pin
+	! $(CHECK_VIEWS) --work $(VIEWS_CHECK)/late_checks --shift-arcs 'tx0_i[0]:60' > /dev/null
 	grep -q '^FAIL ss func tx0_i\[0\] in setup: ' $(VIEWS_CHECK)/late_checks/report.txt
 	grep -q '^FAIL ff func tx0_i\[0\] in hold: ' $(VIEWS_CHECK)/late_checks/report.txt
-	$(CHECK_VIEWS) --work $(VIEWS_CHECK)/lost_pin --drop-lef-pin 'haddr[0]' > /dev/null || true
-	grep -q '^FAIL ss: pin haddr\[0\] is in the Liberty model but not in the LEF abstract' $(VIEWS_CHECK)/lost_pin/report.txt
+	! $(CHECK_VIEWS) --work $(VIEWS_CHECK)/late_scan --shift-arcs 'scan_in[0]:60' > /dev/null
+	grep -q '^FAIL ss shift scan_in\[0\] in setup: ' $(VIEWS_CHECK)/late_scan/report.txt
+	grep -q '^FAIL ff shift scan_in\[0\] in hold: ' $(VIEWS_CHECK)/late_scan/report.txt
+	! $(CHECK_VIEWS) --work $(VIEWS_CHECK)/lost_pin --drop-lef-pin 'haddr[0]' > /dev/null
+	grep -q '^FAIL ss func: pin haddr\[0\] is in the Liberty model but not in the LEF abstract' $(VIEWS_CHECK)/lost_pin/report.txt
+	grep -q '^FAIL ss shift: pin haddr\[0\] is in the Liberty model but not in the LEF abstract' $(VIEWS_CHECK)/lost_pin/report.txt
 
 # pin table of the integration notes, from the LEF abstract
 .PHONY: pin-table
@@ -287,7 +293,7 @@ grt: $(BUILD)/5_2_shift_hold.odb
 route: $(BUILD)/5_4_fill.odb
 final: $(BUILD)/6_final.gds $(BUILD)/6_final.png
 picture: doc/layout.png
-views: $(foreach view,_ss.lib _ff.lib .lef _func.sdc _shift.sdc .v .spef .gds,$(VIEWS)/$(DESIGN_TOP)$(view))
+views: $(foreach view,_ss.lib _ff.lib _shift_ss.lib _shift_ff.lib .lef _func.sdc _shift.sdc .v .spef .gds,$(VIEWS)/$(DESIGN_TOP)$(view))
 measure: $(MEASURE)/sinks_ss.tsv $(MEASURE)/sinks_ff.tsv
 	$(PYTHON) scripts/clock_lanes.py $(MEASURE)
 

@@ -359,34 +359,45 @@ core untouched (Rajshahi-IM2C interface, Resets).
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/flow/views`` from the routed design. The Liberty views model functional
-mode only, from the functional constraints without their port drivers and with the routed parasitics, each corner in
-a session of its own. Their setup and hold checks at the inputs carry the block's 5% derate, and their clock-to-output
-and clock tree arcs carry none. A chip that derates the instance like its own cells reads less slack at the
-outputs at SS than flat timing gives (release 1.0: up to 23 ps), most of it the clock reconvergence credit that flat
-timing takes inside the block. Shift mode is best timed flat, with the netlist and the SPEF, since the models hold no reset bypass and no
-arc to ``scan_out``.
+``make views`` writes the views into ``build/flow/views`` from the routed design. There are Liberty views of both
+modes at both corners, each written from its mode's constraints without their port drivers and with the routed
+parasitics, in a session of its own. Every arc carries the block's derates (5% on cells and wires, 10% on the SRAM's
+own delays). The model writer puts them into the setup and hold checks but writes the clock-to-output and clock tree
+delays without them, so ``make views`` scales each of those tables afterwards by the ratio of the derated to the
+plain delay that the timer gives at its pin. The chip therefore sets the derate of each instance to 1.0 and derates
+only its own cells and wires, or the block's paths would be derated twice.
 
-===================  ===================================  ==================  ========================================
-view                 used for                             corner              resting on an estimate
-===================  ===================================  ==================  ========================================
-``im2c.lef``         placement and routing of the chip    --                  --
-``im2c_ss.lib``      the chip's setup timing              SS, 0.63 V, 100 C   SRAM paths, from the fakeram's
-                                                                              typical-only view with a 10% derate
-``im2c_ff.lib``      the chip's hold timing               FF, 0.77 V, 0 C     SRAM paths, as above
-``im2c.v``           chip netlist, simulation, scan and   --                  --
-                     flat timing (with tap cells, no
-                     fillers)
-``im2c.spef``        flat timing of the chip              every corner        --
-``im2c_func.sdc``    the block's functional constraints,  --                  --
-                     as read on the built trees
-``im2c_shift.sdc``   the block's shift constraints, the   --                  --
-                     same way
-``im2c.gds``         the chip's GDS merge, DRC and LVS    --                  The fakeram cells hold only their LEF
-                                                                              pins and outline. LVS traced metal and
-                                                                              vias to the cells' pins and extracted
-                                                                              no device.
-===================  ===================================  ==================  ========================================
+The shift views (``im2c_shift_ss.lib`` and ``im2c_shift_ff.lib``) serve the chip's scan shift timing at 100 MHz. In
+the chip's shift mode they are linked in place of the functional views, with ``scan_mode`` held at 1. They carry the
+setup and hold checks from each ``scan_in`` to the first flop of its chain, the clock-to-output arc from the last flop
+to its ``scan_out``, the checks of the reset pins, which reach the flops through the reset bypass in this mode, and
+the clock tree delays. When the shift constraints time ``scan_en`` as an input of each clock, the views also carry
+its checks against each clock, and when they hold it at 1 it has no arc. With them the chip times the wires that join
+the chains of its four instances to each other and to its test pins, and its own ``scan_en`` tree up to each
+instance. The budgets behind these arcs are the 3.0 ns of the shift constraints (Scan, above).
+
+=====================  ===================================  ==================  ========================================
+view                   used for                             corner              resting on an estimate
+=====================  ===================================  ==================  ========================================
+``im2c.lef``           placement and routing of the chip    --                  --
+``im2c_ss.lib``        the chip's setup timing              SS, 0.63 V, 100 C   SRAM paths, from the fakeram's
+                                                                                typical-only view with a 10% derate
+``im2c_ff.lib``        the chip's hold timing               FF, 0.77 V, 0 C     SRAM paths, as above
+``im2c_shift_ss.lib``  the chip's shift setup timing        SS, 0.63 V, 100 C   as above
+``im2c_shift_ff.lib``  the chip's shift hold timing         FF, 0.77 V, 0 C     as above
+``im2c.v``             chip netlist, simulation, scan and   --                  --
+                       flat timing (with tap cells, no
+                       fillers)
+``im2c.spef``          flat timing of the chip              every corner        --
+``im2c_func.sdc``      the block's functional constraints,  --                  --
+                       as read on the built trees
+``im2c_shift.sdc``     the block's shift constraints, the   --                  --
+                       same way
+``im2c.gds``           the chip's GDS merge, DRC and LVS    --                  The fakeram cells hold only their LEF
+                                                                                pins and outline. LVS traced metal and
+                                                                                vias to the cells' pins and extracted
+                                                                                no device.
+=====================  ===================================  ==================  ========================================
 
 The SPEF serves every corner, because the kit has one set of extraction rules. In the SDC views the mean arrival of
 each clock stands as the clock pin of one register, the one that stays nearest the mean at both corners. The DRC deck
@@ -396,7 +407,7 @@ the same deck will report them over each instance.
 Views against flat timing
 -------------------------
 
-The Liberty views stand in for the netlist and its parasitics when the chip is timed. The table compares them with the
-flat timing of the same routed design at the same corners.
+The Liberty views stand in for the netlist and its parasitics when the chip is timed. The table compares the views of
+each mode with the flat timing of the same routed design in that mode, at the same corners.
 
 .. include:: view_timing.rst

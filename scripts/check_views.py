@@ -21,6 +21,64 @@ TOLERANCE = 0.02
 
 GENERATOR = "scripts/check_views.py (make check-views)"
 
+# timer session: the rows of check_views.tcl, the shift rows and the clocks' registers
+SESSION = r"""
+# Flat timing takes no clock reconvergence credit, because the register that a port
+# delay counts from stands for a register of the chip, which shares no clock path
+# inside the block with the block's own registers.
+if {$::env(CHECK_ROLE) eq "flat"} {
+  set ::sta_crpr_enabled 0
+}
+source $::env(CHECK_COMMON)
+
+# Each scan_en row takes the port delay of one clock into that clock's registers. The
+# paths into another clock's registers fall under the crossings' max_delay, which
+# ignores clock latency, so a model can only approach them.
+set shift_paths {
+  {scan_in[0] in} clk_core {hold} {-from [get_ports {scan_in[0]}]}
+  {scan_in[9] in} rx_fclk {setup hold} {-from [get_ports {scan_in[9]}]}
+  {scan_out[0] out} clk_core {setup hold} {-to [get_ports {scan_out[0]}]}
+  {scan_out[9] out} rx_fclk {setup hold} {-to [get_ports {scan_out[9]}]}
+  {scan_en in clk_core} clk_core {setup hold}
+    {-from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_core]}
+  {scan_en in hclk} hclk {setup hold} {-from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks hclk]}
+  {scan_en in rx_fclk} rx_fclk {setup hold}
+    {-from [get_clocks rx_fclk] -through [get_ports scan_en] -to [get_clocks rx_fclk]}
+  {rst_core_n in} clk_core {setup hold} {-from [get_ports rst_core_n] -to [get_clocks clk_core]}
+  {rx_rst_n in} rx_fclk {setup hold} {-from [get_ports rx_rst_n] -to [get_clocks rx_fclk]}
+}
+
+set out [open $::env(CHECK_OUT) a]
+if {$::env(CHECK_MODE) eq "shift"} {
+  foreach {name clock checks selection} $shift_paths {
+    foreach check $checks {
+      set delay [dict get {setup max hold min} $check]
+      puts $out "$name\t$check\t$clock\t[worst {*}[subst $selection] -path_delay $delay]"
+    }
+  }
+}
+
+# latest and earliest register clock pin, as the model's clock tree delays give them
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+  if {$role eq "flat"} {
+    set late {}
+    set early {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      lappend late [get_property $pin arrival_max_rise]
+      lappend early [get_property $pin arrival_min_rise]
+    }
+    set latest [tcl::mathfunc::max {*}[lsearch -all -inline -not $late *INF]]
+    set earliest [tcl::mathfunc::min {*}[lsearch -all -inline -not $early *INF]]
+  } else {
+    set latest $arrival($clock,max)
+    set earliest $arrival($clock,min)
+  }
+  puts $out [format "%s latest register\tlate\t%s\t%.2f" $clock $clock $latest]
+  puts $out [format "%s earliest register\tearly\t%s\t%.2f" $clock $clock $earliest]
+}
+close $out
+"""
+
 
 class CheckError(Exception):
     pass
@@ -125,6 +183,7 @@ def translate_sdc(path, clocks_out, ports_out):
     """
     clocks = {}
     references = {}
+    constants = {}
     clock_lines = []
     port_lines = []
     for command in sdc_commands(path):
@@ -137,8 +196,13 @@ def translate_sdc(path, clocks_out, ports_out):
             clock_lines.append(command)
         elif word == "current_design":
             clock_lines.append(f"current_design {WRAPPER}")
-        elif word in ("set_clock_uncertainty", "set_propagated_clock", "set_load", "set_driving_cell",
-                      "set_case_analysis"):
+        elif word in ("set_clock_uncertainty", "set_propagated_clock", "set_load", "set_driving_cell"):
+            clock_lines.append(command)
+        elif word == "set_case_analysis":
+            match = re.fullmatch(r"set_case_analysis (\S+) \[get_ports \{(\S+)\}\]", command)
+            if not match:
+                raise CheckError(f"cannot read case analysis: {command}")
+            constants[match.group(2)] = match.group(1)
             clock_lines.append(command)
         elif word in ("set_input_delay", "set_output_delay"):
             match = re.fullmatch(r"(set_\w+_delay) ([-\d.]+) -clock \[get_clocks \{(\S+)\}\] (.*?)"
@@ -184,7 +248,7 @@ def translate_sdc(path, clocks_out, ports_out):
             raise CheckError(f"{clock} has port delays from {len(pins)} reference pins")
     Path(clocks_out).write_text("\n".join(clock_lines) + "\n")
     Path(ports_out).write_text("\n".join(port_lines) + "\n")
-    return clocks, {clock: pins.pop() for clock, pins in references.items()}
+    return clocks, {clock: pins.pop() for clock, pins in references.items()}, constants
 
 
 def clock_tree_tables(path, clocks, out):
@@ -247,10 +311,13 @@ def read_results(path):
         raise CheckError(f"the timer session wrote no {path}")
     results = {}
     for row in rows:
-        try:
-            value = float(row["value_ps"])
-        except (TypeError, ValueError):
-            raise CheckError(f"{path}: no figure for {row.get('path')} {row.get('check')}: {row.get('value_ps')}")
+        if row.get("value_ps") == "none":
+            value = None
+        else:
+            try:
+                value = float(row["value_ps"])
+            except (TypeError, ValueError):
+                raise CheckError(f"{path}: no figure for {row.get('path')} {row.get('check')}: {row.get('value_ps')}")
         results[(row["path"], row["check"])] = {"clock": row["clock"], "value": value}
     if not results:
         raise CheckError(f"{path} holds no paths")
@@ -309,13 +376,28 @@ def rst_table(header, rows):
     return lines
 
 
-def compare(model, flat, periods):
-    """Rows of each path with the model's and the flat figure, and the failures."""
+def compare(model, flat, periods, constants):
+    """Rows of each path with the model's and the flat figure, the ports that the mode
+    holds constant and whose paths are therefore missing on both sides, and the failures."""
     rows = []
+    held = set()
     failures = []
     for key in flat:
         if key not in model:
             failures.append(f"{key[0]} {key[1]}: not timed in the model")
+            continue
+        port = key[0].split()[0]
+        missing = [side for side, figures in (("in the model", model), ("flat", flat)) if figures[key]["value"] is None]
+        if port in constants and len(missing) == 2:
+            held.add(port)
+            continue
+        if port in constants:
+            present = [side for side in ("in the model", "flat") if side not in missing]
+            failures.append(f"{key[0]} {key[1]}: {port} is held at {constants[port]}, yet has a path "
+                            f"{' and '.join(present)}")
+            continue
+        if missing:
+            failures.append(f"{key[0]} {key[1]}: no path {' and '.join(missing)}")
             continue
         clock = flat[key]["clock"]
         difference = model[key]["value"] - flat[key]["value"]
@@ -327,7 +409,8 @@ def compare(model, flat, periods):
     for key in model:
         if key not in flat:
             failures.append(f"{key[0]} {key[1]}: not timed flat")
-    return rows, failures
+    rows.sort(key=lambda row: row[0][1] in ("late", "early"))
+    return rows, held, failures
 
 
 def main():
@@ -362,7 +445,8 @@ def check(args, work, lines, failures):
     views = Path(args.views)
     layout = Path(args.layout)
     lef = views / f"{TOP}.lef"
-    libraries = {corner: views / f"{TOP}_{corner}.lib" for corner in CORNERS}
+    libraries = {(mode, corner): views / (f"{TOP}_{corner}.lib" if mode == "func" else f"{TOP}_{mode}_{corner}.lib")
+                 for mode in MODES for corner in CORNERS}
     sdcs = {mode: views / f"{TOP}_{mode}.sdc" for mode in MODES}
     for path in [lef, *libraries.values(), *sdcs.values(), layout / "6_final.odb", layout / "6_final.spef"]:
         if not path.is_file():
@@ -371,84 +455,100 @@ def check(args, work, lines, failures):
     # broken copies
     if args.shift_arcs:
         pin, picoseconds = args.shift_arcs.rsplit(":", 1)
-        for corner in CORNERS:
-            copy = work / f"{TOP}_{corner}_shifted.lib"
-            shift_arcs(libraries[corner], copy, pin, float(picoseconds))
-            libraries[corner] = copy
+        for (mode, corner), library in libraries.items():
+            copy = work / f"{TOP}_{mode}_{corner}_shifted.lib"
+            shift_arcs(library, copy, pin, float(picoseconds))
+            libraries[mode, corner] = copy
     if args.drop_lef_pin:
         copy = work / f"{TOP}_dropped.lef"
         drop_lef_pin(lef, copy, args.drop_lef_pin)
         lef = copy
 
     # The abstract and each model must agree on every signal pin.
-    pins = {corner: liberty_pins(libraries[corner]) for corner in CORNERS}
+    pins = {view: liberty_pins(library) for view, library in libraries.items()}
     abstract = lef_pins(lef)
-    for corner in CORNERS:
-        failures += [f"{corner}: {problem}" for problem in compare_pins(pins[corner], abstract)]
+    for (mode, corner), found in pins.items():
+        failures += [f"{corner} {mode}: {problem}" for problem in compare_pins(found, abstract)]
     netlist = work / "wrapper.v"
-    write_wrapper(pins["ss"], netlist)
+    write_wrapper(pins["func", "ss"], netlist)
+    session = work / "session.tcl"
+    session.write_text(SESSION.lstrip())
+    common_rows = Path(__file__).resolve().with_suffix(".tcl")
 
     # The limits follow the functional periods in every mode, since a scan clock's
     # long period would hide any difference in hold.
     results = {}
+    held_ports = {mode: {} for mode in MODES}
     periods = None
     for mode in MODES:
-        clocks, references = translate_sdc(sdcs[mode], work / f"clocks_{mode}.sdc", work / f"ports_{mode}.sdc")
+        clocks, references, constants = translate_sdc(sdcs[mode], work / f"clocks_{mode}.sdc",
+                                                      work / f"ports_{mode}.sdc")
         periods = periods or {clock: figures["period"] for clock, figures in clocks.items()}
         ports = {clock: figures["port"] for clock, figures in clocks.items()}
         reference_list = " ".join(f"{clock} {{{pin}}}" for clock, pin in sorted(references.items()))
         for corner in CORNERS:
             tables = work / f"clock_tree_{corner}_{mode}.tcl"
-            clock_tree_tables(libraries[corner], ports, tables)
-            common = {"CHECK_CORNER": corner, "CHECK_MODE": mode, "CHECK_REFERENCES": reference_list}
+            clock_tree_tables(libraries[mode, corner], ports, tables)
+            common = {"CHECK_CORNER": corner, "CHECK_MODE": mode, "CHECK_REFERENCES": reference_list,
+                      "CHECK_COMMON": str(common_rows)}
             flat_out = work / f"flat_{corner}_{mode}.tsv"
             model_out = work / f"model_{corner}_{mode}.tsv"
             for output in (flat_out, model_out):
                 output.unlink(missing_ok=True)
-            run_session(args.timer, "scripts/check_views.tcl", {
+            run_session(args.timer, str(session), {
                 **common, "CHECK_ROLE": "flat", "CHECK_ODB": str(layout / "6_final.odb"),
                 "CHECK_SPEF": str(layout / "6_final.spef"), "CHECK_SDC": str(sdcs[mode]), "CHECK_OUT": str(flat_out),
             }, work / f"flat_{corner}_{mode}.log")
-            run_session(args.timer, "scripts/check_views.tcl", {
-                **common, "CHECK_ROLE": "model", "CHECK_LEF": str(lef), "CHECK_LIB": str(libraries[corner]),
+            run_session(args.timer, str(session), {
+                **common, "CHECK_ROLE": "model", "CHECK_LEF": str(lef), "CHECK_LIB": str(libraries[mode, corner]),
                 "CHECK_NETLIST": str(netlist), "CHECK_TOP": WRAPPER, "CHECK_INSTANCE": INSTANCE,
                 "CHECK_CLOCKS_SDC": str(work / f"clocks_{mode}.sdc"),
                 "CHECK_PORTS_SDC": str(work / f"ports_{mode}.sdc"), "CHECK_CLOCK_TREE": str(tables),
                 "CHECK_OUT": str(model_out),
             }, work / f"model_{corner}_{mode}.log")
-            rows, missed = compare(read_results(model_out), read_results(flat_out), periods)
+            rows, held, missed = compare(read_results(model_out), read_results(flat_out), periods, constants)
             results[mode, corner] = rows
             failures += [f"{corner} {mode} {failure}" for failure in missed]
             for key, model, flat, difference, limit in rows:
                 lines.append(f"{corner} {mode} {key[0]} {key[1]}: model {model:.2f} ps, flat {flat:.2f} ps, "
                              f"difference {difference:+.2f} ps, limit {limit:.0f} ps")
+            for port in sorted(held):
+                lines.append(f"{corner} {mode} {port}: held at {constants[port]}, no path in the model or flat")
+                held_ports[mode][port] = constants[port]
 
     if args.table:
-        write_table(args.table, results)
+        write_table(args.table, results, held_ports)
 
 
-def write_table(path, results):
+def write_table(path, results, held_ports):
     text = [f".. Made by {GENERATOR} from the hand-off views and the routed layout.", "",
-            "Each row gives the worst slack of a port path, or the insertion of a clock, at SS and FF. The",
-            "model figures come from a wrapper that holds the block as one instance of its Liberty model",
-            "and LEF abstract. The wrapper is timed with the written constraints of the mode as they stand",
-            "at the block's pins, so a port delay that counts from a register inside the block counts from",
-            "the block's clock pin plus the model's clock tree delay, and a bound that ignores clock latency",
-            "is shortened by the model's early clock tree delay. It takes none of the derates. The flat",
-            "figures come from the routed layout with its parasitics and the same constraints. For a clock,",
-            "they give the arrival at the register that the port delays count from, and the model figure is",
-            "the arrival at the block's clock pin plus the clock tree delay. The limit is 2% of the clock's",
-            "functional period in both modes.", "",
-            "The model's checks carry the block's derates, but its clock-to-output arcs and clock tree",
-            "delays are written without them. A chip that derates the instance as it does its own cells",
-            "therefore reads less slack at the outputs than shown here, mostly the clock reconvergence credit",
-            "that flat timing takes between the launching register and the register that the output delays",
-            "count from.", "",
-            "The models are written in the functional mode. In shift mode the resets reach every register",
-            "through the reset bypass, which the models do not hold, so the shift rows leave them out.", ""]
+            "Each row gives the worst slack of a port path, or the arrival of a clock, at SS and FF. The",
+            "model figures come from a wrapper that holds the block as one instance of the mode's Liberty",
+            "view and the LEF abstract. The wrapper is timed with the written constraints of the mode as they",
+            "stand at the block's pins, so a port delay that counts from a register inside the block counts",
+            "from the block's clock pin plus the model's clock tree delay, and a bound that ignores clock",
+            "latency is shortened by the model's early clock tree delay. The model's arcs carry the block's",
+            "derates, so the wrapper sets none. The flat figures come from the routed layout with its",
+            "parasitics and the same constraints. The limit is 2% of the clock's functional period in both",
+            "modes.", "",
+            "Flat timing here takes no clock reconvergence credit. The register that a port delay counts",
+            "from stands for a register of the chip, which shares no clock path inside the block with the",
+            "block's own registers, so the chip never gets that credit at the block's ports.", "",
+            "The insertion rows give the arrival at the register that the port delays count from, and for",
+            "the model the arrival at the block's clock pin plus the clock tree delay. The model's late and",
+            "early clock tree delays reach the latest and the earliest register, which the register rows",
+            "compare, so the insertion rows differ by where that register sits in the tree. The same offset",
+            "moves the model's port rows of that clock, whose port delays then count from the latest or the",
+            "earliest register, and whose bounds that ignore clock latency take the earliest register's delay.",
+            ""]
     for mode in MODES:
         title = {"func": "Functional mode", "shift": "Shift mode"}[mode]
         text += [title, "~" * len(title), ""]
+        held = held_ports[mode]
+        if held:
+            names = " and ".join(f"``{port}`` at {value}" for port, value in sorted(held.items()))
+            text += [f"The constraints of this mode hold {names}, and neither the model nor flat timing",
+                     "has a path from it, so it has no rows.", ""]
         figures = {corner: {entry[0]: entry for entry in results[mode, corner]} for corner in CORNERS}
         rows = []
         for key, *_ in results[mode, CORNERS[0]]:
@@ -456,7 +556,7 @@ def write_table(path, results):
             for corner in CORNERS:
                 if key in figures[corner]:
                     _, model, flat, difference, limit = figures[corner][key]
-                    row += [f"{model:.1f}", f"{flat:.1f}", f"{difference:+.1f}"]
+                    row += [f"{model:.1f}", f"{flat:.1f}", f"{round(difference, 1) + 0.0:+.1f}"]
                 else:
                     row += ["--", "--", "--"]
             row.append(f"{limit:.0f}")
