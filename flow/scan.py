@@ -8,6 +8,7 @@ from collections import defaultdict
 CORE_CHAINS = 8
 CLOCK_CHAINS = {"clk_core": range(0, 8), "hclk": [8], "rx_fclk": [9]}
 BAND = 5.4
+BRANCH_BAND = 40.0
 
 
 def swap_plan(flops_path, plan_path, report_path):
@@ -40,16 +41,36 @@ def serpentine(flops):
     return order
 
 
-def split_core(flops):
-    """Eight regions of equal count: two halves by y, each cut in four by x."""
-    by_y = sorted(flops, key=lambda f: f["y"])
-    halves = [by_y[: len(by_y) // 2], by_y[len(by_y) // 2:]]
-    regions = []
-    for half in halves:
-        by_x = sorted(half, key=lambda f: f["x"])
-        size = len(by_x)
-        regions += [by_x[size * k // 4: size * (k + 1) // 4] for k in range(4)]
-    return regions
+def by_branch(flops):
+    """Flops grouped by clock branch, each group in serpentine order, and the groups in
+    serpentine order of their centres, so that a chain changes branch only between
+    whole groups. Hold across a change of branch depends on how well the tree
+    balances the two branches, while within a branch the leaves are close."""
+    groups = defaultdict(list)
+    for flop in flops:
+        groups[flop["branch"]].append(flop)
+    centres = {}
+    for branch, members in groups.items():
+        centres[branch] = (sum(f["x"] for f in members) / len(members),
+                           sum(f["y"] for f in members) / len(members))
+    bands = defaultdict(list)
+    for branch, (x, y) in centres.items():
+        bands[int(y // BRANCH_BAND)].append(branch)
+    order = []
+    for index, band in enumerate(sorted(bands, reverse=True)):
+        for branch in sorted(bands[band], key=lambda b: centres[b][0], reverse=index % 2 == 1):
+            order += serpentine(groups[branch])
+    return order
+
+
+def split_even(order, count):
+    """Consecutive pieces of equal length."""
+    size = len(order)
+    return [order[size * k // count: size * (k + 1) // count] for k in range(count)]
+
+
+def branch_changes(chain):
+    return sum(a["branch"] != b["branch"] for a, b in zip(chain, chain[1:]))
 
 
 def end_clear_of_synchronizer(chain):
@@ -66,9 +87,9 @@ def chain_plan(flops_path, plan_path, report_path):
     unclocked = []
     with open(flops_path) as flops:
         for line in flops:
-            name, master, clock, x, y, sync_first = line.rstrip("\n").split("\t")
+            name, master, clock, x, y, sync_first, branch = line.rstrip("\n").split("\t")
             flop = {"name": name, "falling": master.startswith("SDFL"), "clock": clock,
-                    "x": float(x), "y": float(y), "sync_first": sync_first == "1"}
+                    "x": float(x), "y": float(y), "sync_first": sync_first == "1", "branch": branch}
             if clock in CLOCK_CHAINS:
                 by_clock[clock].append(flop)
             else:
@@ -77,16 +98,17 @@ def chain_plan(flops_path, plan_path, report_path):
         sys.exit(f"scan: {len(unclocked)} scan flops on no chain clock, such as {unclocked[0]['name']}")
 
     chains = {}
-    for number, region in zip(CLOCK_CHAINS["clk_core"], split_core(by_clock["clk_core"])):
-        chains[number] = serpentine(region)
-    chains[8] = serpentine(by_clock["hclk"])
+    core_order = by_branch(by_clock["clk_core"])
+    for number, piece in zip(CLOCK_CHAINS["clk_core"], split_even(core_order, len(CLOCK_CHAINS["clk_core"]))):
+        chains[number] = piece
+    chains[8] = by_branch(by_clock["hclk"])
     rx = by_clock["rx_fclk"]
-    chains[9] = serpentine([f for f in rx if f["falling"]]) + serpentine([f for f in rx if not f["falling"]])
+    chains[9] = by_branch([f for f in rx if f["falling"]]) + by_branch([f for f in rx if not f["falling"]])
     if any(f["falling"] for f in by_clock["clk_core"] + by_clock["hclk"]):
         sys.exit("scan: falling-edge flops outside rx_fclk need a lockup latch")
 
     with open(plan_path, "w") as plan, open(report_path, "w") as report:
-        report.write("chain  clock     flops  falling  length_um\n")
+        report.write("chain  clock     flops  falling  length_um  branches  branch_changes\n")
         for number in sorted(chains):
             chain = chains[number]
             if not chain:
@@ -98,7 +120,9 @@ def chain_plan(flops_path, plan_path, report_path):
                 chain.append(chain.pop(rising[-1]))
             length = sum(abs(a["x"] - b["x"]) + abs(a["y"] - b["y"]) for a, b in zip(chain, chain[1:]))
             falling = sum(f["falling"] for f in chain)
-            report.write(f"{number:5d}  {chain[0]['clock']:8s} {len(chain):6d}  {falling:7d}  {length:9.0f}\n")
+            branches = len({f["branch"] for f in chain})
+            report.write(f"{number:5d}  {chain[0]['clock']:8s} {len(chain):6d}  {falling:7d}  {length:9.0f}  "
+                         f"{branches:8d}  {branch_changes(chain):14d}\n")
             for flop in chain:
                 plan.write(f"{number}\t{flop['name']}\n")
 

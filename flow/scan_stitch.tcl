@@ -12,31 +12,40 @@ set_routing_layers -signal $signal_layers
 global_placement -density $place_density -random_seed $place_seed -skip_routability
 
 # The clock of a pin is the port that its net traces back to, through buffers,
-# inverters and clock gates. Before the tree is built that is a short walk.
-proc clock_of {iterm} {
+# inverters and clock gates, and its branch is the first clock gate on the way
+# (free for a free-running leaf). Before the tree is built that is a short walk.
+proc clock_branch {iterm} {
+  set branch free
   while 1 {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
-      return none
+      return [list none $branch]
     }
     set ports [$net getBTerms]
     if {[llength $ports] > 0} {
-      return [[lindex $ports 0] getName]
+      return [list [[lindex $ports 0] getName] $branch]
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-      return none
+      return [list none $branch]
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
+      if {$branch eq "free"} {
+        set branch [$inst getName]
+      }
       set iterm [$inst findITerm CLK]
     } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
       set iterm [$inst findITerm A]
     } else {
-      return none
+      return [list none $branch]
     }
   }
+}
+
+proc clock_of {iterm} {
+  lindex [clock_branch $iterm] 0
 }
 
 # The first stage of a synchronizer is a flop whose data comes, through at most two
@@ -75,7 +84,7 @@ foreach inst [$block getInsts] {
   if {![string match SDF* [$master getName]]} {
     continue
   }
-  set clock [clock_of [$inst findITerm CLK]]
+  lassign [clock_branch [$inst findITerm CLK]] clock branch
   set sync_first 0
   foreach source [source_clocks [$inst findITerm D] 2] {
     if {$source ne $clock} {
@@ -83,7 +92,7 @@ foreach inst [$block getInsts] {
     }
   }
   lassign [$inst getLocation] x y
-  puts $flops "[$inst getName]\t[$master getName]\t$clock\t[expr {$x / double($dbu)}]\t[expr {$y / double($dbu)}]\t$sync_first"
+  puts $flops "[$inst getName]\t[$master getName]\t$clock\t[expr {$x / double($dbu)}]\t[expr {$y / double($dbu)}]\t$sync_first\t$branch"
 }
 close $flops
 exec python3 flow/scan.py chains $build/scan_chain_flops.tsv $build/scan_chains.tsv $build/reports/scan_chains.txt

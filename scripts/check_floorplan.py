@@ -385,6 +385,32 @@ class Netlist:
         return None, inverted
 
 
+    def clock_branch(self, instance):
+        """The first clock gate on the way from a flop's clock pin to its port, or free."""
+        net = self.net_of.get((instance, "CLK"))
+        for _ in range(200):
+            if net is None or net not in self.driver:
+                return None
+            cell, pin = self.driver[net]
+            if cell == "PIN":
+                return "free"
+            master = self.master(cell)
+            if CLOCK_GATE.match(master):
+                return cell
+            if not PASS_THROUGH.match(master):
+                return None
+            net = self.net_of.get((cell, "A"))
+        return None
+
+
+def branch_runs(branches):
+    """Runs of equal branches in chain order, and the branches that come back after
+    the chain has left them."""
+    runs = [branch for index, branch in enumerate(branches) if index == 0 or branch != branches[index - 1]]
+    repeated = sorted({branch for branch in runs if runs.count(branch) > 1})
+    return runs, repeated
+
+
 def check_chains(report, design, lef, settings):
     count = setting(settings, "scan_chain_count")
     if count is not None:
@@ -423,12 +449,16 @@ def check_chains(report, design, lef, settings):
                 problems.append("%s clocked by %s" % (flop, source or "nothing traced"))
                 break
             edges.append("fall" if bool(FALLING_FLOP.match(netlist.master(flop))) != inverted else "rise")
+        # Consecutive flops share a clock branch, so the chain leaves each branch once.
+        runs, repeated = branch_runs([netlist.clock_branch(flop) for flop in flops])
+        if repeated:
+            problems.append("%d clock branches entered more than once, such as %s" % (len(repeated), repeated[0]))
         if clock == "rx_fclk" and "rise" in edges and "fall" in edges[edges.index("rise"):]:
             problems.append("a falling-edge flop follows a rising-edge one")
         if clock != "rx_fclk" and "fall" in edges:
             problems.append("%d falling-edge flops" % edges.count("fall"))
-        report.item("chain_%d" % index, not problems, "%s: %d flops in %s%s" % (
-            start, len(flops), clock, ", " + "; ".join(problems) if problems else ""))
+        report.item("chain_%d" % index, not problems, "%s: %d flops in %s, %d changes of clock branch%s" % (
+            start, len(flops), clock, max(len(runs) - 1, 0), ", " + "; ".join(problems) if problems else ""))
 
 
 def check_layers(report, design, settings):

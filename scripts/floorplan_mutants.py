@@ -111,7 +111,36 @@ def mutate(case, text, settings, design):
         body, tail = rest.split("END SPECIALNETS", 1)
         body = re.sub(r"\b(ROUTED|NEW)\s+%s\b" % case["layer"], r"\1 " + case["to"], body)
         return head + "\nSPECIALNETS" + body + "END SPECIALNETS" + tail, settings
+    if edit == "swap_chain_places":
+        first, second = (name.replace("[", "\\[").replace("]", "\\]") for name in chain_places(design, case["chain"]))
+        head, rest = text.split("\nNETS", 1)
+        for pin in ("SI", "QN"):
+            marker = "\0"
+            for old, new in ((first, marker), (second, first), (marker, second)):
+                rest = re.sub(r"\(\s*%s\s+%s\s*\)" % (re.escape(old), pin), "( %s %s )" % (new, pin), rest)
+        return head + "\nNETS" + rest, settings
     raise ValueError("unknown edit %s" % edit)
+
+
+def chain_places(design, chain):
+    """A flop from the middle of a chain's first clock branch and the first flop of its
+    second, whose places in the chain a mutant swaps."""
+    import check_floorplan
+    netlist = check_floorplan.Netlist(design, layout_files.read_lefs(layout_files.default_lefs()))
+    net = netlist.net_of.get(("PIN", "scan_in[%d]" % chain))
+    flops = []
+    while net is not None:
+        reached = netlist.forward(net)
+        if len(reached) != 1 or reached[0][0] == "PIN":
+            break
+        flops.append(reached[0][0])
+        outputs = [p for p in netlist.pins_of(flops[-1], "OUTPUT") if (flops[-1], p) in netlist.net_of]
+        net = netlist.net_of[(flops[-1], outputs[0])] if outputs else None
+    branches = [netlist.clock_branch(flop) for flop in flops]
+    change = next((i for i in range(1, len(branches)) if branches[i] != branches[0]), None)
+    if change is None or change < 3:
+        raise ValueError("chain %d has no second clock branch after a run of three" % chain)
+    return flops[change // 2], flops[change]
 
 
 def run_check(def_path, settings_path, lefs):
