@@ -135,14 +135,46 @@ use synchronous reset because no ASAP7 scan flop has an asynchronous one. ``hres
 resets the bridge as it is, so a transfer in the first cycle after its release is served.
 
 Most registers of ``clk_core`` and all eight macros are clocked through clock gates that open only in the cycles in
-which they load or are read (Rajshahi-IM2C power and clock gating). In release 1.1 every gate takes ``scan_mode`` as
-its test enable. From release 1.2 every gate takes ``scan_en``, so that a scan capture can test the gates' enables
-(Rajshahi-IM2C ECO 1).
+which they load or are read (Rajshahi-IM2C power and clock gating). Every gate takes ``scan_en`` as its test enable, so
+that a scan capture tests the gates' enables. Release 1.1 took ``scan_mode``, and release 1.2 moved the gates to
+``scan_en`` in metal alone (Rajshahi-IM2C ECO 1).
 
-The modes are ``func`` and ``shift``. In ``shift`` all three clocks run at 100 MHz from their ports, ``scan_en`` and
-``scan_mode`` are held at 1, clock gates pass their clocks through the test enable in either release, and the reset
-synchronizers are bypassed. Chains never mix clocks: eight chains in ``clk_core``, one in ``hclk``, one in ``rx_fclk`` with its
-falling-edge flops first. No chain ends on a synchronizer's first stage.
+The modes are ``func`` and ``shift``. In ``shift`` all three clocks run at 100 MHz from their ports, ``scan_mode`` is
+held at 1, clock gates pass their clocks through the test enable while ``scan_en`` is high, and the reset synchronizers
+are bypassed. ``scan_en`` is timed in this mode as an input of each clock, so that its fall before a capture edge is
+checked (Rajshahi-IM2C scan and reset checks, Scan enable in capture). Chains never mix clocks: eight chains in
+``clk_core``, one in ``hclk``, one in ``rx_fclk`` with its falling-edge flops first. No chain ends on a synchronizer's
+first stage.
+
+Clock tree, scan order and hold
+-------------------------------
+
+The ``clk_core`` tree reaches about 10,300 registers and the eight macro clock pins. 42 clock gates stand between the
+trunk and 8,700 of these sinks, and the other 1,600 hang on free-running leaves. The tree builder takes each gate as a
+sink of the trunk, builds the gate's own sub-tree below it and balances the two. In release 1.1 it was allowed 40 ps of
+skew and built with the data paths in view, and it spent that room on skew that the paths did not want: every one of
+the 100 worst setup paths captured on a branch that arrived earlier than its launch branch, by up to 51 ps between two
+branches of array unit 0 (Clock gate branches of clk_core). We now build the tree for balance alone with a limit of
+15 ps, which the builder reaches at about 14 ps on the placed design. The routed tree must stay within 25 ps at SS over
+every sink, the macros' clock pins included, and its insertion within the 350 ps limit.
+
+A scan hop is a hold path from one flop's output to the next flop's scan input, with almost no logic between them, so
+any difference in clock arrival between the two flops must be padded. The chains are therefore ordered by clock branch.
+The branch of a flop is the first clock gate on the way from its clock pin to the port, or the free-running tree. The
+flops of one branch stand together in a chain, in serpentine order over rows 5.4 um high, and the branches follow each
+other in serpentine order of their centres over bands 40 um high. The eight ``clk_core`` chains are equal pieces of
+that one sequence, so a chain changes branch only where one branch's flops end, about 35 times over the eight chains,
+and each such hop lies between two branches that the tree balances. The placement check fails a chain that enters a
+branch twice.
+
+Hold is repaired after the tree on placement estimates and again on the global routes, at SS and FF, in ``func``, and
+then in ``shift`` on the global routes. The repair aims 15 ps past zero (Rajshahi-IM2C hold margin gives the measured
+difference between the route stage and sign-off). It may use the ASAP7 delay cells ``HB1xp67`` to ``HB4xp67``, which
+the platform's congestion list bars elsewhere, because one delay cell gives the delay of three or four small buffers.
+What the balanced tree still leaves to pad is mostly real: the 50 ps hold time of the macros' inputs behind their
+write registers, and the transmit reference inputs, whose registers are clocked later than the mean arrival that the
+port budgets count from. A buffer that pads a scan hop must drive only the scan input, never a net that also carries a
+functional path, and the hold table counts any buffer that reaches both (Hold buffers).
 
 Receive lane budget
 -------------------

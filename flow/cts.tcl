@@ -8,9 +8,11 @@ set block [ord::get_db_block]
 
 # The eight SRAMs are clocked through their own clock gates, which stand beside
 # their clock pins and are sinks of the register tree like the flops in the
-# channels, so the tree builder balances them with those flops.
+# channels, so the tree builder balances them with those flops. The tree is built
+# for balance alone, without looking at the data paths, so that every gate's branch
+# reaches its sinks at the latency of the free-running leaves.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -apply_ndr none
+  -max_skew $clock_max_skew -no_timing -apply_ndr none
 
 # receive capture branch
 # The capture flops leave the balanced rx_fclk tree for a branch of two buffers
@@ -77,7 +79,9 @@ report_clock_skew > $report.skew.txt
 # repair at the slow and the fast corner
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose -report_file_name $build/reports/cts_placement_faults.txt
 estimate_parasitics -placement

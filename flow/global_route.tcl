@@ -18,7 +18,9 @@ unset_case_analysis [get_ports [list $scan_enable_port $scan_mode_port]]
 repair_design -slew_margin $route_slew_margin
 set_case_analysis 0 [get_ports [list $scan_enable_port $scan_mode_port]]
 repair_timing -setup -setup_margin $route_setup_margin
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $report.congestion_final.rpt
 

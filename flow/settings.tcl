@@ -93,7 +93,10 @@ proc stage_done {name} {
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_max_skew 40
+# The builder reaches about 14 ps at any limit of 15 ps or less, and a looser limit
+# let it keep skew on purpose, which left the gated branches of the array up to
+# 27 ps apart and the routed tree at 31 ps.
+set clock_max_skew 15
 set capture_clock_port rx_fclk
 set capture_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
@@ -101,11 +104,15 @@ set capture_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 # The repairs behind the tree take no SLVT cells either. Freeing them raised the
 # share from 4% to 16% and gained no slack on the routed design.
 set tree_dont_use $layout_dont_use
-# Extraction of the routed design reads about 20 ps worse than the global routes,
-# so repair on the routes aims that much past zero.
+# The goal at sign-off is 40 ps of setup slack at SS. Sign-off has read the worst
+# setup path 8 to 11 ps better than the global routes, so repair on the routes aims
+# at the goal itself and keeps that difference in hand.
 set setup_margin 0
-set route_setup_margin 25
+set route_setup_margin 40
 set hold_margin 15
+# Hold repair may use the delay cells, which the congestion list of the platform
+# otherwise bars. One of them does the work of three or four small buffers.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Extraction at sign-off read up to 7% more slew than the global routes on long
 # repeater nets, so repair on the routes keeps 10% of each slew limit in hand.

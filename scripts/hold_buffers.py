@@ -241,7 +241,7 @@ def main():
         fail(f"netlist: no cell named {arguments.prefix}N in {arguments.netlist}")
     for name, master in holds.items():
         pins = netlist.cells[name][1]
-        if not master.startswith("BUF") or set(pins) != {"A", "Y"}:
+        if not master.startswith(("BUF", "HB")) or set(pins) != {"A", "Y"}:
             fail(f"{name}: a {master} with pins {' '.join(sorted(pins))} is no buffer")
         if pins["Y"] is None or not loads[pins["Y"]]:
             fail(f"{name}: output Y drives nothing")
