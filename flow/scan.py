@@ -30,8 +30,7 @@ def swap_plan(flops_path, plan_path, report_path):
 
 
 def serpentine(flops):
-    """Rows of one band height, alternating in x, so each hop is short. The rows run
-    from north to south, so a chain ends near the scan outputs on the south edge."""
+    """Rows of one band height, alternating in x, so each hop is short."""
     bands = defaultdict(list)
     for flop in flops:
         bands[int(flop["y"] // BAND)].append(flop)
@@ -103,7 +102,12 @@ def chain_plan(flops_path, plan_path, report_path):
         chains[number] = piece
     chains[8] = by_branch(by_clock["hclk"])
     rx = by_clock["rx_fclk"]
-    chains[9] = by_branch([f for f in rx if f["falling"]]) + by_branch([f for f in rx if not f["falling"]])
+    # The rising flops of the falling flops' branch follow them, so the chain leaves that branch once.
+    falling = [f for f in rx if f["falling"]]
+    rising = [f for f in rx if not f["falling"]]
+    first = {f["branch"] for f in falling}
+    chains[9] = (by_branch(falling) + by_branch([f for f in rising if f["branch"] in first])
+                 + by_branch([f for f in rising if f["branch"] not in first]))
     if any(f["falling"] for f in by_clock["clk_core"] + by_clock["hclk"]):
         sys.exit("scan: falling-edge flops outside rx_fclk need a lockup latch")
 

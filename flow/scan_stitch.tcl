@@ -85,6 +85,10 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [clock_branch [$inst findITerm CLK]] clock branch
+  # The capture flops get a branch of their own from the port when the tree is built.
+  if {[string match $capture_pattern [$inst getName]]} {
+    set branch capture
+  }
   set sync_first 0
   foreach source [source_clocks [$inst findITerm D] 2] {
     if {$source ne $clock} {

@@ -385,8 +385,11 @@ class Netlist:
         return None, inverted
 
 
-    def clock_branch(self, instance):
-        """The first clock gate on the way from a flop's clock pin to its port, or free."""
+    def clock_branch(self, instance, capture_pattern=None):
+        """The first clock gate on the way from a flop's clock pin to its port, or free. The
+        receive capture flops are a branch of their own, which the tree builds later."""
+        if capture_pattern and matches(instance, [capture_pattern]):
+            return "capture"
         net = self.net_of.get((instance, "CLK"))
         for _ in range(200):
             if net is None or net not in self.driver:
@@ -416,6 +419,7 @@ def check_chains(report, design, lef, settings):
     if count is not None:
         report.item("settings_chains", int(count) == len(CHAIN_CLOCKS), "scan_chain_count %s" % count)
     netlist = Netlist(design, lef)
+    capture = setting(settings, "capture_pattern")
     for index, clock in enumerate(CHAIN_CLOCKS):
         start = "scan_in[%d]" % index
         end = "scan_out[%d]" % index
@@ -450,7 +454,7 @@ def check_chains(report, design, lef, settings):
                 break
             edges.append("fall" if bool(FALLING_FLOP.match(netlist.master(flop))) != inverted else "rise")
         # Consecutive flops share a clock branch, so the chain leaves each branch once.
-        runs, repeated = branch_runs([netlist.clock_branch(flop) for flop in flops])
+        runs, repeated = branch_runs([netlist.clock_branch(flop, capture) for flop in flops])
         if repeated:
             problems.append("%d clock branches entered more than once, such as %s" % (len(repeated), repeated[0]))
         if clock == "rx_fclk" and "rise" in edges and "fall" in edges[edges.index("rise"):]:
