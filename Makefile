@@ -433,6 +433,34 @@ dft-selftest: $(DFT_NETLIST)
 
 dft: scan-shift reset-check dft-selftest
 
+# scan enable in capture
+# The sign-off times scan_en in shift mode and checks its nets' slew and capacitance.
+# This adds what a tester needs, the settling time before a capture edge and the
+# release time after it, at every clock gate and scan flop enable at SS and FF on the
+# routed layout. It fails where an enable pin is off the scan_en tree or the settling
+# time is longer than SCAN_ENABLE_BUDGET_PS, the 30% of the shift period that a port
+# gets. scan-enable-selftest passes only when a budget shorter than the measured
+# settling time fails. SS_SPEF and FF_SPEF can name the sign-off run's own extraction.
+SCAN_ENABLE := $(DFT_BUILD)/scan_enable
+SCAN_ENABLE_BUDGET_PS ?= 3000
+SCAN_ENABLE_SPEF_ss = $(SS_SPEF)
+SCAN_ENABLE_SPEF_ff = $(FF_SPEF)
+SCAN_ENABLE_CHECK = $(PYTHON) scripts/scan_enable.py $(SCAN_ENABLE)
+.PHONY: scan-enable scan-enable-selftest
+
+$(SCAN_ENABLE)/pins_%.tsv: $(BUILD)/6_final.odb $(SDC_SHIFT) scripts/scan_enable.tcl
+	@mkdir -p $(SCAN_ENABLE)
+	ENABLE_CORNER=$* ENABLE_ODB=$(BUILD)/6_final.odb ENABLE_SPEF=$(SCAN_ENABLE_SPEF_$*) ENABLE_OUT=$(SCAN_ENABLE) \
+	  $(RUN_STAGE) scripts/scan_enable.tcl > $(SCAN_ENABLE)/$*.log 2>&1 || (tail -20 $(SCAN_ENABLE)/$*.log; exit 1)
+
+scan-enable: $(SCAN_ENABLE)/pins_ss.tsv $(SCAN_ENABLE)/pins_ff.tsv scripts/scan_enable.py
+	$(SCAN_ENABLE_CHECK) --budget-ps $(SCAN_ENABLE_BUDGET_PS) --report $(SCAN_ENABLE)/report.txt
+
+scan-enable-selftest: $(SCAN_ENABLE)/pins_ss.tsv $(SCAN_ENABLE)/pins_ff.tsv scripts/scan_enable.py
+	rm -f $(SCAN_ENABLE)/short_budget.txt
+	! $(SCAN_ENABLE_CHECK) --budget-ps 100 --report $(SCAN_ENABLE)/short_budget.txt > /dev/null
+	grep -q "^FAIL settling time [0-9.]* ps at [SF][SF] .* exceeds the budget of 100.0 ps" $(SCAN_ENABLE)/short_budget.txt
+
 # The bench with the invariants of three units bound into them, apart from the sign-off
 # bench, which must not reach inside the design.
 invariants:

@@ -21,10 +21,10 @@ if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# scan held on
-# Shift mode runs with scan_en and scan_mode high, so every flop takes its scan input,
-# clock gates pass their clocks and reset_sync is bypassed.
-set_case_analysis 1 [get_ports scan_en]
+# scan mode held on
+# Shift and capture both run with scan_mode high, so reset_sync is bypassed and the
+# scan outputs are open. scan_en stays free: it is high in shift and falls before a
+# capture edge, and is timed below as an input of each clock.
 set_case_analysis 1 [get_ports scan_mode]
 
 # drivers and loads
@@ -60,10 +60,23 @@ set receive_outputs [get_ports {scan_out[9]}]
 set_output_delay {*}$receive_reference -max 3000 $receive_outputs
 set_output_delay {*}$receive_reference -min 0 $receive_outputs
 
+# scan enable
+# scan_en reaches the scan flops and clock gates of all three domains, so it gets the
+# port budget against each clock and every enable pin is timed against its own.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$core_reference -max 3000 $scan_enable
+set_input_delay {*}$core_reference -min 0 $scan_enable
+set_input_delay {*}$host_reference -max 3000 -add_delay $scan_enable
+set_input_delay {*}$host_reference -min 0 -add_delay $scan_enable
+set_input_delay {*}$receive_reference -max 3000 -add_delay $scan_enable
+set_input_delay {*}$receive_reference -min 0 -add_delay $scan_enable
+
 # clock domain crossings
-# No chain crosses a domain, so the functional crossings carry nothing during shift.
-# The tester still drives the three clocks apart, so each crossing is bounded to one
-# shift period and its hold is not checked. rx_fclk and hclk never meet.
+# No chain crosses a domain, so the functional crossings carry data only in capture,
+# into the same synchronizers and handshakes as in functional mode. The tester still
+# drives the three clocks apart, so each crossing is bounded to one shift period and
+# its hold is not checked. rx_fclk and hclk never meet. The bound also covers scan_en
+# against a foreign clock, and each enable pin keeps its full check against its own.
 foreach {launch capture} {clk_core rx_fclk rx_fclk clk_core clk_core hclk hclk clk_core} {
     set_max_delay 10000 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]

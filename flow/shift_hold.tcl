@@ -1,14 +1,11 @@
 # Hold repair in scan shift, at both corners, on the global routes
 source flow/settings.tcl
 load_corners $build/5_1_grt.odb 1 $sdc_shift
-# A clock gate whose test enable is held at 1 passes no clock edge in this timer,
-# which would leave every register behind a gate out of the repair. The test
-# enable is left free here instead, so those registers are timed on both values.
-unset_case_analysis [get_ports $scan_mode_port]
 set_routing_layers -signal $signal_layers -clock $clock_min_layer-$max_signal_layer
 
-# The functional constraints leave hold unchecked from the scan inputs, so paths
-# from scan_in to the first flop of each chain, and a few flop to flop, are only
+# The functional constraints hold scan_en at 0 and leave hold unchecked from the
+# scan inputs, so the paths from scan_en to every clock gate and scan flop enable,
+# from scan_in to the first flop of each chain, and a few flop to flop are only
 # repaired here, against the shift mode's input delays. On placement estimates
 # this repair left scan_in[2] 31 ps short at sign-off, so it waits for the routes.
 estimate_parasitics -global_routing
@@ -27,7 +24,9 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
 foreach inst $held {
   $inst setDoNotTouch 0
 }
@@ -44,6 +43,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   puts $scan_report [format "%-10s %8.1f  %s" "scan_in\[$chain\]" [expr {[$path slack] * 1e12}] \
     [get_full_name [$path endpoint]]]
 }
+set path [lindex [find_timing_paths -from [get_ports $scan_enable_port] -path_delay min -sort_by_slack] 0]
+puts $scan_report [format "%-10s %8.1f  %s" $scan_enable_port [expr {[$path slack] * 1e12}] \
+  [get_full_name [$path endpoint]]]
 set scan_pins [get_pins -hierarchical */SI]
 set missed [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 \
   -to $scan_pins]
