@@ -75,9 +75,10 @@ set_input_delay {*}$receive_reference -min 0 -add_delay $scan_enable
 # No chain crosses a domain, so the functional crossings carry data only in capture,
 # into the same synchronizers and handshakes as in functional mode. The tester still
 # drives the three clocks apart, so each crossing is bounded to one shift period and
-# its hold is not checked. rx_fclk and hclk never meet. The bound also covers scan_en
-# against a foreign clock, and each enable pin keeps its full check against its own.
-foreach {launch capture} {clk_core rx_fclk rx_fclk clk_core clk_core hclk hclk clk_core} {
+# its hold is not checked. rx_fclk and hclk meet only through scan_en, whose copies
+# against a foreign clock take the same bound, and each enable pin keeps its full
+# check against its own clock.
+foreach {launch capture} {clk_core rx_fclk rx_fclk clk_core clk_core hclk hclk clk_core rx_fclk hclk hclk rx_fclk} {
     set_max_delay 10000 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }
