@@ -312,7 +312,10 @@ lane-table: measure
 # BRANCH_CLOCK, and the SS session also writes the worst setup paths, which the hold
 # table reads. Each self-test passes only when its check stops with its message on a
 # broken copy: a missing SPEF, a SPEF without one leaf net of the tree, a netlist in
-# which the first hold buffer drives nothing and a netlist cut short.
+# which the first hold buffer drives nothing, a netlist cut short and a netlist in
+# which a buffer that pads a scan input also drives an inverter. The hold check
+# fails on any buffer that leads both to scan inputs and to other pins, and on more
+# than HOLD_BUFFERS_MOST hold buffers in all.
 BRANCH_CLOCK ?= clk_core
 BRANCH_PATHS ?= 100
 BRANCH_WORK ?= $(BUILD)/branches
@@ -321,8 +324,9 @@ BRANCH_SESSION = BRANCH_CLOCK=$(BRANCH_CLOCK) BRANCH_ODB=$(BUILD)/6_final.odb BR
   $(RUN_STAGE) scripts/clock_branches.tcl
 HOLD_WORK ?= $(BUILD)/hold
 HOLD_CHECK ?= $(BUILD)/hold_check
+HOLD_BUFFERS_MOST ?= 1500
 HOLD_TABLE = $(PYTHON) scripts/hold_buffers.py --paths $(BRANCH_WORK)/paths_ss.tsv --chains $(BUILD)/scan_chains.tsv
-.PHONY: branch-table branch-table-selftest hold-table hold-table-selftest tree-picture
+.PHONY: branch-table branch-table-selftest hold-check hold-table hold-table-selftest tree-picture
 
 $(BRANCH_WORK)/tree_ss.tsv: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC_FUNC) scripts/clock_branches.tcl
 	@mkdir -p $(BRANCH_WORK)
@@ -354,10 +358,13 @@ branch-table-selftest: $(BUILD)/6_final.odb $(BUILD)/6_final.spef scripts/clock_
 	  $(BRANCH_SESSION) > $(BRANCH_CHECK)/open_leaf/ss.log 2>&1
 	grep -q "FAIL read: the parasitics miss 1 clock nets of $(BRANCH_CLOCK), driven by clkbuf_leaf_" $(BRANCH_CHECK)/open_leaf/ss.log
 
-hold-table: $(BUILD)/6_final.v $(BRANCH_WORK)/paths_ss.tsv scripts/hold_buffers.py
-	$(HOLD_TABLE) $(BUILD)/6_final.v --table doc/hold_buffers.rst.new --work $(HOLD_WORK) \
-	  || (rm -f doc/hold_buffers.rst.new; exit 1)
-	mv doc/hold_buffers.rst.new doc/hold_buffers.rst
+hold-check: $(BUILD)/6_final.v $(BRANCH_WORK)/paths_ss.tsv scripts/hold_buffers.py
+	@mkdir -p $(HOLD_WORK)
+	$(HOLD_TABLE) $(BUILD)/6_final.v --table $(HOLD_WORK)/hold_buffers.rst --work $(HOLD_WORK) --most $(HOLD_BUFFERS_MOST) \
+	  || (rm -f $(HOLD_WORK)/hold_buffers.rst; exit 1)
+
+hold-table: hold-check
+	cp $(HOLD_WORK)/hold_buffers.rst doc/hold_buffers.rst
 
 hold-table-selftest: $(BUILD)/6_final.v $(BRANCH_WORK)/paths_ss.tsv scripts/hold_buffers.py
 	rm -rf $(HOLD_CHECK) && mkdir -p $(HOLD_CHECK)
@@ -370,6 +377,11 @@ hold-table-selftest: $(BUILD)/6_final.v $(BRANCH_WORK)/paths_ss.tsv scripts/hold
 	! $(HOLD_TABLE) $(HOLD_CHECK)/cut_short.v --table $(HOLD_CHECK)/cut_short.rst --work $(HOLD_CHECK)/cut_short \
 	  > $(HOLD_CHECK)/cut_short.txt
 	grep -q "^FAIL read: .*cut_short.v ends before the module does" $(HOLD_CHECK)/cut_short.txt
+	$(HOLD_TABLE) $(BUILD)/6_final.v --table $(HOLD_CHECK)/mixed.rst --work $(HOLD_CHECK)/mixed \
+	  --mixed-copy $(HOLD_CHECK)/mixed.v
+	! $(HOLD_TABLE) $(HOLD_CHECK)/mixed.v --table $(HOLD_CHECK)/mixed.rst --work $(HOLD_CHECK)/mixed \
+	  > $(HOLD_CHECK)/mixed.txt
+	grep -q "^FAIL hold[0-9]*: leads both to scan inputs and to other pins" $(HOLD_CHECK)/mixed.txt
 
 # The clock tree picture draws the buffers, the sinks and the routed wires of each
 # branch in a colour of its own, over the cells.
@@ -601,7 +613,8 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_RESULTS := $(BUILD)/signoff_results.txt
 SIGNOFF_STEPS := final equiv-final views check-views views-selftest pin-shapes pin-shapes-selftest picture \
   signoff-run power-streaming measure final-checks spare-check spare-selftest scan-shift reset-check dft-selftest \
-  capture-check capture-selftest invariants unit unit-selftest
+  capture-check capture-selftest invariants unit unit-selftest scan-enable scan-enable-selftest \
+  branch-table-selftest hold-check hold-table-selftest
 
 # SIGNOFF_FLAGS takes --record, to renew runs/signoff.csv, or --release.
 SIGNOFF_FLAGS ?=

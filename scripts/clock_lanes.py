@@ -67,6 +67,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", help="folder with sinks_CORNER.tsv and lanes_CORNER.tsv")
     parser.add_argument("--core-skew", type=float, default=80.0, help="clk_core skew limit (ps)")
+    parser.add_argument("--core-skew-goal", type=float, default=25.0,
+                        help="clk_core skew goal at SS of the balanced tree (ps)")
     parser.add_argument("--core-insertion", type=float, default=350.0, help="clk_core insertion limit (ps)")
     parser.add_argument("--capture-insertion", type=float, default=350.0, help="rx_fclk insertion limit at the capture flops (ps)")
     parser.add_argument("--lane-spread", type=float, default=40.0, help="largest lane offset from the group mean (ps)")
@@ -89,6 +91,9 @@ def main():
         core = clock_figures(sinks, "clk_core")
         check(f"clk_core_skew_{corner}", core["skew"] <= arguments.core_skew,
               f"{core['skew']:.1f} ps over {core['sinks']} sinks ({core['macros']} macros), limit {arguments.core_skew:g}")
+        if corner == "ss":
+            check("clk_core_skew_goal_ss", core["skew"] <= arguments.core_skew_goal,
+                  f"{core['skew']:.1f} ps, goal {arguments.core_skew_goal:g}")
         check(f"clk_core_insertion_{corner}", core["insertion"] <= arguments.core_insertion,
               f"{core['insertion']:.1f} ps, limit {arguments.core_insertion:g}")
         macros = clock_figures(sinks, "clk_core", kinds={"macro"})

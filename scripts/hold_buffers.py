@@ -210,6 +210,9 @@ def main():
     parser.add_argument("--prefix", default="hold", help="name of the hold buffers, before their number")
     parser.add_argument("--table", required=True, help="reStructuredText report to write")
     parser.add_argument("--work", required=True, help="folder for the list of every buffer")
+    parser.add_argument("--mixed-copy", help="write a copy of the netlist in which the first buffer that pads a scan "
+                        "input also drives an inverter, and stop (for the self-test)")
+    parser.add_argument("--most", type=int, help="fail with more hold buffers than this")
     arguments = parser.parse_args()
 
     lef = layout_files.read_lefs(arguments.lef or layout_files.default_lefs())
@@ -305,6 +308,9 @@ def main():
     mixed = [name for name in holds
              if any(pin_class(*final) == "SI" for final in finals[name])
              and any(pin_class(*final) != "SI" for final in finals[name])]
+    if arguments.mixed_copy:
+        write_mixed_copy(netlist, holds, finals, pin_class, arguments.mixed_copy)
+        return 0
 
     # endpoints of the worst setup paths
     endpoint_rows = []
@@ -388,7 +394,37 @@ def main():
     print("pins " + ", ".join(f"{kind} {by_class[kind]}" for kind in classes))
     print("units " + ", ".join(f"{row[0]} {row[-1]}" for row in unit_rows))
     print(f"mixed {len(mixed)}, endpoints with hold buffers {padded} of {len(paths)}")
-    return 0
+    # Padding for a scan hop must not delay a functional path.
+    failed = bool(mixed)
+    for name in mixed:
+        print(f"FAIL {name}: leads both to scan inputs and to other pins")
+    if arguments.most is not None and len(holds) > arguments.most:
+        print(f"FAIL {len(holds)} hold buffers, more than {arguments.most}")
+        failed = True
+    return 1 if failed else 0
+
+
+def write_mixed_copy(netlist, holds, finals, pin_class, path):
+    padding = next((name for name in sorted(holds) if finals[name]
+                    and all(pin_class(*final) == "SI" for final in finals[name])), None)
+    inverter = next((name for name, (master, pins) in sorted(netlist.cells.items())
+                     if master.startswith("INV") and pins.get("A")), None)
+    if padding is None or inverter is None:
+        fail("mixed copy: no buffer that pads only scan inputs, or no inverter")
+    net = netlist.cells[padding][1]["Y"]
+    text = netlist.text
+    start = re.search(r"\b%s\s+%s\s*\(" % (re.escape(netlist.cells[inverter][0]), re.escape(escape(inverter))), text)
+    if start is None:
+        fail(f"mixed copy: {inverter} not found in the text")
+    end = text.index(";", start.end())
+    body = re.sub(r"\.A\s*\([^)]*\)", ".A(%s)" % escape(net), text[start.end():end], count=1)
+    with open(path, "w") as handle:
+        handle.write(text[:start.end()] + body + text[end:])
+    print(f"{inverter}/A moved onto {net}, which {padding} drives")
+
+
+def escape(name):
+    return name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else "\\" + name + " "
 
 
 if __name__ == "__main__":

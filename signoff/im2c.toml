@@ -28,6 +28,13 @@ model = ["tb/models/fakeram_256x64.sv"]
 figure = "power_mw"
 max = 58.0
 
+# The clock tree is balanced across the clock gates so that the gated branches cost
+# the worst paths no slack, and the design keeps 40 ps of setup slack at SS for the
+# repairs of a later change in metal alone.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.040
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
