@@ -396,6 +396,81 @@ doc/clock_tree.png: $(BRANCH_WORK)/tree_shapes.txt scripts/clock_tree_picture.py
 
 tree-picture: doc/clock_tree.png
 
+# hold margin of the route stage
+# The hold slack of every func endpoint at SS and FF, once on the global routes of the
+# last route-stage database and once on the routed layout with the sign-off's own
+# extraction, joined by endpoint into doc/hold_margin.rst. The sign-off readings are
+# taken again on every call, because SIGNOFF_OUT is set further down and its SPEF files
+# cannot be prerequisites here. hold-margin-selftest passes only when a timing session
+# stops with its message on a missing SPEF and on a SPEF without one driven net, and the
+# join on a reading with a line cut short, a reading that lost an endpoint under the
+# window and a reading with no endpoint under it.
+HOLD_MARGIN_ROUTE_ODB ?= $(BUILD)/5_2_shift_hold.odb
+HOLD_MARGIN_FINAL_ODB ?= $(BUILD)/6_final.odb
+HOLD_MARGIN_SPEF ?= $(SIGNOFF_OUT)/parasitics
+HOLD_MARGIN_WORK ?= $(BUILD)/hold_margin
+HOLD_MARGIN_CHECK ?= $(HOLD_MARGIN_WORK)/selftest
+HOLD_MARGIN_READINGS := $(foreach corner,ss ff,$(HOLD_MARGIN_WORK)/route_$(corner).tsv $(HOLD_MARGIN_WORK)/signoff_$(corner).tsv)
+.PHONY: hold-margin hold-margin-selftest
+
+# hold_session, hold_reading: corner, database, parasitics, reading
+hold_session = HOLD_CORNER=$(1) HOLD_ODB=$(2) HOLD_PARASITICS=$(3) HOLD_OUT=$(4) $(RUN_STAGE) scripts/hold_correlation.tcl
+define hold_reading
+	@mkdir -p $(dir $(4))
+	$(call hold_session,$(1),$(2),$(3),$(4)) > $(basename $(4)).log 2>&1 \
+	  || (rm -f $(4); tail -5 $(basename $(4)).log; exit 1)
+endef
+
+# hold_join: folder of the readings, table
+hold_join = $(PYTHON) scripts/hold_correlation.py --table $(2) \
+  $(foreach corner,ss ff,--corner $(corner) $(1)/route_$(corner).tsv $(1)/signoff_$(corner).tsv)
+
+$(HOLD_MARGIN_WORK)/route_ss.tsv $(HOLD_MARGIN_WORK)/route_ff.tsv: $(HOLD_MARGIN_WORK)/route_%.tsv: \
+  $(HOLD_MARGIN_ROUTE_ODB) $(SDC_FUNC) flow/settings.tcl scripts/hold_correlation.tcl
+	$(call hold_reading,$*,$(HOLD_MARGIN_ROUTE_ODB),global_routing,$@)
+
+$(HOLD_MARGIN_WORK)/signoff_ss.tsv $(HOLD_MARGIN_WORK)/signoff_ff.tsv: $(HOLD_MARGIN_WORK)/signoff_%.tsv: \
+  $(HOLD_MARGIN_FINAL_ODB) $(SDC_FUNC) flow/settings.tcl scripts/hold_correlation.tcl FORCE
+	$(call hold_reading,$*,$(HOLD_MARGIN_FINAL_ODB),$(HOLD_MARGIN_SPEF)/$(subst ss,SS,$(subst ff,FF,$*)).spef,$@)
+
+hold-margin: $(HOLD_MARGIN_READINGS) scripts/hold_correlation.py
+	$(call hold_join,$(HOLD_MARGIN_WORK),doc/hold_margin.rst.new) || (rm -f doc/hold_margin.rst.new; exit 1)
+	mv doc/hold_margin.rst.new doc/hold_margin.rst
+
+hold-margin-selftest: $(HOLD_MARGIN_READINGS) scripts/hold_correlation.py
+	rm -rf $(HOLD_MARGIN_CHECK) && mkdir -p $(HOLD_MARGIN_CHECK)/no_spef $(HOLD_MARGIN_CHECK)/open_net
+	! $(call hold_session,ss,$(HOLD_MARGIN_FINAL_ODB),$(HOLD_MARGIN_CHECK)/no_spef/SS.spef,$(HOLD_MARGIN_CHECK)/no_spef/signoff_ss.tsv) \
+	  > $(HOLD_MARGIN_CHECK)/no_spef/signoff_ss.log 2>&1
+	grep -q "FAIL read: no parasitics at $(HOLD_MARGIN_CHECK)/no_spef/SS.spef$$" $(HOLD_MARGIN_CHECK)/no_spef/signoff_ss.log
+	awk '$$1 == "*D_NET" && !done { skip = 1; done = 1 } !skip { print } skip && $$1 == "*END" { skip = 0 }' \
+	  $(HOLD_MARGIN_SPEF)/SS.spef > $(HOLD_MARGIN_CHECK)/open_net/SS.spef
+	! $(call hold_session,ss,$(HOLD_MARGIN_FINAL_ODB),$(HOLD_MARGIN_CHECK)/open_net/SS.spef,$(HOLD_MARGIN_CHECK)/open_net/signoff_ss.tsv) \
+	  > $(HOLD_MARGIN_CHECK)/open_net/signoff_ss.log 2>&1
+	rm $(HOLD_MARGIN_CHECK)/open_net/SS.spef
+	grep -q "FAIL read: the parasitics miss 1 driven nets, the first driven by " $(HOLD_MARGIN_CHECK)/open_net/signoff_ss.log
+	for case in cut_line lost_endpoint empty; do mkdir -p $(HOLD_MARGIN_CHECK)/$$case && \
+	  cp $(HOLD_MARGIN_READINGS) $(HOLD_MARGIN_CHECK)/$$case/ || exit 1; done
+	awk -F'\t' -v OFS='\t' '!done && $$1 == "hold" { print $$1, $$2; done = 1; next } { print }' \
+	  $(HOLD_MARGIN_WORK)/signoff_ff.tsv > $(HOLD_MARGIN_CHECK)/cut_line/signoff_ff.tsv
+	! $(call hold_join,$(HOLD_MARGIN_CHECK)/cut_line,$(HOLD_MARGIN_CHECK)/cut_line/table.rst) > $(HOLD_MARGIN_CHECK)/cut_line/report.txt
+	grep -q "^FAIL read: $(HOLD_MARGIN_CHECK)/cut_line/signoff_ff.tsv line [0-9]* is not a reading line: 'hold" \
+	  $(HOLD_MARGIN_CHECK)/cut_line/report.txt
+	pin=$$(awk -F'\t' '$$1 == "hold" { print $$3; exit }' $(HOLD_MARGIN_WORK)/route_ff.tsv) && test -n "$$pin" && \
+	  awk -F'\t' -v OFS='\t' -v pin="$$pin" '$$3 == pin { kind = $$1; next } \
+	    $$1 == "end" { if (kind == "hold") $$2 -= 1; else $$3 -= 1 } { print }' \
+	    $(HOLD_MARGIN_WORK)/signoff_ff.tsv > $(HOLD_MARGIN_CHECK)/lost_endpoint/signoff_ff.tsv && \
+	  ! $(call hold_join,$(HOLD_MARGIN_CHECK)/lost_endpoint,$(HOLD_MARGIN_CHECK)/lost_endpoint/table.rst) \
+	    > $(HOLD_MARGIN_CHECK)/lost_endpoint/report.txt && \
+	  grep -F "FAIL join ff: $$pin is at " $(HOLD_MARGIN_CHECK)/lost_endpoint/report.txt \
+	    | grep -q " ps in the route-stage reading and missing from the sign-off reading$$"
+	awk -F'\t' '/^#/ || $$1 == "reading" { print } END { print "end\t0\t0" }' \
+	  $(HOLD_MARGIN_WORK)/route_ss.tsv > $(HOLD_MARGIN_CHECK)/empty/route_ss.tsv
+	! $(call hold_join,$(HOLD_MARGIN_CHECK)/empty,$(HOLD_MARGIN_CHECK)/empty/table.rst) > $(HOLD_MARGIN_CHECK)/empty/report.txt
+	grep -q "^FAIL read: $(HOLD_MARGIN_CHECK)/empty/route_ss.tsv holds no endpoint under [0-9]* ps$$" \
+	  $(HOLD_MARGIN_CHECK)/empty/report.txt
+	test ! -e $(HOLD_MARGIN_CHECK)/cut_line/table.rst -a ! -e $(HOLD_MARGIN_CHECK)/lost_endpoint/table.rst \
+	  -a ! -e $(HOLD_MARGIN_CHECK)/empty/table.rst
+
 # The netlists come with their databases.
 $(BUILD)/3_2_place.v: $(BUILD)/3_2_place.odb ;
 $(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.odb ;
