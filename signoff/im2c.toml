@@ -58,6 +58,15 @@ to = ["u_reset.u_core_release.first_stage", "u_reset.u_core_release.second_stage
 modes = ["func"]
 reason = "asynchronous reset ports, asserted at any time and released through the reset synchronizers of each domain"
 
+# Shift mode leaves scan_en free, so capture paths are timed there too, and scan_mode
+# bypasses the reset synchronizers: each reset port then reaches the flops of both
+# domains directly.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rx_rst_n"]
+modes = ["shift"]
+reason = "in shift and capture the reset synchronizers are bypassed and the tester holds both reset ports released, so they change only while the clocks are stopped; in functional mode the reset entry above applies"
+
 [[crossing]]
 scheme = "reset"
 from = ["u_reset.u_rx_release.fourth_stage"]
