@@ -27,9 +27,137 @@ global_route -start_incremental
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_delay_cells
+
 foreach inst $held {
   $inst setDoNotTouch 0
 }
+
+# scan padding apart from functional paths
+# The repair pads a driver's net for every load that misses hold, so one buffer can
+# serve a scan input and a functional pin together, and its delay then also sits on
+# the functional path. Such a buffer gets a twin of the same cell on the same input,
+# which takes over the loads that lead only to scan inputs. A load that is itself a
+# hold buffer leads where its own loads do, so the pass repeats until none is mixed.
+proc hold_buffer {inst} {
+  regexp {^hold[0-9]+$} [$inst getName]
+}
+
+proc load_kinds {iterm} {
+  set inst [$iterm getInst]
+  if {![hold_buffer $inst]} {
+    return [expr {[[$iterm getMTerm] getName] eq "SI" ? "scan" : "other"}]
+  }
+  set kinds {}
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lappend kinds {*}[load_kinds $load]
+    }
+  }
+  lsort -unique $kinds
+}
+
+set hold_number [tcl::mathfunc::max 0 {*}[lmap inst [$block getInsts] {
+  expr {[hold_buffer $inst] ? [string range [$inst getName] 4 end] : 0}
+}]]
+set twins 0
+for {set pass 0} {$pass < 10} {incr pass} {
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![hold_buffer $inst]} {
+      continue
+    }
+    set loads {}
+    set kinds {}
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set load_kind [load_kinds $load]
+        lappend loads [list $load $load_kind]
+        lappend kinds {*}$load_kind
+      }
+    }
+    set scan_loads [lmap entry $loads {
+      expr {[lindex $entry 1] eq "scan" ? [lindex $entry 0] : [continue]}
+    }]
+    if {[lsort -unique $kinds] ne {other scan} || ![llength $scan_loads]} {
+      continue
+    }
+    incr hold_number
+    set twin [odb::dbInst_create $block [$inst getMaster] "hold$hold_number"]
+    set twin_net [odb::dbNet_create $block "hold_net_scan_$hold_number"]
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    $twin setLocation {*}[$inst getLocation]
+    $twin setPlacementStatus PLACED
+    foreach load $scan_loads {
+      $load disconnect
+      $load connect $twin_net
+    }
+    incr split
+  }
+  incr twins $split
+  if {!$split} {
+    break
+  }
+}
+foreach inst [$block getInsts] {
+  if {[hold_buffer $inst] && [load_kinds [$inst findITerm A]] eq {other scan}} {
+    error "[$inst getName] still leads to scan inputs and other pins"
+  }
+}
+puts "hold buffer twins for scan inputs: $twins"
+
+# port buffers ahead of hold buffers
+# A hold buffer that the repairs put on the net between an input pin and its port
+# buffer would leave the pin without its own buffer, so the port buffer moves to the
+# pin and the hold buffers follow it. The delay stays the same.
+set reordered 0
+foreach port [$block getBTerms] {
+  set port_net [$port getNet]
+  if {$port_net eq "NULL"} {
+    continue
+  }
+  set loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set padded [lmap load $loads {expr {[hold_buffer [$load getInst]] ? $load : [continue]}}]
+  if {![llength $padded]} {
+    continue
+  }
+  if {[$port getIoType] ne "INPUT" || [llength $loads] != 1} {
+    error "hold buffer on the net of port [$port getName], which has [llength $loads] loads"
+  }
+  set first [[lindex $padded 0] getInst]
+  set last $first
+  while {1} {
+    set next [lmap iterm [[[$last findITerm Y] getNet] getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : [continue]}
+    }]
+    set next_inst [[lindex $next 0] getInst]
+    if {[llength $next] != 1 || ![hold_buffer $next_inst]} {
+      break
+    }
+    set last $next_inst
+  }
+  set buffer_input [lindex $next 0]
+  set buffer [$buffer_input getInst]
+  if {[llength $next] != 1 || [[$buffer getMaster] getName] ne $port_buffer} {
+    error "the hold buffers at port [$port getName] lead to no port buffer"
+  }
+  set buffer_output [$buffer findITerm Y]
+  set load_net [$buffer_output getNet]
+  set bridge [[$last findITerm Y] getNet]
+  set inside [odb::dbNet_create $block "hold_net_port_[incr reordered]"]
+  # The port buffers are held since the floorplan, and a held cell cannot be rewired.
+  $buffer setDoNotTouch 0
+  foreach iterm [list $buffer_input $buffer_output [$first findITerm A] [$last findITerm Y]] {
+    $iterm disconnect
+  }
+  $buffer_input connect $port_net
+  $buffer_output connect $inside
+  [$first findITerm A] connect $inside
+  [$last findITerm Y] connect $load_net
+  odb::dbNet_destroy $bridge
+  $buffer setDoNotTouch 1
+}
+puts "ports whose hold buffers now follow the port buffer: $reordered"
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt.congestion_shift.rpt
 
