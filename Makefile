@@ -422,7 +422,7 @@ define hold_reading
 endef
 
 # hold_join: folder of the readings, table
-hold_join = $(PYTHON) scripts/hold_correlation.py --table $(2) \
+hold_join = $(PYTHON) scripts/hold_correlation.py --table $(2) --bands 17,20,30,40 \
   $(foreach corner,ss ff,--corner $(corner) $(1)/route_$(corner).tsv $(1)/signoff_$(corner).tsv)
 
 $(HOLD_MARGIN_WORK)/route_ss.tsv $(HOLD_MARGIN_WORK)/route_ff.tsv: $(HOLD_MARGIN_WORK)/route_%.tsv: \

@@ -152,11 +152,17 @@ Clock tree, scan order and hold
 The ``clk_core`` tree reaches about 10,300 registers and the eight macro clock pins. 42 clock gates stand between the
 trunk and 8,700 of these sinks, and the other 1,600 hang on free-running leaves. The tree builder takes each gate as a
 sink of the trunk, builds the gate's own sub-tree below it and balances the two. In release 1.1 it was allowed 40 ps of
-skew and built with the data paths in view, and it spent that room on skew that the paths did not want: every one of
-the 100 worst setup paths captured on a branch that arrived earlier than its launch branch, by up to 51 ps between two
-branches of array unit 0 (Clock gate branches of clk_core). We now build the tree for balance alone with a limit of
-15 ps, which the builder reaches at about 14 ps on the placed design. The routed tree must stay within 25 ps at SS over
-every sink, the macros' clock pins included, and its insertion within the 350 ps limit.
+skew and built with the data paths in view, and the routed tree came out with 30.6 ps of skew at SS. We now build the
+tree for balance alone with a limit of 15 ps, which the builder reaches at about 14 ps on the placed design. The routed
+tree must stay within 25 ps at SS over every sink, the macros' clock pins included, and its insertion within the 350 ps
+limit. The clock measurement fails above 25 ps.
+
+Balance does not remove all that the tree costs a setup path. The 5% derate applies to every stage of the clock path
+that launch and capture do not share, late on one side and early on the other, so two branches that split right after
+the root lose about 13% of their unshared latency, some 40 ps at SS, even at equal mean arrival (Clock gate branches of
+clk_core, tree offset). Most of the setup that release 1.3 wins back over release 1.2 comes from the hold buffers that
+left the D pins of the worst paths. Hanging the gates of one multiplier under a common trunk buffer would return
+about 12 ps more on its paths, and is left for a later revision because the setup goal is met without it.
 
 A scan hop is a hold path from one flop's output to the next flop's scan input, with almost no logic between them, so
 any difference in clock arrival between the two flops must be padded. The chains are therefore ordered by clock branch.
@@ -164,17 +170,26 @@ The branch of a flop is the first clock gate on the way from its clock pin to th
 flops of one branch stand together in a chain, in serpentine order over rows 5.4 um high, and the branches follow each
 other in serpentine order of their centres over bands 40 um high. The eight ``clk_core`` chains are equal pieces of
 that one sequence, so a chain changes branch only where one branch's flops end, about 35 times over the eight chains,
-and each such hop lies between two branches that the tree balances. The placement check fails a chain that enters a
-branch twice.
+and each such hop lies between two branches that the tree balances. The receive capture flops count as a branch of
+their own, since the tree gives them a short branch from the port, so chain 9 runs through its falling and then its
+rising capture flops before it leaves them once for the FIFO's write side. The placement check fails a chain that
+enters a branch twice.
 
 Hold is repaired after the tree on placement estimates and again on the global routes, at SS and FF, in ``func``, and
-then in ``shift`` on the global routes. The repair aims 15 ps past zero (Rajshahi-IM2C hold margin gives the measured
-difference between the route stage and sign-off). It may use the ASAP7 delay cells ``HB1xp67`` to ``HB4xp67``, which
-the platform's congestion list bars elsewhere, because one delay cell gives the delay of three or four small buffers.
-What the balanced tree still leaves to pad is mostly real: the 50 ps hold time of the macros' inputs behind their
-write registers, and the transmit reference inputs, whose registers are clocked later than the mean arrival that the
-port budgets count from. A buffer that pads a scan hop must drive only the scan input, never a net that also carries a
-functional path, and the hold table counts any buffer that reaches both (Hold buffers).
+then in ``shift`` on the global routes. The repair aims 15 ps past zero (Hold slack on the global routes and at
+sign-off gives the measured difference between the route stage and sign-off). At FF the 132 endpoints that the repair
+left within 2 ps of that margin read at most 1.9 ps less at sign-off, so 15 ps keeps the 10 ps target with about 3 ps
+in reserve. Endpoints between 17 and 20 ps lost up to 5.9 ps, and one repaired exactly to the margin with that loss
+would read 9.1 ps, so the sign-off, not the margin, is what holds the target. The repair may use the ASAP7 delay cells
+``HB1xp67`` to ``HB4xp67``, which the platform's congestion list bars elsewhere, because one delay cell gives the delay
+of three or four small buffers. Most of the padding serves hold that the tree cannot remove: the 50 ps hold time of the
+macros' inputs behind their write registers, and the transmit reference inputs, whose registers are clocked later than
+the mean arrival that the port budgets count from. The scan inputs that are still padded lie almost all within one
+branch. A hop whose two flops hang on different leaves of the same branch has about 13 ps of hold slack at FF with no
+skew at all, which is under the margin. A buffer that pads a scan hop must drive only the scan input, never a net that
+also carries a functional path, so after the last repair a buffer that serves both gets a twin on the same input that
+takes the scan inputs over, and the hold check fails on any buffer that still reaches both (Hold buffers). Hold buffers
+that the repairs put between an input pin and its port buffer are moved behind the port buffer in the same step.
 
 Receive lane budget
 -------------------
