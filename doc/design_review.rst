@@ -294,3 +294,86 @@ below.
      - low
      - None in this release.
      - Not covered: listed in the known weaknesses of the release.
+
+Release 1.3: clock tree, chains and hold
+----------------------------------------
+
+Release 1.3 rebuilds the layout with ECO 1 in the RTL, a clock tree built for balance across the 42 clock gates,
+scan chains ordered by clock branch and hold repair that may use delay cells (Rajshahi-IM2C specification, Clock
+tree, scan order and hold). The plan was reviewed from the requirements, the scan document, the specification's plan
+and the worst paths and hold buffer counts of release 1.2, and then worked through a trial build of it. Found sound:
+the 34 hops between branches and where they fall, chain 9 with its falling-edge flops first, the chain ends, the skew
+and insertion of the trial tree, the macros' hold, the hold of the transmit ports and the drift of hold slack from the
+route stage to sign-off. The cases below were shown. The open items E3, E6, E7 and E10 of release 1.2 are closed by
+this release: the register file's unit bench drives ``UPDATES`` to saturation, ``scan_en`` is timed in shift mode,
+``done_seen`` is a register of the register file on a scan chain, and the interface states the outcome of a write in
+flight when ``hresetn`` falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 26 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The plan said that equal branch latencies give the worst paths back their setup. On the trial build the
+       branch means were within a few ps, yet the worst paths kept a tree offset of up to 40 ps, because the 5%
+       derate falls late on the launch branch and early on the capture branch over every stage that the two do not
+       share. Most of the setup regained came from the hold buffers that left the D pins of those paths.
+     - medium
+     - The specification now gives the derate on the unshared clock path as the cause and the hold buffers as the
+       gain. Hanging the gates of one multiplier under a common trunk buffer, about 12 ps more, is left for a later
+       revision, since the 40 ps goal is met without it.
+     - The clock branch table (``make branch-table``), with the tree offset of each of the 100 worst paths, and the
+       sign-off's goal on setup slack.
+   * - T2
+     - With ``scan_en`` free in shift mode, its copy referenced to ``hclk`` reaches the receive flops, and the two
+       clocks had no exception between them, so a path that no tester makes was timed as if the clocks were one. The
+       protocol did not say when ``scan_en`` may fall before a capture edge of the falling-edge capture flops.
+     - medium
+     - The shift constraints bound ``hclk`` and ``rx_fclk`` to one shift period like every other pair of clocks. The
+       scan document gives the protocol for both edges and the settling time that the layout needs.
+     - The sign-off in shift mode at SS and FF, and ``make scan-enable`` with its self-test.
+   * - T3
+     - The scan and integration documents still said that ``scan_en`` is untimed and held during shift alone.
+     - low
+     - Both documents now give the capture protocol and the measured settling time.
+     - Read against ``make scan-enable`` of the recorded run.
+   * - T4
+     - Chain 9 entered the receive capture branch three times, since the capture flops hang on a short branch of
+       their own from the port while the stitching took them as free-running leaves. The placement check read them
+       the same way and passed.
+     - low
+     - The stitching and the placement check both take the capture flops as a branch of their own, and chain 9 runs
+       through the falling and then the rising capture flops before it leaves them.
+     - The placement check of every build, whose chain test fails a chain that enters a branch twice, and the
+       mutant ``chain_branches_interleaved``.
+   * - T5
+     - The plan said that padded scan hops are hops between branches. On the trial build almost all padded scan
+       inputs lie within one branch: two flops on different leaves of one branch have about 13 ps of hold slack at
+       FF with no skew, under the 15 ps margin.
+     - low
+     - The specification now says so. The padding is small, and a lower margin would not leave 10 ps at sign-off.
+     - The hold buffer table (``make hold-check``) and the hold margin table (``make hold-margin``).
+   * - T6
+     - The rule that padding for a scan hop never sits on a functional net was only counted, so a build could break
+       it and pass.
+     - low
+     - The hold check now fails on any hold buffer that leads both to scan inputs and to other pins, and on more
+       than 1,500 hold buffers.
+     - ``make hold-check`` in ``make signoff``, and ``make hold-table-selftest`` with a netlist in which a padding
+       buffer also drives an inverter.
+   * - T7
+     - The 25 ps skew target of the balanced tree was checked by nothing, since the requirements' limit is 80 ps.
+     - low
+     - The clock measurement fails above 25 ps at SS.
+     - ``make measure`` in ``make signoff``.
+   * - T8
+     - The scan document still gave the chains of release 1.1, said that ``done_seen`` is on no chain, and placed
+       the chain ends by the scan outputs, which the serpentine by branch no longer does.
+     - low
+     - The scan document gives the chains of release 1.3 from the recorded run.
+     - Read against the chain report of the recorded run.
