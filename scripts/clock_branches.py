@@ -9,6 +9,9 @@ import statistics
 import sys
 import textwrap
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from rst_table import rst_table  # noqa: E402
+
 CORNERS = ("ss", "ff")
 TREE_COLUMNS = ["role", "instance", "master", "branch", "driver", "pin", "edge", "late_ps", "early_ps"]
 PATH_COLUMNS = ["rank", "slack_ps", "startpoint", "endpoint", "launch_pin", "capture_pin", "launch_ps",
@@ -59,17 +62,6 @@ def unit_of(name):
 
 def label(branch):
     return "free-running" if branch == FREE else gate_name(branch)
-
-
-def rst_table(header, rows):
-    cells = [header] + [[str(value) for value in row] for row in rows]
-    widths = [max(len(row[column]) for row in cells) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
-    for row in cells[1:]:
-        lines.append("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
-    lines.append(rule)
-    return "\n".join(lines)
 
 
 def branch_figures(tree):

@@ -7,6 +7,9 @@ import os
 import statistics
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from rst_table import rst_table  # noqa: E402
+
 CORNERS = ("ss", "ff")
 
 
@@ -50,17 +53,6 @@ def lane_rows(lanes):
             "hold_slack_ps": float(row["hold_slack_ps"]),
         })
     return rows
-
-
-def rst_table(header, rows):
-    cells = [header] + [[str(value) for value in row] for row in rows]
-    widths = [max(len(row[column]) for row in cells) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
-    for row in cells[1:]:
-        lines.append("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
-    lines.append(rule)
-    return "\n".join(lines)
 
 
 def main():

@@ -11,6 +11,7 @@ from collections import Counter, defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_files  # noqa: E402
+from rst_table import rst_table  # noqa: E402
 
 HEADER = ".. Made by make hold-table from scripts/hold_buffers.py."
 CLASSES = ("SI", "D", "logic", "macro", "port")
@@ -163,17 +164,6 @@ def unit_of(name):
     if match:
         return f"array unit {match.group(1)}"
     return name.split(".")[0] if "." in name else "unnamed cells"
-
-
-def rst_table(header, rows):
-    cells = [header] + [[str(value) for value in row] for row in rows]
-    widths = [max(len(row[column]) for row in cells) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
-    for row in cells[1:]:
-        lines.append("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
-    lines.append(rule)
-    return "\n".join(lines)
 
 
 def read_paths(path):

@@ -6,6 +6,9 @@ import csv
 import os
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from rst_table import rst_table  # noqa: E402
+
 CORNERS = ("ss", "ff")
 
 
@@ -66,17 +69,6 @@ def corner_figures(folder, corner, failures):
     }
 
 
-def rst_table(header, rows):
-    cells = [header] + [[str(value) for value in row] for row in rows]
-    widths = [max(len(row[column]) for row in cells) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(value.ljust(width) for value, width in zip(header, widths)).rstrip(), rule]
-    for row in cells[1:]:
-        lines.append("  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip())
-    lines.append(rule)
-    return lines
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", help="folder with the tables of scripts/scan_enable.tcl")
@@ -111,7 +103,7 @@ def main():
         rows.append([corner["corner"], text(corner["late"][0]), text(corner["early"][0]), text(corner["setup"][0]),
                      text(corner["hold"][0]), text(corner["settle"][0]), text(corner["release"][0])])
     lines += rst_table(["corner", "latest_ps", "earliest_ps", "setup_slack_ps", "hold_slack_ps", "settle_ps",
-                        "release_ps"], rows)
+                        "release_ps"], rows).split("\n")
     lines.append("")
 
     rows = []
@@ -124,7 +116,8 @@ def main():
                     rows.append([corner["corner"], clock, kind, len(kept), text(worst(kept, "late_ps", max)[0]),
                                  text(worst(kept, "early_ps", min)[0]), text(worst(kept, "settle_ps", max)[0]),
                                  text(worst(kept, "release_ps", max)[0])])
-    lines += rst_table(["corner", "clock", "kind", "count", "latest_ps", "earliest_ps", "settle_ps", "release_ps"], rows)
+    lines += rst_table(["corner", "clock", "kind", "count", "latest_ps", "earliest_ps", "settle_ps",
+                        "release_ps"], rows).split("\n")
     lines.append("")
 
     for corner in figures:
