@@ -1,4 +1,4 @@
-.. Made by scripts/gate_table.py from the netlist of run signoff-3.
+.. Made by scripts/gate_table.py from the netlist of release 1.3.
 
 ==================================================  =========  ======
 gate                                                registers  macros
@@ -45,5 +45,5 @@ u_tx_snap0.u_clock_gate                             0          1
 u_tx_snap1.u_clock_gate                             0          1
 u_tx_snap2.u_clock_gate                             0          1
 u_tx_snap3.u_clock_gate                             0          1
-no gate                                             2034       0
+no gate                                             2035       0
 ==================================================  =========  ======

@@ -3,27 +3,29 @@
 Hold buffers
 ============
 
-Hold repair leaves 3,867 buffers in the routed netlist, 4.8% of its 79,746 placed cells (taps and macros not
+Hold repair leaves 1,000 buffers in the routed netlist, 1.3% of its 77,779 placed cells (taps and macros not
 counted). Their names begin with ``hold`` and a number.
 
-=================  =======
-cell               buffers
-=================  =======
-BUFx2_ASAP7_75t_R  2703
-BUFx4_ASAP7_75t_R  1164
-all                3867
-=================  =======
+===================  =======
+cell                 buffers
+===================  =======
+BUFx2_ASAP7_75t_R    14
+HB1xp67_ASAP7_75t_R  734
+HB2xp67_ASAP7_75t_R  40
+HB3xp67_ASAP7_75t_R  152
+HB4xp67_ASAP7_75t_R  60
+all                  1000
+===================  =======
 
-A buffer may drive further hold buffers. The 3,867 buffers form 2,967 buffer chains, each begun by a buffer whose
+A buffer may drive further hold buffers. The 1,000 buffers form 811 buffer chains, each begun by a buffer whose
 input no other hold buffer drives:
 
 =================  ======
 buffers in series  chains
 =================  ======
-1                  2357
-2                  392
-3                  146
-4                  72
+1                  635
+2                  168
+3                  8
 =================  ======
 
 Pins reached
@@ -35,64 +37,64 @@ port. The SRAM buses count bit by bit. The unit is the first level of the reache
 counted apart, and cells that synthesis renamed are shown as unnamed. A buffer counts once for each class of pin
 that it leads to.
 
-=====  ============  =======
-pin    pins reached  buffers
-=====  ============  =======
-SI     2360          2612
-D      171           256
-logic  391           921
-macro  112           121
-port   0             0
-=====  ============  =======
+=======  ============  =======
+pin      pins reached  buffers
+=======  ============  =======
+SI       220           237
+D        125           148
+logic    150           116
+macro    447           497
+port     0             0
+flop SE  1             2
+=======  ============  =======
 
 By unit:
 
-=============  ====  ===  =====  =====  ====  ====
-unit           SI    D    logic  macro  port  all
-=============  ====  ===  =====  =====  ====  ====
-u_taps         531   0    0      0      0     531
-array unit 1   406   63   0      0      0     469
-unnamed cells  0     0    391    0      0     391
-u_solver       284   0    0      0      0     284
-array unit 2   260   0    0      0      0     260
-array unit 0   227   23   0      0      0     250
-array unit 3   218   1    0      0      0     219
-u_array        146   0    0      0      0     146
-u_regs         87    1    0      0      0     88
-u_tx_ingress   9     65   0      0      0     74
-u_snapshot     59    0    0      0      0     59
-u_out          58    0    0      0      0     58
-u_tx_snap0     0     0    0      34     0     34
-u_tx_snap1     0     0    0      34     0     34
-u_fifo         27    2    0      0      0     29
-u_builder      21    0    0      0      0     21
-u_read         21    0    0      0      0     21
-u_ahb_bridge   0     16   0      0      0     16
-u_tx_snap2     0     0    0      12     0     12
-u_tx_snap3     0     0    0      12     0     12
-u_rx_snap0     0     0    0      9      0     9
-u_rx_snap1     0     0    0      8      0     8
-u_scheduler    6     0    0      0      0     6
-u_fac          0     0    0      3      0     3
-all            2360  171  391    112    0     3034
-=============  ====  ===  =====  =====  ====  ====
+=============  ===  ===  =====  =====  ====  =======  ===
+unit           SI   D    logic  macro  port  flop SE  all
+=============  ===  ===  =====  =====  ====  =======  ===
+unnamed cells  0    0    150    0      0     0        150
+u_fac          0    0    0      73     0     0        73
+u_mat          0    0    0      73     0     0        73
+u_rx_snap0     0    0    0      73     0     0        73
+u_rx_snap1     0    0    0      73     0     0        73
+u_tx_ingress   2    66   0      0      0     0        68
+u_solver       60   6    0      0      0     1        67
+u_tx_snap1     0    0    0      48     0     0        48
+array unit 1   23   23   0      0      0     0        46
+u_tx_snap0     0    0    0      46     0     0        46
+array unit 3   19   15   0      0      0     0        34
+u_tx_snap3     0    0    0      32     0     0        32
+u_tx_snap2     0    0    0      29     0     0        29
+array unit 2   26   2    0      0      0     0        28
+u_builder      25   1    0      0      0     0        26
+u_snapshot     21   1    0      0      0     0        22
+array unit 0   20   1    0      0      0     0        21
+u_read         8    5    0      0      0     0        13
+u_array        12   0    0      0      0     0        12
+u_ahb_bridge   0    4    0      0      0     0        4
+u_out          2    0    0      0      0     0        2
+u_scheduler    2    0    0      0      0     0        2
+u_reset        0    1    0      0      0     0        1
+all            220  125  150    447    0     1        943
+=============  ===  ===  =====  =====  ====  =======  ===
 
-43 buffers lead both to scan inputs and to other pins, so their delay is paid on a functional path as well as on
-the shift path.
+0 buffers lead both to scan inputs and to other pins, so their delay is paid on a functional path as well as on the
+shift path.
 
 Scan inputs reached, by scan chain:
 
 =====  =======
 chain  SI pins
 =====  =======
-0      192
-1      294
-2      413
-3      321
-4      223
-5      427
-6      339
-7      151
+0      14
+1      17
+2      18
+3      31
+4      49
+5      31
+6      33
+7      27
 8      0
 9      0
 =====  =======
@@ -100,15 +102,5 @@ chain  SI pins
 Worst setup endpoints
 ---------------------
 
-Of the endpoints of the 100 worst setup paths at SS (see the clock branch tables), 5 have hold buffers right before
+Of the endpoints of the 100 worst setup paths at SS (see the clock branch tables), 0 have hold buffers right before
 the endpoint pin, listed here from the pin backwards.
-
-====  =====  =========================================  ===================================
-rank  slack  endpoint                                   hold buffers
-====  =====  =========================================  ===================================
-1     6.8    u_array.g_unit[1].u_cmac.ri[46]$_DFF_P_/D  hold21079 (BUFx2) hold18522 (BUFx4)
-2     15.3   u_array.g_unit[1].u_cmac.ir[41]$_DFF_P_/D  hold21119 (BUFx2) hold20295 (BUFx2)
-3     20.5   u_array.g_unit[1].u_cmac.ii[41]$_DFF_P_/D  hold21071 (BUFx2)
-4     31.1   u_array.g_unit[1].u_cmac.rr[43]$_DFF_P_/D  hold21077 (BUFx2)
-35    40.5   u_array.g_unit[1].u_cmac.ri[44]$_DFF_P_/D  hold20672 (BUFx2)
-====  =====  =========================================  ===================================

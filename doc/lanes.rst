@@ -8,16 +8,16 @@ Clock arrivals at every sink, macro clock pins included, at SS and FF:
 ======  ===============  =====  =============  ==============  =========
 corner  sinks of         count  earliest (ps)  insertion (ps)  skew (ps)
 ======  ===============  =====  =============  ==============  =========
-SS      clk_core         10322  233.9          264.5           30.6
-SS      clk_core macros  8      236.7          259.7           23.0
-SS      rx_fclk capture  34     103.1          108.1           5.0
-SS      rx_fclk          320    103.1          139.7           36.6
-SS      hclk             129    142.4          144.3           1.9
-FF      clk_core         10322  133.8          154.7           21.0
-FF      clk_core macros  8      134.3          146.4           12.0
-FF      rx_fclk capture  34     52.3           55.0            2.7
-FF      rx_fclk          320    52.3           84.3            32.0
-FF      hclk             129    91.7           93.7            2.0
+SS      clk_core         10323  257.6          278.0           20.5
+SS      clk_core macros  8      261.8          271.1           9.3
+SS      rx_fclk capture  34     82.1           90.4            8.4
+SS      rx_fclk          320    82.1           145.1           63.0
+SS      hclk             129    149.4          151.6           2.2
+FF      clk_core         10323  148.4          163.8           15.4
+FF      clk_core macros  8      148.4          156.8           8.5
+FF      rx_fclk capture  34     44.9           48.0            3.1
+FF      rx_fclk          320    44.9           92.8            47.9
+FF      hclk             129    95.0           97.6            2.6
 ======  ===============  =====  =============  ==============  =========
 
 Each receive lane's pin-to-flop data delay and clock arrival, with their offsets from the
@@ -26,72 +26,72 @@ lane-group mean (limit 40 ps), and its setup and hold slack, at SS and FF:
 ======  ===========  ====  =========  ======  ==========  ===========  ==========  =========
 corner  lane         edge  data (ps)  offset  clock (ps)  skew offset  setup (ps)  hold (ps)
 ======  ===========  ====  =========  ======  ==========  ===========  ==========  =========
-SS      rx_data[15]  fall  43.3       -0.4    107.7       +2.2         118.6       89.3
-SS      rx_data[15]  rise  43.3       -0.4    104.8       -0.8         124.2       115.9
-SS      rx_data[14]  fall  43.4       -0.4    107.7       +2.1         118.5       89.4
-SS      rx_data[14]  rise  43.3       -0.4    104.7       -0.8         124.1       115.9
-SS      rx_data[13]  fall  43.4       -0.4    107.5       +1.9         118.3       89.6
-SS      rx_data[13]  rise  43.4       -0.4    104.6       -1.0         124.0       116.1
-SS      rx_data[12]  fall  43.7       -0.1    107.4       +1.5         117.9       90.1
-SS      rx_data[12]  rise  43.7       -0.0    104.3       -1.6         123.3       116.8
-SS      rx_data[11]  fall  46.6       +2.8    108.1       -0.7         114.8       92.9
-SS      rx_data[11]  rise  46.3       +2.6    103.1       -5.4         118.4       121.3
-SS      rx_data[10]  fall  43.4       -0.4    107.1       +1.6         118.1       90.0
-SS      rx_data[10]  rise  43.3       -0.4    104.1       -1.4         123.6       116.6
-SS      rx_data[9]   fall  43.4       -0.4    107.0       +1.4         117.9       90.3
-SS      rx_data[9]   rise  43.4       -0.4    103.5       -2.1         123.0       117.4
-SS      rx_data[8]   fall  43.4       -0.4    106.7       +1.1         117.8       90.6
-SS      rx_data[8]   rise  43.3       -0.4    103.8       -1.8         123.3       117.0
-SS      rx_data[7]   fall  43.4       -0.3    106.4       +0.7         117.5       91.0
-SS      rx_data[7]   rise  43.5       -0.3    103.5       -2.2         122.9       117.5
-SS      rx_data[6]   fall  44.1       +0.4    107.2       +0.8         117.2       91.0
-SS      rx_data[6]   rise  44.2       +0.5    105.0       -1.5         123.1       116.7
-SS      rx_data[5]   fall  43.6       -0.2    107.4       +1.6         118.0       90.0
-SS      rx_data[5]   rise  43.5       -0.2    104.4       -1.4         123.5       116.6
-SS      rx_data[4]   fall  43.7       -0.0    107.8       +1.8         118.2       89.7
-SS      rx_data[4]   rise  43.7       -0.0    104.8       -1.1         123.7       116.2
-SS      rx_data[3]   fall  43.7       -0.0    107.7       +1.8         118.1       89.8
-SS      rx_data[3]   rise  43.7       -0.0    104.8       -1.2         123.7       116.3
-SS      rx_data[2]   fall  44.4       +0.6    108.0       +1.4         117.5       90.3
-SS      rx_data[2]   rise  44.4       +0.7    105.2       -1.5         123.0       116.7
-SS      rx_data[1]   fall  43.3       -0.4    107.8       +2.3         118.7       89.2
-SS      rx_data[1]   rise  43.3       -0.5    104.8       -0.7         124.3       115.7
-SS      rx_data[0]   fall  43.7       -0.0    108.1       +2.2         118.4       89.3
-SS      rx_data[0]   rise  43.7       -0.0    105.2       -0.7         124.0       115.9
-SS      rx_frame     fall  43.3       -0.4    107.7       +2.2         118.6       89.2
-SS      rx_frame     rise  43.3       -0.5    104.8       -0.7         124.3       115.8
-FF      rx_data[15]  fall  19.9       -0.2    54.5        +0.8         112.3       140.5
-FF      rx_data[15]  rise  19.8       -0.2    54.0        +0.3         112.4       148.0
-FF      rx_data[14]  fall  19.9       -0.2    54.5        +0.7         112.3       140.6
-FF      rx_data[14]  rise  19.8       -0.2    54.0        +0.2         112.4       148.0
-FF      rx_data[13]  fall  19.9       -0.2    54.3        +0.5         112.1       140.8
-FF      rx_data[13]  rise  19.8       -0.2    53.9        +0.1         112.3       148.1
-FF      rx_data[12]  fall  20.0       -0.0    54.2        +0.3         111.9       141.0
-FF      rx_data[12]  rise  20.0       -0.0    53.6        -0.4         111.8       148.7
-FF      rx_data[11]  fall  21.6       +1.6    54.9        -0.6         110.6       141.9
-FF      rx_data[11]  rise  21.3       +1.2    52.3        -2.9         108.9       151.5
-FF      rx_data[10]  fall  19.9       -0.2    53.9        +0.1         111.8       141.2
-FF      rx_data[10]  rise  19.8       -0.2    53.4        -0.4         111.9       148.7
-FF      rx_data[9]   fall  19.9       -0.2    53.8        -0.0         111.6       141.4
-FF      rx_data[9]   rise  19.8       -0.2    52.6        -1.1         111.2       149.5
-FF      rx_data[8]   fall  19.9       -0.2    53.4        -0.4         111.3       141.7
-FF      rx_data[8]   rise  19.9       -0.2    53.0        -0.8         111.5       149.0
-FF      rx_data[7]   fall  19.9       -0.1    53.1        -0.7         111.0       142.1
-FF      rx_data[7]   rise  19.9       -0.1    52.6        -1.2         111.1       149.5
-FF      rx_data[6]   fall  20.2       +0.2    54.0        -0.2         111.3       141.6
-FF      rx_data[6]   rise  20.3       +0.3    54.2        -0.0         112.0       148.3
-FF      rx_data[5]   fall  20.0       -0.1    54.2        +0.3         111.9       141.0
-FF      rx_data[5]   rise  19.9       -0.1    53.6        -0.2         112.0       148.5
-FF      rx_data[4]   fall  20.1       +0.0    54.6        +0.6         112.2       140.6
-FF      rx_data[4]   rise  20.1       +0.0    54.1        +0.1         112.2       148.1
-FF      rx_data[3]   fall  20.1       +0.0    54.5        +0.5         112.1       140.7
-FF      rx_data[3]   rise  20.1       -0.0    54.0        +0.1         112.2       148.2
-FF      rx_data[2]   fall  20.4       +0.3    54.8        +0.5         112.0       140.7
-FF      rx_data[2]   rise  20.4       +0.4    54.5        +0.1         112.1       148.2
-FF      rx_data[1]   fall  19.8       -0.2    54.6        +0.8         112.4       140.4
-FF      rx_data[1]   rise  19.8       -0.2    54.1        +0.4         112.6       147.9
-FF      rx_data[0]   fall  20.1       +0.0    55.0        +1.0         112.5       140.2
-FF      rx_data[0]   rise  20.1       +0.0    54.5        +0.5         112.5       147.8
-FF      rx_frame     fall  19.8       -0.2    54.5        +0.8         112.4       140.4
-FF      rx_frame     rise  19.8       -0.2    54.1        +0.3         112.5       147.9
+SS      rx_data[15]  fall  43.6       +0.0    90.4        +3.5         102.1       106.5
+SS      rx_data[15]  rise  43.6       +0.0    84.7        -2.3         105.5       135.9
+SS      rx_data[14]  fall  46.7       +3.1    90.2        +0.2         98.0        110.6
+SS      rx_data[14]  rise  46.3       +2.7    84.6        -5.1         101.4       139.3
+SS      rx_data[13]  fall  43.2       -0.4    90.3        +3.7         102.4       106.2
+SS      rx_data[13]  rise  43.2       -0.4    84.5        -2.0         106.0       135.6
+SS      rx_data[12]  fall  43.2       -0.4    90.2        +3.7         102.4       106.3
+SS      rx_data[12]  rise  43.2       -0.4    84.5        -2.1         105.9       135.7
+SS      rx_data[11]  fall  43.7       +0.1    90.1        +3.0         101.7       107.0
+SS      rx_data[11]  rise  43.8       +0.2    84.0        -3.1         104.7       136.8
+SS      rx_data[10]  fall  43.3       -0.3    89.9        +3.3         102.1       106.7
+SS      rx_data[10]  rise  43.3       -0.3    84.1        -2.6         105.5       136.1
+SS      rx_data[9]   fall  43.2       -0.4    89.7        +3.1         101.9       107.0
+SS      rx_data[9]   rise  43.2       -0.4    83.9        -2.6         105.4       136.3
+SS      rx_data[8]   fall  43.3       -0.3    89.5        +2.8         101.7       107.2
+SS      rx_data[8]   rise  43.3       -0.3    83.6        -3.1         105.0       136.8
+SS      rx_data[7]   fall  43.5       -0.1    88.9        +2.1         101.0       108.1
+SS      rx_data[7]   rise  43.5       -0.1    83.1        -3.8         104.3       137.6
+SS      rx_data[6]   fall  43.5       -0.1    89.1        +2.3         101.2       107.9
+SS      rx_data[6]   rise  43.5       -0.0    82.1        -4.8         103.4       138.7
+SS      rx_data[5]   fall  43.2       -0.3    89.3        +2.7         101.7       107.3
+SS      rx_data[5]   rise  43.2       -0.3    83.6        -3.0         105.1       136.7
+SS      rx_data[4]   fall  43.4       -0.2    89.5        +2.8         101.7       107.2
+SS      rx_data[4]   rise  43.4       -0.2    83.9        -2.9         105.2       136.5
+SS      rx_data[3]   fall  43.4       -0.2    89.9        +3.2         102.0       106.8
+SS      rx_data[3]   rise  43.4       -0.2    84.2        -2.5         105.4       136.1
+SS      rx_data[2]   fall  43.2       -0.4    90.0        +3.5         102.2       106.5
+SS      rx_data[2]   rise  43.2       -0.4    84.3        -2.3         105.7       135.9
+SS      rx_data[1]   fall  43.3       -0.3    90.1        +3.4         102.2       106.5
+SS      rx_data[1]   rise  43.3       -0.3    84.3        -2.3         105.6       135.9
+SS      rx_data[0]   fall  43.6       +0.1    90.2        +3.2         101.8       106.8
+SS      rx_data[0]   rise  43.7       +0.1    84.4        -2.6         105.2       136.2
+SS      rx_frame     fall  43.9       +0.3    90.4        +3.2         101.8       106.8
+SS      rx_frame     rise  43.9       +0.3    84.7        -2.5         105.2       136.2
+FF      rx_data[15]  fall  20.0       +0.0    48.0        +0.7         106.2       147.0
+FF      rx_data[15]  rise  20.0       +0.0    47.7        +0.4         106.3       154.5
+FF      rx_data[14]  fall  21.6       +1.7    47.8        -1.1         104.0       149.1
+FF      rx_data[14]  rise  21.2       +1.2    47.6        -0.8         104.5       156.1
+FF      rx_data[13]  fall  19.8       -0.2    47.9        +0.8         106.3       146.9
+FF      rx_data[13]  rise  19.8       -0.2    47.5        +0.5         106.5       154.4
+FF      rx_data[12]  fall  19.8       -0.2    47.8        +0.7         106.2       147.1
+FF      rx_data[12]  rise  19.8       -0.2    47.5        +0.5         106.4       154.4
+FF      rx_data[11]  fall  20.1       +0.1    47.6        +0.4         105.8       147.5
+FF      rx_data[11]  rise  20.1       +0.1    47.0        -0.3         105.6       155.3
+FF      rx_data[10]  fall  19.8       -0.2    47.4        +0.4         105.9       147.4
+FF      rx_data[10]  rise  19.8       -0.2    47.0        +0.0         106.0       154.9
+FF      rx_data[9]   fall  19.8       -0.2    47.2        +0.2         105.7       147.7
+FF      rx_data[9]   rise  19.8       -0.2    46.9        -0.1         106.0       155.0
+FF      rx_data[8]   fall  19.8       -0.2    47.0        -0.1         105.4       148.0
+FF      rx_data[8]   rise  19.9       -0.1    46.5        -0.5         105.5       155.5
+FF      rx_data[7]   fall  20.0       -0.0    46.4        -0.7         104.8       148.7
+FF      rx_data[7]   rise  19.9       -0.1    46.0        -1.2         105.0       156.1
+FF      rx_data[6]   fall  19.9       -0.0    46.6        -0.5         105.0       148.5
+FF      rx_data[6]   rise  20.0       -0.0    44.9        -2.3         104.0       157.3
+FF      rx_data[5]   fall  19.8       -0.2    46.9        -0.2         105.3       148.1
+FF      rx_data[5]   rise  19.8       -0.2    46.5        -0.5         105.6       155.4
+FF      rx_data[4]   fall  19.9       -0.1    47.1        -0.0         105.5       147.9
+FF      rx_data[4]   rise  19.9       -0.1    46.9        -0.2         105.8       155.2
+FF      rx_data[3]   fall  19.9       -0.1    47.5        +0.4         105.8       147.4
+FF      rx_data[3]   rise  19.9       -0.1    47.2        +0.1         106.1       154.8
+FF      rx_data[2]   fall  19.8       -0.2    47.5        +0.6         106.0       147.3
+FF      rx_data[2]   rise  19.8       -0.2    47.2        +0.3         106.2       154.7
+FF      rx_data[1]   fall  19.9       -0.1    47.6        +0.6         106.0       147.2
+FF      rx_data[1]   rise  19.8       -0.2    47.3        +0.3         106.2       154.7
+FF      rx_data[0]   fall  20.0       +0.0    47.7        +0.5         105.9       147.3
+FF      rx_data[0]   rise  20.0       +0.0    47.4        +0.2         106.1       154.7
+FF      rx_frame     fall  20.1       +0.2    48.0        +0.6         106.0       147.1
+FF      rx_frame     rise  20.2       +0.2    47.7        +0.3         106.2       154.6
 ======  ===========  ====  =========  ======  ==========  ===========  ==========  =========

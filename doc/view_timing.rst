@@ -27,31 +27,31 @@ Functional mode
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
 path                           check  SS model  SS flat  SS diff  FF model  FF flat  FF diff  limit
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
-rx_data[0] to rising capture   setup  126.8     124.0    +2.8     115.1     112.5    +2.6     81
-rx_data[0] to rising capture   hold   115.2     115.9    -0.7     145.9     147.8    -1.9     81
-rx_data[0] to falling capture  setup  120.9     118.4    +2.5     115.0     112.5    +2.5     81
-rx_data[0] to falling capture  hold   88.8      89.3     -0.6     138.4     140.2    -1.8     81
-tx0_i[0] in                    setup  319.7     334.9    -15.2    422.6     434.6    -12.0    20
-tx0_i[0] in                    hold   46.9      59.1     -12.1    4.7       12.5     -7.8     20
-ul_i[0] out                    setup  236.1     247.4    -11.3    349.3     356.9    -7.5     20
-ul_i[0] out                    hold   96.9      111.1    -14.1    41.1      52.7     -11.5    20
-haddr[0] in                    setup  1694.4    1693.9   +0.5     2014.4    2014.2   +0.2     80
-haddr[0] in                    hold   158.7     159.5    -0.9     67.3      68.5     -1.2     80
-hrdata[0] out                  setup  2098.1    2098.0   +0.1     2202.3    2203.2   -0.9     80
-hrdata[0] out                  hold   122.9     121.3    +1.6     51.7      50.9     +0.8     80
-scan_in[0] in                  setup  722.6     711.1    +11.5    872.8     859.9    +12.9    20
-rst_core_n in                  setup  1775.0    1765.3   +9.6     1893.7    1884.7   +9.0     20
-rx_rst_n in                    setup  1690.9    1661.5   +29.4    1861.0    1835.1   +25.9    81
-clk_core insertion             late   264.5     247.9    +16.6    155.1     142.2    +12.9    20
-clk_core insertion             early  197.6     209.9    -12.2    114.1     121.6    -7.5     20
-hclk insertion                 late   144.3     144.3    +0.0     93.8      93.7     +0.0     80
-hclk insertion                 early  121.7     122.7    -1.0     79.2      80.5     -1.3     80
-clk_core latest register       late   264.5     264.5    +0.0     155.1     154.7    +0.4     20
-clk_core earliest register     early  197.6     196.3    +1.3     114.1     113.2    +0.9     20
-hclk latest register           late   144.3     144.3    +0.0     93.8      93.7     +0.0     80
-hclk earliest register         early  121.7     121.2    +0.5     79.2      79.0     +0.3     80
-rx_fclk latest register        late   140.5     139.7    +0.8     86.0      84.3     +1.6     81
-rx_fclk earliest register      early  91.2      88.4     +2.8     47.9      45.3     +2.6     81
+rx_data[0] to rising capture   setup  105.8     105.2    +0.6     106.5     106.1    +0.4     81
+rx_data[0] to rising capture   hold   136.6     136.2    +0.4     154.7     154.7    -0.1     81
+rx_data[0] to falling capture  setup  102.4     101.8    +0.6     106.3     105.9    +0.4     81
+rx_data[0] to falling capture  hold   107.2     106.8    +0.4     147.3     147.3    +0.0     81
+tx0_i[0] in                    setup  300.4     309.4    -9.0     417.2     424.8    -7.6     20
+tx0_i[0] in                    hold   62.1      68.5     -6.4     14.1      19.6     -5.5     20
+ul_i[0] out                    setup  269.1     274.8    -5.7     361.1     366.3    -5.2     20
+ul_i[0] out                    hold   74.2      82.0     -7.9     32.9      40.0     -7.1     20
+haddr[0] in                    setup  1742.5    1742.5   +0.0     2032.3    2033.0   -0.7     80
+haddr[0] in                    hold   104.8     104.9    +0.0     43.8      44.7     -0.9     80
+hrdata[0] out                  setup  2077.3    2076.4   +0.9     2194.8    2195.5   -0.6     80
+hrdata[0] out                  hold   138.1     136.9    +1.2     57.7      57.8     -0.1     80
+scan_in[0] in                  setup  698.1     693.6    +4.5     857.8     853.3    +4.5     20
+rst_core_n in                  setup  1781.2    1774.8   +6.3     1901.9    1894.5   +7.3     20
+rx_rst_n in                    setup  1835.7    1782.7   +53.0    1927.2    1887.3   +40.0    81
+clk_core insertion             late   278.2     267.8    +10.4    164.4     155.8    +8.7     20
+clk_core insertion             early  219.8     226.1    -6.3     128.2     133.2    -4.9     20
+hclk insertion                 late   151.6     150.8    +0.8     97.8      96.6     +1.2     80
+hclk insertion                 early  128.8     129.0    -0.2     82.5      83.3     -0.8     80
+clk_core latest register       late   278.2     278.0    +0.2     164.4     163.8    +0.7     20
+clk_core earliest register     early  219.8     218.4    +1.4     128.2     127.2    +1.1     20
+hclk latest register           late   151.6     151.6    +0.0     97.8      97.6     +0.2     80
+hclk earliest register         early  128.8     128.0    +0.8     82.5      82.0     +0.5     80
+rx_fclk latest register        late   145.0     145.1    -0.1     93.0      92.8     +0.2     81
+rx_fclk earliest register      early  69.5      68.8     +0.6     38.9      38.4     +0.4     81
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
 
 Shift mode
@@ -60,48 +60,48 @@ Shift mode
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
 path                           check  SS model  SS flat  SS diff  FF model  FF flat  FF diff  limit
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
-rx_data[0] to rising capture   setup  6786.3    6785.1   +1.2     6829.1    6828.6   +0.6     81
-rx_data[0] to rising capture   hold   6.4       33.9     -27.5    -6.2      19.7     -25.9    81
-rx_data[0] to falling capture  setup  1780.4    1779.5   +1.0     1829.0    1828.5   +0.5     81
-rx_data[0] to falling capture  hold   4979.9    5007.4   -27.4    4986.3    5012.1   -25.8    81
-tx0_i[0] in                    setup  6769.7    6784.9   -15.2    6872.6    6884.6   -12.0    20
-tx0_i[0] in                    hold   46.9      59.1     -12.1    4.7       12.5     -7.8     20
-ul_i[0] out                    setup  6736.1    6747.4   -11.3    6849.3    6856.9   -7.5     20
-ul_i[0] out                    hold   96.9      111.1    -14.1    41.1      52.7     -11.5    20
-haddr[0] in                    setup  6294.4    6293.9   +0.5     6614.4    6614.2   +0.2     80
-haddr[0] in                    hold   158.7     159.5    -0.9     67.3      68.5     -1.2     80
-hrdata[0] out                  setup  6698.1    6698.0   +0.1     6802.4    6803.2   -0.9     80
-hrdata[0] out                  hold   122.9     121.3    +1.6     51.7      50.9     +0.8     80
-scan_in[0] in                  setup  6625.8    6641.0   -15.2    6801.7    6813.8   -12.0    20
-scan_in[0] in                  hold   158.8     170.9    -12.1    66.9      74.8     -7.8     20
-scan_in[9] in                  setup  1664.8    1663.8   +1.0     1762.9    1762.4   +0.5     81
-scan_in[9] in                  hold   5087.1    5114.6   -27.4    5042.4    5068.2   -25.8    81
-scan_out[0] out                setup  6489.2    6501.3   -12.1    6738.0    6745.8   -7.7     20
-scan_out[0] out                hold   294.1     308.4    -14.3    137.5     149.2    -11.7    20
-scan_out[9] out                setup  6530.3    6557.1   -26.8    6711.5    6737.2   -25.7    81
-scan_out[9] out                hold   255.3     253.0    +2.3     109.7     108.6    +1.1     81
-scan_en in clk_core            setup  5796.2    5811.4   -15.3    6407.2    6419.3   -12.1    20
-scan_en in clk_core            hold   -10.7     1.4      -12.1    -17.9     -10.0    -7.8     20
-scan_en in hclk                setup  5792.8    5792.3   +0.4     6364.9    6364.7   +0.2     80
-scan_en in hclk                hold   437.1     437.9    -0.8     219.5     220.7    -1.2     80
-scan_en in rx_fclk             setup  1081.7    1080.8   +1.0     1485.3    1484.8   +0.5     81
-scan_en in rx_fclk             hold   198.4     225.9    -27.6    86.6      112.2    -25.6    81
-rst_core_n in                  setup  5981.6    5996.9   -15.2    6464.4    6476.4   -12.0    20
-rst_core_n in                  hold   51.1      63.3     -12.1    12.4      20.2     -7.8     20
-rx_rst_n in                    setup  5780.9    5779.6   +1.3     6358.9    6358.6   +0.4     81
-rx_rst_n in                    hold   226.5     254.1    -27.5    90.5      116.1    -25.6    81
-clk_core insertion             late   264.5     247.9    +16.6    155.1     142.2    +12.9    20
-clk_core insertion             early  197.6     209.9    -12.2    114.1     121.6    -7.5     20
-hclk insertion                 late   144.3     144.3    +0.0     93.8      93.7     +0.0     80
-hclk insertion                 early  121.7     122.7    -1.0     79.2      80.5     -1.3     80
-rx_fclk insertion              late   140.5     138.9    +1.6     86.0      84.0     +2.0     81
-rx_fclk insertion              early  91.2      118.1    -26.9    47.9      71.9     -24.0    81
-clk_core latest register       late   264.5     264.5    +0.0     155.1     154.7    +0.4     20
-clk_core earliest register     early  197.6     196.3    +1.3     114.1     113.2    +0.9     20
-hclk latest register           late   144.3     144.3    +0.0     93.8      93.7     +0.0     80
-hclk earliest register         early  121.7     121.2    +0.5     79.2      79.0     +0.3     80
-rx_fclk latest register        late   140.5     139.7    +0.8     86.0      84.3     +1.6     81
-rx_fclk earliest register      early  91.2      88.4     +2.8     47.9      45.3     +2.6     81
+rx_data[0] to rising capture   setup  6760.8    6761.1   -0.2     6813.5    6814.5   -0.9     81
+rx_data[0] to rising capture   hold   6.0       57.4     -51.3    -6.5      32.6     -39.1    81
+rx_data[0] to falling capture  setup  1757.4    1757.7   -0.3     1813.3    1814.3   -1.0     81
+rx_data[0] to falling capture  hold   4976.7    5028.0   -51.3    4986.1    5025.2   -39.1    81
+tx0_i[0] in                    setup  6750.4    6759.4   -9.0     6867.2    6874.8   -7.6     20
+tx0_i[0] in                    hold   62.1      68.5     -6.4     14.1      19.6     -5.5     20
+ul_i[0] out                    setup  6769.1    6774.8   -5.7     6861.1    6866.3   -5.2     20
+ul_i[0] out                    hold   74.2      82.0     -7.9     32.9      40.0     -7.1     20
+haddr[0] in                    setup  6342.5    6342.5   +0.0     6632.3    6633.0   -0.7     80
+haddr[0] in                    hold   104.8     104.9    +0.0     43.8      44.7     -0.9     80
+hrdata[0] out                  setup  6677.3    6676.4   +0.9     6794.9    6795.5   -0.6     80
+hrdata[0] out                  hold   138.1     136.9    +1.2     57.7      57.8     -0.1     80
+scan_in[0] in                  setup  6609.7    6618.7   -9.0     6791.6    6799.2   -7.6     20
+scan_in[0] in                  hold   174.4     180.8    -6.4     80.1      85.6     -5.5     20
+scan_in[9] in                  setup  1637.9    1638.2   -0.3     1743.7    1744.7   -1.0     81
+scan_in[9] in                  hold   5087.7    5139.0   -51.3    5045.0    5084.1   -39.1    81
+scan_out[0] out                setup  6616.0    6622.1   -6.0     6795.2    6800.4   -5.2     20
+scan_out[0] out                hold   204.0     211.9    -7.9     89.5      96.7     -7.2     20
+scan_out[9] out                setup  6579.7    6629.9   -50.1    6731.7    6770.3   -38.7    81
+scan_out[9] out                hold   177.2     175.8    +1.4     75.8      76.0     -0.2     81
+scan_en in clk_core            setup  5347.0    5355.9   -9.0     6158.6    6166.2   -7.6     20
+scan_en in clk_core            hold   83.5      89.9     -6.4     25.6      31.1     -5.5     20
+scan_en in hclk                setup  5825.6    5825.6   +0.0     6344.6    6345.3   -0.7     80
+scan_en in hclk                hold   604.0     604.0    +0.0     315.0     315.9    -0.9     80
+scan_en in rx_fclk             setup  600.3     600.6    -0.3     1233.4    1234.4   -1.0     81
+scan_en in rx_fclk             hold   141.1     192.6    -51.5    54.7      93.8     -39.1    81
+rst_core_n in                  setup  5909.3    5918.3   -9.0     6415.5    6423.1   -7.6     20
+rst_core_n in                  hold   59.9      66.3     -6.4     18.0      23.5     -5.5     20
+rx_rst_n in                    setup  5987.2    5987.3   -0.1     6446.0    6446.9   -0.9     81
+rx_rst_n in                    hold   88.2      139.7    -51.5    29.3      68.4     -39.1    81
+clk_core insertion             late   278.2     267.8    +10.4    164.4     155.8    +8.7     20
+clk_core insertion             early  219.8     226.1    -6.3     128.2     133.2    -4.9     20
+hclk insertion                 late   151.6     150.8    +0.8     97.8      96.6     +1.2     80
+hclk insertion                 early  128.8     129.0    -0.2     82.5      83.3     -0.8     80
+rx_fclk insertion              late   145.0     144.1    +0.9     93.0      91.6     +1.4     81
+rx_fclk insertion              early  69.5      121.2    -51.7    38.9      77.9     -39.0    81
+clk_core latest register       late   278.2     278.0    +0.2     164.4     163.8    +0.7     20
+clk_core earliest register     early  219.8     218.4    +1.4     128.2     127.2    +1.1     20
+hclk latest register           late   151.6     151.6    +0.0     97.8      97.6     +0.2     80
+hclk earliest register         early  128.8     128.0    +0.8     82.5      82.0     +0.5     80
+rx_fclk latest register        late   145.0     145.1    -0.1     93.0      92.8     +0.2     81
+rx_fclk earliest register      early  69.5      68.8     +0.6     38.9      38.4     +0.4     81
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
 
 All figures are in ps.
