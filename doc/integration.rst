@@ -3,28 +3,25 @@ Rajshahi-IM2C integration
 
 The chip carries four instances of ``im2c``, one for each receive chain. Each instance is a hard block with its pins
 on the outline and its supply on M9 straps, and it is handed off as the views that ``make views`` builds from the
-routed design. The figures here are those of release 1.1, from the recorded sign-off run ``signoff-3`` (commit
-01a64f0), and they change only with a new recorded run. The outline and every pin are those of release 1.0, so a
-chip planned around release 1.0 takes release 1.1 without a change to its floorplan: the pin table below and the
+routed design. The figures here are those of release 1.3, from the recorded sign-off run signoff-5 (commit
+8c5673f), and they change only with a new recorded run. The outline and every pin are those of release 1.0,
+so a chip planned around release 1.0 takes release 1.3 without a change to its floorplan: the pin table below and the
 abstract's pin shapes are checked against release 1.0's in every sign-off run (``make pin-shapes``).
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is release 1.1 with ECO 1, made in metal alone on its routed layout (Rajshahi-IM2C ECO 1). For the chip it
-changes the following:
+Release 1.3 is a new layout on new base layers, with the RTL of release 1.2. For the chip it changes the following
+against release 1.2:
 
-* Masks M1 to M6 and V1 to V5 are made again. M7 to M9, V6 to V9, the supply straps and mesh and every base layer
-  stay as they are in release 1.1, so a chip built on the base layers of release 1.1 takes release 1.2 with new masks
-  of those metal layers alone.
-* The outline, the pins and the abstract do not change, so the chip's floorplan and its routing around each instance
-  stay valid. The views are written again from the ECO's layout.
-* ``STATUS`` gains bit 13, ``done_seen``, set when an update completes and cleared by a write of 1 (Rajshahi-IM2C
-  interface, Registers). It reads 0 after reset. In release 1.1 the bit reads 0 and a write to it has no effect.
-* In a scan capture, with ``scan_mode`` at 1 and ``scan_en`` at 0, each clock gate follows its own enable, where the
-  gates of release 1.1 pass every edge. Shift and functional mode are unchanged (Scan, below).
-* The ``clk_core`` tree gains one sink on one of its leaves, the spare flop of ``done_seen``, and is otherwise that of
-  release 1.1.
+* Every mask is made again. The outline, the pins and the abstract do not change, so the chip's floorplan and its
+  routing around each instance stay valid. The views are written again from the new layout.
+* ``STATUS.done_seen`` behaves as in release 1.2 (Rajshahi-IM2C interface, Registers). Its register now stands on
+  scan chain 5, so it is loaded and unloaded in test like every other register.
+* The clock tree is balanced across the clock gates, so the block's clock depth changes (Clocks, below).
+* ``scan_en`` is timed in shift mode against each clock, with a protocol for the capture cycle (Scan, below), and the
+  shift views carry its checks.
+* The views of both modes carry the block's derates on their clock-to-output and clock tree arcs.
 
 Outline and placement
 ---------------------
@@ -85,29 +82,29 @@ chip's grid up to a point on a strap belongs to the chip's share.
      - one instance
      - four instances
    * - power in the workload run, TT
-     - 50.0 mW
-     - 200.0 mW
+     - 50.1 mW
+     - 200.4 mW
    * - of it in the eight macros (typical view, an estimate)
      - 23.6 mW
-     - 94.3 mW
+     - 94.2 mW
    * - power while streaming, no update running, TT
-     - 44.3 mW
-     - 177.3 mW
+     - 44.2 mW
+     - 176.7 mW
    * - current at 0.7 V, workload
-     - 71 mA
+     - 72 mA
      - 286 mA
    * - static IR drop per rail, block
-     - 0.76% (5.3 mV)
+     - 0.75% (5.2 mV)
      - --
    * - left for the chip of the 3% budget, per rail
-     - 2.24% (15.7 mV)
+     - 2.25% (15.8 mV)
      - --
 
 The IR analysis takes 2.5 mW for each macro, as the block's sign-off limits set it, and both the drop and the power
 rest on the fakeram's typical-only view. The budget of 3% of the 0.7 V supply is 21.0 mV per rail. The block takes
-5.3 mV of it inside its own grid, so the chip's grid must deliver each instance's current to its straps with no more
-than 15.7 mV of drop on VDD and on VSS. Release 1.1 gates the macros' clocks and most register banks, which took the
-workload from 72.8 mW to 50.0 mW, and an instance that only streams draws 44.3 mW (Rajshahi-IM2C power and clock
+5.2 mV of it inside its own grid, so the chip's grid must deliver each instance's current to its straps with no
+more than 15.8 mV of drop on VDD and on VSS. The clock gates of the macros and of most register banks hold
+the workload at 50.1 mW, and an instance that only streams draws 44.2 mW (Rajshahi-IM2C power and clock
 gating, Results). A radio runs an update now and then, so the streaming figure is the one to budget for most of the
 time and the workload figure the peak.
 
@@ -121,10 +118,10 @@ therefore balances none of them against another.
 clock         pin, south (x um)  source                          period             uncertainty,  pin load,
                                                                  (func, shift)      setup, hold   SS, FF (fF)
 ============  =================  ==============================  =================  ============  ===============
-``clk_core``  134.652            chip PLL                        1.000 ns, 10 ns    30 ps, 8 ps   7.40, 7.86
-``rx_fclk``   3.996              the chain's transceiver, with   4.069 ns (both     100 ps, 8 ps  12.51, 13.05
+``clk_core``  134.652            chip PLL                        1.000 ns, 10 ns    30 ps, 8 ps   8.06, 8.51
+``rx_fclk``   3.996              the chain's transceiver, with   4.069 ns (both     100 ps, 8 ps  4.72, 5.26
                                  its lanes                       edges), 10 ns
-``hclk``      192.444            SoC fabric                      4.000 ns, 10 ns    100 ps, 8 ps  2.79, 3.25
+``hclk``      192.444            SoC fabric                      4.000 ns, 10 ns    100 ps, 8 ps  5.01, 5.46
 ============  =================  ==============================  =================  ============  ===============
 
 Inside the block, the clocks reach their sinks after these delays from the pin (Receive lanes and clocks):
@@ -138,34 +135,35 @@ Inside the block, the clocks reach their sinks after these delays from the pin (
      - SS (ps)
      - FF (ps)
    * - ``clk_core``, every sink
-     - 10,322
-     - 233.9 to 264.5
-     - 133.8 to 154.7
+     - 10,323
+     - 257.6 to 278.0
+     - 148.4 to 163.8
    * - ``clk_core``, macro clock pins
      - 8
-     - 236.7 to 259.7
-     - 134.3 to 146.4
+     - 261.8 to 271.1
+     - 148.4 to 156.8
    * - ``hclk``
      - 129
-     - 142.4 to 144.3
-     - 91.7 to 93.7
+     - 149.4 to 151.6
+     - 95.0 to 97.6
    * - ``rx_fclk``, capture flops
      - 34
-     - 103.1 to 108.1
-     - 52.3 to 55.0
+     - 82.1 to 90.4
+     - 44.9 to 48.0
    * - ``rx_fclk``, every sink
      - 320
-     - 103.1 to 139.7
-     - 52.3 to 84.3
+     - 82.1 to 145.1
+     - 44.9 to 92.8
 
 The port budgets count from the mean arrival of the clock at the block's registers, not from its pin. The chip's tree
-for ``clk_core`` and ``hclk`` must therefore take each instance's clock pin as a sink that is already 234 to 264 ps
-deep at SS and 134 to 155 ps deep at FF for ``clk_core``, and 142 to 144 ps and 92 to 94 ps for ``hclk``, and balance
-the chip's registers that talk to the block against that depth. Release 1.1 clocks most registers and every macro
-through clock gates, which the block's tree balances with the free registers, so this depth already includes them
-and the chip sees no gate. The Liberty views carry the insertion as minimum and
-maximum clock tree path arcs, so a clock tree tool that reads them can balance against it directly. Because the
-block's insertion shrinks by about 110 ps from SS to FF, the balance must be checked at both corners.
+for ``clk_core`` and ``hclk`` must therefore take each instance's clock pin as a sink that is already 258 to 278 ps
+deep at SS and 148 to 164 ps deep at FF for ``clk_core``, and 149 to 152 ps and 95 to 98 ps for ``hclk``, and balance
+the chip's registers that talk to the block against that depth. The block clocks most registers and every macro
+through clock gates, which its tree balances with the free registers, so this depth already includes them and the
+chip sees no gate. Release 1.3's ``clk_core`` is about 20 ps deeper than release 1.2's (234 to 264 ps at SS), so a
+chip balanced to release 1.2 must be balanced again. The Liberty views carry the insertion as minimum and maximum
+clock tree path arcs, so a clock tree tool that reads them can balance against it directly. Because the block's
+insertion shrinks by about 114 ps from SS to FF, the balance must be checked at both corners.
 
 ``rx_fclk`` is not balanced against anything on the chip. It must instead stay matched to its lanes, as below.
 
@@ -178,7 +176,7 @@ at its own pins, so whatever the chip adds between the package balls and the wes
 margins. Of the 200 ps before the edge, the block keeps 100 ps as setup uncertainty and leaves 100 ps for the flop's
 setup time and the data path minus the clock insertion. Of the 200 ps after the edge, it keeps 8 ps as hold
 uncertainty and leaves 192 ps for the hold time and the clock insertion minus the data path. Every lane runs from its
-pin through one port buffer to its two capture flops, 43 to 47 ps at SS, and the lanes lie within 2.8 ps of their
+pin through one port buffer to its two capture flops, 43 to 47 ps at SS, and the lanes lie within 3.1 ps of their
 mean (Receive lanes and clocks). The lane table shows what the worst lane has left:
 
 .. list-table::
@@ -189,17 +187,17 @@ mean (Receive lanes and clocks). The lane table shows what the worst lane has le
      - setup slack, worst lane
      - hold slack, worst lane
    * - SS
-     - 114.8 ps (``rx_data[11]``, falling edge)
-     - 89.2 ps (``rx_data[1]``, falling edge)
+     - 98.0 ps (``rx_data[14]``, falling edge)
+     - 106.2 ps (``rx_data[13]``, falling edge)
    * - FF
-     - 108.9 ps (``rx_data[11]``, rising edge)
-     - 140.2 ps (``rx_data[0]``, falling edge)
+     - 104.0 ps (``rx_data[14]``, falling edge)
+     - 146.9 ps (``rx_data[13]``, falling edge)
 
 A lane whose route from its ball to its pin is d slower than the route of ``rx_fclk`` sees its window d later against
 the clock edge. It loses d of setup slack and gains d of hold slack, and a faster lane does the reverse. For every one
 of the 17 lanes, the chip must therefore keep the ball-to-pin delay of the lane minus that of ``rx_fclk`` between
--89 ps (the hold slack at SS) and +108 ps (the setup slack at FF), at both corners. As an example, a lane routed
-30 ps slower than the clock leaves 78.9 ps of setup slack at FF and 84.8 ps at SS. The Q lanes hold by less than the I
+-106 ps (the hold slack at SS) and +98 ps (the setup slack at SS), at both corners. As an example, a lane routed
+30 ps slower than the clock leaves 68.0 ps of setup slack at SS and 74.0 ps at FF. The Q lanes hold by less than the I
 lanes at SS, because the falling-edge scan flop needs 26.7 ps of hold against 9.8 ps for the rising-edge one.
 
 The constraints take the falling edge of ``rx_fclk`` exactly half a period (2,034.5 ps) after the rising edge at the
@@ -244,40 +242,42 @@ that makes it from an asynchronous source must synchronize it to ``hclk`` first.
 Scan
 ----
 
-The block has ten scan chains, each from ``scan_in[k]`` to ``scan_out[k]``, and no chain crosses a clock domain.
+The block has ten scan chains, each from ``scan_in[k]`` to ``scan_out[k]``, and no chain crosses a clock domain. Each
+chain keeps the flops of one clock branch together (Rajshahi-IM2C scan and reset checks, Chains).
 
-=====  ============  ======  ==================  ==================  ========================================
-chain  clock         flops   falling-edge flops  polarity at output  region
-=====  ============  ======  ==================  ==================  ========================================
-0      ``clk_core``  1,288   0                   as shifted in       southern half, western quarter
-1      ``clk_core``  1,289   0                   inverted            southern half, second quarter
-2      ``clk_core``  1,289   0                   inverted            southern half, third quarter
-3      ``clk_core``  1,289   0                   inverted            southern half, eastern quarter
-4      ``clk_core``  1,288   0                   as shifted in       northern half, western quarter
-5      ``clk_core``  1,289   0                   inverted            northern half, second quarter
-6      ``clk_core``  1,289   0                   inverted            northern half, third quarter
-7      ``clk_core``  1,289   0                   inverted            northern half, eastern quarter
-8      ``hclk``      129     0                   inverted            the AHB bridge
-9      ``rx_fclk``   318     17, at its head     as shifted in       capture and the FIFO write side
-=====  ============  ======  ==================  ==================  ========================================
+=====  ============  =====  ==================  ==================  ==================================
+chain  clock         flops  falling-edge flops  polarity at output  clock branches
+=====  ============  =====  ==================  ==================  ==================================
+0      ``clk_core``  1,288  0                   as shifted in       5
+1      ``clk_core``  1,289  0                   inverted            5
+2      ``clk_core``  1,289  0                   inverted            12
+3      ``clk_core``  1,289  0                   inverted            5
+4      ``clk_core``  1,289  0                   inverted            2
+5      ``clk_core``  1,289  0                   inverted            5, ``STATUS.done_seen`` among them
+6      ``clk_core``  1,289  0                   inverted            4
+7      ``clk_core``  1,289  0                   inverted            4
+8      ``hclk``      129    0                   inverted            1, the AHB bridge
+9      ``rx_fclk``   318    17, at its head     as shifted in       2, capture and the FIFO write side
+=====  ============  =====  ==================  ==================  ==================================
 
 The polarity follows from the flops and inverters of each chain, since every ASAP7 scan flop passes its data on
 inverted. The 17 falling-edge flops of chain 9 come first, so a bit reaches ``scan_out[9]`` after 317 rising edges.
 Every other chain needs one rising edge for each flop, so a full load takes 1,289 shift cycles, 12.9 us at 100 MHz.
 
-In shift mode ``scan_en`` and ``scan_mode`` are both held at 1, and each of the three clocks runs at 100 MHz from its
-own pin. The clocks may be pulsed together or apart. The clock gates' test enable is ``scan_mode`` in release 1.1 and
-``scan_en`` from release 1.2, so in shift every gate passes its clock in either release. ``scan_mode`` bypasses the
-reset synchronizers, so the reset ports then drive the resets directly, and the scan check held them released during
-shift. In functional mode both are held at 0, and every ``scan_out`` is then gated low. Both are timed as constants in
-each mode, so the chip changes them only while the clocks are stopped. Only shift is constrained. A capture pulse with
-``scan_en`` at 0 and ``scan_mode`` at 1 lies in neither mode's constraints.
+In shift mode ``scan_en`` and ``scan_mode`` are both 1, and each of the three clocks runs at 100 MHz from its own
+pin. The clocks may be pulsed together or apart. Every clock gate takes ``scan_en`` as its test enable, so in shift
+every gate passes its clock. ``scan_mode`` bypasses the reset synchronizers, so the reset ports then drive the resets
+directly, and the scan check held them released during shift. In functional mode both are held at 0, and every
+``scan_out`` is then gated low. ``scan_mode`` is a constant in each mode, and the chip changes it only while the
+clocks are stopped.
 
-In such a capture the gates of release 1.1 pass every edge, and those of release 1.2 pass it only when their own
-enable is high, so a capture can test the enables. The path from the ``scan_en`` pin to the gates' test enables, like
-the one to the scan flops, is timed in no mode. The tester must let ``scan_en`` settle at every gate before it pulses
-the capture clock, and keep it low until the pulse has ended (Rajshahi-IM2C scan and reset checks, Capture). The flop
-of ``STATUS.done_seen`` is on no chain, so it powers up unknown in test.
+In a capture cycle ``scan_mode`` stays at 1 and ``scan_en`` falls, so each gate passes the capture edge only when its
+own enable is high and a capture can test the enables. The shift constraints time ``scan_en`` as an input of each
+clock with the shift budget below, so ``scan_en`` falls between 0 and 3 ns after the last shift edge and rises again
+between 0 and 3 ns after the capture edge, both counted from the mean arrival of each clock. The falling-edge capture
+flops of chain 9 capture at the falling edge of ``rx_fclk`` that follows, and every other flop at the next rising
+edge (Rajshahi-IM2C scan and reset checks, Capture). The chip's own ``scan_en`` tree must deliver it to each instance
+within that budget, and the shift views carry the checks for it.
 
 In shift mode every port has a budget of 3.0 ns in and out, counted from the mean arrival of its own domain's clock.
 The ports of chains 0 to 7 and the core ports count from ``clk_core``, those of chain 8 and the AHB ports from
@@ -307,9 +307,11 @@ receive lanes       ``rx_data[15:0]``, ``rx_frame``           west   ``rx_fclk``
                                                                      both edges      to 200 ps after each edge,
                                                                                      at the pins
 resets              ``rst_core_n``, ``rx_rst_n``              south  none            asynchronous
-scan control        ``scan_en``, ``scan_mode``                south  none            constant in each mode
-scan shift          every port but the clocks, ``scan_en``    all    the port's      in and out, 0 to 3.0 ns
-                    and ``scan_mode``                                domain
+scan control        ``scan_mode``                             south  none            constant in each mode
+scan shift          every port but the clocks and             all    the port's      in and out, 0 to 3.0 ns
+                    ``scan_mode``                                    domain, all
+                                                                     three for
+                                                                     ``scan_en``
 ==================  ========================================  =====  ==============  ===========================
 
 Inside the block, the constraints bound the path from each reset pin to the flops it reaches at 2.0 ns. In functional
@@ -319,18 +321,17 @@ matter there.
 Spare cells
 -----------
 
-The layout holds 707 spare cells for a later fix in metal alone: NAND2, NOR2, inverters, buffers, AO21, AO22, OA21,
-OA22 and plain D flip-flops, with their inputs on tie-low cells and their outputs open. They stand in clusters on a
-grid of about 20 um over the core, four to a tile over the array and the solver, where most logic is (Rajshahi-IM2C
-spare cells, which lists each with its place). They are on no scan chain and no clock net, so the chip's scan and
-clock plans do not see them. Release 1.2 uses 7 of them for ECO 1 and leaves 700. The spare flop that holds
-``STATUS.done_seen`` hangs on a leaf of the ``clk_core`` tree inside the block and on no chain.
+The layout holds 708 spare cells for a later fix in metal alone: NAND2, NOR2, inverters, buffers, AO21, AO22, OA21,
+OA22 and plain D flip-flops, with their inputs on tie-low cells and their outputs open. They stand in 118 clusters on
+a grid of about 20 um over the core, four to a tile over the array and the solver, where most logic is
+(Rajshahi-IM2C spare cells, which lists each with its place). They are on no scan chain and no clock net, so the
+chip's scan and clock plans do not see them.
 
 A metal-only change of this block may touch the signal wires and vias of M1 to M7 (V1 to V6) and nothing else. The
 cells' base layers, V0 and the cells' own M1 shapes stay, and so do the supply rails on M1 and M2, the straps on M7
 and the mesh on M8 and M9 with the supply pins. The pins and the abstract do not change in such a fix, so the chip's
-floorplan and routing around the instance stay valid, but the views and the block's sign-off are made again. ECO 1
-changed M1 to M6 and V1 to V5 (Rajshahi-IM2C ECO 1, Masks).
+floorplan and routing around the instance stay valid, but the views and the block's sign-off are made again. ECO 1 of
+release 1.2 changed M1 to M6 and V1 to V5 (Rajshahi-IM2C ECO 1, Masks).
 
 Software
 --------
@@ -371,8 +372,7 @@ The shift views (``im2c_shift_ss.lib`` and ``im2c_shift_ff.lib``) serve the chip
 the chip's shift mode they are linked in place of the functional views, with ``scan_mode`` held at 1. They carry the
 setup and hold checks from each ``scan_in`` to the first flop of its chain, the clock-to-output arc from the last flop
 to its ``scan_out``, the checks of the reset pins, which reach the flops through the reset bypass in this mode, and
-the clock tree delays. When the shift constraints time ``scan_en`` as an input of each clock, the views also carry
-its checks against each clock, and when they hold it at 1 it has no arc. With them the chip times the wires that join
+the clock tree delays, and the checks of ``scan_en`` against each clock. With them the chip times the wires that join
 the chains of its four instances to each other and to its test pins, and its own ``scan_en`` tree up to each
 instance. The budgets behind these arcs are the 3.0 ns of the shift constraints (Scan, above).
 
@@ -401,7 +401,7 @@ view                   used for                             corner              
 
 The SPEF serves every corner, because the kit has one set of extraction rules. In the SDC views the mean arrival of
 each clock stands as the clock pin of one register, the one that stays nearest the mean at both corners. The DRC deck
-ran on 65 of the block's 325 windows, and 51,454 markers lie in 14 rules that stock blocks break too. A chip DRC with
+ran on 65 of 325 of the block's windows, and 54,438 markers lie in 16 rules that stock blocks break too. A chip DRC with
 the same deck will report them over each instance.
 
 Views against flat timing

@@ -26,7 +26,8 @@ port                                 dir     clock       function
 ``ul_valid``                         out     core        one-cycle pulse for each uplink sample
 ``ul_frame``                         out     core        frame marker of the receive word, with ``ul_valid``
 AHB-Lite slave signals               in/out  ``hclk``    ``hsel`` to ``hresp``, 12-bit address, 32-bit data
-``scan_en``, ``scan_mode``           in      --          0 in functional mode, 1 in scan shift
+``scan_en``                          in      --          0 in functional mode, 1 in scan shift, 0 in a scan capture
+``scan_mode``                        in      --          0 in functional mode, 1 in scan shift and capture
 ``scan_in[9:0]``, ``scan_out[9:0]``  in/out  --          ten scan chains (8 in ``clk_core``, 1 in ``hclk``, 1 in ``rx_fclk``)
 ===================================  ======  ==========  =========================================================
 

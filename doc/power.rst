@@ -44,8 +44,8 @@ and only registers, macros and gates are split by unit.
 Clock gates
 -----------
 
-Every gate is an instance of the ``clock_gate`` wrapper, an ICG cell whose test enable is ``scan_mode`` in release
-1.1 and ``scan_en`` from release 1.2 (Rajshahi-IM2C ECO 1). A gate opens a clock for the next cycle when its enable is
+Every gate is an instance of the ``clock_gate`` wrapper, an ICG cell whose test enable is ``scan_en`` (it was
+``scan_mode`` in release 1.1, and ECO 1 moved it in release 1.2). A gate opens a clock for the next cycle when its enable is
 high before the rising edge. The rule for each bank is that its gate opens in every cycle in which one of its
 registers or its macro must change or be read. Most gates take exactly the load condition that the registers
 already had, and the registers keep that condition as their own enable, so the bank behaves alike with the gate open
@@ -119,50 +119,54 @@ pass. Each was seen to fail on a copy of its unit that breaks it.
 Banks without a gate
 --------------------
 
-2,034 registers have no gate. The streaming path (``u_tx_ingress``, ``u_builder``, ``u_read``, ``u_out``) loads in
+2,035 registers have no gate, ``STATUS.done_seen`` among them. The streaming path (``u_tx_ingress``, ``u_builder``, ``u_read``, ``u_out``) loads in
 most cycles: the TX input registers take the ports in every cycle, and the builder issues four products a sample.
 The valid and control bits of each gated stage, the strobe history and the reset and crossing synchronizers must
 run in every cycle, since they clear themselves or follow another clock. The scheduler is a small state machine,
 the receive FIFO (264 bits) and the capture flops run on ``rx_fclk`` at a quarter of the core rate, and the bridge
-(``hclk``) toggles only with transfers. Together they draw 2.5 mW in both releases, most of it in registers that
-load in most cycles, where a gate would save little.
+(``hclk``) toggles only with transfers. Together they drew 2.5 mW in releases 1.0 and 1.1, most of it in registers
+that load in most cycles, where a gate would save little.
 
-The count of registers and macros behind each gate in the routed netlist of release 1.1 (Gates by bank):
+The count of registers and macros behind each gate in the routed netlist of release 1.3 (Gates by bank):
 
 .. include:: gates.rst
 
 Clock tree
 ----------
 
-Each gate is a sink of the register tree. The tree builder balances the gated branches with the free ones through
-the gates, and places a gate high in the tree where its branch is long, so the registers behind it arrive with the
-rest. Its enable then has less of the cycle, which the timing repair covers. The macros' gates stand beside their
-clock pins. The tree's skew and insertion over every sink, the macros' clock pins included, stand in the README's
-table and in the integration notes (Clocks).
+Each gate is a sink of the register tree. From release 1.3 the tree is built for balance alone, so each gate's branch
+reaches its registers at the latency of the free-running leaves, within a few ps at SS (Rajshahi-IM2C specification,
+Clock tree, scan order and hold, and Clock gate branches of clk_core). The gate's enable then has the cycle less the
+depth of the gate in the tree, which the timing repair covers. The macros' gates stand beside their clock pins. The
+tree's skew and insertion over every sink, the macros' clock pins included, stand in the README's table and in the
+integration notes (Clocks).
 
 In ``shift`` mode ``scan_en`` and ``scan_mode`` are held at 1 and every gate passes its clock, so every register
-shifts in every cycle. In functional mode both are 0 and the gates follow their enables. The gates of release 1.2
-take ``scan_en`` where those of release 1.1 take ``scan_mode``, and the two are equal in both modes, so neither mode
-changes. Only in a scan capture, with ``scan_mode`` at 1 and ``scan_en`` at 0, do the gates of release 1.2 follow
-their enables where those of release 1.1 pass every edge.
+shifts in every cycle. In functional mode both are 0 and the gates follow their enables. In a scan capture, with
+``scan_mode`` at 1 and ``scan_en`` at 0, the gates follow their enables as in functional mode, where the gates of
+release 1.1 passed every edge.
 
 Results
 -------
 
-Release 1.1 against release 1.0, by the sign-off power check at TT on the workload run and on its streaming-only
-window (release 1.0: its release run, and the window measured on that build; release 1.1: run signoff-3). The
-rows add up to the total, leakage included:
+By the sign-off power check at TT on the workload run and on its streaming-only window. Release 1.0: its release
+run, and the window measured on that build. Release 1.1: run signoff-3, whose figures release 1.2 keeps within
+0.02 mW. Release 1.3: run signoff-5. The rows add up to the total, leakage included:
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 16 16 16 16
+   :widths: 28 12 12 12 12 12 12
 
    * - part, mW
      - workload, 1.0
      - workload, 1.1
-     - streaming only, 1.0
-     - streaming only, 1.1
+     - workload, 1.3
+     - streaming, 1.0
+     - streaming, 1.1
+     - streaming, 1.3
    * - macros, fixed 2.5 mW each
+     - 20.00
+     - 20.00
      - 20.00
      - 20.00
      - 20.00
@@ -170,43 +174,53 @@ rows add up to the total, leakage included:
    * - macros, Liberty view
      - 22.56
      - 3.57
+     - 3.56
      - 22.55
+     - 1.03
      - 1.03
    * - registers and clock gates
      - 13.89
      - 10.20
+     - 10.25
      - 14.41
      - 7.98
+     - 8.06
    * - combinational cells
      - 11.10
      - 11.50
+     - 11.69
      - 11.25
      - 11.93
+     - 11.80
    * - clock tree buffers
      - 5.28
      - 4.73
+     - 4.58
      - 5.28
      - 3.38
+     - 3.29
    * - total
      - 72.83
      - 50.00
+     - 50.09
      - 73.50
      - 44.32
+     - 44.17
 
-The workload meets the 58.0 mW target with 8.0 mW to spare, and the streaming-only window falls by 29.2 mW
-(40%). Most of the saving is the macros' clocks: in a pass the snapshot macros now run 1.069 cycles of every
-4.069, and between updates no macro clock runs at all, so what is left of the macros' Liberty power in the
-streaming window is mostly their leakage (1.04 mW for the eight). Combinational power is 11.50 mW against 11.10 mW.
-It rests on another synthesized netlist (65,648 cells against 64,349) and another SLVT share (5.1% against
-4.6%), so it is not a cost or a saving of the gating alone.
+Release 1.1 met the 58.0 mW target with 8.0 mW to spare, and its streaming-only window fell by 29.2 mW (40%) against
+release 1.0. Most of that saving is the macros' clocks: in a pass the snapshot macros run 1.069 cycles of every
+4.069, and between updates no macro clock runs at all, so what is left of the macros' Liberty power in the streaming
+window is mostly their leakage (1.04 mW for the eight). Release 1.3 holds the workload within its release target of
+50.5 mW at 50.09 mW. Against release 1.1 on the workload, its clock tree draws 0.15 mW less and its
+combinational cells 0.19 mW more, on another synthesized netlist (65,577 cells against 65,648) with 1,000 hold
+buffers in place of 3,867.
 
-For the four blocks of the chip this is 200.0 mW on the workload and 177.3 mW while streaming. The static IR drop
-at the workload's power is 0.76% of the supply (5.3 mV, 1.44% in release 1.0), which leaves 2.24% of the
+For the four blocks of the chip this is 200.4 mW on the workload and 176.7 mW while streaming. The static IR
+drop at the workload's power is 0.75% of the supply (5.2 mV), which leaves 2.25% of the
 specification's 3% to the chip's own grid.
 
-Release 1.2 wires six spare gates and one spare flop for ``STATUS.done_seen``, the flop on the free ``clk_core``
-tree, and leaves every gate's enable as it is in functional mode. Its configuration holds it to the same 58.0 mW
-goal, and its figures stand in Rajshahi-IM2C ECO 1, Figures.
+The table by unit below compares releases 1.0 and 1.1. It was not made again for release 1.3, whose totals by kind
+stand above.
 
 Power by unit
 ~~~~~~~~~~~~~
