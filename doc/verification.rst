@@ -242,9 +242,13 @@ release          mutants           counted  caught  survived     proved equivale
 1.0              control logic     20       18      2 (94, 106)  4
 1.1              all modules       30       28      2 (7, 21)    0
 1.1              control logic     20       19      1 (94)       5
+1.3              all modules       30       29      1 (7)        0, 1 set aside (21)
+1.3              control logic     20       19      1 (94)       5
 ===============  ================  =======  ======  ===========  ==========================
 
-A run of the mutation check alone (``--only mutants``) drew the same mutants as the whole run of each release. Its
+In release 1.3 (run signoff-5) the command set mutant 21 aside by its rule, since the test enable that it inverts is
+now ``scan_en`` and it changes scan mode alone, and the bench passes with 97.8% of lines and 95.4% of branches. A run
+of the mutation check alone (``--only mutants``) drew the same mutants as the whole run of releases 1.0 and 1.1. Its
 own proofs take the whole block and give up on every survivor. Taken unit by unit, 106 is proved equivalent, and 94
 and 7 rest on simulation alone (Known weaknesses). Survivor 21 of release 1.1 inverts the test enable at the cell of
 one clock gate (``u_array.g_unit[2].u_cmac.u_stage_1_gate``), which then passes every edge. Its registers load the

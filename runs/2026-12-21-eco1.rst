@@ -79,7 +79,7 @@ lists no planted fault. The release run repeats the whole sign-off with ``--rele
 figure                                      release 1.1         ECO 1
 ==========================================  ==================  ==================
 setup slack, ``func``, SS                   +16.7 ps            +16.7 ps
-hold slack, worst (FF)                      +6.9 ps             +6.9 ps
+hold slack, worst (FF)                      +6.9 ps             +6.8 ps
 power, workload at TT                       50.00 mW            49.98 mW
 power, streaming only at TT                 44.32 mW            44.32 mW
 ``clk_core`` skew, SS / FF                  30.6 / 21.0 ps      30.6 / 21.0 ps

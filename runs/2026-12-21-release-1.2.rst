@@ -24,7 +24,7 @@ All 44 steps passed, and the clone's work tree was unchanged afterwards, so the 
 tables and change list equal the committed ones. The GDS of release 1.1 came out with its checksum (``cd64a1d0...``),
 and the four views of release 1.2 with the checksums that doc/release.rst gives, the same as in run ``signoff-4``.
 
-The figures equal those of ``signoff-4``: setup +16.7 ps at SS, hold +6.9 ps at FF, 49.98 mW on the workload and
+The figures equal those of ``signoff-4``: setup +16.7 ps at SS, hold +6.8 ps at FF, 49.98 mW on the workload and
 44.32 mW on the streaming-only window, 0 cells added, removed, moved or resized and 28 nets rerouted.
 
 ``make ci`` ran on a clean clone of the release commit with an empty home folder (``.ci/run``) and passed in 7 min
