@@ -24,3 +24,10 @@ eco-equiv-a,2026-12-21,final,-,-,-,-,-,-,-,-,-,ECO routed netlist against the ch
 eco-equiv-b,2026-12-21,final,-,-,-,-,-,-,-,-,-,the same with the change in all 25 stages of the guide: 794 of 794 proved,2026-12-21-eco1.rst
 signoff-4,2026-12-21,signoff,0.017,0.0,0.007,0,0,79746,11691.0,58.7,5.1,make signoff --record at cbd385b from an empty build folder: SIGNOFF PASS of release 1.1 and of ECO 1 and every own step; 0 cells changed and 28 nets rerouted,2026-12-21-eco1.rst
 release-1.2,2026-12-21,signoff,0.017,0.0,0.007,0,0,79746,11691.0,58.7,5.1,make signoff --release from a fresh clone of fa831ab (v1.2): PASS of both configurations with nothing pending,2026-12-21-release-1.2.rst
+tree-trial-chains,2026-12-21,signoff,0.039,-,0.013,-,-,-,-,-,-,chains by clock branch and a tree for balance alone with a 15 ps limit: skew 20.6 ps at SS and 1870 hold buffers; slack electrical and power checks only,2026-12-21-tree-chains-hold.rst
+tree-trial-grt-hold,2026-12-21,signoff,-,-,-,-,-,-,-,-,-,hold repair on the global routes alone: 1943 hold buffers; dropped,2026-12-21-tree-chains-hold.rst
+tree-trial-delay-cells,2026-12-21,signoff,0.035,-,0.013,-,-,-,-,-,-,delay cells free for hold repair: 1364 hold buffers and none mixed,2026-12-21-tree-chains-hold.rst
+tree-trial-route-margin,2026-12-21,signoff,0.049,-,0.013,-,0,-,-,-,4.3,setup repair on the global routes aiming at 40 ps: 1374 hold buffers and 50.17 mW,2026-12-21-tree-chains-hold.rst
+signoff-5a,2026-12-21,signoff,0.052,0.0,0.013,0,0,77777,11491.3,58.0,5.0,make signoff --record at 5966079: crossings failed on the reset bypass in shift and the own port buffer and hold checks failed,2026-12-21-tree-chains-hold.rst
+port-net-hold-trial,2026-12-21,final,0.029,0.0,0.014,-,-,79118,11611.3,58.4,4.7,port nets held from the floorplan on: the setup repair on the global routes stalled; dropped,2026-12-21-tree-chains-hold.rst
+signoff-5,2026-12-21,signoff,0.053,0.0,0.013,0,0,77779,11491.4,58.0,5.0,make signoff --record at 8c5673f from an empty build folder: SIGNOFF PASS and every own step; 1000 hold buffers,2026-12-21-tree-chains-hold.rst

@@ -2,21 +2,21 @@ name,figure,value
 im2c,bench_rx_latency_cycles,5
 im2c,bench_tx_latency_cycles,21
 im2c,bench_update_cycles,87500
-im2c,cell_area_um2,11691
+im2c,cell_area_um2,11491.4
 im2c,core_area_um2,29693.7
 im2c,die_area_um2,31120.1
-im2c,excepted_endpoints,1218
-im2c,exceptions,12
-im2c,hold_slack_ns,0.006919
+im2c,excepted_endpoints,44418
+im2c,exceptions,11
+im2c,hold_slack_ns,0.013357
 im2c,max_delays_ns,13
 im2c,period_ns,1
-im2c,power_mw,50.0006
+im2c,power_mw,50.0881
 im2c,rx_latency_spread,0
-im2c,setup_slack_ns,0.016721
-im2c,synth_cells,65648
-im2c,timed_endpoints,44463
+im2c,setup_slack_ns,0.052976
+im2c,synth_cells,65577
+im2c,timed_endpoints,55267
 im2c,tx_latency_spread,0
-im2c,wire_length_um,487362
+im2c,wire_length_um,510600
 im2c-eco1,bench_rx_latency_cycles,5
 im2c-eco1,bench_tx_latency_cycles,21
 im2c-eco1,bench_update_cycles,87500
