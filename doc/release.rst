@@ -3,11 +3,202 @@ Rajshahi-IM2C releases
 
 Each release is a commit of the repository, and everything in it is built from that commit by ``make signoff``: the
 RTL and its testbench, the constraints of both modes, the layout flow, the hand-off views (the GDS, the LEF
-abstract, Liberty models at SS and FF, the routed netlist, its SPEF and the written SDC of each mode, built into
-``build/flow/views``), the documents, the sign-off configuration and the run records. No view is committed. A rebuild
-at 8 threads gives the same bytes, so the checksums identify the views of a release. From release 1.2,
-``make signoff`` builds the layout of release 1.1 and then ECO 1 on it, and the views of release 1.2 are built into
-``build/flow/eco1/views``.
+abstract, Liberty models of both modes at SS and FF, the routed netlist, its SPEF and the written SDC of each mode,
+built into ``build/flow/views``), the documents, the sign-off configuration and the run records. No view is
+committed. A rebuild at 8 threads gives the same bytes, so the checksums identify the views of a release. An earlier
+release is built from its tag (``git checkout v1.2``, then ``make signoff``). Release 1.2's ``make signoff`` builds
+the layout of release 1.1 and then ECO 1 on it, into ``build/flow/eco1/views``.
+
+Each release was signed off against the bench that the lock held at its time. Releases 1.0 and 1.1 used the bench of
+release 1.1, which equals that of release 1.0. Release 1.2 used that bench with ECO 1's bench patch applied, and
+release 1.3 uses the same bench, which is now ``tb/im2c_tb.sv``.
+
+Release 1.3
+-----------
+
+Release 1.3 is the commit tagged ``v1.3``. It is a new layout on new base layers of the RTL of
+release 1.2, with the outline, the pins and the abstract of release 1.0, so every mask changes.
+
+What changed
+~~~~~~~~~~~~
+
+* ECO 1 stands in the RTL, the bench and the register file's unit bench. ``STATUS.done_seen`` is a register of the
+  register file on scan chain 5, and every clock gate takes ``scan_en`` as its test enable. ECO 1's patches, make
+  targets and configuration are gone, and ``eco/`` keeps the parts that a later change in metal alone would reuse.
+* The ``clk_core`` tree is built for balance across the 42 clock gates (Rajshahi-IM2C specification, Clock tree,
+  scan order and hold). Skew at SS fell from 30.6 ps to 20.5 ps, and the worst tree offset on the 100 worst setup
+  paths from 51.0 ps to 39.3 ps (Clock gate branches of clk_core).
+* The scan chains keep each clock branch's flops together and change branch 35 times in all, against 3,416 in
+  release 1.2 (Rajshahi-IM2C scan and reset checks, Chains).
+* Hold repair may use the kit's delay cells, and after the last repair a buffer that serves a scan input and a
+  functional pin is split in two and hold buffers move behind the port buffers. The layout holds 1,000 hold buffers
+  against 3,867, none on the D pin of the 100 worst setup endpoints (Hold buffers). The route stage's margin rests on
+  its measured drift to sign-off (Hold slack on the global routes and at sign-off).
+* ``scan_en`` is timed in shift mode against each clock, and the scan document gives the capture protocol and the
+  settling time.
+* Liberty views of shift mode stand beside the functional ones, every view's clock-to-output and clock tree arcs
+  carry the sign-off's derates, and ``make check-views`` compares both modes with flat timing.
+* The spare stage reserves 708 spare cells again, about 1% of the logic cells.
+* The register file's unit bench drives ``UPDATES`` to saturation and ``hresetn`` into every cycle of a write, whose
+  outcome the interface now states.
+* ``make signoff`` also runs the settling check of ``scan_en``, the hold buffer check with its limit of 1,500 and its
+  rule on scan padding, and the self-tests of the branch and hold tables, and the sign-off configuration holds setup
+  at SS to a goal of +40 ps.
+
+Figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``signoff-5`` is the recorded sign-off of release 1.3, and the own steps of ``make signoff`` ran on its build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - target
+     - limit
+     - release 1.3
+     - release 1.2
+   * - power, workload at TT
+     - <= 58.0 mW, release target 50.5 mW
+     - 50.09 mW
+     - 49.98 mW
+   * - power, streaming only at TT
+     - none
+     - 44.17 mW
+     - 44.32 mW
+   * - setup slack, ``func``, SS, 5% OCV
+     - >= 0, goal +40 ps
+     - +53.0 ps
+     - +16.7 ps
+   * - hold slack, every mode and corner
+     - >= 0, goal +10 ps
+     - +13.4 ps (FF)
+     - +6.8 ps (FF)
+   * - ``clk_core`` skew, every sink, SS / FF
+     - <= 80 ps, goal 25 ps at SS
+     - 20.5 / 15.4 ps
+     - 30.6 / 21.0 ps
+   * - ``clk_core`` insertion, SS / FF
+     - <= 350 ps
+     - 278.0 / 163.8 ps
+     - 264.5 / 154.7 ps
+   * - ``rx_fclk`` insertion to the capture flops, SS / FF
+     - <= 350 ps
+     - 90.4 / 48.0 ps
+     - 108.1 / 55.0 ps
+   * - lane pin-to-flop delay from the group mean, SS / FF
+     - <= 40 ps
+     - 3.1 / 1.7 ps
+     - 2.8 / 1.6 ps
+   * - lane setup and hold slack, worst lane, SS
+     - >= 0
+     - 98.0 and 106.2 ps
+     - 114.8 and 89.2 ps
+   * - lane setup and hold slack, worst lane, FF
+     - >= 0
+     - 104.0 and 146.9 ps
+     - 108.9 and 140.2 ps
+   * - hold buffers
+     - goal <= 1,500
+     - 1,000
+     - 3,867
+   * - RX FIFO output to east port latency, spread
+     - <= 8 cycles, 0
+     - 5, 0
+     - 5, 0
+   * - TX port to subtractor latency, spread
+     - <= 22 cycles, 0
+     - 21, 0
+     - 21, 0
+   * - tap update time
+     - <= 110,000 cycles
+     - 87,500
+     - 87,500
+   * - SLVT share
+     - <= 32%
+     - 5.0%
+     - 5.1%
+   * - static IR drop per rail
+     - <= 3%
+     - 0.75%
+     - 0.76%
+   * - die area, frozen outline
+     - <= 31,120.2 um2
+     - 31,120.1 um2
+     - 31,120.1 um2
+   * - outline and pin shapes of release 1.0
+     - unchanged
+     - unchanged
+     - unchanged
+   * - DRC and router violations
+     - 0
+     - 0
+     - 0
+   * - routed netlist against the RTL
+     - every point proved
+     - 794 of 794
+     - 794 of 794
+   * - coverage, lines and branches
+     - >= 90%
+     - 97.8 / 95.4%
+     - 97.8% and 95.4%
+   * - mutants caught, all and control
+     - 26/30 and 14/20
+     - 29 of 30, 19 of 20
+     - 29/30 and 19/20
+   * - planted faults of the design review
+     - all caught
+     - 15 of 15
+     - 15 of 15, in the configuration of release 1.1
+   * - scan shift, ten chains
+     - no mismatch
+     - 0 mismatches
+     - 0 mismatches
+   * - ``scan_en`` settling time before a capture edge, SS
+     - within the shift budget
+     - 1,374.5 ps
+     - not timed
+   * - clock gates that follow their enable in capture
+     - 42 of 42
+     - 42 of 42
+     - 42 of 42
+   * - control outputs after each reset
+     - none unknown
+     - none, ``STATUS`` included
+     - none, ``STATUS`` included
+
+The power, the IR drop and every path through a macro rest on the fakeram's typical-only view and are estimates.
+
+Views
+~~~~~
+
+The checksums were read off the build of run ``signoff-5`` (commit ``8c5673f``), whose layout inputs the release
+commit leaves unchanged. The LEF abstract is byte for byte that of releases 1.0, 1.1 and 1.2. The release run is
+``make signoff`` with ``--release`` from a fresh clone of the release commit (run record Release 1.3).
+
+=====================  ====================================================================
+file                   SHA-256
+=====================  ====================================================================
+``im2c.gds``           ``3426e0b9818384d036e16bb3d3998aecdfa30d94f66b8fe37bb9d63844b5ce5a``
+``im2c.lef``           ``04b5babdaed7205fb0b8659a69ca2bbbd746fd26dfceb9906327cf6cda5a9476``
+``im2c_ss.lib``        ``f5ee76c13f9d128c6c4ccc302e5aa8c4351c0dd7fe9e5267bace129d00d2d8b7``
+``im2c_ff.lib``        ``67b8c88aa33830dc6cdec8d7968fefd236eebd53ac04f67cc1ac86c9d9a6aaf6``
+``im2c_shift_ss.lib``  ``849a52065b01e8af3ab7901d1395a7de7a19fcb2565f1ece2debf139fd3a6926``
+``im2c_shift_ff.lib``  ``ca260c918e14ae0c71cbfd5dc91941ed148859926a7572a23c808c607aaf26f3``
+=====================  ====================================================================
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The 5% derate on the clock path that launch and capture do not share costs the worst paths up to 39.3 ps of tree
+  offset (Rajshahi-IM2C design review, Release 1.3: clock tree, chains and hold, T1).
+* The route stage's hold margin keeps about 3 ps in reserve on the endpoints that the repair lifted to it, and an
+  endpoint with the worst drift seen would fall under 10 ps if the repair left it exactly at the margin (Hold slack on
+  the global routes and at sign-off). The sign-off of each build holds the target.
+* A gate opened wider than its enable shows only as power (Rajshahi-IM2C design review, Release 1.1: clock gating,
+  G3), and the surviving mutants, the bench gaps, the missing LVS deck, the DRC windows and the fakeram's
+  typical-only view of the releases below still hold.
+* The power table by unit was not made again (Rajshahi-IM2C power and clock gating, Results).
 
 Release 1.2
 -----------
