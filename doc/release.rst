@@ -16,7 +16,7 @@ release 1.3 uses the same bench, which is now ``tb/im2c_tb.sv``.
 Release 1.3
 -----------
 
-Release 1.3 is the commit tagged ``v1.3``. It is a new layout on new base layers of the RTL of
+Release 1.3 is commit ``f7754ff``, tagged ``v1.3``. It is a new layout on new base layers of the RTL of
 release 1.2, with the outline, the pins and the abstract of release 1.0, so every mask changes.
 
 What changed
@@ -173,8 +173,9 @@ Views
 ~~~~~
 
 The checksums were read off the build of run ``signoff-5`` (commit ``8c5673f``), whose layout inputs the release
-commit leaves unchanged. The LEF abstract is byte for byte that of releases 1.0, 1.1 and 1.2. The release run is
-``make signoff`` with ``--release`` from a fresh clone of the release commit (run record Release 1.3).
+commit leaves unchanged. The LEF abstract is byte for byte that of releases 1.0, 1.1 and 1.2. The release run,
+``make signoff`` with ``--release`` from a fresh clone of commit ``f7754ff`` (tag ``v1.3``), gave the same six
+checksums and **SIGNOFF PASS** with nothing pending (run record Release 1.3).
 
 =====================  ====================================================================
 file                   SHA-256

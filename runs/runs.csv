@@ -31,3 +31,4 @@ tree-trial-route-margin,2026-12-21,signoff,0.049,-,0.013,-,0,-,-,-,4.3,setup rep
 signoff-5a,2026-12-21,signoff,0.052,0.0,0.013,0,0,77777,11491.3,58.0,5.0,make signoff --record at 5966079: crossings failed on the reset bypass in shift and the own port buffer and hold checks failed,2026-12-21-tree-chains-hold.rst
 port-net-hold-trial,2026-12-21,final,0.029,0.0,0.014,-,-,79118,11611.3,58.4,4.7,port nets held from the floorplan on: the setup repair on the global routes stalled; dropped,2026-12-21-tree-chains-hold.rst
 signoff-5,2026-12-21,signoff,0.053,0.0,0.013,0,0,77779,11491.4,58.0,5.0,make signoff --record at 8c5673f from an empty build folder: SIGNOFF PASS and every own step; 1000 hold buffers,2026-12-21-tree-chains-hold.rst
+release-1.3,2026-12-21,signoff,0.053,0.0,0.013,0,0,77779,11491.4,58.0,5.0,make signoff --release from a fresh clone of f7754ff (v1.3): SIGNOFF PASS with nothing pending and every own step,2026-12-21-release-1.3.rst

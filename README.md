@@ -9,19 +9,18 @@ block is one flat level, `im2c`, in ASAP7 at 1.0 GHz, with about 66,000 synthesi
 
 ## Status
 
-Release 1.3 is the commit tagged `v1.3`. Its recorded run `signoff-5` (commit `8c5673f`) gave **SIGNOFF PASS** with
-nothing pending, and every own step passed (run record [Clock tree, scan chains and hold
-repair](runs/2026-12-21-tree-chains-hold.rst)). Its release run, `make signoff` with `--release` from an empty build
-folder at the release commit, is recorded in runs/ once made. Release 1.3 is a new layout of the RTL of release 1.2
-on new base layers, with the outline, the pins and the abstract of release 1.0. ECO 1 now stands in the RTL:
-`STATUS.done_seen` is a register of the register file on scan chain 5, and every clock gate takes `scan_en` as its
-test enable. The clock tree is built for balance across the 42 clock gates, the scan chains keep the flops of each
-clock branch together, and hold repair may use the kit's delay cells, so the setup slack at SS rose from +16.7 ps to
-+53.0 ps and the hold buffers fell from 3,867 to 1,000 ([Rajshahi-IM2C specification](doc/specification.rst), Clock
-tree, scan order and hold). `scan_en` is now timed in shift mode, and the hand-off views cover both modes.
-[Rajshahi-IM2C releases](doc/release.rst) gives the contents, figures, weaknesses and view checksums of every
-release. The figures below come from run `signoff-5`, except those of the earlier releases. Figures that rest on the
-fakeram's typical-only view (SRAM paths, power and IR drop) are estimates.
+Release 1.3 is commit `f7754ff` (tag `v1.3`). Its recorded run `signoff-5` (commit `8c5673f`) and its release run
+`release-1.3` gave **SIGNOFF PASS** with nothing pending, and every own step passed (run records [Clock tree, scan
+chains and hold repair](runs/2026-12-21-tree-chains-hold.rst) and [Release 1.3](runs/2026-12-21-release-1.3.rst)).
+Release 1.3 is a new layout of the RTL of release 1.2 on new base layers, with the outline, the pins and the abstract
+of release 1.0. ECO 1 now stands in the RTL: `STATUS.done_seen` is a register of the register file on scan chain 5,
+and every clock gate takes `scan_en` as its test enable. The clock tree is built for balance across the 42 clock
+gates, the scan chains keep the flops of each clock branch together, and hold repair may use the kit's delay cells,
+so the setup slack at SS rose from +16.7 ps to +53.0 ps and the hold buffers fell from 3,867 to 1,000 ([Rajshahi-IM2C
+specification](doc/specification.rst), Clock tree, scan order and hold). `scan_en` is now timed in shift mode, and
+the hand-off views cover both modes. [Rajshahi-IM2C releases](doc/release.rst) gives the contents, figures,
+weaknesses and view checksums of every release. The figures below come from run `signoff-5`, except those of the
+earlier releases. Figures that rest on the fakeram's typical-only view (SRAM paths, power and IR drop) are estimates.
 
 | target | limit | release 1.3 | release 1.2 | release 1.0 | from |
 | --- | --- | --- | --- | --- | --- |
