@@ -3,9 +3,42 @@
 include tools/tools.mk
 
 DESIGN_TOP := im2c
-BUILD ?= build/flow
 THREADS ?= 8
 PYTHON ?= python3
+
+# variants
+# The compact derivative is the same design in a smaller outline. Its layout is
+# built in a folder of its own from the block's synthesized netlist, with its own
+# settings file, sign-off configuration, view names and pin reference.
+VARIANT ?= base
+ifeq ($(VARIANT),base)
+BUILD ?= build/flow
+SYNTH_BUILD ?= $(BUILD)
+VARIANT_SETTINGS :=
+SIGNOFF_CONFIG := signoff/im2c.toml
+LIMITS := signoff/im2c.limits.toml
+STREAMING_CONFIG := signoff/im2c-streaming.toml
+VIEW_PREFIX := $(DESIGN_TOP)
+DOC_VARIANT :=
+PIN_SHAPES_REFERENCE := tests/cases/pin_shapes_1_0.tsv
+else ifeq ($(VARIANT),compact)
+BUILD ?= build/compact
+SYNTH_BUILD ?= build/flow
+VARIANT_SETTINGS := flow/settings_compact.tcl
+SIGNOFF_CONFIG := signoff/im2c-compact.toml
+LIMITS := signoff/im2c-compact.limits.toml
+STREAMING_CONFIG := signoff/im2c-compact-streaming.toml
+VIEW_PREFIX := $(DESIGN_TOP)_compact
+DOC_VARIANT := _compact
+PIN_SHAPES_REFERENCE := tests/cases/pin_shapes_compact.tsv
+else
+$(error VARIANT is base or compact, not $(VARIANT))
+endif
+FLOW_VARIANT := $(VARIANT)
+# the floorplan check judges the variant's own frozen plan
+FLOORPLAN_SETTINGS := flow/settings.tcl $(VARIANT_SETTINGS) --variant $(VARIANT)
+FLOORPLAN_MUTATIONS := tests/cases/floorplan_bad/mutations$(DOC_VARIANT).json
+SIGNOFF_VARS := -D build=$(BUILD)$(if $(filter compact,$(VARIANT)), -D synth_build=$(SYNTH_BUILD))
 
 # design sources and constraints, in the order of the design description
 RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -43,7 +76,7 @@ FF_LIBS := $(foreach vt,$(VT_LIST),$(call ff_libs,$(VT_NAME_$(vt)))) $(MACRO_LIB
 # the scan swap and from the wrappers.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG*
 
-export DESIGN_TOP THREADS RTL_FILES SDC_FUNC SDC_SHIFT SIGNOFF_SDC_DIR PLATFORM_DIR TECH_LEF MACRO_LEF CELL_LEFS SYNTH_DONT_USE
+export FLOW_VARIANT DESIGN_TOP THREADS RTL_FILES SDC_FUNC SDC_SHIFT SIGNOFF_SDC_DIR PLATFORM_DIR TECH_LEF MACRO_LEF CELL_LEFS SYNTH_DONT_USE
 export SYNTH_LIBS := $(SS_LIBS)
 export FAST_LIBS := $(FF_LIBS)
 export FLOW_BUILD := $(BUILD)
@@ -56,29 +89,31 @@ export FLOW_BUILD := $(BUILD)
 # the make variables that it reads, and nothing else of the Makefile, so a change to
 # a later stage or to the documents leaves the earlier databases valid.
 # stamp: files, variables
+# The new stamp is written under a name of its own process, since the block and the
+# derivative check the shared synthesis stamp side by side.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); $(foreach name,$(2),printf '%s=%s\n' '$(name)' '$($(name))';) } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(1); $(foreach name,$(2),printf '%s=%s\n' '$(name)' '$($(name))';) } > $@.new.$$$$ && \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 .PHONY: all synth floorplan place cts grt route final picture views measure equiv equiv-final ci-flow ci clean FORCE
 .PHONY: scan-shift reset-check dft-selftest dft invariants final-checks signoff-run signoff lane-table worst-paths
 all: place
 
-SYNTH_DIR := $(BUILD)/synth
+SYNTH_DIR := $(SYNTH_BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 SYNTH_VARS := SYNTHESIZE DESIGN_TOP THREADS SYNTH_LIBS SYNTH_DONT_USE SIGNOFF_SDC_DIR
 # Every layout stage reads the settings, the functional constraints, the libraries
 # and the kit's files.
-FLOW_COMMON := flow/settings.tcl $(SDC_FUNC)
-FLOW_VARS := RUN_STAGE DESIGN_TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEFS SYNTH_LIBS FAST_LIBS SYNTH_DONT_USE SIGNOFF_SDC_DIR
+FLOW_COMMON := flow/settings.tcl $(VARIANT_SETTINGS) $(SDC_FUNC)
+FLOW_VARS := RUN_STAGE FLOW_VARIANT DESIGN_TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEFS SYNTH_LIBS FAST_LIBS SYNTH_DONT_USE SIGNOFF_SDC_DIR
 
 # synthesis
-$(BUILD)/stamps/synth: FORCE
+$(SYNTH_BUILD)/stamps/synth: FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl,$(SYNTH_VARS))
 
-$(SYNTH_NETLIST): $(BUILD)/stamps/synth
+$(SYNTH_NETLIST): $(SYNTH_BUILD)/stamps/synth
 	@mkdir -p $(SYNTH_DIR)/stages
 	SYNTH_DIR=$(SYNTH_DIR) $(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	@$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log
@@ -182,30 +217,30 @@ $(BUILD)/6_final_routed.png: $(BUILD)/6_final.odb flow/picture.tcl
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/logs/6_picture_routed.log 2>&1 \
 	  || (tail -20 $(BUILD)/logs/6_picture_routed.log; exit 1)
 
-doc/layout.png: $(BUILD)/6_final.png
+doc/layout$(DOC_VARIANT).png: $(BUILD)/6_final.png
 	cp $< $@
 
-doc/layout_routed.png: $(BUILD)/6_final_routed.png
+doc/layout_routed$(DOC_VARIANT).png: $(BUILD)/6_final_routed.png
 	cp $< $@
 
-picture: doc/layout_routed.png
+picture: doc/layout_routed$(DOC_VARIANT).png
 
 # hand-off views
 VIEWS := $(BUILD)/views
-$(VIEWS)/$(DESIGN_TOP)_ss.lib $(VIEWS)/$(DESIGN_TOP)_ff.lib: $(VIEWS)/$(DESIGN_TOP)_%.lib: $(BUILD)/6_final.odb $(SDC_FUNC) flow/views.tcl
+$(VIEWS)/$(VIEW_PREFIX)_ss.lib $(VIEWS)/$(VIEW_PREFIX)_ff.lib: $(VIEWS)/$(VIEW_PREFIX)_%.lib: $(BUILD)/6_final.odb $(SDC_FUNC) flow/views.tcl
 	@mkdir -p $(VIEWS) $(BUILD)/logs
 	VIEW_MODE=func VIEW_CORNER=$* $(RUN_STAGE) flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
-$(VIEWS)/$(DESIGN_TOP).lef: $(VIEWS)/$(DESIGN_TOP)_ss.lib
-$(VIEWS)/$(DESIGN_TOP)_shift_ss.lib $(VIEWS)/$(DESIGN_TOP)_shift_ff.lib: $(VIEWS)/$(DESIGN_TOP)_shift_%.lib: $(BUILD)/6_final.odb $(SDC_SHIFT) flow/views.tcl
+$(VIEWS)/$(VIEW_PREFIX).lef: $(VIEWS)/$(VIEW_PREFIX)_ss.lib
+$(VIEWS)/$(VIEW_PREFIX)_shift_ss.lib $(VIEWS)/$(VIEW_PREFIX)_shift_ff.lib: $(VIEWS)/$(VIEW_PREFIX)_shift_%.lib: $(BUILD)/6_final.odb $(SDC_SHIFT) flow/views.tcl
 	@mkdir -p $(VIEWS) $(BUILD)/logs
 	VIEW_MODE=shift VIEW_CORNER=$* $(RUN_STAGE) flow/views.tcl > $(BUILD)/logs/views_shift_$*.log 2>&1 || (tail -20 $(BUILD)/logs/views_shift_$*.log; exit 1)
-$(VIEWS)/$(DESIGN_TOP)_func.sdc: $(SDC_FUNC)
-$(VIEWS)/$(DESIGN_TOP)_shift.sdc: $(SDC_SHIFT)
-$(VIEWS)/$(DESIGN_TOP)_func.sdc $(VIEWS)/$(DESIGN_TOP)_shift.sdc: $(VIEWS)/$(DESIGN_TOP)_%.sdc: $(BUILD)/6_final.odb flow/constraints_out.tcl
+$(VIEWS)/$(VIEW_PREFIX)_func.sdc: $(SDC_FUNC)
+$(VIEWS)/$(VIEW_PREFIX)_shift.sdc: $(SDC_SHIFT)
+$(VIEWS)/$(VIEW_PREFIX)_func.sdc $(VIEWS)/$(VIEW_PREFIX)_shift.sdc: $(VIEWS)/$(VIEW_PREFIX)_%.sdc: $(BUILD)/6_final.odb flow/constraints_out.tcl
 	@mkdir -p $(VIEWS) $(BUILD)/logs
 	VIEW_SDC=$(filter %.sdc,$^) VIEW_OUT=$@ $(RUN_STAGE) flow/constraints_out.tcl > $(BUILD)/logs/views_$*.log 2>&1 \
 	  || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
-$(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP).spef $(VIEWS)/$(DESIGN_TOP).gds: $(VIEWS)/$(DESIGN_TOP).%: $(BUILD)/6_final.%
+$(VIEWS)/$(VIEW_PREFIX).v $(VIEWS)/$(VIEW_PREFIX).spef $(VIEWS)/$(VIEW_PREFIX).gds: $(VIEWS)/$(VIEW_PREFIX).%: $(BUILD)/6_final.%
 	@mkdir -p $(VIEWS) $(BUILD)/logs
 	cp $< $@
 
@@ -216,8 +251,8 @@ $(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP).spef $(VIEWS)/$(DESIGN_TOP).gds:
 # copy of the models whose checks at tx0_i[0] lie 60 ps later, the same at
 # scan_in[0] in the shift models, and a copy of the abstract that lost the pin haddr[0].
 VIEWS_CHECK ?= $(BUILD)/views_check
-VIEW_TABLE ?= doc/view_timing.rst
-CHECK_VIEWS = $(PYTHON) scripts/check_views.py --views $(VIEWS) --layout $(BUILD) --timer "$(RUN_STAGE)"
+VIEW_TABLE ?= doc/view_timing$(DOC_VARIANT).rst
+CHECK_VIEWS = $(PYTHON) scripts/check_views.py --views $(VIEWS) --layout $(BUILD) --timer "$(RUN_STAGE)" --prefix $(VIEW_PREFIX)
 .PHONY: check-views views-selftest
 
 check-views: views
@@ -237,28 +272,27 @@ views-selftest: views
 
 # pin table of the integration notes, from the LEF abstract
 .PHONY: pin-table
-pin-table: $(VIEWS)/$(DESIGN_TOP).lef scripts/pin_table.py
-	$(PYTHON) scripts/pin_table.py $(VIEWS)/$(DESIGN_TOP).lef --macro $(DESIGN_TOP) > doc/pins.rst.new \
-	  || (rm -f doc/pins.rst.new; exit 1)
-	mv doc/pins.rst.new doc/pins.rst
+pin-table: $(VIEWS)/$(VIEW_PREFIX).lef scripts/pin_table.py
+	$(PYTHON) scripts/pin_table.py $(VIEWS)/$(VIEW_PREFIX).lef --macro $(DESIGN_TOP) > doc/pins$(DOC_VARIANT).rst.new \
+	  || (rm -f doc/pins$(DOC_VARIANT).rst.new; exit 1)
+	mv doc/pins$(DOC_VARIANT).rst.new doc/pins$(DOC_VARIANT).rst
 
 # The outline and every pin shape of the abstract must stay exactly those of release
 # 1.0. pin-shapes-selftest passes only when the check fails on a copy of the abstract
 # with haddr[0] moved 0.1 um along the north edge, and on a copy without haddr[0].
-PIN_SHAPES_REFERENCE := tests/cases/pin_shapes_1_0.tsv
 PIN_SHAPES_CHECK := $(BUILD)/pin_shapes
 PIN_SHAPES = $(PYTHON) scripts/pin_shapes.py --macro $(DESIGN_TOP)
 .PHONY: pin-shapes pin-shapes-selftest
 
-pin-shapes: $(VIEWS)/$(DESIGN_TOP).lef scripts/pin_shapes.py
-	$(PIN_SHAPES) $(VIEWS)/$(DESIGN_TOP).lef --reference $(PIN_SHAPES_REFERENCE)
+pin-shapes: $(VIEWS)/$(VIEW_PREFIX).lef scripts/pin_shapes.py
+	$(PIN_SHAPES) $(VIEWS)/$(VIEW_PREFIX).lef --reference $(PIN_SHAPES_REFERENCE)
 
-pin-shapes-selftest: $(VIEWS)/$(DESIGN_TOP).lef scripts/pin_shapes.py
+pin-shapes-selftest: $(VIEWS)/$(VIEW_PREFIX).lef scripts/pin_shapes.py
 	rm -rf $(PIN_SHAPES_CHECK) && mkdir -p $(PIN_SHAPES_CHECK)
-	$(PIN_SHAPES) $(VIEWS)/$(DESIGN_TOP).lef --copy $(PIN_SHAPES_CHECK)/moved_pin.lef --shift-pin 'haddr[0]:0.1'
+	$(PIN_SHAPES) $(VIEWS)/$(VIEW_PREFIX).lef --copy $(PIN_SHAPES_CHECK)/moved_pin.lef --shift-pin 'haddr[0]:0.1'
 	! $(PIN_SHAPES) $(PIN_SHAPES_CHECK)/moved_pin.lef --reference $(PIN_SHAPES_REFERENCE) > $(PIN_SHAPES_CHECK)/moved_pin.txt
 	grep -q '^FAIL pin haddr\[0\]: input signal M5 .* of the LEF is not in the reference' $(PIN_SHAPES_CHECK)/moved_pin.txt
-	$(PIN_SHAPES) $(VIEWS)/$(DESIGN_TOP).lef --copy $(PIN_SHAPES_CHECK)/lost_pin.lef --drop-pin 'haddr[0]'
+	$(PIN_SHAPES) $(VIEWS)/$(VIEW_PREFIX).lef --copy $(PIN_SHAPES_CHECK)/lost_pin.lef --drop-pin 'haddr[0]'
 	! $(PIN_SHAPES) $(PIN_SHAPES_CHECK)/lost_pin.lef --reference $(PIN_SHAPES_REFERENCE) > $(PIN_SHAPES_CHECK)/lost_pin.txt
 	grep -q '^FAIL pin haddr\[0\]: in the reference, not in the LEF' $(PIN_SHAPES_CHECK)/lost_pin.txt
 
@@ -292,8 +326,8 @@ cts: $(BUILD)/4_1_cts.odb
 grt: $(BUILD)/5_2_shift_hold.odb
 route: $(BUILD)/5_4_fill.odb
 final: $(BUILD)/6_final.gds $(BUILD)/6_final.png
-picture: doc/layout.png
-views: $(foreach view,_ss.lib _ff.lib _shift_ss.lib _shift_ff.lib .lef _func.sdc _shift.sdc .v .spef .gds,$(VIEWS)/$(DESIGN_TOP)$(view))
+picture: doc/layout$(DOC_VARIANT).png
+views: $(foreach view,_ss.lib _ff.lib _shift_ss.lib _shift_ff.lib .lef _func.sdc _shift.sdc .v .spef .gds,$(VIEWS)/$(VIEW_PREFIX)$(view))
 measure: $(MEASURE)/sinks_ss.tsv $(MEASURE)/sinks_ff.tsv
 	$(PYTHON) scripts/clock_lanes.py $(MEASURE)
 
@@ -305,7 +339,7 @@ lane-table: measure
 	  cat $(MEASURE)/clocks.rst; echo; \
 	  echo "Each receive lane's pin-to-flop data delay and clock arrival, with their offsets from the"; \
 	  echo "lane-group mean (limit 40 ps), and its setup and hold slack, at SS and FF:"; echo; \
-	  cat $(MEASURE)/lanes.rst; } > doc/lanes.rst
+	  cat $(MEASURE)/lanes.rst; } > doc/lanes$(DOC_VARIANT).rst
 
 # clock gate branches and hold buffers of the routed layout
 # The branch tables come from a timing session at each corner that walks the tree of
@@ -341,10 +375,10 @@ $(BRANCH_WORK)/tree_ff.tsv: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC_FUN
 	  $(BRANCH_SESSION) > $(BRANCH_WORK)/ff.log 2>&1 || (rm -f $@; tail -5 $(BRANCH_WORK)/ff.log; exit 1)
 
 branch-table: $(BRANCH_WORK)/tree_ss.tsv $(BRANCH_WORK)/tree_ff.tsv scripts/clock_branches.py
-	$(PYTHON) scripts/clock_branches.py $(BRANCH_WORK) --table doc/clock_branches.rst.new --tsv doc/clock_branches.tsv.new \
-	  || (rm -f doc/clock_branches.rst.new doc/clock_branches.tsv.new; exit 1)
-	mv doc/clock_branches.rst.new doc/clock_branches.rst
-	mv doc/clock_branches.tsv.new doc/clock_branches.tsv
+	$(PYTHON) scripts/clock_branches.py $(BRANCH_WORK) --table doc/clock_branches$(DOC_VARIANT).rst.new --tsv doc/clock_branches$(DOC_VARIANT).tsv.new \
+	  || (rm -f doc/clock_branches$(DOC_VARIANT).rst.new doc/clock_branches$(DOC_VARIANT).tsv.new; exit 1)
+	mv doc/clock_branches$(DOC_VARIANT).rst.new doc/clock_branches$(DOC_VARIANT).rst
+	mv doc/clock_branches$(DOC_VARIANT).tsv.new doc/clock_branches$(DOC_VARIANT).tsv
 
 branch-table-selftest: $(BUILD)/6_final.odb $(BUILD)/6_final.spef scripts/clock_branches.tcl
 	rm -rf $(BRANCH_CHECK) && mkdir -p $(BRANCH_CHECK)/no_spef $(BRANCH_CHECK)/open_leaf
@@ -364,7 +398,7 @@ hold-check: $(BUILD)/6_final.v $(BRANCH_WORK)/paths_ss.tsv scripts/hold_buffers.
 	  || (rm -f $(HOLD_WORK)/hold_buffers.rst; exit 1)
 
 hold-table: hold-check
-	cp $(HOLD_WORK)/hold_buffers.rst doc/hold_buffers.rst
+	cp $(HOLD_WORK)/hold_buffers.rst doc/hold_buffers$(DOC_VARIANT).rst
 
 hold-table-selftest: $(BUILD)/6_final.v $(BRANCH_WORK)/paths_ss.tsv scripts/hold_buffers.py
 	rm -rf $(HOLD_CHECK) && mkdir -p $(HOLD_CHECK)
@@ -390,11 +424,11 @@ $(BRANCH_WORK)/tree_shapes.txt: $(BUILD)/6_final.def $(BRANCH_WORK)/tree_ss.tsv 
 	  $(OPENROAD) -no_init -exit scripts/clock_tree_picture.tcl > $(BRANCH_WORK)/picture_shapes.log 2>&1 \
 	  || (rm -f $@; tail -20 $(BRANCH_WORK)/picture_shapes.log; exit 1)
 
-doc/clock_tree.png: $(BRANCH_WORK)/tree_shapes.txt scripts/clock_tree_picture.py
+doc/clock_tree$(DOC_VARIANT).png: $(BRANCH_WORK)/tree_shapes.txt scripts/clock_tree_picture.py
 	$(KLAYOUT) -zz -r scripts/clock_tree_picture.py -rd shapes_file=$< -rd out_file=$@ -rd width=640 \
 	  > $(BRANCH_WORK)/picture.log 2>&1 || (tail -20 $(BRANCH_WORK)/picture.log; exit 1)
 
-tree-picture: doc/clock_tree.png
+tree-picture: doc/clock_tree$(DOC_VARIANT).png
 
 # hold margin of the route stage
 # The hold slack of every func endpoint at SS and FF, once on the global routes of the
@@ -426,16 +460,16 @@ hold_join = $(PYTHON) scripts/hold_correlation.py --table $(2) --bands 17,20,30,
   $(foreach corner,ss ff,--corner $(corner) $(1)/route_$(corner).tsv $(1)/signoff_$(corner).tsv)
 
 $(HOLD_MARGIN_WORK)/route_ss.tsv $(HOLD_MARGIN_WORK)/route_ff.tsv: $(HOLD_MARGIN_WORK)/route_%.tsv: \
-  $(HOLD_MARGIN_ROUTE_ODB) $(SDC_FUNC) flow/settings.tcl scripts/hold_correlation.tcl
+  $(HOLD_MARGIN_ROUTE_ODB) $(FLOW_COMMON) scripts/hold_correlation.tcl scripts/timing_reading.tcl
 	$(call hold_reading,$*,$(HOLD_MARGIN_ROUTE_ODB),global_routing,$@)
 
 $(HOLD_MARGIN_WORK)/signoff_ss.tsv $(HOLD_MARGIN_WORK)/signoff_ff.tsv: $(HOLD_MARGIN_WORK)/signoff_%.tsv: \
-  $(HOLD_MARGIN_FINAL_ODB) $(SDC_FUNC) flow/settings.tcl scripts/hold_correlation.tcl FORCE
+  $(HOLD_MARGIN_FINAL_ODB) $(FLOW_COMMON) scripts/hold_correlation.tcl scripts/timing_reading.tcl FORCE
 	$(call hold_reading,$*,$(HOLD_MARGIN_FINAL_ODB),$(HOLD_MARGIN_SPEF)/$(subst ss,SS,$(subst ff,FF,$*)).spef,$@)
 
 hold-margin: $(HOLD_MARGIN_READINGS) scripts/hold_correlation.py
-	$(call hold_join,$(HOLD_MARGIN_WORK),doc/hold_margin.rst.new) || (rm -f doc/hold_margin.rst.new; exit 1)
-	mv doc/hold_margin.rst.new doc/hold_margin.rst
+	$(call hold_join,$(HOLD_MARGIN_WORK),doc/hold_margin$(DOC_VARIANT).rst.new) || (rm -f doc/hold_margin$(DOC_VARIANT).rst.new; exit 1)
+	mv doc/hold_margin$(DOC_VARIANT).rst.new doc/hold_margin$(DOC_VARIANT).rst
 
 hold-margin-selftest: $(HOLD_MARGIN_READINGS) scripts/hold_correlation.py
 	rm -rf $(HOLD_MARGIN_CHECK) && mkdir -p $(HOLD_MARGIN_CHECK)/no_spef $(HOLD_MARGIN_CHECK)/open_net
@@ -470,6 +504,131 @@ hold-margin-selftest: $(HOLD_MARGIN_READINGS) scripts/hold_correlation.py
 	  $(HOLD_MARGIN_CHECK)/empty/report.txt
 	test ! -e $(HOLD_MARGIN_CHECK)/cut_line/table.rst -a ! -e $(HOLD_MARGIN_CHECK)/lost_endpoint/table.rst \
 	  -a ! -e $(HOLD_MARGIN_CHECK)/empty/table.rst
+
+# clock and hold table of the SRAM macros
+# Four timing sessions read every macro's input pins, its clock gate's enable and
+# its read paths: the last route-stage database on the global routes, loaded at
+# both corners as the repair saw it, and the routed layout on the sign-off's own
+# extraction, one corner per session. The sign-off sessions also read the clock
+# arrivals at the macro, its gate and the registers that drive its inputs. The
+# join counts the hold buffers of each macro in the routed netlist and writes
+# MACRO_TABLE. The sign-off readings are taken again on every call, because their
+# SPEF files lie under SIGNOFF_OUT. macro-table-selftest passes only when a timing
+# session stops with its message on a missing SPEF and on a SPEF without one driven
+# net, and the join on a reading with a line cut short, a reading without one macro
+# and a reading that ends before its end line.
+MACRO_ROUTE_ODB ?= $(BUILD)/5_2_shift_hold.odb
+MACRO_FINAL_ODB ?= $(BUILD)/6_final.odb
+MACRO_SPEF ?= $(SIGNOFF_OUT)/parasitics
+MACRO_WORK ?= $(BUILD)/macro_clocks
+MACRO_CHECK ?= $(MACRO_WORK)/selftest
+MACRO_TABLE ?= doc/macro_clocks$(DOC_VARIANT).rst
+MACRO_NAMES ?= u_fac u_mat u_rx_snap0 u_rx_snap1 u_tx_snap0 u_tx_snap1 u_tx_snap2 u_tx_snap3
+MACRO_READINGS := $(foreach stage,route signoff,$(foreach corner,ss ff,$(MACRO_WORK)/$(stage)_$(corner).tsv))
+.PHONY: macro-table macro-table-selftest
+
+# macro_session, macro_reading: corner, database, parasitics, reading
+macro_session = MACRO_CORNER=$(1) MACRO_ODB=$(2) MACRO_PARASITICS=$(3) MACRO_OUT=$(4) $(RUN_STAGE) scripts/macro_clocks.tcl
+define macro_reading
+	@mkdir -p $(dir $(4))
+	$(call macro_session,$(1),$(2),$(3),$(4)) > $(basename $(4)).log 2>&1 \
+	  || (rm -f $(4); tail -5 $(basename $(4)).log; exit 1)
+endef
+
+# macro_join: folder of the readings, table
+macro_join = $(PYTHON) scripts/macro_clocks.py --table $(2) --netlist $(BUILD)/6_final.v --macros "$(MACRO_NAMES)" \
+  $(foreach corner,ss ff,--corner $(corner) $(1)/route_$(corner).tsv $(1)/signoff_$(corner).tsv)
+
+$(MACRO_WORK)/route_ss.tsv $(MACRO_WORK)/route_ff.tsv: $(MACRO_WORK)/route_%.tsv: \
+  $(MACRO_ROUTE_ODB) $(FLOW_COMMON) scripts/macro_clocks.tcl scripts/timing_reading.tcl
+	$(call macro_reading,$*,$(MACRO_ROUTE_ODB),global_routing,$@)
+
+$(MACRO_WORK)/signoff_ss.tsv $(MACRO_WORK)/signoff_ff.tsv: $(MACRO_WORK)/signoff_%.tsv: \
+  $(MACRO_FINAL_ODB) $(FLOW_COMMON) scripts/macro_clocks.tcl scripts/timing_reading.tcl FORCE
+	$(call macro_reading,$*,$(MACRO_FINAL_ODB),$(MACRO_SPEF)/$(subst ss,SS,$(subst ff,FF,$*)).spef,$@)
+
+macro-table: $(MACRO_READINGS) $(BUILD)/6_final.v scripts/macro_clocks.py
+	$(call macro_join,$(MACRO_WORK),$(MACRO_TABLE).new) || (rm -f $(MACRO_TABLE).new; exit 1)
+	mv $(MACRO_TABLE).new $(MACRO_TABLE)
+
+macro-table-selftest: $(MACRO_READINGS) $(BUILD)/6_final.v scripts/macro_clocks.py
+	rm -rf $(MACRO_CHECK) && mkdir -p $(MACRO_CHECK)/no_spef $(MACRO_CHECK)/open_net
+	! $(call macro_session,ff,$(MACRO_FINAL_ODB),$(MACRO_CHECK)/no_spef/FF.spef,$(MACRO_CHECK)/no_spef/signoff_ff.tsv) \
+	  > $(MACRO_CHECK)/no_spef/signoff_ff.log 2>&1
+	grep -q "FAIL read: no parasitics at $(MACRO_CHECK)/no_spef/FF.spef$$" $(MACRO_CHECK)/no_spef/signoff_ff.log
+	awk '$$1 == "*D_NET" && !done { skip = 1; done = 1 } !skip { print } skip && $$1 == "*END" { skip = 0 }' \
+	  $(MACRO_SPEF)/FF.spef > $(MACRO_CHECK)/open_net/FF.spef
+	! $(call macro_session,ff,$(MACRO_FINAL_ODB),$(MACRO_CHECK)/open_net/FF.spef,$(MACRO_CHECK)/open_net/signoff_ff.tsv) \
+	  > $(MACRO_CHECK)/open_net/signoff_ff.log 2>&1
+	rm $(MACRO_CHECK)/open_net/FF.spef
+	grep -q "FAIL read: the parasitics miss 1 driven nets, the first driven by " $(MACRO_CHECK)/open_net/signoff_ff.log
+	for case in cut_line lost_macro cut_short; do mkdir -p $(MACRO_CHECK)/$$case && \
+	  cp $(MACRO_READINGS) $(MACRO_CHECK)/$$case/ || exit 1; done
+	awk -F'\t' -v OFS='\t' '!done && $$1 == "pin" { print $$1, $$2, $$3; done = 1; next } { print }' \
+	  $(MACRO_WORK)/signoff_ss.tsv > $(MACRO_CHECK)/cut_line/signoff_ss.tsv
+	! $(call macro_join,$(MACRO_CHECK)/cut_line,$(MACRO_CHECK)/cut_line/table.rst) > $(MACRO_CHECK)/cut_line/report.txt
+	grep -q "^FAIL read: $(MACRO_CHECK)/cut_line/signoff_ss.tsv line [0-9]* is not a reading line: 'pin" \
+	  $(MACRO_CHECK)/cut_line/report.txt
+	macro=$$(awk -F'\t' '$$1 == "macro" { print $$2; exit }' $(MACRO_WORK)/route_ff.tsv) && test -n "$$macro" && \
+	  awk -F'\t' -v OFS='\t' -v macro="$$macro" '$$1 == "pin" && index($$2, macro "/") == 1 { pins++; next } \
+	    $$1 != "pin" && $$2 == macro { next } $$1 == "end" { $$2 -= 1; $$3 -= pins } { print }' \
+	    $(MACRO_WORK)/route_ff.tsv > $(MACRO_CHECK)/lost_macro/route_ff.tsv && \
+	  ! $(call macro_join,$(MACRO_CHECK)/lost_macro,$(MACRO_CHECK)/lost_macro/table.rst) \
+	    > $(MACRO_CHECK)/lost_macro/report.txt && \
+	  grep -qF "FAIL read: $(MACRO_CHECK)/lost_macro/route_ff.tsv has no reading of $${macro%%.*}" \
+	    $(MACRO_CHECK)/lost_macro/report.txt
+	awk '$$1 != "end"' $(MACRO_WORK)/signoff_ff.tsv > $(MACRO_CHECK)/cut_short/signoff_ff.tsv
+	! $(call macro_join,$(MACRO_CHECK)/cut_short,$(MACRO_CHECK)/cut_short/table.rst) > $(MACRO_CHECK)/cut_short/report.txt
+	grep -q "^FAIL read: $(MACRO_CHECK)/cut_short/signoff_ff.tsv ends before its end line$$" \
+	  $(MACRO_CHECK)/cut_short/report.txt
+
+# congestion map of the global routes
+# The wires of every gcell of the global-routed database set against the router's
+# adjusted capacity, by the named regions of REGIONS and by layer, into
+# doc/congestion.rst with a picture of the worse direction of each gcell. The table
+# and picture are written only once every check of the map and regions passed. The map
+# session routes the layout once more without signal nets to learn the blocked tracks,
+# and never writes the database. congestion-selftest passes only when the table stops
+# with its message on a map cut short, a map with a line it cannot read and a regions
+# file with a box outside the core, and leaves no table or picture behind for any.
+CONGESTION_ODB ?= $(BUILD)/5_1_grt.odb
+CONGESTION_WORK ?= $(BUILD)/congestion
+CONGESTION_CHECK ?= $(CONGESTION_WORK)/selftest
+CONGESTION_DOC ?= doc/congestion$(DOC_VARIANT)
+REGIONS ?= tests/cases/congestion_regions$(DOC_VARIANT).tsv
+.PHONY: congestion-map congestion-selftest
+
+# congestion_table: map, regions, table and picture without their suffix
+congestion_table = $(PYTHON) scripts/congestion_map.py $(1) --regions $(2) --table $(3).rst --picture $(3).png
+
+$(CONGESTION_WORK)/gcells.tsv: $(CONGESTION_ODB) $(FLOW_COMMON) scripts/congestion_map.tcl
+	@mkdir -p $(CONGESTION_WORK)
+	CONGESTION_ODB=$(CONGESTION_ODB) CONGESTION_OUT=$@ $(RUN_STAGE) scripts/congestion_map.tcl > $(CONGESTION_WORK)/gcells.log 2>&1 \
+	  || (rm -f $@; tail -5 $(CONGESTION_WORK)/gcells.log; exit 1)
+
+congestion-map: $(CONGESTION_WORK)/gcells.tsv scripts/congestion_map.py scripts/rst_table.py scripts/layout_view.py
+	test -n "$(REGIONS)"
+	@mkdir -p $(dir $(CONGESTION_DOC))
+	$(call congestion_table,$<,$(REGIONS),$(CONGESTION_DOC))
+
+congestion-selftest: $(CONGESTION_WORK)/gcells.tsv scripts/congestion_map.py
+	test -n "$(REGIONS)"
+	rm -rf $(CONGESTION_CHECK) && mkdir -p $(CONGESTION_CHECK)
+	head -c $$(($$(wc -c < $<) / 2)) $< > $(CONGESTION_CHECK)/cut_short.tsv
+	! $(call congestion_table,$(CONGESTION_CHECK)/cut_short.tsv,$(REGIONS),$(CONGESTION_CHECK)/cut_short) \
+	  > $(CONGESTION_CHECK)/cut_short.txt
+	grep -q "^FAIL read: $(CONGESTION_CHECK)/cut_short.tsv is cut short in line [0-9]*$$" $(CONGESTION_CHECK)/cut_short.txt
+	awk -F'\t' -v OFS='\t' '!done && $$1 == "gcell" { $$8 = "x"; done = 1 } { print }' $< > $(CONGESTION_CHECK)/bad_line.tsv
+	! $(call congestion_table,$(CONGESTION_CHECK)/bad_line.tsv,$(REGIONS),$(CONGESTION_CHECK)/bad_line) \
+	  > $(CONGESTION_CHECK)/bad_line.txt
+	grep -q "^FAIL read: $(CONGESTION_CHECK)/bad_line.tsv line [0-9]* is not a map line: 'gcell" $(CONGESTION_CHECK)/bad_line.txt
+	{ cat $(REGIONS); echo; awk -F'\t' -v OFS='\t' \
+	  '$$1 == "core" { print "beyond the core", $$4 / 1000 - 5, $$3 / 1000 + 5, $$4 / 1000 + 1, $$3 / 1000 + 10 }' $<; } \
+	  > $(CONGESTION_CHECK)/outside.tsv
+	! $(call congestion_table,$<,$(CONGESTION_CHECK)/outside.tsv,$(CONGESTION_CHECK)/outside) > $(CONGESTION_CHECK)/outside.txt
+	grep -q "^FAIL region beyond the core: .* um lies outside the core (" $(CONGESTION_CHECK)/outside.txt
+	for case in cut_short bad_line outside; do \
+	  test ! -e $(CONGESTION_CHECK)/$$case.rst -a ! -e $(CONGESTION_CHECK)/$$case.png || exit 1; done
 
 # The netlists come with their databases.
 $(BUILD)/3_2_place.v: $(BUILD)/3_2_place.odb ;
@@ -557,7 +716,7 @@ invariants:
 # floorplan and scan targets, utilization included
 final-checks: $(BUILD)/6_final.def
 	@cat $(BUILD)/reports/final_checks.txt
-	$(PYTHON) scripts/check_floorplan.py --routed $(BUILD)/6_final.def flow/settings.tcl
+	$(PYTHON) scripts/check_floorplan.py --routed $(BUILD)/6_final.def $(FLOORPLAN_SETTINGS)
 	@! grep -q "^FAIL" $(BUILD)/reports/final_checks.txt
 
 # power tables of the power document
@@ -570,16 +729,16 @@ POWER_AFTER_LABEL ?= this build
 .PHONY: gate-table power-table
 
 gate-table: $(BUILD)/6_final.v scripts/gate_table.py
-	$(PYTHON) scripts/gate_table.py $(BUILD)/6_final.v --run "$(POWER_AFTER_LABEL)" > doc/gates.rst.new \
-	  || (rm -f doc/gates.rst.new; exit 1)
-	mv doc/gates.rst.new doc/gates.rst
+	$(PYTHON) scripts/gate_table.py $(BUILD)/6_final.v --run "$(POWER_AFTER_LABEL)" > doc/gates$(DOC_VARIANT).rst.new \
+	  || (rm -f doc/gates$(DOC_VARIANT).rst.new; exit 1)
+	mv doc/gates$(DOC_VARIANT).rst.new doc/gates$(DOC_VARIANT).rst
 
 power-table: scripts/power_table.py
 	test -n "$(POWER_BEFORE)"
 	$(PYTHON) scripts/power_table.py --before $(POWER_BEFORE) --before-label "$(POWER_BEFORE_LABEL)" \
 	  --after $(SIGNOFF_OUT)/power/instances.tsv --after-label "$(POWER_AFTER_LABEL)" \
-	  --limits signoff/im2c.limits.toml > doc/power_units.rst.new || (rm -f doc/power_units.rst.new; exit 1)
-	mv doc/power_units.rst.new doc/power_units.rst
+	  --limits $(LIMITS) > doc/power_units$(DOC_VARIANT).rst.new || (rm -f doc/power_units$(DOC_VARIANT).rst.new; exit 1)
+	mv doc/power_units$(DOC_VARIANT).rst.new doc/power_units$(DOC_VARIANT).rst
 
 # spare cells
 # spare-check holds the final layout to the list of spares that the spare stage
@@ -602,7 +761,7 @@ spare-check: $(SPARE_DEF)
 	$(SPARE_CHECK)
 
 spare-table: $(SPARE_DEF)
-	$(SPARE_CHECK) --table doc/spares.rst
+	$(SPARE_CHECK) --table doc/spares$(DOC_VARIANT).rst
 
 spare-selftest: $(SPARE_DEF)
 	rm -rf $(SPARE_WORK)
@@ -621,16 +780,58 @@ endif
 # floorplan and scan targets and the equivalence of the placed netlist.
 ci-flow: place equiv
 	@cat $(BUILD)/reports/checks.txt
-	$(PYTHON) scripts/check_floorplan.py $(BUILD)/3_2_place.def flow/settings.tcl
-	$(PYTHON) scripts/floorplan_mutants.py --jobs 4 $(BUILD)/3_2_place.def flow/settings.tcl
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)/3_2_place.def $(FLOORPLAN_SETTINGS)
+	$(PYTHON) scripts/floorplan_mutants.py --jobs 4 $(BUILD)/3_2_place.def $(FLOORPLAN_SETTINGS) --cases $(FLOORPLAN_MUTATIONS)
 	@! grep -q "^FAIL" $(BUILD)/reports/checks.txt
 
+# planned floorplan of the compact derivative
+# The area budget by region, the planned pins and the picture of the plan, from the
+# floorplan stage and the regions of doc/compact_plan.tsv.
+PLAN_WORK := $(BUILD)/plan
+.PHONY: compact-plan
+
+compact-plan: $(BUILD)/2_1_floorplan.odb scripts/plan_budget.py doc/compact_plan.tsv flow/picture.py
+	@test "$(VARIANT)" = compact
+	@mkdir -p $(PLAN_WORK)
+	$(PYTHON) scripts/plan_budget.py $(BUILD)/2_1_floorplan.def doc/compact_plan.tsv --table doc/compact_budget.rst \
+	  --shapes $(PLAN_WORK)/shapes.txt --pins doc/compact_pins.rst
+	$(KLAYOUT) -zz -r flow/picture.py -rd shapes_file=$(PLAN_WORK)/shapes.txt -rd out_file=doc/compact_plan.png -rd width=640 \
+	  > $(PLAN_WORK)/picture.log 2>&1 || (tail -20 $(PLAN_WORK)/picture.log; exit 1)
+
+# The placed layout of the block must stay that of release 1.3 while the derivative
+# changes. place-checksum writes the reference from a placed build of the release,
+# and place-check fails where the placed DEF of this build differs from it.
+PLACE_REFERENCE := tests/cases/place_1_3.sha256
+.PHONY: place-checksum place-check ci-design ci-layout
+
+place-checksum: $(BUILD)/3_2_place.def
+	@test "$(VARIANT)" = base
+	{ echo "# Made by make place-checksum from the placed DEF of release 1.3 (f7754ff)"; \
+	  sha256sum $< | cut -d' ' -f1; } > $(PLACE_REFERENCE)
+
+place-check: $(BUILD)/3_2_place.def
+	@test "$(VARIANT)" = base
+	test "$$(sha256sum $< | cut -d' ' -f1)" = "$$(grep -v '^#' $(PLACE_REFERENCE))" \
+	  || (echo "FAIL the placed layout differs from release 1.3's"; exit 1)
+	@echo "PASS the placed layout equals release 1.3's"
+
 # everything that runs on a landing
-ci:
-	signoff run signoff/im2c.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_ci
+# The design's checks, the block's flow and the derivative's flow run side by side
+# once the shared synthesis is done.
+ci-design:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_ci
 	$(MAKE) invariants
-	$(MAKE) ci-flow
-	signoff run signoff/im2c.toml --early $(BUILD)/3_2_place.def --out $(BUILD)/signoff_early
+
+ci-layout: ci-flow $(if $(filter base,$(VARIANT)),place-check)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --early $(BUILD)/3_2_place.def --out $(BUILD)/signoff_early
+
+ci:
+	$(MAKE) synth
+	$(MAKE) -j 3 --output-sync=target ci-design ci-layout ci-compact
+
+.PHONY: ci-compact
+ci-compact:
+	$(MAKE) VARIANT=compact ci-layout
 
 # capture check of the clock gates
 # In a capture cycle (scan_mode 1, scan_en 0) every clock gate must follow its own
@@ -694,7 +895,7 @@ SIGNOFF_STEPS := final equiv-final views check-views views-selftest pin-shapes p
 # SIGNOFF_FLAGS takes --record, to renew runs/signoff.csv, or --release.
 SIGNOFF_FLAGS ?=
 signoff-run: $(BUILD)/6_final.gds
-	signoff run signoff/im2c.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # power of the stream alone, in the window that signoff/im2c-streaming.toml sets after
 # the workload's tap updates
@@ -704,7 +905,7 @@ STREAMING_FIGURES := power_mw internal_power_mw switching_power_mw leakage_power
 .PHONY: power-streaming
 
 power-streaming: $(BUILD)/6_final.gds
-	signoff run signoff/im2c-streaming.toml --only power -D build=$(BUILD) -j $(THREADS) --out $(STREAMING_OUT)
+	signoff run $(STREAMING_CONFIG) --only power $(SIGNOFF_VARS) -j $(THREADS) --out $(STREAMING_OUT)
 	@$(PYTHON) -c "import json, sys; figures = json.load(open(sys.argv[1]))['figures']; \
 	  print('\n'.join(f'{name} {figures[name]:.3f}' for name in sys.argv[2:]))" \
 	  $(STREAMING_OUT)/report.json $(STREAMING_FIGURES)

@@ -63,6 +63,49 @@ foreach pin $capture_pins {
   }
 }
 
+# macro clocks
+# Where the plan taps the macros at their gates, the buffers that the tree builder
+# put between each macro's clock gate and its clock pin go, and the gate drives the
+# pin. The macro is then clocked that much earlier than the registers that feed its
+# inputs, which their 50 ps hold time asks for and their setup slack pays
+# (Macro clocks and inputs).
+if {$macro_clock_tap eq "gate"} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    set buffers {}
+    while {1} {
+      set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+      if {[llength $drivers] != 1} {
+        error "macro clock of [$inst getName]: net [$net getName] has [llength $drivers] drivers"
+      }
+      set driver [[lindex $drivers 0] getInst]
+      set master [[$driver getMaster] getName]
+      if {[string match ICG* $master]} {
+        break
+      }
+      if {![string match BUF* $master] || [llength [$net getITerms]] != 2} {
+        error "macro clock of [$inst getName]: [$driver getName] ($master) is no buffer of this pin alone"
+      }
+      lappend buffers $driver
+      set net [[$driver findITerm A] getNet]
+    }
+    if {[llength $buffers]} {
+      $pin disconnect
+      $pin connect $net
+      foreach buffer $buffers {
+        set out [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $out
+      }
+    }
+    puts "macro clock of [$inst getName] from [$driver getName] directly, [llength $buffers] buffers taken out"
+  }
+}
+
 detailed_placement
 
 # constraints again on the built trees

@@ -16,6 +16,21 @@ MACRO_ROLES = [
     ("u_fac", "north", 0, "R0"),
 ]
 
+# The compact outline has no room for a row of six snapshot macros and an east
+# column beside it, so the receive pair joins the matrix pair on the north edge and
+# that row stands flush with the east end of the core.
+COMPACT_ROLES = [
+    ("u_tx_snap0", "south", 0, "MY"),
+    ("u_tx_snap1", "south", 0, "R0"),
+    ("u_tx_snap2", "south", 1, "MY"),
+    ("u_tx_snap3", "south", 1, "R0"),
+    ("u_rx_snap0", "north", 0, "MY"),
+    ("u_rx_snap1", "north", 0, "R0"),
+    ("u_mat", "north", 1, "MY"),
+    ("u_fac", "north", 1, "R0"),
+]
+PLANS = {"block": MACRO_ROLES, "compact": COMPACT_ROLES}
+
 LANE_PITCH = 1.0
 PIN_PITCH_WEST = 1.0
 PIN_PITCH_EAST = 1.0
@@ -98,20 +113,21 @@ def outline(facts, notes):
     notes.append(f"  core needed at {utilization:.0%}         {needed:10.1f} um2")
     notes.append(f"  die sized at {utilization:.0%}           {sized[0]:.3f} x {sized[1]:.3f} um")
     if "die_size" in facts:
-        notes.append(f"  die frozen at RTL freeze   {die_w:.3f} x {die_h:.3f} um")
+        notes.append(f"  die frozen in the settings {die_w:.3f} x {die_h:.3f} um")
     notes.append(f"  die {die_w:.3f} x {die_h:.3f} um, core {core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f}")
     notes.append(f"  core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um = {core_area:.1f} um2, {rows} rows")
     notes.append(f"  planned utilization {(cells + scan + buffers + macros + taps) / core_area:.1%}")
     return (die_w, die_h), core, site_w, row_h, halo, channel
 
 
-def place_macros(facts, core, site_w, halo, channel, fence_w, notes):
+def place_macros(facts, core, site_w, halo, channel, fence_w, plan, notes):
+    roles = PLANS[plan]
     found = {}
     for name, master, width, height in facts["macro"]:
-        for role, row, pair, orient in MACRO_ROLES:
+        for role, row, pair, orient in roles:
             if re.match(re.escape(role) + r"\b", name):
                 found[role] = (name, float(width), float(height), row, pair, orient)
-    missing = [role for role, *_ in MACRO_ROLES if role not in found]
+    missing = [role for role, *_ in roles if role not in found]
     if missing:
         sys.exit(f"floorplan: no macro for {', '.join(missing)}")
 
@@ -124,22 +140,32 @@ def place_macros(facts, core, site_w, halo, channel, fence_w, notes):
     if north_y < core[1] + height + 2 * halo:
         sys.exit("floorplan: the core is too low for a macro row on each edge")
 
+    north_pairs = 1 + max(pair for _, row, pair, _ in roles if row == "north")
+    if plan == "compact":
+        north_x = snap(core[2] - pair_w - (north_pairs - 1) * (pair_w + 2 * halo), site_w, how=math.floor)
+
     commands, boxes = [], []
     notes.append("Macros")
-    for role, row, pair, orient in MACRO_ROLES:
+    for role, row, pair, orient in roles:
         name = found[role][0]
         side = 0 if orient == "MY" else width + channel
         if row == "south":
             x = snap(south_x + pair * (pair_w + 2 * halo) + side, site_w)
             y = snap(core[1], M4_PITCH, how=math.ceil)
         else:
-            x = snap(north_x + side, site_w)
+            x = snap(north_x + pair * (pair_w + 2 * halo) + side, site_w)
             y = north_y
         boxes.append((x, y, x + width, y + height))
         commands.append(f"place_macro -macro_name {{{name}}} -location {{{x:.3f} {y:.3f}}} -orientation {orient}")
         notes.append(f"  {name:24s} {orient:3s} {x:8.3f} {y:8.3f}")
-    if boxes[5][2] + halo > core[2]:
-        sys.exit("floorplan: the snapshot row does not fit the core")
+    south_end = max(b[2] for b, (_, row, _, _) in zip(boxes, roles) if row == "south")
+    north_start = min(b[0] for b, (_, row, _, _) in zip(boxes, roles) if row == "north")
+    if max(b[2] for b in boxes) > core[2] + 1e-6:
+        sys.exit("floorplan: the macro rows do not fit the core")
+    if plan == "compact" and south_end + 2 * halo > north_start:
+        sys.exit("floorplan: the transmit row reaches under the north row")
+    if plan == "compact":
+        notes.append(f"  gap between the rows {south_end + halo:.3f} to {north_start - halo:.3f}")
     return commands, boxes
 
 
@@ -151,7 +177,7 @@ def spread(names, centre, pitch, low, high, offset, track):
     return [(name, snap(start + i * pitch, track, offset)) for i, name in enumerate(names)]
 
 
-def place_pins(facts, die, core, boxes, fence, layers, notes):
+def place_pins(facts, die, core, boxes, fence, layers, plan, halo, notes):
     horizontal, vertical = layers
     ports = sorted((p[0] for p in facts["port"]), key=bit_order)
     group = lambda *patterns: [p for pattern in patterns for p in ports if re.fullmatch(pattern, p)]
@@ -169,13 +195,16 @@ def place_pins(facts, die, core, boxes, fence, layers, notes):
 
     # east: cancelled samples
     uplink = group(r"ul_i\[\d+\]", r"ul_q\[\d+\]", "ul_valid", "ul_frame")
-    east = spread(uplink, (core[1] + core[3]) / 2, PIN_PITCH_EAST, core[1], core[3], M4_OFFSET, M4_PITCH)
+    north_macros = [b for b in boxes if b[1] > core[1] + 1.0]
+    # In the compact plan the north row ends at the east edge, so the uplink pins
+    # stand on the free span below it.
+    east_top = min(b[1] for b in north_macros) - halo if plan == "compact" else core[3]
+    east = spread(uplink, (core[1] + east_top) / 2, PIN_PITCH_EAST, core[1], east_top, M4_OFFSET, M4_PITCH)
     places += [(n, horizontal, die_w, y) for n, y in east]
 
     # north: AHB-Lite, over the register file and clear of the matrix pair
     ahb = group("hsel", r"haddr\[\d+\]", r"htrans\[\d+\]", "hwrite", r"hsize\[\d+\]", r"hburst\[\d+\]",
                 r"hprot\[\d+\]", "hmastlock", r"hwdata\[\d+\]", "hready", r"hrdata\[\d+\]", "hreadyout", "hresp")
-    north_macros = [b for b in boxes if b[1] > core[1] + 1.0]
     high = min(b[0] for b in north_macros) - 2.0
     centre = core[0] + AHB_CENTRE * (core[2] - core[0])
     north = spread(ahb, centre, PIN_PITCH_NORTH, core[0], high, M5_OFFSET, M5_PITCH)
@@ -184,14 +213,19 @@ def place_pins(facts, die, core, boxes, fence, layers, notes):
     # south: rx_fclk beside the lowest lane, clk_core in the free gap nearest the
     # middle, and the rest east of the snapshot row
     south_macros = sorted(b for b in boxes if b[1] < core[1] + 1.0)
-    gaps = [(a[2], b[0]) for a, b in zip(south_macros, south_macros[1:]) if b[0] - a[2] > 1.0]
-    middle = die_w / 2
-    gap = min(gaps, key=lambda g: abs((g[0] + g[1]) / 2 - middle))
+    if plan == "compact":
+        # clk_core enters at the gap between the two rows, which is free at every height
+        gap = (south_macros[-1][2] + halo, min(b[0] for b in north_macros) - halo)
+        low = gap[1]
+    else:
+        gaps = [(a[2], b[0]) for a, b in zip(south_macros, south_macros[1:]) if b[0] - a[2] > 1.0]
+        middle = die_w / 2
+        gap = min(gaps, key=lambda g: abs((g[0] + g[1]) / 2 - middle))
+        low = south_macros[-1][2] + 4.0
     south = [("rx_fclk", snap(core[0] + 2.0, M5_PITCH, M5_OFFSET)),
              ("rx_rst_n", snap(core[0] + 3.0, M5_PITCH, M5_OFFSET)),
              ("clk_core", snap((gap[0] + gap[1]) / 2, M5_PITCH, M5_OFFSET))]
     rest = group("hclk", "rst_core_n", "hresetn", "scan_en", "scan_mode", r"scan_in\[\d+\]", r"scan_out\[\d+\]")
-    low = south_macros[-1][2] + 4.0
     south += spread(rest, (low + core[2]) / 2, PIN_PITCH_SOUTH, low, core[2], M5_OFFSET, M5_PITCH)
     places += [(n, vertical, x, 0.0) for n, x in south]
 
@@ -223,9 +257,12 @@ def main():
     facts = read_facts(facts_path)
     notes = []
     die, core, site_w, row_h, halo, channel = outline(facts, notes)
+    plan = facts.get("plan", ["block"])[0]
+    if plan not in PLANS:
+        sys.exit(f"floorplan: no plan {plan}")
     fence = fence_box(facts, core, site_w, row_h, notes)
-    macros, boxes = place_macros(facts, core, site_w, halo, channel, fence[2] - fence[0], notes)
-    pins = place_pins(facts, die, core, boxes, fence, facts["pin_layers"], notes)
+    macros, boxes = place_macros(facts, core, site_w, halo, channel, fence[2] - fence[0], plan, notes)
+    pins = place_pins(facts, die, core, boxes, fence, facts["pin_layers"], plan, halo, notes)
 
     with open(outline_path, "w") as plan:
         plan.write(f"initialize_floorplan -die_area {{0 0 {die[0]:.3f} {die[1]:.3f}}} "

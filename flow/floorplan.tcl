@@ -68,6 +68,9 @@ puts $facts "tap\t[expr {[$tap getWidth] / double($dbu)}]\t$tap_distance"
 puts $facts "settings\t$utilization\t$die_aspect\t$core_margin\t$macro_halo\t$macro_channel"
 puts $facts "die_size\t[join $die_size \t]"
 puts $facts "pin_layers\t$pin_layer_horizontal\t$pin_layer_vertical"
+if {[info exists floorplan_plan]} {
+  puts $facts "plan\t$floorplan_plan"
+}
 close $facts
 
 # outline, macros, pins and fence as the floorplan script plans them

@@ -18,9 +18,25 @@ unset_case_analysis [get_ports [list $scan_enable_port $scan_mode_port]]
 repair_design -slew_margin $route_slew_margin
 set_case_analysis 0 [get_ports [list $scan_enable_port $scan_mode_port]]
 repair_timing -setup -setup_margin $route_setup_margin
+
+# The macros' hold checks move more from the routes to sign-off than the flops' do,
+# so where they get a larger margin, the repair sees a larger hold uncertainty at each
+# macro's clock pin. That uncertainty is taken off again before the reports.
+set macro_clock_pins {}
+if {$macro_hold_margin > $hold_margin} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_clock_pins [get_pins "[$inst getName]/clk"]
+    }
+  }
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $macro_hold_margin - $hold_margin}] $macro_clock_pins
+}
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_delay_cells
+if {[llength $macro_clock_pins]} {
+  unset_clock_uncertainty -hold $macro_clock_pins
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $report.congestion_final.rpt
 

@@ -35,6 +35,11 @@ set port_buffer BUFx4_ASAP7_75t_R
 set capture_pattern {u_capture.*}
 set clock_ports {clk_core rx_fclk hclk}
 
+# power grid
+# offsets of the first M8 and M9 straps from the core's edges
+set mesh_offset_m8 4.0
+set mesh_offset_m9 6.0
+
 # taps
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -97,6 +102,9 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 # let it keep skew on purpose, which left the gated branches of the array up to
 # 27 ps apart and the routed tree at 31 ps.
 set clock_max_skew 15
+# The macros hang on the balanced tree like the registers ("tree"), or are clocked
+# straight from their clock gates ("gate").
+set macro_clock_tap tree
 set capture_clock_port rx_fclk
 set capture_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
@@ -110,6 +118,10 @@ set tree_dont_use $layout_dont_use
 set setup_margin 0
 set route_setup_margin 40
 set hold_margin 15
+# The macros' input pins get a hold margin of their own on the routes where it is
+# larger than the flops' (Macro clocks and inputs).
+set macro_hold_margin $hold_margin
+set hold_uncertainty 8
 # Hold repair may use the delay cells, which the congestion list of the platform
 # otherwise bars. One of them does the work of three or four small buffers.
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
@@ -142,3 +154,14 @@ proc load_corners {odb {tree_built 1} {sdc ""}} {
 set clock_min_layer M4
 set routing_adjustment 0.25
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# hand-off views
+set view_prefix $design_top
+
+# variant
+# A derivative in another outline keeps every setting above that it does not set
+# again in its own file.
+set flow_variant [expr {[info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : "base"}]
+if {$flow_variant ne "base"} {
+  source flow/settings_$flow_variant.tcl
+}

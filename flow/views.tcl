@@ -26,7 +26,7 @@ close $model_sdc
 read_sdc $views/model_${mode}_$corner.sdc
 read_spef $build/6_final.spef
 
-set name [expr {$mode eq "func" ? "${design_top}_$corner" : "${design_top}_${mode}_$corner"}]
+set name [expr {$mode eq "func" ? "${view_prefix}_$corner" : "${view_prefix}_${mode}_$corner"}]
 write_timing_model -library_name $name -cell_name $design_top $views/$name.lib.raw
 
 # derates of the delay arcs
@@ -128,5 +128,5 @@ foreach side {max min} {
 }
 
 if {$mode eq "func" && $corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $views/$design_top.lef
+  write_abstract_lef -bloat_occupied_layers $views/$view_prefix.lef
 }

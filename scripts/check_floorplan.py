@@ -10,11 +10,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_files  # noqa: E402
 
-UTILIZATION_PCT = 54.0
 UTILIZATION_BAND_PCT = 3.0
 ASPECT = 2.0
-# outline frozen at RTL freeze, the die_area_um2 goal of the limits
-FROZEN_DIE_UM = (249.480, 124.740)
 ASPECT_TOLERANCE = 0.01
 HALO_UM = 2.0
 FLUSH_UM = 0.3
@@ -27,6 +24,16 @@ SUPPLY_PIN_LAYER = "M9"
 
 SNAPSHOT_PAIRS = [("u_tx_snap0", "u_tx_snap1"), ("u_tx_snap2", "u_tx_snap3"), ("u_rx_snap0", "u_rx_snap1")]
 MATRIX_PAIR = ("u_mat", "u_fac")
+
+# The frozen plan of each variant: its outline (the die_area_um2 goal of its limits),
+# its starting utilization, and its macro rows from west to east.
+VARIANTS = {
+    "base": {"die": (249.480, 124.740), "utilization": 54.0,
+             "south": SNAPSHOT_PAIRS, "north": [MATRIX_PAIR]},
+    "compact": {"die": (226.260, 113.130), "utilization": 68.0,
+                "south": SNAPSHOT_PAIRS[:2], "north": [SNAPSHOT_PAIRS[2], MATRIX_PAIR]},
+}
+PLAN = VARIANTS["base"]
 
 EDGES = {
     "west": ["rx_data[*]", "rx_frame", "tx0_i[*]", "tx0_q[*]", "tx0_valid", "tx1_i[*]", "tx1_q[*]", "tx1_valid"],
@@ -94,9 +101,9 @@ def check_outline(report, design, lef, settings, core):
     report.item("outline", abs(ratio / ASPECT - 1) <= ASPECT_TOLERANCE,
                 "die %.3f x %.3f um, %.3f:1 (want %.1f:1)" % (width, height, ratio, ASPECT))
     frozen = abs(die[0]) < 0.001 and abs(die[1]) < 0.001 and \
-        all(abs(have - want) < 0.001 for have, want in zip((width, height), FROZEN_DIE_UM))
+        all(abs(have - want) < 0.001 for have, want in zip((width, height), PLAN["die"]))
     report.item("frozen_outline", frozen, "die %.3f x %.3f um at (%.3f, %.3f), frozen %.3f x %.3f um at the origin" % (
-        width, height, die[0], die[1], *FROZEN_DIE_UM))
+        width, height, die[0], die[1], *PLAN["die"]))
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     core_ratio = core_width / core_height
     report.item("core", abs(core_ratio / ASPECT - 1) <= 2 * ASPECT_TOLERANCE,
@@ -108,8 +115,8 @@ def check_outline(report, design, lef, settings, core):
             settings["DIE_AREA"], " ".join("%g" % v for v in die)))
     elif "die_size" in settings:
         values = [float(v) for v in settings["die_size"].split()]
-        same = len(values) == 2 and all(abs(a - b) < 0.001 for a, b in zip(values, FROZEN_DIE_UM))
-        report.item("settings_outline", same, "die_size %s, frozen %.3f %.3f" % (settings["die_size"], *FROZEN_DIE_UM))
+        same = len(values) == 2 and all(abs(a - b) < 0.001 for a, b in zip(values, PLAN["die"]))
+        report.item("settings_outline", same, "die_size %s, frozen %.3f %.3f" % (settings["die_size"], *PLAN["die"]))
     elif "die_aspect" in settings:
         report.item("settings_outline", abs(float(settings["die_aspect"]) - ASPECT) < 0.001,
                     "die_aspect %s" % settings["die_aspect"])
@@ -131,21 +138,22 @@ def check_utilization(report, design, lef, settings, core, routed=False):
     area = (core[2] - core[0]) * (core[3] - core[1])
     percent = 100 * (cells + macros) / area
     missing = sorted({c["master"] for c in design.components.values() if c["master"] not in lef.macros})
-    # The 54% is the floorplan's starting figure. The clock tree and the repairs add cells
+    # The utilization of the plan is the floorplan's starting figure. The clock tree and the repairs add cells
     # after placement, so a routed layout only reports it.
     if routed:
         print("NOTE utilization: %.1f%% of %.0f um2 after the clock tree and repairs (judged at placement)%s" % (
             percent, area, ", no LEF for " + " ".join(missing[:5]) if missing else ""))
         report.item("lef_coverage", not missing, "every cell has a LEF view")
         return
-    report.item("utilization", abs(percent - UTILIZATION_PCT) <= UTILIZATION_BAND_PCT and not missing,
+    target = PLAN["utilization"]
+    report.item("utilization", abs(percent - target) <= UTILIZATION_BAND_PCT and not missing,
                 "%.1f%% of %.0f um2 (cells and taps %.0f, macros %.0f; want %.0f +- %.0f)%s" % (
-                    percent, area, cells, macros, UTILIZATION_PCT, UTILIZATION_BAND_PCT,
+                    percent, area, cells, macros, target, UTILIZATION_BAND_PCT,
                     ", no LEF for " + " ".join(missing[:5]) if missing else ""))
     value = setting(settings, "CORE_UTILIZATION", "utilization")
     if value is not None:
         share = float(value) * (100 if float(value) <= 1 else 1)
-        report.item("settings_utilization", abs(share - UTILIZATION_PCT) < 0.01, "utilization setting %s" % value)
+        report.item("settings_utilization", abs(share - target) < 0.01, "utilization setting %s" % value)
 
 
 def find_macro(design, name, lef):
@@ -192,15 +200,17 @@ def check_pair(report, name, pair, design, lef, core, edge):
 def check_macros(report, design, lef, core):
     placed = [c for c in design.components.values() if c["master"] == "fakeram_256x64"]
     report.item("macro_count", len(placed) == 8, "%d fakeram_256x64 instances (want 8)" % len(placed))
-    for pair in SNAPSHOT_PAIRS:
-        check_pair(report, "macros_" + pair[0][2:] + "_" + pair[1][-1], pair, design, lef, core, "south")
-    snapshots = [find_macro(design, n, lef) for pair in SNAPSHOT_PAIRS for n in pair]
-    if None not in snapshots:
-        order = sorted(snapshots, key=lambda c: c["x"])
-        pairs = [{find_macro(design, n, lef)["name"] for n in pair} for pair in SNAPSHOT_PAIRS]
-        together = all({c["name"] for c in order[2 * i:2 * i + 2]} in pairs for i in range(3))
-        report.item("macros_snapshot_row", together, "west to east: " + " ".join(c["name"] for c in order))
-    check_pair(report, "macros_mat_fac", MATRIX_PAIR, design, lef, core, "north")
+    for edge in ("south", "north"):
+        rows = PLAN[edge]
+        for pair in rows:
+            label = "mat_fac" if pair == MATRIX_PAIR else pair[0][2:] + "_" + pair[1][-1]
+            check_pair(report, "macros_" + label, pair, design, lef, core, edge)
+        members = [find_macro(design, n, lef) for pair in rows for n in pair]
+        if len(rows) > 1 and None not in members:
+            order = sorted(members, key=lambda c: c["x"])
+            pairs = [{find_macro(design, n, lef)["name"] for n in pair} for pair in rows]
+            together = all({c["name"] for c in order[2 * i:2 * i + 2]} == pairs[i] for i in range(len(rows)))
+            report.item("macros_snapshot_row" if edge == "south" else "macros_north_row", together, "west to east: " + " ".join(c["name"] for c in order))
 
 
 def check_halos(report, design, lef, settings):
@@ -491,14 +501,19 @@ def check_layers(report, design, settings):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed DEF")
-    parser.add_argument("settings", help="flow settings (make syntax)")
+    parser.add_argument("settings", nargs="+", help="flow settings (Tcl or make syntax), a later file over an earlier one")
+    parser.add_argument("--variant", choices=sorted(VARIANTS), default="base", help="the frozen plan to judge against")
     parser.add_argument("--routed", action="store_true", help="a routed DEF: utilization is reported, not judged")
     parser.add_argument("--lef", action="append", help="LEF files, technology first (default: the ASAP7 platform's)")
     arguments = parser.parse_args()
 
     lef = layout_files.read_lefs(arguments.lef or layout_files.default_lefs())
     design = layout_files.Def(arguments.def_file)
-    settings = layout_files.read_settings(arguments.settings)
+    global PLAN
+    PLAN = VARIANTS[arguments.variant]
+    settings = {}
+    for path in arguments.settings:
+        settings.update(layout_files.read_settings(path))
     core = design.core(lef)
     report = Report()
     if design.die is None or core is None:

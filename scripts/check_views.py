@@ -423,6 +423,7 @@ def main():
     parser.add_argument("--shift-arcs", metavar="PIN:PS", help="check copies of the Liberty models whose "
                         "setup and hold checks at PIN are PS later")
     parser.add_argument("--drop-lef-pin", metavar="PIN", help="check a copy of the LEF abstract without PIN")
+    parser.add_argument("--prefix", default=TOP, help="name of the view files (default: the cell's)")
     args = parser.parse_args()
 
     work = Path(args.work)
@@ -444,10 +445,11 @@ def main():
 def check(args, work, lines, failures):
     views = Path(args.views)
     layout = Path(args.layout)
-    lef = views / f"{TOP}.lef"
-    libraries = {(mode, corner): views / (f"{TOP}_{corner}.lib" if mode == "func" else f"{TOP}_{mode}_{corner}.lib")
+    prefix = args.prefix
+    lef = views / f"{prefix}.lef"
+    libraries = {(mode, corner): views / (f"{prefix}_{corner}.lib" if mode == "func" else f"{prefix}_{mode}_{corner}.lib")
                  for mode in MODES for corner in CORNERS}
-    sdcs = {mode: views / f"{TOP}_{mode}.sdc" for mode in MODES}
+    sdcs = {mode: views / f"{prefix}_{mode}.sdc" for mode in MODES}
     for path in [lef, *libraries.values(), *sdcs.values(), layout / "6_final.odb", layout / "6_final.spef"]:
         if not path.is_file():
             raise CheckError(f"{path} is missing")

@@ -8,6 +8,9 @@ import zlib
 
 import pya
 
+sys.path.insert(0, "scripts")
+from layout_view import save_image  # noqa: E402
+
 # the variables come from klayout -rd
 image_width = int(width)  # noqa: F821
 
@@ -153,25 +156,7 @@ for at, (branch, label) in enumerate(entries + [("gate", "clock gate"), ("buffer
         top.shapes(sink_layer[branch]).insert(pya.Box(x, y, x + px(10), y + px(10)))
     add_text(label[:(column_width - 16) // char_width], x + px(14), y + px(5))
 
-view = pya.LayoutView()
-view.set_config("background-color", "#%06x" % background)
-view.set_config("grid-visible", "false")
-view.set_config("grid-show-ruler", "false")
-view.set_config("text-font", "0")
-view.set_config("text-color", "#e8e8e8")
-view.show_layout(layout, False)
-view.max_hier()
-view.clear_layers()
-for index, fill, frame_colour, hollow, line_width in reversed(layers):
-    info = layout.get_info(index)
-    node = pya.LayerPropertiesNode()
-    node.source = "%d/%d@1" % (info.layer, info.datatype)
-    node.fill_color = fill
-    node.frame_color = frame_colour
-    node.dither_pattern = 1 if hollow else 0
-    node.width = line_width
-    view.insert_layer(view.end_layers(), node)
-view.save_image_with_options(out_file, image_width, image_height, 0, 1, 0, frame.to_dtype(layout.dbu), False)  # noqa: F821
+save_image(pya, layout, layers, out_file, image_width, image_height, frame, background)  # noqa: F821
 
 # a text chunk after the header that names the make target
 with open(out_file, "rb") as handle:  # noqa: F821

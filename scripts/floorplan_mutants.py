@@ -143,8 +143,9 @@ def chain_places(design, chain):
     return flops[change // 2], flops[change]
 
 
-def run_check(def_path, settings_path, lefs):
-    command = [sys.executable, CHECK, def_path, settings_path] + [a for lef in lefs for a in ("--lef", lef)]
+def run_check(def_path, settings_path, lefs, variant):
+    command = [sys.executable, CHECK, def_path, settings_path, "--variant", variant] + \
+        [a for lef in lefs for a in ("--lef", lef)]
     result = subprocess.run(command, capture_output=True, text=True)
     items = {name: verdict for verdict, name in re.findall(r"^(PASS|FAIL) (\S+):", result.stdout, re.M)}
     return result.returncode, items
@@ -153,7 +154,8 @@ def run_check(def_path, settings_path, lefs):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
-    parser.add_argument("settings")
+    parser.add_argument("settings", nargs="+", help="flow settings, a later file over an earlier one")
+    parser.add_argument("--variant", default="base", help="the frozen plan that the check judges against")
     parser.add_argument("--cases", default=os.path.join(HERE, "..", "tests", "cases", "floorplan_bad", "mutations.json"))
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--jobs", type=int, default=4)
@@ -161,14 +163,21 @@ def main():
 
     with open(arguments.def_file) as handle:
         text = handle.read()
-    with open(arguments.settings) as handle:
-        settings = handle.read()
+    # The settings files are joined into one, so that a mutant's setting replaces
+    # every earlier value of its name.
+    settings = ""
+    for path in arguments.settings:
+        with open(path) as handle:
+            settings += handle.read() + "\n"
     with open(arguments.cases) as handle:
         cases = json.load(handle)
     design = layout_files.Def(arguments.def_file)
 
-    _, baseline = run_check(arguments.def_file, arguments.settings, arguments.lef)
     folder = tempfile.mkdtemp(prefix="floorplan_mutants_")
+    joined = os.path.join(folder, "settings.tcl")
+    with open(joined, "w") as handle:
+        handle.write(settings)
+    _, baseline = run_check(arguments.def_file, joined, arguments.lef, arguments.variant)
 
     def one(case):
         if baseline.get(case["fails"]) != "PASS":
@@ -180,7 +189,7 @@ def main():
             handle.write(mutated_text)
         with open(settings_path, "w") as handle:
             handle.write(mutated_settings)
-        code, items = run_check(def_path, settings_path, arguments.lef)
+        code, items = run_check(def_path, settings_path, arguments.lef, arguments.variant)
         caught = code == 1 and items.get(case["fails"]) == "FAIL"
         return case, caught, "exit %d, %s %s" % (code, case["fails"], items.get(case["fails"], "missing"))
 

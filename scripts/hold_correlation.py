@@ -2,6 +2,7 @@
 """Hold slack on the global routes against the sign-off extraction, endpoint by endpoint."""
 
 import argparse
+import os
 import re
 import sys
 import textwrap
@@ -17,9 +18,8 @@ LINES = {
 }
 
 
-def fail(message):
-    print(f"FAIL {message}")
-    sys.exit(1)
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from readings import fail, read_lines  # noqa: E402
 
 
 class Reading:
@@ -29,34 +29,8 @@ class Reading:
         self.path = path
         self.slack = {}
         self.under = set()
-        self.header = None
-        counts = None
-        try:
-            with open(path) as stream:
-                lines = stream.read().split("\n")
-        except OSError as error:
-            fail(f"read: {path}: {error.strerror}")
-        if lines and lines[-1] == "":
-            lines.pop()
-        for number, line in enumerate(lines, 1):
-            if line.startswith("#"):
-                continue
-            kind = line.split("\t", 1)[0]
-            match = LINES[kind].match(line) if kind in LINES else None
-            if match is None:
-                fail(f"read: {path} line {number} is not a reading line: {line[:80]!r}")
-            if counts is not None:
-                fail(f"read: {path} line {number} follows the end line")
-            if kind == "reading":
-                if self.header is not None:
-                    fail(f"read: {path} line {number} is a second reading line")
-                self.header = match.groups()
-                continue
-            if self.header is None:
-                fail(f"read: {path} line {number} comes before the reading line")
-            if kind == "end":
-                counts = tuple(int(group) for group in match.groups())
-                continue
+        self.header, body, counts = read_lines(path, LINES)
+        for number, kind, match in body:
             slack, pin = float(match.group(1)), match.group(2)
             if pin in self.slack:
                 fail(f"read: {path} line {number} gives {pin} a second time")
@@ -65,10 +39,6 @@ class Reading:
             self.slack[pin] = slack
             if kind == "hold":
                 self.under.add(pin)
-        if self.header is None:
-            fail(f"read: {path} has no reading line")
-        if counts is None:
-            fail(f"read: {path} ends before its end line")
         if counts != (len(self.under), len(self.slack) - len(self.under)):
             fail(f"read: {path} holds {len(self.under)} endpoints under the window and "
                  f"{len(self.slack) - len(self.under)} over, and its end line says {counts[0]} and {counts[1]}")
