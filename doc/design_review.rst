@@ -377,3 +377,88 @@ flight when ``hresetn`` falls.
      - low
      - The scan document gives the chains of release 1.3 from the recorded run.
      - Read against the chain report of the recorded run.
+
+Release 1.4: compact derivative
+-------------------------------
+
+Release 1.4 adds the compact derivative, the same design in an outline of 25,596.8 um2 (Rajshahi-IM2C
+specification, Compact derivative). The request for it was reviewed from the requirements, the specification, the
+run records of release 1.3 and both limits files, and fixed before it was taken up (C1 to C5). Its floorplan plan was
+then reviewed by reading, before the first placement, against the data flow, the budgets and the mode changes (C6 to
+C9). Found sound in that reading: the outline and rows, the macro channels and the free column, the length of every
+bus against release 1.3 (within about 4%), the receive corner with its fence and ``rx_fclk``, the clock entry and the
+reach of the farthest sink, the pin counts, layers and order, the M7 strap pitch in the channels, the scan chains and
+capture fence in shift mode, and the area budget's arithmetic. The clock branches whose flops now lie in both macro
+rows (the snapshot unit's history, read and port gates) were noted to watch in the branch table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 26 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Tapping the macro clocks earlier could break a 25 ps skew goal that counted the macro clock pins, while the
+       pads on their inputs cover 50 ps of hold, and macro pins drift up to 18 ps in hold from the route stage to
+       sign-off where flops drift under 2 ps.
+     - high
+     - The 25 ps goal covers the registers, and the macro clock pins stay within the specification's 80 ps. The
+       macro pins get a route-stage hold margin of their own.
+     - The macro clock table (``make macro-table``) and the clock measurement (``make measure``).
+   * - C2
+     - Feasibility rested on averages: the 23% mean route usage of release 1.3 hides the middle band, whose first
+       routes overflowed, and keeping the six-macro row would take the whole lost width out of the east column.
+     - high
+     - A regional area budget from release 1.3's placement, a congestion map of the global routes judged by region
+       against the adjusted capacity, and a starting utilization of 68 +- 3%.
+     - The derivative's floorplan check, and the congestion map at global route.
+   * - C3
+     - The lock bounds only the area, so a trial could move the die and the pins after the chip had planned the
+       slot.
+     - medium
+     - The outline and the planned pin table are fixed in the specification before the first placement.
+     - The derivative's floorplan check, with the mutant ``block_outline_in_settings``.
+   * - C4
+     - CI ran nothing of the derivative, so a landing that broke its floorplan, or moved a byte of the block, was
+       first seen in a whole sign-off.
+     - medium
+     - CI runs the derivative's floorplan, placement, checks, equivalence and early sign-off beside the block's, and
+       holds the block's placed layout to release 1.3's checksum.
+     - ``make ci``.
+   * - C5
+     - Keeping the block byte for byte would have shipped a wrong exception in both configurations, since they build
+       from the same constraint files.
+     - medium
+     - A constraint found wrong is corrected in both, and the block then gets new checksums and a sign-off of its
+       own.
+     - The trace of the exception counts of release 1.3 in the derivative's run record.
+   * - C6
+     - The latency figures disagreed. The specification's data flow said the estimate reaches the subtractor 20
+       cycles after the port, and the receive document had ``est_valid`` at S+16 and a pairing window of 14 to 19,
+       against 21 cycles and a window of 15 to 20 in the interface, the streaming timeline and the bench.
+     - medium
+     - Both documents now give 21 cycles, ``est_valid`` at S+17 and the window of 15 to 20. No layout change.
+     - The bench run ``align_short``, which pairs every word with the previous estimate one below the window.
+   * - C7
+     - The first budget put all 318 um2 of clock, hold and spare cells into the middle band, so the east band and
+       the macro channels read about 2 points lighter than they are, and the north channels can spill only into the
+       east band.
+     - medium
+     - Those cells are shared out by free area, and the specification states the spill and the east band's load.
+     - The area budget (``make compact-plan``) against the placed density and the congestion map by region.
+   * - C8
+     - The grid was said to carry ten straps of each net on M9, where the first layout had 11 VSS and 10 VDD with the
+       last VSS strap 0.54 um past the core edge, and the drop of the smaller outline was not stated for the chip.
+     - low
+     - The mesh offsets are set for the compact core so that its 21 M9 straps and 10 M8 straps stand evenly inside
+       it. The integration note gives the measured drop.
+     - The derivative's sign-off (grid and IR drop).
+   * - C9
+     - The specification said the derivative starts at 68%, which is the placed figure; its floorplan report gives
+       66.1% at the start.
+     - low
+     - The specification gives both figures.
+     - The floorplan report and the floorplan check at placement.

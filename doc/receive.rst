@@ -118,7 +118,7 @@ Output stage and latency
 
 ``canceller_out`` keeps the last two estimates with the low four bits of their strobe numbers. It numbers the estimates
 itself by counting ``est_valid``, which comes exactly once for every strobe, in order, and clears with the core reset
-like ``strobe_count``. An estimate loaded from ``est_valid`` (cycle S+16) can be used from S+17. Each word takes the
+like ``strobe_count``. An estimate loaded from ``est_valid`` (cycle S+17) can be used from S+18. Each word takes the
 estimate whose number equals its ``word_tag``. When neither matches, its own estimate has not arrived yet and it takes
 the latest one. The word read at R passes the stages below. ``ul_valid`` is a one-cycle pulse for each word, and
 ``ul_i``, ``ul_q`` and ``ul_frame`` hold their last values between pulses. ``CTRL.cancel_en`` = 0 and the older word
@@ -136,11 +136,11 @@ output register, on ``ul_*`` with ``ul_valid``        R+5
 ====================================================  =====================
 
 The receive latency from the read instant to the port is therefore 5 cycles, against 8 allowed. The subtractor takes
-the word in R+3 = S + ``rx_align`` + 3. Its own estimate is there when S+17 <= R+3, so from ``rx_align`` = 14. It is
-still one of the two held when the estimate of the second strobe after it has not replaced it, that is R+3 < S''+17
-with S'' >= S+6, so up to ``rx_align`` = 19. The second read of a realignment reaches the subtractor one cycle later,
+the word in R+3 = S + ``rx_align`` + 3. Its own estimate is there when S+18 <= R+3, so from ``rx_align`` = 15. It is
+still one of the two held when the estimate of the second strobe after it has not replaced it, that is R+3 < S''+18
+with S'' >= S+6, so up to ``rx_align`` = 20. The second read of a realignment reaches the subtractor one cycle later,
 and the strobe after a first valid following substitutes comes at least 4 cycles later, so S'' >= S+7 keeps it inside
-the same window. With ``rx_align`` = 13 every word meets the previous strobe's estimate.
+the same window. With ``rx_align`` = 14 every word meets the previous strobe's estimate.
 
 Resets
 ------

@@ -30,7 +30,7 @@ Every unit in the sample rate runs on one sample strobe made in ``tx_ingress``. 
 valid, and substitute strobes keep the rate through transmit gaps (Rajshahi-IM2C interface, Transmit reference). For
 every strobe the builder forms the base regressors of the transmit sample with one shared complex multiplier, the
 array multiplies the twelve regressors by the active taps in three reserved issue cycles, and the estimate reaches the
-subtractor 20 cycles after the sample was at the port. The receive word paired with the strobe is read from the FIFO
+subtractor 21 cycles after the sample was at the port. The receive word paired with the strobe is read from the FIFO
 ``rx_align`` cycles after the strobe and meets the estimate at the subtractor.
 
 The remaining issue cycles of the array, 1.069 per sample period on average, belong to the solver. It reads the
@@ -232,6 +232,95 @@ the taps the core needs 29,666 um2 at 54%. The die is 249.48 x 124.74 um, exactl
 it on the west and east and 1.89 um on the south and north (245.48 x 120.96 um, 29,694 um2, 448 rows). This is
 larger than the plan's 220 x 110 um because the standard cells came to about a third more than its estimate of
 7,000 um2. Placement ends at 55.5%, and the clock trees and repairs take the routed design to 57.1%.
+
+Compact derivative
+------------------
+
+A second radio-unit chip carries the same four receive chains in a narrower slot, so it takes the block as the
+compact derivative ``im2c-compact``. The derivative is the same design: the frozen RTL, the testbench, both
+constraint files, the clocks, modes, port budgets and every target of the block. Only the outline, the floorplan, the
+pin positions along the same edges, the power grid and the layout built on them change, and they are fixed here
+before its first placement.
+
+The outline is again twice as long east-west as north-south. With the block's core insets (1.998 um west and east,
+1.89 um south and north) and whole rows and sites, the die is 226.260 x 113.130 um (25,596.8 um2, 82% of the
+block's 31,120.1 um2) and the core 222.264 x 109.350 um (24,304.6 um2, 405 rows). The synthesized cells with their
+scan twins, the port buffers, the taps and the macros fill 66.1% of this core at the floorplan, and the placed cells,
+taps and macros of release 1.3 come to 68% of it, against 54% in the block. The floorplan check therefore holds the
+derivative's placement to 68 +- 3%.
+
+The block's arrangement does not fit. Its six snapshot macros stand in one row of 148 um along the south edge, with
+the matrix pair on the north edge east of them. In the compact core that row would keep its width, so the middle band
+above it would shrink from 77 to 65 um and the whole 23 um of lost width would come out of the east column, which
+holds the solver, the taps, the adder tree and the output and would lose about a third of its area. We therefore
+split the macros into two rows of two pairs each. The transmit macros (``u_tx_snap0`` to ``u_tx_snap3``) stay on the
+south edge, east of the capture fence and the FIFO column, as in the block. The receive pair (``u_rx_snap0``,
+``u_rx_snap1``) moves to the north edge, beside the matrix pair, and that row stands flush with the east end of the
+core. The two rows do not overlap east-west, and a column 17 um wide between them stays free from the south edge to
+the north edge. Every north-south cut through the core then has 65 um of logic height, and the free area splits into
+a west part over the transmit row and an east part under the north row.
+
+.. code-block:: text
+
+    north: AHB pins                    +---------------+---------------+
+    +----------------------------------| rx0       rx1 | mat       fac |
+    | builder    cmac units 0, 1        +---------------+---------------+
+    | tx_ingress   regs        taps,      cmac units 2, 3, solver      |  east:
+    |              scheduler   adder tree                  out regs     |  ul_*
+    |      +-----------+-----------+      (gap column)                  |
+    | capt | tx0   tx1 | tx2   tx3 |                                    |
+    +------+-----------+-----------+------------------------------------+
+      south: rx_fclk (west end)     clk_core (in the gap)  hclk, resets, scan
+
+Each pair keeps its shared 12 um channel with its address, write and read registers, one macro of each pair mirrored
+so that their pins face the channel. ``u_mat`` and ``u_fac`` stay beside the solver, which sits in the east band
+under them. The receive words reach the receive pair from the FIFO read side through the centre column, which also
+holds the tap bank and the adder tree, the two units that every multiplier reads or feeds. The capture column and the FIFO write
+side stay fenced at the south-west corner next to the lanes, exactly as in the block. ``clk_core`` enters at the
+foot of the free column, near the middle of the south edge, and the other south pins follow east of it in the
+block's order.
+
+.. figure:: compact_plan.png
+
+   Planned floorplan of the compact derivative, with the regions of the area budget.
+
+The area budget takes the cells of each unit from the routed layout of release 1.3 (run signoff-5, as its layout
+picture assigns cells to units) and sets them into the region that the data flow gives them. The free area of a
+region is its core area less the macros and their 2 um halos.
+
+.. include:: compact_budget.rst
+
+The east band and the channels carry the most, about 75% at the routed area of release 1.3. Placement starts some 6%
+below the routed area, since the clock tree and the repairs add their cells later. The snapshot registers that do
+not fit the north channels spill into the east band below them. The west column is light, and the placer is free to
+draw the nearer multiplier into it.
+
+The routing demand comes from the congestion map of release 1.3's global routes, against the router's adjusted
+capacity (Rajshahi-IM2C run records, release 1.4). Its middle band over the snapshot row used 46% of the horizontal
+and 28% of the vertical capacity, with 9% of its gcells over 80%, the most of any region, while the east column used
+27% and 19% and the rest of the core less. The buses that cross the block from west to east run through that band.
+In the compact core every north-south cut has 65 um of logic height, against 77 um in the block's middle band, so
+the same horizontal traffic reads about 55% of the capacity there. The east band, which now holds two multipliers
+and the solver together, is expected near the block's middle band. The middle band, the east band, the free column
+and the gaps between the macros are therefore the spots judged at global route, and no gcell may overflow.
+
+The pins stay on the block's edges in the block's order, at the same pitches (1 um on the west, east and south edges,
+0.5 um on the north edge), on M4 on the west and east edges and on M5 on the north and south edges. Only their
+positions move with the outline. The receive lanes stay centred on the capture fence with ``rx_fclk`` 6.9 um from the
+lowest lane, the AHB pins stay west of the north row, and the uplink pins stand on the free span of the east edge
+below ``u_fac``. The table below is the planned pin table. It changes after this only with a reason from a run or a
+review, and the derivative's abstract is held to its own committed pin shapes once its first sign-off passes.
+
+.. include:: compact_pins.rst
+
+The power grid keeps the block's straps and pitches: followpin rails on M1 and M2, M7 straps every 5.4 um over
+every row and macro, and the M8 and M9 mesh with 1.6 um straps, VDD and VSS alternating 10.8 um apart. The mesh is
+laid again for the compact core, with its first straps 6.07 um (M8) and 3.13 um (M9) inside the core edges so that
+the 10 straps on M8 (five of each net) and the 21 on M9 (11 VSS, 10 VDD) stand evenly inside the core. The M9 straps
+carry the supply pins. The macro grid joins every macro's M4 supply pins to the M7 straps above it. The static drop
+must stay under 3% per rail, as in the block. The same current flows through a core of 82% of the block's area, so
+the drop is expected somewhat above the block's 5.2 mV, and the integration note gives the measured figure, which
+the chip must add to its own share.
 
 Detailed sections
 -----------------

@@ -68,7 +68,7 @@ foreach pin $capture_pins {
 # put between each macro's clock gate and its clock pin go, and the gate drives the
 # pin. The macro is then clocked that much earlier than the registers that feed its
 # inputs, which their 50 ps hold time asks for and their setup slack pays
-# (Macro clocks and inputs).
+# (Clocks, setup and hold at the SRAM macros).
 if {$macro_clock_tap eq "gate"} {
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {

@@ -119,7 +119,7 @@ set setup_margin 0
 set route_setup_margin 40
 set hold_margin 15
 # The macros' input pins get a hold margin of their own on the routes where it is
-# larger than the flops' (Macro clocks and inputs).
+# larger than the flops' (Clocks, setup and hold at the SRAM macros).
 set macro_hold_margin $hold_margin
 set hold_uncertainty 8
 # Hold repair may use the delay cells, which the congestion list of the platform
