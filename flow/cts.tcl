@@ -70,10 +70,8 @@ foreach pin $capture_pins {
 # inputs, which their 50 ps hold time asks for and their setup slack pays
 # (Clocks, setup and hold at the SRAM macros).
 if {$macro_clock_tap eq "gate"} {
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
+  set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+  foreach inst $macros {
     set pin [$inst findITerm clk]
     set net [$pin getNet]
     set buffers {}

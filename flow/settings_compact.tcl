@@ -13,6 +13,12 @@ set floorplan_plan compact
 set mesh_offset_m8 6.07
 set mesh_offset_m9 3.13
 
+# repair on the routes
+# The macros' input pins of the first compact layout read up to 13.9 ps less hold
+# slack at sign-off than on the global routes (u_mat; flops about 2 ps), so they are
+# repaired to a margin that leaves 10 ps after that drift.
+set macro_hold_margin 24
+
 # hand-off views
 # The cell stays im2c, so only the files and the libraries are named apart.
 set view_prefix ${design_top}_compact
