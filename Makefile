@@ -203,7 +203,7 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.py
 
 # The floorplan picture colours the cells by unit and the routed one shows the wires.
 $(BUILD)/6_final_units.txt: $(BUILD)/6_final.odb flow/picture.tcl
-	PICTURE_VIEW=floorplan PICTURE_DEF=$(BUILD)/6_final.def PICTURE_SHAPES=$@ \
+	PICTURE_VIEW=floorplan PICTURE_DEF=$(BUILD)/6_final.def PICTURE_SHAPES=$@ PICTURE_UNIT_MAP=$(BUILD)/6_final_unit_map.tsv \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/logs/6_picture_units.log 2>&1 \
 	  || (tail -20 $(BUILD)/logs/6_picture_units.log; exit 1)
 	@grep "left without a unit" $(BUILD)/logs/6_picture_units.log
@@ -722,8 +722,11 @@ final-checks: $(BUILD)/6_final.def
 # power tables of the power document
 # gate-table counts the registers and macros behind each clock gate of the routed
 # netlist. power-table sets the power by unit of the sign-off run beside that of an
-# earlier run, whose power/instances.tsv POWER_BEFORE names.
+# earlier run, whose power/instances.tsv POWER_BEFORE names. The renamed cells of
+# both take the units of their layout pictures, the unit map of this build and that
+# of the earlier build, which POWER_BEFORE_UNITS names.
 POWER_BEFORE ?=
+POWER_BEFORE_UNITS ?=
 POWER_BEFORE_LABEL ?= release 1.0
 POWER_AFTER_LABEL ?= this build
 .PHONY: gate-table power-table
@@ -733,9 +736,10 @@ gate-table: $(BUILD)/6_final.v scripts/gate_table.py
 	  || (rm -f doc/gates$(DOC_VARIANT).rst.new; exit 1)
 	mv doc/gates$(DOC_VARIANT).rst.new doc/gates$(DOC_VARIANT).rst
 
-power-table: scripts/power_table.py
-	test -n "$(POWER_BEFORE)"
+power-table: scripts/power_table.py $(BUILD)/6_final_units.txt
+	test -n "$(POWER_BEFORE)" -a -n "$(POWER_BEFORE_UNITS)"
 	$(PYTHON) scripts/power_table.py --before $(POWER_BEFORE) --before-label "$(POWER_BEFORE_LABEL)" \
+	  --before-units $(POWER_BEFORE_UNITS) --units $(BUILD)/6_final_unit_map.tsv \
 	  --after $(SIGNOFF_OUT)/power/instances.tsv --after-label "$(POWER_AFTER_LABEL)" \
 	  --limits $(LIMITS) > doc/power_units$(DOC_VARIANT).rst.new || (rm -f doc/power_units$(DOC_VARIANT).rst.new; exit 1)
 	mv doc/power_units$(DOC_VARIANT).rst.new doc/power_units$(DOC_VARIANT).rst
@@ -786,15 +790,18 @@ ci-flow: place equiv
 
 # planned floorplan of the compact derivative
 # The area budget by region, the planned pins and the picture of the plan, from the
-# floorplan stage and the regions of doc/compact_plan.tsv.
+# floorplan stage and the regions of doc/compact_plan.tsv. With PLAN_PLACED, the
+# unit shapes of a layout picture, the table also gives the cell area that the
+# layout put in each region.
 PLAN_WORK := $(BUILD)/plan
+PLAN_PLACED ?=
 .PHONY: compact-plan
 
-compact-plan: $(BUILD)/2_1_floorplan.odb scripts/plan_budget.py doc/compact_plan.tsv flow/picture.py
+compact-plan: $(BUILD)/2_1_floorplan.odb scripts/plan_budget.py doc/compact_plan.tsv flow/picture.py $(PLAN_PLACED)
 	@test "$(VARIANT)" = compact
 	@mkdir -p $(PLAN_WORK)
 	$(PYTHON) scripts/plan_budget.py $(BUILD)/2_1_floorplan.def doc/compact_plan.tsv --table doc/compact_budget.rst \
-	  --shapes $(PLAN_WORK)/shapes.txt --pins doc/compact_pins.rst
+	  --shapes $(PLAN_WORK)/shapes.txt --pins doc/compact_pins.rst $(if $(PLAN_PLACED),--placed $(PLAN_PLACED))
 	$(KLAYOUT) -zz -r flow/picture.py -rd shapes_file=$(PLAN_WORK)/shapes.txt -rd out_file=doc/compact_plan.png -rd width=640 \
 	  > $(PLAN_WORK)/picture.log 2>&1 || (tail -20 $(PLAN_WORK)/picture.log; exit 1)
 

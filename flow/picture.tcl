@@ -187,6 +187,17 @@ foreach inst $cells {
 }
 close $shapes
 puts "cells [llength $cells], passes $pass, left without a unit $unnamed"
+
+# The unit of every cell, for the power table by unit.
+if {[info exists ::env(PICTURE_UNIT_MAP)]} {
+  set map [open $::env(PICTURE_UNIT_MAP) w]
+  set id 0
+  foreach inst $cells {
+    puts $map "[$inst getName]\t$unit($id)"
+    incr id
+  }
+  close $map
+}
 foreach key [lsort [array names count]] {
   puts [format "%-10s %6d" $key $count($key)]
 }

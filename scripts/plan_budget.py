@@ -49,6 +49,8 @@ def main():
     parser.add_argument("--table", required=True, help="reStructuredText table to write")
     parser.add_argument("--shapes", required=True, help="shapes file for the layout picture")
     parser.add_argument("--pins", help="reStructuredText table of the planned pins, by bus, to write")
+    parser.add_argument("--placed", help="cells of a layout by unit, as the layout picture's shapes file holds them, "
+                        "whose area in each region is set beside the plan")
     arguments = parser.parse_args()
 
     lef = layout_files.read_lefs(layout_files.default_lefs())
@@ -74,6 +76,7 @@ def main():
     # Keep-outs of neighbouring macros overlap in the gaps between pairs, so the free
     # area of a box is counted on a 0.054 x 0.27 um grid of sites.
     site_w, row_h = 0.054, 0.27
+    placed = placed_area(arguments.placed, regions) if arguments.placed else None
     rows = []
     total_free = total_planned = 0.0
     for name, region in regions.items():
@@ -94,7 +97,11 @@ def main():
         total_planned += region["planned"]
         rows.append([name, region["units"], "%.0f" % free, "%.0f" % region["planned"],
                      "%.0f%%" % (100 * region["planned"] / free) if free else "-"])
+        if placed is not None:
+            rows[-1] += ["%.0f" % placed[name], "%.0f%%" % (100 * placed[name] / free) if free else "-"]
     rows.append(["all regions", "", "%.0f" % total_free, "%.0f" % total_planned, "%.0f%%" % (100 * total_planned / total_free)])
+    if placed is not None:
+        rows[-1] += ["%.0f" % sum(placed.values()), "%.0f%%" % (100 * sum(placed.values()) / total_free)]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     covered = sum((b[2] - b[0]) * (b[3] - b[1]) for _, b in boxes) + sum(
         overlap(k, core) for k in keep_out) - sum(overlap(k, b) for k in keep_out for _, b in boxes)
@@ -103,7 +110,10 @@ def main():
 
     with open(arguments.table, "w") as table:
         table.write(".. Made by make compact-plan from scripts/plan_budget.py.\n\n")
-        table.write(rst_table(["region", "units", "free um2", "planned cells um2", "density"], rows) + "\n")
+        header = ["region", "units", "free um2", "planned cells um2", "density"]
+        if placed is not None:
+            header += ["placed cells um2", "placed density"]
+        table.write(rst_table(header, rows) + "\n")
 
     # picture: the regions as filled boxes under the macros, fence and pins of the DEF
     units = 1000
@@ -159,6 +169,39 @@ def write_pins(design, path):
         table.write(".. Made by make compact-plan from scripts/plan_budget.py.\n\n")
         table.write(rst_table(["edge", "port", "layer", "pins", "from, um", "to, um"],
                               [[e, b, l, n, "%.3f" % f, "%.3f" % t] for e, b, l, n, f, t in rows]) + "\n")
+
+
+def placed_area(path, regions):
+    """Cell area of a layout in each region, by the centre of each cell. The shapes file
+    leaves out taps and fillers, as the planned areas do."""
+    area = {name: 0.0 for name in regions}
+    outside = 0.0
+    try:
+        with open(path) as handle:
+            lines = handle.read().split("\n")
+    except OSError as error:
+        raise SystemExit(f"FAIL read: {path}: {error.strerror}")
+    cells = 0
+    for line in lines:
+        fields = line.split("\t")
+        if fields[0] != "cell":
+            continue
+        if len(fields) != 6:
+            raise SystemExit(f"FAIL read: {path} has a cell line without a box: {line[:80]!r}")
+        x0, y0, x1, y1 = (int(value) / 1000 for value in fields[2:])
+        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+        cells += 1
+        for name, region in regions.items():
+            if any(b[0] <= x < b[2] and b[1] <= y < b[3] for b in region["boxes"]):
+                area[name] += (x1 - x0) * (y1 - y0)
+                break
+        else:
+            outside += (x1 - x0) * (y1 - y0)
+    if not cells:
+        raise SystemExit(f"FAIL read: {path} holds no cell")
+    if outside > 1.0:
+        raise SystemExit(f"FAIL plan: {outside:.1f} um2 of placed cells lie in no region")
+    return area
 
 
 def fences(path):

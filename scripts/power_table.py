@@ -40,11 +40,43 @@ def kind_of(instance, cell):
     return "combinational"
 
 
-def unit_of(instance):
-    return instance.split(".", 1)[0] if "." in instance else TOP_LEVEL
+# units of the layout picture, by the instance that names each of them
+PICTURE_UNITS = {"array0": "u_array", "array1": "u_array", "array2": "u_array", "array3": "u_array",
+                 "tree": "u_array", "solver": "u_solver", "taps": "u_taps", "snapshot": "u_snapshot",
+                 "builder": "u_builder", "ingress": "u_tx_ingress", "fifo": "u_fifo", "out": "u_out",
+                 "capture": "u_capture", "control": "u_regs", "scheduler": "u_scheduler"}
 
 
-def read_run(path):
+def unit_of(instance, unit_map=None):
+    if "." in instance:
+        return instance.split(".", 1)[0]
+    if unit_map and instance in unit_map:
+        return unit_map[instance]
+    return TOP_LEVEL
+
+
+def read_unit_map(path):
+    """Renamed cells and the unit that the layout picture gives each, from its unit map."""
+    unit_map = {}
+    try:
+        with open(path) as handle:
+            for line, text in enumerate(handle, 1):
+                fields = text.rstrip("\n").split("\t")
+                if len(fields) != 2:
+                    fail(f"{path} line {line} has {len(fields)} fields, not 2")
+                instance, unit = fields
+                if unit in PICTURE_UNITS:
+                    unit_map[instance] = PICTURE_UNITS[unit]
+                elif unit != "other":
+                    fail(f"{path} line {line}: unit {unit} is no unit of the layout picture")
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    if not unit_map:
+        fail(f"{path} gives no cell a unit")
+    return unit_map
+
+
+def read_run(path, unit_map=None):
     # unit -> kind -> dynamic power in W, with the leakage and the total of the unit beside the kinds
     units = {}
     total = 0.0
@@ -77,7 +109,7 @@ def read_run(path):
                     continue
                 if kind == "macros":
                     macros[cell] = macros.get(cell, 0) + 1
-                groups = units.setdefault(unit_of(instance), {})
+                groups = units.setdefault(unit_of(instance, unit_map), {})
                 groups[kind] = groups.get(kind, 0.0) + internal + switching
                 groups["leakage"] = groups.get("leakage", 0.0) + leakage
                 groups["total"] = groups.get("total", 0.0) + power
@@ -198,27 +230,39 @@ def main():
     parser.add_argument("--after", help="power/instances.tsv of the later run")
     parser.add_argument("--before-label", default="before")
     parser.add_argument("--after-label", default="after")
+    parser.add_argument("--units", help="unit map of the layout picture for the one run or the later run")
+    parser.add_argument("--before-units", help="unit map of the layout picture for the earlier run")
     parser.add_argument("--limits", default="signoff/im2c.limits.toml",
                         help="limits with the fixed macro power, [power] macro_mw")
     args = parser.parse_args()
 
-    if args.instances and not (args.before or args.after):
-        sources = [(args.label or args.instances, args.instances)]
+    after_map = read_unit_map(args.units) if args.units else None
+    if args.instances and not (args.before or args.after or args.before_units):
+        sources = [(args.label or args.instances, args.instances, after_map)]
     elif args.before and args.after and not args.instances:
-        sources = [(args.before_label, args.before), (args.after_label, args.after)]
+        before_map = read_unit_map(args.before_units) if args.before_units else None
+        if (before_map is None) != (after_map is None):
+            parser.error("give a unit map for both runs or for neither")
+        sources = [(args.before_label, args.before, before_map), (args.after_label, args.after, after_map)]
     else:
         parser.error("give one instance table, or --before and --after")
-    runs = [(label, read_run(path)) for label, path in sources]
+    runs = [(label, read_run(path, unit_map)) for label, path, unit_map in sources]
 
-    origin = " and ".join(label for label, _ in sources)
+    origin = " and ".join(label for label, _, _ in sources)
     which = "runs" if len(runs) > 1 else "run"
     caption = (f"Power in mW by unit and kind, of the sign-off power check's instance table ({which} "
                f"{', '.join(label for label, _ in runs)})")
     text = [f".. Made by scripts/power_table.py from the {which} {origin}.", "",
             f".. table:: {caption}", ""]
     text += ["   " + row if row else "" for row in table(runs)]
-    lead = ("A unit is the first level of the instance name, and the top level holds the clock trees, the port"
-            " buffers and every cell that synthesis or repair renamed. The kind columns hold internal and switching"
+    if after_map:
+        owner = ("A unit is the first level of the instance name. A cell that synthesis or repair renamed takes the"
+                 " unit that the layout picture gives it, the unit of most of its neighbours by net, and the top level"
+                 " holds the clock trees, the port buffers and the cells that the picture leaves without a unit.")
+    else:
+        owner = ("A unit is the first level of the instance name, and the top level holds the clock trees, the port"
+                 " buffers and every cell that synthesis or repair renamed.")
+    lead = (owner + " The kind columns hold internal and switching"
             " power, and the leakage of all cells of a row stands in its own column. Clock trees are the buffers"
             " that the tree builder and the flow name clkbuf_*, and fill and tap cells draw no power.")
     text += [""] + textwrap.wrap(lead, 100)
