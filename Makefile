@@ -811,14 +811,14 @@ compact-plan: $(BUILD)/2_1_floorplan.odb scripts/plan_budget.py doc/compact_plan
 PLACE_REFERENCE := tests/cases/place_1_3.sha256
 .PHONY: place-checksum place-check ci-design ci-layout
 
-place-checksum: $(BUILD)/3_2_place.def
+place-checksum: $(BUILD)/3_2_place.odb
 	@test "$(VARIANT)" = base
 	{ echo "# Made by make place-checksum from the placed DEF of release 1.3 (f7754ff)"; \
-	  sha256sum $< | cut -d' ' -f1; } > $(PLACE_REFERENCE)
+	  sha256sum $(BUILD)/3_2_place.def | cut -d' ' -f1; } > $(PLACE_REFERENCE)
 
-place-check: $(BUILD)/3_2_place.def
+place-check: $(BUILD)/3_2_place.odb
 	@test "$(VARIANT)" = base
-	test "$$(sha256sum $< | cut -d' ' -f1)" = "$$(grep -v '^#' $(PLACE_REFERENCE))" \
+	test "$$(sha256sum $(BUILD)/3_2_place.def | cut -d' ' -f1)" = "$$(grep -v '^#' $(PLACE_REFERENCE))" \
 	  || (echo "FAIL the placed layout differs from release 1.3's"; exit 1)
 	@echo "PASS the placed layout equals release 1.3's"
 
