@@ -630,6 +630,28 @@ congestion-selftest: $(CONGESTION_WORK)/gcells.tsv scripts/congestion_map.py
 	for case in cut_short bad_line outside; do \
 	  test ! -e $(CONGESTION_CHECK)/$$case.rst -a ! -e $(CONGESTION_CHECK)/$$case.png || exit 1; done
 
+# hold of the port paths
+# The worst hold slack from each group of input ports and to each group of output
+# ports, at FF on the sign-off's own extraction, into PORT_WORK/ports_ff.tsv. It fails
+# where a group holds by less than PORT_HOLD_GOAL_PS, the hold goal of the block, and
+# port-hold-selftest passes only when a goal above the measured slack fails.
+PORT_WORK ?= $(BUILD)/port_hold
+PORT_HOLD_GOAL_PS ?= 10
+port_session = PORT_CORNER=ff PORT_ODB=$(BUILD)/6_final.odb PORT_PARASITICS=$(SIGNOFF_OUT)/parasitics/FF.spef \
+  PORT_GOAL=$(1) PORT_OUT=$(2) $(RUN_STAGE) scripts/port_hold.tcl
+.PHONY: port-hold port-hold-selftest
+
+port-hold: $(BUILD)/6_final.odb scripts/port_hold.tcl scripts/timing_reading.tcl
+	@mkdir -p $(PORT_WORK)
+	$(call port_session,$(PORT_HOLD_GOAL_PS),$(PORT_WORK)/ports_ff.tsv) > $(PORT_WORK)/ports_ff.log 2>&1 \
+	  || (tail -5 $(PORT_WORK)/ports_ff.log; exit 1)
+	@grep -v "^#" $(PORT_WORK)/ports_ff.tsv
+
+port-hold-selftest: $(BUILD)/6_final.odb scripts/port_hold.tcl scripts/timing_reading.tcl
+	@mkdir -p $(PORT_WORK)
+	! $(call port_session,1000,$(PORT_WORK)/high_goal.tsv) > $(PORT_WORK)/high_goal.log 2>&1
+	grep -q "FAIL hold under the goal of 1000 ps: transmit reference " $(PORT_WORK)/high_goal.log
+
 # The netlists come with their databases.
 $(BUILD)/3_2_place.v: $(BUILD)/3_2_place.odb ;
 $(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.odb ;
@@ -897,7 +919,7 @@ SIGNOFF_RESULTS := $(BUILD)/signoff_results.txt
 SIGNOFF_STEPS := final equiv-final views check-views views-selftest pin-shapes pin-shapes-selftest picture \
   signoff-run power-streaming measure final-checks spare-check spare-selftest scan-shift reset-check dft-selftest \
   capture-check capture-selftest invariants unit unit-selftest scan-enable scan-enable-selftest \
-  branch-table-selftest hold-check hold-table-selftest
+  branch-table-selftest hold-check hold-table-selftest port-hold port-hold-selftest
 
 # SIGNOFF_FLAGS takes --record, to renew runs/signoff.csv, or --release.
 SIGNOFF_FLAGS ?=

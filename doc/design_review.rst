@@ -462,3 +462,54 @@ rows (the snapshot unit's history, read and port gates) were noted to watch in t
      - low
      - The specification gives both figures.
      - The floorplan report and the floorplan check at placement.
+
+The findings of the review of release 1.3 are closed in release 1.4 as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 26 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - 447 SRAM input pins carried hold buffers in release 1.3, almost half of the 1,000, untraced. The macros are
+       clocked up to 12 ps before the registers that feed them, and every input asks for 50 ps of hold with the 10%
+       derate, while its pins lose up to 18.3 ps of hold slack from the route stage to sign-off (``u_mat``), where
+       flops lose under 2 ps.
+     - medium
+     - The macro clock table gives each macro's clock against its drivers, the setup room of its inputs and gate
+       enable, and the drift of its pins. Clocking the macros straight from their gates was tried and dropped: the
+       gate's cell cannot drive the macro's clock pin, which came 110 ps late. The pads stay, and the macro pins
+       get a route-stage hold margin of their own from the measured drift (24 ps in the derivative).
+     - The macro clock tables of both configurations (``make macro-table``) and the hold buffer table.
+   * - H2
+     - The run record of release 1.3 left untraced the rise of excepted endpoints from 1,218 to 44,418 and the fall
+       of exceptions from 12 to 11. The trace found both in the shift constraints, and found that the shift mode's
+       false hold paths between the clocks also hide the capture-edge hold of 83 ``clk_core`` flops that take data
+       from the other domains, while the integration note let the tester pulse the clocks together in capture.
+     - medium
+     - The rise is the 10,800 ``scan_en`` enable pins, each counted four times, and the fall is the case analysis on
+       ``scan_en`` that release 1.3 removed. No functional path is covered by an exception in ``func``. The
+       integration note and the scan document now require ``clk_core`` to be pulsed apart from ``hclk`` and
+       ``rx_fclk`` in capture, or those flops masked, which is what the constraints assume. No constraint changed.
+     - Reruns of the exceptions check on the release 1.3 build with the shift constraints of release 1.2 and with
+       the case analysis restored (12 and 1,218 both), and a hold query in shift without the false hold paths.
+   * - H3
+     - The worst setup paths still lost up to 39.3 ps of tree offset to the derate on the unshared clock path.
+     - low
+     - A trunk buffer for each array unit's six gates was tried in the derivative. Fed from the tree after it was
+       built, the gates of a unit shared only the root, and the tree could not be evened out again (81 ps of skew).
+       Built in before the tree, it took the worst offset on the 100 worst paths from 42.0 to 34.1 ps and setup on
+       the routes from +39.5 to +49.1 ps, with skew 17.7 ps, but hold buffers rose from 1,361 to 1,474, near the
+       1,500 ceiling. It is left for a later revision with its own sign-off, since the setup goal is met without it.
+     - The trial builds and their branch tables (run record of release 1.4).
+   * - H4
+     - The power table by unit was not made for release 1.3, and most combinational power stood in the top level,
+       since synthesis renames the cells.
+     - low
+     - The table is made for release 1.3 and the derivative from their sign-off workload runs, with each renamed
+       cell in the unit that the layout picture gives it.
+     - ``make power-table`` on the recorded runs (Rajshahi-IM2C power and clock gating).

@@ -70,6 +70,13 @@ takes its functional input. Each clock gate then passes the capture edge only wh
 functional mode. A register behind a closed gate keeps the value that shift loaded, and a pattern that expects it to
 load tests the enable.
 
+In capture ``clk_core`` is pulsed apart from the other two clocks. Like the functional constraints, the shift
+constraints check no hold between the clocks, and 83 ``clk_core`` flops take data from ``hclk`` or ``rx_fclk`` flops:
+the first stages of the FIFO's write-pointer synchronizers, the register file's request fields and the synchronizers
+of the bridge's toggles. With the clocks pulsed together their hold would fail by up to 58.0 ps at SS and 42.9 ps at
+FF, because the ``clk_core`` tree is about 145 ps longer than the ``hclk`` tree there. A tester that must pulse them
+together masks those flops.
+
 ``make capture-check`` runs ``scripts/capture_check.py`` on the routed netlist. It finds every clock gate (the count
 must be 42) and simulates the netlist without delays, with ``scan_mode`` at 1 and the three clocks run together from
 one 100 MHz clock, as in shift. Each gate's enable is forced, and over 16 rising edges each gate must pass no edge with

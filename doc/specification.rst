@@ -337,5 +337,6 @@ The RTL was frozen at commit 220603d, and from then on an RTL change needs a rea
 failing test. Release 1.1 changes it for power only, as the power plan (Rajshahi-IM2C power and clock gating, sections
 Where the power went in release 1.0 and Clock gates) gives the reasons. No behaviour at the ports changes. Release 1.2
 is ECO 1, made in metal alone on the layout of release 1.1. It adds ``STATUS.done_seen`` and takes ``scan_en`` as the
-clock gates' test enable, and the reasons stand in Rajshahi-IM2C ECO 1, Why. The outline above joins the targets. The
-figures of every run stand in the project's run records.
+clock gates' test enable, and the reasons stand in Rajshahi-IM2C ECO 1, Why. The outline above joins the targets. Release
+1.4 keeps the block's layout of release 1.3 and adds the compact derivative above, with its own outline goal, which
+changes no RTL. The figures of every run stand in the project's run records.
