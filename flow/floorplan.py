@@ -257,12 +257,12 @@ def main():
     facts = read_facts(facts_path)
     notes = []
     die, core, site_w, row_h, halo, channel = outline(facts, notes)
-    plan = facts.get("plan", ["block"])[0]
-    if plan not in PLANS:
-        sys.exit(f"floorplan: no plan {plan}")
+    plan_name = facts.get("plan", ["block"])[0]
+    if plan_name not in PLANS:
+        sys.exit(f"floorplan: no plan {plan_name}")
     fence = fence_box(facts, core, site_w, row_h, notes)
-    macros, boxes = place_macros(facts, core, site_w, halo, channel, fence[2] - fence[0], plan, notes)
-    pins = place_pins(facts, die, core, boxes, fence, facts["pin_layers"], plan, halo, notes)
+    macros, boxes = place_macros(facts, core, site_w, halo, channel, fence[2] - fence[0], plan_name, notes)
+    pins = place_pins(facts, die, core, boxes, fence, facts["pin_layers"], plan_name, halo, notes)
 
     with open(outline_path, "w") as plan:
         plan.write(f"initialize_floorplan -die_area {{0 0 {die[0]:.3f} {die[1]:.3f}}} "
@@ -270,6 +270,13 @@ def main():
     with open(plan_path, "w") as plan:
         plan.write("\n".join(macros + pins) + "\n")
         plan.write(f"set fence_box {{{fence[0]:.3f} {fence[1]:.3f} {fence[2]:.3f} {fence[3]:.3f}}}\n")
+        if plan_name == "compact":
+            # The FIFO's write side takes the column between the capture fence and the
+            # first transmit macro's halo, up to the top of the transmit row.
+            west = min(b for b in boxes if b[1] < core[1] + 1.0)
+            column = (fence[2], core[1], round(west[0] - halo, 4), round(west[3], 4))
+            notes.append(f"FIFO write fence {column[0]:.3f} {column[1]:.3f} {column[2]:.3f} {column[3]:.3f}")
+            plan.write(f"set fifo_box {{{column[0]:.3f} {column[1]:.3f} {column[2]:.3f} {column[3]:.3f}}}\n")
     with open(report_path, "w") as report:
         report.write("\n".join(notes) + "\n")
 

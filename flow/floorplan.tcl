@@ -101,6 +101,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# FIFO write side
+# Where the plan gives it a column beside the capture fence, the registers of the
+# FIFO's write side join the fence there, so the rx_fclk tree stays in the corner.
+if {[info exists fifo_box]} {
+  odb::dbBox_create $region {*}[lmap value $fifo_box {expr {round($value * $dbu)}}]
+  foreach inst [$block getInsts] {
+    foreach pattern $fifo_write_patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $fence_group addInst $inst
+        break
+      }
+    }
+  }
+}
+
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -22,14 +22,19 @@ repair_timing -setup -setup_margin $route_setup_margin
 # The macros' hold checks move more from the routes to sign-off than the flops' do,
 # so where they get a larger margin, the repair sees a larger hold uncertainty at each
 # macro's clock pin. That uncertainty is taken off again before the reports.
+# A macro's own margin, where the settings give one, comes before the common one.
 set macro_clock_pins {}
-if {$macro_hold_margin > $hold_margin} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend macro_clock_pins [get_pins "[$inst getName]/clk"]
-    }
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
-  set_clock_uncertainty -hold [expr {$hold_uncertainty + $macro_hold_margin - $hold_margin}] $macro_clock_pins
+  set wrapper [lindex [split [$inst getName] .] 0]
+  set margin [expr {[dict exists $macro_hold_margins $wrapper] ? [dict get $macro_hold_margins $wrapper] : $macro_hold_margin}]
+  if {$margin > $hold_margin} {
+    set pin [get_pins "[$inst getName]/clk"]
+    set_clock_uncertainty -hold [expr {$hold_uncertainty + $margin - $hold_margin}] $pin
+    lappend macro_clock_pins $pin
+  }
 }
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin

@@ -52,6 +52,17 @@ foreach port [$block getBTerms] {
   }
 }
 
+# Where the FIFO's write side stands in the fence, the receive reset's pin lies at the
+# foot of its column, so that port's buffer joins the fence before legalization.
+if {[llength $fifo_write_patterns]} {
+  set fence_group [$block findGroup rx_capture]
+  foreach iterm [[[$block findBTerm rx_rst_n] getNet] getITerms] {
+    if {[[$iterm getInst] getGroup] eq "NULL"} {
+      $fence_group addInst [$iterm getInst]
+    }
+  }
+}
+
 detailed_placement
 foreach inst $port_buffers {
   $inst setPlacementStatus FIRM

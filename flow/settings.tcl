@@ -33,6 +33,7 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set port_buffer BUFx4_ASAP7_75t_R
 set capture_pattern {u_capture.*}
+set fifo_write_patterns {}
 set clock_ports {clk_core rx_fclk hclk}
 
 # power grid
@@ -121,6 +122,7 @@ set hold_margin 15
 # The macros' input pins get a hold margin of their own on the routes where it is
 # larger than the flops' (Clocks, setup and hold at the SRAM macros).
 set macro_hold_margin $hold_margin
+set macro_hold_margins {}
 set hold_uncertainty 8
 # Hold repair may use the delay cells, which the congestion list of the platform
 # otherwise bars. One of them does the work of three or four small buffers.
