@@ -221,7 +221,11 @@ Data enters west and leaves east. The outline is the die, twice as long east-wes
 The six snapshot macros stand upright along the south edge in three facing pairs, one of each pair mirrored, so each
 pair's pins face a shared channel of about 12 um that holds their address, write and read registers. ``u_mat`` and
 ``u_fac`` form a fourth pair at the north edge above the solver. Macros are flush with the core edge and have 2 um
-halos. The capture column and the FIFO write side sit in a fence at the south-west corner next to the lanes. Signals
+halos. The capture column sits in a fence at the south-west corner next to the lanes, and an 8 um column beside it
+is kept for the FIFO's write side. The block leaves that side to the placer, which put the FIFO's storage beside its
+read side at the south edge (x 160 to 174 um), so the ``rx_fclk`` tree reaches 145 ps there against 90 ps at the
+capture flops. The compact derivative fences it in the column (Compact derivative, below), and the block keeps its
+layout until a later revision. Signals
 route on M1 to M7. The power mesh is on M8 and M9 with followpin rails on M1 and M2, and a macro grid reaches every
 macro's M4 supply pins. Supply block pins are on M9.
 
@@ -275,8 +279,10 @@ a west part over the transmit row and an east part under the north row.
 Each pair keeps its shared 12 um channel with its address, write and read registers, one macro of each pair mirrored
 so that their pins face the channel. ``u_mat`` and ``u_fac`` stay beside the solver, which sits in the east band
 under them. The receive words reach the receive pair from the FIFO read side through the centre column, which also
-holds the tap bank and the adder tree, the two units that every multiplier reads or feeds. The capture column and the FIFO write
-side stay fenced at the south-west corner next to the lanes, exactly as in the block. ``clk_core`` enters at the
+holds the tap bank and the adder tree, the two units that every multiplier reads or feeds. The capture column stays fenced at the
+south-west corner next to the lanes, and the FIFO's write side (its storage, write pointer and read-pointer
+synchronizer, and the receive reset's synchronizer) joins that fence in the 6 um column between it and the first
+transmit macro, so the ``rx_fclk`` tree ends in that corner. ``clk_core`` enters at the
 foot of the free column, near the middle of the south edge, and the other south pins follow east of it in the
 block's order.
 

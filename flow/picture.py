@@ -6,7 +6,7 @@ import sys
 import pya
 
 sys.path.insert(0, "scripts")
-from layout_view import save_image  # noqa: E402
+from layout_view import Canvas, save_image  # noqa: E402
 
 # the variables come from klayout -rd
 image_width = int(width)  # noqa: F821
@@ -94,20 +94,10 @@ frame = pya.Box(
     die.top + px(margin["north"]),
 )
 
-layout = pya.Layout()
-layout.dbu = 0.001
-top = layout.create_cell("picture")
-
 # Layers, listed from the top. The viewer marks the origin of each text in the
 # frame colour of its layer, so a text layer takes the colour of what lies under it.
-layers = []
-
-
-def add_layer(fill, frame_colour=None, hollow=False, line_width=1):
-    index = layout.layer(len(layers) + 1, 0)
-    layers.append((index, fill, fill if frame_colour is None else frame_colour, hollow, line_width))
-    return index
-
+canvas = Canvas(pya, "picture")
+layout, top, layers, add_layer = canvas.layout, canvas.top, canvas.layers, canvas.add_layer
 
 text_layer = add_layer(background)
 macro_text_layer = add_layer(0x5A5A5A)

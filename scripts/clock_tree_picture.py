@@ -9,7 +9,7 @@ import zlib
 import pya
 
 sys.path.insert(0, "scripts")
-from layout_view import save_image  # noqa: E402
+from layout_view import Canvas, save_image  # noqa: E402
 
 # the variables come from klayout -rd
 image_width = int(width)  # noqa: F821
@@ -85,17 +85,8 @@ image_height = title_height + round(die.height() / scale) + margin + legend_heig
 frame = pya.Box(die.left - px(margin), die.bottom - px(margin + legend_height),
                 die.right + px(margin), die.top + px(title_height))
 
-layout = pya.Layout()
-layout.dbu = 0.001
-top = layout.create_cell("picture")
-layers = []
-
-
-def add_layer(fill, frame_colour=None, hollow=False, line_width=1):
-    index = layout.layer(len(layers) + 1, 0)
-    layers.append((index, fill, fill if frame_colour is None else frame_colour, hollow, line_width))
-    return index
-
+canvas = Canvas(pya, "picture")
+layout, top, layers, add_layer = canvas.layout, canvas.top, canvas.layers, canvas.add_layer
 
 # layers from the top down
 text_layer = add_layer(background)

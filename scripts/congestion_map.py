@@ -9,7 +9,7 @@ import sys
 import textwrap
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from layout_view import save_image  # noqa: E402
+from layout_view import Canvas, save_image  # noqa: E402
 from rst_table import rst_table  # noqa: E402
 
 HEADER = ".. Made by make congestion-map from scripts/congestion_map.py."
@@ -335,18 +335,10 @@ def draw_picture(path, width, congestion, regions):
     frame = db.Box(um(die[0]) - px(margin), um(die[1]) - px(margin + legend_height),
                    um(die[2]) + px(margin), um(die[3]) + px(margin + title_height))
 
-    layout = db.Layout()
-    layout.dbu = 0.001
-    top = layout.create_cell("congestion")
-
     # Layers, listed from the top. The viewer marks the origin of each text in the
     # frame colour of its layer, so a text layer takes the colour of what lies under it.
-    layers = []
-
-    def add_layer(fill, frame_colour=None, hollow=False, line_width=1):
-        index = layout.layer(len(layers) + 1, 0)
-        layers.append((index, fill, fill if frame_colour is None else frame_colour, hollow, line_width))
-        return index
+    canvas = Canvas(db, "congestion")
+    layout, top, layers, add_layer = canvas.layout, canvas.top, canvas.layers, canvas.add_layer
 
     text_layer = add_layer(background)
     tag_layer = add_layer(background)

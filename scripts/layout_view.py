@@ -24,3 +24,18 @@ def save_image(ui, layout, layers, path, width, height, frame, background):
         node.width = line_width
         view.insert_layer(view.end_layers(), node)
     view.save_image_with_options(path, width, height, 0, 1, 0, frame.to_dtype(layout.dbu), False)
+
+
+class Canvas:
+    """A layout in memory to draw a picture on, with its layers listed from the top."""
+
+    def __init__(self, ui, name):
+        self.layout = ui.Layout()
+        self.layout.dbu = 0.001
+        self.top = self.layout.create_cell(name)
+        self.layers = []
+
+    def add_layer(self, fill, frame_colour=None, hollow=False, line_width=1):
+        index = self.layout.layer(len(self.layers) + 1, 0)
+        self.layers.append((index, fill, fill if frame_colour is None else frame_colour, hollow, line_width))
+        return index
