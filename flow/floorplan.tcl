@@ -104,7 +104,7 @@ foreach inst [$block getInsts] {
 # FIFO write side
 # Where the plan gives it a column beside the capture fence, the registers of the
 # FIFO's write side join the fence there, so the rx_fclk tree stays in the corner.
-if {[info exists fifo_box]} {
+if {[info exists fifo_box] && [llength $fifo_write_patterns]} {
   odb::dbBox_create $region {*}[lmap value $fifo_box {expr {round($value * $dbu)}}]
   foreach inst [$block getInsts] {
     foreach pattern $fifo_write_patterns {
