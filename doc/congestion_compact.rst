@@ -18,14 +18,14 @@ gcell of a region.
 ==================  ======  ==========  ========  ========  ==========  ======  =========  =============
 region              gcells  horizontal  vertical  over 80%  over 100%   worst   direction  at x, y (um)
 ==================  ======  ==========  ========  ========  ==========  ======  =========  =============
-middle band         15618   44.4%       29.3%     5.6%      0.0%        100.0%  H          73.25, 48.17
-east band           19550   38.3%       30.5%     7.0%      under 0.1%  107.7%  H          157.03, 61.28
-centre column       5760    48.1%       42.5%     18.8%     0.8%        111.1%  H          124.55, 44.17
-snapshot channels   6216    21.1%       25.5%     1.2%      0.0%        100.0%  H          90.91, 21.95
-gaps between pairs  1036    6.2%        0.4%      1.7%      0.0%        100.0%  H          62.42, 2.56
-west column         7098    21.9%       26.9%     1.6%      0.0%        96.2%   V          9.40, 43.03
-capture fence       160     7.2%        26.6%     0.0%      0.0%        80.0%   V          3.71, 19.66
-whole core          74688   35.6%       25.6%     6.9%      0.1%        133.3%  H          105.73, 28.79
+middle band         15618   47.5%       38.1%     9.9%      0.1%        107.7%  H          105.73, 64.12
+east band           19550   34.8%       25.4%     2.3%      0.0%        100.0%  H          178.69, 4.28
+centre column       5760    45.9%       35.9%     5.3%      0.0%        100.0%  H          124.55, 4.28
+snapshot channels   6216    21.6%       26.5%     1.6%      0.0%        100.0%  H          41.33, 17.95
+gaps between pairs  1036    9.8%        1.5%      3.8%      0.0%        100.0%  H          62.42, 2.56
+west column         7098    17.6%       24.9%     2.0%      0.0%        100.0%  V          8.27, 42.47
+capture fence       160     6.4%        11.7%     0.0%      0.0%        42.9%   V          3.13, 14.54
+whole core          74688   34.7%       25.6%     5.6%      under 0.1%  133.3%  H          105.73, 37.33
 ==================  ======  ==========  ========  ========  ==========  ======  =========  =============
 
 The same by layer for the whole core. Blocked gcells are those in which the layer keeps no track after
@@ -34,15 +34,15 @@ obstructions and the adjustment, such as M2 to M4 over the macros.
 =====  ==========  =================  ==============  =====  =======  ========  ==========  ======  =============
 layer  direction   capacity (tracks)  wires (tracks)  usage  blocked  over 80%  over 100%   worst   at x, y (um)
 =====  ==========  =================  ==============  =====  =======  ========  ==========  ======  =============
-M2     horizontal  402,132            104,680         26.0%  23.7%    2.9%      under 0.1%  111.1%  124.55, 44.17
-M3     vertical    596,357            200,951         33.7%  22.9%    4.1%      under 0.1%  120.0%  130.25, 32.78
-M4     horizontal  469,928            195,726         41.7%  23.5%    7.4%      under 0.1%  116.7%  121.69, 56.14
-M5     vertical    561,895            121,412         21.6%  0.0%     2.9%      0.0%        100.0%  38.47, 3.13
-M6     horizontal  389,726            148,845         38.2%  0.0%     12.3%     0.1%        133.3%  105.73, 28.79
-M7     vertical    374,256            70,291          18.8%  0.0%     1.9%      0.0%        100.0%  85.78, 13.96
+M2     horizontal  401,964            102,295         25.4%  23.7%    2.2%      0.0%        100.0%  130.81, 2.56
+M3     vertical    596,357            197,556         33.1%  22.9%    3.7%      under 0.1%  120.0%  68.12, 59.00
+M4     horizontal  469,902            189,674         40.4%  23.6%    6.2%      under 0.1%  114.3%  105.73, 64.12
+M5     vertical    561,895            121,885         21.7%  0.0%     2.6%      0.0%        100.0%  130.25, 1.99
+M6     horizontal  389,726            146,152         37.5%  0.0%     11.4%     under 0.1%  133.3%  105.73, 37.33
+M7     vertical    374,256            72,477          19.4%  0.0%     1.7%      0.0%        100.0%  37.91, 19.66
 =====  ==========  =================  ==============  =====  =======  ========  ==========  ======  =============
 
-In some gcells (185 on M4) the routed database counts fewer tracks as used than the route without signal nets
+In some gcells (164 on M4) the routed database counts fewer tracks as used than the route without signal nets
 blocks. There we take the whole usage as blocked, so these gcells show no wires on that layer and a track or
 two more capacity than the route without nets leaves.
 

@@ -3,8 +3,9 @@ Rajshahi-IM2C integration
 
 The chip carries four instances of ``im2c``, one for each receive chain. Each instance is a hard block with its pins
 on the outline and its supply on M9 straps, and it is handed off as the views that ``make views`` builds from the
-routed design. The figures here are those of release 1.3, from the recorded sign-off run signoff-5 (commit
-8c5673f), and they change only with a new recorded run. The outline and every pin are those of release 1.0,
+routed design. The figures here are those of the block's layout of releases 1.3 and 1.4, from the recorded sign-off
+run signoff-5 (commit 8c5673f), and they change only with a new recorded run. A chip with a narrower slot takes the
+compact derivative instead (Compact derivative, below). The block's outline and every pin are those of release 1.0,
 so a chip planned around release 1.0 takes release 1.3 without a change to its floorplan: the pin table below and the
 abstract's pin shapes are checked against release 1.0's in every sign-off run (``make pin-shapes``).
 
@@ -22,6 +23,45 @@ against release 1.2:
 * ``scan_en`` is timed in shift mode against each clock, with a protocol for the capture cycle (Scan, below), and the
   shift views carry its checks.
 * The views of both modes carry the block's derates on their clock-to-output and clock tree arcs.
+
+Compact derivative
+------------------
+
+Release 1.4 adds the compact derivative for a chip whose slot is narrower. It is the same design as the block, built
+from the same netlist with the same constraints, and it is handed off as views of its own (``make signoff
+VARIANT=compact``, into ``build/compact/views``). For the chip, the following differ from the block:
+
+* The outline is 226.260 x 113.130 um (25,597 um2), against 249.48 x 124.74 um, with its origin at the south-west
+  corner as in the block.
+* The pins stand on the same edges in the same order, at the same pitches and on the same layers, at the positions
+  of the derivative's pin table (Rajshahi-IM2C specification, Compact derivative; the routed abstract's table is
+  generated into ``doc/pins_compact.rst``). ``clk_core`` enters at x = 118.620 um, ``hclk`` at 163.788 um and
+  ``rx_fclk`` at 3.996 um on the south edge. The uplink pins stand on the east edge from y = 18.060 to 51.036 um,
+  below the north macro row, and the AHB pins on the north edge from x = 67.644 to 114.156 um.
+* The clock pins load the chip more, because the root buffer of each tree stands farther inside: ``clk_core`` 13.82
+  and 14.28 fF at SS and FF (block 8.06 and 8.51), ``hclk`` 11.12 and 11.58 fF (5.01 and 5.46), ``rx_fclk`` 5.27 and
+  5.80 fF (4.72 and 5.26). The data pins keep their port buffers.
+* The clock insertion inside the derivative is 290.1 / 172.0 ps for ``clk_core`` at SS and FF, and 92.3 / 48.8 ps for
+  ``rx_fclk`` at the capture flops, so the chip's trees balance the derivative's instances to those figures, not the
+  block's.
+* The supply pins are the M9 straps of its own mesh, 10 for VDD and 11 for VSS, 1.6 um wide and running over the
+  whole core height, at the positions of its abstract. Its static drop is 0.88% (6.2 mV) per rail, so the chip keeps
+  2.12% (14.8 mV) of the 3% budget. The workload draws 49.67 mW and streaming alone 43.72 mW at TT.
+* The views are named apart: ``im2c_compact.gds``, ``im2c_compact.lef``, ``im2c_compact_ss.lib`` and
+  ``im2c_compact_ff.lib`` with the shift mode's ``im2c_compact_shift_ss.lib`` and ``im2c_compact_shift_ff.lib``,
+  the netlist, the SPEF and the SDC of each mode. The cell inside each is still ``im2c``, since the function and the
+  ports are the block's. The two abstracts and the two sets of Liberty views describe cells of the same name and
+  different outlines, so they must never meet in one library or one design: a chip uses the block or the derivative.
+* The derivative's Liberty views hold one early and one late clock tree delay for ``rx_fclk``: the capture flops at
+  72 ps and the FIFO's write side at 191 ps at SS. The ports whose budgets count from the mean ``rx_fclk`` arrival
+  (``rx_rst_n``, and in shift the lanes, ``scan_in[9]``, ``scan_out[9]`` and ``scan_en`` against ``rx_fclk``) read
+  up to 93.3 ps apart in the views and in flat timing, against the 2% of the period that the view check allows
+  (``doc/view_timing_compact.rst``). The chip times those ports from the derivative's netlist and SPEF, not from its
+  Liberty views, until a later revision.
+
+The function, the registers, the timing budgets of every port, the clocks and their uncertainties, the resets, the
+scan chains and their protocol, and the test modes are the block's, and everything below holds for both, except the
+figures that name the block's outline, pins, insertion, supply straps and power, which the list above replaces.
 
 Outline and placement
 ---------------------
@@ -265,7 +305,7 @@ inverted. The 17 falling-edge flops of chain 9 come first, so a bit reaches ``sc
 Every other chain needs one rising edge for each flop, so a full load takes 1,289 shift cycles, 12.9 us at 100 MHz.
 
 In shift mode ``scan_en`` and ``scan_mode`` are both 1, and each of the three clocks runs at 100 MHz from its own
-pin. The clocks may be pulsed together or apart. Every clock gate takes ``scan_en`` as its test enable, so in shift
+pin. In shift the clocks may be pulsed together or apart. Every clock gate takes ``scan_en`` as its test enable, so in shift
 every gate passes its clock. ``scan_mode`` bypasses the reset synchronizers, so the reset ports then drive the resets
 directly, and the scan check held them released during shift. In functional mode both are held at 0, and every
 ``scan_out`` is then gated low. ``scan_mode`` is a constant in each mode, and the chip changes it only while the
@@ -278,6 +318,13 @@ between 0 and 3 ns after the capture edge, both counted from the mean arrival of
 flops of chain 9 capture at the falling edge of ``rx_fclk`` that follows, and every other flop at the next rising
 edge (Rajshahi-IM2C scan and reset checks, Capture). The chip's own ``scan_en`` tree must deliver it to each instance
 within that budget, and the shift views carry the checks for it.
+
+In a capture cycle ``clk_core`` must be pulsed apart from ``hclk`` and ``rx_fclk``, one capture pulse per domain, or
+else the patterns must mask the 83 ``clk_core`` flops that take data from the other two domains (the first stages of
+the FIFO's write-pointer synchronizers, the register file's request fields and the synchronizers of the bridge's
+toggles). Like the functional constraints, the shift constraints bound each crossing between the clocks and check no
+hold across it. Pulsed together, those flops would see their source change on the same edge and miss hold by up to
+58 ps at SS (Rajshahi-IM2C scan and reset checks, Capture).
 
 In shift mode every port has a budget of 3.0 ns in and out, counted from the mean arrival of its own domain's clock.
 The ports of chains 0 to 7 and the core ports count from ``clk_core``, those of chain 8 and the AHB ports from

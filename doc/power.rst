@@ -219,10 +219,17 @@ For the four blocks of the chip this is 200.4 mW on the workload and 176.7 mW wh
 drop at the workload's power is 0.75% of the supply (5.2 mV), which leaves 2.25% of the
 specification's 3% to the chip's own grid.
 
-The table by unit below compares releases 1.0 and 1.1. It was not made again for release 1.3, whose totals by kind
-stand above.
+The compact derivative of release 1.4 draws 49.67 mW on the workload and 43.72 mW while streaming (its
+recorded run ``compact-1``), with the same netlist in a smaller outline. Its static drop is 0.88% (6.2 mV).
+
+The first table by unit below compares release 1.3's block with the compact derivative, both from the workload runs
+of their sign-offs (release 1.3's release run and ``compact-1``). Each cell that synthesis or repair renamed counts in
+the unit that the layout picture gives it, so most of the combinational power now stands in its unit. The second
+table, made earlier, compares releases 1.0 and 1.1 with the renamed cells in the top level.
 
 Power by unit
 ~~~~~~~~~~~~~
+
+.. include:: power_units_compact.rst
 
 .. include:: power_units.rst

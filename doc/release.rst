@@ -11,7 +11,135 @@ the layout of release 1.1 and then ECO 1 on it, into ``build/flow/eco1/views``.
 
 Each release was signed off against the bench that the lock held at its time. Releases 1.0 and 1.1 used the bench of
 release 1.1, which equals that of release 1.0. Release 1.2 used that bench with ECO 1's bench patch applied, and
-release 1.3 uses the same bench, which is now ``tb/im2c_tb.sv``.
+releases 1.3 and 1.4 use the same bench, which is now ``tb/im2c_tb.sv``.
+
+Release 1.4
+-----------
+
+Release 1.4 is the commit tagged ``v1.4``. It holds two configurations of the same RTL, bench and
+constraints: the block, whose layout is that of release 1.3, and the compact derivative ``im2c-compact`` in an
+outline of 226.260 x 113.130 um. ``make signoff`` builds the block into ``build/flow/views`` and ``make signoff
+VARIANT=compact`` the derivative into ``build/compact/views``, with its files named ``im2c_compact.*``. The two sets
+of views describe the same cell, ``im2c``, and must never be read into one library.
+
+What changed
+~~~~~~~~~~~~
+
+* The compact derivative, with its own sign-off configuration, limits and record rows, its floorplan planned before
+  its first placement (Rajshahi-IM2C specification, Compact derivative) and its own pin-shape reference. The two
+  configurations share their modes, goals, entries and faults through one included file.
+* ``make ci`` runs the derivative's flow, checks, mutations, equivalence and early sign-off beside the block's, and
+  holds the block's placed DEF to release 1.3's checksum.
+* The block's layout, views and figures are those of release 1.3. Its own steps gain the hold check of the port
+  paths (``make port-hold``), and its measurement judges the 25 ps skew goal over the registers.
+* New tables: the clocks, setup room, hold drift and hold buffers of each SRAM macro (``make macro-table``), the
+  congestion of the global routes by region (``make congestion-map``), the area budget and pins of the derivative's
+  plan (``make compact-plan``), and the power by unit with every renamed cell in its unit (``make power-table``).
+* The integration note and the scan document require ``clk_core`` to be pulsed apart from the other clocks in a
+  capture cycle, as the shift constraints assume, and the specification and receive document give the TX latency
+  of 21 cycles and the pairing window of 15 to 20.
+
+Figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's figures are those of release 1.3 (run ``signoff-5``), repeated by the release run. The derivative's come
+from its recorded run ``compact-1`` (commit ``853dc8b``), and the own steps of ``make signoff VARIANT=compact``
+ran on its build. The README's target table gives every figure of both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - target
+     - limit
+     - compact derivative
+     - block
+   * - die area
+     - <= 25,600.0 um2 (derivative)
+     - 25,596.8 um2
+     - 31,120.1 um2
+   * - setup slack, ``func``, SS
+     - >= 0, goal +40 ps
+     - +46.5 ps
+     - +53.0 ps
+   * - hold slack, worst of every mode and corner
+     - >= 0, goal +10 ps
+     - +14.6 ps
+     - +13.4 ps
+   * - power on the workload, TT
+     - <= 58 mW, target 50.5 mW
+     - 49.67 mW
+     - 50.09 mW
+   * - ``clk_core`` skew over the registers, SS
+     - goal 25 ps
+     - 19.3 ps
+     - 20.5 ps
+   * - ``clk_core`` insertion, SS
+     - <= 350 ps
+     - 290.1 ps
+     - 278.0 ps
+   * - hold buffers
+     - <= 1,500
+     - 1,361
+     - 1,000
+   * - static IR drop per rail
+     - <= 3%
+     - 0.88% (6.2 mV)
+     - 0.75%
+   * - SLVT share
+     - <= 32%
+     - 4.2%
+     - 5.0%
+   * - DRC and router violations
+     - 0
+     - 0
+     - 0
+   * - hand-off views against flat timing, both modes
+     - within 2% of the period
+     - missed on 8 rx_fclk port checks, up to 93.3 ps
+     - all within
+
+The power, the IR drop and every path through a macro rest on the fakeram's typical-only view and are estimates.
+
+Views
+~~~~~
+
+The checksums are those of the recorded builds, the block's of run ``signoff-5`` (the same as release 1.3's, below)
+and the derivative's of run ``compact-1`` (commit ``853dc8b``), whose layout inputs the release commit leaves
+unchanged. The release runs from a fresh clone of the release commit are recorded after it (run record Release 1.4).
+
+=============================  ====================================================================
+file                           SHA-256
+=============================  ====================================================================
+``im2c.gds``                   ``3426e0b9818384d036e16bb3d3998aecdfa30d94f66b8fe37bb9d63844b5ce5a``
+``im2c.lef``                   ``04b5babdaed7205fb0b8659a69ca2bbbd746fd26dfceb9906327cf6cda5a9476``
+``im2c_ss.lib``                ``f5ee76c13f9d128c6c4ccc302e5aa8c4351c0dd7fe9e5267bace129d00d2d8b7``
+``im2c_ff.lib``                ``67b8c88aa33830dc6cdec8d7968fefd236eebd53ac04f67cc1ac86c9d9a6aaf6``
+``im2c_shift_ss.lib``          ``849a52065b01e8af3ab7901d1395a7de7a19fcb2565f1ece2debf139fd3a6926``
+``im2c_shift_ff.lib``          ``ca260c918e14ae0c71cbfd5dc91941ed148859926a7572a23c808c607aaf26f3``
+``im2c_compact.gds``           ``79de12f37b5ead8b5c0782710530a8d03a9a1ab309eff8c5e6e2d53339defb4b``
+``im2c_compact.lef``           ``10f4175aa0c8af35d2089514e67dd191cf5b2e1caa4f6abbac3eed1f39a29267``
+``im2c_compact_ss.lib``        ``3096706933dd1e6b0eec3af3b7f46299734a2dfb01d1e6cd0d93906c543b7e3f``
+``im2c_compact_ff.lib``        ``fa87f463248e973373e22f7d3c8f9d0c5cf0f7655fd99122a511f8ebdbd79cd2``
+``im2c_compact_shift_ss.lib``  ``00bc5545753c4db5c1f16cfbab41707fa78d97425bd5376cafb0353851e554ab``
+``im2c_compact_shift_ff.lib``  ``bd5ea73e72596e2f208c76bc0cf4079c9bce900f1fb9b30e815622516163529f``
+=============================  ====================================================================
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The derivative's global routes keep 62 tracks of overflow at the foot of its middle band and over the east end of
+  ``u_tx_snap3``, which detailed routing resolves (run record Release 1.4: the compact derivative, Congestion at global route).
+* The derivative's hold buffers rise above release 1.3's 1,000, because its macro pins are repaired to margins of
+  their own from their drift.
+* The unit trunks that take the worst tree offset from 42.0 to 34.1 ps are left for a later revision.
+* The block's FIFO write side is not fenced beside the lanes as the plan has it, so its ``rx_fclk`` tree is longer
+  than the derivative's. Fencing it would move every byte of the block and waits for a later revision.
+* The derivative's Liberty views read the ports that count from ``rx_fclk`` up to 93.3 ps apart from flat timing,
+  against the 81 ps that the view check allows, because the model holds one early and one late clock tree delay
+  for a clock whose capture branch (72 ps) and FIFO side (191 ps) differ by design. It stands in ``signoff/pending``,
+  and the chip takes those ports from flat timing.
+* The weaknesses of release 1.3 below stand for both configurations.
 
 Release 1.3
 -----------

@@ -32,3 +32,17 @@ signoff-5a,2026-12-21,signoff,0.052,0.0,0.013,0,0,77777,11491.3,58.0,5.0,make si
 port-net-hold-trial,2026-12-21,final,0.029,0.0,0.014,-,-,79118,11611.3,58.4,4.7,port nets held from the floorplan on: the setup repair on the global routes stalled; dropped,2026-12-21-tree-chains-hold.rst
 signoff-5,2026-12-21,signoff,0.053,0.0,0.013,0,0,77779,11491.4,58.0,5.0,make signoff --record at 8c5673f from an empty build folder: SIGNOFF PASS and every own step; 1000 hold buffers,2026-12-21-tree-chains-hold.rst
 release-1.3,2026-12-21,signoff,0.053,0.0,0.013,0,0,77779,11491.4,58.0,5.0,make signoff --release from a fresh clone of f7754ff (v1.3): SIGNOFF PASS with nothing pending and every own step,2026-12-21-release-1.3.rst
+compact-trial-1,2026-12-22,final,0.038,0.0,0.015,62,0,78010,11495.1,70.8,4.2,compact derivative as planned: 67.7% at placement and setup -16.1 ps there; sign-off slack check +46.6 ps and +14.6 ps; 1069 hold buffers,2026-12-22-compact.rst
+compact-trial-2,2026-12-22,global route,0.043,0.0,0.015,62,-,-,-,-,-,routability-driven placement: the same placement as trial 1; dropped,2026-12-22-compact.rst
+compact-trial-3,2026-12-22,global route,0.043,0.0,0.015,62,-,-,-,-,-,200 congestion passes of the global router: the same overflow; dropped,2026-12-22-compact.rst
+compact-trial-4,2026-12-22,global route,0.042,0.0,0.015,35,-,-,-,-,-,density cap of 55% at the foot of the middle band: setup at placement -25.2 ps; dropped,2026-12-22-compact.rst
+compact-trial-5,2026-12-22,final,0.039,0.0,0.014,-,-,77767,-,70.8,-,macros clocked straight from their gates and a 29 ps macro margin: macros 110 ps late and 1724 hold buffers; dropped,2026-12-22-compact.rst
+compact-trial-6,2026-12-22,final,0.039,0.0,0.015,62,0,78302,11512.1,70.9,4.2,trial 1 with a 24 ps route-stage hold margin on the macro pins: 1361 hold buffers,2026-12-22-compact.rst
+compact-trial-7,2026-12-22,final,0.043,0.0,0.014,-,-,78345,11525.2,71.0,3.9,unit trunks fitted after the tree: skew 81 ps and 1789 hold buffers; dropped,2026-12-22-compact.rst
+compact-trial-8,2026-12-22,final,0.049,0.0,0.014,64,-,77595,11445.0,70.6,4.3,unit trunks before the tree: tree offset 34.1 ps against 42.0 and 1474 hold buffers; left for a later revision,2026-12-22-compact.rst
+compact-1,2026-12-22,signoff,0.047,0.0,0.015,62,0,78302,11512.1,70.9,4.2,make signoff VARIANT=compact --record at 853dc8b: SIGNOFF PASS but the view check failed on the receive ports by up to 93 ps,2026-12-22-compact.rst
+compact-trial-9,2026-12-22,final,0.047,0.0,0.013,-,-,-,-,-,-,FIFO write side fenced beside the capture fence: rx_fclk insertion 102.7 ps; the receive reset's port buffer legalized far from its pin; dropped,2026-12-22-compact.rst
+compact-trial-10,2026-12-22,final,0.019,0.0,0.013,-,-,-,-,-,-,that port buffer in the fence from the floorplan: setup at placement -25.6 ps; dropped,2026-12-22-compact.rst
+compact-trial-11,2026-12-22,final,0.040,0.0,0.014,-,-,-,-,-,-,that port buffer joining the fence after global placement: 1523 hold buffers; dropped,2026-12-22-compact.rst
+compact-trial-12,2026-12-22,final,0.041,0.0,0.014,125,0,77952,11534.2,71.0,4.0,each macro's own hold margin (17 to 24 ps): 1424 hold buffers and the view check passed; taken for the recorded run,2026-12-22-compact.rst
+compact-2,2026-12-22,signoff,-,-,-0.004,125,-,77952,11534.2,71.0,4.0,make signoff VARIANT=compact --record at 96fcdb4 (trial 12): stopped after the slew and shift-mode hold checks failed on the lanes and the scan_en port net; fence switched off,2026-12-22-compact.rst

@@ -9,84 +9,115 @@ block is one flat level, `im2c`, in ASAP7 at 1.0 GHz, with about 66,000 synthesi
 
 ## Status
 
-Release 1.3 is commit `f7754ff` (tag `v1.3`). Its recorded run `signoff-5` (commit `8c5673f`) and its release run
-`release-1.3` gave **SIGNOFF PASS** with nothing pending, and every own step passed (run records [Clock tree, scan
-chains and hold repair](runs/2026-12-21-tree-chains-hold.rst) and [Release 1.3](runs/2026-12-21-release-1.3.rst)).
-Release 1.3 is a new layout of the RTL of release 1.2 on new base layers, with the outline, the pins and the abstract
-of release 1.0. ECO 1 now stands in the RTL: `STATUS.done_seen` is a register of the register file on scan chain 5,
-and every clock gate takes `scan_en` as its test enable. The clock tree is built for balance across the 42 clock
-gates, the scan chains keep the flops of each clock branch together, and hold repair may use the kit's delay cells,
-so the setup slack at SS rose from +16.7 ps to +53.0 ps and the hold buffers fell from 3,867 to 1,000 ([Rajshahi-IM2C
-specification](doc/specification.rst), Clock tree, scan order and hold). `scan_en` is now timed in shift mode, and
-the hand-off views cover both modes. [Rajshahi-IM2C releases](doc/release.rst) gives the contents, figures,
-weaknesses and view checksums of every release. The figures below come from run `signoff-5`, except those of the
-earlier releases. Figures that rest on the fakeram's typical-only view (SRAM paths, power and IR drop) are estimates.
+Release 1.4 is the commit tagged `v1.4`. It holds two configurations of the same design:
 
-| target | limit | release 1.3 | release 1.2 | release 1.0 | from |
-| --- | --- | --- | --- | --- | --- |
-| power, workload run at TT | <= 58.0 mW, release target 50.5 mW | 50.09 mW | 49.98 mW | 72.83 mW | sign-off |
-| power, streaming only (no update) at TT | none | 44.17 mW | 44.32 mW | 73.50 mW | sign-off, `make power-streaming` |
-| setup slack, `func`, SS (5% OCV, uncertainty) | >= 0, goal +40 ps | +53.0 ps | +16.7 ps | +44.7 ps | sign-off |
-| hold slack, worst of SS, TT, FF and both modes | >= 0, goal +10 ps | +13.4 ps (FF) | +6.8 ps (FF) | +12.2 ps (FF) | sign-off |
-| hold slack of the `tx0_valid` port path, FF | goal +10 ps | +27.5 ps | +6.8 ps | -- | sign-off |
-| `clk_core` skew over all sinks, macro clock pins included, SS / FF | <= 80 ps, goal 25 ps at SS | 20.5 / 15.4 ps | 30.6 / 21.0 ps | 14.1 / 16.1 ps | `make measure` |
-| `clk_core` insertion, SS / FF | <= 350 ps | 278.0 / 163.8 ps | 264.5 / 154.7 ps | 234.8 / 142.3 ps | `make measure` |
-| worst tree offset on the 100 worst setup paths, SS | none | 39.3 ps | 51.0 ps | -- | `make branch-table` |
-| `rx_fclk` insertion to the 34 capture flops, SS / FF | <= 350 ps | 90.4 / 48.0 ps | 108.1 / 55.0 ps | 108.5 / 54.8 ps | `make measure` |
-| receive lane pin-to-flop delay from the group mean, SS / FF | <= 40 ps | 3.1 / 1.7 ps | 2.8 / 1.6 ps | 3.7 / 2.1 ps | `make measure` |
-| receive lane setup and hold slack, worst lane, SS | >= 0 | 98.0 and 106.2 ps | 114.8 and 89.2 ps | 113.9 and 88.5 ps | `make measure` |
-| receive lane setup and hold slack, worst lane, FF | >= 0 | 104.0 and 146.9 ps | 108.9 and 140.2 ps | 109.5 and 140.3 ps | `make measure` |
-| hold buffers, and those on a net that also reaches a scan input | goal <= 1,500, and none | 1,000, none | 3,867, 43 | -- | `make hold-check` |
-| hold buffers on the D pin of the 100 worst setup endpoints | none | none | 5 endpoints | -- | `make hold-check` |
-| scan chain hops between clock branches | as few as the chains need | 35 | 3,416 | -- | placement check |
-| RX FIFO output to east port latency, and its spread | <= 8 cycles, 0 | 5, 0 | 5, 0 | 5, 0 | testbench |
-| TX port to subtractor latency, and its spread | <= 22 cycles, 0 | 21, 0 | 21, 0 | 21, 0 | testbench |
-| tap update time at the ports | <= 110,000 cycles | 87,500 | 87,500 | 87,500 | testbench, workload run |
-| SLVT share of cells | <= 32% | 5.0% | 5.1% | 4.6% | `make final-checks` |
-| static IR drop per rail, 2.5 mW a macro | <= 3% | 0.75% (5.2 mV) | 0.76% (5.3 mV) | 1.44% (10.1 mV) | sign-off |
-| die area, outline frozen at RTL freeze | <= 31,120.2 um2 | 31,120.1 um2 | 31,120.1 um2 | 31,120.1 um2 | sign-off, floorplan check |
-| outline and pin shapes of release 1.0 | unchanged | unchanged | unchanged | -- | `make pin-shapes` |
-| signal layers, supply layers | M1 to M7, M8 and M9 | M2 to M7, M1 to M9 | M2 to M7, M1 to M9 | the same | sign-off, floorplan check |
-| starting utilization | 54% | 58.0% routed | 58.7% routed | 57.1% | floorplan check |
-| cells placed, of them spares | -- | 77,779, 708 | 79,746, 700 free | -- | sign-off, `make spare-check` |
-| router and DRC violations | 0 | 0 (54,438 stock-rule markers not judged) | 0 (51,453) | 0 | sign-off |
-| routed netlist against the RTL, compare points proved | all | 794 of 794 | 794 of 794 | not run | `make equiv-final` |
-| coverage, lines / branches | >= 90% | 97.8 / 95.4% | 97.8 / 95.4% | 97.7 / 96.4% | sign-off |
-| mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 18 of 20 | sign-off |
-| planted faults of the design review caught | all | 15 of 15 | 15 of 15 | 15 of 15 | sign-off |
-| hand-off views against flat timing, both modes | within 2% of the period | all within | functional only | functional only | `make check-views` |
-| scan shift through all ten chains | no mismatch | 0 mismatches, routed netlist | 0 mismatches | the same | `make dft` |
-| `scan_en` settling time before a capture edge, SS | within the 3 ns shift budget | 1,374.5 ps | not timed | not timed | `make scan-enable` |
-| clock gates that follow their enable in scan capture | 42 of 42 | 42 of 42 | 42 of 42 | 0 of 42 | `make capture-check` |
-| control outputs known after each reset | none unknown | none, `STATUS` included | the same | none | `make dft` |
+* the block, `im2c`, in the outline of 249.48 x 124.74 um. Its layout is release 1.3's, built byte for byte: the
+  placed DEF, the GDS, the LEF and the Liberty views of release 1.4 equal those of release 1.3, and its figures are
+  those of release 1.3's recorded run `signoff-5` (commit `8c5673f`).
+* the compact derivative, `im2c-compact`, the same RTL, bench, constraints and targets in an outline of 226.26 x
+  113.13 um (25,596.8 um2, 82% of the block) for a chip whose slot is narrower. Its figures come from its recorded
+  run `compact-1` (commit `853dc8b`), whose layout the release commit builds byte for byte.
 
-The design has 65,577 synthesized cells (77,779 placed, 10,764 registers, 42 clock gates and 708 spares) and eight
-macros, with four array units. The worst setup paths lie in the array units' multipliers and the adder tree.
+Both recorded runs gave **SIGNOFF PASS** from the sign-off command, and the release runs from a fresh clone of the
+release commit are recorded after it (run record [Release 1.4: the compact derivative](runs/2026-12-22-compact.rst)).
+The derivative's hand-off views miss flat timing on the ports that count from `rx_fclk` by up to 93.3 ps against
+the 81 ps that the view check allows, so by the project's rule the derivative is not signed off at every target: the
+miss stands in `signoff/pending` (open items below).
+The derivative's floorplan is designed for its outline: the receive snapshot pair moves to the north edge beside the
+matrix pair, so that both macro rows are two pairs long and a column free at every height separates them
+([Rajshahi-IM2C specification](doc/specification.rst), Compact derivative). [Rajshahi-IM2C releases](doc/release.rst)
+gives the contents, figures, weaknesses and view checksums of every release. Figures that rest on the fakeram's
+typical-only view (SRAM paths, power and IR drop) are estimates.
 
-Closed in release 1.3:
+The picture above is the block; [doc/layout_compact.png](doc/layout_compact.png) is the derivative.
 
-* ECO 1 is in the RTL, the bench and the register file's unit bench, and its make targets and patches are gone.
-  `STATUS.done_seen` is on a scan chain, so it is loaded and unloaded in test.
-* The clock tree costs the worst paths less: setup at SS is +53.0 ps against +16.7 ps, and no hold buffer sits on
-  the D pin of any of the 100 worst setup endpoints.
-* Hold repair pads 1,000 pins in place of 3,867, and no hold buffer serves a scan input and a functional pin at once.
-  The route stage's hold margin of 15 ps rests on its measured drift to sign-off
-  ([Hold slack on the global routes and at sign-off](doc/hold_margin.rst)).
-* `scan_en` is timed in shift mode at every clock gate and scan flop, and the scan document gives the capture protocol
-  and the settling time.
-* The Liberty views cover shift mode too, and carry the sign-off's derates on their clock-to-output and clock tree
-  arcs; `make check-views` compares both modes with flat timing.
-* The saturation of `UPDATES` is simulated in the register file's unit bench, and the interface states the outcome
-  of a write in flight when `hresetn` falls, which the unit bench tests.
+| target | limit | block (`signoff-5`) | compact derivative (`compact-1`) | from |
+| --- | --- | --- | --- | --- |
+| die area | <= 31,120.2 um2 (block), <= 25,600.0 um2 (derivative) | 31,120.1 um2 | 25,596.8 um2 | sign-off, floorplan check |
+| starting utilization, and routed | 54% (block), 68 +- 3% (derivative) at placement | 55.7% placed, 58.0% routed | 67.7% placed, 70.9% routed | floorplan check |
+| power, workload run at TT | <= 58.0 mW, release target 50.5 mW | 50.09 mW | 49.67 mW | sign-off |
+| power, streaming only (no update) at TT | none | 44.17 mW | 43.72 mW | sign-off, `make power-streaming` |
+| setup slack, `func`, SS (5% OCV, uncertainty) | >= 0, goal +40 ps | +53.0 ps | +46.5 ps | sign-off |
+| hold slack, worst of SS, TT, FF and both modes | >= 0, goal +10 ps | +13.4 ps (FF) | +14.6 ps (FF) | sign-off |
+| hold slack of the `tx0_valid` and AHB input port paths, FF | goal +10 ps | +26.9 and +17.0 ps | +30.7 and +14.4 ps | `make port-hold` on the sign-off extraction |
+| `clk_core` skew over the registers, SS | goal 25 ps | 20.5 ps | 19.3 ps | `make measure` |
+| `clk_core` skew over all sinks, macro clock pins included, SS / FF | <= 80 ps | 20.5 / 15.4 ps | 19.3 / 17.8 ps | `make measure` |
+| `clk_core` insertion, SS / FF | <= 350 ps | 278.0 / 163.8 ps | 290.1 / 172.0 ps | `make measure` |
+| worst tree offset on the 100 worst setup paths, SS | none | 39.3 ps | 42.0 ps | `make branch-table` |
+| `rx_fclk` insertion to the 34 capture flops, SS / FF | <= 350 ps | 90.4 / 48.0 ps | 92.3 / 48.8 ps | `make measure` |
+| receive lane pin-to-flop delay from the group mean, SS / FF | <= 40 ps | 3.1 / 1.7 ps | 0.6 / 0.3 ps | `make measure` |
+| receive lane setup and hold slack, worst lane, SS | >= 0 | 98.0 and 106.2 ps | 102.3 and 104.3 ps | `make measure` |
+| receive lane setup and hold slack, worst lane, FF | >= 0 | 104.0 and 146.9 ps | 104.9 and 146.1 ps | `make measure` |
+| hold buffers, and those on a net that also reaches a scan input | goal <= 1,000 unless explained, <= 1,500, and none | 1,000, none | 1,361, none | `make hold-check` |
+| hold buffers on macro input pins | none | 447 pins padded | 573 pins padded | `make macro-table` |
+| hold buffers on the D pin of the 100 worst setup endpoints | none | none | none | `make hold-check` |
+| scan chain hops between clock branches | as few as the chains need | 35 | 35 | placement check |
+| RX FIFO output to east port latency, and its spread | <= 8 cycles, 0 | 5, 0 | 5, 0 | testbench |
+| TX port to subtractor latency, and its spread | <= 22 cycles, 0 | 21, 0 | 21, 0 | testbench |
+| tap update time at the ports | <= 110,000 cycles | 87,500 | 87,500 | testbench, workload run |
+| SLVT share of cells | <= 32% | 5.0% | 4.2% | `make final-checks` |
+| static IR drop per rail, 2.5 mW a macro | <= 3% | 0.75% (5.2 mV) | 0.88% (6.2 mV) | sign-off |
+| signal layers, supply layers | M1 to M7, M8 and M9 | M2 to M7, M1 to M9 | M2 to M7, M1 to M9 | sign-off, floorplan check |
+| outline and pin shapes of the abstract | as committed | those of release 1.0 | those of its first layout | `make pin-shapes` |
+| cells placed, of them spares | -- | 77,779, 708 | 78,302, 705 | sign-off, `make spare-check` |
+| router and DRC violations | 0 | 0 (54,438 stock-rule markers not judged) | 0 (47,796 stock-rule markers not judged) | sign-off |
+| routed netlist against the RTL, compare points proved | all | 794 of 794 | 794 of 794 | `make equiv-final` |
+| coverage, lines / branches | >= 90% | 97.8 / 95.4% | 97.8 / 95.4% | sign-off |
+| mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off |
+| planted faults of the design review caught | all | 15 of 15 | 15 of 15 | sign-off |
+| hand-off views against flat timing, both modes | within 2% of the period | all within | missed: up to 93.3 ps on 8 `rx_fclk` port checks | `make check-views` |
+| scan shift through all ten chains | no mismatch | 0 mismatches, routed netlist | 0 mismatches, routed netlist | `make dft` |
+| `scan_en` settling time before a capture edge, SS | within the 3 ns shift budget | 1,374.5 ps | 1,294.6 ps | `make scan-enable` |
+| clock gates that follow their enable in scan capture | 42 of 42 | 42 of 42 | 42 of 42 | `make capture-check` |
+| control outputs known after each reset | none unknown | none, `STATUS` included | none, `STATUS` included | `make dft` |
+
+The design has 65,577 synthesized cells (10,764 registers, 42 clock gates) and eight macros, with four array units.
+The worst setup paths lie in the array units' multipliers and the adder tree, in both configurations.
+
+Closed in release 1.4:
+
+* The compact derivative passes the sign-off command and every target of the block but one, the view check, in an
+  outline of 25,596.8 um2. Its outline and
+  pin table were fixed in the specification before its first placement, with an area budget by region from release
+  1.3's placement and a routing budget from release 1.3's congestion map, and its floorplan was reviewed by reading
+  before that placement ([Rajshahi-IM2C design review](doc/design_review.rst), Release 1.4).
+* The block still builds byte for byte: `make ci` holds its placed DEF to release 1.3's checksum, and its release
+  run gave release 1.3's view checksums.
+* The two sign-off configurations share their modes, goals, entries and faults through one included file.
+* The SRAM macros' clocks and hold are tabled for both configurations
+  ([Clocks, setup and hold at the SRAM macros](doc/macro_clocks_compact.rst)), and the derivative's macro pins get a
+  route-stage hold margin of their own (24 ps) from their measured drift.
+* The rise of excepted endpoints from 1,218 to 44,418 in release 1.3 is the 10,800 `scan_en` pins that shift mode
+  now times, and the fall of exceptions from 12 to 11 the case analysis on `scan_en` that it removed. No functional
+  path is covered by an exception. The trace showed that the capture cycle must pulse `clk_core` apart from the other
+  two clocks, which the integration note and the scan document now say.
+* A trunk buffer for each array unit's clock gates was tried in the derivative (run record, trials 7 and 8).
+* The power table by unit is made for release 1.3 and the derivative, with the renamed cells in their units
+  ([power by unit](doc/power_units.rst)).
+* The specification's data flow and the receive document give the TX latency of 21 cycles and the pairing window of
+  15 to 20, as the interface and the bench do.
 
 Open items and weaknesses, none of which the sign-off command judges:
 
-* The 5% derate on the clock path that launch and capture do not share still costs the worst paths up to 39.3 ps
-  of tree offset, with branch means within a few ps. Hanging each multiplier's gates under a common trunk buffer
-  would win back about 12 ps, and is left for a later revision.
-* The route stage's hold margin leaves the 10 ps hold target about 3 ps in reserve on the endpoints that the repair
-  lifted to it. An endpoint with the worst drift seen (5.9 ps) would read 9.1 ps if the repair left it exactly at the
-  margin, so the target rests on the sign-off of each build.
+* The derivative's Liberty views give one early and one late clock tree delay for `rx_fclk`, the capture flops on
+  their short branch (72 ps at SS) and the FIFO's write side at the east end of the die (191 ps), so the ports that
+  count from the mean `rx_fclk` arrival (`rx_rst_n`, the receive lanes and `scan_in[9]` in shift, `scan_out[9]`,
+  `scan_en` against `rx_fclk`) read up to 93.3 ps apart in the views and in flat timing, against the 81 ps that
+  `make check-views` allows ([view timing](doc/view_timing_compact.rst)). Fencing the FIFO's write side beside the
+  capture fence, as the plan has it, brought them within 1 ps but took the shift-mode hold of the lanes to -4.4 ps at
+  FF and broke the slew limit on the `scan_en` port net in the second recorded run, so it is off. The chip must take
+  those ports from flat timing until a later revision fixes the tree or the views.
+* The derivative's global routes keep 62 tracks of overflow (0.008% of the tracks used) at the foot of its middle
+  band and over the east end of `u_tx_snap3`, where the router stops. Routability-driven placement, more congestion
+  passes and a density cap did not remove them without a loss elsewhere, and detailed routing finishes without a
+  violation, as release 1.3 did with 97 tracks ([congestion map](doc/congestion_compact.rst)).
+* The derivative's hold buffers rise to 1,361 from release 1.3's 1,000, because its macro pins are repaired to their
+  own margin of 24 ps ([hold buffers](doc/hold_buffers_compact.rst)).
+* The unit trunks of trial 8 took the derivative's worst tree offset from 42.0 to 34.1 ps and its routed setup from
+  +39.5 to +49.1 ps, but raised the hold buffers to 1,474. They are left for a later revision with a sign-off of
+  their own.
+* The route stage's hold margin leaves the 10 ps hold target a few ps in reserve on the endpoints that the repair
+  lifted to it, so the target rests on the sign-off of each build.
 * Two mutants survived: `rsqrt.sv:128` and `solver.sv:425` got no answer from the equivalence checker or from the
   open tools, so that they change no port rests on simulation alone
   ([Rajshahi-IM2C verification](doc/verification.rst), Known weaknesses).
@@ -98,37 +129,43 @@ Open items and weaknesses, none of which the sign-off command judges:
   ([Rajshahi-IM2C verification](doc/verification.rst), Planted faults).
 * ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins without extracting devices, and the
   fakeram's GDS holds only its LEF pins and outline.
-* The power table by unit was not made again for release 1.3, whose totals by kind stand in
-  [Rajshahi-IM2C power and clock gating](doc/power.rst), Results.
-* `signoff/pending` is empty.
+* `signoff/pending` holds the derivative's view check, the one own step that fails.
 
 ## Building and testing
 
-The test command is `make ci`. It runs the sign-off command's lock, design, bench, mutant and coverage checks, the
-bench with the units' invariants bound in, the flow through placement with its own checks, the floorplan and scan
-check (frozen outline included) and its mutations, the equivalence check of the placed netlist against the RTL, and
-the early sign-off check of the placed design. `.ci/run` installs what it needs and calls it.
+The test command is `make ci`. It synthesizes once, then runs three parts side by side: the sign-off command's lock,
+design, bench, mutant and coverage checks with the bench that has the units' invariants bound in; the block's flow
+through placement with its own checks, the floorplan and scan check and its mutations, the equivalence check of the
+placed netlist against the RTL, the check that the placed DEF equals release 1.3's (`make place-check`, against the
+checksum that `make place-checksum` wrote), and the early sign-off check of the placed design; and the same flow,
+checks, mutations, equivalence and early sign-off for the compact derivative from the same synthesized netlist.
+`.ci/run` installs what it needs and calls it.
 
-`make signoff` rebuilds every stage from a clean checkout to GDS and the hand-off views (GDS, LEF, Liberty of both
+`make signoff` rebuilds the block from a clean checkout to GDS and the hand-off views (GDS, LEF, Liberty of both
 modes at SS and FF, netlist, SPEF and SDC of both modes, in `build/flow/views`), proves the routed netlist against
 the RTL, checks the views against flat timing and the abstract's pin shapes against release 1.0's, runs the whole
 sign-off and the power check of the streaming-only window, then our own scripts: clock and lane figures with the
 skew target, floorplan and scan targets, spare cells, scan shift, the reset check, the capture check of the clock
 gates, the bound invariants, the register file's unit bench, the settling time of `scan_en` and the hold buffer
-check, each with its self-test. It fails if any step fails. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
+check, each with its self-test. It fails if any step fails. `make signoff VARIANT=compact` does the same for the
+compact derivative in `build/compact`, with its own sign-off configuration (`signoff/im2c-compact.toml`) and its
+views named `im2c_compact.*` in `build/compact/views`. The two abstracts and Liberty views describe the same cell,
+`im2c`, so they must never meet in one library. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
 `SIGNOFF_FLAGS=--release` applies the release bars.
 
 Earlier releases are built from their tags or commits, since `make` builds only the current one. `git checkout v1.2` and
 `make signoff` build release 1.1 and then ECO 1 on its layout, with the ECO's RTL and bench patches applied to
 copies, and check both with their own configurations. `git checkout v1.1` or `v1.0` and `make signoff` build those
-releases the same way. Each release was signed off against the bench that the lock held at the time:
+releases the same way. Release 1.3 and the block of release 1.4 are the same layout. Each release was signed off
+against the bench that the lock held at the time:
 
 | release | tag and commit | sign-off bench |
 | --- | --- | --- |
 | 1.0 | `v1.0`, `1c42886` | the bench of release 1.1 (the two releases' `tb/im2c_tb.sv` are the same file) |
 | 1.1 | `v1.1`, `ce617a5` | the bench of release 1.1 |
 | 1.2 | `v1.2`, `fa831ab` | the bench of release 1.1 with the bench patch of ECO 1 applied |
-| 1.3 | `v1.3` | that same bench, now `tb/im2c_tb.sv` |
+| 1.3 | `v1.3`, `f7754ff` | that same bench, now `tb/im2c_tb.sv` |
+| 1.4 | `v1.4` | the same bench, for the block and the compact derivative |
 
 Each stage keeps a database and a content stamp of the files and make variables that it reads, so a change reruns
 only the stages that read it and those after them. At 8 threads the flow repeats exactly: a build from an empty
@@ -143,10 +180,10 @@ never committed.
 
 | document | contents |
 | --- | --- |
-| [doc/specification.rst](doc/specification.rst) | the plan: data flow, units, memories, latency, clocking, floorplan |
+| [doc/specification.rst](doc/specification.rst) | the plan: data flow, units, memories, latency, clocking, floorplan, and the compact derivative's outline, floorplan, area budget and pin table |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, pairing, latencies and the outcome of requests that meet |
 | [doc/integration.rst](doc/integration.rst) | outline, pins, supply, clocks, resets, scan, port budgets, calibration and views for the chip |
-| [doc/release.rst](doc/release.rst) | releases 1.3, 1.2, 1.1 and 1.0: contents, figures, weaknesses and view checksums |
+| [doc/release.rst](doc/release.rst) | releases 1.4, 1.3, 1.2, 1.1 and 1.0: contents, figures, weaknesses and view checksums of both configurations |
 | [doc/eco1.rst](doc/eco1.rst) | ECO 1 (release 1.2): why, how it is made, its change list, masks, sign-off configuration, equivalence and checks |
 | [doc/power.rst](doc/power.rst) | where the power goes, the clock gates with their enables, and the results of both releases |
 | [doc/spares.rst](doc/spares.rst) | the spare cells, their types and places, and what a metal-only fix may touch, made by `make spare-table` |
@@ -161,6 +198,9 @@ never committed.
 | [doc/verification.rst](doc/verification.rst) | the testbench, its runs, mutants, planted faults and known weaknesses |
 | [doc/design_review.rst](doc/design_review.rst) | the plan's reviewed faults, fixes, covering tests and planted faults |
 | [doc/gates.rst](doc/gates.rst), [doc/power_units.rst](doc/power_units.rst) | registers behind each gate, and power by unit, made by `make gate-table` and `make power-table` |
-| [doc/layout_routed.png](doc/layout_routed.png) | the routed layout of release 1.3 |
+| [doc/macro_clocks.rst](doc/macro_clocks.rst), [doc/macro_clocks_compact.rst](doc/macro_clocks_compact.rst) | clock arrivals, setup room, hold drift and hold buffers of each SRAM macro, made by `make macro-table` |
+| [doc/congestion.rst](doc/congestion.rst), [doc/congestion_compact.rst](doc/congestion_compact.rst) | the global routes against the router's adjusted capacity, by named region, with pictures, made by `make congestion-map` |
+| files with `_compact` in their names | the same tables and pictures for the compact derivative |
+| [doc/layout_routed.png](doc/layout_routed.png), [doc/layout_routed_compact.png](doc/layout_routed_compact.png) | the routed layouts of the block and of the compact derivative |
 | [doc/eco1_layout_routed.png](doc/eco1_layout_routed.png) | the routed layout of release 1.2, with the wires of ECO 1 |
 | [runs/](runs/) | the table of runs and a record of each run that decided something |
