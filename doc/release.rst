@@ -16,7 +16,7 @@ releases 1.3 and 1.4 use the same bench, which is now ``tb/im2c_tb.sv``.
 Release 1.4
 -----------
 
-Release 1.4 is the commit tagged ``v1.4``. It holds two configurations of the same RTL, bench and
+Release 1.4 is commit ``30f72b4``, tagged ``v1.4``. It holds two configurations of the same RTL, bench and
 constraints: the block, whose layout is that of release 1.3, and the compact derivative ``im2c-compact`` in an
 outline of 226.260 x 113.130 um. ``make signoff`` builds the block into ``build/flow/views`` and ``make signoff
 VARIANT=compact`` the derivative into ``build/compact/views``, with its files named ``im2c_compact.*``. The two sets
@@ -106,7 +106,9 @@ Views
 
 The checksums are those of the recorded builds, the block's of run ``signoff-5`` (the same as release 1.3's, below)
 and the derivative's of run ``compact-1`` (commit ``853dc8b``), whose layout inputs the release commit leaves
-unchanged. The release runs from a fresh clone of the release commit are recorded after it (run record Release 1.4).
+unchanged. The release runs, ``make signoff`` and ``make signoff VARIANT=compact`` with ``--release`` from fresh clones
+of commit ``30f72b4``, gave the same twelve checksums and **SIGNOFF PASS** for both configurations, the block with
+every own step passed and the derivative with every own step but the view check (run record Release 1.4).
 
 =============================  ====================================================================
 file                           SHA-256

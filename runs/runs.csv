@@ -46,3 +46,5 @@ compact-trial-10,2026-12-22,final,0.019,0.0,0.013,-,-,-,-,-,-,that port buffer i
 compact-trial-11,2026-12-22,final,0.040,0.0,0.014,-,-,-,-,-,-,that port buffer joining the fence after global placement: 1523 hold buffers; dropped,2026-12-22-compact.rst
 compact-trial-12,2026-12-22,final,0.041,0.0,0.014,125,0,77952,11534.2,71.0,4.0,each macro's own hold margin (17 to 24 ps): 1424 hold buffers and the view check passed; taken for the recorded run,2026-12-22-compact.rst
 compact-2,2026-12-22,signoff,-,-,-0.004,125,-,77952,11534.2,71.0,4.0,make signoff VARIANT=compact --record at 96fcdb4 (trial 12): stopped after the slew and shift-mode hold checks failed on the lanes and the scan_en port net; fence switched off,2026-12-22-compact.rst
+release-1.4,2026-12-22,signoff,0.053,0.0,0.013,0,0,77779,11491.4,58.0,5.0,make signoff --release from a fresh clone of 30f72b4 (v1.4): SIGNOFF PASS with nothing pending and all 29 own steps; the views of release 1.3,2026-12-22-release-1.4.rst
+release-1.4-compact,2026-12-22,signoff,0.047,0.0,0.015,62,0,78302,11512.1,70.9,4.2,make signoff VARIANT=compact --release from a fresh clone of 30f72b4 (v1.4): SIGNOFF PASS and the views of compact-1; 28 of 29 own steps; the view check failed as listed,2026-12-22-release-1.4.rst

@@ -9,7 +9,7 @@ block is one flat level, `im2c`, in ASAP7 at 1.0 GHz, with about 66,000 synthesi
 
 ## Status
 
-Release 1.4 is the commit tagged `v1.4`. It holds two configurations of the same design:
+Release 1.4 is commit `30f72b4` (tag `v1.4`). It holds two configurations of the same design:
 
 * the block, `im2c`, in the outline of 249.48 x 124.74 um. Its layout is release 1.3's, built byte for byte: the
   placed DEF, the GDS, the LEF and the Liberty views of release 1.4 equal those of release 1.3, and its figures are
@@ -18,8 +18,10 @@ Release 1.4 is the commit tagged `v1.4`. It holds two configurations of the same
   113.13 um (25,596.8 um2, 82% of the block) for a chip whose slot is narrower. Its figures come from its recorded
   run `compact-1` (commit `853dc8b`), whose layout the release commit builds byte for byte.
 
-Both recorded runs gave **SIGNOFF PASS** from the sign-off command, and the release runs from a fresh clone of the
-release commit are recorded after it (run record [Release 1.4: the compact derivative](runs/2026-12-22-compact.rst)).
+Both recorded runs gave **SIGNOFF PASS** from the sign-off command, and so did both release runs from fresh clones of
+the release commit (run records [Release 1.4: the compact derivative](runs/2026-12-22-compact.rst) and
+[Release 1.4](runs/2026-12-22-release-1.4.rst)). The derivative's release run
+repeated its recorded figures and views and failed only its own view check, which stands in `signoff/pending`.
 The derivative's hand-off views miss flat timing on the ports that count from `rx_fclk` by up to 93.3 ps against
 the 81 ps that the view check allows, so by the project's rule the derivative is not signed off at every target: the
 miss stands in `signoff/pending` (open items below).
@@ -77,10 +79,9 @@ The worst setup paths lie in the array units' multipliers and the adder tree, in
 Closed in release 1.4:
 
 * The compact derivative passes the sign-off command and every target of the block but one, the view check, in an
-  outline of 25,596.8 um2. Its outline and
-  pin table were fixed in the specification before its first placement, with an area budget by region from release
-  1.3's placement and a routing budget from release 1.3's congestion map, and its floorplan was reviewed by reading
-  before that placement ([Rajshahi-IM2C design review](doc/design_review.rst), Release 1.4).
+  outline of 25,596.8 um2. Its outline and pin table were fixed in the specification before its first placement,
+  with an area budget by region from release 1.3's placement and a routing budget from release 1.3's congestion map,
+  and its floorplan was reviewed by reading before that placement ([Rajshahi-IM2C design review](doc/design_review.rst), Release 1.4).
 * The block still builds byte for byte: `make ci` holds its placed DEF to release 1.3's checksum, and its release
   run gave release 1.3's view checksums.
 * The two sign-off configurations share their modes, goals, entries and faults through one included file.
@@ -93,7 +94,7 @@ Closed in release 1.4:
   two clocks, which the integration note and the scan document now say.
 * A trunk buffer for each array unit's clock gates was tried in the derivative (run record, trials 7 and 8).
 * The power table by unit is made for release 1.3 and the derivative, with the renamed cells in their units
-  ([power by unit](doc/power_units.rst)).
+  ([power by unit](doc/power_units_compact.rst)).
 * The specification's data flow and the receive document give the TX latency of 21 cycles and the pairing window of
   15 to 20, as the interface and the bench do.
 
@@ -165,7 +166,7 @@ against the bench that the lock held at the time:
 | 1.1 | `v1.1`, `ce617a5` | the bench of release 1.1 |
 | 1.2 | `v1.2`, `fa831ab` | the bench of release 1.1 with the bench patch of ECO 1 applied |
 | 1.3 | `v1.3`, `f7754ff` | that same bench, now `tb/im2c_tb.sv` |
-| 1.4 | `v1.4` | the same bench, for the block and the compact derivative |
+| 1.4 | `v1.4`, `30f72b4` | the same bench, for the block and the compact derivative |
 
 Each stage keeps a database and a content stamp of the files and make variables that it reads, so a change reruns
 only the stages that read it and those after them. At 8 threads the flow repeats exactly: a build from an empty
