@@ -116,6 +116,87 @@ if {[info exists fifo_box] && [llength $fifo_write_patterns]} {
   }
 }
 
+# FIFO read multiplexer
+# Where the settings name the FIFO's read word, the multiplexer in front of it joins
+# the fence with the storage, so that one read word leaves the corner in place of
+# every storage word (Rajshahi-IM2C specification, Compact derivative). The
+# multiplexer is every cell in the fan-in of the read word's D pins whose own fan-in
+# reaches no register but the storage and the read pointer; the word's load enable,
+# which also takes signals of the read side, stays out.
+proc fifo_read_source {inst} {
+  global fifo_read_kind fifo_read_sources
+  set name [$inst getName]
+  if {[dict exists $fifo_read_kind $name]} {
+    return [dict get $fifo_read_kind $name]
+  }
+  if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+    set kind 0
+    foreach pattern $fifo_read_sources {
+      if {[string match $pattern $name]} {
+        set kind 1
+        break
+      }
+    }
+    dict set fifo_read_kind $name $kind
+    return $kind
+  }
+  # a combinational cell: mux when all its inputs come from the sources or muxes
+  dict set fifo_read_kind $name 0
+  set kind 1
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set drivers [lmap driver [[$iterm getNet] getITerms] {expr {[$driver isOutputSignal] ? $driver : [continue]}}]
+    if {[llength $drivers] != 1 || ![fifo_read_source [[lindex $drivers 0] getInst]]} {
+      set kind 0
+    }
+  }
+  dict set fifo_read_kind $name $kind
+  return $kind
+}
+if {[info exists fifo_box] && [llength $fifo_read_word_patterns]} {
+  set fifo_read_kind [dict create]
+  set fifo_read_sources $fifo_read_source_patterns
+  set mux_cells {}
+  set pending {}
+  foreach inst [$block getInsts] {
+    foreach pattern $fifo_read_word_patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend pending [$inst findITerm D]
+        break
+      }
+    }
+  }
+  set visited [dict create]
+  while {[llength $pending]} {
+    set iterm [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach driver [[$iterm getNet] getITerms] {
+      set inst [$driver getInst]
+      if {![$driver isOutputSignal] || [[$inst getMaster] isSequential] || [dict exists $visited [$inst getName]]} {
+        continue
+      }
+      dict set visited [$inst getName] 1
+      if {[fifo_read_source $inst]} {
+        lappend mux_cells $inst
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend pending $input
+        }
+      }
+    }
+  }
+  set mux_area 0.0
+  foreach inst $mux_cells {
+    $fence_group addInst $inst
+    set master [$inst getMaster]
+    set mux_area [expr {$mux_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  }
+  puts [format "FIFO read multiplexer: %d cells, %.1f um2, join the fence" [llength $mux_cells] $mux_area]
+}
+
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

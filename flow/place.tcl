@@ -63,6 +63,13 @@ if {[llength $fifo_write_patterns]} {
   }
 }
 
+# scan_en tree
+# Where the settings plan a tree for scan_en, it is built here on the global
+# placement, and the repair below only mends what it leaves over a limit.
+if {$scan_enable_leaf_loads > 0} {
+  source flow/scan_enable_tree.tcl
+}
+
 detailed_placement
 foreach inst $port_buffers {
   $inst setPlacementStatus FIRM

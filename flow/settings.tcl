@@ -34,6 +34,10 @@ set pin_layer_vertical M5
 set port_buffer BUFx4_ASAP7_75t_R
 set capture_pattern {u_capture.*}
 set fifo_write_patterns {}
+# The FIFO's read word, whose multiplexer joins the fence where named, and the
+# registers that the multiplexer selects from.
+set fifo_read_word_patterns {}
+set fifo_read_source_patterns {}
 set clock_ports {clk_core rx_fclk hclk}
 
 # power grid
@@ -55,6 +59,12 @@ set scan_enable_port scan_en
 set scan_mode_port scan_mode
 set scan_chain_count 10
 set scan_out_gate AND2x2_ASAP7_75t_R
+# The repair builds the scan_en tree unless a planned tree is asked for, with at most
+# this many enable pins on a leaf (0: none).
+set scan_enable_leaf_loads 0
+set scan_enable_fanout 6
+set scan_enable_leaf_buffer BUFx2_ASAP7_75t_R
+set scan_enable_buffer BUFx4_ASAP7_75t_R
 
 # placement
 set place_density 0.62
@@ -108,6 +118,10 @@ set clock_max_skew 15
 set macro_clock_tap tree
 set capture_clock_port rx_fclk
 set capture_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+# The rest of the rx_fclk tree hangs on the pin ("pin"), or on the capture branch's
+# first buffer ("branch") through the buffers named.
+set capture_rest_tap pin
+set capture_rest_buffers {}
 
 # repair after the tree
 # The repairs behind the tree take no SLVT cells either. Freeing them raised the
@@ -124,6 +138,9 @@ set hold_margin 15
 set macro_hold_margin $hold_margin
 set macro_hold_margins {}
 set hold_uncertainty 8
+# The hold repair in shift mode may pad nets that lead only to data pins of flops
+# (0), or holds them as the route stage left them (1).
+set shift_hold_data_pins_held 0
 # Hold repair may use the delay cells, which the congestion list of the platform
 # otherwise bars. One of them does the work of three or four small buffers.
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

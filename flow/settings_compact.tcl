@@ -6,6 +6,31 @@
 set die_size {226.260 113.130}
 set utilization 0.68
 set floorplan_plan compact
+# The registers of the FIFO's write side join the capture fence in the column beside
+# it, as the plan puts them, so that the rx_fclk tree reaches no farther than the
+# south-west corner. Placed freely they went east with the read side, which stretched
+# the tree to 191 ps against the capture branch's 92 ps.
+set fifo_write_patterns {u_fifo.storage* u_fifo.write_* u_fifo.overflow_* u_fifo.u_read_gray_sync.* u_reset.u_rx_release.*}
+# The read multiplexer in front of the FIFO's read word can join them, so that one
+# word of 33 wires leaves the corner instead of the eight words of storage. On the
+# fenced layout the placer already kept 254 of the 264 storage nets within 30 um of
+# the corner, and the fenced multiplexer raised the global router's overflow from 117
+# to 156 tracks (congestion attempt 1 of release 1.5), so it stays off.
+set fifo_read_word_patterns {}
+set fifo_read_source_patterns {u_fifo.storage* u_fifo.read_pointer*}
+
+# receive clock tree
+# The rest of the rx_fclk tree hangs on the capture branch's first buffer, so that
+# it is clocked after the capture flops: with the FIFO's write side in the corner its
+# own tree from the pin reached 82 to 89 ps at SS on the placement estimates, against
+# 91 to 97 ps at the capture flops, and one more buffer put it 62 ps after them.
+set capture_rest_tap branch
+
+# scan enable
+# A planned tree from the port buffer: every enable pin behind the same number of
+# buffers, leaves of at most 12 pins, which one hold buffer can drive, and at most 6
+# buffers on a net above them (Rajshahi-IM2C specification, Compact derivative).
+set scan_enable_leaf_loads 12
 
 # power grid
 # The mesh keeps the block's straps and pitches. Its first straps are set so that the
@@ -15,9 +40,13 @@ set mesh_offset_m9 3.13
 
 # repair on the routes
 # The macros' input pins of the first compact layout read up to 13.9 ps less hold
-# slack at sign-off than on the global routes (u_mat; flops about 2 ps), so they are
-# repaired to a margin that leaves 10 ps after that drift.
-set macro_hold_margin 24
+# slack at sign-off than on the global routes (u_mat; flops about 2 ps), so each
+# macro's pins are repaired to a margin that leaves 10 ps after its own worst drift.
+set macro_hold_margins {u_mat 24 u_fac 20 u_rx_snap0 17 u_rx_snap1 19 u_tx_snap0 21 u_tx_snap1 23 u_tx_snap2 21 u_tx_snap3 20}
+# The hold repair in shift mode leaves the nets that lead only to data pins alone:
+# on the fenced layout it put a hold buffer before the D pin of the worst setup
+# endpoint, whose hold in functional mode the route stage had already met.
+set shift_hold_data_pins_held 1
 
 # hand-off views
 # The cell stays im2c, so only the files and the libraries are named apart.

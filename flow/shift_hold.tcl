@@ -23,6 +23,29 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+# Where the settings ask for it, the nets that lead only to data pins of flops are
+# held too. Their hold is the functional mode's, which the route stage repaired on the
+# same routes, while this session does not time their functional setup: on the fenced
+# compact layout it padded the D pin of the worst setup endpoint in functional mode.
+set held_nets {}
+if {$shift_hold_data_pins_held} {
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set kinds {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend kinds [expr {[[[$iterm getInst] getMaster] isSequential] ? [[$iterm getMTerm] getName] : "other"}]
+      }
+    }
+    if {[lsort -unique $kinds] eq "D"} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  puts "nets held that lead only to data pins of flops: [llength $held_nets]"
+}
 global_route -start_incremental
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
@@ -30,6 +53,9 @@ set_dont_use $hold_delay_cells
 
 foreach inst $held {
   $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
 }
 
 # scan padding apart from functional paths
