@@ -149,7 +149,7 @@ $(BUILD)/3_1_scan_stitch.odb: $(BUILD)/stamps/3_1 | $(BUILD)/2_3_scan_swap.odb
 	$(call run_stage,3_1_scan_stitch,flow/scan_stitch.tcl)
 
 $(BUILD)/stamps/3_2: FORCE | $(BUILD)/3_1_scan_stitch.odb
-	$(call stamp,$(BUILD)/3_1_scan_stitch.odb flow/place.tcl flow/checks.tcl $(FLOW_COMMON),$(FLOW_VARS))
+	$(call stamp,$(BUILD)/3_1_scan_stitch.odb flow/place.tcl flow/scan_enable_tree.tcl flow/checks.tcl $(FLOW_COMMON),$(FLOW_VARS))
 $(BUILD)/3_2_place.odb: $(BUILD)/stamps/3_2 | $(BUILD)/3_1_scan_stitch.odb
 	$(call run_stage,3_2_place,flow/place.tcl)
 
@@ -271,6 +271,18 @@ views-selftest: views
 	grep -q '^FAIL ss shift: pin haddr\[0\] is in the Liberty model but not in the LEF abstract' $(VIEWS_CHECK)/lost_pin/report.txt
 
 # pin table of the integration notes, from the LEF abstract
+# Whether the SRAM's clock pin counts as a register clock in the Liberty model: the
+# model is written as laid out and with one macro's clock gate and buffer at zero
+# delay, and its early clk_core tree delay must follow the earliest clock pin.
+MACRO_PROBE ?= $(BUILD)/macro_view_probe
+PROBE_MACRO ?= u_rx_snap0.u_ram
+.PHONY: macro-view-probe
+macro-view-probe: $(VIEWS)/$(VIEW_PREFIX)_ff.lib scripts/macro_view_probe.tcl
+	@mkdir -p $(MACRO_PROBE)
+	PROBE_MACRO=$(PROBE_MACRO) PROBE_OUT=$(MACRO_PROBE) $(RUN_STAGE) scripts/macro_view_probe.tcl > $(MACRO_PROBE)/probe.log 2>&1 \
+	  || (tail -5 $(MACRO_PROBE)/probe.log; exit 1)
+	@cat $(MACRO_PROBE)/report.txt
+
 .PHONY: pin-table
 pin-table: $(VIEWS)/$(VIEW_PREFIX).lef scripts/pin_table.py
 	$(PYTHON) scripts/pin_table.py $(VIEWS)/$(VIEW_PREFIX).lef --macro $(DESIGN_TOP) > doc/pins$(DOC_VARIANT).rst.new \
@@ -416,6 +428,11 @@ hold-table-selftest: $(BUILD)/6_final.v $(BRANCH_WORK)/paths_ss.tsv scripts/hold
 	! $(HOLD_TABLE) $(HOLD_CHECK)/mixed.v --table $(HOLD_CHECK)/mixed.rst --work $(HOLD_CHECK)/mixed \
 	  > $(HOLD_CHECK)/mixed.txt
 	grep -q "^FAIL hold[0-9]*: leads both to scan inputs and to other pins" $(HOLD_CHECK)/mixed.txt
+	$(HOLD_TABLE) $(BUILD)/6_final.v --table $(HOLD_CHECK)/padded.rst --work $(HOLD_CHECK)/padded \
+	  --padded-paths-copy $(HOLD_CHECK)/padded_paths.tsv
+	! $(PYTHON) scripts/hold_buffers.py --paths $(HOLD_CHECK)/padded_paths.tsv --chains $(BUILD)/scan_chains.tsv \
+	  $(BUILD)/6_final.v --table $(HOLD_CHECK)/padded.rst --work $(HOLD_CHECK)/padded > $(HOLD_CHECK)/padded.txt
+	grep -q "^FAIL 1 of the 100 worst setup endpoints have hold buffers before their pins" $(HOLD_CHECK)/padded.txt
 
 # The clock tree picture draws the buffers, the sinks and the routed wires of each
 # branch in a colour of its own, over the cells.

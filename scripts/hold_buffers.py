@@ -203,6 +203,8 @@ def main():
     parser.add_argument("--mixed-copy", help="write a copy of the netlist in which the first buffer that pads a scan "
                         "input also drives an inverter, and stop (for the self-test)")
     parser.add_argument("--most", type=int, help="fail with more hold buffers than this")
+    parser.add_argument("--padded-paths-copy", help="write a copy of the path list whose first endpoint is a D pin "
+                        "right behind a hold buffer, and stop (for the self-test)")
     arguments = parser.parse_args()
 
     lef = layout_files.read_lefs(arguments.lef or layout_files.default_lefs())
@@ -301,6 +303,9 @@ def main():
     if arguments.mixed_copy:
         write_mixed_copy(netlist, holds, finals, pin_class, arguments.mixed_copy)
         return 0
+    if arguments.padded_paths_copy:
+        write_padded_paths(netlist, holds, loads, paths, arguments.paths, arguments.padded_paths_copy)
+        return 0
 
     # endpoints of the worst setup paths
     endpoint_rows = []
@@ -388,10 +393,30 @@ def main():
     failed = bool(mixed)
     for name in mixed:
         print(f"FAIL {name}: leads both to scan inputs and to other pins")
+    # A hold buffer before the D pin of a worst setup endpoint costs that path its delay.
+    if padded:
+        print(f"FAIL {padded} of the {len(paths)} worst setup endpoints have hold buffers before their pins")
+        failed = True
     if arguments.most is not None and len(holds) > arguments.most:
         print(f"FAIL {len(holds)} hold buffers, more than {arguments.most}")
         failed = True
     return 1 if failed else 0
+
+
+def write_padded_paths(netlist, holds, loads, paths, source, path):
+    """A copy of the path list whose first endpoint is a D pin that a hold buffer drives."""
+    target = next((f"{cell}/{pin}" for name in sorted(holds)
+                   for cell, pin in loads[netlist.cells[name][1]["Y"]] if cell not in holds and pin == "D"), None)
+    if target is None:
+        fail("padded copy: no hold buffer drives a D pin")
+    with open(source) as handle:
+        lines = handle.read().split("\n")
+    header = lines[0].split("\t")
+    first = lines[1].split("\t")
+    first[header.index("endpoint")] = target
+    lines[1] = "\t".join(first)
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
 
 
 def write_mixed_copy(netlist, holds, finals, pin_class, path):
