@@ -328,6 +328,60 @@ must stay under 3% per rail, as in the block. The same current flows through a c
 the drop is expected somewhat above the block's 5.2 mV, and the integration note gives the measured figure, which
 the chip must add to its own share.
 
+Receive clock tree of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the FIFO's write side fenced in the corner, the ``rx_fclk`` tree that the builder makes for it is short: on the
+placement estimates its 286 registers came 82 to 89 ps after the pin at SS, and the 34 capture flops on their branch
+of two buffers 91 to 97 ps, so the capture flops were no longer the earliest registers by construction. Two things
+count from the ``rx_fclk`` registers. A Liberty view carries one early and one late clock tree delay, from the
+earliest and the latest register. The shift mode's port budgets count from the mean arrival of all 320 registers. A
+port budget therefore reads the mean in flat timing and the earliest register in the view, and the view check allows
+2% of the functional period, 81 ps. In shift mode the lanes' hold at FF is the mean less the capture flops' arrival,
+plus the data path less the hold time and the 8 ps of uncertainty; the fenced layout of release 1.4 had the mean 6 ps
+before the capture flops and read -4.4 ps, so the path term is about +1.6 ps.
+
+The tree is therefore one-sided. The first buffer of the capture branch, at the pin, drives both the second buffer of
+the branch, which drives the capture flops, and the root of the rest of the tree. Every other register then has the
+shared buffer and a tree of its own behind it, which is deeper than the branch's second buffer, so none comes before
+the capture flops. The planned window for the rest is 20 to 60 ps after the latest capture flop at SS and 10 to 40 ps
+at FF. Its lower end gives the lanes +10 ps of shift hold at FF with the path term, and the rest, with 286 of the 320
+registers, sets the mean. Its upper end keeps the mean within 50 ps of the earliest capture flop at SS, so that the
+views stay at least 30 ps inside their 81 ps. The lane nets are held against repair from placement on, so their
+drift from the global routes to sign-off is that of their wires: 0.2 to 0.6 ps at FF on the first layout built this
+way (run records, release 1.5). No lane therefore needs a delay cell, and the lanes keep their equal nets.
+
+Scan enable tree of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scan_en`` reaches 10,800 enable pins: 10,758 scan flops and the 42 clock gates. In shift mode its hold at each
+pin counts from the mean register arrival of that pin's clock, so the delay from the port to a pin must cover how much
+later than that mean the pin's clock comes, the hold time of the enable, the 8 ps of uncertainty and the 10 ps goal.
+The latest ``clk_core`` registers come up to 25 ps after the mean at FF and the enable's hold time is up to about 10 ps,
+so each ``clk_core`` enable needs about 45 to 55 ps from the port at FF; the ``hclk`` registers lie within 10 ps of
+their mean and the ``rx_fclk`` registers within 25 ps, which asks for 35 to 55 ps. A tree sized for slew alone, as the
+repair builds it, reaches some pins straight from the port buffer, and hold repair then pads whole leaf groups or the
+port net itself. The derivative therefore builds its own tree on the global placement, after the cells of placement
+are fixed: the port buffer beside the pin; leaf buffers (``BUFx2``) each for at most 12 enable pins, whose load one
+hold buffer could still drive; and levels of ``BUFx4`` with at most 6 buffers on a net, up to the port buffer. Groups
+are made by halving each set of pins at the median of its longer side, so every pin stands behind the same number of
+buffers, five from the port as built, which puts the floor in the tree. The repairs after it take out or add a few
+buffers (2 to 6 from the port on the first layout built this way), and the nearest pin was still 114 ps from the port
+at FF, twice the floor. Enable pins inside the capture fence get leaves of their own inside it. The port net and the net of
+the port buffer are held against repair, so no repair can hang a buffer on them. The scan enable check (``make scan-enable``)
+gives the depths, the delays, the hold slack and the settling time before a capture edge as laid out.
+
+Macro clocks of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs keep their clock gates and the buffer after each gate, as in the block. The fakeram's clock pin counts as a
+register clock in the Liberty views: with one macro clocked first, the model's early ``clk_core`` tree delay follows
+that macro (``make macro-view-probe``). An earlier macro clock, which the macros' 50 ps hold time would welcome, would
+therefore move the views' early ``clk_core`` rows by as much, and those rows have about 8 ps of their 20 ps bound left
+at FF, where dropping the macro hold pads would need some 20 ps. Each macro's input pins are instead repaired on the
+global routes to 10 ps plus the most hold slack that any of its pins loses from there to sign-off, measured on the
+fenced layout.
+
 Detailed sections
 -----------------
 

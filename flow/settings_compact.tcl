@@ -15,7 +15,7 @@ set fifo_write_patterns {u_fifo.storage* u_fifo.write_* u_fifo.overflow_* u_fifo
 # word of 33 wires leaves the corner instead of the eight words of storage. On the
 # fenced layout the placer already kept 254 of the 264 storage nets within 30 um of
 # the corner, and the fenced multiplexer raised the global router's overflow from 117
-# to 156 tracks (congestion attempt 1 of release 1.5), so it stays off.
+# to 156 tracks (trial 15 of release 1.5), so it stays off.
 set fifo_read_word_patterns {}
 set fifo_read_source_patterns {u_fifo.storage* u_fifo.read_pointer*}
 
@@ -39,10 +39,13 @@ set mesh_offset_m8 6.07
 set mesh_offset_m9 3.13
 
 # repair on the routes
-# The macros' input pins of the first compact layout read up to 13.9 ps less hold
-# slack at sign-off than on the global routes (u_mat; flops about 2 ps), so each
-# macro's pins are repaired to a margin that leaves 10 ps after its own worst drift.
-set macro_hold_margins {u_mat 24 u_fac 20 u_rx_snap0 17 u_rx_snap1 19 u_tx_snap0 21 u_tx_snap1 23 u_tx_snap2 21 u_tx_snap3 20}
+# Each macro's input pins are repaired on the global routes to a margin of 10 ps
+# plus the most hold slack that any of its pins lost from the route stage to
+# sign-off on the fenced layout (trial 19 of release 1.5, its hold margin table):
+# u_rx_snap0 13.6 ps, u_rx_snap1 12.7, u_tx_snap3 12.0, u_tx_snap2 11.1, u_mat 8.6,
+# u_tx_snap1 8.3, u_tx_snap0 8.2 and u_fac 4.9, rounded up. u_fac's 15 ps is the
+# flops' own margin.
+set macro_hold_margins {u_mat 19 u_fac 15 u_rx_snap0 24 u_rx_snap1 23 u_tx_snap0 19 u_tx_snap1 19 u_tx_snap2 22 u_tx_snap3 22}
 # The hold repair in shift mode leaves the nets that lead only to data pins alone:
 # on the fenced layout it put a hold buffer before the D pin of the worst setup
 # endpoint, whose hold in functional mode the route stage had already met.
