@@ -146,6 +146,8 @@ proc build_scan_enable_tree {} {
   foreach item $items {
     [lindex $item 2] connect $root
   }
+  # The new buffers join the supplies before the stage's checks count them.
+  global_connect
   # The port net and the root stay as built: repair puts no buffer on them.
   [$port getNet] setDoNotTouch 1
   $root setDoNotTouch 1
