@@ -65,41 +65,26 @@ foreach pin $capture_pins {
 
 # one-sided receive tree
 # Where the settings ask for it, the rest of the rx_fclk tree hangs on the first
-# buffer of the capture branch, beside the pin, through any buffers that the settings
-# name, instead of on the pin itself. The capture flops then take one buffer after
-# the shared one and the rest their own tree and those buffers, so that no rx_fclk
-# register is clocked before the capture flops and the mean arrival that the shift
-# budgets count from lies after them (Rajshahi-IM2C specification, Compact
-# derivative, receive clock tree).
+# buffer of the capture branch, beside the pin, instead of on the pin itself. The
+# capture flops then take one buffer after the shared one and the rest their own
+# tree, so that no rx_fclk register is clocked before the capture flops and the mean
+# arrival that the shift budgets count from lies after them (Rajshahi-IM2C
+# specification, Receive clock tree of the derivative).
 if {$capture_rest_tap eq "branch"} {
   set first_buffer [$block findInst clkbuf_capture_0]
-  set rest_pins [lmap iterm [[$capture_port getNet] getITerms] {
-    expr {[$iterm isInputSignal] && [$iterm getInst] ne $first_buffer ? $iterm : [continue]}
-  }]
-  if {![llength $rest_pins]} {
+  set source [[$first_buffer findITerm Y] getNet]
+  set moved 0
+  foreach iterm [[$capture_port getNet] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $first_buffer} {
+      $iterm disconnect
+      $iterm connect $source
+      incr moved
+    }
+  }
+  if {!$moved} {
     error "one-sided receive tree: the rx_fclk pin drives nothing but the capture branch"
   }
-  set source [[$first_buffer findITerm Y] getNet]
-  lassign [$first_buffer getLocation] x y
-  set index 0
-  foreach master $capture_rest_buffers {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clkbuf_receive_$index"]
-    set net [odb::dbNet_create $block "clknet_receive_$index"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    $capture_group addInst $buffer
-    set source $net
-    incr index
-  }
-  foreach iterm $rest_pins {
-    $iterm disconnect
-    $iterm connect $source
-  }
-  puts "one-sided receive tree: [llength $rest_pins] pins moved from the rx_fclk pin to\
-    [[[$first_buffer findITerm Y] getNet] getName] behind [llength $capture_rest_buffers] buffers"
+  puts "one-sided receive tree: $moved pins moved from the rx_fclk pin to [$source getName]"
 }
 
 # macro clocks

@@ -119,9 +119,8 @@ set macro_clock_tap tree
 set capture_clock_port rx_fclk
 set capture_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 # The rest of the rx_fclk tree hangs on the pin ("pin"), or on the capture branch's
-# first buffer ("branch") through the buffers named.
+# first buffer ("branch").
 set capture_rest_tap pin
-set capture_rest_buffers {}
 
 # repair after the tree
 # The repairs behind the tree take no SLVT cells either. Freeing them raised the
