@@ -18,14 +18,14 @@ gcell of a region.
 ==================  ======  ==========  ========  ========  ==========  ======  =========  =============
 region              gcells  horizontal  vertical  over 80%  over 100%   worst   direction  at x, y (um)
 ==================  ======  ==========  ========  ========  ==========  ======  =========  =============
-middle band         15618   47.5%       38.1%     9.9%      0.1%        107.7%  H          105.73, 64.12
-east band           19550   34.8%       25.4%     2.3%      0.0%        100.0%  H          178.69, 4.28
-centre column       5760    45.9%       35.9%     5.3%      0.0%        100.0%  H          124.55, 4.28
-snapshot channels   6216    21.6%       26.5%     1.6%      0.0%        100.0%  H          41.33, 17.95
-gaps between pairs  1036    9.8%        1.5%      3.8%      0.0%        100.0%  H          62.42, 2.56
-west column         7098    17.6%       24.9%     2.0%      0.0%        100.0%  V          8.27, 42.47
-capture fence       160     6.4%        11.7%     0.0%      0.0%        42.9%   V          3.13, 14.54
-whole core          74688   34.7%       25.6%     5.6%      under 0.1%  133.3%  H          105.73, 37.33
+middle band         15618   45.1%       29.8%     6.2%      under 0.1%  109.1%  H          81.22, 55.00
+east band           19550   38.5%       30.5%     6.9%      under 0.1%  110.0%  H          143.35, 56.14
+centre column       5760    48.2%       42.4%     18.3%     0.6%        111.1%  H          118.84, 51.58
+snapshot channels   6216    20.8%       25.0%     1.3%      0.0%        100.0%  H          90.91, 24.23
+gaps between pairs  1036    6.3%        0.4%      1.7%      0.0%        100.0%  H          62.42, 2.56
+west column         7098    22.5%       27.3%     1.5%      0.0%        92.3%   V          9.40, 43.61
+capture fence       160     7.1%        30.2%     0.0%      0.0%        80.0%   V          3.71, 19.66
+whole core          74688   35.9%       25.8%     7.0%      0.1%        133.3%  H          105.73, 26.50
 ==================  ======  ==========  ========  ========  ==========  ======  =========  =============
 
 The same by layer for the whole core. Blocked gcells are those in which the layer keeps no track after
@@ -34,15 +34,15 @@ obstructions and the adjustment, such as M2 to M4 over the macros.
 =====  ==========  =================  ==============  =====  =======  ========  ==========  ======  =============
 layer  direction   capacity (tracks)  wires (tracks)  usage  blocked  over 80%  over 100%   worst   at x, y (um)
 =====  ==========  =================  ==============  =====  =======  ========  ==========  ======  =============
-M2     horizontal  401,964            102,295         25.4%  23.7%    2.2%      0.0%        100.0%  130.81, 2.56
-M3     vertical    596,357            197,556         33.1%  22.9%    3.7%      under 0.1%  120.0%  68.12, 59.00
-M4     horizontal  469,902            189,674         40.4%  23.6%    6.2%      under 0.1%  114.3%  105.73, 64.12
-M5     vertical    561,895            121,885         21.7%  0.0%     2.6%      0.0%        100.0%  130.25, 1.99
-M6     horizontal  389,726            146,152         37.5%  0.0%     11.4%     under 0.1%  133.3%  105.73, 37.33
-M7     vertical    374,256            72,477          19.4%  0.0%     1.7%      0.0%        100.0%  37.91, 19.66
+M2     horizontal  402,080            107,091         26.6%  23.7%    3.1%      under 0.1%  116.7%  81.22, 56.72
+M3     vertical    596,357            200,526         33.6%  22.9%    3.9%      0.0%        100.0%  38.47, 1.99
+M4     horizontal  469,936            196,526         41.8%  23.5%    7.6%      under 0.1%  116.7%  116.56, 45.89
+M5     vertical    561,895            122,760         21.8%  0.0%     2.8%      0.0%        100.0%  38.47, 1.99
+M6     horizontal  389,726            149,097         38.3%  0.0%     12.4%     0.1%        133.3%  105.73, 26.50
+M7     vertical    374,256            71,842          19.2%  0.0%     2.0%      0.0%        100.0%  89.20, 19.09
 =====  ==========  =================  ==============  =====  =======  ========  ==========  ======  =============
 
-In some gcells (164 on M4) the routed database counts fewer tracks as used than the route without signal nets
+In some gcells (195 on M4) the routed database counts fewer tracks as used than the route without signal nets
 blocks. There we take the whole usage as blocked, so these gcells show no wires on that layer and a track or
 two more capacity than the route without nets leaves.
 

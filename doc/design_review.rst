@@ -483,8 +483,14 @@ The findings of the review of release 1.3 are closed in release 1.4 as follows.
      - The macro clock table gives each macro's clock against its drivers, the setup room of its inputs and gate
        enable, and the drift of its pins. Clocking the macros straight from their gates was tried and dropped: the
        gate's cell cannot drive the macro's clock pin, which came 110 ps late. The pads stay, and the macro pins
-       get a route-stage hold margin of their own from the measured drift (24 ps in the derivative).
-     - The macro clock tables of both configurations (``make macro-table``) and the hold buffer table.
+       get a route-stage hold margin of their own from the measured drift (24 ps in the derivative). Release 1.5
+       closes the finding with the pads kept: the fakeram's clock pin sets the Liberty model's early ``clk_core``
+       tree delay once it is the earliest clock pin (78.75 ps at FF with one macro's gate and buffer at zero delay,
+       against 108.03 ps at the earliest register), so an earlier macro clock would spend the view check's 20 ps
+       before it could save the pads. Each macro's margin is now 10 ps plus its own drift on the fenced layout (15
+       to 24 ps).
+     - The macro clock tables of both configurations (``make macro-table``), the hold buffer table and the macro
+       view probe (``make macro-view-probe``), run ``compact-3``.
    * - H2
      - The run record of release 1.3 left untraced the rise of excepted endpoints from 1,218 to 44,418 and the fall
        of exceptions from 12 to 11. The trace found both in the shift constraints, and found that the shift mode's
@@ -513,3 +519,66 @@ The findings of the review of release 1.3 are closed in release 1.4 as follows.
      - The table is made for release 1.3 and the derivative from their sign-off workload runs, with each renamed
        cell in the unit that the layout picture gives it.
      - ``make power-table`` on the recorded runs (Rajshahi-IM2C power and clock gating).
+
+Release 1.5: the compact derivative closed
+------------------------------------------
+
+The request for release 1.5 was reviewed by reading before work began, against the run record of release 1.4, the
+specification's compact section and the derivative's view timing and macro clock tables. Its five cases (D1 to D5)
+and the view miss that release 1.4 left open (V1) are closed as follows. The run that closes each is the recorded run
+``compact-3`` (run records, release 1.5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 26 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The derivative's views read the ports counted from ``rx_fclk`` up to 93.3 ps apart from flat timing against
+       81 ps, since its registers spread from 72 to 191 ps while the shift budgets count from their mean.
+     - high
+     - The FIFO's write side is fenced beside the capture column in every build, and the rest of the ``rx_fclk``
+       tree hangs on the capture branch's first buffer, so no register comes before the capture flops and the rest
+       follow within the window that the specification states.
+     - The view check in both modes at SS and FF (``make check-views``), and the clock measurement.
+   * - D1
+     - Cells added to the fence before global placement changed its input and cost 21 ps of setup at placement
+       (trial 10).
+     - high
+     - The receive reset's port buffer and the ``scan_en`` tree join after global placement; no lane delay was
+       needed. Setup at SS is judged at sign-off against the +40 ps goal; the unit trunks were not needed.
+     - Setup at SS in the derivative's sign-off.
+   * - D2
+     - A lane delay budgeted against the whole lane setup would leave a lane under the goal, since delay cells are
+       twice as slow at SS, and a reference register earlier than the capture flops takes more.
+     - high
+     - The one-sided tree puts the mean reference after the capture flops, which gives the lanes their shift hold
+       at FF without any delay cell; the lanes keep their equal nets.
+     - The lane table at SS and FF, and hold in shift mode at FF in the sign-off.
+   * - D3
+     - An earlier macro clock would break the view check before it saved the macro hold pads, if the fakeram's
+       clock pin counts as a register clock in the Liberty model.
+     - high
+     - Confirmed on the views with one macro clocked first; the pads stay and each macro's route-stage margin comes
+       from the fenced layout's drift. The hold buffers stay within 1,500, none mixed and none before a worst setup
+       endpoint, which the hold check now enforces.
+     - The macro view probe, the view check, and the macro clock and hold buffer tables.
+   * - D4
+     - The overflow work aimed at release 1.4's first layout, where the fenced layout overflows more and elsewhere.
+     - medium
+     - The fenced layout was mapped first and its overflowing gcells traced to the nets that cross them. Three
+       attempts on it (the FIFO's read multiplexer fenced with its storage, a lower placement density, narrower
+       macro channels) each raised the overflow, so it stays listed with its best figure and cause.
+     - The congestion map at global route of the recorded layout.
+   * - D5
+     - A ``scan_en`` tree sized for slew alone reaches its nearest pins straight from the port, so hold repair pads
+       whole leaf groups or the port net.
+     - medium
+     - A planned tree with the same number of buffers to every enable pin, leaves of at most 12 pins and the port
+       net held against repair; its delay to the nearest pin at FF is about twice the floor that the specification
+       derives.
+     - Slew, capacitance and hold in shift mode in the sign-off, and ``make scan-enable``.

@@ -38,26 +38,30 @@ VARIANT=compact``, into ``build/compact/views``). For the chip, the following di
   generated into ``doc/pins_compact.rst``). ``clk_core`` enters at x = 118.620 um, ``hclk`` at 163.788 um and
   ``rx_fclk`` at 3.996 um on the south edge. The uplink pins stand on the east edge from y = 18.060 to 51.036 um,
   below the north macro row, and the AHB pins on the north edge from x = 67.644 to 114.156 um.
-* The clock pins load the chip more, because the root buffer of each tree stands farther inside: ``clk_core`` 13.82
-  and 14.28 fF at SS and FF (block 8.06 and 8.51), ``hclk`` 11.12 and 11.58 fF (5.01 and 5.46), ``rx_fclk`` 5.27 and
-  5.80 fF (4.72 and 5.26). The data pins keep their port buffers.
-* The clock insertion inside the derivative is 290.1 / 172.0 ps for ``clk_core`` at SS and FF, and 92.3 / 48.8 ps for
-  ``rx_fclk`` at the capture flops, so the chip's trees balance the derivative's instances to those figures, not the
-  block's.
+* The clock pins load the chip more than the block's on ``clk_core``, because the root buffer of its tree stands
+  farther inside: ``clk_core`` 10.59 and 11.05 fF at SS and FF (block 8.06 and 8.51), ``hclk`` 3.22 and 3.68 fF
+  (5.01 and 5.46), ``rx_fclk`` 0.67 and 0.75 fF (4.72 and 5.26). Release 1.5 changed them from release 1.4's
+  13.82 / 14.28, 11.12 / 11.58 and 5.27 / 5.80 fF: ``rx_fclk`` now drives only the capture branch's first buffer
+  beside the pin, and the other trees were built again. The data pins keep their port buffers; the lanes read 0.73
+  to 0.84 fF at SS (release 1.4: 0.71 to 0.86) and ``scan_en`` 0.73 fF (0.72).
+* The clock insertion inside the derivative is 266.4 / 155.9 ps for ``clk_core`` at SS and FF (release 1.4: 290.1 /
+  172.0), and 90.5 / 48.9 ps for ``rx_fclk`` at the capture flops (92.3 / 48.8), so the chip's trees balance the
+  derivative's instances to those figures, not the block's. The other ``rx_fclk`` registers follow the capture flops
+  by 29 to 44 ps at SS, and the SRAM clocks stand within the ``clk_core`` figures above (macro clock table,
+  ``doc/macro_clocks_compact.rst``).
 * The supply pins are the M9 straps of its own mesh, 10 for VDD and 11 for VSS, 1.6 um wide and running over the
-  whole core height, at the positions of its abstract. Its static drop is 0.88% (6.2 mV) per rail, so the chip keeps
-  2.12% (14.8 mV) of the 3% budget. The workload draws 49.67 mW and streaming alone 43.72 mW at TT.
+  whole core height, at the positions of its abstract. Its static drop is 0.75% (5.2 mV) per rail, so the chip keeps
+  2.25% of the 3% budget. The workload draws 49.83 mW and streaming alone 43.91 mW at TT.
 * The views are named apart: ``im2c_compact.gds``, ``im2c_compact.lef``, ``im2c_compact_ss.lib`` and
   ``im2c_compact_ff.lib`` with the shift mode's ``im2c_compact_shift_ss.lib`` and ``im2c_compact_shift_ff.lib``,
   the netlist, the SPEF and the SDC of each mode. The cell inside each is still ``im2c``, since the function and the
   ports are the block's. The two abstracts and the two sets of Liberty views describe cells of the same name and
   different outlines, so they must never meet in one library or one design: a chip uses the block or the derivative.
-* The derivative's Liberty views hold one early and one late clock tree delay for ``rx_fclk``: the capture flops at
-  72 ps and the FIFO's write side at 191 ps at SS. The ports whose budgets count from the mean ``rx_fclk`` arrival
-  (``rx_rst_n``, and in shift the lanes, ``scan_in[9]``, ``scan_out[9]`` and ``scan_en`` against ``rx_fclk``) read
-  up to 93.3 ps apart in the views and in flat timing, against the 2% of the period that the view check allows
-  (``doc/view_timing_compact.rst``). The chip times those ports from the derivative's netlist and SPEF, not from its
-  Liberty views, until a later revision.
+* The derivative's Liberty views hold one early and one late clock tree delay for each clock, from its earliest and
+  latest register. Since release 1.5 the earliest ``rx_fclk`` registers are the capture flops and the rest follow
+  them, so every port that counts from the mean ``rx_fclk`` arrival reads within 35 ps of flat timing, inside the 2%
+  of the period that the view check allows (``doc/view_timing_compact.rst``), and the chip may time the derivative
+  from its views. The SRAM clock pins count as register clocks in those views.
 
 The function, the registers, the timing budgets of every port, the clocks and their uncertainties, the resets, the
 scan chains and their protocol, and the test modes are the block's, and everything below holds for both, except the

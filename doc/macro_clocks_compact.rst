@@ -13,17 +13,17 @@ a negative offset is a macro clocked earlier than the registers that feed it.
 ==========  ========  =======  =======  =====  =====  =====  ======  ========  =======  =======  =====  =====  =====  ======
 macro       SS clock  SS gate  drivers  mean   min    max    offset  FF clock  FF gate  drivers  mean   min    max    offset
 ==========  ========  =======  =======  =====  =====  =====  ======  ========  =======  =======  =====  =====  =====  ======
-u_fac       278.54    203.70   74       282.8  280.8  283.4  -4.2    162.82    123.76   74       165.4  161.3  166.6  -2.6
-u_mat       280.23    203.59   74       283.1  280.6  283.9  -2.9    163.64    123.64   74       165.9  161.1  166.8  -2.3
-u_rx_snap0  283.88    207.63   74       285.6  279.1  287.9  -1.8    168.16    127.56   74       170.3  167.6  171.3  -2.2
-u_rx_snap1  283.19    207.47   74       285.6  279.0  287.9  -2.4    167.45    127.40   74       170.4  167.6  171.3  -2.9
-u_tx_snap0  287.03    209.62   74       286.7  281.6  292.9  +0.4    170.22    129.27   74       170.2  168.8  171.3  +0.0
-u_tx_snap1  292.03    218.38   74       286.8  281.6  292.8  +5.3    170.71    131.72   74       170.2  168.8  171.2  +0.5
-u_tx_snap2  280.29    199.68   74       286.7  280.7  293.0  -6.4    162.60    120.90   74       170.2  168.7  171.4  -7.6
-u_tx_snap3  289.36    214.62   74       286.8  280.5  293.0  +2.6    166.39    127.47   74       170.2  168.5  171.5  -3.8
+u_fac       255.10    177.54   74       265.1  263.1  265.9  -10.0   143.99    103.21   74       155.0  151.1  156.4  -11.0
+u_mat       255.43    177.33   74       265.5  262.0  266.5  -10.1   143.96    102.98   74       155.6  151.7  156.5  -11.6
+u_rx_snap0  252.89    175.03   74       257.5  250.1  259.2  -4.6    141.39    100.74   74       146.7  144.7  148.0  -5.3
+u_rx_snap1  250.80    174.03   74       257.5  250.3  259.2  -6.7    139.68    99.76    74       146.7  144.7  148.0  -7.0
+u_tx_snap0  256.35    176.88   74       259.9  255.1  262.5  -3.5    146.52    104.11   74       148.5  147.1  150.3  -2.0
+u_tx_snap1  255.28    175.53   74       259.9  255.1  262.5  -4.6    145.02    102.84   74       148.4  147.1  150.6  -3.4
+u_tx_snap2  265.10    187.19   74       259.9  257.9  262.5  +5.2    151.47    110.14   74       148.5  147.1  150.8  +3.0
+u_tx_snap3  267.41    187.68   74       259.8  257.3  262.5  +7.6    152.81    110.69   74       148.4  147.1  150.9  +4.4
 ==========  ========  =======  =======  =====  =====  =====  ======  ========  =======  =======  =====  =====  =====  ======
 
-The gate column is the arrival at the gate's clock pin. At FF the macros' clock latency is 59% of that at SS, so a
+The gate column is the arrival at the gate's clock pin. At FF the macros' clock latency is 57% of that at SS, so a
 clock tapped earlier by some delay at SS gains about that share of it at FF.
 
 Setup at SS
@@ -38,17 +38,17 @@ most by which the macro clock could be tapped earlier at SS.
 ==========  =======  ==========  =======  ===========  ==========  =====
 macro       address  write data  enables  gate enable  read paths  room
 ==========  =======  ==========  =======  ===========  ==========  =====
-u_fac       560.5    548.5       577.8    673.5        622.2       508.5
-u_mat       573.9    553.4       560.0    682.3        620.4       513.4
-u_rx_snap0  547.1    528.0       566.0    652.1        627.4       488.0
-u_rx_snap1  537.3    459.9       581.8    669.0        631.1       419.9
-u_tx_snap0  581.8    492.1       570.6    610.9        615.5       452.1
-u_tx_snap1  579.2    490.8       579.8    618.8        607.0       450.8
-u_tx_snap2  547.5    493.6       635.2    636.8        612.8       453.6
-u_tx_snap3  551.7    440.8       605.8    647.3        603.8       400.8
+u_fac       584.5    592.7       609.8    660.6        631.2       544.5
+u_mat       586.9    588.6       605.1    635.9        629.8       546.9
+u_rx_snap0  585.0    540.4       675.8    702.5        634.2       500.4
+u_rx_snap1  616.9    540.7       665.8    699.5        640.5       500.7
+u_tx_snap0  627.1    570.2       680.4    685.5        613.5       530.2
+u_tx_snap1  626.6    574.0       602.1    606.9        600.0       534.0
+u_tx_snap2  535.5    471.6       652.9    661.5        608.8       431.6
+u_tx_snap3  595.6    474.4       653.6    675.4        602.9       434.4
 ==========  =======  ==========  =======  ===========  ==========  =====
 
-An earlier macro clock also takes the same delay from the hold slack of the read paths, whose worst at FF is 170.7
+An earlier macro clock also takes the same delay from the hold slack of the read paths, whose worst at FF is 163.0
 ps (u_fac).
 
 Hold at FF
@@ -59,19 +59,19 @@ are the sign-off reading less the route stage's, over the macro's pins, and the 
 slack that keeps 10 ps at sign-off after the worst difference (10 ps less that difference). The padded pins are
 those that a hold buffer (``hold`` and a number) reaches through buffers alone in the routed netlist, and a buffer
 counts once for each macro that it reaches. The hold buffer table follows hold buffers alone and so counts only the
-pins of the next column. At SS the worst hold slack of a macro input is 121.0 ps at sign-off, and its differences
-run from -39.3 to +6.9 ps.
+pins of the next column. At SS the worst hold slack of a macro input is 104.0 ps at sign-off, and its differences
+run from -26.0 to +10.4 ps.
 
 ==========  ====  ===========  ==========  ============  ===========  ========  =====  ====  ====  ================
 macro       pins  padded pins  hold table  hold buffers  route stage  sign-off  min    mean  max   margin for 10 ps
 ==========  ====  ===========  ==========  ============  ===========  ========  =====  ====  ====  ================
-u_fac       74    74           74          169           43.0         36.9      -8.4   -5.9  -3.4  18.4
-u_mat       74    74           74          154           41.1         32.5      -17.1  -6.5  -4.4  27.1
-u_rx_snap0  74    74           74          184           43.7         40.3      -8.4   -3.1  -0.8  18.4
-u_rx_snap1  74    74           74          187           44.6         35.6      -9.0   -3.0  -0.6  19.0
-u_tx_snap0  74    72           71          96            39.0         36.0      -9.8   -3.5  +2.0  19.8
-u_tx_snap1  74    72           71          95            43.1         38.6      -9.1   -3.6  +1.0  19.1
-u_tx_snap2  74    66           61          106           37.9         38.9      -10.8  -1.9  +4.9  20.8
-u_tx_snap3  74    67           62          114           35.2         37.0      -7.5   -1.6  +4.8  17.5
-all         592   573          561         830           35.2         32.5      -17.1  -3.6  +4.9  27.1
+u_fac       74    74           74          117           31.5         30.4      -2.4   -0.1  +3.1  12.4
+u_mat       74    74           74          142           35.6         31.8      -5.8   -0.6  +3.6  15.8
+u_rx_snap0  74    69           55          88            34.0         29.2      -14.0  -6.8  -1.1  24.0
+u_rx_snap1  74    67           52          84            29.2         19.5      -13.2  -5.9  -0.2  23.2
+u_tx_snap0  74    56           13          73            30.4         22.7      -10.3  -1.2  +6.7  20.3
+u_tx_snap1  74    58           14          76            27.1         20.9      -10.8  -1.3  +6.5  20.8
+u_tx_snap2  74    63           53          117           35.9         30.6      -12.1  -4.3  +3.0  22.1
+u_tx_snap3  74    68           59          128           30.3         26.8      -12.5  -4.2  +3.5  22.5
+all         592   529          394         612           27.1         19.5      -14.0  -3.1  +6.7  24.0
 ==========  ====  ===========  ==========  ============  ===========  ========  =====  ====  ====  ================

@@ -11,7 +11,89 @@ the layout of release 1.1 and then ECO 1 on it, into ``build/flow/eco1/views``.
 
 Each release was signed off against the bench that the lock held at its time. Releases 1.0 and 1.1 used the bench of
 release 1.1, which equals that of release 1.0. Release 1.2 used that bench with ECO 1's bench patch applied, and
-releases 1.3 and 1.4 use the same bench, which is now ``tb/im2c_tb.sv``.
+releases 1.3 to 1.5 use the same bench, which is now ``tb/im2c_tb.sv``.
+
+Release 1.5
+-----------
+
+Release 1.5 is the commit tagged ``v1.5``. It keeps the block of releases 1.3 and 1.4 byte for byte and lays the
+compact derivative ``im2c-compact`` out again, in the same outline and with the same pins. ``make signoff`` builds
+the block into ``build/flow/views`` and ``make signoff VARIANT=compact`` the derivative into ``build/compact/views``.
+
+What changed
+~~~~~~~~~~~~
+
+* The derivative's FIFO write side stands in the fence beside the capture column in every build, and the rest of its
+  ``rx_fclk`` tree hangs on the capture branch's first buffer, so no ``rx_fclk`` register comes before the capture
+  flops. Its views now stay within flat timing, and the ``compact-views`` row left ``signoff/pending``.
+* ``scan_en`` reaches its enable pins through a tree planned on the global placement, with the same number of
+  buffers to every pin and its port net held against repair.
+* The shift mode's hold repair leaves the nets that lead only to data pins alone, and the hold check fails on a hold
+  buffer before any of the 100 worst setup endpoints. Each macro's route-stage margin comes from its drift on the
+  new layout.
+* ``make macro-view-probe`` shows that the SRAM's clock pin sets the Liberty model's early ``clk_core`` tree delay,
+  which closes finding H1 with the macro pads kept; ``make hold-margin`` is made for the derivative.
+* The block's settings leave every change off. Its placed DEF keeps release 1.3's checksum, and its views rebuilt
+  from the new flow equal release 1.3's.
+
+Figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's figures come from its recorded run ``compact-3`` (commit ``4282d15``) and the own steps of ``make
+signoff VARIANT=compact`` on its build; the block's are those of release 1.3 (run ``signoff-5``). The README's target
+table gives every figure of both, and the run record of release 1.5 sets the derivative against ``compact-1``.
+
+=============================================  ========================  ========================  ==============
+target                                         limit                     compact derivative        block
+=============================================  ========================  ========================  ==============
+setup slack, ``func``, SS                      >= 0, goal +40 ps         +55.1 ps                  +53.0 ps
+hold slack, worst of every mode and corner     >= 0, goal +10 ps         +13.7 ps                  +13.4 ps
+power on the workload, TT                      <= 58 mW, target 50.5     49.83 mW                  50.09 mW
+``clk_core`` skew over the registers, SS       goal 25 ps                21.7 ps                   20.5 ps
+``clk_core`` insertion, SS                     <= 350 ps                 266.4 ps                  278.0 ps
+hold buffers                                   <= 1,500                  1,081                     1,000
+static IR drop per rail                        <= 3%                     0.75% (5.2 mV)            0.75%
+SLVT share                                     <= 32%                    4.1%                      5.0%
+DRC and router violations                      0                         0                         0
+hand-off views against flat timing             within 2% of the period   all within                all within
+overflow at global route                       none                      117 tracks                97 tracks
+=============================================  ========================  ========================  ==============
+
+Views
+~~~~~
+
+The checksums are those of the recorded builds, the block's of run ``signoff-5`` (as in releases 1.3 and 1.4) and
+the derivative's of run ``compact-3`` (commit ``4282d15``), whose layout the release commit builds byte for byte.
+The release runs from a clean checkout of the release commit are recorded below once they have run.
+
+=============================  ====================================================================
+file                           SHA-256
+=============================  ====================================================================
+``im2c.gds``                   ``3426e0b9818384d036e16bb3d3998aecdfa30d94f66b8fe37bb9d63844b5ce5a``
+``im2c.lef``                   ``04b5babdaed7205fb0b8659a69ca2bbbd746fd26dfceb9906327cf6cda5a9476``
+``im2c_ss.lib``                ``f5ee76c13f9d128c6c4ccc302e5aa8c4351c0dd7fe9e5267bace129d00d2d8b7``
+``im2c_ff.lib``                ``67b8c88aa33830dc6cdec8d7968fefd236eebd53ac04f67cc1ac86c9d9a6aaf6``
+``im2c_shift_ss.lib``          ``849a52065b01e8af3ab7901d1395a7de7a19fcb2565f1ece2debf139fd3a6926``
+``im2c_shift_ff.lib``          ``ca260c918e14ae0c71cbfd5dc91941ed148859926a7572a23c808c607aaf26f3``
+``im2c_compact.gds``           ``7794eaffc890f01739c7779d02ea3b32e566dd275e43551921bf4b91fb8bae6e``
+``im2c_compact.lef``           ``10f4175aa0c8af35d2089514e67dd191cf5b2e1caa4f6abbac3eed1f39a29267``
+``im2c_compact_ss.lib``        ``af715053a31667438c39805683964ee384a00688ccf5b5540568e67228b4ca3f``
+``im2c_compact_ff.lib``        ``21f5c2765090fd3f9933eddd2d1c670fc39ee41c31afbc1c309d05dfcbc6db79``
+``im2c_compact_shift_ss.lib``  ``74b0a2481df25834e30440ef8dbe8925566e7d3b7174006ee7a59c2ef301b78c``
+``im2c_compact_shift_ff.lib``  ``2f52cb9b52a078f46fef6b37073ac39b0cd9d902d561ba9aad5d6a47dca7306d``
+=============================  ====================================================================
+
+The derivative's LEF abstract is that of release 1.4: the outline and the pins did not move.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The derivative's global routes end with 117 tracks of overflow on M6 at the neck between its macro rows, which
+  detailed routing resolves; three attempts raised it (run record Release 1.5, Congestion at global route).
+* The derivative's hold buffers stay above release 1.3's 1,000 (1,081), for its macro pins' margins.
+* The block's FIFO write side is not fenced, so its ``rx_fclk`` tree is longer than the derivative's; fencing it
+  would move every byte of the block.
+* The weaknesses of release 1.3 stand for both configurations.
 
 Release 1.4
 -----------

@@ -27,31 +27,31 @@ Functional mode
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
 path                           check  SS model  SS flat  SS diff  FF model  FF flat  FF diff  limit
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
-rx_data[0] to rising capture   setup  108.7     108.0    +0.7     107.9     107.3    +0.6     81
-rx_data[0] to rising capture   hold   133.6     133.4    +0.2     153.2     153.5    -0.3     81
-rx_data[0] to falling capture  setup  104.9     104.3    +0.6     107.7     107.1    +0.5     81
-rx_data[0] to falling capture  hold   104.5     104.3    +0.2     145.8     146.1    -0.2     81
-tx0_i[0] in                    setup  241.9     247.6    -5.7     390.5     391.9    -1.4     20
-tx0_i[0] in                    hold   108.5     118.9    -10.4    30.4      44.8     -14.4    20
-ul_i[0] out                    setup  257.9     267.5    -9.6     357.2     371.4    -14.2    20
-ul_i[0] out                    hold   83.2      87.9     -4.7     32.8      33.8     -0.9     20
-haddr[0] in                    setup  1755.8    1754.3   +1.5     2043.5    2043.2   +0.2     80
-haddr[0] in                    hold   116.0     115.5    +0.5     49.4      50.2     -0.8     80
-hrdata[0] out                  setup  2105.5    2104.2   +1.2     2206.9    2207.5   -0.6     80
-hrdata[0] out                  hold   123.3     120.7    +2.6     51.6      50.9     +0.7     80
-scan_in[0] in                  setup  742.8     734.4    +8.4     877.3     868.3    +9.0     20
-rst_core_n in                  setup  1816.0    1810.0   +6.0     1911.6    1904.8   +6.8     20
-rx_rst_n in                    setup  1790.1    1696.8   +93.3    1908.0    1842.0   +66.1    81
-clk_core insertion             late   291.0     282.2    +8.9     174.0     169.9    +4.2     20
-clk_core insertion             early  232.9     242.4    -9.6     134.1     146.6    -12.5    20
-hclk insertion                 late   134.6     133.4    +1.2     83.1      81.1     +2.0     80
-hclk insertion                 early  115.7     114.2    +1.5     70.8      69.8     +1.0     80
-clk_core latest register       late   291.0     290.1    +1.0     174.0     172.0    +2.0     20
-clk_core earliest register     early  232.9     229.7    +3.2     134.1     131.3    +2.8     20
-hclk latest register           late   134.6     133.6    +1.0     83.1      81.3     +1.8     80
-hclk earliest register         early  115.7     113.0    +2.7     70.8      68.5     +2.3     80
-rx_fclk latest register        late   191.2     191.1    +0.1     121.4     121.1    +0.3     81
-rx_fclk earliest register      early  71.8      71.1     +0.7     40.1      39.5     +0.6     81
+rx_data[0] to rising capture   setup  106.8     106.7    +0.1     107.1     107.0    +0.0     81
+rx_data[0] to rising capture   hold   135.6     135.4    +0.1     153.9     153.8    +0.1     81
+rx_data[0] to falling capture  setup  102.9     102.8    +0.1     107.1     107.1    +0.0     81
+rx_data[0] to falling capture  hold   106.3     106.2    +0.1     146.2     146.2    +0.1     81
+tx0_i[0] in                    setup  261.5     272.5    -11.1    397.3     405.4    -8.1     20
+tx0_i[0] in                    hold   105.9     110.5    -4.6     30.0      38.1     -8.1     20
+ul_i[0] out                    setup  142.7     146.8    -4.1     292.6     300.7    -8.2     20
+ul_i[0] out                    hold   188.7     198.7    -10.0    91.9      99.7     -7.8     20
+haddr[0] in                    setup  1698.5    1698.7   -0.2     2014.8    2015.1   -0.3     80
+haddr[0] in                    hold   145.2     144.8    +0.4     64.2      64.2     +0.0     80
+hrdata[0] out                  setup  2068.5    2067.2   +1.3     2191.6    2191.2   +0.4     80
+hrdata[0] out                  hold   149.6     148.6    +1.0     65.1      64.9     +0.2     80
+scan_in[0] in                  setup  758.8     753.8    +5.0     887.4     881.0    +6.4     20
+rst_core_n in                  setup  1802.1    1794.4   +7.7     1901.9    1892.2   +9.7     20
+rx_rst_n in                    setup  1913.8    1880.6   +33.2    1961.0    1939.5   +21.5    81
+clk_core insertion             late   267.1     253.7    +13.4    157.3     147.3    +9.9     20
+clk_core insertion             early  211.7     215.8    -4.1     119.5     126.3    -6.8     20
+hclk insertion                 late   122.9     122.1    +0.8     81.0      80.3     +0.6     80
+hclk insertion                 early  104.2     103.9    +0.3     69.1      69.1     +0.0     80
+clk_core latest register       late   267.1     266.4    +0.6     157.3     155.9    +1.3     20
+clk_core earliest register     early  211.7     209.4    +2.3     119.5     117.6    +1.9     20
+hclk latest register           late   122.9     122.9    +0.0     81.0      80.9     +0.1     80
+hclk earliest register         early  104.2     103.7    +0.5     69.1      68.8     +0.3     80
+rx_fclk latest register        late   128.2     128.2    +0.0     75.8      75.8     +0.0     81
+rx_fclk earliest register      early  70.4      70.3     +0.1     40.1      40.0     +0.1     81
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
 
 Shift mode
@@ -60,48 +60,48 @@ Shift mode
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
 path                           check  SS model  SS flat  SS diff  FF model  FF flat  FF diff  limit
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
-rx_data[0] to rising capture   setup  6717.6    6719.4   -1.8     6786.5    6791.0   -4.5     81
-rx_data[0] to rising capture   hold   5.5       95.6     -90.2    -6.7      54.4     -61.1    81
-rx_data[0] to falling capture  setup  1713.7    1715.6   -1.9     1786.3    1790.8   -4.6     81
-rx_data[0] to falling capture  hold   4976.4    5066.5   -90.2    4985.9    5046.9   -61.0    81
-tx0_i[0] in                    setup  6691.9    6697.6   -5.7     6840.5    6841.9   -1.4     20
-tx0_i[0] in                    hold   108.5     118.9    -10.4    30.4      44.8     -14.4    20
-ul_i[0] out                    setup  6757.9    6767.5   -9.6     6857.2    6871.4   -14.1    20
-ul_i[0] out                    hold   83.2      87.9     -4.7     32.8      33.8     -0.9     20
-haddr[0] in                    setup  6355.8    6354.3   +1.5     6643.4    6643.2   +0.2     80
-haddr[0] in                    hold   116.0     115.5    +0.5     49.4      50.2     -0.8     80
-hrdata[0] out                  setup  6705.5    6704.2   +1.2     6806.9    6807.5   -0.6     80
-hrdata[0] out                  hold   123.3     120.7    +2.6     51.6      50.9     +0.7     80
-scan_in[0] in                  setup  6654.7    6660.4   -5.7     6807.4    6808.9   -1.4     20
-scan_in[0] in                  hold   132.7     143.2    -10.4    60.4      74.8     -14.4    20
-scan_in[9] in                  setup  1613.4    1615.3   -1.9     1725.9    1730.5   -4.6     81
-scan_in[9] in                  hold   5071.6    5161.7   -90.2    5036.7    5097.8   -61.0    81
-scan_out[0] out                setup  6590.8    6601.0   -10.2    6779.1    6793.4   -14.3    20
-scan_out[0] out                hold   228.4     233.4    -4.9     99.0      100.0    -1.0     20
-scan_out[9] out                setup  6545.5    6634.6   -89.1    6710.8    6771.4   -60.6    81
-scan_out[9] out                hold   163.0     163.1    -0.1     67.7      71.5     -3.8     81
-scan_en in clk_core            setup  5416.0    5421.7   -5.7     6214.9    6216.4   -1.4     20
-scan_en in clk_core            hold   57.6      68.0     -10.5    13.3      27.7     -14.4    20
-scan_en in hclk                setup  5849.1    5847.6   +1.5     6370.8    6370.5   +0.2     80
-scan_en in hclk                hold   308.1     307.6    +0.5     161.1     161.9    -0.8     80
-scan_en in rx_fclk             setup  913.0     914.9    -1.9     1391.0    1395.5   -4.6     81
-scan_en in rx_fclk             hold   81.4      171.8    -90.4    16.5      77.6     -61.1    81
-rst_core_n in                  setup  5945.6    5951.3   -5.7     6425.4    6426.7   -1.4     20
-rst_core_n in                  hold   88.9      99.3     -10.5    30.8      45.3     -14.4    20
-rx_rst_n in                    setup  5692.2    5693.8   -1.6     6307.0    6311.5   -4.5     81
-rx_rst_n in                    hold   125.9     216.3    -90.4    41.4      102.4    -61.0    81
-clk_core insertion             late   291.0     282.2    +8.9     174.0     169.9    +4.2     20
-clk_core insertion             early  232.9     242.4    -9.6     134.1     146.6    -12.5    20
-hclk insertion                 late   134.6     133.4    +1.2     83.1      81.1     +2.0     80
-hclk insertion                 early  115.7     114.2    +1.5     70.8      69.8     +1.0     80
-rx_fclk insertion              late   191.2     188.6    +2.5     121.4     116.3    +5.1     81
-rx_fclk insertion              early  71.8      162.2    -90.4    40.1      100.9    -60.8    81
-clk_core latest register       late   291.0     290.1    +1.0     174.0     172.0    +2.0     20
-clk_core earliest register     early  232.9     229.7    +3.2     134.1     131.3    +2.8     20
-hclk latest register           late   134.6     133.6    +1.0     83.1      81.3     +1.8     80
-hclk earliest register         early  115.7     113.0    +2.7     70.8      68.5     +2.3     80
-rx_fclk latest register        late   191.2     191.1    +0.1     121.4     121.1    +0.3     81
-rx_fclk earliest register      early  71.8      71.1     +0.7     40.1      39.5     +0.6     81
+rx_data[0] to rising capture   setup  6778.6    6783.8   -5.3     6831.3    6834.6   -3.3     81
+rx_data[0] to rising capture   hold   5.9       40.7     -34.8    -6.0      16.5     -22.5    81
+rx_data[0] to falling capture  setup  1774.7    1780.0   -5.3     1831.3    1834.6   -3.3     81
+rx_data[0] to falling capture  hold   4976.7    5011.4   -34.8    4986.3    5008.8   -22.5    81
+tx0_i[0] in                    setup  6711.5    6722.5   -11.1    6847.3    6855.4   -8.1     20
+tx0_i[0] in                    hold   105.9     110.5    -4.6     30.0      38.1     -8.1     20
+ul_i[0] out                    setup  6642.7    6646.8   -4.1     6792.6    6800.7   -8.2     20
+ul_i[0] out                    hold   188.7     198.7    -10.0    91.9      99.7     -7.8     20
+haddr[0] in                    setup  6298.5    6298.7   -0.2     6614.8    6615.1   -0.3     80
+haddr[0] in                    hold   145.2     144.8    +0.4     64.2      64.2     +0.0     80
+hrdata[0] out                  setup  6668.5    6667.2   +1.3     6791.6    6791.2   +0.4     80
+hrdata[0] out                  hold   149.6     148.6    +1.0     65.1      64.9     +0.2     80
+scan_in[0] in                  setup  6673.4    6684.5   -11.1    6819.7    6827.8   -8.1     20
+scan_in[0] in                  hold   126.2     130.9    -4.6     53.0      61.1     -8.1     20
+scan_in[9] in                  setup  1676.5    1681.7   -5.3     1771.6    1774.8   -3.3     81
+scan_in[9] in                  hold   5068.1    5102.9   -34.8    5036.9    5059.4   -22.5    81
+scan_out[0] out                setup  6534.4    6538.6   -4.2     6749.6    6757.9   -8.2     20
+scan_out[0] out                hold   282.4     292.4    -10.0    128.8     136.4    -7.6     20
+scan_out[9] out                setup  6463.2    6498.2   -35.0    6679.6    6702.3   -22.7    81
+scan_out[9] out                hold   312.4     317.4    -5.0     141.8     145.1    -3.2     81
+scan_en in clk_core            setup  5948.1    5959.2   -11.1    6452.3    6460.4   -8.1     20
+scan_en in clk_core            hold   162.3     167.0    -4.6     80.7      88.8     -8.1     20
+scan_en in hclk                setup  6246.3    6246.5   -0.3     6558.6    6558.9   -0.3     80
+scan_en in hclk                hold   339.9     339.5    +0.4     180.2     180.2    +0.0     80
+scan_en in rx_fclk             setup  1305.8    1311.1   -5.3     1576.6    1579.8   -3.3     81
+scan_en in rx_fclk             hold   341.9     376.6    -34.8    183.3     205.8    -22.5    81
+rst_core_n in                  setup  6052.2    6063.2   -11.1    6486.2    6494.3   -8.1     20
+rst_core_n in                  hold   76.5      81.1     -4.7     28.1      36.2     -8.1     20
+rx_rst_n in                    setup  5985.6    5990.9   -5.3     6450.3    6453.6   -3.3     81
+rx_rst_n in                    hold   32.0      66.8     -34.8    3.9       26.4     -22.5    81
+clk_core insertion             late   267.1     253.7    +13.4    157.3     147.3    +9.9     20
+clk_core insertion             early  211.7     215.8    -4.1     119.5     126.3    -6.8     20
+hclk insertion                 late   122.9     122.1    +0.8     81.0      80.3     +0.6     80
+hclk insertion                 early  104.2     103.9    +0.3     69.1      69.1     +0.0     80
+rx_fclk insertion              late   128.2     122.8    +5.3     75.8      72.5     +3.3     81
+rx_fclk insertion              early  70.4      105.2    -34.9    40.1      62.6     -22.6    81
+clk_core latest register       late   267.1     266.4    +0.6     157.3     155.9    +1.3     20
+clk_core earliest register     early  211.7     209.4    +2.3     119.5     117.6    +1.9     20
+hclk latest register           late   122.9     122.9    +0.0     81.0      80.9     +0.1     80
+hclk earliest register         early  104.2     103.7    +0.5     69.1      68.8     +0.3     80
+rx_fclk latest register        late   128.2     128.2    +0.0     75.8      75.8     +0.0     81
+rx_fclk earliest register      early  70.4      70.3     +0.1     40.1      40.0     +0.1     81
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
 
 All figures are in ps.

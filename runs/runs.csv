@@ -48,3 +48,12 @@ compact-trial-12,2026-12-22,final,0.041,0.0,0.014,125,0,77952,11534.2,71.0,4.0,e
 compact-2,2026-12-22,signoff,-,-,-0.004,125,-,77952,11534.2,71.0,4.0,make signoff VARIANT=compact --record at 96fcdb4 (trial 12): stopped after the slew and shift-mode hold checks failed on the lanes and the scan_en port net; fence switched off,2026-12-22-compact.rst
 release-1.4,2026-12-22,signoff,0.053,0.0,0.013,0,0,77779,11491.4,58.0,5.0,make signoff --release from a fresh clone of 30f72b4 (v1.4): SIGNOFF PASS with nothing pending and all 29 own steps; the views of release 1.3,2026-12-22-release-1.4.rst
 release-1.4-compact,2026-12-22,signoff,0.047,0.0,0.015,62,0,78302,11512.1,70.9,4.2,make signoff VARIANT=compact --release from a fresh clone of 30f72b4 (v1.4): SIGNOFF PASS and the views of compact-1; 28 of 29 own steps; the view check failed as listed,2026-12-22-release-1.4.rst
+compact-trial-13,2026-12-22,final,0.041,0.0,0.014,125,0,77952,11534.2,71.0,4.0,trial 12 built again: the fenced layout of compact-2 mapped before any change,2026-12-22-release-1.5.rst
+compact-trial-14,2026-12-22,final,0.046,0.0,0.014,117,0,78956,11629.2,71.4,4.1,one-sided rx_fclk tree and planned scan_en tree: sign-off slack +54.1 and +13.5 ps and the view check passed; a hold buffer before the worst setup endpoint,2026-12-22-release-1.5.rst
+compact-trial-15,2026-12-22,final,0.034,0.0,0.014,156,0,76952,11401.6,70.4,4.4,congestion attempt 1: the FIFO's read multiplexer fenced with its storage; dropped,2026-12-22-release-1.5.rst
+compact-trial-16,2026-12-22,final,0.041,0.0,0.014,153,0,77714,11459.0,70.7,4.7,congestion attempt 2: placement density 0.71; dropped,2026-12-22-release-1.5.rst
+compact-trial-17,2026-12-22,global route,0.035,0.0,0.015,189,-,77865,11467.1,70.7,4.5,congestion attempt 3: 10 um macro channels and a 25 um centre column; dropped,2026-12-22-release-1.5.rst
+compact-trial-18,2026-12-22,final,0.046,0.0,0.014,117,0,78956,11629.2,71.4,4.1,route-stage hold repair with a 50 ps setup margin: the same DEF as trial 14; dropped,2026-12-22-release-1.5.rst
+compact-trial-19,2026-12-22,final,0.049,0.0,0.014,117,0,78955,11629.2,71.4,4.1,shift-mode hold repair leaves nets to data pins alone: no hold buffer before a worst setup endpoint; sign-off slack +55.9 and +13.9 ps,2026-12-22-release-1.5.rst
+compact-trial-20,2026-12-22,final,0.049,0.0,0.014,117,0,78938,11628.3,71.4,4.1,each macro's margin from trial 19's drift (15 to 24 ps): 1081 hold buffers; sign-off slack +55.1 and +13.7 ps; taken for the recorded run,2026-12-22-release-1.5.rst
+compact-3,2026-12-22,signoff,0.055,0.0,0.014,117,0,78938,11628.3,71.4,4.1,make signoff VARIANT=compact --record at 4282d15 (trial 20): SIGNOFF PASS with nothing pending and all 29 own steps; the views within flat timing,2026-12-22-release-1.5.rst

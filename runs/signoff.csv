@@ -20,21 +20,21 @@ im2c,wire_length_um,510600
 im2c-compact,bench_rx_latency_cycles,5
 im2c-compact,bench_tx_latency_cycles,21
 im2c-compact,bench_update_cycles,87500
-im2c-compact,cell_area_um2,11512.1
+im2c-compact,cell_area_um2,11628.3
 im2c-compact,core_area_um2,24304.6
 im2c-compact,die_area_um2,25596.8
 im2c-compact,excepted_endpoints,44418
 im2c-compact,exceptions,11
-im2c-compact,hold_slack_ns,0.014642
+im2c-compact,hold_slack_ns,0.013663
 im2c-compact,max_delays_ns,13
 im2c-compact,period_ns,1
-im2c-compact,power_mw,49.6682
+im2c-compact,power_mw,49.8322
 im2c-compact,rx_latency_spread,0
-im2c-compact,setup_slack_ns,0.046519
+im2c-compact,setup_slack_ns,0.055066
 im2c-compact,synth_cells,65577
 im2c-compact,timed_endpoints,55267
 im2c-compact,tx_latency_spread,0
-im2c-compact,wire_length_um,482383
+im2c-compact,wire_length_um,494408
 im2c-eco1,bench_rx_latency_cycles,5
 im2c-eco1,bench_tx_latency_cycles,21
 im2c-eco1,bench_update_cycles,87500

@@ -9,114 +9,99 @@ block is one flat level, `im2c`, in ASAP7 at 1.0 GHz, with about 66,000 synthesi
 
 ## Status
 
-Release 1.4 is commit `30f72b4` (tag `v1.4`). It holds two configurations of the same design:
+Release 1.5 is the commit tagged `v1.5`. It holds two configurations of the same design:
 
-* the block, `im2c`, in the outline of 249.48 x 124.74 um. Its layout is release 1.3's, built byte for byte: the
-  placed DEF, the GDS, the LEF and the Liberty views of release 1.4 equal those of release 1.3, and its figures are
-  those of release 1.3's recorded run `signoff-5` (commit `8c5673f`).
+* the block, `im2c`, in the outline of 249.48 x 124.74 um. Its layout is release 1.3's, built byte for byte: its
+  placed DEF and its six views equal release 1.3's, and its figures are those of release 1.3's recorded run
+  `signoff-5` (commit `8c5673f`).
 * the compact derivative, `im2c-compact`, the same RTL, bench, constraints and targets in an outline of 226.26 x
-  113.13 um (25,596.8 um2, 82% of the block) for a chip whose slot is narrower. Its figures come from its recorded
-  run `compact-1` (commit `853dc8b`), whose layout the release commit builds byte for byte.
+  113.13 um (25,596.8 um2, 82% of the block). Release 1.5 lays it out again with the FIFO's write side fenced beside
+  the capture column, a one-sided `rx_fclk` tree and a planned `scan_en` tree. Its figures come from its recorded run
+  `compact-3` (commit `4282d15`), whose layout the release commit builds byte for byte.
 
-Both recorded runs gave **SIGNOFF PASS** from the sign-off command, and so did both release runs from fresh clones of
-the release commit (run records [Release 1.4: the compact derivative](runs/2026-12-22-compact.rst) and
-[Release 1.4](runs/2026-12-22-release-1.4.rst)). The derivative's release run
-repeated its recorded figures and views and failed only its own view check, which stands in `signoff/pending`.
-The derivative's hand-off views miss flat timing on the ports that count from `rx_fclk` by up to 93.3 ps against
-the 81 ps that the view check allows, so by the project's rule the derivative is not signed off at every target: the
-miss stands in `signoff/pending` (open items below).
-The derivative's floorplan is designed for its outline: the receive snapshot pair moves to the north edge beside the
-matrix pair, so that both macro rows are two pairs long and a column free at every height separates them
-([Rajshahi-IM2C specification](doc/specification.rst), Compact derivative). [Rajshahi-IM2C releases](doc/release.rst)
-gives the contents, figures, weaknesses and view checksums of every release. Figures that rest on the fakeram's
-typical-only view (SRAM paths, power and IR drop) are estimates.
+Both recorded runs gave **SIGNOFF PASS** from the sign-off command with all their own steps passed, and
+`signoff/pending` is empty ([Release 1.5: the compact derivative closed](runs/2026-12-22-release-1.5.rst)). The
+release runs of both configurations from a clean checkout of the release commit are recorded after it in
+[Rajshahi-IM2C releases](doc/release.rst). The derivative meets every target of the block but one, which the sign-off
+command does not judge: its global routes end with 117 tracks of overflow (open items below). The derivative's
+floorplan is designed for its outline ([Rajshahi-IM2C specification](doc/specification.rst), Compact derivative).
+Figures that rest on the fakeram's typical-only view (SRAM paths, power and IR drop) are estimates.
 
 The picture above is the block; [doc/layout_compact.png](doc/layout_compact.png) is the derivative.
 
-| target | limit | block (`signoff-5`) | compact derivative (`compact-1`) | from |
+| target | limit | block (`signoff-5`) | compact derivative (`compact-3`) | from |
 | --- | --- | --- | --- | --- |
 | die area | <= 31,120.2 um2 (block), <= 25,600.0 um2 (derivative) | 31,120.1 um2 | 25,596.8 um2 | sign-off, floorplan check |
-| starting utilization, and routed | 54% (block), 68 +- 3% (derivative) at placement | 55.7% placed, 58.0% routed | 67.7% placed, 70.9% routed | floorplan check |
-| power, workload run at TT | <= 58.0 mW, release target 50.5 mW | 50.09 mW | 49.67 mW | sign-off |
-| power, streaming only (no update) at TT | none | 44.17 mW | 43.72 mW | sign-off, `make power-streaming` |
-| setup slack, `func`, SS (5% OCV, uncertainty) | >= 0, goal +40 ps | +53.0 ps | +46.5 ps | sign-off |
-| hold slack, worst of SS, TT, FF and both modes | >= 0, goal +10 ps | +13.4 ps (FF) | +14.6 ps (FF) | sign-off |
-| hold slack of the `tx0_valid` and AHB input port paths, FF | goal +10 ps | +26.9 and +17.0 ps | +30.7 and +14.4 ps | `make port-hold` on the sign-off extraction |
-| `clk_core` skew over the registers, SS | goal 25 ps | 20.5 ps | 19.3 ps | `make measure` |
-| `clk_core` skew over all sinks, macro clock pins included, SS / FF | <= 80 ps | 20.5 / 15.4 ps | 19.3 / 17.8 ps | `make measure` |
-| `clk_core` insertion, SS / FF | <= 350 ps | 278.0 / 163.8 ps | 290.1 / 172.0 ps | `make measure` |
-| worst tree offset on the 100 worst setup paths, SS | none | 39.3 ps | 42.0 ps | `make branch-table` |
-| `rx_fclk` insertion to the 34 capture flops, SS / FF | <= 350 ps | 90.4 / 48.0 ps | 92.3 / 48.8 ps | `make measure` |
-| receive lane pin-to-flop delay from the group mean, SS / FF | <= 40 ps | 3.1 / 1.7 ps | 0.6 / 0.3 ps | `make measure` |
-| receive lane setup and hold slack, worst lane, SS | >= 0 | 98.0 and 106.2 ps | 102.3 and 104.3 ps | `make measure` |
-| receive lane setup and hold slack, worst lane, FF | >= 0 | 104.0 and 146.9 ps | 104.9 and 146.1 ps | `make measure` |
-| hold buffers, and those on a net that also reaches a scan input | goal <= 1,000 unless explained, <= 1,500, and none | 1,000, none | 1,361, none | `make hold-check` |
-| hold buffers on macro input pins | none | 447 pins padded | 573 pins padded | `make macro-table` |
+| starting utilization, and routed | 54% (block), 68 +- 3% (derivative) at placement | 55.7% placed, 58.0% routed | 67.9% placed, 71.4% routed | floorplan check |
+| power, workload run at TT | <= 58.0 mW, release target 50.5 mW | 50.09 mW | 49.83 mW | sign-off |
+| power, streaming only (no update) at TT | none | 44.17 mW | 43.91 mW | sign-off, `make power-streaming` |
+| setup slack, `func`, SS (5% OCV, uncertainty) | >= 0, goal +40 ps | +53.0 ps | +55.1 ps | sign-off |
+| hold slack, worst of SS, TT, FF and both modes | >= 0, goal +10 ps | +13.4 ps (FF) | +13.7 ps (FF) | sign-off |
+| hold slack of the `tx0_valid` and AHB input port paths, FF | goal +10 ps | +26.9 and +17.0 ps | +36.6 and +14.2 ps | `make port-hold` on the sign-off extraction |
+| `clk_core` skew over the registers, SS | goal 25 ps | 20.5 ps | 21.7 ps | `make measure` |
+| `clk_core` skew over all sinks, macro clock pins included, SS / FF | <= 80 ps | 20.5 / 15.4 ps | 21.7 / 18.4 ps | `make measure` |
+| `clk_core` insertion, SS / FF | <= 350 ps | 278.0 / 163.8 ps | 266.4 / 155.9 ps | `make measure` |
+| worst tree offset on the 100 worst setup paths, SS | none | 39.3 ps | 39.4 ps | `make branch-table` |
+| `rx_fclk` insertion to the 34 capture flops, SS / FF | <= 350 ps | 90.4 / 48.0 ps | 90.5 / 48.9 ps | `make measure` |
+| receive lane pin-to-flop delay from the group mean, SS / FF | <= 40 ps | 3.1 / 1.7 ps | 2.5 / 1.4 ps | `make measure` |
+| receive lane setup and hold slack, worst lane, SS | >= 0 | 98.0 and 106.2 ps | 98.3 and 106.2 ps | `make measure` |
+| receive lane setup and hold slack, worst lane, FF | >= 0 | 104.0 and 146.9 ps | 104.2 and 146.2 ps | `make measure` |
+| hold buffers, and those on a net that also reaches a scan input | goal <= 1,000 unless explained, <= 1,500, and none | 1,000, none | 1,081, none | `make hold-check` |
+| hold buffers on macro input pins | none | 447 pins padded | 529 pins padded | `make macro-table` |
 | hold buffers on the D pin of the 100 worst setup endpoints | none | none | none | `make hold-check` |
 | scan chain hops between clock branches | as few as the chains need | 35 | 35 | placement check |
 | RX FIFO output to east port latency, and its spread | <= 8 cycles, 0 | 5, 0 | 5, 0 | testbench |
 | TX port to subtractor latency, and its spread | <= 22 cycles, 0 | 21, 0 | 21, 0 | testbench |
 | tap update time at the ports | <= 110,000 cycles | 87,500 | 87,500 | testbench, workload run |
-| SLVT share of cells | <= 32% | 5.0% | 4.2% | `make final-checks` |
-| static IR drop per rail, 2.5 mW a macro | <= 3% | 0.75% (5.2 mV) | 0.88% (6.2 mV) | sign-off |
+| SLVT share of cells | <= 32% | 5.0% | 4.1% | `make final-checks` |
+| static IR drop per rail, 2.5 mW a macro | <= 3% | 0.75% (5.2 mV) | 0.75% (5.2 mV) | sign-off |
 | signal layers, supply layers | M1 to M7, M8 and M9 | M2 to M7, M1 to M9 | M2 to M7, M1 to M9 | sign-off, floorplan check |
 | outline and pin shapes of the abstract | as committed | those of release 1.0 | those of its first layout | `make pin-shapes` |
-| cells placed, of them spares | -- | 77,779, 708 | 78,302, 705 | sign-off, `make spare-check` |
-| router and DRC violations | 0 | 0 (54,438 stock-rule markers not judged) | 0 (47,796 stock-rule markers not judged) | sign-off |
+| cells placed, of them spares | -- | 77,779, 708 | 78,938, 712 | sign-off, `make spare-check` |
+| router and DRC violations | 0 | 0 (54,438 stock-rule markers not judged) | 0 (47,088 stock-rule markers not judged) | sign-off |
 | routed netlist against the RTL, compare points proved | all | 794 of 794 | 794 of 794 | `make equiv-final` |
 | coverage, lines / branches | >= 90% | 97.8 / 95.4% | 97.8 / 95.4% | sign-off |
 | mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off |
 | planted faults of the design review caught | all | 15 of 15 | 15 of 15 | sign-off |
-| hand-off views against flat timing, both modes | within 2% of the period | all within | missed: up to 93.3 ps on 8 `rx_fclk` port checks | `make check-views` |
+| hand-off views against flat timing, both modes | within 2% of the period | all within | all within | `make check-views` |
 | scan shift through all ten chains | no mismatch | 0 mismatches, routed netlist | 0 mismatches, routed netlist | `make dft` |
-| `scan_en` settling time before a capture edge, SS | within the 3 ns shift budget | 1,374.5 ps | 1,294.6 ps | `make scan-enable` |
+| `scan_en` settling time before a capture edge, SS | within the 3 ns shift budget | 1,374.5 ps | 785.5 ps | `make scan-enable` |
 | clock gates that follow their enable in scan capture | 42 of 42 | 42 of 42 | 42 of 42 | `make capture-check` |
 | control outputs known after each reset | none unknown | none, `STATUS` included | none, `STATUS` included | `make dft` |
 
 The design has 65,577 synthesized cells (10,764 registers, 42 clock gates) and eight macros, with four array units.
 The worst setup paths lie in the array units' multipliers and the adder tree, in both configurations.
 
-Closed in release 1.4:
+Closed in release 1.5:
 
-* The compact derivative passes the sign-off command and every target of the block but one, the view check, in an
-  outline of 25,596.8 um2. Its outline and pin table were fixed in the specification before its first placement,
-  with an area budget by region from release 1.3's placement and a routing budget from release 1.3's congestion map,
-  and its floorplan was reviewed by reading before that placement ([Rajshahi-IM2C design review](doc/design_review.rst), Release 1.4).
-* The block still builds byte for byte: `make ci` holds its placed DEF to release 1.3's checksum, and its release
-  run gave release 1.3's view checksums.
-* The two sign-off configurations share their modes, goals, entries and faults through one included file.
-* The SRAM macros' clocks and hold are tabled for both configurations
-  ([Clocks, setup and hold at the SRAM macros](doc/macro_clocks_compact.rst)), and the derivative's macro pins get a
-  route-stage hold margin of their own (24 ps) from their measured drift.
-* The rise of excepted endpoints from 1,218 to 44,418 in release 1.3 is the 10,800 `scan_en` pins that shift mode
-  now times, and the fall of exceptions from 12 to 11 the case analysis on `scan_en` that it removed. No functional
-  path is covered by an exception. The trace showed that the capture cycle must pulse `clk_core` apart from the other
-  two clocks, which the integration note and the scan document now say.
-* A trunk buffer for each array unit's clock gates was tried in the derivative (run record, trials 7 and 8).
-* The power table by unit is made for release 1.3 and the derivative, with the renamed cells in their units
-  ([power by unit](doc/power_units_compact.rst)).
-* The specification's data flow and the receive document give the TX latency of 21 cycles and the pairing window of
-  15 to 20, as the interface and the bench do.
+* The derivative's hand-off views stay within flat timing in both modes at SS and FF (worst difference 34.9 ps
+  against 81 ps): the FIFO's write side is fenced beside the capture column, and the rest of the `rx_fclk` tree hangs
+  on the capture branch's first buffer, so its registers follow the capture flops by 29 to 44 ps at SS
+  ([view timing](doc/view_timing_compact.rst)). The `compact-views` row left `signoff/pending`.
+* The lanes keep their shift-mode hold at FF without any delay cell, and `scan_en` reaches its 10,800 enable pins
+  through a planned tree with a floor, so no repair pads its port net and its slew, capacitance and hold pass in
+  both modes ([Rajshahi-IM2C specification](doc/specification.rst), Compact derivative).
+* The SRAM clock pin sets the Liberty model's early `clk_core` tree delay (`make macro-view-probe`), so the macros
+  keep their clock buffers and hold pads; each macro's route-stage margin now comes from its own drift on the new
+  layout, and the hold buffers fell to 1,081 with none before a worst setup endpoint, which `make hold-check` now
+  enforces.
+* `make hold-margin` is made for the derivative ([hold margin](doc/hold_margin_compact.rst)).
+* The review of the request (D1 to D5) and the view miss (V1) are in [Rajshahi-IM2C design review](doc/design_review.rst),
+  Release 1.5, with finding H1 closed.
 
 Open items and weaknesses, none of which the sign-off command judges:
 
-* The derivative's Liberty views give one early and one late clock tree delay for `rx_fclk`, the capture flops on
-  their short branch (72 ps at SS) and the FIFO's write side at the east end of the die (191 ps), so the ports that
-  count from the mean `rx_fclk` arrival (`rx_rst_n`, the receive lanes and `scan_in[9]` in shift, `scan_out[9]`,
-  `scan_en` against `rx_fclk`) read up to 93.3 ps apart in the views and in flat timing, against the 81 ps that
-  `make check-views` allows ([view timing](doc/view_timing_compact.rst)). Fencing the FIFO's write side beside the
-  capture fence, as the plan has it, brought them within 1 ps but took the shift-mode hold of the lanes to -4.4 ps at
-  FF and broke the slew limit on the `scan_en` port net in the second recorded run, so it is off. The chip must take
-  those ports from flat timing until a later revision fixes the tree or the views.
-* The derivative's global routes keep 62 tracks of overflow (0.008% of the tracks used) at the foot of its middle
-  band and over the east end of `u_tx_snap3`, where the router stops. Routability-driven placement, more congestion
-  passes and a density cap did not remove them without a loss elsewhere, and detailed routing finishes without a
-  violation, as release 1.3 did with 97 tracks ([congestion map](doc/congestion_compact.rst)).
-* The derivative's hold buffers rise to 1,361 from release 1.3's 1,000, because its macro pins are repaired to their
-  own margin of 24 ps ([hold buffers](doc/hold_buffers_compact.rst)).
-* The unit trunks of trial 8 took the derivative's worst tree offset from 42.0 to 34.1 ps and its routed setup from
-  +39.5 to +49.1 ps, but raised the hold buffers to 1,474. They are left for a later revision with a sign-off of
-  their own.
+* The derivative's global routes end with 117 tracks of overflow (68 gcell edges one track over the adjusted
+  capacity after the route stage's repairs, all with free tracks), against the goal of none. They lie on M6 at the
+  neck between the two macro rows, where the tap bank, the solver and two array units meet on the one horizontal
+  layer that the macros leave, with some 40% of its tracks kept back by the router's adjustment and the grid's via
+  stacks. Three attempts (the FIFO's read multiplexer fenced, a lower placement density, narrower macro channels)
+  each raised it, and detailed routing finishes without a violation
+  ([run record](runs/2026-12-22-release-1.5.rst), Congestion at global route).
+* The derivative's hold buffers stay above release 1.3's 1,000 (1,081), for its macro pins' larger margins and the
+  transmit ingress flops ([hold buffers](doc/hold_buffers_compact.rst)).
+* The unit trunks of release 1.4's trial 8 were not needed for setup and were not tried on the new layout.
+* The power table by unit of the derivative is still that of `compact-1`; it was not made again for `compact-3`.
 * The route stage's hold margin leaves the 10 ps hold target a few ps in reserve on the endpoints that the repair
   lifted to it, so the target rests on the sign-off of each build.
 * Two mutants survived: `rsqrt.sv:128` and `solver.sv:425` got no answer from the equivalence checker or from the
@@ -130,7 +115,6 @@ Open items and weaknesses, none of which the sign-off command judges:
   ([Rajshahi-IM2C verification](doc/verification.rst), Planted faults).
 * ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins without extracting devices, and the
   fakeram's GDS holds only its LEF pins and outline.
-* `signoff/pending` holds the derivative's view check, the one own step that fails.
 
 ## Building and testing
 
@@ -157,7 +141,7 @@ views named `im2c_compact.*` in `build/compact/views`. The two abstracts and Lib
 Earlier releases are built from their tags or commits, since `make` builds only the current one. `git checkout v1.2` and
 `make signoff` build release 1.1 and then ECO 1 on its layout, with the ECO's RTL and bench patches applied to
 copies, and check both with their own configurations. `git checkout v1.1` or `v1.0` and `make signoff` build those
-releases the same way. Release 1.3 and the block of release 1.4 are the same layout. Each release was signed off
+releases the same way. Release 1.3 and the blocks of releases 1.4 and 1.5 are the same layout. Each release was signed off
 against the bench that the lock held at the time:
 
 | release | tag and commit | sign-off bench |
@@ -167,6 +151,7 @@ against the bench that the lock held at the time:
 | 1.2 | `v1.2`, `fa831ab` | the bench of release 1.1 with the bench patch of ECO 1 applied |
 | 1.3 | `v1.3`, `f7754ff` | that same bench, now `tb/im2c_tb.sv` |
 | 1.4 | `v1.4`, `30f72b4` | the same bench, for the block and the compact derivative |
+| 1.5 | `v1.5` | the same bench, for the block and the compact derivative |
 
 Each stage keeps a database and a content stamp of the files and make variables that it reads, so a change reruns
 only the stages that read it and those after them. At 8 threads the flow repeats exactly: a build from an empty
@@ -184,7 +169,7 @@ never committed.
 | [doc/specification.rst](doc/specification.rst) | the plan: data flow, units, memories, latency, clocking, floorplan, and the compact derivative's outline, floorplan, area budget and pin table |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, pairing, latencies and the outcome of requests that meet |
 | [doc/integration.rst](doc/integration.rst) | outline, pins, supply, clocks, resets, scan, port budgets, calibration and views for the chip |
-| [doc/release.rst](doc/release.rst) | releases 1.4, 1.3, 1.2, 1.1 and 1.0: contents, figures, weaknesses and view checksums of both configurations |
+| [doc/release.rst](doc/release.rst) | releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0: contents, figures, weaknesses and view checksums of both configurations |
 | [doc/eco1.rst](doc/eco1.rst) | ECO 1 (release 1.2): why, how it is made, its change list, masks, sign-off configuration, equivalence and checks |
 | [doc/power.rst](doc/power.rst) | where the power goes, the clock gates with their enables, and the results of both releases |
 | [doc/spares.rst](doc/spares.rst) | the spare cells, their types and places, and what a metal-only fix may touch, made by `make spare-table` |
