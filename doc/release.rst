@@ -64,7 +64,10 @@ Views
 
 The checksums are those of the recorded builds, the block's of run ``signoff-5`` (as in releases 1.3 and 1.4) and
 the derivative's of run ``compact-3`` (commit ``4282d15``), whose layout the release commit builds byte for byte.
-The release runs from a clean checkout of the release commit are recorded below once they have run.
+The release runs, ``make signoff`` and ``make signoff VARIANT=compact`` with ``--release`` from clean checkouts of
+commit ``5d1d69a`` (tag ``v1.5``) at 8 threads, side by side (92 and 90 min), gave the same twelve checksums and
+**SIGNOFF PASS** for both configurations with nothing pending (30 checks each, the record compared 20 of 20), every
+one of the 29 own steps of each passed, and neither changed a tracked file.
 
 =============================  ====================================================================
 file                           SHA-256

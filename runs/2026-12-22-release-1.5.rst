@@ -240,3 +240,16 @@ explained by two groups: the macro pins, repaired to 15 to 24 ps where the block
 
 Not run or not checked: the power table by unit (above); the trials' figures other than those named as sign-off
 checks are the flow's own; trial 17 stopped at global route; the unit trunks were not tried on this layout.
+
+Release runs
+------------
+
+After the release commit ``5d1d69a`` (tag ``v1.5``), ``make signoff SIGNOFF_FLAGS=--release`` and ``make signoff
+VARIANT=compact SIGNOFF_FLAGS=--release`` ran from clean checkouts at 8 threads, side by side (92 min 5 s and 90 min
+29 s)::
+
+    SIGNOFF PASS im2c: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS im2c-compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Each compared 20 of 20 recorded figures, passed all 29 own steps, built the six view checksums of its
+configuration in the releases document, and left no tracked file changed.

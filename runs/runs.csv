@@ -57,3 +57,5 @@ compact-trial-18,2026-12-22,final,0.046,0.0,0.014,117,0,78956,11629.2,71.4,4.1,r
 compact-trial-19,2026-12-22,final,0.049,0.0,0.014,117,0,78955,11629.2,71.4,4.1,shift-mode hold repair leaves nets to data pins alone: no hold buffer before a worst setup endpoint; sign-off slack +55.9 and +13.9 ps,2026-12-22-release-1.5.rst
 compact-trial-20,2026-12-22,final,0.049,0.0,0.014,117,0,78938,11628.3,71.4,4.1,each macro's margin from trial 19's drift (15 to 24 ps): 1081 hold buffers; sign-off slack +55.1 and +13.7 ps; taken for the recorded run,2026-12-22-release-1.5.rst
 compact-3,2026-12-22,signoff,0.055,0.0,0.014,117,0,78938,11628.3,71.4,4.1,make signoff VARIANT=compact --record at 4282d15 (trial 20): SIGNOFF PASS with nothing pending and all 29 own steps; the views within flat timing,2026-12-22-release-1.5.rst
+release-1.5,2026-12-22,signoff,0.053,0.0,0.013,97,0,77779,11491.4,58.0,5.0,make signoff --release from a clean checkout of 5d1d69a (v1.5): SIGNOFF PASS with nothing pending and all 29 own steps; the views of release 1.3,2026-12-22-release-1.5.rst
+release-1.5-compact,2026-12-22,signoff,0.055,0.0,0.014,117,0,78938,11628.3,71.4,4.1,make signoff VARIANT=compact --release from a clean checkout of 5d1d69a (v1.5): SIGNOFF PASS with nothing pending and all 29 own steps; the views of compact-3,2026-12-22-release-1.5.rst

@@ -9,7 +9,7 @@ block is one flat level, `im2c`, in ASAP7 at 1.0 GHz, with about 66,000 synthesi
 
 ## Status
 
-Release 1.5 is the commit tagged `v1.5`. It holds two configurations of the same design:
+Release 1.5 is commit `5d1d69a` (tag `v1.5`). It holds two configurations of the same design:
 
 * the block, `im2c`, in the outline of 249.48 x 124.74 um. Its layout is release 1.3's, built byte for byte: its
   placed DEF and its six views equal release 1.3's, and its figures are those of release 1.3's recorded run
@@ -21,8 +21,9 @@ Release 1.5 is the commit tagged `v1.5`. It holds two configurations of the same
 
 Both recorded runs gave **SIGNOFF PASS** from the sign-off command with all their own steps passed, and
 `signoff/pending` is empty ([Release 1.5: the compact derivative closed](runs/2026-12-22-release-1.5.rst)). The
-release runs of both configurations from a clean checkout of the release commit are recorded after it in
-[Rajshahi-IM2C releases](doc/release.rst). The derivative meets every target of the block but one, which the sign-off
+release runs of both configurations from clean checkouts of the release commit `5d1d69a` (tag `v1.5`) gave
+**SIGNOFF PASS** with `--release`, the recorded figures and view checksums, and all 29 own steps each
+([Rajshahi-IM2C releases](doc/release.rst)). The derivative meets every target of the block but one, which the sign-off
 command does not judge: its global routes end with 117 tracks of overflow (open items below). The derivative's
 floorplan is designed for its outline ([Rajshahi-IM2C specification](doc/specification.rst), Compact derivative).
 Figures that rest on the fakeram's typical-only view (SRAM paths, power and IR drop) are estimates.
