@@ -2,7 +2,8 @@
 // The write side stores one captured word on every rising edge of rx_fclk and
 // drops a word that would be the ninth, toggling overflow_toggle once for each
 // overflow. The read side flushes by moving its pointer to the visible write
-// pointer. After a clear it holds until it has seen the write side's own clear
+// pointer, and the Gray copy that the write side sees follows one count a
+// cycle. After a clear it holds until it has seen the write side's own clear
 // begin and end, so a short reset can never expose old words.
 module rx_fifo (
   input  logic        rx_fclk,
@@ -144,7 +145,31 @@ module rx_fifo (
 
   always_ff @(posedge clk_core) begin
     read_pointer <= read_pointer_next;
-    read_gray <= binary_to_gray(read_pointer_next);
+  end
+
+  // Gray copy for the write side
+  // A flush moves the read pointer by up to eight words at once. The copy that
+  // crosses follows it one count a cycle, so that every change is one bit and
+  // the write side never samples a mix of old and new bits. A clear takes the
+  // copy to zero at once, before the write side's own clear wipes what it saw,
+  // and the copy then waits at zero until the hold ends.
+  logic [3:0] read_crossing;
+  logic [3:0] read_crossing_next;
+
+  assign read_crossing = gray_to_binary(read_gray);
+
+  always_comb begin
+    if (clear) begin
+      read_crossing_next = '0;
+    end else if (hold || read_crossing == read_pointer_next) begin
+      read_crossing_next = read_crossing;
+    end else begin
+      read_crossing_next = read_crossing + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    read_gray <= binary_to_gray(read_crossing_next);
   end
 
   // read register

@@ -4,7 +4,8 @@
 // that sees start_fill words, and a running stream then reads exactly one word
 // at each read instant, so words are paired with strobes by count. At the
 // first valid after substitute strobes, a fill one above or below start_fill
-// is corrected by an extra read or a withheld read.
+// is corrected by an extra read or a withheld read, and a fill further off
+// flushes the FIFO and restarts the stream.
 module rx_read_ctrl (
   input  logic        clk_core,
   input  logic        rst,
@@ -80,20 +81,30 @@ module rx_read_ctrl (
   logic [3:0] target;
   logic       active;
   logic       start;
+  logic       realign;
   logic       realign_extra;
   logic       realign_withhold;
+  logic       realign_restart;
   logic       underflow;
   logic       normal;
   logic       extra_pending;
   logic       extra;
 
   assign target = (start_fill == 3'd0) ? 4'd1 : {1'b0, start_fill};
-  assign flush = !hold && (align_write || overflow);
+
+  // A fill two or more words off the start fill at the first valid after
+  // substitutes is beyond one extra or withheld read. The FIFO is flushed and
+  // the stream restarts at the start fill, as after a write of ALIGN. An empty
+  // FIFO stays an underflow.
+  assign realign = !hold && !align_write && !overflow && instant && running && instant_first;
+  assign realign_restart = realign && fill != 4'd0 && (fill > target + 4'd1 || fill + 4'd1 < target);
+
+  assign flush = !hold && (align_write || overflow || realign_restart);
   assign active = !hold && !flush;
 
   assign start = active && instant && !running && fill >= target;
-  assign realign_extra = active && instant && running && instant_first && fill == target + 4'd1;
-  assign realign_withhold = active && instant && running && instant_first && fill == target - 4'd1;
+  assign realign_extra = active && realign && fill == target + 4'd1;
+  assign realign_withhold = active && realign && fill == target - 4'd1;
   assign underflow = active && instant && running && !realign_withhold && fill == 4'd0;
   assign normal = active && instant && running && !realign_extra && !realign_withhold && fill != 4'd0;
   assign extra = active && extra_pending;
@@ -127,7 +138,7 @@ module rx_read_ctrl (
       stream_start <= start;
       fifo_udf <= underflow;
       fifo_ovf <= overflow;
-      align_fix <= realign_extra | realign_withhold;
+      align_fix <= realign_extra | realign_withhold | realign_restart;
       snap_y_valid <= start | normal | realign_withhold | extra;
       snap_withheld <= realign_withhold;
     end
