@@ -86,7 +86,9 @@ set_false_path -hold -from $scan_inputs
 # Every crossing between clk_core and rx_fclk or hclk is a two-stage sync_cell, a
 # Gray pointer of rx_fifo or data held under the ahb_bridge and regs handshake. One
 # core cycle bounds the skew between pointer bits and keeps held data ahead of its
-# synchronized strobe. Hold across these asynchronous clocks is meaningless.
+# synchronized strobe. Each Gray pointer changes by one count at most once a core
+# cycle (the read pointer's copy follows a flush one count a cycle), so a sample
+# sees at most one bit in flight. Hold across these asynchronous clocks is meaningless.
 # rx_fclk and hclk never meet, so that pair has no exception.
 foreach {launch capture} {clk_core rx_fclk rx_fclk clk_core clk_core hclk hclk clk_core} {
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]

@@ -69,7 +69,7 @@ reason = "the receive side's reset state, taken into the core through a two-stag
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_bridge.req", "u_ahb_bridge.down_seen", "u_regs.ack", "u_regs.core_down", "u_fifo.write_gray", "u_fifo.read_gray", "u_fifo.overflow_toggle"]
-reason = "request and acknowledge toggles of the bridge, the core-reset flag and its echo, the FIFO's Gray pointers and its overflow toggle, each into a two-stage sync_cell"
+reason = "request and acknowledge toggles of the bridge, the core-reset flag and its echo, the FIFO's Gray pointers and its overflow toggle, each into a two-stage sync_cell. Each Gray pointer changes by one count at most once a core cycle (the write pointer once a word, the read pointer's copy one count a cycle after a flush), and the one-cycle bound on the crossing keeps the skew of its bits below that, so a sample is the old or the new count. A clear moves a pointer further only while the other side discards it: the core side holds through the write side's clear, and the write side's own clear follows the read side's"
 
 [[crossing]]
 scheme = "qualified"
