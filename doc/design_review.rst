@@ -134,7 +134,9 @@ into the RTL, and the run or check that must then fail. Where no patch can plant
    * - S5
      - A clearance of two cycles on both sides of the visibility offsets cannot be met at most ``rx_fclk`` phases.
      - medium
-     - Calibration takes the ``rx_align`` whose smaller clearance is largest, with at least one whole reported cycle.
+     - Calibration sets ``rx_align`` so that only bits 1 to 3 of ``VISIBLE`` are set, which keeps every read instant
+       at least one whole reported cycle from a word becoming visible. Where its step of 4 leaves another bit set,
+       the procedure is repeated once from the new value.
      - Bench runs ``phases`` (calibration from ``VISIBLE`` at each phase). The visibility report was changed from
        an offset against the strobe to the age of the newest word at each read instant, since the offset and the read
        instant both move with the strobe pattern and the first form excluded every setting at most phases.

@@ -400,13 +400,16 @@ holds its reset value (``rx_align`` 15, start fill 4), and software calibrates i
 #. Add ``1 - b`` to ``rx_align``, and add or take 4 until the value lies from 15 to 20.
 #. Write ``ALIGN`` with the new ``rx_align`` and a start fill of 4. The write flushes the FIFO and restarts the
    stream.
-#. Wait for ``STATUS.running``, clear the statistics again and read ``VISIBLE``. Only bits 1 to 3 may be set.
+#. Wait for ``STATUS.running``, clear the statistics again and read ``VISIBLE``. Only bits 1 to 3 may be set. If any
+   other bit is set, repeat steps 3 to 6 once from the new value.
 
 The calibrated value is kept. After each later core reset, software writes it back to ``ALIGN`` before it relies on
 the pairing, because a start at the reset value can pair one word off. It calibrates again whenever either clock has
-been stopped, restarted or retuned, because the phase between them may then differ. After ``rx_rst_n`` alone, the
-registers are kept and the stream restarts with the same pairing, so nothing is written. ``hresetn`` alone leaves the
-core untouched (Rajshahi-IM2C interface, Resets).
+been stopped, restarted or retuned, because the phase between them may then differ. Overflows are seen only while
+``clk_core`` runs, so after a stop of ``clk_core`` with ``rx_fclk`` running the stream can skip words uncounted until
+the ``ALIGN`` write of that calibration. After ``rx_rst_n`` alone, the registers are kept and the stream restarts with
+the same pairing, so nothing is written. ``hresetn`` alone leaves the core untouched (Rajshahi-IM2C interface,
+Resets).
 
 Hand-off views
 --------------

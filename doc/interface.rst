@@ -79,7 +79,8 @@ has passed the two-stage synchronizer. The core side pairs words with strobes by
   stream and reads one word. From then on every strobe reads exactly one word at its read instant.
 * The stream stops and waits for the start fill again after a FIFO underflow (no word visible at a read instant), a FIFO
   overflow (a ninth word written), a write of ``ALIGN``, a core reset or a receive reset. Underflow and overflow are
-  counted in ``FIFO_EVENTS`` and flagged in ``STATUS``.
+  counted in ``FIFO_EVENTS`` and flagged in ``STATUS``. Overflows are seen only while ``clk_core`` runs, so after a
+  stop of ``clk_core`` the stream can skip words uncounted until the next ``ALIGN`` write (Receive path, FIFO).
 * At the read instant of the first accepted sample after one or more substitute strobes, the fill is checked against
   ``start_fill``. One word too many: the read instant takes the older word, which leaves uncancelled (``d = 0``), and
   a second read one cycle later takes the paired word, whose output follows one cycle after the first. One word too few:
@@ -93,7 +94,9 @@ synchronizer. A read instant 4 or more cycles after the newest word comes within
 therefore moves every set bit to between 1 and 3. The set bits form one run of adjacent ages, which can wrap from the
 longest age (4, or 5 where strobes are 5 cycles apart) round to 0, because the next word becoming visible in the read
 instant's own cycle is the age after the longest. With the run starting at bit b and no more than three bits long,
-calibration adds ``1 - b`` to ``rx_align``, and adds or takes 4 more to stay in the pairing window. Examples: with
+calibration adds ``1 - b`` to ``rx_align``, and adds or takes 4 more to stay in the pairing window. A step of 4 is a
+little less than one word period (4.069 cycles), so where a gap of 5 cycles falls between two words it moves every age
+by one. If any bit other than 1 to 3 is then set, calibration is repeated once from the new value. Examples: with
 ``rx_align = 17`` and bits 0, 1 and 2 set, the new value is 18, and bits 1, 2 and 3 are then set. With bits 3, 4 and 0
 set (``0x19``) the run starts at 3, so ``rx_align`` 17 becomes 15. A run of four or more bits means that the two
 clocks' edges nearly coincide, and no setting is clear.
@@ -207,7 +210,7 @@ offset      name                access  reset           fields
                                                         (write 1 to clear; bit 13 from release 1.2)
 0x010       ``NCO_FREQ``        RW      0               32-bit phase step per strobe
 0x014       ``ALIGN``           RW      0x0000040F      [4:0] rx_align, [10:8] start_fill (1 to 5; 0 acts as 1)
-0x018       ``SOLVE``           RW      0x0000010C      [4:0] load_shift, [31:8] pivot_min
+0x018       ``SOLVE``           RW      0x0000010C      [4:0] load_shift, [31:8] pivot_min (unsigned)
 0x01C       ``VISIBLE``         R       0               [7:0] ages of the newest word at read instants since clear
 0x020       ``FILL``            R       0x00000F00      [3:0] now, [11:8] least, [19:16] most fill since clear
 0x024       ``FIFO_EVENTS``     R       0               [15:0] overflows, [31:16] underflows

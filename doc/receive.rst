@@ -29,10 +29,16 @@ core side in the first cycle in which the synchronized write pointer shows it. T
 words not yet read.
 
 The write side compares its pointer with the synchronized read pointer. When it holds 8 words a new word is dropped,
-and a toggle tells the core side once for each such overflow. The core side flushes the FIFO by moving its read
-pointer to the visible write pointer, which discards every visible word. A word that is still in the synchronizer
-when the flush happens arrives afterwards as an ordinary new word. A flush happens on an overflow and on a write of
-``ALIGN``.
+and a toggle tells the core side once for each such overflow. With ``clk_core`` stopped and ``rx_fclk`` running, the
+write side can start two overflows (a word dropped against the late read pointer while six words are held, two words
+written when it arrives, then full for the rest of the stop), and the toggle is back at its old value when
+``clk_core`` runs again. Overflows are seen only while ``clk_core`` runs. After ``clk_core`` has been stopped with
+``rx_fclk`` running, the stream can skip words with no overflow counted, until the ``ALIGN`` write of the
+calibration.
+
+The core side flushes the FIFO by moving its read pointer to the visible write pointer, which discards every visible
+word. A word that is still in the synchronizer when the flush happens arrives afterwards as an ordinary new word. A
+flush happens on an overflow and on a write of ``ALIGN``.
 
 Because the write side sees the read pointer two to three ``rx_fclk`` cycles late, it counts about three words more
 than the read side. At a ``start_fill`` of 7 the testbench saw an overflow every 37 cycles or so. At 5 and below, with

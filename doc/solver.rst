@@ -102,7 +102,8 @@ Loading and pivots
 The largest diagonal entry of R' is tracked as the entries are written. The loading
 delta = max(maxdiag >> load_shift, 1) is added to each diagonal entry as it is read, saturating at
 2^23 - 1. A pivot is the readout (s = 22) of the accumulator (R'_jj + delta) x one - sum abs(L_jk)^2.
-A pivot at or below ``pivot_min`` (compared as a signed value) aborts the update and no tap is written. With
+A pivot at or below ``pivot_min`` aborts the update and no tap is written. ``pivot_min`` is unsigned. A pivot of zero
+or below always aborts, ``pivot_min`` 0 accepts every positive pivot, and 2^23 or more aborts every update. With
 no transmit at all every entry is zero, the first pivot is exactly delta = 1, and the reset
 ``pivot_min`` of 1 aborts it. An idle carrier leaves its rows of R and p exactly zero, the loading
 keeps its pivots at delta, and its taps come out exactly zero.
