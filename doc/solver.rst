@@ -166,23 +166,24 @@ adds about 20 cycles a pass.
 The factor engine works one operation at a time: two ``u_fac`` reads, a wait for a free slot, the
 issue, and after the last product a wait of ``BG_LATENCY`` cycles before the readout. Its 430 issues
 for the factor and 180 for the substitutions, 204 readouts and 12 reciprocal square roots take
-about 6,850 cycles.
+about 6,850 cycles at a ``BG_LATENCY`` of 4 in the unit testbench.
 
-The figures below were measured in the unit testbench, with strobes every 3125/768 cycles,
-three reserved cycles per strobe and ``BG_LATENCY`` = 4, from the boundary strobe of the first
-captured sample to the last tap written.
+The block is built with ``BG_LATENCY`` = 5 (Rajshahi-IM2C streaming, Array background port). With
+strobes every 3125/768 cycles and three reserved cycles per strobe, it takes these times from the
+boundary strobe of the first captured sample. The banks swap at the first boundary after the last
+tap, so the first output with the new taps follows up to one boundary interval later.
 
-=========  =======  =======  ======  ======
-NUM_UNITS  capture  passes   factor  total
-=========  =======  =======  ======  ======
-4          4,182    74,610   6,845   85,637
-5          4,182    62,889   6,843   73,914
-6          4,182    51,119   6,846   62,147
-=========  =======  =======  ======  ======
+=========  ===================  ==============================
+NUM_UNITS  to the last tap      to the first output, new taps
+=========  ===================  ==============================
+4          about 86,100         about 87,500
+5          about 74,400         about 75,020
+6          about 62,650         about 66,690
+=========  ===================  ==============================
 
-With ``BG_LATENCY`` = 6 the total for four units is 86,091. The update as the bench measures it
-adds up to 4,170 cycles of wait for the swap boundary and the pipeline to the east port, at most
-about 89,900 cycles for four units against the 110,000 allowed.
+The wait for the swap boundary and the pipeline to the east port add up to 4,170 cycles to the
+last tap, so an update takes at most about 90,300 cycles for four units against the 110,000
+allowed.
 
 Accuracy
 --------
