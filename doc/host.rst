@@ -124,12 +124,13 @@ Event inputs are one-cycle pulses. An event in the same cycle as a write of 1 to
 An event in the cycle in which ``CMD.clear_stats`` takes effect counts one. ``VISIBLE`` is a mask with bit k set once
 ``vis_valid`` has come with offset k, and offsets of 8 to 15 set bit 7. For example, words seen at offsets 1, 2 and 9
 read as 0x86. A ``VISIBLE`` sample in the clearing cycle sets its bit in the new mask, and a ``FILL`` sample there while
-the stream runs starts the new least and most. The least and most fill are taken in every cycle in which ``running`` is
-high. ``FILL.now`` is the fill of the current cycle.
+the stream runs starts the new least and most. ``FILL.now`` is the fill of the cycle before the register file executes
+the read, and the least and most take that previous cycle's fill in every cycle in which ``running`` is high.
 
 The configuration fields are plain register outputs. ``CMD`` and ``ALIGN`` writes give one-cycle pulses
-(``cmd_update_start``, ``cmd_update_abort``, ``cmd_swap_taps`` and ``align_write``) in the cycle after the write,
-together with the new ``ALIGN`` fields.
+(``cmd_update_start``, ``cmd_update_abort``, ``clear_stats``, ``cmd_swap_taps`` and ``align_write``) in the cycle
+after the write, together with the new ``ALIGN`` fields. A write of 1 to a ``STATUS`` flag acts in the write's own
+cycle.
 
 Verification
 ~~~~~~~~~~~~

@@ -270,8 +270,9 @@ reset           pin,     assertion and release           effect when asserted al
 
 Every flop of the block resets synchronously, because no ASAP7 scan flop has an asynchronous reset. A reset therefore
 acts only while its clocks run. An asserted ``rst_core_n`` reaches the core's flops at the third ``clk_core`` edge
-after its fall, and the domain leaves reset at the fourth edge after its rise. ``rx_rst_n`` does the same in
-``rx_fclk`` for the capture and the FIFO's write side, and in ``clk_core`` for the FIFO's read side.
+after its fall. The fourth edge after its rise is the last that loads reset values, so the cycle that it begins is the
+first that runs. ``rx_rst_n`` does the same in ``rx_fclk`` for the capture and the FIFO's write side, and in
+``clk_core`` for the FIFO's read side.
 
 After power-up, the chip holds all three resets low while all three clocks run, for at least three cycles of each
 clock (about 12.2 ns for ``rx_fclk``). The reset check held them for about 40 ns. The resets may then be released in

@@ -88,9 +88,9 @@ has passed the two-stage synchronizer. The core side pairs words with strobes by
 
 The block reports how the read instants fall against the moments at which words become visible. At every read
 instant, ``VISIBLE`` bit k is set when the newest visible word became visible k cycles earlier (bit 0: in the read
-instant's own cycle, bit 7: seven or more cycles earlier). The start decision is taken at a read instant, so a read
-instant in the cycle in which a word becomes visible (bit 0) makes the pairing after a restart depend on the
-synchronizer. A read instant 4 or more cycles after the newest word comes within a cycle of the next one. Calibration
+instant's own cycle, bit 7: seven or more cycles earlier). Read instants before the first word has become visible
+since a reset set bit 7. The start decision is taken at a read instant, so a read instant in the cycle in which a word
+becomes visible (bit 0) makes the pairing after a restart depend on the synchronizer. A read instant 4 or more cycles after the newest word comes within a cycle of the next one. Calibration
 therefore moves every set bit to between 1 and 3. The set bits form one run of adjacent ages, which can wrap from the
 longest age (4, or 5 where strobes are 5 cycles apart) round to 0, because the next word becoming visible in the read
 instant's own cycle is the age after the longest. With the run starting at bit b and no more than three bits long,
@@ -123,17 +123,18 @@ resets.
 Snapshots and tap updates
 -------------------------
 
-Snapshot boundaries fall every 1,024 strobes from the start of the stream. The strobe of the first read is strobe 0,
-and the first boundary is strobe 1,024. An update is started by ``CMD.update_start``, or after each completed update
-when ``CTRL.auto_update`` is set (an aborted update does not start another). Capture
-begins at the next boundary and stores 1,024 consecutive pairs of transmit base words and receive words (a strobe that
-read nothing stores ``y = 0``). The solver then computes new taps in the background and writes them into the shadow
-bank. The banks swap at the next boundary after the shadow bank is complete: outputs of strobes from that boundary on
-use the new taps. ``UPDATES`` counts completed and aborted updates. A tap whose value exceeds the 24-bit range (an IM2
-gain above 128) is written saturated.
+Snapshot boundaries fall only while the stream runs, every 1,024 strobes from its latest start. The strobe of the
+first read is strobe 0, and the first boundary is strobe 1,024. A capture or a swap asked for while the stream is
+stopped waits for a boundary after the next start. An update is started by ``CMD.update_start``, and its capture
+begins at the next boundary. With ``CTRL.auto_update`` set, each completed update starts another, whose capture
+begins at the boundary after the swap (an aborted update starts none). A capture stores 1,024 consecutive pairs of
+transmit base words and receive words (a strobe that read nothing stores ``y = 0``). The solver then computes new taps
+in the background and writes them into the shadow bank. The banks swap at the next boundary after the shadow bank is
+complete: outputs of strobes from that boundary on use the new taps. ``UPDATES`` counts completed and aborted updates.
+A tap whose value exceeds the 24-bit range (an IM2 gain above 128) is written saturated.
 
 An update aborts, keeping the active taps, when a Cholesky pivot is at or below ``SOLVE.pivot_min``, on
-``CMD.update_abort``, when the stream restarts during capture, and on a core reset.
+``CMD.update_abort``, when the stream stops or restarts during capture, and on a core reset.
 
 Resets
 ------
@@ -213,7 +214,8 @@ offset      name                access  reset           fields
 0x018       ``SOLVE``           RW      0x0000010C      [4:0] load_shift, [31:8] pivot_min (unsigned)
 0x01C       ``VISIBLE``         R       0               [7:0] ages of the newest word at read instants since clear
 0x020       ``FILL``            R       0x00000F00      [3:0] now, [11:8] least, [19:16] most fill since clear
-0x024       ``FIFO_EVENTS``     R       0               [15:0] overflows, [31:16] underflows
+0x024       ``FIFO_EVENTS``     R       0               [15:0] overflows (one for each run of dropped words
+                                                        until a word is written again), [31:16] underflows
 0x028       ``TX_EVENTS``       R       0               [15:0] dropped samples, [31:16] alignment fixes
 0x02C       ``UPDATES``         R       0               [15:0] completed updates, [31:16] aborted updates
 0x100+8i    ``TAP_RE[i]``       R       0               active tap i, real part, 24-bit sign-extended (i = 0..11)
@@ -222,12 +224,12 @@ offset      name                access  reset           fields
 0x204+8i    ``SHADOW_IM[i]``    RW      0               shadow tap i, imaginary part
 ==========  ==================  ======  ==============  =====================================================
 
-Counters saturate at all ones. ``CMD.clear_stats`` clears the counters, ``VISIBLE``, the least and most figures of
-``FILL``, and nothing else, so the flags of ``STATUS`` keep their values. An event in the cycle of ``clear_stats``
-counts one. An event in the cycle of a W1C write leaves its flag set. The least and most fill are tracked only while
-the stream runs. Shadow taps read back sign-extended like the active ones. Tap indexes 12 to 15 are unmapped. Tap
-index i is 3k for ``a`` at delay k, 3k+1 for ``b`` and 3k+2 for the cross product, k = 0..3. Taps have 16 fractional
-bits.
+Bits not named read 0 and ignore writes. Counters saturate at all ones. ``CMD.clear_stats`` clears the counters,
+``VISIBLE``, the least and most figures of ``FILL``, and nothing else, so the flags of ``STATUS`` keep their values.
+An event in the cycle of ``clear_stats`` counts one. An event in the cycle of a W1C write leaves its flag set. The
+least and most fill are tracked only while the stream runs. Shadow taps read back sign-extended like the active ones.
+Tap indexes 12 to 15 are unmapped. Tap index i is 3k for ``a`` at delay k, 3k+1 for ``b`` and 3k+2 for the cross
+product, k = 0..3. Taps have 16 fractional bits.
 
 An update completes at the boundary where its taps become active, and ``UPDATES[15:0]`` counts it there. A swap that
 ``CMD.swap_taps`` asked for is no update and is not counted. ``STATUS.done_seen`` (from release 1.2) is set in every
@@ -247,6 +249,11 @@ case                                            outcome
                                                 the new values. A capture in progress is aborted and counted.
 ``CMD.update_start`` during an update           Ignored. The running update continues.
 ``CMD.update_start`` while a swap is pending    Deferred. Capture starts at the boundary after the swap.
+                                                ``update_busy`` stays low until the swap, and an abort leaves the
+                                                deferred start in place.
+``CMD.update_start`` and ``update_abort`` in    Each acts on the state before the write. Idle, the update starts. Busy,
+one write                                       it aborts and none starts. With a swap pending, the start is deferred
+                                                and the abort has no effect.
 ``CMD.update_abort`` while idle                 No effect.
 ``CMD.update_abort`` once the solver has        No effect. The update completes at the boundary and is counted in
 written the shadow bank (``swap_pending``       ``UPDATES[15:0]``, and ``STATUS.done_seen`` is set there.
@@ -257,6 +264,9 @@ which an update completes
                                                 Ignored while an update is busy.
 ``CMD.update_start`` with ``swap_taps`` set     The swap is taken first, and the update starts its capture at the boundary
 in one write                                    after the swap.
+A ``CMD`` pulse in the cycle of a boundary      The pulse does not take that boundary. A start captures from the next one,
+strobe                                          and a swap asked for then is taken at the next one, unless a swap already
+                                                pending is taken at this one, in which case no second swap follows.
 Shadow tap write during an update or a          ERROR response, nothing is written.
 pending swap
 Solver's shadow write and a software read of    The read returns the value held when the core takes the request. Each 32-bit

@@ -102,11 +102,12 @@ Loading and pivots
 The largest diagonal entry of R' is tracked as the entries are written. The loading
 delta = max(maxdiag >> load_shift, 1) is added to each diagonal entry as it is read, saturating at
 2^23 - 1. A pivot is the readout (s = 22) of the accumulator (R'_jj + delta) x one - sum abs(L_jk)^2.
-A pivot at or below ``pivot_min`` aborts the update and no tap is written. ``pivot_min`` is unsigned. A pivot of zero
-or below always aborts, ``pivot_min`` 0 accepts every positive pivot, and 2^23 or more aborts every update. With
-no transmit at all every entry is zero, the first pivot is exactly delta = 1, and the reset
-``pivot_min`` of 1 aborts it. An idle carrier leaves its rows of R and p exactly zero, the loading
-keeps its pivots at delta, and its taps come out exactly zero.
+A pivot at or below ``pivot_min`` aborts the update and no tap is written. ``pivot_min`` is
+unsigned. A pivot of zero or below always aborts, ``pivot_min`` 0 accepts every positive pivot, and
+2^23 or more aborts every update. The solver reads ``SOLVE`` while it runs, so software writes it
+only while no update is busy. With no transmit at all every entry is zero, the first pivot is
+exactly delta = 1, and the reset ``pivot_min`` of 1 aborts it. An idle carrier leaves its rows of R
+and p exactly zero, the loading keeps its pivots at delta, and its taps come out exactly zero.
 
 Reciprocal square root
 ----------------------
@@ -146,7 +147,8 @@ Here s, t and u are the readouts (s = 22) of the accumulators.
 The order is column by column for the factor (pivot j, then rows j+1 to 11), rows 0 to 11 for z
 and rows 11 down to 0 for the taps. The w values are z in tap units: since R' = R 2^-e_R and
 p' = p 2^-e_P, the taps are 2^(16 + e_P - e_R) times the solution of R' h = p', and the back
-substitution runs directly in tap units. Each tap goes to the shadow bank as it is found.
+substitution runs directly in tap units. Each tap goes to the shadow bank as it is found. An abort
+during the back substitution leaves the taps already found in the shadow bank.
 
 Note that a tap that saturates, which needs an IM2 gain beyond 128, is written saturated and the
 remaining back substitution can wrap. No abort is raised for it.
