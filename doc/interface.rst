@@ -76,15 +76,36 @@ has passed the two-stage synchronizer. The core side pairs words with strobes by
 
 * The read instant of a strobe is ``rx_align`` cycles after the strobe.
 * While the stream is stopped, the first read instant at which at least ``start_fill`` words are visible starts the
-  stream and reads one word. From then on every strobe reads exactly one word at its read instant.
+  stream and reads one word. From then on every strobe reads one word at its read instant, apart from the fill check
+  below.
 * The stream stops and waits for the start fill again after a FIFO underflow (no word visible at a read instant), a FIFO
-  overflow (a ninth word written), a write of ``ALIGN``, a core reset or a receive reset. Underflow and overflow are
-  counted in ``FIFO_EVENTS`` and flagged in ``STATUS``. Overflows are seen only while ``clk_core`` runs, so after a
-  stop of ``clk_core`` the stream can skip words uncounted until the next ``ALIGN`` write (Receive path, FIFO).
-* At the read instant of the first accepted sample after one or more substitute strobes, the fill is checked against
-  ``start_fill``. One word too many: the read instant takes the older word, which leaves uncancelled (``d = 0``), and
-  a second read one cycle later takes the paired word, whose output follows one cycle after the first. One word too few:
-  that strobe reads nothing and produces no output. Either case is counted in ``TX_EVENTS``. This keeps the pairing equal to that of a stream started with transmit running.
+  overflow (a ninth word written), a restart by the fill check, a write of ``ALIGN``, a core reset or a receive reset.
+  Underflow and overflow are counted in ``FIFO_EVENTS`` and flagged in ``STATUS``. Overflows are seen only while
+  ``clk_core`` runs, so after a stop of ``clk_core`` the stream can skip words uncounted until the next ``ALIGN`` write
+  (Receive path, FIFO).
+
+Substitute strobes run at the block's own rate, so over a transmit gap they drift against the receive words. At the
+read instant of the first accepted sample after one or more substitute strobes, with the stream running, the fill f is
+therefore checked against the start fill s (``start_fill``, where 0 acts as 1):
+
+============================  ==========================================================================================
+fill f                        action
+============================  ==========================================================================================
+s                             One word is read, as at every read instant.
+s + 1                         The read instant takes the older word, which leaves uncancelled (``d = 0``), and a second
+                              read one cycle later takes the paired word, whose output follows one cycle after the first.
+s - 1                         That strobe reads nothing and produces no output. This takes precedence over the underflow,
+                              so with s = 1 a fill of 0 is a withheld read.
+0, with s of 2 or more        Underflow, as at any read instant.
+s + 2 or more, or 1 to s - 2  Restart. The FIFO is flushed as on an ``ALIGN`` write, the stream stops, and that strobe
+                              reads nothing and produces no output. The stream then restarts at the start fill exactly as
+                              after an ``ALIGN`` write.
+============================  ==========================================================================================
+
+The extra read, the withheld read and the restart are counted in ``TX_EVENTS[31:16]`` and flagged in
+``STATUS.align_fix_seen``, and none of them counts as an overflow or underflow. An extra or withheld read corrects a
+drift of one word either way and a restart corrects a larger one, so every case ends with the pairing of a stream
+started with transmit running.
 
 The block reports how the read instants fall against the moments at which words become visible. At every read
 instant, ``VISIBLE`` bit k is set when the newest visible word became visible k cycles earlier (bit 0: in the read

@@ -38,7 +38,7 @@ calibration.
 
 The core side flushes the FIFO by moving its read pointer to the visible write pointer, which discards every visible
 word. A word that is still in the synchronizer when the flush happens arrives afterwards as an ordinary new word. A
-flush happens on an overflow and on a write of ``ALIGN``.
+flush happens on an overflow, on a write of ``ALIGN`` and on a restart by the fill check (Read control).
 
 Because the write side sees the read pointer two to three ``rx_fclk`` cycles late, it counts about three words more
 than the read side. At a ``start_fill`` of 7 the testbench saw an overflow every 37 cycles or so. At 5 and below, with
@@ -67,16 +67,23 @@ running, first valid after substitutes,           read the older word now, uncan
 ``f`` = start fill + 1                            word in the next cycle (``align_fix``)
 running, first valid after substitutes,           read nothing for this strobe (``align_fix``). The snapshot gets
 ``f`` = start fill - 1                            ``y`` = 0.
+running, first valid after substitutes,           restart: flush the FIFO (``flush``), stop and read nothing for this
+``f`` = start fill + 2 or more, or 1 to start     strobe (``align_fix``)
+fill - 2
 ================================================  ================================================================
 
-The withheld read takes precedence over the underflow, so with a start fill of 1 a first valid with ``f`` = 0 is a
-realignment. A write of ``ALIGN`` (``align_write``) flushes the FIFO and stops the stream. The delay line keeps running and is tapped
+At a first valid after substitutes the last three rows take precedence over the running rows above them, and the
+withheld read over the underflow, so with a start fill of 1 a first valid with ``f`` = 0 is a withheld read. A first
+valid with ``f`` equal to the start fill reads one word, and one with ``f`` = 0 and a start fill of 2 or more is an
+underflow. A restart is counted neither as an overflow nor as an underflow.
+
+A write of ``ALIGN`` (``align_write``) flushes the FIFO and stops the stream. The delay line keeps running and is tapped
 at the new ``rx_align`` from the cycle of ``align_write`` on, so read instants go on while the FIFO refills and the
 stream restarts at exactly the start fill, as after an underflow. An earlier version emptied the line. The first read
 instant then came ``rx_align`` cycles or more after the flush, by which time five words could be visible with a start
 fill of 4 (seen at ``rx_align`` 16), and the stream started one word deep. A strobe whose instant moves across the write
-can get a second instant or none, which does no harm because the stream is stopped then. An overflow flushes and stops
-in the same way.
+can get a second instant or none, which does no harm because the stream is stopped then. An overflow and a restart
+flush and stop in the same way, so a restart gives the pairing of a stream started with transmit running.
 
 Every event is registered, so it is seen one cycle after the read instant:
 
@@ -91,7 +98,7 @@ signal                 width  meaning
 ``snap_y_tag``         10     ``strobe_count`` of that strobe
 ``fifo_ovf``           1      pulse, overflow (the FIFO was flushed)
 ``fifo_udf``           1      pulse, underflow
-``align_fix``          1      pulse, a realignment read or withheld read
+``align_fix``          1      pulse, an extra read, a withheld read or a restart
 ``vis_valid``          1      pulse, one cycle after each read instant
 ``vis_offset``         4      cycles from the newest word's visibility to that read instant (0: same cycle, at most 15)
 ``fill_now``           4      the fill of the previous cycle, 0 while the FIFO is held in reset
@@ -117,7 +124,11 @@ cycles after the last strobe and the words become visible 2 cycles after it, whi
 ``VISIBLE`` register lets calibration check. Suppose transmit then stops and substitute strobes run for a while at a
 slightly different rate from the receive words. If, at the first valid after the gap, the fill is 5, the read instant
 takes the older word, which leaves with ``d`` = 0, and the next cycle takes the word that belongs to the valid. The
-fill is then back at 4 and the pairing is the same as that of a stream started with transmit running.
+fill is then back at 4 and the pairing is the same as that of a stream started with transmit running. A longer gap
+drifts further. With ``clk_core`` 105 ppm fast against the radio's timebase, a transmit gap of 87 us moves the
+substitute strobes about 2.25 words ahead, so the fill at the first valid is 2, two below the start fill, and the
+block restarts the stream. The FIFO is flushed and the stream starts again at a fill of 4, as after an ``ALIGN``
+write.
 
 Output stage and latency
 ------------------------
