@@ -40,6 +40,19 @@ The core side flushes the FIFO by moving its read pointer to the visible write p
 word. A word that is still in the synchronizer when the flush happens arrives afterwards as an ordinary new word. A
 flush happens on an overflow, on a write of ``ALIGN`` and on a restart by the fill check (Read control).
 
+The Gray copy of the read pointer (``read_gray``) changes by at most one count in each ``clk_core`` cycle, so each of
+its changes is one bit. In normal reading it equals the read pointer. A flush moves the read pointer, and with it the
+core side's fill and reads, at once, while ``read_gray`` follows one count a cycle until it has caught up, at most 8
+cycles later. The functional constraints bound the skew between the pointer bits to one core cycle, so the write side
+never samples a mix of old and new bits. While the copy lags, the write side counts the flushed words as still held,
+but never more than it would have counted had the stream gone on reading, because the copy advances one count every
+core cycle, faster than any read. A flush therefore never makes the write side see a full FIFO, and no overflow is
+counted for it.
+
+A clear sets ``read_gray`` to zero in its first cycle. The write side's own clear, from the same reset, follows within
+two ``rx_fclk`` cycles and wipes whatever it decoded before. ``read_gray`` stays at zero while the core side is held
+after the clear (Resets, below) and follows the read pointer one count a cycle once the hold ends.
+
 Because the write side sees the read pointer two to three ``rx_fclk`` cycles late, it counts about three words more
 than the read side. At a ``start_fill`` of 7 the testbench saw an overflow every 37 cycles or so. At 5 and below, with
 strobes and receive words at the same rate, it saw none.
