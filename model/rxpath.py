@@ -147,6 +147,11 @@ def simulate(strobes, visible, estimates=(), rx_align=15, start_fill=4,
             elif fill == 0:
                 running = False
                 events["underflows"].append((cycle + 1,))
+            elif first and fill != target:
+                # too far off to mend by one read: flush and start again at the start fill
+                queue.clear()
+                running = False
+                events["align_fixes"].append((cycle + 1, "restart"))
             else:
                 read_word = queue.popleft()
                 events["snaps"].append((cycle + 1, read_word >> 1, tag))

@@ -11,7 +11,8 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import rxpath  # noqa: E402
 
-TESTS = ["steady", "underflow", "overflow", "reset_core", "reset_rx", "align", "realign", "early", "late"]
+TESTS = ["steady", "underflow", "overflow", "reset_core", "reset_rx", "align", "realign", "early", "late",
+         "drift"]
 
 # events each test must show at least once, over all its seeds
 REQUIRED = {
@@ -21,11 +22,15 @@ REQUIRED = {
     "reset_rx": ["rx_events"],
     "align": ["align_writes"],
     "realign": ["extra", "withheld"],
+    "drift": ["restart", "pairing_checks"],
 }
 
 
 KINDS = {"SET", "STROBE", "VIS", "EST", "ALIGN", "OVFIN", "HOLD", "CRST", "READ", "UL", "SNAP",
          "START", "UDF", "OVF", "FIX", "VOFF", "RXEVT", "END", "BENCH", "CFG"}
+
+# summary lines, whose leading number is kept
+FIGURES = {"PAIRING": "pairing_checks"}
 
 
 def parse(lines):
@@ -36,11 +41,15 @@ def parse(lines):
     settings = None
     status = None
     end = None
+    figures = {name: 0 for name in FIGURES.values()}
     for line in lines:
         words = line.split()
         if not words:
             continue
         kind, values = words[0], words[1:]
+        if kind in FIGURES:
+            figures[FIGURES[kind]] += int(values[0])
+            continue
         if kind not in KINDS:
             continue
         numbers = [int(value) for value in values] if kind not in ("CFG", "BENCH") else []
@@ -82,7 +91,7 @@ def parse(lines):
             end = numbers[0]
         elif kind == "BENCH":
             status = line.strip()
-    return log, settings, status, end
+    return log, settings, status, end, figures
 
 
 def compare(name, seen, expected, problems):
@@ -96,7 +105,7 @@ def compare(name, seen, expected, problems):
 
 
 def check(lines):
-    log, settings, status, end = parse(lines)
+    log, settings, status, end, figures = parse(lines)
     problems = []
     if status != "BENCH PASS":
         problems.append(f"bench status: {status}")
@@ -125,16 +134,19 @@ def check(lines):
             1 for output in log["outputs"] if output[0] - rxpath.LATENCY in read_cycles):
         problems.append(f"read to port latency not constant: {sorted(latencies)}")
 
+    fixes = [event[1] for event in events["align_fixes"] if event[0] < end]
     seen = {
         "underflows": len(log["underflows"]),
         "overflows": len(log["overflows"]),
         "core_resets": len(log["core_resets"]) - 1,
         "rx_events": len(log["rx_events"]),
         "align_writes": len(log["align_writes"]),
-        "extra": sum(1 for event in events["align_fixes"] if event[1] == "extra"),
-        "withheld": sum(1 for event in events["align_fixes"] if event[1] == "withheld"),
+        "extra": fixes.count("extra"),
+        "withheld": fixes.count("withheld"),
+        "restart": fixes.count("restart"),
         "outputs": len(log["outputs"]),
         "latency": min(latencies) if latencies else -1,
+        "pairing_checks": figures["pairing_checks"],
     }
     return problems, seen
 
@@ -176,6 +188,7 @@ def main():
         lines = path.read_text().splitlines()
         test = next((line.split()[2] for line in lines if line.startswith("CFG")), "unknown")
         problems, seen = check(lines)
+        problems += [line.strip() for line in lines if line.startswith("BENCH ERROR")][:3]
         for key, value in seen.items():
             totals.setdefault(test, {}).setdefault(key, 0)
             if key != "latency":

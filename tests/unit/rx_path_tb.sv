@@ -6,6 +6,9 @@ module rx_path_tb;
   localparam real CORE_HALF_PS = 500.0;
   localparam real RX_HALF_PS = 2034.505208;
   localparam real SAMPLE_CYCLES = 3125.0 / 768.0;
+  localparam real DRIFT_PPM = 2500.0;
+  localparam int DRIFT_GAPS = 8;
+  localparam real GRID_DELAY_CYCLES = 1.0;
 
   // random source, the same in every simulator
   longint unsigned random_state;
@@ -50,6 +53,9 @@ module rx_path_tb;
   real tx_ppm;
   real rx_phase_ps;
   int gap_count;
+  bit tx_on_grid;
+  real grid_delay;
+  int drift_switch;
 
   logic clk_core = 1'b0;
   logic rx_fclk = 1'b0;
@@ -225,7 +231,9 @@ module rx_path_tb;
   int core_reset_ps [4];
   int rx_reset_at [4];
   int rx_reset_ps [4];
-  int align_at [4];
+  int align_at [$];
+  int align_value [$];
+  int align_fill [$];
   int gap_start [16];
   int gap_length [16];
   int errors = 0;
@@ -259,10 +267,12 @@ module rx_path_tb;
     tx_ppm = 0.0;
     rx_phase_ps = real'(random_range(0, 4068));
     gap_count = 0;
+    tx_on_grid = 1'b0;
+    grid_delay = 0.0;
+    drift_switch = -1;
     for (int index = 0; index < 4; index++) begin
       core_reset_at[index] = 0;
       rx_reset_at[index] = 0;
-      align_at[index] = 0;
       core_reset_ps[index] = 0;
       rx_reset_ps[index] = 0;
     end
@@ -292,10 +302,9 @@ module rx_path_tb;
         rx_reset_ps[2] = random_range(3000, 12000);
       end
       "align": begin
-        align_at[0] = 2500;
-        align_at[1] = 5000;
-        align_at[2] = 7500;
-        align_at[3] = 10000;
+        align_at = '{2500, 5000, 7500, 10000};
+        align_value = '{14, 0, 31, 16};
+        align_fill = '{3, 0, 7, 5};
       end
       "realign": begin
         rx_ppm = (seed % 2) != 0 ? 1500.0 : -1500.0;
@@ -310,6 +319,13 @@ module rx_path_tb;
         rx_align = 5'd19;
         gap_count = 16;
       end
+      "drift": begin
+        tx_on_grid = 1'b1;
+        rx_ppm = (seed % 2) != 0 ? DRIFT_PPM : -DRIFT_PPM;
+        grid_delay = GRID_DELAY_CYCLES;
+        gap_count = DRIFT_GAPS;
+        start_fill = rx_ppm > 0.0 ? 3'd4 : 3'd2;
+      end
       default: begin
       end
     endcase
@@ -317,10 +333,30 @@ module rx_path_tb;
       gap_start[index] = 1000 + index * 1150 + random_range(0, 300);
       gap_length[index] = random_range(20, 400);
     end
+
+    // Each drift gap lets the substitute strobes slip 2.2 to 2.8 words against
+    // the receive words, half of the gaps with the radio slow and half fast.
+    // The fast half runs at a start fill of 2, so that a fill 2 or 3 words over
+    // can be seen at the first valid before the write side finds the FIFO full.
+    if (tx_on_grid && gap_count != 0) begin
+      automatic int at = 1500;
+      for (int index = 0; index < gap_count; index++) begin
+        gap_start[index] = at;
+        gap_length[index] = int'(real'(random_range(220, 280)) / 100.0 * SAMPLE_CYCLES / (DRIFT_PPM * 1.0e-6));
+        at += gap_length[index] + random_range(1000, 1400);
+        if (index == gap_count / 2 - 1) begin
+          drift_switch = at - 500;
+          align_at.push_back(drift_switch);
+          align_value.push_back(15);
+          align_fill.push_back(start_fill == 3'd4 ? 2 : 4);
+        end
+      end
+      run_cycles = at;
+    end
     rx_half_ps = RX_HALF_PS * (1.0 + rx_ppm * 1.0e-6);
     $display("CFG test %s seed %0d rx_ppm %0d tx_ppm %0d phase_ps %0d", test_name, seed,
              int'(rx_ppm), int'(tx_ppm), int'(rx_phase_ps));
-    $display("SET 0 %0d 4 1", rx_align);
+    $display("SET 0 %0d %0d 1", rx_align, start_fill);
 
     // power-up reset, released on no particular edge
     #(real'(random_range(30000, 40000)));
@@ -355,6 +391,10 @@ module rx_path_tb;
   int last_substitute = -100;
   bit substitute_since_valid = 1'b0;
   int tag = 0;
+  int sample_number = 0;
+  real grid_times [$];
+  int sample_of_tag [1024];
+  int strobe_cycle_of_tag [1024];
   int estimate_at [$];
   int estimate_tag_queue [$];
   int estimate_i_queue [$];
@@ -369,6 +409,21 @@ module rx_path_tb;
     return 1'b0;
   endfunction
 
+  function automatic int gaps_before(input int at_cycle);
+    automatic int count = 0;
+    for (int index = 0; index < gap_count; index++) begin
+      count += int'(gap_start[index] < at_cycle);
+    end
+    return count;
+  endfunction
+
+  // transmit samples on the receive grid, a fixed time after each rising edge
+  always @(posedge rx_fclk) begin
+    if (tx_on_grid) begin
+      grid_times.push_back($realtime / (2.0 * CORE_HALF_PS) + grid_delay);
+    end
+  end
+
   // checks kept by the bench itself
   int expected_visible = -1;
   int last_output = -1;
@@ -380,6 +435,12 @@ module rx_path_tb;
   int reset_start = -1;
   int outputs = 0;
   int tx_period_offset_cycles = 0;
+  int pairing_reference = -1;
+  int reference_gaps = 0;
+  int pairing_checks [17];
+  int pairing_across [17];
+  int pairing_errors = 0;
+  int align_writes = 0;
 
   always @(posedge clk_core) begin
     // values of the cycle that ends at this edge
@@ -399,6 +460,9 @@ module rx_path_tb;
     end
     if (hold || overflow) begin
       expected_visible = -1;
+    end
+    if (align_write && !hold) begin
+      pairing_reference = -1;
     end
     if (hold && hold_start < 0) begin
       hold_start = cycle;
@@ -434,6 +498,27 @@ module rx_path_tb;
     end
     if (snap_y_valid) begin
       $display("SNAP %0d %0d %0d", cycle, snap_y, snap_y_tag);
+
+      // Pairing of transmit and receive samples, from the snapshot word of
+      // each valid strobe. A withheld read gives y = 0 and is skipped.
+      if (tx_on_grid && snap_y != 0 && sample_of_tag[snap_y_tag] >= 0) begin
+        automatic int pairing = (decode_number(snap_y[31:16]) - sample_of_tag[snap_y_tag] % 512 + 512) % 512;
+        automatic int after_gaps = gaps_before(strobe_cycle_of_tag[snap_y_tag]);
+        if (pairing_reference < 0) begin
+          pairing_reference = pairing;
+          reference_gaps = after_gaps;
+        end
+        pairing_checks[after_gaps]++;
+        pairing_across[after_gaps] += int'(reference_gaps < after_gaps);
+        if (pairing != pairing_reference) begin
+          pairing_errors++;
+          errors++;
+          if (pairing_errors <= 10) begin
+            $display("BENCH ERROR cycle %0d: pairing %0d after gap %0d, %0d before it",
+                     cycle, pairing, after_gaps, pairing_reference);
+          end
+        end
+      end
     end
     if (vis_valid) begin
       $display("VOFF %0d %0d", cycle, vis_offset);
@@ -504,9 +589,22 @@ module rx_path_tb;
       estimate_q_queue.delete();
     end else begin
       automatic bit offered = 1'b0;
-      while (next_valid <= real'(cycle)) begin
-        next_valid += SAMPLE_CYCLES * (1.0 - tx_ppm * 1.0e-6);
-        offered = !in_gap(cycle);
+      if (tx_on_grid) begin
+        while (grid_times.size() != 0 && grid_times[0] <= real'(cycle)) begin
+          void'(grid_times.pop_front());
+          sample_number++;
+          offered = !in_gap(cycle);
+        end
+      end else begin
+        while (next_valid <= real'(cycle)) begin
+          next_valid += SAMPLE_CYCLES * (1.0 - tx_ppm * 1.0e-6);
+          sample_number++;
+          offered = !in_gap(cycle);
+        end
+      end
+      if (cycle == drift_switch) begin
+        rx_half_ps = RX_HALF_PS * (1.0 - rx_ppm * 1.0e-6);
+        $display("DRIFT %0d %0d", cycle, -int'(rx_ppm));
       end
       if (offered && cycle - last_valid >= 4 && cycle - last_substitute >= 3) begin
         strobe <= 1'b1;
@@ -532,6 +630,8 @@ module rx_path_tb;
         end
       end
       if (last_valid == cycle || last_substitute == cycle) begin
+        sample_of_tag[tag % 1024] = last_valid == cycle ? sample_number : -1;
+        strobe_cycle_of_tag[tag % 1024] = cycle;
         strobe_count <= 10'(tag);
         estimate_at.push_back(cycle + 16);
         estimate_tag_queue.push_back(tag % 1024);
@@ -551,21 +651,37 @@ module rx_path_tb;
       end
     end
 
-    for (int index = 0; index < 4; index++) begin
-      if (align_at[index] == cycle) begin
-        automatic int new_align = index == 0 ? 14 : index == 1 ? 0 : index == 2 ? 31 : 16;
-        automatic int new_fill = index == 0 ? 3 : index == 1 ? 0 : index == 2 ? 7 : 5;
-        align_write <= 1'b1;
-        rx_align <= 5'(new_align);
-        start_fill <= 3'(new_fill);
-        $display("ALIGN %0d %0d %0d", cycle, new_align, new_fill);
-      end
+    if (align_writes < align_at.size() && align_at[align_writes] == cycle) begin
+      align_write <= 1'b1;
+      rx_align <= 5'(align_value[align_writes]);
+      start_fill <= 3'(align_fill[align_writes]);
+      $display("ALIGN %0d %0d %0d", cycle, align_value[align_writes], align_fill[align_writes]);
+      align_writes++;
     end
 
     if (cycle == run_cycles) begin
       if (outputs < run_cycles / 8) begin
         $display("BENCH ERROR: only %0d output words", outputs);
         errors++;
+      end
+      if (align_writes != align_at.size()) begin
+        $display("BENCH ERROR: %0d of %0d ALIGN writes made", align_writes, align_at.size());
+        errors++;
+      end
+      if (tx_on_grid) begin
+        automatic int checked = 0;
+        for (int index = 0; index <= gap_count; index++) begin
+          checked += pairing_checks[index];
+          if (index == 0 && pairing_checks[index] == 0) begin
+            $display("BENCH ERROR: no paired word before the first gap");
+            errors++;
+          end
+          if (index != 0 && pairing_across[index] == 0) begin
+            $display("BENCH ERROR: no paired word after gap %0d to hold against the pairing before it", index);
+            errors++;
+          end
+        end
+        $display("PAIRING %0d checks over %0d gaps, %0d off", checked, gap_count, pairing_errors);
       end
       $display("END %0d", cycle);
       if (errors == 0) begin
