@@ -2,6 +2,8 @@
 """Compare a receive path testbench log with model/rxpath.py."""
 
 import argparse
+import concurrent.futures
+import os
 import pathlib
 import subprocess
 import sys
@@ -12,7 +14,11 @@ sys.path.insert(0, str(ROOT / "model"))
 import rxpath  # noqa: E402
 
 TESTS = ["steady", "underflow", "overflow", "reset_core", "reset_rx", "align", "realign", "early", "late",
-         "drift"]
+         "drift", "flush"]
+
+# The skew build replaces the synchronizer by a model that takes each bit
+# changed within a core cycle of an edge from either side of its change.
+BUILDS = {"plain": "tests/unit/rx_path.f", "skew": "tests/unit/rx_path_skew.f"}
 
 # events each test must show at least once, over all its seeds
 REQUIRED = {
@@ -23,6 +29,7 @@ REQUIRED = {
     "align": ["align_writes"],
     "realign": ["extra", "withheld"],
     "drift": ["restart", "pairing_checks"],
+    "flush": ["align_writes", "skew_runs"],
 }
 
 
@@ -30,7 +37,7 @@ KINDS = {"SET", "STROBE", "VIS", "EST", "ALIGN", "OVFIN", "HOLD", "CRST", "READ"
          "START", "UDF", "OVF", "FIX", "VOFF", "RXEVT", "END", "BENCH", "CFG"}
 
 # summary lines, whose leading number is kept
-FIGURES = {"PAIRING": "pairing_checks"}
+FIGURES = {"PAIRING": "pairing_checks", "SYNC": "sync_checks", "SKEW": "skew_cells"}
 
 
 def parse(lines):
@@ -48,7 +55,7 @@ def parse(lines):
             continue
         kind, values = words[0], words[1:]
         if kind in FIGURES:
-            figures[FIGURES[kind]] += int(values[0])
+            figures[FIGURES[kind]] += int(values[0]) if kind != "SKEW" else 1
             continue
         if kind not in KINDS:
             continue
@@ -147,25 +154,44 @@ def check(lines):
         "outputs": len(log["outputs"]),
         "latency": min(latencies) if latencies else -1,
         "pairing_checks": figures["pairing_checks"],
+        "sync_checks": figures["sync_checks"],
+        "skew_runs": int(figures["skew_cells"] > 0),
     }
     return problems, seen
 
 
-def run_verilator(build, seeds):
+def build_bench(build, files):
     build.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal",
                "-Wno-TIMESCALEMOD", "--top-module", "rx_path_tb",
-               "-f", "tests/unit/rx_path.f", "--Mdir", str(build), "-o", "rx_path"]
-    subprocess.run(command, cwd=ROOT, check=True, stdout=subprocess.DEVNULL)
-    logs = []
-    for test in TESTS:
-        for seed in seeds:
-            result = subprocess.run([str(build / "rx_path"), f"+test={test}", f"+seed={seed}"],
-                                    cwd=ROOT, capture_output=True, text=True)
-            path = build / f"{test}_{seed}.log"
-            path.write_text(result.stdout + result.stderr)
-            logs.append(path)
-    return logs
+               "-f", files, "--Mdir", str(build), "-o", "rx_path"]
+    with open(build / "build.log", "w") as log:
+        if subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
+            sys.exit(f"FAIL the testbench did not build, see {build / 'build.log'}")
+
+
+def run_test(build, test, seed):
+    result = subprocess.run([str(build / "rx_path"), f"+test={test}", f"+seed={seed}"],
+                            cwd=ROOT, capture_output=True, text=True)
+    path = build / f"{test}_{seed}.log"
+    path.write_text(result.stdout + result.stderr)
+    return path
+
+
+def check_log(path):
+    lines = path.read_text().splitlines()
+    test = next((line.split()[2] for line in lines if line.startswith("CFG")), "unknown")
+    problems, seen = check(lines)
+    problems += [line.strip() for line in lines if line.startswith("BENCH ERROR")][:3]
+    return path, test, problems, seen
+
+
+def run_verilator(build, seeds, tests, builds):
+    with concurrent.futures.ThreadPoolExecutor(len(builds)) as pool:
+        list(pool.map(lambda name: build_bench(build / name, BUILDS[name]), builds))
+    runs = [(build / name, test, seed) for name in builds for test in tests for seed in seeds]
+    with concurrent.futures.ThreadPoolExecutor(os.cpu_count() or 4) as pool:
+        return list(pool.map(lambda run: run_test(*run), runs))
 
 
 def main():
@@ -174,27 +200,29 @@ def main():
     parser.add_argument("--verilator", type=pathlib.Path, metavar="BUILD",
                         help="build the testbench in BUILD and run every test")
     parser.add_argument("--seeds", type=int, default=3)
+    parser.add_argument("--tests", nargs="+", choices=TESTS, default=TESTS)
+    parser.add_argument("--sync", nargs="+", choices=sorted(BUILDS), default=sorted(BUILDS),
+                        help="synchronizer builds to run")
     arguments = parser.parse_args()
 
     logs = list(arguments.logs)
     if arguments.verilator:
-        logs += run_verilator(arguments.verilator, range(1, arguments.seeds + 1))
+        logs += run_verilator(arguments.verilator.resolve(), range(1, arguments.seeds + 1), arguments.tests,
+                              arguments.sync)
     if not logs:
         parser.error("no log to check")
 
     failed = 0
     totals = {}
-    for path in logs:
-        lines = path.read_text().splitlines()
-        test = next((line.split()[2] for line in lines if line.startswith("CFG")), "unknown")
-        problems, seen = check(lines)
-        problems += [line.strip() for line in lines if line.startswith("BENCH ERROR")][:3]
+    with concurrent.futures.ProcessPoolExecutor() as pool:
+        results = list(pool.map(check_log, logs))
+    for path, test, problems, seen in results:
         for key, value in seen.items():
             totals.setdefault(test, {}).setdefault(key, 0)
             if key != "latency":
                 totals[test][key] += value
         summary = " ".join(f"{key}={value}" for key, value in seen.items())
-        print(f"{'FAIL' if problems else 'pass'} {path.name}: {summary}")
+        print(f"{'FAIL' if problems else 'pass'} {path.parent.name}/{path.name}: {summary}")
         for problem in problems:
             print(f"    {problem}")
         failed += bool(problems)

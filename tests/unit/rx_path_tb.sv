@@ -9,6 +9,8 @@ module rx_path_tb;
   localparam real DRIFT_PPM = 2500.0;
   localparam int DRIFT_GAPS = 8;
   localparam real GRID_DELAY_CYCLES = 1.0;
+  localparam int FLUSH_WRITES = 4000;
+  localparam real FLUSH_PPM = 30.0;
 
   // random source, the same in every simulator
   longint unsigned random_state;
@@ -56,6 +58,7 @@ module rx_path_tb;
   bit tx_on_grid;
   real grid_delay;
   int drift_switch;
+  bit flush_test;
 
   logic clk_core = 1'b0;
   logic rx_fclk = 1'b0;
@@ -270,6 +273,7 @@ module rx_path_tb;
     tx_on_grid = 1'b0;
     grid_delay = 0.0;
     drift_switch = -1;
+    flush_test = 1'b0;
     for (int index = 0; index < 4; index++) begin
       core_reset_at[index] = 0;
       rx_reset_at[index] = 0;
@@ -325,6 +329,20 @@ module rx_path_tb;
         grid_delay = GRID_DELAY_CYCLES;
         gap_count = DRIFT_GAPS;
         start_fill = rx_ppm > 0.0 ? 3'd4 : 3'd2;
+      end
+      "flush": begin
+        // At 30 ppm the receive words pass every phase against the strobes in
+        // a run. Only some phases leave five words to flush.
+        flush_test = 1'b1;
+        rx_ppm = (seed % 2) != 0 ? FLUSH_PPM : -FLUSH_PPM;
+        run_cycles = 600;
+        for (int index = 0; index < FLUSH_WRITES; index++) begin
+          run_cycles += random_range(50, 100);
+          align_at.push_back(run_cycles);
+          align_value.push_back(15);
+          align_fill.push_back(4);
+        end
+        run_cycles += 400;
       end
       default: begin
       end
@@ -440,7 +458,83 @@ module rx_path_tb;
   int pairing_checks [17];
   int pairing_across [17];
   int pairing_errors = 0;
+  int flushes = 0;
+  int flush_fill_min = 99;
+  int flush_fill_max = -1;
   int align_writes = 0;
+
+  // read pointer crossing to the write side
+  // Every pointer that the write side decodes must be one that read_gray held at
+  // some instant from the rising edge of rx_fclk two cycles before the edge that
+  // moved it out of the synchronizer to the edge one cycle before. From the
+  // assertion of a reset to the first edge that sees the write side's clear low
+  // nothing is checked, because that clear wipes the decoded pointer.
+  real rx_edge_ps [3] = '{0.0, 0.0, 0.0};
+  real gray_change_ps [$];
+  logic [3:0] gray_value [$];
+  bit sync_exempt = 1'b1;
+  bit sync_clear_seen = 1'b0;
+  bit sync_check_due = 1'b0;
+  int sync_checks = 0;
+  int sync_errors = 0;
+
+  function automatic logic [3:0] gray_to_binary(input logic [3:0] value);
+    return {value[3], value[3] ^ value[2], ^value[3:1], ^value[3:0]};
+  endfunction
+
+  always @(u_fifo.read_gray) begin
+    gray_change_ps.push_back($realtime);
+    gray_value.push_back(u_fifo.read_gray);
+    if (gray_change_ps.size() > 64) begin
+      void'(gray_change_ps.pop_front());
+      void'(gray_value.pop_front());
+    end
+  end
+
+  always @(negedge rst_core_n or negedge rx_rst_n) begin
+    sync_exempt = 1'b1;
+    sync_clear_seen = 1'b0;
+  end
+
+  always @(posedge rx_fclk) begin
+    rx_edge_ps[2] = rx_edge_ps[1];
+    rx_edge_ps[1] = rx_edge_ps[0];
+    rx_edge_ps[0] = $realtime;
+    sync_check_due = !sync_exempt;
+    if (sync_exempt) begin
+      if (rx_reset) begin
+        sync_clear_seen = 1'b1;
+      end else if (sync_clear_seen) begin
+        sync_exempt = 1'b0;
+      end
+    end
+  end
+
+  always @(negedge rx_fclk) begin
+    if (sync_check_due) begin
+      automatic logic [3:0] decoded = gray_to_binary(u_fifo.read_gray_rx);
+      automatic bit held = 1'b0;
+      automatic string values = "";
+      for (int index = gray_change_ps.size() - 1; index >= 0; index--) begin
+        if (gray_change_ps[index] <= rx_edge_ps[1]) begin
+          held |= gray_to_binary(gray_value[index]) == decoded;
+          values = {$sformatf(" %0d", gray_to_binary(gray_value[index])), values};
+        end
+        if (gray_change_ps[index] <= rx_edge_ps[2]) begin
+          break;
+        end
+      end
+      sync_checks++;
+      if (!held) begin
+        sync_errors++;
+        errors++;
+        if (sync_errors <= 10) begin
+          $display("BENCH ERROR time %0d ps: the write side decodes read pointer %0d, read_gray held%s",
+                   longint'($realtime), decoded, values);
+        end
+      end
+    end
+  end
 
   always @(posedge clk_core) begin
     // values of the cycle that ends at this edge
@@ -458,11 +552,19 @@ module rx_path_tb;
       end
       expected_visible = (number + 1) % 512;
     end
-    if (hold || overflow) begin
+    if (hold || (overflow && !flush_test)) begin
       expected_visible = -1;
+    end
+    if (flush_test && overflow) begin
+      $display("BENCH ERROR cycle %0d: overflow with the rates matched", cycle);
+      errors++;
     end
     if (align_write && !hold) begin
       pairing_reference = -1;
+      $display("FLUSH %0d %0d", cycle, fill);
+      flushes++;
+      flush_fill_min = int'(fill) < flush_fill_min ? int'(fill) : flush_fill_min;
+      flush_fill_max = int'(fill) > flush_fill_max ? int'(fill) : flush_fill_max;
     end
     if (hold && hold_start < 0) begin
       hold_start = cycle;
@@ -668,6 +770,9 @@ module rx_path_tb;
         $display("BENCH ERROR: %0d of %0d ALIGN writes made", align_writes, align_at.size());
         errors++;
       end
+      if (flush_test) begin
+        $display("FLUSHES %0d fill %0d to %0d", flushes, flush_fill_min, flush_fill_max);
+      end
       if (tx_on_grid) begin
         automatic int checked = 0;
         for (int index = 0; index <= gap_count; index++) begin
@@ -683,6 +788,11 @@ module rx_path_tb;
         end
         $display("PAIRING %0d checks over %0d gaps, %0d off", checked, gap_count, pairing_errors);
       end
+      if (sync_checks == 0) begin
+        $display("BENCH ERROR: the read pointer crossing was never checked");
+        errors++;
+      end
+      $display("SYNC %0d checks, %0d off", sync_checks, sync_errors);
       $display("END %0d", cycle);
       if (errors == 0) begin
         $display("BENCH PASS");
