@@ -927,6 +927,47 @@ unit-selftest:
 	  test "$$(grep -l 'STATUS\[13\] reads 0 after a completion in the execution cycle of the clearing write, expected 1$$' \
 	  $(UNIT_BUILD)/clear_wins/work/*.log | wc -l)" -eq "$$runs"
 
+# unit testbench of the receive path
+# Every test runs with seeds 1 to 3 in two builds, one with the design's
+# synchronizer and one with tests/unit/rx_sync_cell.sv, which takes each bit that
+# changed within a core cycle of an edge from either side of its change. The
+# self-test puts two old faults back into copies of rtl/, tests/unit/ and model/:
+# a read control without the restart at the first valid, whose drift runs must
+# all lose the pairing, and a Gray copy of the read pointer that jumps with a
+# flush, whose flush runs with the synchronizer model must all count an overflow
+# and decode a read pointer that read_gray never held.
+RX_CHECK = FLOW_HOME=$(FLOW_HOME) $(PYTHON)
+RX_NO_RESTART := $(UNIT_BUILD)/rx_no_restart
+RX_GRAY_JUMP := $(UNIT_BUILD)/rx_gray_jump
+.PHONY: rx-unit rx-unit-selftest
+
+rx-unit:
+	$(RX_CHECK) tests/unit/rx_check.py --verilator $$(realpath -m $(UNIT_BUILD))/rx --seeds 3
+
+rx-unit-selftest:
+	rm -rf $(RX_NO_RESTART) && mkdir -p $(RX_NO_RESTART)/tests
+	cp -r rtl model $(RX_NO_RESTART)/
+	cp -r tests/unit $(RX_NO_RESTART)/tests/
+	perl -pi -e 's/(assign realign_restart =) realign /$$1 0 && realign /' $(RX_NO_RESTART)/rtl/rx_read_ctrl.sv
+	! cmp -s rtl/rx_read_ctrl.sv $(RX_NO_RESTART)/rtl/rx_read_ctrl.sv
+	! $(RX_CHECK) $(RX_NO_RESTART)/tests/unit/rx_check.py --verilator $$(realpath -m $(RX_NO_RESTART))/work \
+	  --tests drift --seeds 3 > $(RX_NO_RESTART)/check.txt
+	test "$$(grep -c '^FAIL \(plain\|skew\)/drift_[123]\.log' $(RX_NO_RESTART)/check.txt)" -eq 6
+	test "$$(grep -l '^BENCH ERROR cycle [0-9]*: pairing [0-9]* after gap [1-9]' \
+	  $(RX_NO_RESTART)/work/*/drift_*.log | wc -l)" -eq 6
+	rm -rf $(RX_GRAY_JUMP) && mkdir -p $(RX_GRAY_JUMP)/tests
+	cp -r rtl model $(RX_GRAY_JUMP)/
+	cp -r tests/unit $(RX_GRAY_JUMP)/tests/
+	perl -pi -e 's/binary_to_gray\(read_crossing_next\)/binary_to_gray(read_pointer_next)/' $(RX_GRAY_JUMP)/rtl/rx_fifo.sv
+	! cmp -s rtl/rx_fifo.sv $(RX_GRAY_JUMP)/rtl/rx_fifo.sv
+	! $(RX_CHECK) $(RX_GRAY_JUMP)/tests/unit/rx_check.py --verilator $$(realpath -m $(RX_GRAY_JUMP))/work \
+	  --tests flush --sync skew --seeds 3 > $(RX_GRAY_JUMP)/check.txt
+	test "$$(grep -c '^FAIL skew/flush_[123]\.log' $(RX_GRAY_JUMP)/check.txt)" -eq 3
+	test "$$(grep -l '^BENCH ERROR cycle [0-9]*: overflow with the rates matched$$' \
+	  $(RX_GRAY_JUMP)/work/skew/flush_*.log | wc -l)" -eq 3
+	test "$$(grep -l '^BENCH ERROR time [0-9]* ps: the write side decodes read pointer [0-9]*, read_gray held' \
+	  $(RX_GRAY_JUMP)/work/skew/flush_*.log | wc -l)" -eq 3
+
 # sign-off
 # Every stage is built again from nothing, then the sign-off command and our own
 # checks run in turn. A failed step does not stop the ones after it, and the
