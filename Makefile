@@ -867,6 +867,7 @@ place-check: $(BUILD)/3_2_place.odb
 ci-design:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_ci
 	$(MAKE) invariants
+	$(MAKE) rx-unit rx-unit-selftest
 
 ci-layout: ci-flow $(if $(filter base,$(VARIANT)),place-check)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --early $(BUILD)/3_2_place.def --out $(BUILD)/signoff_early
@@ -976,7 +977,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_RESULTS := $(BUILD)/signoff_results.txt
 SIGNOFF_STEPS := final equiv-final views check-views views-selftest pin-shapes pin-shapes-selftest picture \
   signoff-run power-streaming measure final-checks spare-check spare-selftest scan-shift reset-check dft-selftest \
-  capture-check capture-selftest invariants unit unit-selftest scan-enable scan-enable-selftest \
+  capture-check capture-selftest invariants unit unit-selftest rx-unit rx-unit-selftest scan-enable scan-enable-selftest \
   branch-table-selftest hold-check hold-table-selftest port-hold port-hold-selftest
 
 # SIGNOFF_FLAGS takes --record, to renew runs/signoff.csv, or --release.
