@@ -55,7 +55,11 @@ after the clear (Resets, below) and follows the read pointer one count a cycle o
 
 Because the write side sees the read pointer two to three ``rx_fclk`` cycles late, it counts about three words more
 than the read side. At a ``start_fill`` of 7 the testbench saw an overflow every 37 cycles or so. At 5 and below, with
-strobes and receive words at the same rate, it saw none.
+strobes and receive words at the same rate, it saw none with the design's synchronizer. With the synchronizer model of
+the unit testbench, which can take a bit that changed within a core cycle of the edge one edge late, a start fill of 5
+still overflowed at matched rates (166 and 152 overflows in the ``flush`` runs of seeds 1 and 2 with the start fill
+set to 5, and 192 and 187 with the FIFO of release 1.5), while 4 never did. A start fill of 4 or less therefore keeps a word of margin against a late
+synchronizer, and 5 does not.
 
 Read control
 ------------
@@ -212,6 +216,11 @@ unit testbench runs the capture, FIFO, read control and output stage with ``rx_f
 frequency offset against ``clk_core``, and checks every output word, snapshot word and event against the model. It
 also checks by itself that every ``ul_valid`` comes exactly 5 cycles after a read, that visible words arrive in order
 and unchanged, and that output words follow each other without a repeat or a gap except after a flush or a reset.
+Every test runs in two builds. The second replaces ``sync_cell`` with a model that takes each bit that changed less
+than a core cycle (999 ps) before a sampling edge from either side of its change, at random, which is the skew that
+the crossing's bound allows. In every run the testbench checks that each read pointer the write side decodes is one
+that ``read_gray`` held between the two ``rx_fclk`` edges before the one that loaded it, except from a reset's assertion
+to the end of the write side's clear.
 
 =============  ======================================================================  ========================
 test           stimulus                                                                shown
@@ -225,10 +234,23 @@ align          four ``ALIGN`` writes (``rx_align`` 14, 0, 31, 16)               
 realign        16 transmit gaps, receive 1,500 ppm off either way                      extra and withheld reads
 early          ``rx_align`` 13 with 16 transmit gaps                                   previous estimate
 late           ``rx_align`` 19 with 16 transmit gaps                                   own of the last two
+drift          transmit on the receive words' own grid, radio 2,500 ppm slow for half  a restart at every gap,
+               the run and fast for the other (start fill 4 and 2), 8 transmit gaps    the pairing after each
+               that drift 2.2 to 2.8 words                                             gap equal to that before
+flush          4,000 ``ALIGN`` writes 50 to 100 cycles apart, start fill 4, receive    no overflow, no dropped
+               30 ppm off                                                              word, every decoded read
+                                                                                       pointer one that
+                                                                                       ``read_gray`` held
 =============  ======================================================================  ========================
 
-Each test ran with seeds 1 to 3 in Verilator, and all 27 runs matched the model. In the simulator every test ran
-with seed 1, and ``realign`` also with seed 2, and all matched. The ``late`` runs fail against an output stage that
+``make rx-unit`` runs each test with seeds 1 to 3 in both builds in Verilator (about 25 s), and all 66 runs matched
+the model and passed their own checks. The ``drift`` runs restarted 8 times each, at fills of 1, 2, 4 and 5 (two and
+three words off either start fill), and every pairing after a gap equalled the one before it. ``make rx-unit-selftest``
+puts the two faults of release 1.5 back into copies of the RTL. Without the restart all six ``drift`` runs lose the
+pairing at the first gap, two or three words off. With a Gray copy that jumps with a flush all three ``flush`` runs of
+the second build count overflows at matched rates (3, 5 and 7) and decode read pointers that ``read_gray`` never held,
+while the first build, without skew, passes. In the simulator the first nine tests ran with seed 1, and ``realign``
+also with seed 2, and all matched. The ``late`` runs fail against an output stage that
 holds only the latest estimate, and the ``align`` runs fail against a read control that empties its delay line on an
 ``ALIGN`` write. The strobe
 generator of the testbench lets a refused valid restart the substitute timing. Without that, a transmitter
