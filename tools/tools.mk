@@ -14,6 +14,8 @@ SYNTH_SUMMARY = grep -h "FLOW-04[06]"
 
 # place and route: one stage script a session, OpenROAD commands
 RUN_STAGE = $(PNR_TOOL) -exit
+# procedures for the tool's own settings, sourced by the stages that use them
+export PNR_HOOKS := tools/pnr_hooks.tcl
 
 # simulation and equivalence
 SIMULATE = $(SIM_TOOL) sim
