@@ -164,7 +164,7 @@ $(BUILD)/4_1_cts.odb: $(BUILD)/stamps/4_1 | $(BUILD)/3_3_spares.odb
 	$(call run_stage,4_1_cts,flow/cts.tcl)
 
 $(BUILD)/stamps/5_1: FORCE | $(BUILD)/4_1_cts.odb
-	$(call stamp,$(BUILD)/4_1_cts.odb flow/global_route.tcl flow/checks.tcl $(FLOW_COMMON),$(FLOW_VARS))
+	$(call stamp,$(BUILD)/4_1_cts.odb flow/global_route.tcl flow/checks.tcl $(PNR_HOOKS) $(FLOW_COMMON),$(FLOW_VARS))
 $(BUILD)/5_1_grt.odb: $(BUILD)/stamps/5_1 | $(BUILD)/4_1_cts.odb
 	$(call run_stage,5_1_grt,flow/global_route.tcl)
 

@@ -17,6 +17,10 @@ global_route -start_incremental
 unset_case_analysis [get_ports [list $scan_enable_port $scan_mode_port]]
 repair_design -slew_margin $route_slew_margin
 set_case_analysis 0 [get_ports [list $scan_enable_port $scan_mode_port]]
+if {$route_area_per_period > 0} {
+  source $::env(PNR_HOOKS)
+  set_repair_price $route_area_per_period
+}
 repair_timing -setup -setup_margin $route_setup_margin
 
 # The macros' hold checks move more from the routes to sign-off than the flops' do,

@@ -23,7 +23,11 @@ foreach port [$block getBTerms] {
 
 # global placement
 # It starts from the first placement, which the chains were ordered by.
-global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed
+set routability {}
+if {$place_routability_target ne ""} {
+  set routability [list -routability_target_rc_metric $place_routability_target]
+}
+global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed {*}$routability
 
 # port buffers at their pins
 # Global placement pulls a port buffer towards the logic behind it. Each is put back

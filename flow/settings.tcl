@@ -67,7 +67,13 @@ set scan_enable_leaf_buffer BUFx2_ASAP7_75t_R
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 
 # placement
-set place_density 0.62
+# The array's part of the middle band is the most crowded place of the block. At a
+# density of 0.62 and the placer's own route target (empty: its own), the synthesis
+# of the current RTL left it at 1.24 times the target in the worst 1% of gcells and
+# 45 tracks over the adjusted capacity on M6 after the repairs. A density of 0.60
+# and cells swollen where the estimate passes 90% of the capacity spread it out.
+set place_density 0.60
+set place_routability_target 0.9
 set place_seed 1
 
 # spare cells
@@ -131,6 +137,11 @@ set tree_dont_use $layout_dont_use
 # at the goal itself and keeps that difference in hand.
 set setup_margin 0
 set route_setup_margin 40
+# The repair on the routes may spend this many percent of cell area for each percent
+# of the period that it gains (0: the tool's own price). At the tool's own price it
+# stopped at 17 ps for 0.6% more area, with 40% of the core free. At 30 it reached
+# 34 ps for 4.2%, and sign-off read 44 ps.
+set route_area_per_period 30
 set hold_margin 15
 # The macros' input pins get a hold margin of their own on the routes where it is
 # larger than the flops' (Clocks, setup and hold at the SRAM macros).

@@ -59,3 +59,9 @@ set view_prefix ${design_top}_compact
 # The free area between the macros is about two thirds full, so the density target
 # sits near that share with room for the repairs.
 set place_density 0.74
+# The derivative keeps the placer's own route target and the tool's own price of
+# setup repair. With cells swollen from 90% of the capacity its repaired routes
+# overflowed by 93 tracks against 88, and the higher price gained no slack at the
+# final stage and raised the overflow to 106.
+set place_routability_target {}
+set route_area_per_period 0
