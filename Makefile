@@ -844,22 +844,22 @@ compact-plan: $(BUILD)/2_1_floorplan.odb scripts/plan_budget.py doc/compact_plan
 	$(KLAYOUT) -zz -r flow/picture.py -rd shapes_file=$(PLAN_WORK)/shapes.txt -rd out_file=doc/compact_plan.png -rd width=640 \
 	  > $(PLAN_WORK)/picture.log 2>&1 || (tail -20 $(PLAN_WORK)/picture.log; exit 1)
 
-# The placed layout of the block must stay that of release 1.3 while the derivative
-# changes. place-checksum writes the reference from a placed build of the release,
-# and place-check fails where the placed DEF of this build differs from it.
-PLACE_REFERENCE := tests/cases/place_1_3.sha256
+# The placed layout of the block must stay that of its recorded sign-off run while the
+# derivative changes. place-checksum writes the reference from a placed build of the
+# block, and place-check fails where the placed DEF of this build differs from it.
+PLACE_REFERENCE := tests/cases/place_block.sha256
 .PHONY: place-checksum place-check ci-design ci-layout
 
 place-checksum: $(BUILD)/3_2_place.odb
 	@test "$(VARIANT)" = base
-	{ echo "# Made by make place-checksum from the placed DEF of release 1.3 (f7754ff)"; \
+	{ echo "# Made by make place-checksum from the placed DEF of the block's recorded layout"; \
 	  sha256sum $(BUILD)/3_2_place.def | cut -d' ' -f1; } > $(PLACE_REFERENCE)
 
 place-check: $(BUILD)/3_2_place.odb
 	@test "$(VARIANT)" = base
 	test "$$(sha256sum $(BUILD)/3_2_place.def | cut -d' ' -f1)" = "$$(grep -v '^#' $(PLACE_REFERENCE))" \
-	  || (echo "FAIL the placed layout differs from release 1.3's"; exit 1)
-	@echo "PASS the placed layout equals release 1.3's"
+	  || (echo "FAIL the placed layout differs from the recorded one"; exit 1)
+	@echo "PASS the placed layout equals the recorded one"
 
 # everything that runs on a landing
 # The design's checks, the block's flow and the derivative's flow run side by side
