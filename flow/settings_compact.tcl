@@ -59,9 +59,9 @@ set view_prefix ${design_top}_compact
 # The free area between the macros is about two thirds full, so the density target
 # sits near that share with room for the repairs.
 set place_density 0.74
-# The derivative keeps the placer's own route target and the tool's own price of
-# setup repair. With cells swollen from 90% of the capacity its repaired routes
-# overflowed by 93 tracks against 88, and the higher price gained no slack at the
-# final stage and raised the overflow to 106.
+# The derivative keeps the placer's own route target: with cells swollen from 90% of
+# the capacity its repaired routes overflowed by 93 tracks against 88. It takes the
+# block's price of setup repair, which gave +39.2 ps at sign-off against +38.2 ps at
+# the tool's own price (a price of 10 gained nothing, and a route margin of 50 ps
+# with the price of 30 gave +37.9 ps).
 set place_routability_target {}
-set route_area_per_period 0
