@@ -105,9 +105,9 @@ into the RTL, and the run or check that must then fail. Where no patch can plant
        realigns the strobe and the pairing can end one sample away from a start with transmit running.
      - high
      - At the read instant of the first accepted valid after substitute strobes, the fill is compared with the start
-       fill, and one read is added or withheld.
+       fill, and one read is added or withheld. A fill two or more words off restarts the stream (case F1 below).
      - Bench runs ``starts`` (streams started on substitute strobes at eight reset release phases) and ``gaps``
-       (a word slipped in and one slipped out during transmit gaps).
+       (a word slipped in and one slipped out during transmit gaps), and the unit test ``drift``.
      - ``s2_no_fill_correction``: no extra or withheld read. Fails ``gaps``, where the words slipped during the
        gaps find no correction. ``starts`` passes with it, because none of its streams at 3300 ps needs a
        correction, with or without the fault.
@@ -584,3 +584,60 @@ and the view miss that release 1.4 left open (V1) are closed as follows. The run
        net held against repair; its delay to the nearest pin at FF is about twice the floor that the specification
        derives.
      - Slew, capacitance and hold in shift mode in the sign-off, and ``make scan-enable``.
+
+Receive path after release 1.5
+------------------------------
+
+Two faults of the receive path's read side were shown with failing cases against release 1.5, and the change that
+mends them was worked through the same cases, and through the FIFO's clear, before it was laid out. A third weakness
+came out of the unit testbench's synchronizer model and is listed without a change. The block's new synthesis then
+needed its own placement and repair settings (L1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 26 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - ``clk_core`` 105 ppm fast against the radio, a transmit gap of 87 us: the substitute strobes drift 2.25 words,
+       the fill at the first accepted sample is the start fill less 2, which read control read as usual, and every
+       later word paired two samples off with nothing counted.
+     - high
+     - A fill two or more words off the start fill at that read instant (other than an empty FIFO, which stays an
+       underflow) flushes the FIFO, stops the stream and counts an alignment fix, so the stream restarts at the start
+       fill with the pairing of a fresh start.
+     - Unit test ``drift`` (restarts at fills two and three off either way, pairing equal before and after each
+       gap), and ``make rx-unit-selftest``, whose copy without the restart loses the pairing in all six runs.
+   * - F2
+     - A flush moved the read pointer and its Gray copy by up to eight counts at one edge. An ``rx_fclk`` edge that
+       sampled the changing bits at different times could decode a full FIFO (10 to 14 read as 9), drop a word and
+       count a false overflow, which flushed the stream once more.
+     - high
+     - The Gray copy follows the read pointer one count a core cycle, so every change is one bit and the crossing's
+       one-cycle bound covers its skew. A clear takes it to zero before the write side's own clear, which wipes what
+       the write side decoded meanwhile, and it waits there while the core side holds.
+     - Unit test ``flush`` with the synchronizer model (4,000 ``ALIGN`` writes, no overflow, every decoded pointer
+       one that ``read_gray`` held), the read pointer check in every run, and the self-test's copy with the jumping
+       pointer, which fails all three runs.
+   * - W1
+     - With the synchronizer model, which can take a changing bit one edge late, a start fill of 5 overflowed at
+       matched rates (166 and 152 times in 4,000 flushes; 192 and 187 with the FIFO of release 1.5), since the write
+       side then counts a fourth word of lag.
+     - medium
+     - None in the RTL. The calibration of the integration note uses a start fill of 4, which never overflowed, and
+       the receive document states that 5 keeps no margin.
+     - Unit test ``flush`` at a start fill of 4.
+   * - L1
+     - The synthesis of the mended RTL differed across the block (230 cells fewer, 317 fewer SLVT full adders).
+       At release 1.5's settings its layout overflowed the global routes by 45 tracks in the array's part of the
+       middle band and read +24.9 ps of setup at sign-off, below the 40 ps goal.
+     - high
+     - Placement density 0.60 with cells swollen where the route estimate passes 90% of the capacity, and setup
+       repair on the routes allowed 30% of area for 1% of the period. The derivative takes the repair price alone
+       and still misses the setup goal by 0.8 ps on one path, which stays listed with its cause.
+     - The recorded sign-off runs of both configurations and the congestion maps of their global routes (run record
+       of the receive path change).

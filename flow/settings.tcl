@@ -139,7 +139,7 @@ set setup_margin 0
 set route_setup_margin 40
 # The repair on the routes may spend this many percent of cell area for each percent
 # of the period that it gains (0: the tool's own price). At the tool's own price it
-# stopped at 17 ps for 0.6% more area, with 40% of the core free. At 30 it reached
+# stopped at 17 ps for 0.6% more area, with a third of the core free. At 30 it reached
 # 34 ps for 4.2%, and sign-off read 44 ps.
 set route_area_per_period 30
 set hold_margin 15
