@@ -18,32 +18,32 @@ gcell of a region.
 ==================  ======  ==========  ========  ========  ==========  ======  =========  =============
 region              gcells  horizontal  vertical  over 80%  over 100%   worst   direction  at x, y (um)
 ==================  ======  ==========  ========  ========  ==========  ======  =========  =============
-middle band         14616   46.1%       28.2%     9.1%      0.1%        105.6%  H          89.20, 53.30
-east column         32376   26.8%       19.3%     4.2%      under 0.1%  133.3%  H          170.15, 82.37
-snapshot channels   4599    19.4%       23.5%     1.1%      0.0%        100.0%  H          140.50, 3.13
-gaps between pairs  1022    8.7%        5.7%      2.5%      0.0%        100.0%  H          62.42, 2.56
-matrix channel      1554    24.0%       27.6%     1.2%      0.0%        87.5%   V          181.55, 81.22
-north-west          20520   29.3%       21.3%     2.6%      0.0%        100.0%  H          105.73, 80.09
-west column         4047    8.4%        11.4%     0.6%      0.0%        87.5%   V          8.84, 51.02
-capture fence       160     5.6%        12.4%     0.0%      0.0%        33.3%   V          4.28, 8.27
-whole core          91590   30.4%       20.0%     5.3%      under 0.1%  133.3%  H          170.15, 82.37
+middle band         14616   48.4%       32.1%     6.6%      under 0.1%  105.9%  H          116.56, 70.97
+east column         32376   27.2%       22.9%     1.8%      0.0%        100.0%  H          184.40, 47.03
+snapshot channels   4599    19.0%       27.1%     3.1%      0.0%        100.0%  H          140.50, 2.56
+gaps between pairs  1022    6.9%        1.4%      2.6%      0.0%        100.0%  H          62.42, 2.56
+matrix channel      1554    19.6%       23.4%     0.3%      0.0%        81.8%   V          178.69, 88.06
+north-west          20520   25.9%       21.5%     0.9%      0.0%        100.0%  H          122.27, 80.09
+west column         4047    8.6%        10.6%     0.3%      0.0%        100.0%  V          5.98, 72.67
+capture fence       160     5.6%        10.7%     0.0%      0.0%        42.9%   V          3.13, 10.54
+whole core          91590   29.6%       21.9%     3.1%      under 0.1%  105.9%  H          116.56, 70.97
 ==================  ======  ==========  ========  ========  ==========  ======  =========  =============
 
 The same by layer for the whole core. Blocked gcells are those in which the layer keeps no track after
 obstructions and the adjustment, such as M2 to M4 over the macros.
 
-=====  ==========  =================  ==============  =====  =======  ========  ==========  ======  ============
+=====  ==========  =================  ==============  =====  =======  ========  ==========  ======  =============
 layer  direction   capacity (tracks)  wires (tracks)  usage  blocked  over 80%  over 100%   worst   at x, y (um)
-=====  ==========  =================  ==============  =====  =======  ========  ==========  ======  ============
-M2     horizontal  553,828            120,482         21.8%  19.3%    2.1%      under 0.1%  111.1%  86.92, 57.28
-M3     vertical    771,834            202,126         26.2%  18.6%    2.2%      0.0%        100.0%  81.80, 1.99
-M4     horizontal  607,952            213,122         35.1%  19.2%    5.2%      under 0.1%  116.7%  76.09, 61.84
-M5     vertical    686,885            114,642         16.7%  0.0%     1.2%      0.0%        100.0%  38.47, 2.56
-M6     horizontal  473,692            163,244         34.5%  0.0%     9.9%      under 0.1%  133.3%  84.08, 48.17
-M7     vertical    458,409            66,047          14.4%  0.0%     0.5%      0.0%        100.0%  82.37, 8.84
-=====  ==========  =================  ==============  =====  =======  ========  ==========  ======  ============
+=====  ==========  =================  ==============  =====  =======  ========  ==========  ======  =============
+M2     horizontal  552,416            118,248         21.4%  19.3%    1.2%      0.0%        100.0%  36.19, 3.13
+M3     vertical    771,834            223,729         29.0%  18.6%    2.6%      0.0%        100.0%  38.47, 3.71
+M4     horizontal  607,985            210,997         34.7%  19.2%    4.7%      0.0%        100.0%  58.42, 1.99
+M5     vertical    686,885            124,437         18.1%  0.0%     1.6%      0.0%        100.0%  38.47, 3.13
+M6     horizontal  473,692            154,304         32.6%  0.0%     8.5%      under 0.1%  133.3%  197.50, 62.42
+M7     vertical    458,409            72,189          15.7%  0.0%     0.9%      0.0%        100.0%  82.37, 7.70
+=====  ==========  =================  ==============  =====  =======  ========  ==========  ======  =============
 
-In some gcells (197 on M4) the routed database counts fewer tracks as used than the route without signal nets
+In some gcells (225 on M4) the routed database counts fewer tracks as used than the route without signal nets
 blocks. There we take the whole usage as blocked, so these gcells show no wires on that layer and a track or
 two more capacity than the route without nets leaves.
 

@@ -27,31 +27,31 @@ Functional mode
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
 path                           check  SS model  SS flat  SS diff  FF model  FF flat  FF diff  limit
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
-rx_data[0] to rising capture   setup  105.8     105.2    +0.6     106.5     106.1    +0.4     81
-rx_data[0] to rising capture   hold   136.6     136.2    +0.4     154.7     154.7    -0.1     81
-rx_data[0] to falling capture  setup  102.4     101.8    +0.6     106.3     105.9    +0.4     81
-rx_data[0] to falling capture  hold   107.2     106.8    +0.4     147.3     147.3    +0.0     81
-tx0_i[0] in                    setup  300.4     309.4    -9.0     417.2     424.8    -7.6     20
-tx0_i[0] in                    hold   62.1      68.5     -6.4     14.1      19.6     -5.5     20
-ul_i[0] out                    setup  269.1     274.8    -5.7     361.1     366.3    -5.2     20
-ul_i[0] out                    hold   74.2      82.0     -7.9     32.9      40.0     -7.1     20
-haddr[0] in                    setup  1742.5    1742.5   +0.0     2032.3    2033.0   -0.7     80
-haddr[0] in                    hold   104.8     104.9    +0.0     43.8      44.7     -0.9     80
-hrdata[0] out                  setup  2077.3    2076.4   +0.9     2194.8    2195.5   -0.6     80
-hrdata[0] out                  hold   138.1     136.9    +1.2     57.7      57.8     -0.1     80
-scan_in[0] in                  setup  698.1     693.6    +4.5     857.8     853.3    +4.5     20
-rst_core_n in                  setup  1781.2    1774.8   +6.3     1901.9    1894.5   +7.3     20
-rx_rst_n in                    setup  1835.7    1782.7   +53.0    1927.2    1887.3   +40.0    81
-clk_core insertion             late   278.2     267.8    +10.4    164.4     155.8    +8.7     20
-clk_core insertion             early  219.8     226.1    -6.3     128.2     133.2    -4.9     20
-hclk insertion                 late   151.6     150.8    +0.8     97.8      96.6     +1.2     80
-hclk insertion                 early  128.8     129.0    -0.2     82.5      83.3     -0.8     80
-clk_core latest register       late   278.2     278.0    +0.2     164.4     163.8    +0.7     20
-clk_core earliest register     early  219.8     218.4    +1.4     128.2     127.2    +1.1     20
-hclk latest register           late   151.6     151.6    +0.0     97.8      97.6     +0.2     80
-hclk earliest register         early  128.8     128.0    +0.8     82.5      82.0     +0.5     80
-rx_fclk latest register        late   145.0     145.1    -0.1     93.0      92.8     +0.2     81
-rx_fclk earliest register      early  69.5      68.8     +0.6     38.9      38.4     +0.4     81
+rx_data[0] to rising capture   setup  106.1     105.5    +0.6     106.8     106.5    +0.4     81
+rx_data[0] to rising capture   hold   136.3     135.9    +0.3     154.2     154.2    +0.0     81
+rx_data[0] to falling capture  setup  102.6     102.0    +0.6     106.6     106.2    +0.4     81
+rx_data[0] to falling capture  hold   107.0     106.6    +0.4     146.8     146.8    +0.0     81
+tx0_i[0] in                    setup  293.7     303.9    -10.2    412.8     422.3    -9.5     20
+tx0_i[0] in                    hold   61.5      69.8     -8.2     18.9      22.5     -3.6     20
+ul_i[0] out                    setup  226.9     234.6    -7.7     348.8     352.3    -3.5     20
+ul_i[0] out                    hold   103.7     112.8    -9.2     41.6      50.6     -9.0     20
+haddr[0] in                    setup  1768.0    1768.0   +0.0     2043.3    2043.8   -0.5     80
+haddr[0] in                    hold   152.4     152.4    +0.0     64.0      64.7     -0.8     80
+hrdata[0] out                  setup  2103.3    2102.3   +1.0     2204.0    2204.5   -0.4     80
+hrdata[0] out                  hold   120.3     119.1    +1.2     50.2      50.1     +0.1     80
+scan_in[0] in                  setup  763.1     755.3    +7.8     876.9     874.0    +2.9     20
+rst_core_n in                  setup  1678.5    1663.7   +14.9    1850.8    1839.8   +11.1    20
+rx_rst_n in                    setup  1816.4    1760.7   +55.7    1922.0    1879.6   +42.5    81
+clk_core insertion             late   298.6     285.6    +13.0    174.4     162.6    +11.9    20
+clk_core insertion             early  233.6     240.8    -7.2     137.1     138.9    -1.8     20
+hclk insertion                 late   146.9     146.2    +0.7     94.4      93.5     +0.9     80
+hclk insertion                 early  124.7     124.9    -0.2     79.6      80.3     -0.7     80
+clk_core latest register       late   298.6     297.4    +1.1     174.4     172.5    +1.9     20
+clk_core earliest register     early  233.6     230.8    +2.8     137.1     134.7    +2.4     20
+hclk latest register           late   146.9     146.9    -0.1     94.4      94.2     +0.1     80
+hclk earliest register         early  124.7     124.0    +0.7     79.6      79.2     +0.4     80
+rx_fclk latest register        late   148.8     148.9    -0.1     97.0      96.9     +0.1     81
+rx_fclk earliest register      early  69.5      68.9     +0.6     39.2      38.8     +0.4     81
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
 
 Shift mode
@@ -60,48 +60,48 @@ Shift mode
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
 path                           check  SS model  SS flat  SS diff  FF model  FF flat  FF diff  limit
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
-rx_data[0] to rising capture   setup  6760.8    6761.1   -0.2     6813.5    6814.5   -0.9     81
-rx_data[0] to rising capture   hold   6.0       57.4     -51.3    -6.5      32.6     -39.1    81
-rx_data[0] to falling capture  setup  1757.4    1757.7   -0.3     1813.3    1814.3   -1.0     81
-rx_data[0] to falling capture  hold   4976.7    5028.0   -51.3    4986.1    5025.2   -39.1    81
-tx0_i[0] in                    setup  6750.4    6759.4   -9.0     6867.2    6874.8   -7.6     20
-tx0_i[0] in                    hold   62.1      68.5     -6.4     14.1      19.6     -5.5     20
-ul_i[0] out                    setup  6769.1    6774.8   -5.7     6861.1    6866.3   -5.2     20
-ul_i[0] out                    hold   74.2      82.0     -7.9     32.9      40.0     -7.1     20
-haddr[0] in                    setup  6342.5    6342.5   +0.0     6632.3    6633.0   -0.7     80
-haddr[0] in                    hold   104.8     104.9    +0.0     43.8      44.7     -0.9     80
-hrdata[0] out                  setup  6677.3    6676.4   +0.9     6794.9    6795.5   -0.6     80
-hrdata[0] out                  hold   138.1     136.9    +1.2     57.7      57.8     -0.1     80
-scan_in[0] in                  setup  6609.7    6618.7   -9.0     6791.6    6799.2   -7.6     20
-scan_in[0] in                  hold   174.4     180.8    -6.4     80.1      85.6     -5.5     20
-scan_in[9] in                  setup  1637.9    1638.2   -0.3     1743.7    1744.7   -1.0     81
-scan_in[9] in                  hold   5087.7    5139.0   -51.3    5045.0    5084.1   -39.1    81
-scan_out[0] out                setup  6616.0    6622.1   -6.0     6795.2    6800.4   -5.2     20
-scan_out[0] out                hold   204.0     211.9    -7.9     89.5      96.7     -7.2     20
-scan_out[9] out                setup  6579.7    6629.9   -50.1    6731.7    6770.3   -38.7    81
-scan_out[9] out                hold   177.2     175.8    +1.4     75.8      76.0     -0.2     81
-scan_en in clk_core            setup  5347.0    5355.9   -9.0     6158.6    6166.2   -7.6     20
-scan_en in clk_core            hold   83.5      89.9     -6.4     25.6      31.1     -5.5     20
-scan_en in hclk                setup  5825.6    5825.6   +0.0     6344.6    6345.3   -0.7     80
-scan_en in hclk                hold   604.0     604.0    +0.0     315.0     315.9    -0.9     80
-scan_en in rx_fclk             setup  600.3     600.6    -0.3     1233.4    1234.4   -1.0     81
-scan_en in rx_fclk             hold   141.1     192.6    -51.5    54.7      93.8     -39.1    81
-rst_core_n in                  setup  5909.3    5918.3   -9.0     6415.5    6423.1   -7.6     20
-rst_core_n in                  hold   59.9      66.3     -6.4     18.0      23.5     -5.5     20
-rx_rst_n in                    setup  5987.2    5987.3   -0.1     6446.0    6446.9   -0.9     81
-rx_rst_n in                    hold   88.2      139.7    -51.5    29.3      68.4     -39.1    81
-clk_core insertion             late   278.2     267.8    +10.4    164.4     155.8    +8.7     20
-clk_core insertion             early  219.8     226.1    -6.3     128.2     133.2    -4.9     20
-hclk insertion                 late   151.6     150.8    +0.8     97.8      96.6     +1.2     80
-hclk insertion                 early  128.8     129.0    -0.2     82.5      83.3     -0.8     80
-rx_fclk insertion              late   145.0     144.1    +0.9     93.0      91.6     +1.4     81
-rx_fclk insertion              early  69.5      121.2    -51.7    38.9      77.9     -39.0    81
-clk_core latest register       late   278.2     278.0    +0.2     164.4     163.8    +0.7     20
-clk_core earliest register     early  219.8     218.4    +1.4     128.2     127.2    +1.1     20
-hclk latest register           late   151.6     151.6    +0.0     97.8      97.6     +0.2     80
-hclk earliest register         early  128.8     128.0    +0.8     82.5      82.0     +0.5     80
-rx_fclk latest register        late   145.0     145.1    -0.1     93.0      92.8     +0.2     81
-rx_fclk earliest register      early  69.5      68.8     +0.6     38.9      38.4     +0.4     81
+rx_data[0] to rising capture   setup  6757.2    6757.4   -0.1     6809.8    6811.0   -1.2     81
+rx_data[0] to rising capture   hold   5.8       60.8     -55.0    -6.6      35.5     -42.1    81
+rx_data[0] to falling capture  setup  1753.7    1753.9   -0.2     1809.5    1810.7   -1.2     81
+rx_data[0] to falling capture  hold   4976.5    5031.4   -54.9    4986.0    5028.1   -42.1    81
+tx0_i[0] in                    setup  6743.7    6753.9   -10.2    6862.8    6872.3   -9.5     20
+tx0_i[0] in                    hold   61.5      69.8     -8.2     18.9      22.5     -3.6     20
+ul_i[0] out                    setup  6726.9    6734.6   -7.7     6848.8    6852.3   -3.5     20
+ul_i[0] out                    hold   103.7     112.8    -9.2     41.6      50.6     -9.0     20
+haddr[0] in                    setup  6368.0    6368.0   +0.0     6643.3    6643.8   -0.5     80
+haddr[0] in                    hold   152.4     152.4    +0.0     64.0      64.7     -0.8     80
+hrdata[0] out                  setup  6703.3    6702.3   +1.0     6804.0    6804.5   -0.4     80
+hrdata[0] out                  hold   120.3     119.1    +1.2     50.2      50.1     +0.1     80
+scan_in[0] in                  setup  6668.1    6678.3   -10.2    6809.6    6819.1   -9.5     20
+scan_in[0] in                  hold   121.8     130.0    -8.2     59.6      63.2     -3.6     20
+scan_in[9] in                  setup  1627.8    1628.0   -0.2     1737.5    1738.7   -1.2     81
+scan_in[9] in                  hold   5094.6    5149.6   -55.0    5047.8    5089.9   -42.1    81
+scan_out[0] out                setup  6537.1    6545.0   -7.9     6759.8    6763.5   -3.7     20
+scan_out[0] out                hold   274.5     283.7    -9.2     117.7     126.7    -9.0     20
+scan_out[9] out                setup  6553.6    6607.4   -53.7    6717.0    6758.6   -41.6    81
+scan_out[9] out                hold   201.7     200.2    +1.5     85.1      85.5     -0.4     81
+scan_en in clk_core            setup  5296.0    5306.3   -10.2    6151.4    6161.0   -9.5     20
+scan_en in clk_core            hold   61.9      70.1     -8.2     22.9      26.6     -3.6     20
+scan_en in hclk                setup  5641.5    5641.5   +0.0     6271.9    6272.4   -0.5     80
+scan_en in hclk                hold   688.2     688.2    +0.0     355.4     356.1    -0.8     80
+scan_en in rx_fclk             setup  1144.2    1144.4   -0.2     1514.8    1516.0   -1.2     81
+scan_en in rx_fclk             hold   14.1      69.2     -55.1    -18.1     24.0     -42.1    81
+rst_core_n in                  setup  5820.2    5830.4   -10.2    6385.2    6394.7   -9.5     20
+rst_core_n in                  hold   107.7     116.0    -8.2     41.0      44.6     -3.7     20
+rx_rst_n in                    setup  5838.2    5838.2   +0.0     6368.3    6369.4   -1.1     81
+rx_rst_n in                    hold   102.4     157.5    -55.1    32.8      74.9     -42.1    81
+clk_core insertion             late   298.6     285.6    +13.0    174.4     162.6    +11.9    20
+clk_core insertion             early  233.6     240.8    -7.2     137.1     138.9    -1.8     20
+hclk insertion                 late   146.9     146.2    +0.7     94.4      93.5     +0.9     80
+hclk insertion                 early  124.7     124.9    -0.2     79.6      80.3     -0.7     80
+rx_fclk insertion              late   148.8     148.1    +0.8     97.0      95.5     +1.6     81
+rx_fclk insertion              early  69.5      124.8    -55.3    39.2      81.3     -42.1    81
+clk_core latest register       late   298.6     297.4    +1.1     174.4     172.5    +1.9     20
+clk_core earliest register     early  233.6     230.8    +2.8     137.1     134.7    +2.4     20
+hclk latest register           late   146.9     146.9    -0.1     94.4      94.2     +0.1     80
+hclk earliest register         early  124.7     124.0    +0.7     79.6      79.2     +0.4     80
+rx_fclk latest register        late   148.8     148.9    -0.1     97.0      96.9     +0.1     81
+rx_fclk earliest register      early  69.5      68.9     +0.6     39.2      38.8     +0.4     81
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
 
 All figures are in ps.

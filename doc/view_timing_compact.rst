@@ -27,31 +27,31 @@ Functional mode
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
 path                           check  SS model  SS flat  SS diff  FF model  FF flat  FF diff  limit
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
-rx_data[0] to rising capture   setup  106.8     106.7    +0.1     107.1     107.0    +0.0     81
-rx_data[0] to rising capture   hold   135.6     135.4    +0.1     153.9     153.8    +0.1     81
-rx_data[0] to falling capture  setup  102.9     102.8    +0.1     107.1     107.1    +0.0     81
-rx_data[0] to falling capture  hold   106.3     106.2    +0.1     146.2     146.2    +0.1     81
-tx0_i[0] in                    setup  261.5     272.5    -11.1    397.3     405.4    -8.1     20
-tx0_i[0] in                    hold   105.9     110.5    -4.6     30.0      38.1     -8.1     20
-ul_i[0] out                    setup  142.7     146.8    -4.1     292.6     300.7    -8.2     20
-ul_i[0] out                    hold   188.7     198.7    -10.0    91.9      99.7     -7.8     20
-haddr[0] in                    setup  1698.5    1698.7   -0.2     2014.8    2015.1   -0.3     80
-haddr[0] in                    hold   145.2     144.8    +0.4     64.2      64.2     +0.0     80
-hrdata[0] out                  setup  2068.5    2067.2   +1.3     2191.6    2191.2   +0.4     80
-hrdata[0] out                  hold   149.6     148.6    +1.0     65.1      64.9     +0.2     80
-scan_in[0] in                  setup  758.8     753.8    +5.0     887.4     881.0    +6.4     20
-rst_core_n in                  setup  1802.1    1794.4   +7.7     1901.9    1892.2   +9.7     20
-rx_rst_n in                    setup  1913.8    1880.6   +33.2    1961.0    1939.5   +21.5    81
-clk_core insertion             late   267.1     253.7    +13.4    157.3     147.3    +9.9     20
-clk_core insertion             early  211.7     215.8    -4.1     119.5     126.3    -6.8     20
-hclk insertion                 late   122.9     122.1    +0.8     81.0      80.3     +0.6     80
-hclk insertion                 early  104.2     103.9    +0.3     69.1      69.1     +0.0     80
-clk_core latest register       late   267.1     266.4    +0.6     157.3     155.9    +1.3     20
-clk_core earliest register     early  211.7     209.4    +2.3     119.5     117.6    +1.9     20
-hclk latest register           late   122.9     122.9    +0.0     81.0      80.9     +0.1     80
-hclk earliest register         early  104.2     103.7    +0.5     69.1      68.8     +0.3     80
-rx_fclk latest register        late   128.2     128.2    +0.0     75.8      75.8     +0.0     81
-rx_fclk earliest register      early  70.4      70.3     +0.1     40.1      40.0     +0.1     81
+rx_data[0] to rising capture   setup  106.4     106.3    +0.1     106.9     106.8    +0.0     81
+rx_data[0] to rising capture   hold   135.9     135.8    +0.1     154.0     153.9    +0.1     81
+rx_data[0] to falling capture  setup  102.7     102.6    +0.1     106.9     106.8    +0.0     81
+rx_data[0] to falling capture  hold   106.7     106.6    +0.1     146.4     146.3    +0.1     81
+tx0_i[0] in                    setup  260.8     274.9    -14.1    396.1     409.7    -13.6    20
+tx0_i[0] in                    hold   95.1      94.4     +0.8     29.1      31.3     -2.2     20
+ul_i[0] out                    setup  124.7     123.4    +1.2     272.3     274.7    -2.4     20
+ul_i[0] out                    hold   204.8     217.8    -13.0    106.6     119.8    -13.2    20
+haddr[0] in                    setup  1784.5    1784.7   -0.1     2051.4    2052.4   -0.9     80
+haddr[0] in                    hold   145.0     144.2    +0.8     64.0      63.7     +0.3     80
+hrdata[0] out                  setup  2072.7    2071.0   +1.7     2193.9    2193.3   +0.6     80
+hrdata[0] out                  hold   148.6     147.5    +1.1     64.4      64.8     -0.4     80
+scan_in[0] in                  setup  742.9     738.1    +4.8     877.7     871.6    +6.1     20
+rst_core_n in                  setup  1778.3    1773.9   +4.4     1895.5    1884.5   +11.0    20
+rx_rst_n in                    setup  1916.0    1895.7   +20.3    1961.5    1947.9   +13.6    81
+clk_core insertion             late   284.1     267.7    +16.3    169.2     153.9    +15.3    20
+clk_core insertion             early  227.2     226.1    +1.1     130.2     131.3    -1.1     20
+hclk insertion                 late   118.0     117.2    +0.9     75.6      74.2     +1.4     80
+hclk insertion                 early  100.2     99.6     +0.6     64.2      63.8     +0.4     80
+clk_core latest register       late   284.1     283.6    +0.5     169.2     168.1    +1.1     20
+clk_core earliest register     early  227.2     225.0    +2.2     130.2     128.4    +1.8     20
+hclk latest register           late   118.0     118.1    -0.1     75.6      75.5     +0.2     80
+hclk earliest register         early  100.2     99.5     +0.8     64.2      63.7     +0.5     80
+rx_fclk latest register        late   112.4     112.4    +0.0     66.9      66.9     +0.0     81
+rx_fclk earliest register      early  70.2      70.1     +0.1     39.9      39.8     +0.0     81
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
 
 Shift mode
@@ -60,48 +60,48 @@ Shift mode
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
 path                           check  SS model  SS flat  SS diff  FF model  FF flat  FF diff  limit
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
-rx_data[0] to rising capture   setup  6778.6    6783.8   -5.3     6831.3    6834.6   -3.3     81
-rx_data[0] to rising capture   hold   5.9       40.7     -34.8    -6.0      16.5     -22.5    81
-rx_data[0] to falling capture  setup  1774.7    1780.0   -5.3     1831.3    1834.6   -3.3     81
-rx_data[0] to falling capture  hold   4976.7    5011.4   -34.8    4986.3    5008.8   -22.5    81
-tx0_i[0] in                    setup  6711.5    6722.5   -11.1    6847.3    6855.4   -8.1     20
-tx0_i[0] in                    hold   105.9     110.5    -4.6     30.0      38.1     -8.1     20
-ul_i[0] out                    setup  6642.7    6646.8   -4.1     6792.6    6800.7   -8.2     20
-ul_i[0] out                    hold   188.7     198.7    -10.0    91.9      99.7     -7.8     20
-haddr[0] in                    setup  6298.5    6298.7   -0.2     6614.8    6615.1   -0.3     80
-haddr[0] in                    hold   145.2     144.8    +0.4     64.2      64.2     +0.0     80
-hrdata[0] out                  setup  6668.5    6667.2   +1.3     6791.6    6791.2   +0.4     80
-hrdata[0] out                  hold   149.6     148.6    +1.0     65.1      64.9     +0.2     80
-scan_in[0] in                  setup  6673.4    6684.5   -11.1    6819.7    6827.8   -8.1     20
-scan_in[0] in                  hold   126.2     130.9    -4.6     53.0      61.1     -8.1     20
-scan_in[9] in                  setup  1676.5    1681.7   -5.3     1771.6    1774.8   -3.3     81
-scan_in[9] in                  hold   5068.1    5102.9   -34.8    5036.9    5059.4   -22.5    81
-scan_out[0] out                setup  6534.4    6538.6   -4.2     6749.6    6757.9   -8.2     20
-scan_out[0] out                hold   282.4     292.4    -10.0    128.8     136.4    -7.6     20
-scan_out[9] out                setup  6463.2    6498.2   -35.0    6679.6    6702.3   -22.7    81
-scan_out[9] out                hold   312.4     317.4    -5.0     141.8     145.1    -3.2     81
-scan_en in clk_core            setup  5948.1    5959.2   -11.1    6452.3    6460.4   -8.1     20
-scan_en in clk_core            hold   162.3     167.0    -4.6     80.7      88.8     -8.1     20
-scan_en in hclk                setup  6246.3    6246.5   -0.3     6558.6    6558.9   -0.3     80
-scan_en in hclk                hold   339.9     339.5    +0.4     180.2     180.2    +0.0     80
-scan_en in rx_fclk             setup  1305.8    1311.1   -5.3     1576.6    1579.8   -3.3     81
-scan_en in rx_fclk             hold   341.9     376.6    -34.8    183.3     205.8    -22.5    81
-rst_core_n in                  setup  6052.2    6063.2   -11.1    6486.2    6494.3   -8.1     20
-rst_core_n in                  hold   76.5      81.1     -4.7     28.1      36.2     -8.1     20
-rx_rst_n in                    setup  5985.6    5990.9   -5.3     6450.3    6453.6   -3.3     81
-rx_rst_n in                    hold   32.0      66.8     -34.8    3.9       26.4     -22.5    81
-clk_core insertion             late   267.1     253.7    +13.4    157.3     147.3    +9.9     20
-clk_core insertion             early  211.7     215.8    -4.1     119.5     126.3    -6.8     20
-hclk insertion                 late   122.9     122.1    +0.8     81.0      80.3     +0.6     80
-hclk insertion                 early  104.2     103.9    +0.3     69.1      69.1     +0.0     80
-rx_fclk insertion              late   128.2     122.8    +5.3     75.8      72.5     +3.3     81
-rx_fclk insertion              early  70.4      105.2    -34.9    40.1      62.6     -22.6    81
-clk_core latest register       late   267.1     266.4    +0.6     157.3     155.9    +1.3     20
-clk_core earliest register     early  211.7     209.4    +2.3     119.5     117.6    +1.9     20
-hclk latest register           late   122.9     122.9    +0.0     81.0      80.9     +0.1     80
-hclk earliest register         early  104.2     103.7    +0.5     69.1      68.8     +0.3     80
-rx_fclk latest register        late   128.2     128.2    +0.0     75.8      75.8     +0.0     81
-rx_fclk earliest register      early  70.4      70.3     +0.1     40.1      40.0     +0.1     81
+rx_data[0] to rising capture   setup  6794.0    6796.9   -2.9     6840.0    6842.6   -2.7     81
+rx_data[0] to rising capture   hold   6.0       28.6     -22.6    -6.1      8.9      -15.0    81
+rx_data[0] to falling capture  setup  1790.3    1793.2   -2.9     1840.0    1842.6   -2.7     81
+rx_data[0] to falling capture  hold   4976.9    4999.4   -22.6    4986.3    5001.3   -15.0    81
+tx0_i[0] in                    setup  6710.8    6724.9   -14.1    6846.1    6859.7   -13.6    20
+tx0_i[0] in                    hold   95.1      94.4     +0.8     29.1      31.3     -2.2     20
+ul_i[0] out                    setup  6624.7    6623.4   +1.2     6772.3    6774.7   -2.4     20
+ul_i[0] out                    hold   204.8     217.8    -13.0    106.6     119.8    -13.2    20
+haddr[0] in                    setup  6384.5    6384.7   -0.1     6651.4    6652.4   -0.9     80
+haddr[0] in                    hold   145.0     144.2    +0.8     64.0      63.7     +0.3     80
+hrdata[0] out                  setup  6672.7    6671.0   +1.7     6793.9    6793.3   +0.6     80
+hrdata[0] out                  hold   148.6     147.5    +1.1     64.4      64.8     -0.4     80
+scan_in[0] in                  setup  6656.0    6670.1   -14.1    6808.7    6822.3   -13.6    20
+scan_in[0] in                  hold   132.7     131.9    +0.8     60.7      62.9     -2.2     20
+scan_in[9] in                  setup  1688.3    1691.2   -2.9     1777.6    1780.3   -2.7     81
+scan_in[9] in                  hold   5070.6    5093.2   -22.6    5039.0    5054.0   -15.0    81
+scan_out[0] out                setup  6626.6    6625.4   +1.2     6800.0    6801.9   -1.9     20
+scan_out[0] out                hold   199.1     212.2    -13.0    84.1      97.3     -13.2    20
+scan_out[9] out                setup  6487.0    6509.9   -22.9    6685.6    6700.9   -15.2    81
+scan_out[9] out                hold   303.1     305.7    -2.6     141.8     144.5    -2.6     81
+scan_en in clk_core            setup  5983.6    5997.7   -14.1    6472.0    6485.6   -13.6    20
+scan_en in clk_core            hold   218.1     217.3    +0.8     103.5     105.7    -2.2     20
+scan_en in hclk                setup  6333.4    6333.6   -0.1     6596.9    6597.9   -0.9     80
+scan_en in hclk                hold   352.6     351.8    +0.8     191.6     191.2    +0.3     80
+scan_en in rx_fclk             setup  1306.0    1308.9   -2.9     1575.7    1578.4   -2.7     81
+scan_en in rx_fclk             hold   370.4     393.0    -22.6    201.6     216.6    -15.0    81
+rst_core_n in                  setup  5991.8    6005.9   -14.1    6417.8    6431.4   -13.6    20
+rst_core_n in                  hold   83.4      82.6     +0.8     28.1      30.3     -2.2     20
+rx_rst_n in                    setup  5874.4    5877.3   -2.9     6396.3    6399.0   -2.7     81
+rx_rst_n in                    hold   30.6      53.2     -22.6    7.1       22.1     -15.0    81
+clk_core insertion             late   284.1     267.7    +16.3    169.2     153.9    +15.3    20
+clk_core insertion             early  227.2     226.1    +1.1     130.2     131.3    -1.1     20
+hclk insertion                 late   118.0     117.2    +0.9     75.6      74.2     +1.4     80
+hclk insertion                 early  100.2     99.6     +0.6     64.2      63.8     +0.4     80
+rx_fclk insertion              late   112.4     109.5    +3.0     66.9      64.2     +2.7     81
+rx_fclk insertion              early  70.2      92.9     -22.7    39.9      55.0     -15.1    81
+clk_core latest register       late   284.1     283.6    +0.5     169.2     168.1    +1.1     20
+clk_core earliest register     early  227.2     225.0    +2.2     130.2     128.4    +1.8     20
+hclk latest register           late   118.0     118.1    -0.1     75.6      75.5     +0.2     80
+hclk earliest register         early  100.2     99.5     +0.8     64.2      63.7     +0.5     80
+rx_fclk latest register        late   112.4     112.4    +0.0     66.9      66.9     +0.0     81
+rx_fclk earliest register      early  70.2      70.1     +0.1     39.9      39.8     +0.0     81
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
 
 All figures are in ps.

@@ -59,3 +59,17 @@ compact-trial-20,2026-12-22,final,0.049,0.0,0.014,117,0,78938,11628.3,71.4,4.1,e
 compact-3,2026-12-22,signoff,0.055,0.0,0.014,117,0,78938,11628.3,71.4,4.1,make signoff VARIANT=compact --record at 4282d15 (trial 20): SIGNOFF PASS with nothing pending and all 29 own steps; the views within flat timing,2026-12-22-release-1.5.rst
 release-1.5,2026-12-22,signoff,0.053,0.0,0.013,97,0,77779,11491.4,58.0,5.0,make signoff --release from a clean checkout of 5d1d69a (v1.5): SIGNOFF PASS with nothing pending and all 29 own steps; the views of release 1.3,2026-12-22-release-1.5.rst
 release-1.5-compact,2026-12-22,signoff,0.055,0.0,0.014,117,0,78938,11628.3,71.4,4.1,make signoff VARIANT=compact --release from a clean checkout of 5d1d69a (v1.5): SIGNOFF PASS with nothing pending and all 29 own steps; the views of compact-3,2026-12-22-release-1.5.rst
+block-6,2026-12-23,signoff,0.025,0.0,0.014,45,0,76932,11386.5,57.7,4.7,make signoff --record at c8e425e (the mended receive path at release 1.5's settings): SIGNOFF FAIL on the setup goal (+24.9 ps) and on planted fault S1 whose patch no longer applied; every other check and all other own steps passed,2026-12-23-receive-path.rst
+block-trial-A,2026-12-23,global route,0.009,-,0.015,4,-,76493,-,57.5,-,cells swollen where the route estimate passes 90% of the capacity,2026-12-23-receive-path.rst
+block-trial-B,2026-12-23,global route,0.032,-,0.015,32,-,78641,-,58.3,-,placement density 0.60,2026-12-23-receive-path.rst
+block-trial-C,2026-12-23,final,0.003,0.0,0.014,0,-,78489,11519.2,58.1,4.8,trials A and B together: sign-off slack check +11.5 ps,2026-12-23-receive-path.rst
+block-trial-F,2026-12-23,final,0.019,0.0,0.014,0,-,81964,11892.0,59.4,4.4,trial C with the repair price at 10: sign-off slack check +38.9 ps,2026-12-23-receive-path.rst
+block-trial-I,2026-12-23,final,0.025,0.0,0.014,1,-,82999,11936.0,59.5,4.2,trial C with the repair price at 20: sign-off slack check +32.7 ps,2026-12-23-receive-path.rst
+block-trial-H,2026-12-23,final,0.038,0.0,0.014,2,-,84892,12142.0,60.2,4.0,trial C with the repair price at 30: sign-off slack check +44.0 ps; taken for the recorded run,2026-12-23-receive-path.rst
+compact-trial-21,2026-12-23,final,0.031,0.0,0.014,88,-,78367,11488.0,70.8,4.7,the mended receive path at release 1.5's settings: sign-off slack check +38.2 ps,2026-12-23-receive-path.rst
+compact-trial-22,2026-12-23,global route,-,-,-,93,-,-,-,70.9,-,cells swollen where the route estimate passes 90% of the capacity; dropped,2026-12-23-receive-path.rst
+compact-trial-23,2026-12-23,final,0.031,0.0,0.013,106,-,77955,11473.5,70.7,4.7,repair price 10: no gain at the final stage; dropped,2026-12-23-receive-path.rst
+compact-trial-24,2026-12-23,final,0.033,0.0,0.013,89,-,80146,11618.5,71.3,4.6,repair price 30: sign-off slack check +39.2 ps; taken for the recorded run,2026-12-23-receive-path.rst
+compact-trial-25,2026-12-23,final,0.034,0.0,0.014,78,-,81369,11725.3,71.8,4.5,repair price 30 and a 50 ps route margin: sign-off slack check +37.9 ps; dropped,2026-12-23-receive-path.rst
+block-8,2026-12-23,signoff,0.044,0.0,0.013,2,0,84892,12142.0,60.2,4.0,make signoff --record at 1c6b6db (trial H): SIGNOFF PASS with 29 passed and the lock compared; 29 of 31 own steps passed (hold-check: 5 of the 100 worst setup endpoints padded; its self-test with it); 1432 hold buffers; 51.63 mW,2026-12-23-receive-path.rst
+compact-4,2026-12-23,signoff,0.039,0.0,0.008,89,0,80146,11618.5,71.3,4.6,make signoff VARIANT=compact --record at 30dfa17 (trial 24): SIGNOFF OPEN with the setup goal pending (+39.2 ps); all 31 own steps passed; hold +8.2 ps at FF; 1302 hold buffers; 49.99 mW,2026-12-23-receive-path.rst

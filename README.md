@@ -9,6 +9,26 @@ block is one flat level, `im2c`, in ASAP7 at 1.0 GHz, with about 66,000 synthesi
 
 ## Status
 
+**Current commit, after release 1.5.** Two faults of the receive path are mended in the RTL: a fill two or more
+words off the start fill at the first valid after a transmit gap now restarts the stream at the start fill, and the
+read pointer's Gray copy follows a flush one count a core cycle, so the write side never samples a mixed pointer
+([Rajshahi-IM2C receive](doc/receive.rst); design review F1, F2, W1, L1). `make rx-unit` and its self-test run the
+receive path's unit bench with a synchronizer skew model in `make ci` and `make signoff`. The new synthesis was laid
+out again in both configurations; the figures of this commit come from the recorded runs `block-8` (commit
+`1c6b6db`) and `compact-4` (commit `30dfa17`), and the commits after them change documents only
+([run record](runs/2026-12-23-receive-path.rst)):
+
+* block: **SIGNOFF PASS** (29 passed, lock compared); setup +44.0 ps, hold +13.5 ps (FF), power 51.63 mW (above
+  release 1.3's target of 50.5 mW), global-route overflow 2 tracks (97 in release 1.5), 1,432 hold buffers, skew
+  23.6 ps, insertion 297.4 ps. 29 of 31 own steps passed: `hold-check` and its self-test fail, since 5 of the 100 worst
+  setup endpoints have a hold buffer before their D pin (listed in `signoff/pending`).
+* compact derivative: **SIGNOFF OPEN** (28 passed; the setup goal is pending at +39.2 ps against 40 ps, on one path of
+  array unit 1); all 31 own steps passed; hold +8.2 ps at FF (goal 10), power 49.99 mW, overflow 89 tracks, 1,302
+  hold buffers.
+
+So neither configuration is signed off at every target on this commit. No release was made of it; the table and
+lists below describe release 1.5, the last release.
+
 Release 1.5 is commit `5d1d69a` (tag `v1.5`). It holds two configurations of the same design:
 
 * the block, `im2c`, in the outline of 249.48 x 124.74 um. Its layout is release 1.3's, built byte for byte: its
@@ -122,8 +142,8 @@ Open items and weaknesses, none of which the sign-off command judges:
 The test command is `make ci`. It synthesizes once, then runs three parts side by side: the sign-off command's lock,
 design, bench, mutant and coverage checks with the bench that has the units' invariants bound in; the block's flow
 through placement with its own checks, the floorplan and scan check and its mutations, the equivalence check of the
-placed netlist against the RTL, the check that the placed DEF equals release 1.3's (`make place-check`, against the
-checksum that `make place-checksum` wrote), and the early sign-off check of the placed design; and the same flow,
+placed netlist against the RTL, the check that the placed DEF equals that of the recorded run `block-8` (`make place-check`,
+against the checksum that `make place-checksum` wrote), and the early sign-off check of the placed design; and the same flow,
 checks, mutations, equivalence and early sign-off for the compact derivative from the same synthesized netlist.
 `.ci/run` installs what it needs and calls it.
 
@@ -132,7 +152,7 @@ modes at SS and FF, netlist, SPEF and SDC of both modes, in `build/flow/views`),
 the RTL, checks the views against flat timing and the abstract's pin shapes against release 1.0's, runs the whole
 sign-off and the power check of the streaming-only window, then our own scripts: clock and lane figures with the
 skew target, floorplan and scan targets, spare cells, scan shift, the reset check, the capture check of the clock
-gates, the bound invariants, the register file's unit bench, the settling time of `scan_en` and the hold buffer
+gates, the bound invariants, the register file's and the receive path's unit benches, the settling time of `scan_en` and the hold buffer
 check, each with its self-test. It fails if any step fails. `make signoff VARIANT=compact` does the same for the
 compact derivative in `build/compact`, with its own sign-off configuration (`signoff/im2c-compact.toml`) and its
 views named `im2c_compact.*` in `build/compact/views`. The two abstracts and Liberty views describe the same cell,
