@@ -37,7 +37,12 @@ set_false_path -from [get_ports {rst_core_n rx_rst_n}]
 # High effort builds the array's sums as fast adders. At the default effort the stage-2
 # sums of cmac came out as ripple carries and the estimate missed the clock by 123 ps;
 # at high it misses by 8 ps, in 40 s on 4 threads.
-synthesize -effort high -stages $out_dir/stages
+# The netlist depends on the order in which the gates are met, which any change of the
+# RTL draws anew, so four draws are built and the best by the estimate is kept. The
+# mended receive path's RTL drew accumulators 36 ps short in a single build, which
+# setup repair on the routes bought back with 7,100 cells; the best of four is 1 ps
+# short there, with 71 fewer cells.
+synthesize -effort high -tries 4 -stages $out_dir/stages
 
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt
