@@ -69,10 +69,26 @@ foreach pin $capture_pins {
 # capture flops then take one buffer after the shared one and the rest their own
 # tree, so that no rx_fclk register is clocked before the capture flops and the mean
 # arrival that the shift budgets count from lies after them (Rajshahi-IM2C
-# specification, Receive clock tree of the derivative).
+# specification, Receive clock tree of the derivative). Buffers that the settings
+# name go between the shared buffer and the rest, for a tree too shallow to reach
+# the planned window behind the capture flops.
 if {$capture_rest_tap eq "branch"} {
   set first_buffer [$block findInst clkbuf_capture_0]
   set source [[$first_buffer findITerm Y] getNet]
+  lassign [$first_buffer getLocation] x y
+  set index 0
+  foreach master $capture_rest_buffers {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clkbuf_capture_rest_$index"]
+    set net [odb::dbNet_create $block "clknet_capture_rest_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $capture_group addInst $buffer
+    set source $net
+    incr index
+  }
   set moved 0
   foreach iterm [[$capture_port getNet] getITerms] {
     if {[$iterm isInputSignal] && [$iterm getInst] ne $first_buffer} {

@@ -41,7 +41,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 set_dont_use $hold_delay_cells
 if {[llength $macro_clock_pins]} {
   unset_clock_uncertainty -hold $macro_clock_pins

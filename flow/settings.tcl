@@ -68,10 +68,11 @@ set scan_enable_buffer BUFx4_ASAP7_75t_R
 
 # placement
 # The array's part of the middle band is the most crowded place of the block. At a
-# density of 0.62 and the placer's own route target (empty: its own), the synthesis
-# of the current RTL left it at 1.24 times the target in the worst 1% of gcells and
-# 45 tracks over the adjusted capacity on M6 after the repairs. A density of 0.60
-# and cells swollen where the estimate passes 90% of the capacity spread it out.
+# density of 0.62 and the placer's own route target (empty: its own), a single
+# synthesis draw of the current RTL left it at 1.24 times the target in the worst
+# 1% of gcells and 45 tracks over the adjusted capacity on M6 after the repairs. A
+# density of 0.60 and cells swollen where the estimate passes 90% of the capacity
+# spread it out.
 set place_density 0.60
 set place_routability_target 0.9
 set place_seed 1
@@ -127,6 +128,8 @@ set capture_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 # The rest of the rx_fclk tree hangs on the pin ("pin"), or on the capture branch's
 # first buffer ("branch").
 set capture_rest_tap pin
+# buffers between the branch's first buffer and the rest of the tree, where it hangs there
+set capture_rest_buffers {}
 
 # repair after the tree
 # The repairs behind the tree take no SLVT cells either. Freeing them raised the
@@ -138,19 +141,26 @@ set tree_dont_use $layout_dont_use
 set setup_margin 0
 set route_setup_margin 40
 # The repair on the routes may spend this many percent of cell area for each percent
-# of the period that it gains (0: the tool's own price). At the tool's own price it
-# stopped at 17 ps for 0.6% more area, with a third of the core free. At 30 it reached
-# 34 ps for 4.2%, and sign-off read 44 ps.
-set route_area_per_period 30
+# of the period that it gains (0: the tool's own price). On the best of four synthesis
+# draws the tool's own price reached 53 ps on the routes with 1,900 buffers, and a
+# price of 30 reached 49 ps with 4,500.
+set route_area_per_period 0
 set hold_margin 15
+# Hold repair on the routes keeps this much setup slack at every end that it pads, so
+# that no hold buffer lands before the D pin of one of the worst setup endpoints. With
+# the setup goal alone as its bound, it padded the worst endpoint of the derivative,
+# which then stood at +57 ps.
+set hold_setup_margin 80
 # The macros' input pins get a hold margin of their own on the routes where it is
 # larger than the flops' (Clocks, setup and hold at the SRAM macros).
 set macro_hold_margin $hold_margin
 set macro_hold_margins {}
 set hold_uncertainty 8
-# The hold repair in shift mode may pad nets that lead only to data pins of flops
-# (0), or holds them as the route stage left them (1).
-set shift_hold_data_pins_held 0
+# The hold repair in shift mode leaves the nets that lead only to data pins of flops
+# as the route stage left them (1), or may pad them (0). It does not time functional
+# setup, and padding them put hold buffers before the D pins of three of the block's
+# 100 worst setup endpoints.
+set shift_hold_data_pins_held 1
 # Hold repair may use the delay cells, which the congestion list of the platform
 # otherwise bars. One of them does the work of three or four small buffers.
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

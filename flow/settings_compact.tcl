@@ -25,6 +25,11 @@ set fifo_read_source_patterns {u_fifo.storage* u_fifo.read_pointer*}
 # own tree from the pin reached 82 to 89 ps at SS on the placement estimates, against
 # 91 to 97 ps at the capture flops, and one more buffer put it 62 ps after them.
 set capture_rest_tap branch
+# The builder's tree for the rest has a root and one level of leaves on the best of
+# four synthesis draws, which put its mean arrival only 6 ps after the capture flops
+# at SS and left the lanes +6.6 ps of shift hold at FF. One buffer more puts it 39 ps
+# after them, inside the planned window of 20 to 60 ps.
+set capture_rest_buffers {BUFx4_ASAP7_75t_L}
 
 # scan enable
 # A planned tree from the port buffer: every enable pin behind the same number of
@@ -46,10 +51,6 @@ set mesh_offset_m9 3.13
 # u_tx_snap1 8.3, u_tx_snap0 8.2 and u_fac 4.9, rounded up. u_fac's 15 ps is the
 # flops' own margin.
 set macro_hold_margins {u_mat 19 u_fac 15 u_rx_snap0 24 u_rx_snap1 23 u_tx_snap0 19 u_tx_snap1 19 u_tx_snap2 22 u_tx_snap3 22}
-# The hold repair in shift mode leaves the nets that lead only to data pins alone:
-# on the fenced layout it put a hold buffer before the D pin of the worst setup
-# endpoint, whose hold in functional mode the route stage had already met.
-set shift_hold_data_pins_held 1
 
 # hand-off views
 # The cell stays im2c, so only the files and the libraries are named apart.
@@ -60,8 +61,5 @@ set view_prefix ${design_top}_compact
 # sits near that share with room for the repairs.
 set place_density 0.74
 # The derivative keeps the placer's own route target: with cells swollen from 90% of
-# the capacity its repaired routes overflowed by 93 tracks against 88. It takes the
-# block's price of setup repair, which gave +39.2 ps at sign-off against +38.2 ps at
-# the tool's own price (a price of 10 gained nothing, and a route margin of 50 ps
-# with the price of 30 gave +37.9 ps).
+# the capacity its repaired routes overflowed by 93 tracks against 88.
 set place_routability_target {}
