@@ -636,8 +636,8 @@ needed its own placement and repair settings (L1).
        At release 1.5's settings its layout overflowed the global routes by 45 tracks in the array's part of the
        middle band and read +24.9 ps of setup at sign-off, below the 40 ps goal.
      - high
-     - Placement density 0.60 with cells swollen where the route estimate passes 90% of the capacity, and setup
-       repair on the routes allowed 30% of area for 1% of the period. The derivative takes the repair price alone
-       and still misses the setup goal by 0.8 ps on one path, which stays listed with its cause.
+     - Synthesis keeps the best of four draws, whose accumulators the estimate puts 1 ps short of the clock against
+       36 ps for the single build. The block's placement runs at a density of 0.60 with cells swollen where the
+       route estimate passes 90% of the capacity, and setup repair on the routes keeps the tool's own price.
      - The recorded sign-off runs of both configurations and the congestion maps of their global routes (run record
-       of the receive path change).
+       "Both layouts of the mended receive path closed").

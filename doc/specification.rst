@@ -190,6 +190,10 @@ skew at all, which is under the margin. A buffer that pads a scan hop must drive
 also carries a functional path, so after the last repair a buffer that serves both gets a twin on the same input that
 takes the scan inputs over, and the hold check fails on any buffer that still reaches both (Hold buffers). Hold buffers
 that the repairs put between an input pin and its port buffer are moved behind the port buffer in the same step.
+A hold buffer before the D pin of one of the 100 worst setup endpoints costs that path its delay, so the repair on the
+global routes keeps 80 ps of setup slack at every end that it pads, more than those endpoints have, and the repair in
+``shift``, which does not time functional setup, leaves the nets that lead only to data pins of flops as the route
+stage left them. The hold check fails on a hold buffer before any of those endpoints.
 
 Receive lane budget
 -------------------
@@ -342,10 +346,11 @@ plus the data path less the hold time and the 8 ps of uncertainty; the fenced la
 before the capture flops and read -4.4 ps, so the path term is about +1.6 ps.
 
 The tree is therefore one-sided. The first buffer of the capture branch, at the pin, drives both the second buffer of
-the branch, which drives the capture flops, and the root of the rest of the tree. Every other register then has the
-shared buffer and a tree of its own behind it, which is deeper than the branch's second buffer, so none comes before
-the capture flops. The planned window for the rest is 20 to 60 ps after the latest capture flop at SS and 10 to 40 ps
-at FF. Its lower end gives the lanes +10 ps of shift hold at FF with the path term, and the rest, with 286 of the 320
+the branch, which drives the capture flops, and a buffer of its own (``clkbuf_capture_rest_0``) that drives the root of
+the rest of the tree. Every other register then has the shared buffer, that buffer and a tree of its own behind them,
+so none comes before the capture flops. The builder gives the rest a root and one level of leaves, which alone would
+come only some 6 ps after the capture flops at SS, and the buffer of its own moves it into the planned window of 20 to
+60 ps after the latest capture flop at SS and 10 to 40 ps at FF. Its lower end gives the lanes +10 ps of shift hold at FF with the path term, and the rest, with 286 of the 320
 registers, sets the mean. Its upper end keeps the mean within 50 ps of the earliest capture flop at SS, so that the
 views stay at least 30 ps inside their 81 ps. The lane nets are held against repair from placement on, so their
 drift from the global routes to sign-off is that of their wires: 0.2 to 0.6 ps at FF on the first layout built this
