@@ -142,7 +142,7 @@ Open items and weaknesses, none of which the sign-off command judges:
 The test command is `make ci`. It synthesizes once, then runs three parts side by side: the sign-off command's lock,
 design, bench, mutant and coverage checks with the bench that has the units' invariants bound in; the block's flow
 through placement with its own checks, the floorplan and scan check and its mutations, the equivalence check of the
-placed netlist against the RTL, the check that the placed DEF equals that of the recorded run `block-8` (`make place-check`,
+placed netlist against the RTL, the check that the placed DEF equals that of the recorded run `block-9` (`make place-check`,
 against the checksum that `make place-checksum` wrote), and the early sign-off check of the placed design; and the same flow,
 checks, mutations, equivalence and early sign-off for the compact derivative from the same synthesized netlist.
 `.ci/run` installs what it needs and calls it.
