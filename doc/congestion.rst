@@ -18,15 +18,15 @@ gcell of a region.
 ==================  ======  ==========  ========  ========  ==========  ======  =========  =============
 region              gcells  horizontal  vertical  over 80%  over 100%   worst   direction  at x, y (um)
 ==================  ======  ==========  ========  ========  ==========  ======  =========  =============
-middle band         14616   48.4%       32.1%     6.6%      under 0.1%  105.9%  H          116.56, 70.97
-east column         32376   27.2%       22.9%     1.8%      0.0%        100.0%  H          184.40, 47.03
-snapshot channels   4599    19.0%       27.1%     3.1%      0.0%        100.0%  H          140.50, 2.56
-gaps between pairs  1022    6.9%        1.4%      2.6%      0.0%        100.0%  H          62.42, 2.56
-matrix channel      1554    19.6%       23.4%     0.3%      0.0%        81.8%   V          178.69, 88.06
-north-west          20520   25.9%       21.5%     0.9%      0.0%        100.0%  H          122.27, 80.09
-west column         4047    8.6%        10.6%     0.3%      0.0%        100.0%  V          5.98, 72.67
-capture fence       160     5.6%        10.7%     0.0%      0.0%        42.9%   V          3.13, 10.54
-whole core          91590   29.6%       21.9%     3.1%      under 0.1%  105.9%  H          116.56, 70.97
+middle band         14616   45.7%       28.7%     7.5%      0.0%        100.0%  H          84.08, 47.03
+east column         32376   27.2%       23.1%     3.0%      under 0.1%  133.3%  H          170.15, 84.65
+snapshot channels   4599    18.4%       22.0%     0.3%      0.0%        100.0%  H          140.50, 3.13
+gaps between pairs  1022    9.0%        7.5%      3.1%      0.0%        100.0%  H          62.42, 2.56
+matrix channel      1554    23.7%       24.1%     1.0%      0.0%        87.5%   V          181.55, 85.22
+north-west          20520   26.9%       23.8%     1.0%      0.0%        100.0%  H          97.75, 80.66
+west column         4047    10.4%       16.4%     0.8%      0.0%        87.5%   V          8.84, 41.33
+capture fence       160     5.0%        10.6%     0.0%      0.0%        30.8%   H          3.13, 3.71
+whole core          91590   29.7%       22.2%     4.0%      under 0.1%  133.3%  H          170.15, 84.65
 ==================  ======  ==========  ========  ========  ==========  ======  =========  =============
 
 The same by layer for the whole core. Blocked gcells are those in which the layer keeps no track after
@@ -35,15 +35,15 @@ obstructions and the adjustment, such as M2 to M4 over the macros.
 =====  ==========  =================  ==============  =====  =======  ========  ==========  ======  =============
 layer  direction   capacity (tracks)  wires (tracks)  usage  blocked  over 80%  over 100%   worst   at x, y (um)
 =====  ==========  =================  ==============  =====  =======  ========  ==========  ======  =============
-M2     horizontal  552,416            118,248         21.4%  19.3%    1.2%      0.0%        100.0%  36.19, 3.13
-M3     vertical    771,834            223,729         29.0%  18.6%    2.6%      0.0%        100.0%  38.47, 3.71
-M4     horizontal  607,985            210,997         34.7%  19.2%    4.7%      0.0%        100.0%  58.42, 1.99
-M5     vertical    686,885            124,437         18.1%  0.0%     1.6%      0.0%        100.0%  38.47, 3.13
-M6     horizontal  473,692            154,304         32.6%  0.0%     8.5%      under 0.1%  133.3%  197.50, 62.42
-M7     vertical    458,409            72,189          15.7%  0.0%     0.9%      0.0%        100.0%  82.37, 7.70
+M2     horizontal  553,422            114,913         20.8%  19.3%    1.2%      0.0%        100.0%  176.41, 4.28
+M3     vertical    771,834            223,140         28.9%  18.6%    2.5%      0.0%        100.0%  81.80, 1.99
+M4     horizontal  607,959            208,013         34.2%  19.2%    4.1%      0.0%        100.0%  78.38, 1.99
+M5     vertical    686,885            128,715         18.7%  0.0%     1.4%      0.0%        100.0%  214.03, 5.98
+M6     horizontal  473,692            162,908         34.4%  0.0%     9.0%      under 0.1%  133.3%  170.15, 84.65
+M7     vertical    458,409            74,396          16.2%  0.0%     0.7%      0.0%        100.0%  222.01, 8.27
 =====  ==========  =================  ==============  =====  =======  ========  ==========  ======  =============
 
-In some gcells (225 on M4) the routed database counts fewer tracks as used than the route without signal nets
+In some gcells (193 on M4) the routed database counts fewer tracks as used than the route without signal nets
 blocks. There we take the whole usage as blocked, so these gcells show no wires on that layer and a track or
 two more capacity than the route without nets leaves.
 

@@ -18,14 +18,14 @@ gcell of a region.
 ==================  ======  ==========  ========  ========  ==========  ======  =========  =============
 region              gcells  horizontal  vertical  over 80%  over 100%   worst   direction  at x, y (um)
 ==================  ======  ==========  ========  ========  ==========  ======  =========  =============
-middle band         15618   45.1%       29.8%     6.2%      under 0.1%  109.1%  H          81.22, 55.00
-east band           19550   38.5%       30.5%     6.9%      under 0.1%  110.0%  H          143.35, 56.14
-centre column       5760    48.2%       42.4%     18.3%     0.6%        111.1%  H          118.84, 51.58
-snapshot channels   6216    20.8%       25.0%     1.3%      0.0%        100.0%  H          90.91, 24.23
-gaps between pairs  1036    6.3%        0.4%      1.7%      0.0%        100.0%  H          62.42, 2.56
-west column         7098    22.5%       27.3%     1.5%      0.0%        92.3%   V          9.40, 43.61
-capture fence       160     7.1%        30.2%     0.0%      0.0%        80.0%   V          3.71, 19.66
-whole core          74688   35.9%       25.8%     7.0%      0.1%        133.3%  H          105.73, 26.50
+middle band         15618   44.9%       28.8%     6.9%      0.2%        120.0%  H          97.19, 51.58
+east band           19550   38.2%       29.7%     5.3%      under 0.1%  106.2%  H          159.31, 50.44
+centre column       5760    47.0%       38.6%     18.2%     0.3%        105.6%  H          126.83, 45.89
+snapshot channels   6216    19.7%       25.6%     1.7%      0.0%        100.0%  H          90.91, 39.61
+gaps between pairs  1036    5.9%        1.0%      1.8%      0.0%        100.0%  H          62.42, 3.71
+west column         7098    21.5%       26.6%     2.7%      0.0%        100.0%  V          3.71, 21.38
+capture fence       160     9.7%        38.5%     3.1%      0.0%        85.7%   V          3.13, 18.52
+whole core          74688   34.9%       25.1%     6.7%      0.1%        133.3%  H          105.73, 31.07
 ==================  ======  ==========  ========  ========  ==========  ======  =========  =============
 
 The same by layer for the whole core. Blocked gcells are those in which the layer keeps no track after
@@ -34,15 +34,15 @@ obstructions and the adjustment, such as M2 to M4 over the macros.
 =====  ==========  =================  ==============  =====  =======  ========  ==========  ======  =============
 layer  direction   capacity (tracks)  wires (tracks)  usage  blocked  over 80%  over 100%   worst   at x, y (um)
 =====  ==========  =================  ==============  =====  =======  ========  ==========  ======  =============
-M2     horizontal  402,080            107,091         26.6%  23.7%    3.1%      under 0.1%  116.7%  81.22, 56.72
-M3     vertical    596,357            200,526         33.6%  22.9%    3.9%      0.0%        100.0%  38.47, 1.99
-M4     horizontal  469,936            196,526         41.8%  23.5%    7.6%      under 0.1%  116.7%  116.56, 45.89
-M5     vertical    561,895            122,760         21.8%  0.0%     2.8%      0.0%        100.0%  38.47, 1.99
-M6     horizontal  389,726            149,097         38.3%  0.0%     12.4%     0.1%        133.3%  105.73, 26.50
-M7     vertical    374,256            71,842          19.2%  0.0%     2.0%      0.0%        100.0%  89.20, 19.09
+M2     horizontal  402,063            101,104         25.1%  23.7%    2.9%      under 0.1%  133.3%  97.19, 53.86
+M3     vertical    596,357            194,595         32.6%  22.9%    3.8%      0.0%        100.0%  38.47, 1.99
+M4     horizontal  469,913            195,092         41.5%  23.6%    7.5%      under 0.1%  116.7%  126.83, 45.89
+M5     vertical    561,895            119,312         21.2%  0.0%     2.6%      0.0%        100.0%  81.80, 1.99
+M6     horizontal  389,726            143,970         36.9%  0.0%     12.2%     0.1%        133.3%  105.73, 31.07
+M7     vertical    374,256            70,163          18.7%  0.0%     1.8%      0.0%        100.0%  88.06, 13.96
 =====  ==========  =================  ==============  =====  =======  ========  ==========  ======  =============
 
-In some gcells (195 on M4) the routed database counts fewer tracks as used than the route without signal nets
+In some gcells (184 on M4) the routed database counts fewer tracks as used than the route without signal nets
 blocks. There we take the whole usage as blocked, so these gcells show no wires on that layer and a track or
 two more capacity than the route without nets leaves.
 

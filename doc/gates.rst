@@ -1,4 +1,4 @@
-.. Made by scripts/gate_table.py from the netlist of release 1.3.
+.. Made by scripts/gate_table.py from the netlist of run block-9.
 
 ==================================================  =========  ======
 gate                                                registers  macros

@@ -3,29 +3,30 @@
 Hold buffers
 ============
 
-Hold repair leaves 1,081 buffers in the routed netlist, 1.4% of its 78,938 placed cells (taps and macros not
+Hold repair leaves 986 buffers in the routed netlist, 1.3% of its 76,434 placed cells (taps and macros not
 counted). Their names begin with ``hold`` and a number.
 
 ===================  =======
 cell                 buffers
 ===================  =======
-BUFx2_ASAP7_75t_R    22
-HB1xp67_ASAP7_75t_R  812
-HB2xp67_ASAP7_75t_R  34
-HB3xp67_ASAP7_75t_R  147
-HB4xp67_ASAP7_75t_R  66
-all                  1081
+BUFx2_ASAP7_75t_R    12
+HB1xp67_ASAP7_75t_R  675
+HB2xp67_ASAP7_75t_R  98
+HB3xp67_ASAP7_75t_R  82
+HB4xp67_ASAP7_75t_R  119
+all                  986
 ===================  =======
 
-A buffer may drive further hold buffers. The 1,081 buffers form 798 buffer chains, each begun by a buffer whose
-input no other hold buffer drives:
+A buffer may drive further hold buffers. The 986 buffers form 705 buffer chains, each begun by a buffer whose input
+no other hold buffer drives:
 
 =================  ======
 buffers in series  chains
 =================  ======
-1                  547
-2                  219
-3                  32
+1                  491
+2                  149
+3                  63
+4                  2
 =================  ======
 
 Pins reached
@@ -40,43 +41,42 @@ that it leads to.
 =====  ============  =======
 pin    pins reached  buffers
 =====  ============  =======
-SI     176           183
-D      159           257
-logic  84            108
-macro  394           533
+SI     90            102
+D      175           297
+logic  96            126
+macro  421           461
 port   0             0
 =====  ============  =======
 
 By unit:
 
-=============  ===  ===  =====  =====  ====  ===
-unit           SI   D    logic  macro  port  all
-=============  ===  ===  =====  =====  ====  ===
-u_tx_ingress   14   86   0      0      0     100
-unnamed cells  0    0    84     0      0     84
-u_fac          0    0    0      74     0     74
-u_mat          0    0    0      74     0     74
-u_tx_snap3     0    0    0      59     0     59
-u_rx_snap0     0    0    0      55     0     55
-array unit 2   19   34   0      0      0     53
-u_tx_snap2     0    0    0      53     0     53
-u_rx_snap1     0    0    0      52     0     52
-u_solver       41   4    0      0      0     45
-array unit 0   22   9    0      0      0     31
-array unit 1   26   2    0      0      0     28
-array unit 3   18   9    0      0      0     27
-u_snapshot     14   0    0      0      0     14
-u_tx_snap1     0    0    0      14     0     14
-u_tx_snap0     0    0    0      13     0     13
-u_ahb_bridge   0    9    0      0      0     9
-u_builder      8    0    0      0      0     8
-u_out          3    5    0      0      0     8
-u_array        6    0    0      0      0     6
-u_fifo         2    1    0      0      0     3
-u_regs         2    0    0      0      0     2
-u_taps         1    0    0      0      0     1
-all            176  159  84     394    0     813
-=============  ===  ===  =====  =====  ====  ===
+=============  ==  ===  =====  =====  ====  ===
+unit           SI  D    logic  macro  port  all
+=============  ==  ===  =====  =====  ====  ===
+unnamed cells  0   0    96     0      0     96
+u_tx_ingress   5   75   0      0      0     80
+u_fac          0   0    0      74     0     74
+u_mat          0   0    0      74     0     74
+u_tx_snap2     0   0    0      58     0     58
+u_tx_snap3     0   0    0      58     0     58
+array unit 3   6   48   0      0      0     54
+u_tx_snap1     0   0    0      48     0     48
+u_tx_snap0     0   0    0      47     0     47
+u_rx_snap0     0   0    0      31     0     31
+u_rx_snap1     0   0    0      31     0     31
+u_solver       25  6    0      0      0     31
+u_out          17  4    0      0      0     21
+array unit 0   11  9    0      0      0     20
+array unit 2   3   11   0      0      0     14
+u_ahb_bridge   0   10   0      0      0     10
+u_fifo         1   9    0      0      0     10
+array unit 1   5   3    0      0      0     8
+u_snapshot     8   0    0      0      0     8
+u_array        6   0    0      0      0     6
+u_taps         2   0    0      0      0     2
+u_read         1   0    0      0      0     1
+all            90  175  96     421    0     782
+=============  ==  ===  =====  =====  ====  ===
 
 0 buffers lead both to scan inputs and to other pins, so their delay is paid on a functional path as well as on the
 shift path.
@@ -86,16 +86,16 @@ Scan inputs reached, by scan chain:
 =====  =======
 chain  SI pins
 =====  =======
-0      19
-1      25
-2      13
-3      12
-4      15
-5      30
-6      27
-7      35
+0      16
+1      21
+2      4
+3      4
+4      6
+5      24
+6      8
+7      6
 8      0
-9      0
+9      1
 =====  =======
 
 Worst setup endpoints

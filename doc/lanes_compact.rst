@@ -8,18 +8,18 @@ Clock arrivals at every sink, macro clock pins included, at SS and FF:
 ======  ==================  =====  =============  ==============  =========
 corner  sinks of            count  earliest (ps)  insertion (ps)  skew (ps)
 ======  ==================  =====  =============  ==============  =========
-SS      clk_core            10323  244.7          266.4           21.7
-SS      clk_core registers  10315  244.7          266.4           21.7
-SS      clk_core macros     8      247.3          264.0           16.7
-SS      rx_fclk capture     34     83.8           90.5            6.7
-SS      rx_fclk             320    83.8           128.2           44.4
-SS      hclk                129    121.8          122.9           1.1
-FF      clk_core            10323  137.5          155.9           18.4
-FF      clk_core registers  10315  137.9          155.9           18.0
-FF      clk_core macros     8      137.5          150.6           13.1
-FF      rx_fclk capture     34     47.2           48.9            1.6
-FF      rx_fclk             320    47.2           75.8            28.5
-FF      hclk                129    79.9           80.9            1.0
+SS      clk_core            10323  255.4          279.4           23.9
+SS      clk_core registers  10315  255.4          279.4           23.9
+SS      clk_core macros     8      263.4          275.8           12.4
+SS      rx_fclk capture     34     71.3           80.1            8.8
+SS      rx_fclk             320    71.3           137.5           66.3
+SS      hclk                129    120.5          122.0           1.4
+FF      clk_core            10323  148.0          162.3           14.3
+FF      clk_core registers  10315  148.0          162.3           14.3
+FF      clk_core macros     8      150.1          157.1           7.0
+FF      rx_fclk capture     34     40.7           43.1            2.4
+FF      rx_fclk             320    40.7           81.4            40.7
+FF      hclk                129    78.2           79.7            1.5
 ======  ==================  =====  =============  ==============  =========
 
 Each receive lane's pin-to-flop data delay and clock arrival, with their offsets from the
@@ -28,72 +28,72 @@ lane-group mean (limit 40 ps), and its setup and hold slack, at SS and FF:
 ======  ===========  ====  =========  ======  ==========  ===========  ==========  =========
 corner  lane         edge  data (ps)  offset  clock (ps)  skew offset  setup (ps)  hold (ps)
 ======  ===========  ====  =========  ======  ==========  ===========  ==========  =========
-SS      rx_data[15]  fall  45.4       +1.5    90.2        +1.5         100.2       108.8
-SS      rx_data[15]  rise  45.3       +1.4    84.8        -3.8         104.0       137.7
-SS      rx_data[14]  fall  46.5       +2.5    89.4        -0.3         98.3        111.1
-SS      rx_data[14]  rise  46.4       +2.5    84.0        -5.6         101.8       139.8
-SS      rx_data[13]  fall  43.8       -0.1    90.4        +3.3         102.4       106.6
-SS      rx_data[13]  rise  43.8       -0.1    84.7        -2.4         106.2       135.9
-SS      rx_data[12]  fall  43.5       -0.4    90.3        +3.5         102.7       106.4
-SS      rx_data[12]  rise  43.5       -0.4    84.6        -2.2         106.4       135.7
-SS      rx_data[11]  fall  43.6       -0.3    90.3        +3.5         102.6       106.4
-SS      rx_data[11]  rise  43.5       -0.4    84.6        -2.2         106.5       135.7
-SS      rx_data[10]  fall  43.5       -0.5    89.9        +3.2         102.4       106.8
-SS      rx_data[10]  rise  43.4       -0.5    84.4        -2.4         106.4       135.8
-SS      rx_data[9]   fall  43.9       -0.0    89.7        +2.5         101.8       107.6
-SS      rx_data[9]   rise  43.9       +0.0    84.2        -3.0         105.6       136.5
-SS      rx_data[8]   fall  43.9       -0.0    89.5        +2.3         101.6       107.8
-SS      rx_data[8]   rise  43.9       -0.1    83.9        -3.2         105.4       136.8
-SS      rx_data[7]   fall  43.4       -0.5    89.0        +2.3         101.8       107.8
-SS      rx_data[7]   rise  43.4       -0.5    83.8        -2.9         105.9       136.4
-SS      rx_data[6]   fall  43.4       -0.5    89.6        +2.9         102.3       107.1
-SS      rx_data[6]   rise  43.4       -0.5    83.8        -2.9         106.0       136.4
-SS      rx_data[5]   fall  43.6       -0.3    89.7        +2.8         102.1       107.2
-SS      rx_data[5]   rise  43.6       -0.3    84.1        -2.8         105.9       136.3
-SS      rx_data[4]   fall  43.6       -0.3    90.0        +3.2         102.4       106.8
-SS      rx_data[4]   rise  43.6       -0.3    84.3        -2.5         106.2       136.0
-SS      rx_data[3]   fall  43.6       -0.3    90.1        +3.2         102.4       106.7
-SS      rx_data[3]   rise  43.6       -0.3    84.5        -2.4         106.3       135.9
-SS      rx_data[2]   fall  43.6       -0.3    90.3        +3.4         102.5       106.5
-SS      rx_data[2]   rise  43.6       -0.3    84.6        -2.3         106.3       135.7
-SS      rx_data[1]   fall  44.1       +0.2    90.0        +2.6         101.7       107.5
-SS      rx_data[1]   rise  44.0       +0.1    84.7        -2.6         105.8       136.2
-SS      rx_data[0]   fall  43.4       -0.5    90.4        +3.7         102.8       106.2
-SS      rx_data[0]   rise  43.4       -0.5    84.7        -2.0         106.7       135.4
-SS      rx_frame     fall  43.8       -0.1    90.5        +3.5         102.5       106.4
-SS      rx_frame     rise  43.7       -0.2    84.8        -2.2         106.4       135.6
-FF      rx_data[15]  fall  20.9       +0.8    48.6        -0.3         105.7       147.5
-FF      rx_data[15]  rise  20.8       +0.7    48.2        -0.5         105.8       154.9
-FF      rx_data[14]  fall  21.5       +1.4    47.8        -1.7         104.2       149.0
-FF      rx_data[14]  rise  21.4       +1.3    47.5        -1.9         104.4       156.3
-FF      rx_data[13]  fall  20.1       -0.1    48.8        +0.7         106.9       146.3
-FF      rx_data[13]  rise  20.1       -0.1    48.2        +0.2         106.8       154.0
-FF      rx_data[12]  fall  19.9       -0.2    48.7        +0.8         107.0       146.2
-FF      rx_data[12]  rise  19.9       -0.2    48.1        +0.2         106.9       154.0
-FF      rx_data[11]  fall  20.0       -0.2    48.7        +0.8         107.0       146.3
-FF      rx_data[11]  rise  19.9       -0.2    48.1        +0.2         106.9       154.0
-FF      rx_data[10]  fall  19.9       -0.2    48.3        +0.4         106.6       146.7
-FF      rx_data[10]  rise  19.9       -0.3    47.8        +0.0         106.8       154.2
-FF      rx_data[9]   fall  20.1       -0.0    48.0        -0.0         106.2       147.2
-FF      rx_data[9]   rise  20.1       -0.0    47.7        -0.4         106.3       154.6
-FF      rx_data[8]   fall  20.1       +0.0    47.8        -0.3         105.9       147.5
-FF      rx_data[8]   rise  20.1       -0.0    47.4        -0.7         106.1       154.9
-FF      rx_data[7]   fall  19.9       -0.2    47.3        -0.5         105.8       147.8
-FF      rx_data[7]   rise  19.9       -0.2    47.3        -0.6         106.3       154.8
-FF      rx_data[6]   fall  19.9       -0.3    48.0        +0.1         106.4       147.0
-FF      rx_data[6]   rise  19.9       -0.3    47.2        -0.6         106.3       154.8
-FF      rx_data[5]   fall  20.0       -0.1    48.1        +0.1         106.3       147.0
-FF      rx_data[5]   rise  20.0       -0.1    47.5        -0.4         106.4       154.6
-FF      rx_data[4]   fall  20.0       -0.2    48.4        +0.5         106.7       146.6
-FF      rx_data[4]   rise  20.0       -0.2    47.8        -0.1         106.6       154.3
-FF      rx_data[3]   fall  20.0       -0.1    48.5        +0.5         106.7       146.6
-FF      rx_data[3]   rise  20.0       -0.2    48.0        +0.0         106.7       154.2
-FF      rx_data[2]   fall  20.0       -0.1    48.7        +0.7         106.9       146.3
-FF      rx_data[2]   rise  20.0       -0.2    48.1        +0.2         106.9       154.0
-FF      rx_data[1]   fall  20.2       +0.1    48.3        +0.2         106.3       147.0
-FF      rx_data[1]   rise  20.1       +0.0    48.2        +0.1         106.7       154.2
-FF      rx_data[0]   fall  19.9       -0.2    48.8        +0.9         107.1       146.2
-FF      rx_data[0]   rise  19.9       -0.2    48.2        +0.3         107.0       153.8
-FF      rx_frame     fall  20.1       -0.1    48.9        +0.8         107.0       146.2
-FF      rx_frame     rise  20.0       -0.1    48.3        +0.3         107.0       153.8
+SS      rx_data[15]  fall  43.6       -0.0    80.0        +4.3         94.1        117.0
+SS      rx_data[15]  rise  43.6       -0.0    73.0        -2.6         96.6        147.4
+SS      rx_data[14]  fall  43.8       +0.1    79.9        +4.1         93.8        117.3
+SS      rx_data[14]  rise  43.8       +0.1    72.8        -3.0         96.2        147.9
+SS      rx_data[13]  fall  43.7       +0.0    79.8        +4.0         93.8        117.4
+SS      rx_data[13]  rise  43.7       +0.0    72.8        -2.9         96.3        147.8
+SS      rx_data[12]  fall  43.7       +0.1    79.5        +3.8         93.6        117.7
+SS      rx_data[12]  rise  43.7       +0.0    72.6        -3.2         96.1        148.1
+SS      rx_data[11]  fall  43.6       -0.0    79.4        +3.7         93.6        117.7
+SS      rx_data[11]  rise  43.6       -0.0    72.4        -3.2         96.0        148.2
+SS      rx_data[10]  fall  43.6       -0.0    79.2        +3.5         93.4        118.0
+SS      rx_data[10]  rise  43.6       -0.0    72.2        -3.5         95.8        148.5
+SS      rx_data[9]   fall  43.6       -0.0    78.3        +2.7         92.8        119.0
+SS      rx_data[9]   rise  43.6       -0.0    71.7        -3.9         95.5        149.0
+SS      rx_data[8]   fall  45.4       +1.8    79.0        +1.5         91.1        120.4
+SS      rx_data[8]   rise  45.4       +1.8    72.1        -5.4         93.1        150.8
+SS      rx_data[7]   fall  43.5       -0.1    78.3        +2.7         92.9        118.9
+SS      rx_data[7]   rise  43.5       -0.1    71.3        -4.3         95.2        149.4
+SS      rx_data[6]   fall  43.6       -0.1    78.3        +2.7         92.9        118.9
+SS      rx_data[6]   rise  43.5       -0.1    71.3        -4.3         95.2        149.3
+SS      rx_data[5]   fall  43.5       -0.1    78.7        +3.1         93.2        118.5
+SS      rx_data[5]   rise  43.6       -0.1    71.5        -4.1         95.4        149.1
+SS      rx_data[4]   fall  43.4       -0.2    78.9        +3.4         93.5        118.1
+SS      rx_data[4]   rise  43.5       -0.2    71.8        -3.7         95.8        148.7
+SS      rx_data[3]   fall  43.4       -0.2    79.1        +3.6         93.6        117.9
+SS      rx_data[3]   rise  43.4       -0.2    72.0        -3.5         95.9        148.5
+SS      rx_data[2]   fall  43.4       -0.3    79.2        +3.8         93.7        117.7
+SS      rx_data[2]   rise  43.4       -0.3    72.2        -3.3         96.1        148.2
+SS      rx_data[1]   fall  43.2       -0.4    79.3        +4.1         94.0        117.3
+SS      rx_data[1]   rise  43.2       -0.4    72.3        -3.0         96.5        147.9
+SS      rx_data[0]   fall  43.3       -0.4    79.3        +4.0         93.9        117.5
+SS      rx_data[0]   rise  43.2       -0.4    72.3        -3.0         96.4        148.0
+SS      rx_frame     fall  43.6       -0.1    80.1        +4.5         94.2        116.8
+SS      rx_frame     rise  43.6       -0.0    73.1        -2.6         96.7        147.4
+FF      rx_data[15]  fall  20.0       -0.0    43.0        +1.1         102.1       152.0
+FF      rx_data[15]  rise  20.0       -0.0    42.6        +0.7         102.2       159.5
+FF      rx_data[14]  fall  20.1       +0.1    42.9        +0.9         101.9       152.3
+FF      rx_data[14]  rise  20.1       +0.1    42.4        +0.4         101.9       159.9
+FF      rx_data[13]  fall  20.0       +0.0    42.7        +0.8         101.8       152.4
+FF      rx_data[13]  rise  20.0       -0.0    42.3        +0.4         102.0       159.8
+FF      rx_data[12]  fall  20.0       +0.0    42.5        +0.6         101.6       152.7
+FF      rx_data[12]  rise  20.0       +0.0    42.1        +0.2         101.7       160.1
+FF      rx_data[11]  fall  20.0       -0.0    42.4        +0.5         101.5       152.8
+FF      rx_data[11]  rise  20.0       -0.0    42.0        +0.0         101.7       160.2
+FF      rx_data[10]  fall  20.0       -0.0    42.1        +0.2         101.3       153.0
+FF      rx_data[10]  rise  20.0       -0.0    41.7        -0.2         101.4       160.4
+FF      rx_data[9]   fall  20.0       -0.0    41.2        -0.7         100.5       154.1
+FF      rx_data[9]   rise  20.0       -0.0    41.2        -0.7         101.0       161.0
+FF      rx_data[8]   fall  21.0       +1.0    42.0        -0.9         100.0       154.3
+FF      rx_data[8]   rise  21.0       +1.0    41.5        -1.3         100.0       161.8
+FF      rx_data[7]   fall  19.9       -0.1    41.2        -0.6         100.5       154.0
+FF      rx_data[7]   rise  19.9       -0.1    40.7        -1.1         100.7       161.4
+FF      rx_data[6]   fall  20.0       -0.0    41.2        -0.6         100.5       154.0
+FF      rx_data[6]   rise  19.9       -0.1    40.8        -1.1         100.7       161.4
+FF      rx_data[5]   fall  19.9       -0.1    41.6        -0.3         100.8       153.6
+FF      rx_data[5]   rise  20.0       -0.0    41.0        -0.9         100.9       161.2
+FF      rx_data[4]   fall  19.9       -0.1    41.8        +0.0         101.1       153.3
+FF      rx_data[4]   rise  19.9       -0.1    41.3        -0.5         101.2       160.8
+FF      rx_data[3]   fall  19.9       -0.1    42.0        +0.2         101.3       153.1
+FF      rx_data[3]   rise  19.9       -0.1    41.4        -0.4         101.3       160.6
+FF      rx_data[2]   fall  19.9       -0.1    42.1        +0.3         101.4       152.9
+FF      rx_data[2]   rise  19.9       -0.1    41.7        -0.1         101.5       160.4
+FF      rx_data[1]   fall  19.8       -0.2    42.3        +0.6         101.7       152.7
+FF      rx_data[1]   rise  19.8       -0.2    41.8        +0.1         101.8       160.2
+FF      rx_data[0]   fall  19.8       -0.2    42.2        +0.5         101.6       152.7
+FF      rx_data[0]   rise  19.8       -0.2    41.8        +0.1         101.7       160.2
+FF      rx_frame     fall  20.0       -0.0    43.1        +1.2         102.2       151.9
+FF      rx_frame     rise  20.0       -0.0    42.6        +0.7         102.2       159.5
 ======  ===========  ====  =========  ======  ==========  ===========  ==========  =========

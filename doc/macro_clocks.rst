@@ -13,17 +13,17 @@ a negative offset is a macro clocked earlier than the registers that feed it.
 ==========  ========  =======  =======  =====  =====  =====  ======  ========  =======  =======  =====  =====  =====  ======
 macro       SS clock  SS gate  drivers  mean   min    max    offset  FF clock  FF gate  drivers  mean   min    max    offset
 ==========  ========  =======  =======  =====  =====  =====  ======  ========  =======  =======  =====  =====  =====  ======
-u_fac       265.58    184.39   74       277.4  267.7  282.6  -11.8   150.83    108.73   74       163.2  157.8  167.0  -12.4
-u_mat       266.88    184.20   74       278.3  271.4  282.9  -11.4   151.32    108.53   74       163.8  159.2  167.4  -12.5
-u_rx_snap0  276.51    200.92   74       272.2  269.3  273.1  +4.3    160.55    120.47   74       158.9  157.8  160.8  +1.7
-u_rx_snap1  275.14    201.16   74       272.0  261.8  273.1  +3.2    159.94    120.71   74       158.7  154.3  159.6  +1.2
-u_tx_snap0  269.74    191.62   74       274.8  273.8  277.6  -5.1    155.82    114.88   74       160.6  159.5  163.7  -4.8
-u_tx_snap1  272.76    192.27   74       274.6  266.8  275.8  -1.8    158.43    115.48   74       160.5  157.6  161.6  -2.0
-u_tx_snap2  270.51    192.77   74       274.7  270.4  275.8  -4.2    157.00    115.85   74       160.6  159.5  161.6  -3.6
-u_tx_snap3  273.12    193.44   74       274.8  271.6  275.8  -1.6    158.51    116.49   74       160.6  159.5  165.0  -2.1
+u_fac       257.36    184.50   74       257.0  252.9  258.9  +0.3    146.69    108.44   74       148.9  146.2  152.5  -2.2
+u_mat       259.24    185.29   74       257.8  255.0  258.9  +1.4    147.85    108.92   74       150.2  148.2  152.6  -2.3
+u_rx_snap0  259.38    182.74   74       260.2  254.2  263.3  -0.8    145.99    105.90   74       152.8  148.2  155.6  -6.8
+u_rx_snap1  259.52    182.85   74       260.2  254.3  263.3  -0.7    146.12    106.02   74       152.8  148.3  155.6  -6.7
+u_tx_snap0  253.94    174.19   74       255.2  253.8  258.4  -1.2    147.90    105.62   74       149.2  147.6  155.1  -1.3
+u_tx_snap1  253.89    174.44   74       255.1  253.8  258.5  -1.2    147.92    105.87   74       149.2  147.6  155.3  -1.3
+u_tx_snap2  260.66    184.27   74       255.1  253.8  257.1  +5.6    146.94    106.95   74       149.1  147.6  153.5  -2.2
+u_tx_snap3  260.98    184.14   74       255.0  253.8  257.1  +5.9    146.87    106.81   74       149.1  147.6  153.6  -2.2
 ==========  ========  =======  =======  =====  =====  =====  ======  ========  =======  =======  =====  =====  =====  ======
 
-The gate column is the arrival at the gate's clock pin. At FF the macros' clock latency is 58% of that at SS, so a
+The gate column is the arrival at the gate's clock pin. At FF the macros' clock latency is 57% of that at SS, so a
 clock tapped earlier by some delay at SS gains about that share of it at FF.
 
 Setup at SS
@@ -38,18 +38,18 @@ most by which the macro clock could be tapped earlier at SS.
 ==========  =======  ==========  =======  ===========  ==========  =====
 macro       address  write data  enables  gate enable  read paths  room
 ==========  =======  ==========  =======  ===========  ==========  =====
-u_fac       586.6    610.3       623.9    664.4        633.8       546.6
-u_mat       598.5    610.2       638.0    532.9        629.9       492.9
-u_rx_snap0  630.1    607.0       681.6    707.9        623.0       567.0
-u_rx_snap1  629.6    606.4       593.4    696.8        630.7       553.4
-u_tx_snap0  637.5    485.5       671.6    676.6        627.4       445.5
-u_tx_snap1  626.5    489.0       666.4    691.9        625.9       449.0
-u_tx_snap2  618.5    577.1       649.5    655.1        577.2       537.1
-u_tx_snap3  613.1    565.2       580.3    671.4        622.1       525.2
+u_fac       603.2    592.2       610.5    687.3        593.3       552.2
+u_mat       596.2    585.8       600.6    644.3        617.5       545.8
+u_rx_snap0  557.3    545.6       640.1    561.4        623.4       505.6
+u_rx_snap1  543.7    561.0       611.2    662.2        620.8       503.7
+u_tx_snap0  621.6    524.8       661.7    666.2        635.3       484.8
+u_tx_snap1  607.3    523.8       655.9    658.8        615.8       483.8
+u_tx_snap2  591.2    512.5       624.0    633.4        608.9       472.5
+u_tx_snap3  602.1    564.8       611.3    619.2        615.0       524.8
 ==========  =======  ==========  =======  ===========  ==========  =====
 
-An earlier macro clock also takes the same delay from the hold slack of the read paths, whose worst at FF is 157.3
-ps (u_fac).
+An earlier macro clock also takes the same delay from the hold slack of the read paths, whose worst at FF is 168.1
+ps (u_rx_snap0).
 
 Hold at FF
 ----------
@@ -59,19 +59,19 @@ are the sign-off reading less the route stage's, over the macro's pins, and the 
 slack that keeps 10 ps at sign-off after the worst difference (10 ps less that difference). The padded pins are
 those that a hold buffer (``hold`` and a number) reaches through buffers alone in the routed netlist, and a buffer
 counts once for each macro that it reaches. The hold buffer table follows hold buffers alone and so counts only the
-pins of the next column. At SS the worst hold slack of a macro input is 98.2 ps at sign-off, and its differences
-run from -40.0 to +5.7 ps.
+pins of the next column. At SS the worst hold slack of a macro input is 83.1 ps at sign-off, and its differences
+run from -30.1 to +4.4 ps.
 
 ==========  ====  ===========  ==========  ============  ===========  ========  =====  ====  ====  ================
 macro       pins  padded pins  hold table  hold buffers  route stage  sign-off  min    mean  max   margin for 10 ps
 ==========  ====  ===========  ==========  ============  ===========  ========  =====  ====  ====  ================
-u_fac       74    73           73          83            32.1         15.7      -17.9  -8.8  -5.0  27.9
-u_mat       74    73           73          86            32.7         21.6      -18.3  -8.6  -4.8  28.3
-u_rx_snap0  74    73           73          146           25.8         22.9      -5.5   -2.9  -0.7  15.5
-u_rx_snap1  74    73           73          153           28.3         25.8      -7.8   -2.6  -0.6  17.8
-u_tx_snap0  74    47           46          51            26.9         19.0      -10.3  -3.2  +2.2  20.3
-u_tx_snap1  74    49           48          57            28.8         26.7      -7.5   -2.8  +2.9  17.5
-u_tx_snap2  74    33           29          35            24.1         24.0      -11.0  -2.1  +4.9  21.0
-u_tx_snap3  74    36           32          37            25.7         25.8      -8.7   -1.2  +5.0  18.7
-all         592   457          447         501           24.1         15.7      -18.3  -4.0  +5.0  28.3
+u_fac       74    74           74          122           33.2         26.7      -9.5   -5.0  +0.9  19.5
+u_mat       74    74           74          143           33.2         27.1      -8.7   -4.2  -1.2  18.7
+u_rx_snap0  74    61           61          104           16.4         13.1      -9.5   -3.3  +3.9  19.5
+u_rx_snap1  74    57           57          109           27.9         27.8      -17.4  -4.0  +2.5  27.4
+u_tx_snap0  74    44           30          77            29.3         27.6      -7.0   -2.0  +4.3  17.0
+u_tx_snap1  74    44           31          77            30.9         26.9      -6.4   -0.8  +5.9  16.4
+u_tx_snap2  74    41           22          66            28.6         26.9      -8.8   -1.2  +6.1  18.8
+u_tx_snap3  74    42           20          62            29.2         25.9      -13.0  -1.3  +6.5  23.0
+all         592   437          369         553           16.4         13.1      -17.4  -2.7  +6.5  27.4
 ==========  ====  ===========  ==========  ============  ===========  ========  =====  ====  ====  ================

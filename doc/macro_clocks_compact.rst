@@ -13,14 +13,14 @@ a negative offset is a macro clocked earlier than the registers that feed it.
 ==========  ========  =======  =======  =====  =====  =====  ======  ========  =======  =======  =====  =====  =====  ======
 macro       SS clock  SS gate  drivers  mean   min    max    offset  FF clock  FF gate  drivers  mean   min    max    offset
 ==========  ========  =======  =======  =====  =====  =====  ======  ========  =======  =======  =====  =====  =====  ======
-u_fac       255.10    177.54   74       265.1  263.1  265.9  -10.0   143.99    103.21   74       155.0  151.1  156.4  -11.0
-u_mat       255.43    177.33   74       265.5  262.0  266.5  -10.1   143.96    102.98   74       155.6  151.7  156.5  -11.6
-u_rx_snap0  252.89    175.03   74       257.5  250.1  259.2  -4.6    141.39    100.74   74       146.7  144.7  148.0  -5.3
-u_rx_snap1  250.80    174.03   74       257.5  250.3  259.2  -6.7    139.68    99.76    74       146.7  144.7  148.0  -7.0
-u_tx_snap0  256.35    176.88   74       259.9  255.1  262.5  -3.5    146.52    104.11   74       148.5  147.1  150.3  -2.0
-u_tx_snap1  255.28    175.53   74       259.9  255.1  262.5  -4.6    145.02    102.84   74       148.4  147.1  150.6  -3.4
-u_tx_snap2  265.10    187.19   74       259.9  257.9  262.5  +5.2    151.47    110.14   74       148.5  147.1  150.8  +3.0
-u_tx_snap3  267.41    187.68   74       259.8  257.3  262.5  +7.6    152.81    110.69   74       148.4  147.1  150.9  +4.4
+u_fac       267.41    192.69   74       269.7  267.7  270.4  -2.2    152.39    113.08   74       155.3  153.1  156.5  -2.9
+u_mat       269.04    192.58   74       270.3  268.8  272.4  -1.3    153.42    112.95   74       155.9  153.3  157.2  -2.5
+u_rx_snap0  270.50    196.08   74       273.0  265.3  274.6  -2.5    153.05    113.88   74       159.4  157.1  160.7  -6.3
+u_rx_snap1  269.63    194.98   74       273.1  265.4  274.6  -3.4    154.60    115.31   74       159.4  157.1  160.7  -4.8
+u_tx_snap0  274.41    194.58   74       274.5  259.9  276.1  -0.0    157.99    115.60   74       160.6  154.8  162.0  -2.6
+u_tx_snap1  275.66    194.33   74       274.6  259.8  276.1  +1.1    158.39    115.34   74       160.7  154.7  162.0  -2.3
+u_tx_snap2  278.73    200.83   74       274.6  270.2  276.1  +4.1    159.05    118.54   74       160.6  158.1  162.0  -1.6
+u_tx_snap3  278.16    200.83   74       274.7  270.8  276.1  +3.5    159.07    118.53   74       160.6  158.1  162.0  -1.6
 ==========  ========  =======  =======  =====  =====  =====  ======  ========  =======  =======  =====  =====  =====  ======
 
 The gate column is the arrival at the gate's clock pin. At FF the macros' clock latency is 57% of that at SS, so a
@@ -38,18 +38,18 @@ most by which the macro clock could be tapped earlier at SS.
 ==========  =======  ==========  =======  ===========  ==========  =====
 macro       address  write data  enables  gate enable  read paths  room
 ==========  =======  ==========  =======  ===========  ==========  =====
-u_fac       584.5    592.7       609.8    660.6        631.2       544.5
-u_mat       586.9    588.6       605.1    635.9        629.8       546.9
-u_rx_snap0  585.0    540.4       675.8    702.5        634.2       500.4
-u_rx_snap1  616.9    540.7       665.8    699.5        640.5       500.7
-u_tx_snap0  627.1    570.2       680.4    685.5        613.5       530.2
-u_tx_snap1  626.6    574.0       602.1    606.9        600.0       534.0
-u_tx_snap2  535.5    471.6       652.9    661.5        608.8       431.6
-u_tx_snap3  595.6    474.4       653.6    675.4        602.9       434.4
+u_fac       589.9    594.9       596.7    676.5        628.2       549.9
+u_mat       583.3    573.2       586.5    641.5        621.3       533.2
+u_rx_snap0  589.2    522.9       613.8    541.6        628.4       482.9
+u_rx_snap1  588.6    522.3       623.7    699.8        629.8       482.3
+u_tx_snap0  627.3    567.6       671.4    675.2        608.8       527.6
+u_tx_snap1  608.8    569.8       597.5    641.1        608.8       529.8
+u_tx_snap2  514.4    476.6       633.2    662.2        612.0       436.6
+u_tx_snap3  567.8    476.9       624.1    672.0        610.0       436.9
 ==========  =======  ==========  =======  ===========  ==========  =====
 
-An earlier macro clock also takes the same delay from the hold slack of the read paths, whose worst at FF is 163.0
-ps (u_fac).
+An earlier macro clock also takes the same delay from the hold slack of the read paths, whose worst at FF is 163.9
+ps (u_rx_snap0).
 
 Hold at FF
 ----------
@@ -59,19 +59,19 @@ are the sign-off reading less the route stage's, over the macro's pins, and the 
 slack that keeps 10 ps at sign-off after the worst difference (10 ps less that difference). The padded pins are
 those that a hold buffer (``hold`` and a number) reaches through buffers alone in the routed netlist, and a buffer
 counts once for each macro that it reaches. The hold buffer table follows hold buffers alone and so counts only the
-pins of the next column. At SS the worst hold slack of a macro input is 104.0 ps at sign-off, and its differences
-run from -26.0 to +10.4 ps.
+pins of the next column. At SS the worst hold slack of a macro input is 105.4 ps at sign-off, and its differences
+run from -31.0 to +5.3 ps.
 
 ==========  ====  ===========  ==========  ============  ===========  ========  =====  ====  ====  ================
 macro       pins  padded pins  hold table  hold buffers  route stage  sign-off  min    mean  max   margin for 10 ps
 ==========  ====  ===========  ==========  ============  ===========  ========  =====  ====  ====  ================
-u_fac       74    74           74          117           31.5         30.4      -2.4   -0.1  +3.1  12.4
-u_mat       74    74           74          142           35.6         31.8      -5.8   -0.6  +3.6  15.8
-u_rx_snap0  74    69           55          88            34.0         29.2      -14.0  -6.8  -1.1  24.0
-u_rx_snap1  74    67           52          84            29.2         19.5      -13.2  -5.9  -0.2  23.2
-u_tx_snap0  74    56           13          73            30.4         22.7      -10.3  -1.2  +6.7  20.3
-u_tx_snap1  74    58           14          76            27.1         20.9      -10.8  -1.3  +6.5  20.8
-u_tx_snap2  74    63           53          117           35.9         30.6      -12.1  -4.3  +3.0  22.1
-u_tx_snap3  74    68           59          128           30.3         26.8      -12.5  -4.2  +3.5  22.5
-all         592   529          394         612           27.1         19.5      -14.0  -3.1  +6.7  24.0
+u_fac       74    74           74          94            32.5         27.7      -9.8   -4.6  +1.0  19.8
+u_mat       74    74           74          130           36.7         27.3      -12.3  -5.4  +0.7  22.3
+u_rx_snap0  74    52           31          54            41.5         31.6      -17.0  -8.2  -0.8  27.0
+u_rx_snap1  74    52           31          53            39.8         30.9      -15.4  -6.7  +0.8  25.4
+u_tx_snap0  74    53           47          59            30.6         26.5      -10.1  -5.7  +0.3  20.1
+u_tx_snap1  74    54           48          58            29.0         25.4      -9.7   -5.3  +1.1  19.7
+u_tx_snap2  74    62           58          82            42.4         34.3      -11.7  -7.5  -2.2  21.7
+u_tx_snap3  74    62           58          90            38.0         34.4      -12.3  -8.0  -2.6  22.3
+all         592   483          421         492           29.0         25.4      -17.0  -6.4  +1.1  27.0
 ==========  ====  ===========  ==========  ============  ===========  ========  =====  ====  ====  ================

@@ -244,6 +244,8 @@ release          mutants           counted  caught  survived     proved equivale
 1.1              control logic     20       19      1 (94)       5
 1.3              all modules       30       29      1 (7)        0, 1 set aside (21)
 1.3              control logic     20       19      1 (94)       5
+1.5, mended RTL  all modules       30       29      1 (7)        0, 1 set aside (21)
+1.5, mended RTL  control logic     20       18      2 (94, 106)  4
 ===============  ================  =======  ======  ===========  ==========================
 
 In release 1.3 (run signoff-5) the command set mutant 21 aside by its rule, since the test enable that it inverts is
@@ -394,7 +396,8 @@ different (exit 1) and ABC finds a difference, and the checker finds the broken 
 
 These unit proofs ran on the RTL of release 1.0, whose source lines ``tests/mutants/survivors.json`` gives. They were
 not run again for release 1.1, in which the solver runs behind its clock gate and 94 stands at line 425, so 94 and 7
-still rest on simulation, and 106 was not drawn.
+still rest on simulation, and 106 was not drawn. The RTL with the mended receive path (runs block-9 and compact-5)
+draws 106 again, and ``prove_survivors.py --only 106`` on that RTL again ends equivalent in every proof (exit 0).
 
 What coverage leaves out
 ------------------------

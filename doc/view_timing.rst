@@ -27,31 +27,31 @@ Functional mode
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
 path                           check  SS model  SS flat  SS diff  FF model  FF flat  FF diff  limit
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
-rx_data[0] to rising capture   setup  106.1     105.5    +0.6     106.8     106.5    +0.4     81
-rx_data[0] to rising capture   hold   136.3     135.9    +0.3     154.2     154.2    +0.0     81
-rx_data[0] to falling capture  setup  102.6     102.0    +0.6     106.6     106.2    +0.4     81
-rx_data[0] to falling capture  hold   107.0     106.6    +0.4     146.8     146.8    +0.0     81
-tx0_i[0] in                    setup  293.7     303.9    -10.2    412.8     422.3    -9.5     20
-tx0_i[0] in                    hold   61.5      69.8     -8.2     18.9      22.5     -3.6     20
-ul_i[0] out                    setup  226.9     234.6    -7.7     348.8     352.3    -3.5     20
-ul_i[0] out                    hold   103.7     112.8    -9.2     41.6      50.6     -9.0     20
-haddr[0] in                    setup  1768.0    1768.0   +0.0     2043.3    2043.8   -0.5     80
-haddr[0] in                    hold   152.4     152.4    +0.0     64.0      64.7     -0.8     80
-hrdata[0] out                  setup  2103.3    2102.3   +1.0     2204.0    2204.5   -0.4     80
-hrdata[0] out                  hold   120.3     119.1    +1.2     50.2      50.1     +0.1     80
-scan_in[0] in                  setup  763.1     755.3    +7.8     876.9     874.0    +2.9     20
-rst_core_n in                  setup  1678.5    1663.7   +14.9    1850.8    1839.8   +11.1    20
-rx_rst_n in                    setup  1816.4    1760.7   +55.7    1922.0    1879.6   +42.5    81
-clk_core insertion             late   298.6     285.6    +13.0    174.4     162.6    +11.9    20
-clk_core insertion             early  233.6     240.8    -7.2     137.1     138.9    -1.8     20
-hclk insertion                 late   146.9     146.2    +0.7     94.4      93.5     +0.9     80
-hclk insertion                 early  124.7     124.9    -0.2     79.6      80.3     -0.7     80
-clk_core latest register       late   298.6     297.4    +1.1     174.4     172.5    +1.9     20
-clk_core earliest register     early  233.6     230.8    +2.8     137.1     134.7    +2.4     20
-hclk latest register           late   146.9     146.9    -0.1     94.4      94.2     +0.1     80
-hclk earliest register         early  124.7     124.0    +0.7     79.6      79.2     +0.4     80
-rx_fclk latest register        late   148.8     148.9    -0.1     97.0      96.9     +0.1     81
-rx_fclk earliest register      early  69.5      68.9     +0.6     39.2      38.8     +0.4     81
+rx_data[0] to rising capture   setup  106.6     105.9    +0.6     106.5     106.0    +0.5     81
+rx_data[0] to rising capture   hold   136.0     135.6    +0.3     154.7     154.8    -0.1     81
+rx_data[0] to falling capture  setup  103.1     102.5    +0.6     106.1     105.7    +0.4     81
+rx_data[0] to falling capture  hold   106.9     106.5    +0.4     147.4     147.5    -0.1     81
+tx0_i[0] in                    setup  272.9     285.9    -13.0    403.3     416.2    -12.9    20
+tx0_i[0] in                    hold   87.7      92.0     -4.3     20.6      25.3     -4.8     20
+ul_i[0] out                    setup  183.7     187.2    -3.5     330.0     334.4    -4.4     20
+ul_i[0] out                    hold   144.1     156.0    -11.9    57.4      70.0     -12.6    20
+haddr[0] in                    setup  1726.8    1726.4   +0.4     2029.1    2029.0   +0.2     80
+haddr[0] in                    hold   109.3     109.8    -0.5     46.0      46.8     -0.8     80
+hrdata[0] out                  setup  2076.9    2076.4   +0.4     2194.3    2194.7   -0.4     80
+hrdata[0] out                  hold   137.1     135.6    +1.6     58.7      58.0     +0.7     80
+scan_in[0] in                  setup  695.4     685.0    +10.4    857.0     846.3    +10.7    20
+rst_core_n in                  setup  1757.3    1748.0   +9.3     1889.1    1880.0   +9.1     20
+rx_rst_n in                    setup  1789.9    1735.9   +54.0    1905.8    1864.5   +41.3    81
+clk_core insertion             late   267.3     252.1    +15.3    159.2     144.6    +14.7    20
+clk_core insertion             early  206.8     210.4    -3.7     118.7     122.2    -3.5     20
+hclk insertion                 late   148.9     148.9    +0.0     97.4      97.4     +0.0     80
+hclk insertion                 early  126.6     127.1    -0.6     83.2      84.1     -0.8     80
+clk_core latest register       late   267.3     266.6    +0.7     159.2     157.9    +1.4     20
+clk_core earliest register     early  206.8     204.5    +2.2     118.7     116.9    +1.8     20
+hclk latest register           late   148.9     148.9    +0.0     97.4      97.4     +0.0     80
+hclk earliest register         early  126.6     126.2    +0.4     83.2      83.0     +0.2     80
+rx_fclk latest register        late   151.1     151.1    +0.0     98.0      97.8     +0.2     81
+rx_fclk earliest register      early  71.1      70.5     +0.6     40.0      39.5     +0.5     81
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
 
 Shift mode
@@ -60,48 +60,48 @@ Shift mode
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
 path                           check  SS model  SS flat  SS diff  FF model  FF flat  FF diff  limit
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
-rx_data[0] to rising capture   setup  6757.2    6757.4   -0.1     6809.8    6811.0   -1.2     81
-rx_data[0] to rising capture   hold   5.8       60.8     -55.0    -6.6      35.5     -42.1    81
-rx_data[0] to falling capture  setup  1753.7    1753.9   -0.2     1809.5    1810.7   -1.2     81
-rx_data[0] to falling capture  hold   4976.5    5031.4   -54.9    4986.0    5028.1   -42.1    81
-tx0_i[0] in                    setup  6743.7    6753.9   -10.2    6862.8    6872.3   -9.5     20
-tx0_i[0] in                    hold   61.5      69.8     -8.2     18.9      22.5     -3.6     20
-ul_i[0] out                    setup  6726.9    6734.6   -7.7     6848.8    6852.3   -3.5     20
-ul_i[0] out                    hold   103.7     112.8    -9.2     41.6      50.6     -9.0     20
-haddr[0] in                    setup  6368.0    6368.0   +0.0     6643.3    6643.8   -0.5     80
-haddr[0] in                    hold   152.4     152.4    +0.0     64.0      64.7     -0.8     80
-hrdata[0] out                  setup  6703.3    6702.3   +1.0     6804.0    6804.5   -0.4     80
-hrdata[0] out                  hold   120.3     119.1    +1.2     50.2      50.1     +0.1     80
-scan_in[0] in                  setup  6668.1    6678.3   -10.2    6809.6    6819.1   -9.5     20
-scan_in[0] in                  hold   121.8     130.0    -8.2     59.6      63.2     -3.6     20
-scan_in[9] in                  setup  1627.8    1628.0   -0.2     1737.5    1738.7   -1.2     81
-scan_in[9] in                  hold   5094.6    5149.6   -55.0    5047.8    5089.9   -42.1    81
-scan_out[0] out                setup  6537.1    6545.0   -7.9     6759.8    6763.5   -3.7     20
-scan_out[0] out                hold   274.5     283.7    -9.2     117.7     126.7    -9.0     20
-scan_out[9] out                setup  6553.6    6607.4   -53.7    6717.0    6758.6   -41.6    81
-scan_out[9] out                hold   201.7     200.2    +1.5     85.1      85.5     -0.4     81
-scan_en in clk_core            setup  5296.0    5306.3   -10.2    6151.4    6161.0   -9.5     20
-scan_en in clk_core            hold   61.9      70.1     -8.2     22.9      26.6     -3.6     20
-scan_en in hclk                setup  5641.5    5641.5   +0.0     6271.9    6272.4   -0.5     80
-scan_en in hclk                hold   688.2     688.2    +0.0     355.4     356.1    -0.8     80
-scan_en in rx_fclk             setup  1144.2    1144.4   -0.2     1514.8    1516.0   -1.2     81
-scan_en in rx_fclk             hold   14.1      69.2     -55.1    -18.1     24.0     -42.1    81
-rst_core_n in                  setup  5820.2    5830.4   -10.2    6385.2    6394.7   -9.5     20
-rst_core_n in                  hold   107.7     116.0    -8.2     41.0      44.6     -3.7     20
-rx_rst_n in                    setup  5838.2    5838.2   +0.0     6368.3    6369.4   -1.1     81
-rx_rst_n in                    hold   102.4     157.5    -55.1    32.8      74.9     -42.1    81
-clk_core insertion             late   298.6     285.6    +13.0    174.4     162.6    +11.9    20
-clk_core insertion             early  233.6     240.8    -7.2     137.1     138.9    -1.8     20
-hclk insertion                 late   146.9     146.2    +0.7     94.4      93.5     +0.9     80
-hclk insertion                 early  124.7     124.9    -0.2     79.6      80.3     -0.7     80
-rx_fclk insertion              late   148.8     148.1    +0.8     97.0      95.5     +1.6     81
-rx_fclk insertion              early  69.5      124.8    -55.3    39.2      81.3     -42.1    81
-clk_core latest register       late   298.6     297.4    +1.1     174.4     172.5    +1.9     20
-clk_core earliest register     early  233.6     230.8    +2.8     137.1     134.7    +2.4     20
-hclk latest register           late   146.9     146.9    -0.1     94.4      94.2     +0.1     80
-hclk earliest register         early  124.7     124.0    +0.7     79.6      79.2     +0.4     80
-rx_fclk latest register        late   148.8     148.9    -0.1     97.0      96.9     +0.1     81
-rx_fclk earliest register      early  69.5      68.9     +0.6     39.2      38.8     +0.4     81
+rx_data[0] to rising capture   setup  6755.5    6760.6   -5.1     6808.5    6811.4   -2.9     81
+rx_data[0] to rising capture   hold   7.1       59.5     -52.4    -5.4      35.6     -41.0    81
+rx_data[0] to falling capture  setup  1752.0    1757.2   -5.2     1808.1    1811.0   -2.9     81
+rx_data[0] to falling capture  hold   4978.0    5030.4   -52.4    4987.4    5028.4   -41.0    81
+tx0_i[0] in                    setup  6722.9    6735.9   -13.0    6853.3    6866.2   -12.9    20
+tx0_i[0] in                    hold   87.7      92.0     -4.3     20.6      25.3     -4.8     20
+ul_i[0] out                    setup  6683.7    6687.2   -3.5     6830.0    6834.4   -4.5     20
+ul_i[0] out                    hold   144.1     156.0    -11.9    57.4      70.0     -12.6    20
+haddr[0] in                    setup  6326.8    6326.4   +0.4     6629.1    6628.9   +0.2     80
+haddr[0] in                    hold   109.3     109.8    -0.5     46.0      46.8     -0.8     80
+hrdata[0] out                  setup  6676.9    6676.4   +0.4     6794.3    6794.7   -0.4     80
+hrdata[0] out                  hold   137.1     135.6    +1.6     58.7      58.0     +0.7     80
+scan_in[0] in                  setup  6604.8    6617.8   -13.0    6786.5    6799.4   -12.9    20
+scan_in[0] in                  hold   174.1     178.3    -4.3     79.4      84.2     -4.8     20
+scan_in[9] in                  setup  1614.3    1619.5   -5.2     1728.9    1731.9   -2.9     81
+scan_in[9] in                  hold   5107.6    5159.9   -52.3    5055.1    5096.1   -41.0    81
+scan_out[0] out                setup  6524.9    6528.8   -3.9     6749.4    6754.3   -4.8     20
+scan_out[0] out                hold   283.1     295.0    -11.9    123.6     136.0    -12.4    20
+scan_out[9] out                setup  6543.8    6594.9   -51.2    6711.4    6752.0   -40.5    81
+scan_out[9] out                hold   211.0     214.5    -3.5     89.7      91.8     -2.1     81
+scan_en in clk_core            setup  5214.9    5227.9   -13.0    6127.2    6140.1   -12.9    20
+scan_en in clk_core            hold   75.8      80.1     -4.3     25.6      30.4     -4.8     20
+scan_en in hclk                setup  5845.4    5845.0   +0.4     6397.0    6396.8   +0.2     80
+scan_en in hclk                hold   579.7     580.2    -0.5     293.2     293.9    -0.8     80
+scan_en in rx_fclk             setup  723.5     728.7    -5.2     1317.0    1320.0   -2.9     81
+scan_en in rx_fclk             hold   16.8      69.3     -52.6    -18.1     22.9     -41.0    81
+rst_core_n in                  setup  5975.5    5988.5   -13.0    6446.3    6459.2   -12.9    20
+rst_core_n in                  hold   79.6      83.9     -4.3     27.0      31.8     -4.8     20
+rx_rst_n in                    setup  5929.2    5934.2   -4.9     6425.5    6428.4   -2.9     81
+rx_rst_n in                    hold   129.8     182.4    -52.5    46.1      87.1     -41.0    81
+clk_core insertion             late   267.3     252.1    +15.3    159.2     144.6    +14.7    20
+clk_core insertion             early  206.8     210.4    -3.7     118.7     122.2    -3.5     20
+hclk insertion                 late   148.9     148.9    +0.0     97.4      97.4     +0.0     80
+hclk insertion                 early  126.6     127.1    -0.6     83.2      84.1     -0.8     80
+rx_fclk insertion              late   151.1     145.3    +5.7     98.0      94.7     +3.3     81
+rx_fclk insertion              early  71.1      123.8    -52.7    40.0      80.9     -40.9    81
+clk_core latest register       late   267.3     266.6    +0.7     159.2     157.9    +1.4     20
+clk_core earliest register     early  206.8     204.5    +2.2     118.7     116.9    +1.8     20
+hclk latest register           late   148.9     148.9    +0.0     97.4      97.4     +0.0     80
+hclk earliest register         early  126.6     126.2    +0.4     83.2      83.0     +0.2     80
+rx_fclk latest register        late   151.1     151.1    +0.0     98.0      97.8     +0.2     81
+rx_fclk earliest register      early  71.1      70.5     +0.6     40.0      39.5     +0.5     81
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
 
 All figures are in ps.

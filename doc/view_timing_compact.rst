@@ -27,31 +27,31 @@ Functional mode
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
 path                           check  SS model  SS flat  SS diff  FF model  FF flat  FF diff  limit
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
-rx_data[0] to rising capture   setup  106.4     106.3    +0.1     106.9     106.8    +0.0     81
-rx_data[0] to rising capture   hold   135.9     135.8    +0.1     154.0     153.9    +0.1     81
-rx_data[0] to falling capture  setup  102.7     102.6    +0.1     106.9     106.8    +0.0     81
-rx_data[0] to falling capture  hold   106.7     106.6    +0.1     146.4     146.3    +0.1     81
-tx0_i[0] in                    setup  260.8     274.9    -14.1    396.1     409.7    -13.6    20
-tx0_i[0] in                    hold   95.1      94.4     +0.8     29.1      31.3     -2.2     20
-ul_i[0] out                    setup  124.7     123.4    +1.2     272.3     274.7    -2.4     20
-ul_i[0] out                    hold   204.8     217.8    -13.0    106.6     119.8    -13.2    20
-haddr[0] in                    setup  1784.5    1784.7   -0.1     2051.4    2052.4   -0.9     80
-haddr[0] in                    hold   145.0     144.2    +0.8     64.0      63.7     +0.3     80
-hrdata[0] out                  setup  2072.7    2071.0   +1.7     2193.9    2193.3   +0.6     80
-hrdata[0] out                  hold   148.6     147.5    +1.1     64.4      64.8     -0.4     80
-scan_in[0] in                  setup  742.9     738.1    +4.8     877.7     871.6    +6.1     20
-rst_core_n in                  setup  1778.3    1773.9   +4.4     1895.5    1884.5   +11.0    20
-rx_rst_n in                    setup  1916.0    1895.7   +20.3    1961.5    1947.9   +13.6    81
-clk_core insertion             late   284.1     267.7    +16.3    169.2     153.9    +15.3    20
-clk_core insertion             early  227.2     226.1    +1.1     130.2     131.3    -1.1     20
-hclk insertion                 late   118.0     117.2    +0.9     75.6      74.2     +1.4     80
-hclk insertion                 early  100.2     99.6     +0.6     64.2      63.8     +0.4     80
-clk_core latest register       late   284.1     283.6    +0.5     169.2     168.1    +1.1     20
-clk_core earliest register     early  227.2     225.0    +2.2     130.2     128.4    +1.8     20
-hclk latest register           late   118.0     118.1    -0.1     75.6      75.5     +0.2     80
-hclk earliest register         early  100.2     99.5     +0.8     64.2      63.7     +0.5     80
-rx_fclk latest register        late   112.4     112.4    +0.0     66.9      66.9     +0.0     81
-rx_fclk earliest register      early  70.2      70.1     +0.1     39.9      39.8     +0.0     81
+rx_data[0] to rising capture   setup  96.5      96.4     +0.1     101.8     101.7    +0.0     81
+rx_data[0] to rising capture   hold   148.1     148.0    +0.1     160.2     160.2    +0.1     81
+rx_data[0] to falling capture  setup  94.0      93.9     +0.1     101.6     101.6    +0.0     81
+rx_data[0] to falling capture  hold   117.6     117.5    +0.1     152.8     152.7    +0.1     81
+tx0_i[0] in                    setup  254.6     262.8    -8.2     395.3     406.1    -10.8    20
+tx0_i[0] in                    hold   104.4     109.9    -5.5     34.0      36.3     -2.2     20
+ul_i[0] out                    setup  82.0      87.1     -5.1     260.0     261.9    -1.9     20
+ul_i[0] out                    hold   233.3     240.5    -7.2     121.8     132.2    -10.4    20
+haddr[0] in                    setup  1633.9    1634.5   -0.6     1980.6    1981.4   -0.8     80
+haddr[0] in                    hold   165.4     165.0    +0.3     73.3      73.4     -0.1     80
+hrdata[0] out                  setup  2012.4    2011.2   +1.3     2168.0    2167.8   +0.2     80
+hrdata[0] out                  hold   190.1     189.5    +0.5     85.1      85.3     -0.2     80
+scan_in[0] in                  setup  770.3     764.5    +5.8     886.6     881.8    +4.9     20
+rst_core_n in                  setup  1682.2    1678.9   +3.4     1847.8    1840.8   +7.0     20
+rx_rst_n in                    setup  1942.0    1887.4   +54.5    1978.9    1945.7   +33.2    81
+clk_core insertion             late   279.7     270.0    +9.8     163.1     151.1    +11.9    20
+clk_core insertion             early  221.2     226.4    -5.3     127.2     128.7    -1.6     20
+hclk insertion                 late   121.9     120.8    +1.1     79.8      78.7     +1.0     80
+hclk insertion                 early  102.5     102.3    +0.2     67.2      67.4     -0.2     80
+clk_core latest register       late   279.7     279.4    +0.3     163.1     162.3    +0.8     20
+clk_core earliest register     early  221.2     219.6    +1.5     127.2     126.0    +1.2     20
+hclk latest register           late   121.9     122.0    +0.0     79.8      79.7     +0.0     80
+hclk earliest register         early  102.5     102.1    +0.5     67.2      67.0     +0.3     80
+rx_fclk latest register        late   137.5     137.5    +0.0     81.4      81.4     +0.0     81
+rx_fclk earliest register      early  60.5      60.4     +0.1     35.0      35.0     +0.1     81
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
 
 Shift mode
@@ -60,48 +60,48 @@ Shift mode
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
 path                           check  SS model  SS flat  SS diff  FF model  FF flat  FF diff  limit
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
-rx_data[0] to rising capture   setup  6794.0    6796.9   -2.9     6840.0    6842.6   -2.7     81
-rx_data[0] to rising capture   hold   6.0       28.6     -22.6    -6.1      8.9      -15.0    81
-rx_data[0] to falling capture  setup  1790.3    1793.2   -2.9     1840.0    1842.6   -2.7     81
-rx_data[0] to falling capture  hold   4976.9    4999.4   -22.6    4986.3    5001.3   -15.0    81
-tx0_i[0] in                    setup  6710.8    6724.9   -14.1    6846.1    6859.7   -13.6    20
-tx0_i[0] in                    hold   95.1      94.4     +0.8     29.1      31.3     -2.2     20
-ul_i[0] out                    setup  6624.7    6623.4   +1.2     6772.3    6774.7   -2.4     20
-ul_i[0] out                    hold   204.8     217.8    -13.0    106.6     119.8    -13.2    20
-haddr[0] in                    setup  6384.5    6384.7   -0.1     6651.4    6652.4   -0.9     80
-haddr[0] in                    hold   145.0     144.2    +0.8     64.0      63.7     +0.3     80
-hrdata[0] out                  setup  6672.7    6671.0   +1.7     6793.9    6793.3   +0.6     80
-hrdata[0] out                  hold   148.6     147.5    +1.1     64.4      64.8     -0.4     80
-scan_in[0] in                  setup  6656.0    6670.1   -14.1    6808.7    6822.3   -13.6    20
-scan_in[0] in                  hold   132.7     131.9    +0.8     60.7      62.9     -2.2     20
-scan_in[9] in                  setup  1688.3    1691.2   -2.9     1777.6    1780.3   -2.7     81
-scan_in[9] in                  hold   5070.6    5093.2   -22.6    5039.0    5054.0   -15.0    81
-scan_out[0] out                setup  6626.6    6625.4   +1.2     6800.0    6801.9   -1.9     20
-scan_out[0] out                hold   199.1     212.2    -13.0    84.1      97.3     -13.2    20
-scan_out[9] out                setup  6487.0    6509.9   -22.9    6685.6    6700.9   -15.2    81
-scan_out[9] out                hold   303.1     305.7    -2.6     141.8     144.5    -2.6     81
-scan_en in clk_core            setup  5983.6    5997.7   -14.1    6472.0    6485.6   -13.6    20
-scan_en in clk_core            hold   218.1     217.3    +0.8     103.5     105.7    -2.2     20
-scan_en in hclk                setup  6333.4    6333.6   -0.1     6596.9    6597.9   -0.9     80
-scan_en in hclk                hold   352.6     351.8    +0.8     191.6     191.2    +0.3     80
-scan_en in rx_fclk             setup  1306.0    1308.9   -2.9     1575.7    1578.4   -2.7     81
-scan_en in rx_fclk             hold   370.4     393.0    -22.6    201.6     216.6    -15.0    81
-rst_core_n in                  setup  5991.8    6005.9   -14.1    6417.8    6431.4   -13.6    20
-rst_core_n in                  hold   83.4      82.6     +0.8     28.1      30.3     -2.2     20
-rx_rst_n in                    setup  5874.4    5877.3   -2.9     6396.3    6399.0   -2.7     81
-rx_rst_n in                    hold   30.6      53.2     -22.6    7.1       22.1     -15.0    81
-clk_core insertion             late   284.1     267.7    +16.3    169.2     153.9    +15.3    20
-clk_core insertion             early  227.2     226.1    +1.1     130.2     131.3    -1.1     20
-hclk insertion                 late   118.0     117.2    +0.9     75.6      74.2     +1.4     80
-hclk insertion                 early  100.2     99.6     +0.6     64.2      63.8     +0.4     80
-rx_fclk insertion              late   112.4     109.5    +3.0     66.9      64.2     +2.7     81
-rx_fclk insertion              early  70.2      92.9     -22.7    39.9      55.0     -15.1    81
-clk_core latest register       late   284.1     283.6    +0.5     169.2     168.1    +1.1     20
-clk_core earliest register     early  227.2     225.0    +2.2     130.2     128.4    +1.8     20
-hclk latest register           late   118.0     118.1    -0.1     75.6      75.5     +0.2     80
-hclk earliest register         early  100.2     99.5     +0.8     64.2      63.7     +0.5     80
-rx_fclk latest register        late   112.4     112.4    +0.0     66.9      66.9     +0.0     81
-rx_fclk earliest register      early  70.2      70.1     +0.1     39.9      39.8     +0.0     81
+rx_data[0] to rising capture   setup  6759.0    6762.1   -3.1     6820.4    6822.7   -2.3     81
+rx_data[0] to rising capture   hold   8.6       61.8     -53.2    -4.7      28.1     -32.9    81
+rx_data[0] to falling capture  setup  1756.5    1759.6   -3.1     1820.2    1822.5   -2.3     81
+rx_data[0] to falling capture  hold   4978.1    5031.3   -53.2    4987.8    5020.7   -32.9    81
+tx0_i[0] in                    setup  6704.6    6712.8   -8.2     6845.3    6856.1   -10.8    20
+tx0_i[0] in                    hold   104.4     109.9    -5.5     34.0      36.3     -2.2     20
+ul_i[0] out                    setup  6582.0    6587.1   -5.1     6760.0    6761.9   -1.9     20
+ul_i[0] out                    hold   233.3     240.5    -7.2     121.8     132.2    -10.4    20
+haddr[0] in                    setup  6233.9    6234.6   -0.7     6580.6    6581.4   -0.8     80
+haddr[0] in                    hold   165.4     165.0    +0.3     73.3      73.4     -0.1     80
+hrdata[0] out                  setup  6612.4    6611.1   +1.3     6768.0    6767.8   +0.2     80
+hrdata[0] out                  hold   190.1     189.5    +0.5     85.1      85.3     -0.2     80
+scan_in[0] in                  setup  6681.8    6690.0   -8.2     6820.7    6831.5   -10.8    20
+scan_in[0] in                  hold   117.1     122.6    -5.5     50.9      53.2     -2.2     20
+scan_in[9] in                  setup  1674.3    1677.4   -3.1     1769.9    1772.2   -2.3     81
+scan_in[9] in                  hold   5055.6    5108.8   -53.2    5030.1    5062.9   -32.9    81
+scan_out[0] out                setup  6627.9    6633.0   -5.1     6801.5    6803.6   -2.1     20
+scan_out[0] out                hold   199.5     206.6    -7.1     82.1      92.5     -10.4    20
+scan_out[9] out                setup  6454.1    6507.6   -53.5    6676.8    6709.7   -32.9    81
+scan_out[9] out                hold   295.7     298.5    -2.8     134.6     136.9    -2.3     81
+scan_en in clk_core            setup  5955.3    5963.6   -8.2     6461.6    6472.4   -10.8    20
+scan_en in clk_core            hold   210.7     216.3    -5.5     95.8      98.1     -2.3     20
+scan_en in hclk                setup  6045.4    6046.0   -0.7     6490.5    6491.2   -0.8     80
+scan_en in hclk                hold   327.8     327.5    +0.3     170.1     170.2    -0.1     80
+scan_en in rx_fclk             setup  1098.2    1101.2   -3.1     1455.7    1458.0   -2.3     81
+scan_en in rx_fclk             hold   290.8     344.0    -53.2    173.5     206.4    -32.9    81
+rst_core_n in                  setup  5850.5    5858.8   -8.2     6376.1    6386.8   -10.8    20
+rst_core_n in                  hold   165.0     170.5    -5.5     69.2      71.4     -2.2     20
+rx_rst_n in                    setup  5960.1    5963.2   -3.1     6446.9    6449.2   -2.3     81
+rx_rst_n in                    hold   -2.1      51.1     -53.2    -13.8     19.1     -32.8    81
+clk_core insertion             late   279.7     270.0    +9.8     163.1     151.1    +11.9    20
+clk_core insertion             early  221.2     226.4    -5.3     127.2     128.7    -1.6     20
+hclk insertion                 late   121.9     120.8    +1.1     79.8      78.7     +1.0     80
+hclk insertion                 early  102.5     102.3    +0.2     67.2      67.4     -0.2     80
+rx_fclk insertion              late   137.5     134.3    +3.2     81.4      79.0     +2.4     81
+rx_fclk insertion              early  60.5      113.8    -53.3    35.0      68.0     -32.9    81
+clk_core latest register       late   279.7     279.4    +0.3     163.1     162.3    +0.8     20
+clk_core earliest register     early  221.2     219.6    +1.5     127.2     126.0    +1.2     20
+hclk latest register           late   121.9     122.0    +0.0     79.8      79.7     +0.0     80
+hclk earliest register         early  102.5     102.1    +0.5     67.2      67.0     +0.3     80
+rx_fclk latest register        late   137.5     137.5    +0.0     81.4      81.4     +0.0     81
+rx_fclk earliest register      early  60.5      60.4     +0.1     35.0      35.0     +0.1     81
 =============================  =====  ========  =======  =======  ========  =======  =======  =====
 
 All figures are in ps.

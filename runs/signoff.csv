@@ -2,39 +2,39 @@ name,figure,value
 im2c,bench_rx_latency_cycles,5
 im2c,bench_tx_latency_cycles,21
 im2c,bench_update_cycles,87500
-im2c,cell_area_um2,12142
+im2c,cell_area_um2,11739.3
 im2c,core_area_um2,29693.7
 im2c,die_area_um2,31120.1
 im2c,excepted_endpoints,44418
 im2c,exceptions,11
-im2c,hold_slack_ns,0.013452
+im2c,hold_slack_ns,0.013173
 im2c,max_delays_ns,13
 im2c,period_ns,1
-im2c,power_mw,51.6268
+im2c,power_mw,50.3771
 im2c,rx_latency_spread,0
-im2c,setup_slack_ns,0.044044
-im2c,synth_cells,65347
+im2c,setup_slack_ns,0.065695
+im2c,synth_cells,65276
 im2c,timed_endpoints,55267
 im2c,tx_latency_spread,0
-im2c,wire_length_um,523361
+im2c,wire_length_um,530573
 im2c-compact,bench_rx_latency_cycles,5
 im2c-compact,bench_tx_latency_cycles,21
 im2c-compact,bench_update_cycles,87500
-im2c-compact,cell_area_um2,11618.5
+im2c-compact,cell_area_um2,11384.4
 im2c-compact,core_area_um2,24304.6
 im2c-compact,die_area_um2,25596.8
 im2c-compact,excepted_endpoints,44418
 im2c-compact,exceptions,11
-im2c-compact,hold_slack_ns,0.008193
+im2c-compact,hold_slack_ns,0.014089
 im2c-compact,max_delays_ns,13
 im2c-compact,period_ns,1
-im2c-compact,power_mw,49.9924
+im2c-compact,power_mw,49.338
 im2c-compact,rx_latency_spread,0
-im2c-compact,setup_slack_ns,0.039213
-im2c-compact,synth_cells,65347
+im2c-compact,setup_slack_ns,0.057861
+im2c-compact,synth_cells,65276
 im2c-compact,timed_endpoints,55267
 im2c-compact,tx_latency_spread,0
-im2c-compact,wire_length_um,488199
+im2c-compact,wire_length_um,482457
 im2c-eco1,bench_rx_latency_cycles,5
 im2c-eco1,bench_tx_latency_cycles,21
 im2c-eco1,bench_update_cycles,87500
