@@ -73,3 +73,11 @@ compact-trial-24,2026-12-23,final,0.033,0.0,0.013,89,-,80146,11618.5,71.3,4.6,re
 compact-trial-25,2026-12-23,final,0.034,0.0,0.014,78,-,81369,11725.3,71.8,4.5,repair price 30 and a 50 ps route margin: sign-off slack check +37.9 ps; dropped,2026-12-23-receive-path.rst
 block-8,2026-12-23,signoff,0.044,0.0,0.013,2,0,84892,12142.0,60.2,4.0,make signoff --record at 1c6b6db (trial H): SIGNOFF PASS with 29 passed and the lock compared; 29 of 31 own steps passed (hold-check: 5 of the 100 worst setup endpoints padded; its self-test with it); 1432 hold buffers; 51.63 mW,2026-12-23-receive-path.rst
 compact-4,2026-12-23,signoff,0.039,0.0,0.008,89,0,80146,11618.5,71.3,4.6,make signoff VARIANT=compact --record at 30dfa17 (trial 24): SIGNOFF OPEN with the setup goal pending (+39.2 ps); all 31 own steps passed; hold +8.2 ps at FF; 1302 hold buffers; 49.99 mW,2026-12-23-receive-path.rst
+block-trial-B1,2026-12-23,final,0.053,0.0,0.015,5,-,80102,11671.2,58.6,3.8,best of four synthesis draws; shift-mode data-pin nets held; hold repair keeping 40 ps of setup; repair price 30: sign-off slack check +59.8 ps,2026-12-23-layout-closure.rst
+block-trial-B2,2026-12-23,final,0.059,0.0,0.013,5,-,79912,11739.3,58.9,3.5,trial B1 at the tool's own repair price: sign-off slack check +65.7 ps,2026-12-23-layout-closure.rst
+block-trial-B3,2026-12-23,final,0.059,0.0,0.013,5,-,79912,11739.3,58.9,3.5,trial B2 with hold repair keeping 80 ps of setup: the same layout; 50.38 mW; taken for the recorded run,2026-12-23-layout-closure.rst
+compact-trial-C1,2026-12-23,final,0.057,0.0,0.014,128,-,79276,11622.9,71.4,3.5,best of four synthesis draws; hold repair keeping 40 ps of setup: sign-off slack check +63.8 ps and hold +6.6 ps (lanes in shift at FF); worst setup endpoint padded,2026-12-23-layout-closure.rst
+compact-trial-C2,2026-12-23,final,0.059,0.0,0.014,128,-,79275,11622.8,71.4,3.5,trial C1 with hold repair keeping 80 ps of setup: +64.4 ps and hold +6.6 ps; no padded worst endpoint,2026-12-23-layout-closure.rst
+compact-trial-C3,2026-12-23,final,0.053,0.0,0.013,110,-,76434,11384.4,70.4,3.6,trial C2 with one buffer ahead of the rest of the rx_fclk tree and the tool's own repair price: +57.9 ps and hold +14.1 ps; taken for the recorded run,2026-12-23-layout-closure.rst
+block-9,2026-12-23,signoff,0.066,0.0,0.013,5,0,79912,11739.3,58.9,3.5,make signoff --record at 8b74bda (trial B3): SIGNOFF PASS with 29 passed and the lock compared; all 31 own steps passed; 1079 hold buffers; 50.38 mW,2026-12-23-layout-closure.rst
+compact-5,2026-12-23,signoff,0.058,0.0,0.014,110,0,76434,11384.4,70.4,3.6,make signoff VARIANT=compact --record at f7c015d (trial C3): SIGNOFF PASS with 29 passed and the lock compared; all 31 own steps passed; 986 hold buffers; 49.34 mW,2026-12-23-layout-closure.rst

@@ -9,125 +9,109 @@ block is one flat level, `im2c`, in ASAP7 at 1.0 GHz, with about 66,000 synthesi
 
 ## Status
 
-**Current commit, after release 1.5.** Two faults of the receive path are mended in the RTL: a fill two or more
-words off the start fill at the first valid after a transmit gap now restarts the stream at the start fill, and the
-read pointer's Gray copy follows a flush one count a core cycle, so the write side never samples a mixed pointer
-([Rajshahi-IM2C receive](doc/receive.rst); design review F1, F2, W1, L1). `make rx-unit` and its self-test run the
-receive path's unit bench with a synchronizer skew model in `make ci` and `make signoff`. The new synthesis was laid
-out again in both configurations; the figures of this commit come from the recorded runs `block-8` (commit
-`1c6b6db`) and `compact-4` (commit `30dfa17`), and the commits after them change documents only
-([run record](runs/2026-12-23-receive-path.rst)):
+**Current commit, after release 1.5.** Both configurations are signed off on this commit. The recorded runs
+`block-9` (`make signoff --record` from a clean clone of commit `8b74bda`) and `compact-5` (`make signoff
+VARIANT=compact --record` from a clean clone of commit `f7c015d`) gave **SIGNOFF PASS** from the sign-off command,
+29 passed with the lock compared, and all 31 own steps passed in each; `signoff/pending` is empty. The commits after
+`f7c015d` change documents and records only, and the flow's scripts and settings are the same at both commits. The
+table below gives the figures of those two runs ([run record](runs/2026-12-23-layout-closure.rst)). No release was
+made of this commit: release 1.5 (tag `v1.5`, commit `5d1d69a`) is the last release, and the integration note and
+[Rajshahi-IM2C releases](doc/release.rst) describe its views.
 
-* block: **SIGNOFF PASS** (29 passed, lock compared); setup +44.0 ps, hold +13.5 ps (FF), power 51.63 mW (above
-  release 1.3's target of 50.5 mW), global-route overflow 2 tracks (97 in release 1.5), 1,432 hold buffers, skew
-  23.6 ps, insertion 297.4 ps. 29 of 31 own steps passed: `hold-check` and its self-test fail, since 5 of the 100 worst
-  setup endpoints have a hold buffer before their D pin (listed in `signoff/pending`).
-* compact derivative: **SIGNOFF OPEN** (28 passed; the setup goal is pending at +39.2 ps against 40 ps, on one path of
-  array unit 1); all 31 own steps passed; hold +8.2 ps at FF (goal 10), power 49.99 mW, overflow 89 tracks, 1,302
-  hold buffers.
+Since release 1.5, two faults of the receive path are mended in the RTL: a fill two or more words off the start fill
+at the first valid after a transmit gap now restarts the stream at the start fill, and the read pointer's Gray copy
+follows a flush one count a core cycle, so the write side never samples a mixed pointer
+([Rajshahi-IM2C receive](doc/receive.rst); design review F1, F2, W1, L1). Synthesis keeps the best of four draws, the
+hold repairs stay off the worst setup endpoints, and the derivative's `rx_fclk` tree reaches the rest of its domain
+through a buffer of its own (closed items below). Both configurations were laid out again from the new synthesis.
 
-So neither configuration is signed off at every target on this commit. No release was made of it; the table and
-lists below describe release 1.5, the last release.
+The picture above is the block; [doc/layout_compact.png](doc/layout_compact.png) is the derivative. The block,
+`im2c`, has the outline of 249.48 x 124.74 um of release 1.0. The compact derivative, `im2c-compact`, is the same RTL,
+bench, constraints and targets in an outline of 226.26 x 113.13 um (25,596.8 um2, 82% of the block), with the FIFO's
+write side fenced beside the capture column, a one-sided `rx_fclk` tree and a planned `scan_en` tree
+([Rajshahi-IM2C specification](doc/specification.rst), Compact derivative). Figures that rest on the fakeram's
+typical-only view (SRAM paths, power and IR drop) are estimates.
 
-Release 1.5 is commit `5d1d69a` (tag `v1.5`). It holds two configurations of the same design:
-
-* the block, `im2c`, in the outline of 249.48 x 124.74 um. Its layout is release 1.3's, built byte for byte: its
-  placed DEF and its six views equal release 1.3's, and its figures are those of release 1.3's recorded run
-  `signoff-5` (commit `8c5673f`).
-* the compact derivative, `im2c-compact`, the same RTL, bench, constraints and targets in an outline of 226.26 x
-  113.13 um (25,596.8 um2, 82% of the block). Release 1.5 lays it out again with the FIFO's write side fenced beside
-  the capture column, a one-sided `rx_fclk` tree and a planned `scan_en` tree. Its figures come from its recorded run
-  `compact-3` (commit `4282d15`), whose layout the release commit builds byte for byte.
-
-Both recorded runs gave **SIGNOFF PASS** from the sign-off command with all their own steps passed, and
-`signoff/pending` is empty ([Release 1.5: the compact derivative closed](runs/2026-12-22-release-1.5.rst)). The
-release runs of both configurations from clean checkouts of the release commit `5d1d69a` (tag `v1.5`) gave
-**SIGNOFF PASS** with `--release`, the recorded figures and view checksums, and all 29 own steps each
-([Rajshahi-IM2C releases](doc/release.rst)). The derivative meets every target of the block but one, which the sign-off
-command does not judge: its global routes end with 117 tracks of overflow (open items below). The derivative's
-floorplan is designed for its outline ([Rajshahi-IM2C specification](doc/specification.rst), Compact derivative).
-Figures that rest on the fakeram's typical-only view (SRAM paths, power and IR drop) are estimates.
-
-The picture above is the block; [doc/layout_compact.png](doc/layout_compact.png) is the derivative.
-
-| target | limit | block (`signoff-5`) | compact derivative (`compact-3`) | from |
+| target | limit | block (`block-9`) | compact derivative (`compact-5`) | from |
 | --- | --- | --- | --- | --- |
 | die area | <= 31,120.2 um2 (block), <= 25,600.0 um2 (derivative) | 31,120.1 um2 | 25,596.8 um2 | sign-off, floorplan check |
-| starting utilization, and routed | 54% (block), 68 +- 3% (derivative) at placement | 55.7% placed, 58.0% routed | 67.9% placed, 71.4% routed | floorplan check |
-| power, workload run at TT | <= 58.0 mW, release target 50.5 mW | 50.09 mW | 49.83 mW | sign-off |
-| power, streaming only (no update) at TT | none | 44.17 mW | 43.91 mW | sign-off, `make power-streaming` |
-| setup slack, `func`, SS (5% OCV, uncertainty) | >= 0, goal +40 ps | +53.0 ps | +55.1 ps | sign-off |
-| hold slack, worst of SS, TT, FF and both modes | >= 0, goal +10 ps | +13.4 ps (FF) | +13.7 ps (FF) | sign-off |
-| hold slack of the `tx0_valid` and AHB input port paths, FF | goal +10 ps | +26.9 and +17.0 ps | +36.6 and +14.2 ps | `make port-hold` on the sign-off extraction |
-| `clk_core` skew over the registers, SS | goal 25 ps | 20.5 ps | 21.7 ps | `make measure` |
-| `clk_core` skew over all sinks, macro clock pins included, SS / FF | <= 80 ps | 20.5 / 15.4 ps | 21.7 / 18.4 ps | `make measure` |
-| `clk_core` insertion, SS / FF | <= 350 ps | 278.0 / 163.8 ps | 266.4 / 155.9 ps | `make measure` |
-| worst tree offset on the 100 worst setup paths, SS | none | 39.3 ps | 39.4 ps | `make branch-table` |
-| `rx_fclk` insertion to the 34 capture flops, SS / FF | <= 350 ps | 90.4 / 48.0 ps | 90.5 / 48.9 ps | `make measure` |
-| receive lane pin-to-flop delay from the group mean, SS / FF | <= 40 ps | 3.1 / 1.7 ps | 2.5 / 1.4 ps | `make measure` |
-| receive lane setup and hold slack, worst lane, SS | >= 0 | 98.0 and 106.2 ps | 98.3 and 106.2 ps | `make measure` |
-| receive lane setup and hold slack, worst lane, FF | >= 0 | 104.0 and 146.9 ps | 104.2 and 146.2 ps | `make measure` |
-| hold buffers, and those on a net that also reaches a scan input | goal <= 1,000 unless explained, <= 1,500, and none | 1,000, none | 1,081, none | `make hold-check` |
-| hold buffers on macro input pins | none | 447 pins padded | 529 pins padded | `make macro-table` |
+| starting utilization, and routed | 54% (block), 68 +- 3% (derivative) at placement | 55.6% placed, 58.9% routed | 67.7% placed, 70.4% routed | floorplan check |
+| power, workload run at TT | <= 58.0 mW, release target 50.5 mW | 50.38 mW | 49.34 mW | sign-off |
+| power, streaming only (no update) at TT | none | 44.42 mW | 43.48 mW | sign-off, `make power-streaming` |
+| setup slack, `func`, SS (5% OCV, uncertainty) | >= 0, goal +40 ps | +65.7 ps | +57.9 ps | sign-off |
+| hold slack, worst of SS, TT, FF and both modes | >= 0, goal +10 ps | +13.2 ps (FF) | +14.1 ps (FF) | sign-off |
+| hold slack of the `tx0_valid` and AHB input port paths, FF | goal +10 ps | +34.7 and +14.5 ps | +42.6 and +13.8 ps | `make port-hold` on the sign-off extraction |
+| `clk_core` skew over the registers, SS | goal 25 ps | 22.2 ps | 23.9 ps | `make measure` |
+| `clk_core` skew over all sinks, macro clock pins included, SS / FF | <= 80 ps | 22.2 / 20.2 ps | 23.9 / 14.3 ps | `make measure` |
+| `clk_core` insertion, SS / FF | <= 350 ps | 266.6 / 157.9 ps | 279.4 / 162.3 ps | `make measure` |
+| worst tree offset on the 100 worst setup paths, SS | none | 38.0 ps | 42.5 ps | `make branch-table` |
+| `rx_fclk` insertion to the 34 capture flops, SS / FF | <= 350 ps | 90.8 / 47.8 ps | 80.1 / 43.1 ps | `make measure` |
+| receive lane pin-to-flop delay from the group mean, SS / FF | <= 40 ps | 4.0 / 2.2 ps | 1.8 / 1.0 ps | `make measure` |
+| receive lane setup and hold slack, worst lane, SS | >= 0 | 96.8 and 106.4 ps | 91.1 and 116.8 ps | `make measure` |
+| receive lane setup and hold slack, worst lane, FF | >= 0 | 102.5 and 147.3 ps | 100.0 and 151.9 ps | `make measure` |
+| hold buffers, and those on a net that also reaches a scan input | goal <= 1,000 unless explained, <= 1,500, and none | 1,079, none | 986, none | `make hold-check` |
+| hold buffers on macro input pins | none | 437 pins padded | 483 pins padded | `make macro-table` |
 | hold buffers on the D pin of the 100 worst setup endpoints | none | none | none | `make hold-check` |
 | scan chain hops between clock branches | as few as the chains need | 35 | 35 | placement check |
 | RX FIFO output to east port latency, and its spread | <= 8 cycles, 0 | 5, 0 | 5, 0 | testbench |
 | TX port to subtractor latency, and its spread | <= 22 cycles, 0 | 21, 0 | 21, 0 | testbench |
 | tap update time at the ports | <= 110,000 cycles | 87,500 | 87,500 | testbench, workload run |
-| SLVT share of cells | <= 32% | 5.0% | 4.1% | `make final-checks` |
-| static IR drop per rail, 2.5 mW a macro | <= 3% | 0.75% (5.2 mV) | 0.75% (5.2 mV) | sign-off |
+| SLVT share of cells | <= 32% | 3.5% | 3.6% | `make final-checks` |
+| static IR drop per rail, 2.5 mW a macro | <= 3% | 0.79% (5.5 mV) | 0.69% (4.8 mV) | sign-off |
 | signal layers, supply layers | M1 to M7, M8 and M9 | M2 to M7, M1 to M9 | M2 to M7, M1 to M9 | sign-off, floorplan check |
 | outline and pin shapes of the abstract | as committed | those of release 1.0 | those of its first layout | `make pin-shapes` |
-| cells placed, of them spares | -- | 77,779, 708 | 78,938, 712 | sign-off, `make spare-check` |
-| router and DRC violations | 0 | 0 (54,438 stock-rule markers not judged) | 0 (47,088 stock-rule markers not judged) | sign-off |
+| cells placed, of them spares | -- | 79,912, 708 | 76,434, 708 | sign-off, `make spare-check` |
+| router and DRC violations | 0 | 0 (54,270 stock-rule markers not judged) | 0 (47,932 stock-rule markers not judged) | sign-off |
 | routed netlist against the RTL, compare points proved | all | 794 of 794 | 794 of 794 | `make equiv-final` |
 | coverage, lines / branches | >= 90% | 97.8 / 95.4% | 97.8 / 95.4% | sign-off |
-| mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off |
+| mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | sign-off |
 | planted faults of the design review caught | all | 15 of 15 | 15 of 15 | sign-off |
 | hand-off views against flat timing, both modes | within 2% of the period | all within | all within | `make check-views` |
 | scan shift through all ten chains | no mismatch | 0 mismatches, routed netlist | 0 mismatches, routed netlist | `make dft` |
-| `scan_en` settling time before a capture edge, SS | within the 3 ns shift budget | 1,374.5 ps | 785.5 ps | `make scan-enable` |
+| `scan_en` settling time before a capture edge, SS | within the 3 ns shift budget | 1,518.5 ps | 831.7 ps | `make scan-enable` |
 | clock gates that follow their enable in scan capture | 42 of 42 | 42 of 42 | 42 of 42 | `make capture-check` |
 | control outputs known after each reset | none unknown | none, `STATUS` included | none, `STATUS` included | `make dft` |
 
-The design has 65,577 synthesized cells (10,764 registers, 42 clock gates) and eight macros, with four array units.
-The worst setup paths lie in the array units' multipliers and the adder tree, in both configurations.
+The design has 65,276 synthesized cells (10,764 registers, 42 clock gates) and eight macros, with four array units.
+The worst setup paths lie in the array units' accumulators and multipliers, in both configurations.
 
-Closed in release 1.5:
+Closed since release 1.5:
 
-* The derivative's hand-off views stay within flat timing in both modes at SS and FF (worst difference 34.9 ps
-  against 81 ps): the FIFO's write side is fenced beside the capture column, and the rest of the `rx_fclk` tree hangs
-  on the capture branch's first buffer, so its registers follow the capture flops by 29 to 44 ps at SS
-  ([view timing](doc/view_timing_compact.rst)). The `compact-views` row left `signoff/pending`.
-* The lanes keep their shift-mode hold at FF without any delay cell, and `scan_en` reaches its 10,800 enable pins
-  through a planned tree with a floor, so no repair pads its port net and its slew, capacitance and hold pass in
-  both modes ([Rajshahi-IM2C specification](doc/specification.rst), Compact derivative).
-* The SRAM clock pin sets the Liberty model's early `clk_core` tree delay (`make macro-view-probe`), so the macros
-  keep their clock buffers and hold pads; each macro's route-stage margin now comes from its own drift on the new
-  layout, and the hold buffers fell to 1,081 with none before a worst setup endpoint, which `make hold-check` now
-  enforces.
-* `make hold-margin` is made for the derivative ([hold margin](doc/hold_margin_compact.rst)).
-* The review of the request (D1 to D5) and the view miss (V1) are in [Rajshahi-IM2C design review](doc/design_review.rst),
-  Release 1.5, with finding H1 closed.
+* Synthesis builds four draws and keeps the best by its estimate. The single build of the mended RTL left the array's
+  accumulators 36 ps short, which setup repair bought back with 7,100 cells and 1.1 mW over the power target; the best
+  of four is 0.9 ps short, and setup repair on the routes takes the tool's own price again
+  ([tools/README.rst](tools/README.rst)).
+* No hold buffer stands before the D pin of one of the 100 worst setup endpoints: hold repair on the routes keeps
+  80 ps of setup at every end that it pads, and the block's shift-mode hold repair leaves the nets that lead only to
+  data pins alone, as the derivative's does ([Rajshahi-IM2C specification](doc/specification.rst), Clock tree, scan
+  order and hold).
+* The derivative's rest of the `rx_fclk` tree hangs on the branch's shared buffer through a buffer of its own, which
+  puts its mean arrival 39 ps after the capture flops at SS, inside the planned window, and lifts the lanes' shift
+  hold at FF above the 10 ps goal ([Rajshahi-IM2C specification](doc/specification.rst), Receive clock tree of the
+  derivative).
+* The derivative's hold buffers fell to 986, under the goal of 1,000.
 
 Open items and weaknesses, none of which the sign-off command judges:
 
-* The derivative's global routes end with 117 tracks of overflow (68 gcell edges one track over the adjusted
-  capacity after the route stage's repairs, all with free tracks), against the goal of none. They lie on M6 at the
-  neck between the two macro rows, where the tap bank, the solver and two array units meet on the one horizontal
-  layer that the macros leave, with some 40% of its tracks kept back by the router's adjustment and the grid's via
-  stacks. Three attempts (the FIFO's read multiplexer fenced, a lower placement density, narrower macro channels)
-  each raised it, and detailed routing finishes without a violation
-  ([run record](runs/2026-12-22-release-1.5.rst), Congestion at global route).
-* The derivative's hold buffers stay above release 1.3's 1,000 (1,081), for its macro pins' larger margins and the
-  transmit ingress flops ([hold buffers](doc/hold_buffers_compact.rst)).
-* The unit trunks of release 1.4's trial 8 were not needed for setup and were not tried on the new layout.
-* The power table by unit of the derivative is still that of `compact-1`; it was not made again for `compact-3`.
+* The block's hold buffers stand at 1,079, above release 1.3's 1,000 and within the 1,500 allowed: 369 of them end
+  at the 437 padded macro input pins, whose 50 ps hold time asks for them, and 144 at scan inputs
+  ([hold buffers](doc/hold_buffers.rst), [macro clocks](doc/macro_clocks.rst)).
+* The global routes end with 5 tracks of overflow in the block and 110 in the derivative after the route stage's
+  repairs (all gcell edges with free tracks), against the goal of none. Detailed routing finishes without a
+  violation in both ([congestion](doc/congestion.rst), [derivative](doc/congestion_compact.rst)).
+* The block's workload power, 50.38 mW, keeps 0.12 mW to the release target of 50.5 mW.
+* The power tables by unit are those of earlier runs and were not made again for these layouts.
+* No release was made of this commit, so the views of release 1.5 are the ones handed off, and the releases document
+  gives no checksums of these layouts' views.
+* The unit trunks of release 1.4's trial 8 were not tried on these layouts.
 * The route stage's hold margin leaves the 10 ps hold target a few ps in reserve on the endpoints that the repair
   lifted to it, so the target rests on the sign-off of each build.
-* Two mutants survived: `rsqrt.sv:128` and `solver.sv:425` got no answer from the equivalence checker or from the
-  open tools, so that they change no port rests on simulation alone
+* Three mutants survived: `rsqrt.sv:128` and `solver.sv:425` got no answer from the equivalence
+  checker or from the open tools, so that they change no port rests on simulation alone, and `scheduler.sv:74`,
+  drawn again on the mended RTL, is proved equivalent at its unit
   ([Rajshahi-IM2C verification](doc/verification.rst), Known weaknesses).
+* A start fill of 5 keeps no margin against a synchronizer that resolves one edge late (design review W1); the
+  integration note's calibration uses 4.
 * A gate held wider open than its enable shows only as power ([Rajshahi-IM2C design review](doc/design_review.rst),
   Release 1.1: clock gating, G3).
 * The bench has three known gaps, found by planting the review's faults: no top-level run catches a frozen NCO (the
