@@ -141,4 +141,6 @@ Not run, and open
 * The global routes keep 5 tracks of overflow in the block and 110 in the derivative, against the goal of none.
 * The block's workload power keeps 0.12 mW to its target of 50.5 mW.
 * The power tables by unit were not made again for either layout.
-* The ``make ci`` run of the landing was not run here before it landed.
+
+``.ci/run`` passed on a clean clone of ``c4f42bd`` with an empty HOME (exit 0), the placed layout equal to that of
+``block-9``.
