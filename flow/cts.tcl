@@ -28,7 +28,6 @@ foreach inst [$block getInsts] {
   }
 }
 set capture_port [$block findBTerm $capture_clock_port]
-set capture_group [$block findGroup rx_capture]
 set upstream [$capture_port getNet]
 lassign [$capture_port getFirstPinLocation] ok x y
 set sum_y 0
@@ -36,19 +35,27 @@ foreach pin $capture_pins {
   set sum_y [expr {$sum_y + [lindex [[$pin getInst] getLocation] 1]}]
 }
 set stages [list $x [expr {[[$block getCoreArea] yMin]}] $x [expr {$sum_y / [llength $capture_pins]}]]
-set index 0
-foreach master $capture_buffers {x y} $stages {
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clkbuf_capture_$index"]
-  set net [odb::dbNet_create $block "clknet_capture_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $upstream
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  $capture_group addInst $buffer
-  set upstream $net
-  incr index
+
+# A chain of clock buffers in the capture fence, one at each location, fed from the
+# net given. Returns the net that the last buffer drives.
+proc capture_chain {name masters upstream locations} {
+  set block [ord::get_db_block]
+  set index 0
+  foreach master $masters {x y} $locations {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clkbuf_${name}_$index"]
+    set net [odb::dbNet_create $block "clknet_${name}_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$block findGroup rx_capture] addInst $buffer
+    set upstream $net
+    incr index
+  }
+  return $upstream
 }
+set upstream [capture_chain capture $capture_buffers $upstream $stages]
 foreach pin $capture_pins {
   set old_net [$pin getNet]
   $pin disconnect
@@ -75,20 +82,8 @@ foreach pin $capture_pins {
 if {$capture_rest_tap eq "branch"} {
   set first_buffer [$block findInst clkbuf_capture_0]
   set source [[$first_buffer findITerm Y] getNet]
-  lassign [$first_buffer getLocation] x y
-  set index 0
-  foreach master $capture_rest_buffers {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clkbuf_capture_rest_$index"]
-    set net [odb::dbNet_create $block "clknet_capture_rest_$index"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    $capture_group addInst $buffer
-    set source $net
-    incr index
-  }
+  set locations [lrepeat [llength $capture_rest_buffers] {*}[$first_buffer getLocation]]
+  set source [capture_chain capture_rest $capture_rest_buffers $source $locations]
   set moved 0
   foreach iterm [[$capture_port getNet] getITerms] {
     if {[$iterm isInputSignal] && [$iterm getInst] ne $first_buffer} {
