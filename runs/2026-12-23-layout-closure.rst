@@ -144,3 +144,7 @@ Not run, and open
 
 ``.ci/run`` passed on a clean clone of ``c4f42bd`` with an empty HOME (exit 0), the placed layout equal to that of
 ``block-9``.
+
+After the runs, the two buffer chains of the clock tree stage were made one procedure. Run again from the placed
+databases of ``block-9`` and ``compact-5``, the stage wrote clock tree databases equal byte for byte to theirs, so
+the later stages did not run again.

@@ -13,7 +13,8 @@ block is one flat level, `im2c`, in ASAP7 at 1.0 GHz, with about 66,000 synthesi
 `block-9` (`make signoff --record` from a clean clone of commit `8b74bda`) and `compact-5` (`make signoff
 VARIANT=compact --record` from a clean clone of commit `f7c015d`) gave **SIGNOFF PASS** from the sign-off command,
 29 passed with the lock compared, and all 31 own steps passed in each; `signoff/pending` is empty. The commits after
-`f7c015d` change documents and records only, and the flow's scripts and settings are the same at both commits. The
+`f7c015d` change documents and records, and the clock tree stage in form only: run again on the placed databases of
+both runs, it gave their clock tree databases byte for byte. The
 table below gives the figures of those two runs ([run record](runs/2026-12-23-layout-closure.rst)). No release was
 made of this commit: release 1.5 (tag `v1.5`, commit `5d1d69a`) is the last release, and the integration note and
 [Rajshahi-IM2C releases](doc/release.rst) describe its views.
